@@ -1,0 +1,474 @@
+Purlin-L2 interface
+===================
+
+This document lists every port of ``purlin_l2`` and of the bank partition ``l2_bank``, the message formats of the mesh port and the configuration registers. It then states what you see at the ports wherever requests meet on one line or one resource, either as the outcome or as the statement that the order is free. The block itself is described in the specification.
+
+Every signal is sampled at the rising edge of ``clk``. A transfer on a valid/ready channel happens at an edge at which both valid and ready are high. Edges are counted from the edge that accepts a request (edge 0). Every output of ``purlin_l2`` comes from a register, and no output depends combinationally on an input.
+
+Ports of purlin_l2
+------------------
+
+Clock, reset and test
+~~~~~~~~~~~~~~~~~~~~~
+
+===============  =====  =====  ==========================================================================
+Signal           Dir    Width  Meaning
+===============  =====  =====  ==========================================================================
+clk              in     1      the only clock, 889 ps in ``func``, 10 ns in ``shift``
+rst_n            in     1      reset, asynchronous, active low, synchronized inside
+scan_en          in     1      scan shift enable, also the test enable of every clock gate
+test_mode        in     1      bypasses the reset synchronizer so that ``rst_n`` acts directly
+scan_in          in     36     chain inputs, bank b on [4b+3:4b], the top's own chains on [35:32]
+scan_out         out    36     chain outputs, same order
+===============  =====  =====  ==========================================================================
+
+Core port
+~~~~~~~~~
+
+===============  =====  =====  ==========================================================================
+Signal           Dir    Width  Meaning
+===============  =====  =====  ==========================================================================
+core_req_valid   in     1      request valid
+core_req_ready   out    1      the L2 accepts a request at this edge, registered
+core_req_op      in     2      0 READ (64-byte line), 1 WRITE (one 32-byte beat), 2 PROBE (4 KB page), 3 reserved and never sent
+core_req_id      in     8      returned with the response, not interpreted by the L2
+core_req_addr    in     48     physical address; READ and WRITE use PA[47:5], PROBE uses PA[47:12]
+core_req_wdata   in     256    WRITE data, byte j in bits [8j+7:8j]
+core_req_be      in     32     WRITE byte enables, bit j for byte j
+core_req_wtag    in     2      WRITE capability tags, bit k for 128-bit word k of the beat
+core_rsp_valid   out    1      response valid, registered
+core_rsp_ready   in     1      the core accepts the response at this edge
+core_rsp_op      out    2      0 READ data, 1 WRITE acknowledgement, 2 PROBE result
+core_rsp_id      out    8      the request's id
+core_rsp_data    out    256    READ: one beat. PROBE: resident mask in [63:0], tagged mask in [127:64], zero above. WRITE: zero
+core_rsp_tag     out    2      READ: the beat's two capability tags. Otherwise zero
+core_rsp_last    out    1      READ: 1 on the second beat. WRITE and PROBE: 1
+core_rsp_err     out    1      the response carries an uncorrectable error (see Errors)
+core_inv_valid   out    1      the L2 gave up a line that the L1 may hold; no ready, registered
+core_inv_addr    out    42     line address PA[47:6] of that line
+===============  =====  =====  ==========================================================================
+
+Mesh port
+~~~~~~~~~
+
+The two directions carry the same flit fields. ``mesh_tx_*`` goes toward the mesh and ``mesh_rx_*`` comes from it.
+
+=====================  =====  =====  ==========================================================================
+Signal                 Dir    Width  Meaning
+=====================  =====  =====  ==========================================================================
+mesh_tx_valid          out    1      a flit is sent in this cycle
+mesh_tx_class          out    3      message class toward the mesh, 0 to 4
+mesh_tx_op             out    4      opcode within the class
+mesh_tx_txn            out    8      transaction number
+mesh_tx_addr           out    42     line address PA[47:6]; CFG replies: register index in [7:0]
+mesh_tx_data           out    256    one beat; CFG replies: value in [63:0]
+mesh_tx_tag            out    2      capability tags of the beat
+mesh_tx_poison         out    1      the beat holds poisoned data
+mesh_tx_last           out    1      last flit of the message
+mesh_tx_credit         in     5      bit c: one pulse returns one credit of class c toward the mesh
+mesh_tx_active         out    1      the L2 side of the link is active
+mesh_rx_valid          in     1      a flit arrives in this cycle
+mesh_rx_class          in     3      message class from the mesh, 0 to 3
+mesh_rx_op             in     4      opcode within the class
+mesh_rx_txn            in     8      transaction number
+mesh_rx_addr           in     42     line address PA[47:6]; CFG packets: register index in [7:0]
+mesh_rx_data           in     256    one beat; CfgWrite: value in [63:0]
+mesh_rx_tag            in     2      capability tags of the beat
+mesh_rx_poison         in     1      the beat holds poisoned data
+mesh_rx_last           in     1      last flit of the message
+mesh_rx_credit         out    4      bit c: one pulse returns one credit of class c from the mesh
+mesh_rx_active         in     1      the mesh side of the link is active
+=====================  =====  =====  ==========================================================================
+
+Core port protocol
+------------------
+
+Requests
+~~~~~~~~
+
+``core_req_ready`` is a register, so it cannot depend on the request offered in the same cycle. Whatever is presented at an edge at which ``core_req_valid`` and ``core_req_ready`` are both high is taken, and the core can change or withdraw a request that has not been accepted. ``core_req_ready`` can fall in any cycle, for example when the request credits of a bank are used up.
+
+A READ names a line by PA[47:6], and PA[5] selects the beat returned first. A WRITE writes the beat PA[5] of its line with the enabled bytes. Capability tags change as follows, for word k of the beat (k = 0, 1).
+
+=======================================  ==============================
+Byte enables ``be[16k+15:16k]``          Tag of word k after the store
+=======================================  ==============================
+all 16 set                               ``wtag[k]``
+some set                                 0
+none set                                 unchanged
+=======================================  ==============================
+
+A WRITE with all byte enables zero is legal. It changes no data and no tag, but obtains the line in M like any other store. A PROBE names the 4 KB page PA[47:12].
+
+The L2 does not interpret ``core_req_id``. If two requests with the same id are outstanding, their responses can only be told apart by order, which is not defined.
+
+Responses
+~~~~~~~~~
+
+``core_rsp_*`` is held stable while ``core_rsp_valid`` is high and ``core_rsp_ready`` is low.
+
+=========  =====================================  =========================  ======  ======
+Response   data                                   tag                        last    beats
+=========  =====================================  =========================  ======  ======
+READ       the beat                               the beat's two tags        0, 1    2
+WRITE      zero                                   zero                       1       1
+PROBE      [63:0] resident, [127:64] tagged       zero                       1       1
+=========  =====================================  =========================  ======  ======
+
+A READ returns the addressed beat (PA[5]) first and the other beat second, with ``core_rsp_last`` set. No other response comes between the two beats of one READ. Without contention the second beat follows in the next cycle, and under contention cycles without a valid response can separate the two beats.
+
+Bit i of the probe masks stands for line PA[11:6] = i of the page. A line is resident when it is valid (S, E or M) in the L2, and tagged when it is resident and any of its four capability tags is set.
+
+Responses to different requests can return in any order. Requests to the same line are performed in the order of acceptance.
+
+The hit latency is the number of edges from the accepting edge to the edge at which the core accepts the first beat of a READ that hits, with ``core_rsp_ready`` high and no other traffic. It is 10 at most. The probe latency, counted the same way, is 16 at most (14 as designed). The testbench prints them as ``hit_latency_cycles`` and ``probe_latency_cycles``.
+
+Invalidations
+~~~~~~~~~~~~~
+
+``core_inv_valid`` is high for one cycle per line that the L2 gives up while the L1 may hold it. There is no ready, so the core must take it in that cycle. It is sent on:
+
+* every eviction, of a clean or a dirty line;
+* every SnpInvalid that finds the line in S, E or M;
+* a double-bit tag error that invalidates a way whose address is known.
+
+At most one line is reported per cycle. No invalidation is sent for SnpShared, which leaves the line valid. An invalidation can reach the core before the data of an earlier READ to the same line, because the two take separate paths. The core must use such a READ's data for the load that issued it only, and must not keep it in the L1.
+
+Mesh port protocol
+------------------
+
+Messages
+~~~~~~~~
+
+Each flit is sent in one cycle with ``valid`` high. There is no ready: a flit is sent only against a credit of its class.
+
+========================  =====  ==  =============================  ==================  =========================================  =====
+Message (toward mesh)     Class  Op  txn                            addr                data, tag, poison                          Flits
+========================  =====  ==  =============================  ==================  =========================================  =====
+ReadShared                0      0   {000, bank, slot}              line                not used                                   1
+ReadUnique                0      1   {000, bank, slot}              line                not used                                   1
+CompAck                   1      0   the read's                     line                not used                                   1
+WriteBack                 2      0   {000, bank, slot}              line                beat 0, then beat 1                        2
+SnpRespI                  3      0   the snoop's                    line                not used                                   1
+SnpRespS                  3      1   the snoop's                    line                not used                                   1
+SnpRespDataI              3      2   the snoop's                    line                beat 0, then beat 1                        2
+SnpRespDataS              3      3   the snoop's                    line                beat 0, then beat 1                        2
+SnpRespWb                 3      4   the snoop's                    line                not used                                   1
+CfgReadData               4      0   the packet's                   index in [7:0]      register value in data[63:0]               1
+CfgWriteAck               4      1   the packet's                   index in [7:0]      data[63:0] as for CfgReadData              1
+========================  =====  ==  =============================  ==================  =========================================  =====
+
+========================  =====  ==  =============================  ==================  =========================================  =====
+Message (from mesh)       Class  Op  txn                            addr                data, tag, poison                          Flits
+========================  =====  ==  =============================  ==================  =========================================  =====
+FillS                     0      0   the read's                     line                beat 0, then beat 1                        2
+FillE                     0      1   the read's                     line                beat 0, then beat 1                        2
+WbAck                     1      0   the write-back's               line                not used                                   1
+SnpShared                 2      0   chosen by the home             line                not used                                   1
+SnpInvalid                2      1   chosen by the home             line                not used                                   1
+CfgRead                   3      0   chosen by the sender           index in [7:0]      not used                                   1
+CfgWrite                  3      1   chosen by the sender           index in [7:0]      value in data[63:0]                        1
+========================  =====  ==  =============================  ==================  =========================================  =====
+
+Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), so a read and a write-back can carry the same number in different classes.
+
+The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills.
+
+Credits
+~~~~~~~
+
+A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up.
+
+==========================  ===================  =========================================
+Class                       Credits granted      Granted by
+==========================  ===================  =========================================
+FILL, WBACK, SNP (in)       2 each               the L2, once the link is up
+CFG (in)                    1                    the L2, once the link is up
+REQ, ACK, CFG (out)         at least 1 each      the mesh stop, once the link is up
+WB, SRSP (out)              at least 2 each      the mesh stop, once the link is up
+==========================  ===================  =========================================
+
+The L2 starts a WriteBack, SnpRespDataI or SnpRespDataS only while it holds two credits of the class.
+
+Link handshake
+~~~~~~~~~~~~~~
+
+The link is up while ``mesh_tx_active`` and ``mesh_rx_active`` are both high.
+
+=======================================================  =========================================================================
+Event                                                    What the L2 does
+=======================================================  =========================================================================
+``rst_n`` asserted                                       ``mesh_tx_active`` falls, flits in the L2 are discarded, no flit is sent
+after reset, banks initialized, rx_active seen low       ``mesh_tx_active`` rises and stays high
+``mesh_rx_active`` rises with ``mesh_tx_active`` high    the link is up; the L2 grants its credits by pulses and accepts flits
+``mesh_rx_active`` falls with ``mesh_tx_active`` high    fatal link error; the L2 sends no flit and accepts none until it is reset
+=======================================================  =========================================================================
+
+While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit and returns no credit. The mesh stop's duties are listed in the integration notes.
+
+Configuration registers
+-----------------------
+
+A CfgRead or CfgWrite names a register by its index in ``addr[7:0]``. Every configuration packet is answered exactly once, by CfgReadData or CfgWriteAck with the packet's transaction number. Indexes that are not listed read 0 and ignore writes.
+
+=====  ==========  ======================  =========================================================
+Index  Name        Access                  Content
+=====  ==========  ======================  =========================================================
+0x00   ID          read only               [31:0] 0x504C3200 + ``LINE_BUFFERS`` (0x504C3202 as planned)
+0x01   ERR_INJECT  read, write             error injection for test
+0x02   ERR_COUNT   read, write clears      corrected and uncorrectable error counts, all banks
+0x03   ERR_LOG     read, write clears      the first uncorrectable error since cleared, else the latest corrected one
+=====  ==========  ======================  =========================================================
+
+ERR_INJECT
+~~~~~~~~~~
+
+=======  ======  =============================================================================
+Bits     Field   Meaning
+=======  ======  =============================================================================
+[0]      arm     1 arms an injection; it reads 1 until the flip has been applied, then clears itself
+[1]      kind    0 data, 1 tag
+[2]      double  1 flips pos1 as well as pos0
+[5:3]    bank    the bank that applies the flip
+[7:6]    lane    the 64-bit lane of the beat (data only)
+[14:8]   pos0    first bit to flip
+[22:16]  pos1    second bit to flip (with double)
+=======  ======  =============================================================================
+
+Once armed, the named bank flips the chosen bits in the next codeword of the chosen kind that it writes. For data this is the next data-beat write (a store or a fill), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization do not count. Positions must be below 72 for data and below 46 for tags.
+
+ERR_COUNT
+~~~~~~~~~
+
+=======  =================================================================================
+Bits     Meaning
+=======  =================================================================================
+[15:0]   corrected errors (single-bit, tag or data), saturating
+[31:16]  uncorrectable errors (double-bit or poisoned, tag or data), saturating
+=======  =================================================================================
+
+Every decode that finds an error counts once, so an error that is read twice counts twice. A write of any value clears both fields.
+
+ERR_LOG
+~~~~~~~
+
+=======  ======  ============================================================================
+Bits     Field   Meaning
+=======  ======  ============================================================================
+[0]      valid   an error is logged
+[2:1]    kind    0 tag corrected, 1 tag uncorrectable, 2 data corrected, 3 data uncorrectable
+[5:3]    bank    bank of the error
+[11:6]   set     set of the error
+[14:12]  way     way of the error
+=======  ======  ============================================================================
+
+A corrected error replaces the log unless it holds an uncorrectable one. A write of any value clears the log.
+
+Ports of l2_bank
+----------------
+
+The bank is placed eight times from one abstract. Every input is registered inside the bank before it is used, and every output comes straight from a register. Each transfer from the top into the bank is sent against a credit that the bank returns by a pulse, and each transfer from the bank to the top against a credit that the top returns, except probe results, ECC events and ``ready``, which need none. ``LINE_BUFFERS`` is taken from the shared package and is not overridden by the top.
+
+Clock, reset, test and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =====  =====  ==============================================================================
+Signal      Dir    Width  Meaning
+==========  =====  =====  ==============================================================================
+clk         in     1      clock
+rst_n       in     1      synchronous reset, active low, from the top's reset register of this bank
+scan_en     in     1      scan shift enable
+test_mode   in     1      test mode
+scan_in     in     4      chain inputs
+scan_out    out    4      chain outputs, tied low in the RTL until the chains are stitched
+ready       out    1      tag initialization is done and the bank accepts work
+==========  =====  =====  ==============================================================================
+
+Requests and probe steps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  =====  =====  ==============================================================================
+Signal      Dir    Width  Meaning
+==========  =====  =====  ==============================================================================
+req_valid   in     1      a core request or probe step, sent only against a request credit
+req_op      in     2      0 READ, 1 WRITE, 2 PROBE
+req_id      in     8      the core's id
+req_tag     in     33     PA[47:15]
+req_set     in     6      PA[14:9]; for PROBE only [5:3] = PA[14:12] is used
+req_beat    in     1      PA[5]
+req_wdata   in     256    WRITE data
+req_be      in     32     WRITE byte enables
+req_wtag    in     2      WRITE capability tags
+req_credit  out    1      pulse: one request entry freed; the top's counter starts at 4
+==========  =====  =====  ==============================================================================
+
+Fills, write-back acknowledgements and snoops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  =====  =====  ============================================================================
+Signal        Dir    Width  Meaning
+============  =====  =====  ============================================================================
+fill_valid    in     1      a fill flit or a WbAck, sent only against a fill credit
+fill_op       in     2      0 FillS, 1 FillE, 2 WbAck
+fill_slot     in     2      line buffer or write-back table index, from the transaction number
+fill_data     in     256    the beat
+fill_tag      in     2      the beat's capability tags
+fill_poison   in     1      the beat is poisoned
+fill_last     in     1      second flit of a fill; 1 for WbAck
+fill_credit   out    1      pulse: one fill entry freed; the top's counter starts at 2
+snp_valid     in     1      a snoop, sent only against a snoop credit
+snp_op        in     1      0 SnpShared, 1 SnpInvalid
+snp_txn       in     8      the home's transaction number, echoed in the response
+snp_tag       in     33     PA[47:15] of the line
+snp_set       in     6      PA[14:9] of the line
+snp_credit    out    1      pulse: the snoop entry freed; the top's counter starts at 1
+============  =====  =====  ============================================================================
+
+Responses and invalidations toward the core port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  =====  =====  ============================================================================
+Signal        Dir    Width  Meaning
+============  =====  =====  ============================================================================
+rsp_valid     out    1      a beat or acknowledgement, sent only against a return credit
+rsp_op        out    2      0 READ, 1 WRITE
+rsp_id        out    8      the request's id
+rsp_data      out    256    the beat
+rsp_tag       out    2      the beat's capability tags
+rsp_last      out    1      as ``core_rsp_last``
+rsp_err       out    1      as ``core_rsp_err``
+rsp_credit    in     1      pulse: one entry of this bank's half-station queue freed; the bank's counter starts at 3
+inv_valid     out    1      a line given up, sent only against an invalidate credit
+inv_line      out    39     {tag, set} of that line; the top adds the bank number
+inv_credit    in     1      pulse: one invalidate entry freed; the bank's counter starts at 2
+============  =====  =====  ============================================================================
+
+Traffic toward the mesh
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============  =====  =====  ============================================================================
+Signal        Dir    Width  Meaning
+============  =====  =====  ============================================================================
+tx_req        out    4      bit c: a message of class c (0 REQ, 1 ACK, 2 WB, 3 SRSP) waits, held until granted
+tx_gnt        in     4      one-hot pulse: send the waiting message of that class
+tx_valid      out    1      a flit toward the mesh port
+tx_class      out    3      class
+tx_op         out    4      opcode
+tx_txn        out    8      transaction number
+tx_addr       out    42     line address
+tx_data       out    256    beat
+tx_tag        out    2      capability tags
+tx_poison     out    1      poison
+tx_last       out    1      last flit
+============  =====  =====  ============================================================================
+
+The top drives ``tx_gnt[c]`` from a register after edge t. The bank registers it at edge t+1 and drives the message's flits from its ``tx`` register after edges t+2 and, for a second flit, t+3, with ``tx_valid`` high. It lowers ``tx_req[c]`` from edge t+1 unless another message of class c waits. The top grants class c only while it holds enough mesh credits (two for WB and SRSP, one otherwise) and while its mesh flit register is free in those cycles, grants at most one class of a bank at a time, and does not grant class c of the same bank again before edge t+4.
+
+Probe results, configuration and ECC events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  =====  ========================================================================
+Signal            Dir    Width  Meaning
+================  =====  =====  ========================================================================
+probe_valid       out    1      pulse: the result of one probe step
+probe_resident    out    8      bit j: line {tag, set {PA[14:12], j}} is valid in this bank
+probe_tagged      out    8      bit j: that line is valid and has a capability tag set
+cfg_inj_arm       in     1      pulse: arm an injection in this bank
+cfg_inj_kind      in     1      0 data, 1 tag
+cfg_inj_double    in     1      flip pos1 as well
+cfg_inj_lane      in     2      data lane
+cfg_inj_pos0      in     7      first bit position
+cfg_inj_pos1      in     7      second bit position
+err_valid         out    1      pulse: an ECC event
+err_kind          out    2      as the ERR_LOG kind
+err_set           out    6      set of the event
+err_way           out    3      way of the event
+err_inj_done      out    1      pulse: the armed flip has been applied
+================  =====  =====  ========================================================================
+
+A probe step uses one request credit in every bank. The bank waits until no line buffer holds a request to the same 4 KB page, reads the sets {PA[14:12], j} for j = 0 to 7 on consecutive tag accesses, and pulses ``probe_valid`` once with all 16 bits. The top gathers bit j of bank b into bit 8j + b of the masks. The top keeps at most one probe in flight, so probe results need no credit.
+
+Where requests meet
+-------------------
+
+The cases below state what you see at the ports when two requests or events meet on one line or one resource. Where the order is free, any of the listed outcomes is correct and the testbench must accept each of them.
+
+Core requests to one line
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Requests to one line are performed in the order of acceptance. A READ returns every byte and tag written by WRITEs to its line that were accepted before it, and none written by WRITEs accepted after it.
+* A WRITE is acknowledged once it is performed in the L2. Its acknowledgement and the responses of other requests can return in any order.
+* Back-to-back stores to one line share one lookup and one row write. This is visible only in throughput.
+* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens behind a partial store to the same line until its data write lands, for one edge behind a store to the same set, while the line has an open write-back, and while every line buffer of the bank is busy.
+
+Stores against reads
+~~~~~~~~~~~~~~~~~~~~
+
+* A READ accepted after a partial WRITE to the same beat returns the merged beat. The tag of each word that the WRITE covered in part reads 0, the tag of each word that it covered whole reads its ``wtag``, and the other tags are unchanged.
+* A READ accepted before a WRITE to the same line returns the data before that WRITE, even when the WRITE is acknowledged first.
+* A WRITE to a line held in S or I sends ReadUnique and is acknowledged after the fill. A READ of the line accepted after it returns the WRITE's data.
+
+Snoops against misses and stores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The home sends no snoop for a line to this L2 between sending its fill and receiving the CompAck. A testbench home that does so breaks the protocol, and the L2's response is not defined.
+* A snoop to a line for which this L2 has a read outstanding, not yet served by the home, is answered from the line's current state. With the line in I the answer is SnpRespI. With the line in S and a ReadUnique outstanding, SnpShared gives SnpRespS and SnpInvalid gives SnpRespI with a ``core_inv``. The fill that follows carries the whole line and is installed as usual.
+* A snoop and a core request to the same line that meet in the bank are taken in either order, which is free. If the store is taken first, the snoop finds the line in M and its SnpRespData carries the stored data. If the snoop is taken first, the store finds the line in S or I and sends ReadUnique.
+* A snoop to a line with a partial store between its data read and data write waits until the write lands, so SnpRespData carries the merged data.
+* A snoop to a line whose write-back is open is answered with SnpRespWb, whether or not the write-back flits have left.
+* A snoop that meets the choice of its line as a victim is taken in either order, which is free. Either the snoop finds the line and answers normally, or it finds the write-back open and answers SnpRespWb. In the first case no write-back follows, because after SnpInvalid the line is gone and after SnpShared it is clean.
+
+Fills and write-backs
+~~~~~~~~~~~~~~~~~~~~~
+
+* A miss that chooses a clean victim gives the victim's ``core_inv``, then the read. A miss that chooses a dirty victim gives the victim's ``core_inv``, then both WriteBack flits on consecutive cycles, then the read.
+* A fill is always accepted, because its line buffer was reserved before the read left. The two flits can arrive in any cycles, and fills of different reads can arrive in any order.
+* CompAck leaves after both fill flits have arrived and the fill's tag row is written. The core's response to the miss can come before or after the CompAck appears on the mesh port.
+* A WbAck closes its write-back. A read or write of that line that waited in the bank then proceeds, misses and sends its read. At the mesh port no ReadShared or ReadUnique for a line appears between its WriteBack and its WbAck.
+* When a bank has more misses than line buffers, the extra requests wait in the bank until a buffer frees, and ``core_req_ready`` can fall once the bank's request credits are used up. Fills and snoops never wait behind them, because they use their own credits.
+* A poisoned fill flit stores its beat with all four lanes poisoned. A READ of that beat has ``core_rsp_err`` set, and a later WriteBack or SnpRespData of it has ``poison`` set on that flit.
+
+Probes against stores
+~~~~~~~~~~~~~~~~~~~~~
+
+* A probe reflects every core request accepted before it, including misses to lines of its page, which it waits for. It reflects no core request accepted after it.
+* A snoop, an eviction or a fill that is not a request of this core, and that meets a probe on a line of its page, is taken in either order, which is free. The line can be reported either way.
+* A WRITE that covers part of a word of a line clears that word's tag, so the line is reported as tagged only if another of its words keeps a tag.
+
+Configuration writes during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Configuration packets are answered in the order in which they arrive.
+* An ERR_INJECT write takes effect in its bank some cycles after the packet is accepted. Which write is the next one, relative to writes already in the bank's pipeline when the packet arrives, is free. The ``arm`` bit reads 1 until the flip has been applied, and CfgWriteAck does not wait for it. To hit a chosen write, arm the injection while the bank is idle and read ``arm`` back before you issue the write.
+* A write that clears ERR_COUNT or ERR_LOG, and an error event that reaches the registers in the same few cycles, are taken in either order, which is free: the event is either cleared or counted after the clear.
+* A CfgRead returns the register's value at some cycle between the packet's arrival and the reply.
+
+ECC errors
+~~~~~~~~~~
+
+================================  ======================  ======================================================================
+Error found by                    Count, ERR_LOG kind     Seen at the ports
+================================  ======================  ======================================================================
+tag, single bit                   corrected, 0            the request completes normally, with a few more edges of latency
+tag, double bit, READ             uncorrectable, 1        two beats of zeros, ``core_rsp_err`` on both
+tag, double bit, WRITE            uncorrectable, 1        acknowledgement with ``core_rsp_err``, the store is dropped
+tag, double bit, PROBE            uncorrectable, 1        lines of that set reported not resident, ``core_rsp_err`` set
+data lane, single bit             corrected, 2            correct data
+data lane, double bit, READ       uncorrectable, 3        ``core_rsp_err`` on that beat, the lane's data is not defined
+data lane, double bit, to mesh    uncorrectable, 3        ``poison`` on that flit of a WriteBack or SnpRespData
+================================  ======================  ======================================================================
+
+After a double-bit tag error the bad ways are invalid, so a later request to their lines misses. A single-bit data error is not written back corrected, so each later read of it counts again. A partial store over a lane with a double-bit error keeps the lane poisoned.
+
+A reset of the L2 alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* From within three edges of ``rst_n`` falling until the L2 is ready again, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low, and ``mesh_rx_valid`` is ignored.
+* Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either.
+* The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
+* After ``rst_n`` rises, ``core_req_ready`` rises once every bank has initialized its tags (about 70 edges), and ``mesh_tx_active`` rises once, in addition, ``mesh_rx_active`` has been seen low since the reset ended.
+
+The first cycle after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request presented in the first cycle after ``rst_n`` rises is not accepted until ``core_req_ready`` rises. It is then accepted and performed like any other. A READ or WRITE misses, since every line is invalid, and its read leaves on the mesh once the link is up and the mesh has granted a REQ credit. A PROBE reports every line not resident. A flit presented on ``mesh_rx`` in the first cycle after reset is ignored, since the link is not up.
