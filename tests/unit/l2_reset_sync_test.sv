@@ -1,0 +1,103 @@
+// Reset synchronizer test
+
+module l2_reset_sync_test;
+
+  logic clk;
+  logic async_rst_n;
+  logic test_mode;
+  logic sync_rst_n;
+  int checked = 0;
+
+  l2_reset_sync u_reset_sync (
+    .clk(clk),
+    .async_rst_n(async_rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(sync_rst_n)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  task automatic expect_reset(logic level, string what);
+    checked++;
+    if (sync_rst_n !== level) begin
+      $error("mismatch: %s: sync_rst_n %b, expected %b", what, sync_rst_n, level);
+    end
+  endtask
+
+  initial begin
+    test_mode = 1'b0;
+    async_rst_n = 1'b1;
+    #2;
+
+    // Assert between edges and see it at once
+    $display("asserting reset between edges");
+    async_rst_n = 1'b0;
+    #1;
+    expect_reset(1'b0, "assertion between edges");
+    repeat (3) @(posedge clk);
+    #1;
+    expect_reset(1'b0, "held in reset");
+
+    // Release and count the edges
+    $display("releasing reset");
+    #2;
+    async_rst_n = 1'b1;
+    #1;
+    expect_reset(1'b0, "release, before an edge");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b0, "release, after one edge");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b1, "release, after two edges");
+    repeat (3) @(posedge clk);
+    #1;
+    expect_reset(1'b1, "running");
+
+    // Pulse reset shorter than a cycle
+    $display("pulsing reset between edges");
+    async_rst_n = 1'b0;
+    #1;
+    expect_reset(1'b0, "short pulse");
+    async_rst_n = 1'b1;
+    #1;
+    expect_reset(1'b0, "after a short pulse");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b0, "one edge after a short pulse");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b1, "two edges after a short pulse");
+
+    // Bypass the flops in test mode
+    $display("bypassing in test mode");
+    test_mode = 1'b1;
+    @(posedge clk);
+    #1;
+    async_rst_n = 1'b0;
+    #1;
+    expect_reset(1'b0, "test mode, asserted");
+    async_rst_n = 1'b1;
+    #1;
+    expect_reset(1'b1, "test mode, released without an edge");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b1, "test mode, after an edge");
+
+    // Leave test mode while the flops still hold reset
+    async_rst_n = 1'b0;
+    #1;
+    async_rst_n = 1'b1;
+    test_mode = 1'b0;
+    #1;
+    expect_reset(1'b0, "functional mode after a pulse in test mode");
+
+    $display("%0d checks", checked);
+    $display("TEST PASS");
+    $finish;
+  end
+
+endmodule
