@@ -1,0 +1,106 @@
+Purlin-L2 integration notes
+===========================
+
+``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block of about 850 um by 445 um (estimate, fixed at RTL freeze) with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. These notes list what the core, the mesh stop and the chip must do around it. The ports and protocols themselves are specified in the interface specification.
+
+Pin order
+---------
+
+The core port's pins lie in the middle of the south edge, above banks 1 and 2, and the mesh port's pins in the middle of the north edge, above banks 5 and 6. The groups below are listed from west to east. The exact position of every bit is added to this table from the placed pins of the block, and neighbours must build to that final order.
+
+South edge, core port and clock:
+
+================  =====  ====  ===================================================================
+Group             Dir    Pins  Signals
+================  =====  ====  ===================================================================
+request control   in     61    ``core_req_valid``, ``core_req_op``, ``core_req_id``, ``core_req_addr[47:0]``, ``core_req_wtag``
+request ready     out    1     ``core_req_ready``
+write data        in     288   ``core_req_wdata[255:0]`` and ``core_req_be[31:0]``, byte j beside its enable
+clock and reset   in     2     ``clk``, ``rst_n``, at the middle of the edge
+read data         out    258   ``core_rsp_data[255:0]`` and ``core_rsp_tag[1:0]``
+response control  out    13    ``core_rsp_valid``, ``core_rsp_op``, ``core_rsp_id``, ``core_rsp_last``, ``core_rsp_err``
+response ready    in     1     ``core_rsp_ready``
+invalidate        out    43    ``core_inv_valid``, ``core_inv_addr[41:0]``
+================  =====  ====  ===================================================================
+
+North edge, mesh port:
+
+================  =====  ====  ===================================================================
+Group             Dir    Pins  Signals
+================  =====  ====  ===================================================================
+rx link           in     6     ``mesh_rx_active``, ``mesh_tx_credit[4:0]``
+rx header         in     60    ``mesh_rx_valid``, ``mesh_rx_class``, ``mesh_rx_op``, ``mesh_rx_txn``, ``mesh_rx_addr``, ``mesh_rx_last``, ``mesh_rx_poison``
+rx data           in     258   ``mesh_rx_data[255:0]``, ``mesh_rx_tag[1:0]``
+tx data           out    258   ``mesh_tx_data[255:0]``, ``mesh_tx_tag[1:0]``
+tx header         out    60    ``mesh_tx_valid``, ``mesh_tx_class``, ``mesh_tx_op``, ``mesh_tx_txn``, ``mesh_tx_addr``, ``mesh_tx_last``, ``mesh_tx_poison``
+tx link           out    5     ``mesh_tx_active``, ``mesh_rx_credit[3:0]``
+================  =====  ====  ===================================================================
+
+West and east edges, test: ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en`` and ``test_mode``. Bank b's chains are [4b+3:4b] and the top's own are [35:32].
+
+Port timing
+-----------
+
+Every input and output is budgeted against the clock at the block's registers. The core sees an input delay of 315 ps and an output delay of 315 ps, and the mesh stop 445 ps each way, with a BUFx4 driving each input and loads of 4 fF (core) and 10 fF (mesh). Your side of each path must fit the same split. A signal from the core must reach the pin within 315 ps of the clock edge, and the L2 drives each output to the core by 574 ps, which leaves the core 315 ps to its register. The mesh stop has 445 ps on each side, and the L2 drives its outputs by 444 ps.
+
+The mesh stop
+-------------
+
+The link is up while ``mesh_tx_active`` and ``mesh_rx_active`` are both high. The mesh stop must follow this sequence.
+
+When ``mesh_tx_active`` falls, the L2 is being reset and has discarded all of its state. The mesh stop must then:
+
+1. set its credit counters toward this L2 to zero and drop every flit that it holds for this L2;
+2. treat every snoop that it sent to this L2 and that is unanswered as answered by SnpRespI, since the L2's lines, dirty ones included, are lost;
+3. treat every read of this L2 that is outstanding as cancelled, so that the home neither sends its fill nor waits for its CompAck;
+4. drop a write-back of which only the first flit has arrived, and keep one that arrived whole;
+5. lower ``mesh_rx_active`` only after none of this L2's old transactions, flits or credits remains anywhere in the mesh.
+
+At link-up, after ``mesh_tx_active`` rises, the mesh stop raises ``mesh_rx_active`` and grants its credits by pulses on ``mesh_tx_credit``: at least 2 in WB (class 2) and SRSP (class 3), and at least 1 in REQ (class 0), ACK (class 1) and CFG (class 4). The L2 in turn grants 2 credits in FILL, WBACK and SNP and 1 in CFG on ``mesh_rx_credit``. Before the link is up, a flit sent to the L2 is lost.
+
+Lowering ``mesh_rx_active`` while ``mesh_tx_active`` is high is a fatal link error. The L2 stops all traffic and must be reset.
+
+The home must also follow the protocol rules of the specification:
+
+* never send a snoop for a line to this L2 between the fill of that line and its CompAck;
+* accept CompAck and WriteBack without waiting for any snoop response or request;
+* on SnpRespWb, take the line's data from the write-back with the same line address, which may arrive before or after the response;
+* send both flits of a fill in order, without interleaving the flits of another fill;
+* always send both data flits in a fill, also for an upgrade from S.
+
+The core
+--------
+
+The core must accept ``core_inv_valid`` in every cycle, since it has no ready, and drop the named line (``core_inv_addr`` = PA[47:6]) from its L1. If the invalidated line has a READ outstanding, the core may use that READ's data for the load that issued it, but must not keep it in the L1, because the invalidation can overtake the data. The L2 does not interpret request ids, so the core should keep them unique among its outstanding requests.
+
+Responses can return in any order, and the two beats of a READ are adjacent. The core can drive ``core_rsp_ready`` low at any time, and the L2 holds the response until it is taken.
+
+Reset and test mode
+-------------------
+
+``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which takes about 70 cycles (estimate).
+
+In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_mode`` high, which bypasses the reset synchronizer so that ``rst_n`` acts directly on every flop, and shift with ``scan_en`` high at up to 100 MHz through the 36 chains.
+
+Clock insertion
+---------------
+
+``clk`` enters at the middle of the south edge. Inside the block one clock tree drives the top's registers and each bank's clock pin, early by the bank's own insertion delay, so that every register of the block sees one mean arrival. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival.
+
+Partition abstract and hand-off views
+-------------------------------------
+
+The bank ``l2_bank`` is hardened once and placed eight times, the north row mirrored (MX), from one abstract. Its pins are all on the edge toward the spine, and it reserves a third of its M6 tracks, in seven horizontal bands, for the top's buses. The chip team receives ``purlin_l2`` as one hard block. The Makefile builds the hand-off views.
+
+===============  ============================================================
+View             Content
+===============  ============================================================
+GDS              the assembled layout, banks included
+LEF              the abstract of ``purlin_l2``, and the abstract of ``l2_bank``
+Liberty          timing views of ``purlin_l2`` at the slow and fast corners
+netlist          the routed netlist of ``purlin_l2`` and of ``l2_bank``
+SPEF             extracted parasitics of both levels
+SDC              the constraints of ``purlin_l2`` for ``func`` and ``shift``
+===============  ============================================================
+
+The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views are estimates where a path starts or ends at a macro.
