@@ -1,0 +1,21 @@
+{
+  "top": "l2_bank",
+  "files": ["rtl/purlin_pkg.sv", "rtl/l2_*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "purlin_l2_tb",
+    "files": ["rtl/purlin_l2*.sv", "tb/*.sv"],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/purlin_ref_model.sv",
+  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bank/settings.tcl", "sdc": ["constraints/l2_bank_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Checking Out Zen 4's Die Photo (Chips and Cheese), section L2 Cache SRAM"]}
+}

@@ -1,0 +1,44 @@
+include = "signoff/l2_bank.limits.toml"
+design = "designs/l2_bank.json"
+
+[files]
+synth = "build/synth/l2_bank/l2_bank.v"
+def = "build/physical/l2_bank/6_final.def"
+gds = "build/physical/l2_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2_bank_shift.sdc"]
+
+# SRAM macros, simulated by the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+# Partition budgets: inputs arrive by 60% of the period at a bank pin, outputs leave
+# within 30% (required 70% ahead of the next edge); the top drives and loads every pin
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 70.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan chains are stitched in layout; the RTL declares the ports with outputs tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,84 @@
+include = "signoff/purlin_l2.limits.toml"
+design = "designs/purlin_l2.json"
+
+[vars]
+bank = "build/physical/l2_bank"
+
+[files]
+synth = "build/synth/purlin_l2/purlin_l2.v"
+def = "build/physical/purlin_l2/6_final.def"
+gds = "build/physical/purlin_l2/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/purlin_l2_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/purlin_l2_shift.sdc"]
+
+# The bank partition, hardened once and placed eight times
+[[macro]]
+name = "l2_bank"
+lef = "$bank/abstract/l2_bank.lef"
+gds = "$bank/6_final.gds"
+lib = { slow = "$bank/abstract/l2_bank_ss.lib", typical = "$bank/abstract/l2_bank_tt.lib", fast = "$bank/abstract/l2_bank_ff.lib" }
+
+# SRAM macros inside each bank, simulated by the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/sram/fakeram7_256x32.sv"]
+
+# Core and mesh ports keep their functional budgets in scan shift
+[[timing.port]]
+name = ["core_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.315]
+output_ns = [0.0, 0.315]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["mesh_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clock, reset, test and scan ports on the south, west and east edges: a fifth of the period each way
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# rst_n is asynchronous: a two-flop synchronizer with asynchronous clears releases it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside reset pin, asserted at once and released through the two-flop reset synchronizer"
+
+# In test mode the synchronizer is bypassed and the tester drives reset directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift holds test_mode at 1, which hands the reset to the tester around the synchronizer"
+
+# Scan chains are stitched in layout; the RTL declares the ports with outputs tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
