@@ -1,0 +1,176 @@
+# Purlin-L2 build
+
+ROOT := $(CURDIR)
+include tools/tools.mk
+
+.DEFAULT_GOAL := synth
+SHELL := /bin/bash
+
+# Keep build/ where it is: a link stays a link (its target is made if missing), and a
+# fresh clone gets a plain folder
+BUILD_DIR := $(shell if [ -L build ]; then mkdir -p "$$(readlink -f build)"; elif [ ! -e build ]; then mkdir build; fi; readlink -f build)
+
+# Sources
+PACKAGE := rtl/purlin_pkg.sv
+BANK_RTL = $(PACKAGE) $(sort $(wildcard rtl/l2_*.sv))
+TOP_RTL = $(BANK_RTL) $(sort $(wildcard rtl/purlin_l2*.sv))
+LEVELS := l2_bank purlin_l2
+
+# Run a build stage only when its inputs' content or its command line has changed: the
+# stamp holds the hash of both, and a failed run leaves no stamp
+# $(1) stamp, $(2) input files, $(3) command
+define stage
+	$(shell mkdir -p $(dir $(1)))$(file >$(1).command,$(3))
+	@hash=$$(cat $(2) $(1).command | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, kept"; \
+	else \
+	  rm -f $(1); \
+	  echo "$(1): running"; \
+	  ( $(3) ) && echo $$hash > $(1); \
+	fi; \
+	test -f $(1)
+endef
+
+# Synthesis
+BANK_SYNTH_DIR ?= build/synth/l2_bank
+BANK_PARAMETERS ?=
+BANK_NETLIST = $(BANK_SYNTH_DIR)/l2_bank.v
+TOP_SYNTH_DIR ?= build/synth/purlin_l2
+TOP_NETLIST = $(TOP_SYNTH_DIR)/purlin_l2.v
+
+BANK_SYNTH_INPUTS = $(BANK_RTL) constraints/l2_bank.sdc constraints/l2_bank_func.sdc tools/synth/l2_bank.tcl tools/tools.mk
+BANK_SYNTH_CMD = SYNTH_SOURCES="$(BANK_RTL)" $(SYNTH_RUN) tools/synth/l2_bank.tcl $(BANK_SYNTH_DIR) \
+  constraints/l2_bank_func.sdc $(BANK_PARAMETERS) > $(BANK_SYNTH_DIR)/synth.log 2>&1 \
+  && tail -n 12 $(BANK_SYNTH_DIR)/synth.log \
+  || { tail -n 30 $(BANK_SYNTH_DIR)/synth.log; false; }
+
+TOP_SYNTH_INPUTS = $(TOP_RTL) constraints/purlin_l2.sdc constraints/purlin_l2_func.sdc tools/synth/purlin_l2.tcl tools/tools.mk
+TOP_SYNTH_CMD = SYNTH_SOURCES="$(TOP_RTL)" $(SYNTH_RUN) tools/synth/purlin_l2.tcl $(TOP_SYNTH_DIR) \
+  constraints/purlin_l2_func.sdc > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
+  && tail -n 12 $(TOP_SYNTH_DIR)/synth.log \
+  || { tail -n 30 $(TOP_SYNTH_DIR)/synth.log; false; }
+
+.PHONY: synth synth-bank synth-top
+synth: synth-bank synth-top
+
+synth-bank:
+	$(call stage,$(BANK_SYNTH_DIR)/done,$(BANK_SYNTH_INPUTS),$(BANK_SYNTH_CMD))
+	@scripts/vt_share $(BANK_NETLIST)
+
+synth-top:
+	$(call stage,$(TOP_SYNTH_DIR)/done,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_CMD))
+	@scripts/vt_share $(TOP_NETLIST)
+
+# Lint of both levels
+LINT_DIR := build/lint
+LINT_TRUSTED = $(call lint_trusted,$(LINT_DIR)/clock_gates.sv $(wildcard model/sram/*.sv))
+
+$(LINT_DIR)/clock_gates.sv: $(LINT_CELL_MODELS)
+	mkdir -p $(LINT_DIR)
+	awk '/^module ICG/ { keep = 1; print; next } keep && /^[ \t]*(input|output)/ { print; next } \
+	  keep { print "endmodule"; keep = 0 }' $< > $@
+
+.PHONY: lint
+lint: $(LINT_DIR)/clock_gates.sv
+	$(LINT_RUN) $(LINT_TRUSTED) --top l2_bank $(BANK_RTL)
+	$(LINT_RUN) $(LINT_TRUSTED) --top purlin_l2 $(TOP_RTL)
+
+# Unit tests of the leaf modules, and the protocol models (outside CI)
+ifneq ($(wildcard tests/unit/unit.mk),)
+include tests/unit/unit.mk
+else
+.PHONY: unit
+unit:
+	@echo "unit: tests/unit/unit.mk is missing"; false
+endif
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: model/model.mk is missing"; false
+endif
+
+# Testbench on the RTL through the sign-off command, each level into its own folder
+BENCH_CHECKS ?= design,bench
+CI_BENCH_CHECKS ?= lock,design,bench
+SIGNOFF_OUT := build/signoff
+
+.PHONY: bench ci-bench
+bench:
+	status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$$level.bench || status=1; \
+	done; exit $$status
+
+ci-bench:
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
+
+# Constraints and taps before routing: the bank on its placed DEF once the flow has made
+# one, else on its synthesized netlist; the top on its synthesized netlist
+BANK_PLACED_DEF := build/physical/l2_bank/4_place.def
+BANK_PLACED_NETLIST := build/physical/l2_bank/4_place.v
+BANK_EARLY_INPUT ?= $(if $(wildcard $(BANK_PLACED_DEF)),$(BANK_PLACED_DEF),$(BANK_NETLIST))
+
+.PHONY: early early-bank early-top
+early: early-bank early-top
+
+early-bank:
+	@test -f $(BANK_EARLY_INPUT) || { echo "early-bank: $(BANK_EARLY_INPUT) is missing (make synth-bank)"; false; }
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --early $(BANK_EARLY_INPUT)
+
+early-top:
+	@test -f $(TOP_NETLIST) || { echo "early-top: $(TOP_NETLIST) is missing (make synth-top)"; false; }
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --early $(TOP_NETLIST)
+
+# Equivalence of the bank's netlist (synthesized, or EQ_NETLIST) with its RTL. The checker
+# refuses paths through a link and inputs in its own folder, so it runs in the build
+# folder's real path with its inputs one folder below.
+EQ_NETLIST ?= $(BANK_NETLIST)
+EQ_DIR = $(BUILD_DIR)/eqcheck/l2_bank
+EQ_INPUTS = $(BANK_RTL) $(EQ_NETLIST) tools/eqcheck/l2_bank.yaml tools/eqcheck/drop_outputs.tcl tools/tools.mk
+EQ_CMD = rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in \
+  && $(EQ_REF_RUN) --top l2_bank -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings $(BANK_RTL) \
+     > $(EQ_DIR)/reference.log 2>&1 \
+  && tclsh tools/eqcheck/drop_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out \
+  && cp -r $(BANK_SYNTH_DIR)/stages $(EQ_DIR)/in/stages \
+  && sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS) $(SRAM_LIBS)))|' \
+     -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/l2_bank.yaml > $(EQ_DIR)/job.yaml \
+  && cd $(EQ_DIR) && $(EQ_RUN) job.yaml > check.log 2>&1; \
+  status=$$?; tail -n 15 $(EQ_DIR)/check.log; exit $$status
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: eqcheck
+eqcheck: synth-bank
+	$(call stage,$(EQ_DIR)/done,$(EQ_INPUTS),$(EQ_CMD))
+
+# Layout targets of the physical flow
+-include flow/flow.mk
+
+# Continuous integration: stops at the first failure
+.PHONY: ci
+ci:
+	@if [ -f tests/unit/unit.mk ]; then $(MAKE) --no-print-directory unit; fi
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory synth-bank
+	$(MAKE) --no-print-directory -f flow/flow.mk bank-gpl-check
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BANK_PLACED_NETLIST)
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
+	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
+
+# Every level rebuilt and signed off, the bank first
+.PHONY: signoff
+signoff: synth
+	$(MAKE) --no-print-directory -f flow/flow.mk layout
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS)
+
+# Print a variable, as in make print-SYNTH_LIBS
+print-%:
+	@echo '$($*)'
