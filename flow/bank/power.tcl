@@ -1,0 +1,38 @@
+# Bank power grid
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 1_floorplan
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: M1 and M2 rails, M5 straps, M6 straps as the bank's supply pins
+# Each pair of M6 straps is centred in a gap between two reserved bands, so the straps
+# are the bank's only M6 shapes outside the signal tracks and never enter a band.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+set m6_offset [expr {$band_pitch - $m6_strap_width / 2.0 - $m6_strap_spacing / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $band_pitch -offset $m6_offset -number_of_straps [expr {$band_count - 1}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Join the macros' M4 rails to the M5 straps over them
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -default
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Fail on a supply pin that the grid leaves open
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_power

@@ -1,0 +1,86 @@
+# Bank flow settings
+
+# Design
+set design l2_bank
+set clock_port clk
+
+# Floorplan
+# The height is seven M6 band pitches; the width is a multiple of 1.728 um so that every copy,
+# mirrored or not, lands on the top's rows and M3 to M7 tracks.
+set band_pitch 25.92
+set band_height 8.64
+set band_count 7
+set bank_height [expr {$band_count * $band_pitch}]
+set width_step 1.728
+set width_steps 116
+set bank_width [expr {$width_steps * $width_step}]
+set core_top_margin 1.08
+set target_utilization 54.0
+set utilization_tolerance 1.5
+set site asap7sc7p5t
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Macro masters by role
+set tag_master fakeram7_64x256
+set data_master fakeram_256x128
+set check_master fakeram7_256x32
+
+# Macro arrangement (um)
+# The west channel runs between data pair 0 and check macro 0, the centre channel between the tag macros.
+set west_channel 13.28
+set tag_channel 17.92
+set macro_stack_gap 2.16
+set tag_top_margin 4.32
+
+# Keep-outs (um)
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set hold_strip_width 3.24
+set hold_buffers_per_input 2
+set hold_buffer_master BUFx2_ASAP7_75t_R
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_slot_pitch 0.432
+set pin_length 0.48
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set reserved_layer M6
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 1.536
+set m6_strap_spacing 1.536
+
+# Scan
+set scan_chains 4
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_band 5.4
+set sync_pattern {*sync*}
+set scan_enable_fanout 24
+
+# Timing
+set ocv_derate 0.05
+set setup_uncertainty 27
+set hold_uncertainty 8
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
+
+# Placement
+set place_density 0.62
+set place_pad_left 1
+set place_pad_right 1
+set max_fanout 24
