@@ -1,14 +1,21 @@
 # Physical flow of the bank partition
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
--include $(FLOW_ROOT)/tools/tools.mk
+ifndef ROUTER_RUN
+include $(FLOW_ROOT)/tools/tools.mk
+endif
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BANK_NETLIST ?= $(FLOW_ROOT)/build/synth/l2_bank/l2_bank.v
-BANK_SDC ?= $(FLOW_ROOT)/constraints/l2_bank.sdc
+BANK_SDC ?= $(FLOW_ROOT)/constraints/l2_bank_func.sdc
+BANK_VIEW_SDC ?= $(FLOW_ROOT)/constraints/l2_bank_views.sdc
+BANK_SDC_BODY ?= $(FLOW_ROOT)/constraints/l2_bank.sdc
 BANK_OUT ?= $(FLOW_ROOT)/build/physical/l2_bank
 BANK_FLOW := $(FLOW_ROOT)/flow/bank
-THREADS := 6
+BANK_THREADS := 6
+
+# Run the router on the bank's own thread count
+$(BANK_OUT)/%: THREADS := $(BANK_THREADS)
 
 BANK_STAMPS := $(BANK_OUT)/stamps
 BANK_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail
@@ -22,52 +29,55 @@ $(call stamp,$(1)): $(1) FORCE
 endef
 FORCE:
 
-BANK_COMMON := $(BANK_FLOW)/common.tcl $(BANK_FLOW)/settings.tcl
-BANK_INPUTS := $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/pins.tcl \
+BANK_COMMON := $(BANK_FLOW)/common.tcl $(BANK_FLOW)/settings.tcl $(BANK_SDC_BODY)
+BANK_INPUTS := $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC) $(BANK_VIEW_SDC) $(BANK_FLOW)/pins.tcl \
   $(foreach script,floorplan power scan_swap place scan_stitch detail_place abstract,$(BANK_FLOW)/$(script).tcl) \
   $(foreach stage,$(BANK_STAGES),$(BANK_OUT)/$(stage).odb)
 $(foreach file,$(BANK_INPUTS),$(eval $(call content_rule,$(file))))
 
-# Run one stage script in the router
+# Run one stage script in the router: $(1) script, $(2) log name, $(3) constraints, $(4) corner
 define run_stage
-	@test -n "$(ROUTER_RUN)" || { echo "ROUTER_RUN is not set: tools/tools.mk names the router"; exit 1; }
 	@mkdir -p $(BANK_OUT)/logs
-	@echo "bank stage $(1)"
+	@echo "bank stage $(2)"
 	@cd $(FLOW_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) RESULT_DIR=$(BANK_OUT) NETLIST=$(BANK_NETLIST) \
-	  SDC_FILE=$(BANK_SDC) THREADS=$(THREADS) $(ROUTER_RUN) $(BANK_FLOW)/$(1).tcl > $(BANK_OUT)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(BANK_OUT)/logs/$(1).log; echo "bank stage $(1) failed, log in $(BANK_OUT)/logs/$(1).log"; exit 1; }
+	  SDC_FILE=$(or $(3),$(BANK_SDC)) CORNER=$(or $(4),SS) THREADS=$(THREADS) \
+	  $(ROUTER_RUN) $(BANK_FLOW)/$(1).tcl > $(BANK_OUT)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(BANK_OUT)/logs/$(2).log; echo "bank stage $(2) failed, log in $(BANK_OUT)/logs/$(2).log"; exit 1; }
 endef
 
 $(BANK_OUT)/1_floorplan.odb: $(call stamp,$(BANK_FLOW)/floorplan.tcl) $(call stamp,$(BANK_FLOW)/pins.tcl) \
     $(foreach file,$(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,floorplan)
+	$(call run_stage,floorplan,floorplan)
 
 $(BANK_OUT)/2_power.odb: $(call stamp,$(BANK_FLOW)/power.tcl) $(call stamp,$(BANK_OUT)/1_floorplan.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,power)
+	$(call run_stage,power,power)
 
 $(BANK_OUT)/3_scan.odb: $(call stamp,$(BANK_FLOW)/scan_swap.tcl) $(call stamp,$(BANK_OUT)/2_power.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,scan_swap)
+	$(call run_stage,scan_swap,scan_swap)
 
 $(BANK_OUT)/4_place.odb: $(call stamp,$(BANK_FLOW)/place.tcl) $(call stamp,$(BANK_OUT)/3_scan.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,place)
+	$(call run_stage,place,place)
 
 $(BANK_OUT)/5_stitch.odb: $(call stamp,$(BANK_FLOW)/scan_stitch.tcl) $(call stamp,$(BANK_OUT)/4_place.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,scan_stitch)
+	$(call run_stage,scan_stitch,scan_stitch)
 
 $(BANK_OUT)/6_detail.odb: $(call stamp,$(BANK_FLOW)/detail_place.tcl) $(call stamp,$(BANK_OUT)/5_stitch.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,detail_place)
+	$(call run_stage,detail_place,detail_place)
 
+# Write each corner's view in a session of its own, so that no view takes another corner's delays
 $(BANK_OUT)/abstract/l2_bank.lef: $(call stamp,$(BANK_FLOW)/abstract.tcl) $(call stamp,$(BANK_OUT)/6_detail.odb) \
-    $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
-	$(call run_stage,abstract)
+    $(foreach file,$(BANK_COMMON) $(BANK_VIEW_SDC),$(call stamp,$(file)))
+	$(call run_stage,abstract,abstract_ss,$(BANK_VIEW_SDC),SS)
+	$(call run_stage,abstract,abstract_tt,$(BANK_VIEW_SDC),TT)
+	$(call run_stage,abstract,abstract_ff,$(BANK_VIEW_SDC),FF)
 
-# Stages by name
-.PHONY: bank-floorplan bank-power bank-scan bank-place bank-stitch bank-detail place-bank
+# Stages by name; bank-gpl-check is the flow through global placement, with its checks
+.PHONY: bank-floorplan bank-power bank-scan bank-place bank-stitch bank-detail place-bank bank-gpl-check layout
 bank-floorplan: $(BANK_OUT)/1_floorplan.odb
 bank-power: $(BANK_OUT)/2_power.odb
 bank-scan: $(BANK_OUT)/3_scan.odb
@@ -75,8 +85,10 @@ bank-place: $(BANK_OUT)/4_place.odb
 bank-stitch: $(BANK_OUT)/5_stitch.odb
 bank-detail: $(BANK_OUT)/6_detail.odb
 place-bank: bank-detail
+bank-gpl-check: bank-place
+layout: place-bank bank-abstract
 
-# Views for the top's floorplan: the abstract and the placed timing at the slow corner
+# Views for the top's floorplan: the abstract and the placed timing at each corner
 .PHONY: bank-abstract
 bank-abstract: $(BANK_OUT)/abstract/l2_bank.lef
 

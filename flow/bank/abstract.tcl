@@ -1,4 +1,4 @@
-# Bank abstract and placed timing view
+# Bank abstract and placed timing view of one corner
 
 source [file join [file dirname [info script]] common.tcl]
 read_libraries
@@ -9,22 +9,11 @@ file mkdir $view_dir
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Time without the driving cells of the synthesis constraints
-# A driving cell on the clock port would be counted into every arc of the view.
-set source [open $sdc_file]
-set view_sdc $view_dir/l2_bank_view.sdc
-set sink [open $view_sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
-    puts $sink $line
-  }
-}
-close $source
-close $sink
-set sdc_file $view_sdc
+# Time from the view constraints, which leave the ports undriven
 read_constraints
 estimate_parasitics -placement
-write_timing_model -library_name l2_bank_ss -cell_name $design $view_dir/l2_bank_ss.lib
+set view_name l2_bank_[string tolower $corner]
+write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
 
 # Obstruct the bank's layers for the top, but for the reserved M6 bands and the pin row
 # The band obstructions keep the bank's own router out; the abstract must show the opposite.
@@ -45,4 +34,4 @@ for {set band 0} {$band <= $band_count} {incr band} {
   set bottom [expr {$top + $band_height}]
 }
 write_abstract_lef $view_dir/l2_bank.lef
-puts "wrote $view_dir/l2_bank.lef and $view_dir/l2_bank_ss.lib"
+puts "wrote $view_dir/l2_bank.lef and $view_dir/$view_name.lib"

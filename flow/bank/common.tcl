@@ -11,9 +11,11 @@ file mkdir $result_dir
 
 set_thread_count $::env(THREADS)
 
-# Read the technology and cells
+# Read the technology and the cells of one corner
+# The SRAM macros have typical views only, which the constraints derate.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 proc read_libraries {} {
-  global platform_dir tag_master data_master check_master
+  global platform_dir tag_master data_master check_master corner
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -23,20 +25,20 @@ proc read_libraries {} {
   }
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] {
         read_liberty $lib
       }
     }
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach master [list $tag_master $data_master $check_master] {
     read_liberty $platform_dir/lib/NLDM/$master.lib
   }
 }
 
-# Constrain the design at the slow corner
+# Read the constraints, failing on any line that does not apply
 proc read_constraints {} {
-  global sdc_file platform_dir ocv_derate dont_use
+  global sdc_file platform_dir dont_use
   sta::redirect_string_begin
   set failed [catch {read_sdc $sdc_file} message]
   set text [sta::redirect_string_end]
@@ -44,8 +46,6 @@ proc read_constraints {} {
   if {$failed || [regexp {WARNING|ERROR} $text]} {
     error "constraints of $sdc_file do not all apply: $message"
   }
-  set_timing_derate -early [expr {1.0 - $ocv_derate}]
-  set_timing_derate -late [expr {1.0 + $ocv_derate}]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
 }

@@ -14,16 +14,10 @@ foreach master [list $tag_master $data_master $check_master] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Show cells, macros, blockages and the M6 straps and bands
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Pin Markers" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+# Show cells, macros, the M6 supply straps and the reserved M6 bands
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.25 {*}$hidden $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"

@@ -74,9 +74,6 @@ set sync_pattern {*sync*}
 set scan_enable_fanout 24
 
 # Timing
-set ocv_derate 0.05
-set setup_uncertainty 27
-set hold_uncertainty 8
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 
 # Placement
