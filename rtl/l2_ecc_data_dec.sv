@@ -23,7 +23,6 @@ module l2_ecc_data_dec (
   logic [7:0] syndrome;
   logic [63:0] data_hit;
   logic [7:0] check_hit;
-  logic matched;
 
   // Compute the syndrome
   for (genvar row = 0; row < 8; row++) begin : g_syndrome
@@ -47,8 +46,7 @@ module l2_ecc_data_dec (
   assign corrected = data ^ data_hit;
 
   // Classify the error
-  assign matched = |{data_hit, check_hit};
-  assign single_error = matched;
-  assign double_error = |syndrome & ~matched;
+  assign single_error = |{data_hit, check_hit};
+  assign double_error = |syndrome & ~single_error;
 
 endmodule

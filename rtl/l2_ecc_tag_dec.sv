@@ -22,7 +22,6 @@ module l2_ecc_tag_dec (
   logic [6:0] syndrome;
   logic [38:0] data_hit;
   logic [6:0] check_hit;
-  logic matched;
 
   // Compute the syndrome
   for (genvar row = 0; row < 7; row++) begin : g_syndrome
@@ -46,8 +45,7 @@ module l2_ecc_tag_dec (
   assign corrected = data ^ data_hit;
 
   // Classify the error
-  assign matched = |{data_hit, check_hit};
-  assign single_error = matched;
-  assign double_error = |syndrome & ~matched;
+  assign single_error = |{data_hit, check_hit};
+  assign double_error = |syndrome & ~single_error;
 
 endmodule
