@@ -1,0 +1,110 @@
+// Half station of the return path
+
+module purlin_l2_half
+  import purlin_pkg::*;
+#(
+  parameter int BEAT_WIDTH = 270
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+
+  // Beats from the four banks of this half
+  input logic [3:0] rsp_valid,
+  input logic [3:0][BEAT_WIDTH-1:0] rsp_beat,
+  output logic [3:0] rsp_credit,
+
+  // Arbitration register toward the core port
+  output logic beat_valid,
+  output logic [BEAT_WIDTH-1:0] beat,
+  input logic take
+);
+
+  // Beat layout: {op, id, err, last, tag, data}
+  localparam int LAST_BIT = 258;
+  localparam int OP_LSB = 268;
+
+  logic [3:0] queue_valid;
+  logic [3:0][BEAT_WIDTH-1:0] queue_head;
+  logic [3:0] pop;
+
+  logic [1:0] pointer;
+  logic locked;
+  logic [1:0] lock_bank;
+  logic [3:0] choice;
+  logic [1:0] choice_bank;
+  logic load;
+  logic [BEAT_WIDTH-1:0] chosen;
+  logic chosen_opens_read;
+
+  // Queue each bank's beats without a mux at the write side
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    purlin_l2_fifo #(
+      .WIDTH(BEAT_WIDTH),
+      .DEPTH(RSP_CREDITS),
+      .GATED(1'b1)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(rsp_valid[b]),
+      .push_data(rsp_beat[b]),
+      .pop(pop[b]),
+      .head_valid(queue_valid[b]),
+      .head_data(queue_head[b])
+    );
+  end
+
+  // Pick round robin, but stay on a bank between the two beats of a read
+  always_comb begin
+    choice = 4'b0000;
+    choice_bank = 2'd0;
+    if (locked) begin
+      choice[lock_bank] = queue_valid[lock_bank];
+      choice_bank = lock_bank;
+    end else begin
+      for (int i = 3; i >= 0; i--) begin
+        if (queue_valid[2'(pointer + 2'(i))]) begin
+          choice = 4'b0000;
+          choice[2'(pointer + 2'(i))] = 1'b1;
+          choice_bank = 2'(pointer + 2'(i));
+        end
+      end
+    end
+  end
+
+  assign load = (!beat_valid | take) & (|choice);
+  assign pop = load ? choice : 4'b0000;
+  assign chosen = queue_head[choice_bank];
+  assign chosen_opens_read = (chosen[OP_LSB +: 2] == OP_READ) & !chosen[LAST_BIT];
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      beat <= chosen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      pointer <= 2'd0;
+      locked <= 1'b0;
+      lock_bank <= 2'd0;
+    end else begin
+      if (load) begin
+        beat_valid <= 1'b1;
+        pointer <= choice_bank + 2'd1;
+        locked <= chosen_opens_read;
+        lock_bank <= choice_bank;
+      end else if (take) begin
+        beat_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Return one credit for each freed entry in the cycle it is freed. The pop
+  // comes from registers only and the bank registers the pulse, so the
+  // credit loop is three edges long and three entries carry one beat per cycle.
+  assign rsp_credit = pop;
+
+endmodule

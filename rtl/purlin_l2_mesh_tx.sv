@@ -1,0 +1,228 @@
+// Mesh transmit side
+
+module purlin_l2_mesh_tx
+  import purlin_pkg::*;
+#(
+  parameter int FLIT_WIDTH = 317
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic link_up,
+
+  // Bank requests, grants and flits
+  input logic [7:0][3:0] tx_req,
+  output logic [7:0][3:0] tx_gnt,
+  input logic [7:0] tx_valid,
+  input logic [7:0][FLIT_WIDTH-1:0] tx_flit,
+  input logic [7:0] inv_pending,
+
+  // Configuration responses
+  input logic cfg_request,
+  input logic [FLIT_WIDTH-1:0] cfg_flit,
+  output logic cfg_grant,
+  output logic cfg_sent,
+
+  // Mesh port
+  output logic mesh_tx_valid,
+  output logic [FLIT_WIDTH-1:0] mesh_tx_flit,
+  input logic [4:0] mesh_tx_credit
+);
+
+  // Flit layout: {class, op, txn, addr, data, tag, poison, last}
+  localparam int CLASS_LSB = 314;
+  localparam int REQ = int'(TX_REQ);
+  localparam int ACK = int'(TX_ACK);
+  localparam int WB = int'(TX_WB);
+  localparam int SRSP = int'(TX_SRSP);
+  localparam int CFG = int'(TX_CFG);
+
+  logic [7:0][3:0] request_seen;
+  logic [1:0] hold [8];
+  logic skip;
+  logic [4:0] credit_pulse;
+  logic [5:0] available [5];
+  logic [4:0] credit_ok;
+  logic [4:0] two_flit;
+  logic [4:0] spend;
+  logic refund;
+  logic second_flit;
+
+  logic [3:0][7:0] eligible;
+  logic [3:0][2:0] pointer;
+  logic [3:0] class_any;
+  logic [3:0][2:0] class_bank;
+  logic grant_open;
+  logic cfg_pick;
+  logic [3:0] class_pick;
+  logic [7:0][3:0] grant;
+
+  logic [7:0] select_next;
+  logic [7:0] select;
+  logic cfg_grant_delayed;
+  logic [FLIT_WIDTH-1:0] bank_flit;
+
+  // Capture requests and credit pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_seen <= '0;
+    end else begin
+      request_seen <= tx_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    credit_pulse <= mesh_tx_credit;
+  end
+
+  // Count mesh credits; they start at zero each time the link comes up
+  assign two_flit = 5'b01100;
+
+  for (genvar c = 0; c < 5; c++) begin : g_credit
+    assign credit_ok[c] = two_flit[c] ? (available[c] >= 6'd2) : (available[c] != 6'd0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !link_up) begin
+        available[c] <= 6'd0;
+      end else begin
+        available[c] <= available[c] + 6'(credit_pulse[c]) - (two_flit[c] ? {4'd0, spend[c], 1'b0} : 6'(spend[c])) + 6'((c == SRSP) & refund);
+      end
+    end
+  end
+
+  // Give back the second credit of a one-flit snoop response
+  assign refund = mesh_tx_valid & (mesh_tx_flit[CLASS_LSB +: 3] == TX_SRSP) & mesh_tx_flit[0] & !second_flit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_flit <= 1'b0;
+    end else if (mesh_tx_valid) begin
+      second_flit <= !mesh_tx_flit[0];
+    end
+  end
+
+  // Find the eligible banks of each class
+  for (genvar c = 0; c < 4; c++) begin : g_class
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign eligible[c][b] = request_seen[b][c] & (hold[b] == 2'd0) & credit_ok[c] & (!two_flit[c] | !inv_pending[b]);
+    end
+
+    always_comb begin
+      class_any[c] = 1'b0;
+      class_bank[c] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (eligible[c][3'(pointer[c] + 3'(i))]) begin
+          class_any[c] = 1'b1;
+          class_bank[c] = 3'(pointer[c] + 3'(i));
+        end
+      end
+    end
+  end
+
+  // Serve classes in order: configuration, CompAck, snoop response, write-back, read
+  assign grant_open = link_up & !skip;
+  assign cfg_pick = grant_open & cfg_request & credit_ok[CFG];
+
+  always_comb begin
+    class_pick = 4'b0000;
+    if (grant_open && !cfg_pick) begin
+      if (class_any[ACK]) begin
+        class_pick[ACK] = 1'b1;
+      end else if (class_any[SRSP]) begin
+        class_pick[SRSP] = 1'b1;
+      end else if (class_any[WB]) begin
+        class_pick[WB] = 1'b1;
+      end else if (class_any[REQ]) begin
+        class_pick[REQ] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_grant
+    for (genvar c = 0; c < 4; c++) begin : g_class
+      assign grant[b][c] = class_pick[c] & (class_bank[c] == 3'(b));
+    end
+  end
+
+  assign spend = {cfg_pick, class_pick};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_gnt <= '0;
+      cfg_grant <= 1'b0;
+      skip <= 1'b0;
+    end else begin
+      tx_gnt <= grant;
+      cfg_grant <= cfg_pick;
+      skip <= class_pick[WB] | class_pick[SRSP];
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pointer[c] <= 3'd0;
+      end else if (class_pick[c]) begin
+        pointer[c] <= class_bank[c] + 3'd1;
+      end
+    end
+  end
+
+  // Keep a bank off the grant for three edges, until its request is current again
+  for (genvar b = 0; b < 8; b++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold[b] <= 2'd0;
+      end else if (|grant[b]) begin
+        hold[b] <= 2'd3;
+      end else if (hold[b] != 2'd0) begin
+        hold[b] <= hold[b] - 2'd1;
+      end
+    end
+  end
+
+  // Steer the granted bank's flits, which arrive three edges after the grant
+  for (genvar b = 0; b < 8; b++) begin : g_select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        select_next[b] <= 1'b0;
+      end else begin
+        select_next[b] <= |tx_gnt[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select <= 8'd0;
+      cfg_grant_delayed <= 1'b0;
+      cfg_sent <= 1'b0;
+    end else begin
+      if (|select_next) begin
+        select <= select_next;
+      end
+      cfg_grant_delayed <= cfg_grant;
+      cfg_sent <= cfg_grant_delayed;
+    end
+  end
+
+  always_comb begin
+    bank_flit = '0;
+    for (int b = 0; b < 8; b++) begin
+      bank_flit = bank_flit | (tx_flit[b] & {FLIT_WIDTH{select[b]}});
+    end
+  end
+
+  // Flit register at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mesh_tx_valid <= 1'b0;
+    end else begin
+      mesh_tx_valid <= link_up & (cfg_sent | (|(select & tx_valid)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mesh_tx_flit <= cfg_sent ? cfg_flit : bank_flit;
+  end
+
+endmodule
