@@ -77,14 +77,15 @@ proc macros_of {master} {
   return $found
 }
 
-# Order instances by the last number in their names
+# Order instances by the numbers in their names, outer loops first
+# A name such as g_pair[1].g_half[0].u_data_ram.u_macro sorts as data macro 2.
 proc by_index {insts} {
   set keyed {}
   foreach inst $insts {
-    set numbers [regexp -all -inline {[0-9]+} [$inst getName]]
-    lappend keyed [list [lindex $numbers end] $inst]
+    set key [join [lmap number [regexp -all -inline {[0-9]+} [$inst getName]] {format %06d $number}] .]
+    lappend keyed [list $key $inst]
   }
-  return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  return [lmap pair [lsort -index 0 $keyed] {lindex $pair 1}]
 }
 
 # Snap a coordinate in microns to a grid

@@ -45,10 +45,11 @@ foreach inst [$block getInsts] {
 puts "swapped $swapped flops for scan flops"
 
 # Fail on a flop left without a scan twin
+# Synchronizer stages stay plain and off the chains.
 set plain {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name] && ![string match [lindex $sync_pattern 0] [$inst getName]]} {
     lappend plain "[$inst getName] ($master_name)"
   }
 }
