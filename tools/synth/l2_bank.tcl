@@ -15,6 +15,7 @@ set_thread_count $env(SYNTH_THREADS)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+set_reset_inputs rst_n
 
 # Read the bank, with the sizing parameters of a trial if given
 set options {}

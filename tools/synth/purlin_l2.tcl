@@ -13,6 +13,7 @@ set_thread_count $env(SYNTH_THREADS)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+set_reset_inputs rst_n
 
 # Read the top with the bank partition as a black box; until the bank's timing views
 # exist, its outputs count from 0.4 of the period and its inputs are due at 0.6
