@@ -1,0 +1,1761 @@
+// Bank pipeline control
+
+module l2_bank_control #(
+  parameter int LINE_BUFFERS = purlin_pkg::LINE_BUFFERS,
+  parameter int QUEUE_INDEX_BITS = 2,
+  parameter int INV_DEPTH = 2
+) (
+  input logic clk,
+  input logic rst_n,
+  output logic ready,
+
+  // Request queue
+  input logic head_valid,
+  input logic [QUEUE_INDEX_BITS-1:0] head_index,
+  input logic [1:0] head_op,
+  input logic [7:0] head_id,
+  input logic [32:0] head_tag,
+  input logic [5:0] head_set,
+  input logic head_beat,
+  input logic [1:0] head_wtag,
+  input logic [1:0] head_word_full,
+  input logic [1:0] head_word_any,
+  input logic next_valid,
+  input logic [QUEUE_INDEX_BITS-1:0] next_index,
+  input logic [1:0] next_op,
+  input logic [7:0] next_id,
+  input logic [32:0] next_tag,
+  input logic [5:0] next_set,
+  input logic next_beat,
+  input logic [1:0] next_wtag,
+  input logic [1:0] next_word_full,
+  output logic [1:0] queue_take,
+  output logic queue_rewind,
+  output logic [1:0] queue_release,
+  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index_a,
+  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index_b,
+
+  // Tag macros
+  output logic [1:0] tag_ce,
+  output logic [1:0] tag_we,
+  output logic [5:0] tag_addr,
+  output logic [255:0] tag_wdata0,
+  output logic [255:0] tag_wdata1,
+  // Row bits above 183 are written zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input logic [255:0] tag_rdata0,
+  input logic [255:0] tag_rdata1,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Data macros and data path
+  output logic [3:0] data_ce,
+  output logic data_we,
+  output logic [7:0] data_addr,
+  output logic [1:0] capture_pair,
+  input logic [3:0] lane_single,
+  input logic [3:0] lane_double,
+  output logic [4:0] write_select,
+  output logic inject_data,
+  output logic [1:0] inject_lane,
+  output logic [71:0] inject_mask,
+  output logic merge_load,
+  output logic merge_from_buffer,
+  output logic merge_update,
+
+  // Line buffer storage
+  output logic victim_write,
+  output logic [1:0] victim_buffer,
+  output logic victim_beat,
+  output logic request_write,
+  output logic [1:0] request_buffer,
+  output logic [1:0] install_buffer,
+  output logic install_beat,
+  output logic [1:0] request_read_buffer,
+  output logic [1:0] send_buffer,
+  output logic send_beat,
+  output logic fill_write,
+  output logic [1:0] fill_buffer,
+  output logic fill_beat,
+
+  // Fill flits and write-back acknowledgements, from the input register
+  input logic fill_valid,
+  input logic [1:0] fill_op,
+  input logic [1:0] fill_slot,
+  input logic [1:0] fill_tag,
+  input logic fill_last,
+  output logic fill_credit,
+
+  // Snoops
+  input logic snp_valid,
+  input logic snp_op,
+  input logic [7:0] snp_txn,
+  input logic [32:0] snp_tag,
+  input logic [5:0] snp_set,
+  output logic snp_credit,
+  output logic snoop_write,
+  output logic snoop_write_beat,
+  output logic snoop_read_beat,
+
+  // Return queue
+  output logic [1:0] return_reserve,
+  input logic [2:0] return_free,
+  output logic item_valid,
+  output logic [1:0] item_op,
+  output logic [7:0] item_id,
+  output logic [1:0] item_tag,
+  output logic item_last,
+  output logic item_err,
+  output logic item_zero,
+
+  // Invalidations
+  output logic inv_valid,
+  output logic [38:0] inv_line,
+  input logic inv_credit,
+
+  // Messages toward the mesh
+  output logic [3:0] tx_req,
+  input logic [3:0] tx_gnt,
+  output logic tx_load,
+  output logic [2:0] tx_load_class,
+  output logic [3:0] tx_load_op,
+  output logic [7:0] tx_load_txn,
+  output logic [41:0] tx_load_addr,
+  output logic [1:0] tx_load_tag,
+  output logic tx_load_last,
+  output logic tx_load_from_buffer,
+  output logic tx_load_from_snoop,
+
+  // Pseudo-LRU state
+  output logic [5:0] plru_read_set,
+  input logic [6:0] plru_read_bits,
+  output logic plru_write,
+  output logic [5:0] plru_write_set,
+  output logic [6:0] plru_write_bits,
+
+  // Probe results
+  output logic probe_valid,
+  output logic [7:0] probe_resident,
+  output logic [7:0] probe_tagged,
+
+  // Error injection and events
+  input logic cfg_inj_arm,
+  input logic cfg_inj_kind,
+  input logic cfg_inj_double,
+  input logic [1:0] cfg_inj_lane,
+  input logic [6:0] cfg_inj_pos0,
+  input logic [6:0] cfg_inj_pos1,
+  output logic err_valid,
+  output logic [1:0] err_kind,
+  output logic [5:0] err_set,
+  output logic [2:0] err_way,
+  output logic err_inj_done
+);
+
+  // Operation sources
+  localparam logic [2:0] SOURCE_REQUEST = 3'd0;
+  localparam logic [2:0] SOURCE_PROBE = 3'd1;
+  localparam logic [2:0] SOURCE_REPLAY = 3'd2;
+  localparam logic [2:0] SOURCE_FILL = 3'd3;
+  localparam logic [2:0] SOURCE_SNOOP = 3'd4;
+
+  // Line buffer states
+  localparam logic [2:0] BUFFER_FREE = 3'd0;
+  localparam logic [2:0] BUFFER_VICTIM = 3'd1;
+  localparam logic [2:0] BUFFER_WRITE_BACK = 3'd2;
+  localparam logic [2:0] BUFFER_WRITE_BACK_LAST = 3'd3;
+  localparam logic [2:0] BUFFER_READ = 3'd4;
+  localparam logic [2:0] BUFFER_FILL = 3'd5;
+  localparam logic [2:0] BUFFER_INSTALL = 3'd6;
+  localparam logic [2:0] BUFFER_DONE = 3'd7;
+
+  // Snoop states
+  localparam logic [2:0] SNOOP_IDLE = 3'd0;
+  localparam logic [2:0] SNOOP_LOOKUP = 3'd1;
+  localparam logic [2:0] SNOOP_DATA = 3'd2;
+  localparam logic [2:0] SNOOP_RESPOND = 3'd3;
+  localparam logic [2:0] SNOOP_SEND = 3'd4;
+
+  // Data slot results
+  localparam logic [2:0] KIND_NONE = 3'd0;
+  localparam logic [2:0] KIND_BEAT = 3'd1;
+  localparam logic [2:0] KIND_ACK = 3'd2;
+  localparam logic [2:0] KIND_MERGE = 3'd3;
+  localparam logic [2:0] KIND_VICTIM = 3'd4;
+  localparam logic [2:0] KIND_SNOOP = 3'd5;
+
+  // Write data sources
+  localparam logic [4:0] SELECT_QUEUE_A = 5'b00001;
+  localparam logic [4:0] SELECT_QUEUE_B = 5'b00010;
+  localparam logic [4:0] SELECT_BUFFER_REQUEST = 5'b00100;
+  localparam logic [4:0] SELECT_BUFFER_LINE = 5'b01000;
+  localparam logic [4:0] SELECT_MERGE = 5'b10000;
+
+  typedef struct packed {
+    logic [2:0] source;
+    logic [1:0] buffer;
+    logic [QUEUE_INDEX_BITS-1:0] entry;
+    logic [QUEUE_INDEX_BITS-1:0] second_entry;
+    logic pair;
+    logic write;
+    logic partial;
+    logic zero;
+    logic [32:0] tag;
+    logic [5:0] set;
+    logic beat;
+    logic [7:0] id;
+    logic [1:0] wtag;
+    logic [1:0] word_full;
+    logic [1:0] word_any;
+    logic [7:0] second_id;
+    logic second_beat;
+    logic [1:0] second_wtag;
+    logic [2:0] step;
+    logic snoop_invalid;
+  } operation_t;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic [7:0] id;
+    logic last;
+    logic [1:0] ctag;
+    logic forced_error;
+    logic [1:0] buffer;
+    logic beat;
+    logic [5:0] set;
+    logic [2:0] way;
+  } descriptor_t;
+
+  typedef struct packed {
+    logic valid;
+    logic sram;
+    logic write;
+    logic [2:0] way;
+    logic [5:0] set;
+    logic beat;
+    logic [4:0] select;
+    logic [1:0] buffer;
+    logic [QUEUE_INDEX_BITS-1:0] entry;
+    descriptor_t descriptor;
+  } access_t;
+
+  localparam int BUFFER_BITS = LINE_BUFFERS > 1 ? $clog2(LINE_BUFFERS) : 1;
+
+  // Index the line buffer arrays with a buffer number; the upper bit is zero below four buffers
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [BUFFER_BITS-1:0] slot(input logic [1:0] buffer);
+    return buffer[BUFFER_BITS-1:0];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ---------------------------------------------------------------------------
+  // State
+
+  logic init_active;
+  logic [5:0] init_count;
+
+  logic [1:0] pending_write;
+  logic [5:0] pending_set;
+  logic [183:0] pending_row [2];
+
+  logic p_valid;
+  operation_t p_operation;
+  logic l_valid;
+  operation_t l_operation;
+  logic [183:0] l_row [2];
+  logic [7:0] l_tag_equal;
+  logic [7:0] l_single;
+  logic [7:0] l_double;
+  logic [6:0] l_plru;
+
+  logic [6:3] busy;
+  logic interlock_valid;
+  logic [5:0] interlock_set;
+  access_t second_access;
+  logic partial_valid;
+  logic [1:0] partial_count;
+  logic [2:0] partial_way;
+  logic [5:0] partial_set;
+  logic partial_beat;
+  descriptor_t slot_descriptor;
+  logic [1:0] slot_pair;
+  descriptor_t read_descriptor;
+
+  logic head_wait_buffer;
+
+  logic probe_active;
+  logic [2:0] probe_step;
+  logic [QUEUE_INDEX_BITS-1:0] probe_entry;
+  logic [32:0] probe_tag;
+  logic [2:0] probe_set_high;
+  logic [7:0] probe_found;
+  logic [7:0] probe_found_tagged;
+
+  logic [2:0] buffer_state [LINE_BUFFERS];
+  logic [32:0] buffer_tag [LINE_BUFFERS];
+  logic [5:0] buffer_set [LINE_BUFFERS];
+  logic [2:0] buffer_way [LINE_BUFFERS];
+  logic [3:0] buffer_ctag [LINE_BUFFERS];
+  logic buffer_unique [LINE_BUFFERS];
+  logic buffer_exclusive [LINE_BUFFERS];
+  logic buffer_ack [LINE_BUFFERS];
+  logic buffer_replay [LINE_BUFFERS];
+  logic buffer_wb_ready [LINE_BUFFERS];
+  logic buffer_write [LINE_BUFFERS];
+  logic buffer_partial [LINE_BUFFERS];
+  logic buffer_zero [LINE_BUFFERS];
+  logic [7:0] buffer_id [LINE_BUFFERS];
+  logic buffer_beat [LINE_BUFFERS];
+  logic [1:0] buffer_wtag [LINE_BUFFERS];
+  logic [1:0] buffer_word_full [LINE_BUFFERS];
+  logic [1:0] buffer_word_any [LINE_BUFFERS];
+  logic wb_valid [LINE_BUFFERS];
+  logic [32:0] wb_tag [LINE_BUFFERS];
+  logic [5:0] wb_set [LINE_BUFFERS];
+
+  logic [2:0] snoop_state;
+  logic snoop_invalid;
+  logic [7:0] snoop_txn;
+  logic [32:0] snoop_tag;
+  logic [5:0] snoop_set;
+  logic [3:0] snoop_response;
+  logic snoop_has_data;
+  logic [3:0] snoop_ctag;
+  logic snoop_ready;
+
+  logic [3:0] grant;
+  logic second_flit;
+  logic second_from_snoop;
+  logic [1:0] second_buffer;
+  logic [1:0] second_tag;
+
+  logic [38:0] inv_entry [INV_DEPTH];
+  localparam int INV_INDEX_BITS = $clog2(INV_DEPTH);
+  localparam int INV_COUNT_BITS = $clog2(INV_DEPTH + 1);
+  localparam logic [INV_COUNT_BITS-1:0] INV_FULL = INV_COUNT_BITS'(INV_DEPTH);
+
+  logic [INV_INDEX_BITS-1:0] inv_write_pointer;
+  logic [INV_INDEX_BITS-1:0] inv_read_pointer;
+  logic [INV_COUNT_BITS-1:0] inv_count;
+  logic [1:0] inv_credits;
+  logic inv_credit_returned;
+
+  logic inject_armed;
+  logic inject_kind;
+  logic inject_double;
+  logic [1:0] inject_lane_armed;
+  logic [6:0] inject_pos0;
+  logic [6:0] inject_pos1;
+
+  logic event_held;
+  logic [1:0] event_held_kind;
+  logic [5:0] event_held_set;
+  logic [2:0] event_held_way;
+
+  // ---------------------------------------------------------------------------
+  // Tag initialization after reset
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_count <= '0;
+      ready <= 1'b0;
+    end else if (init_active) begin
+      init_count <= init_count + 6'd1;
+      if (init_count == 6'd63) begin
+        init_active <= 1'b0;
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line buffer and write-back table views
+
+  logic [LINE_BUFFERS-1:0] buffer_active;
+  logic [LINE_BUFFERS-1:0] buffer_available;
+  logic free_buffer_valid;
+  logic [1:0] free_buffer;
+
+  always_comb begin
+    free_buffer_valid = 1'b0;
+    free_buffer = '0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      buffer_active[buffer] = buffer_state[buffer] != BUFFER_FREE;
+      buffer_available[buffer] = !buffer_active[buffer] && !wb_valid[buffer];
+    end
+    for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
+      if (buffer_available[buffer]) begin
+        free_buffer_valid = 1'b1;
+        free_buffer = 2'(buffer);
+      end
+    end
+  end
+
+  // Check a line against the buffers and the write-back table
+  function automatic logic line_busy(input logic [32:0] tag, input logic [5:0] set);
+    logic busy_line;
+    busy_line = 1'b0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (buffer_active[buffer] && buffer_tag[buffer] == tag && buffer_set[buffer] == set) begin
+        busy_line = 1'b1;
+      end
+      if (wb_valid[buffer] && wb_tag[buffer] == tag && wb_set[buffer] == set) begin
+        busy_line = 1'b1;
+      end
+    end
+    return busy_line;
+  endfunction
+
+  // Check a 4 KB page against the buffers
+  function automatic logic page_busy(input logic [32:0] tag, input logic [2:0] set_high);
+    logic busy_page;
+    busy_page = 1'b0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (buffer_active[buffer] && buffer_tag[buffer] == tag && buffer_set[buffer][5:3] == set_high) begin
+        busy_page = 1'b1;
+      end
+    end
+    return busy_page;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Arbiter
+
+  logic tag_port_free;
+  logic slots_free;
+  logic partial_slot_free;
+  logic d_kill;
+  logic pick_valid;
+  operation_t pick_operation;
+  logic pick_request;
+  logic pick_probe_start;
+  logic pick_uses_data;
+  logic head_partial;
+  logic head_zero;
+  logic head_pair;
+
+  // Hold a lookup one edge behind another of the same set, and hold every
+  // lookup of a set with a partial store between its read and its write
+  function automatic logic set_held(input logic [5:0] set);
+    return (p_valid && p_operation.set == set) || (interlock_valid && interlock_set == set);
+  endfunction
+
+  // Keep an operation of a line buffer or of the snoop from being picked again before it resolves
+  function automatic logic in_flight(input logic [2:0] source, input logic [1:0] buffer);
+    return (p_valid && p_operation.source == source && p_operation.buffer == buffer)
+           || (l_valid && l_operation.source == source && l_operation.buffer == buffer);
+  endfunction
+
+  assign tag_port_free = ready && pending_write == 2'b00;
+  assign slots_free = !busy[3] && !busy[4];
+  assign partial_slot_free = !busy[6] && !interlock_valid;
+
+  assign head_partial = head_op == purlin_pkg::OP_WRITE && head_word_full != 2'b11 && head_word_any != 2'b00;
+  assign head_zero = head_op == purlin_pkg::OP_WRITE && head_word_any == 2'b00;
+  assign head_pair = head_op == purlin_pkg::OP_WRITE && head_word_full == 2'b11 && next_valid && next_op == purlin_pkg::OP_WRITE
+                     && next_word_full == 2'b11 && next_tag == head_tag && next_set == head_set;
+
+  always_comb begin
+    logic found;
+    pick_valid = 1'b0;
+    pick_request = 1'b0;
+    pick_probe_start = 1'b0;
+    pick_uses_data = 1'b0;
+    pick_operation = '0;
+    found = 1'b0;
+
+    if (tag_port_free) begin
+      // Continue a probe
+      if (probe_active) begin
+        if (!set_held({probe_set_high, probe_step})) begin
+          pick_valid = 1'b1;
+          pick_operation.source = SOURCE_PROBE;
+          pick_operation.entry = probe_entry;
+          pick_operation.tag = probe_tag;
+          pick_operation.set = {probe_set_high, probe_step};
+          pick_operation.step = probe_step;
+        end
+        found = 1'b1;
+      end
+
+      // Install a complete fill
+      for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+        if (!found && slots_free && buffer_state[buffer] == BUFFER_INSTALL && !set_held(buffer_set[buffer])
+            && !in_flight(SOURCE_FILL, 2'(buffer))) begin
+          found = 1'b1;
+          pick_valid = 1'b1;
+          pick_uses_data = 1'b1;
+          pick_operation.source = SOURCE_FILL;
+          pick_operation.buffer = 2'(buffer);
+          pick_operation.tag = buffer_tag[buffer];
+          pick_operation.set = buffer_set[buffer];
+        end
+      end
+
+      // Look up a snoop
+      if (!found && slots_free && snoop_state == SNOOP_LOOKUP && !set_held(snoop_set) && !in_flight(SOURCE_SNOOP, 2'd0)) begin
+        found = 1'b1;
+        pick_valid = 1'b1;
+        pick_uses_data = 1'b1;
+        pick_operation.source = SOURCE_SNOOP;
+        pick_operation.tag = snoop_tag;
+        pick_operation.set = snoop_set;
+        pick_operation.snoop_invalid = snoop_invalid;
+      end
+
+      // Replay a request after its fill
+      for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+        if (!found && slots_free && return_free >= 3'd2 && inv_count != INV_FULL
+            && buffer_state[buffer] == BUFFER_DONE && buffer_replay[buffer]
+            && (!buffer_partial[buffer] || partial_slot_free) && !set_held(buffer_set[buffer])
+            && !in_flight(SOURCE_REPLAY, 2'(buffer))) begin
+          found = 1'b1;
+          pick_valid = 1'b1;
+          pick_uses_data = 1'b1;
+          pick_operation.source = SOURCE_REPLAY;
+          pick_operation.buffer = 2'(buffer);
+          pick_operation.tag = buffer_tag[buffer];
+          pick_operation.set = buffer_set[buffer];
+          pick_operation.write = buffer_write[buffer];
+          pick_operation.partial = buffer_partial[buffer];
+          pick_operation.zero = buffer_zero[buffer];
+          pick_operation.beat = buffer_beat[buffer];
+          pick_operation.id = buffer_id[buffer];
+          pick_operation.wtag = buffer_wtag[buffer];
+          pick_operation.word_full = buffer_word_full[buffer];
+          pick_operation.word_any = buffer_word_any[buffer];
+        end
+      end
+
+      // Take the head of the request queue
+      if (!found && head_valid && !head_wait_buffer) begin
+        if (head_op == purlin_pkg::OP_PROBE) begin
+          if (!page_busy(head_tag, head_set[5:3]) && !set_held({head_set[5:3], 3'd0})) begin
+            found = 1'b1;
+            pick_valid = 1'b1;
+            pick_probe_start = 1'b1;
+            pick_operation.source = SOURCE_PROBE;
+            pick_operation.entry = head_index;
+            pick_operation.tag = head_tag;
+            pick_operation.set = {head_set[5:3], 3'd0};
+            pick_operation.step = 3'd0;
+          end
+        end else if (slots_free && (!head_partial || partial_slot_free) && return_free >= 3'd2
+                     && inv_count != INV_FULL && !line_busy(head_tag, head_set) && !set_held(head_set)) begin
+          found = 1'b1;
+          pick_valid = 1'b1;
+          pick_request = 1'b1;
+          pick_uses_data = 1'b1;
+          pick_operation.source = SOURCE_REQUEST;
+          pick_operation.entry = head_index;
+          pick_operation.second_entry = next_index;
+          pick_operation.pair = head_pair;
+          pick_operation.write = head_op == purlin_pkg::OP_WRITE;
+          pick_operation.partial = head_partial;
+          pick_operation.zero = head_zero;
+          pick_operation.tag = head_tag;
+          pick_operation.set = head_set;
+          pick_operation.beat = head_beat;
+          pick_operation.id = head_id;
+          pick_operation.wtag = head_wtag;
+          pick_operation.word_full = head_word_full;
+          pick_operation.word_any = head_word_any;
+          pick_operation.second_id = next_id;
+          pick_operation.second_beat = next_beat;
+          pick_operation.second_wtag = next_wtag;
+        end
+      end
+    end
+  end
+
+  assign queue_take = pick_probe_start ? 2'd1 : pick_request ? (pick_operation.pair ? 2'd2 : 2'd1) : 2'd0;
+
+  // ---------------------------------------------------------------------------
+  // Tag macro port: initialization, row writes, then lookups
+
+  always_comb begin
+    if (init_active) begin
+      tag_ce = 2'b11;
+      tag_we = 2'b11;
+      tag_addr = init_count;
+    end else if (pending_write != 2'b00) begin
+      tag_ce = pending_write;
+      tag_we = pending_write;
+      tag_addr = pending_set;
+    end else begin
+      tag_ce = {2{pick_valid}};
+      tag_we = 2'b00;
+      tag_addr = pick_operation.set;
+    end
+  end
+
+  // The initial row is all zero: every way invalid, and zero check bits are the code of zero
+  assign tag_wdata0 = init_active ? '0 : {72'd0, pending_row[0]};
+  assign tag_wdata1 = init_active ? '0 : {72'd0, pending_row[1]};
+
+  // ---------------------------------------------------------------------------
+  // Lookup stage: raw compares and syndromes only
+
+  logic [183:0] lookup_row [2];
+  logic [45:0] lookup_entry [8];
+  logic [7:0] lookup_tag_equal;
+  logic [7:0] lookup_single;
+  logic [7:0] lookup_double;
+
+  // Take the pending row for a set whose write has not landed
+  assign lookup_row[0] = (pending_write[0] && pending_set == p_operation.set) ? pending_row[0] : tag_rdata0[183:0];
+  assign lookup_row[1] = (pending_write[1] && pending_set == p_operation.set) ? pending_row[1] : tag_rdata1[183:0];
+
+  for (genvar way = 0; way < 8; way++) begin : g_lookup
+    logic [38:0] unused_corrected;
+
+    assign lookup_entry[way] = lookup_row[way / 4][46 * (way % 4) +: 46];
+    assign lookup_tag_equal[way] = lookup_entry[way][32:0] == p_operation.tag;
+
+    l2_ecc_tag_dec u_syndrome (
+      .data(lookup_entry[way][38:0]),
+      .check(lookup_entry[way][45:39]),
+      .corrected(unused_corrected),
+      .single_error(lookup_single[way]),
+      .double_error(lookup_double[way])
+    );
+  end
+
+  assign plru_read_set = p_operation.set;
+
+  always_ff @(posedge clk) begin
+    l_operation <= p_operation;
+    l_row <= lookup_row;
+    l_tag_equal <= lookup_tag_equal;
+    l_single <= lookup_single;
+    l_double <= lookup_double;
+    l_plru <= plru_read_bits;
+    p_operation <= pick_operation;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p_valid <= 1'b0;
+      l_valid <= 1'b0;
+    end else begin
+      p_valid <= pick_valid && !d_kill;
+      l_valid <= p_valid && !d_kill;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decision stage
+
+  logic [45:0] way_entry [8];
+  logic [1:0] way_state [8];
+  logic [3:0] way_ctag [8];
+  logic [7:0] way_valid;
+  logic [7:0] match;
+  logic hit;
+  logic [2:0] hit_way;
+  logic [1:0] hit_state;
+  logic [3:0] hit_ctag;
+  logic row_error;
+  logic any_double;
+  logic any_single;
+  logic [2:0] single_way;
+  logic [2:0] double_way;
+  logic [38:0] corrected_data;
+  logic [7:0] excluded;
+  logic [7:0] invalid_free;
+  logic any_invalid_free;
+  logic [2:0] invalid_way;
+  logic [2:0] plru_way;
+  logic plru_none;
+  logic [2:0] victim_way;
+  logic victim_valid;
+  logic victim_dirty;
+  logic [32:0] victim_tag;
+  logic [3:0] victim_ctag;
+  logic own_buffer_valid;
+  logic conflict;
+  logic write_back_conflict;
+  logic page_conflict;
+  logic [1:0] target_buffer;
+  logic target_available;
+
+  for (genvar way = 0; way < 8; way++) begin : g_way
+    assign way_entry[way] = l_row[way / 4][46 * (way % 4) +: 46];
+    assign way_state[way] = way_entry[way][34:33];
+    assign way_ctag[way] = way_entry[way][38:35];
+    assign way_valid[way] = way_state[way] != purlin_pkg::STATE_I;
+    assign match[way] = l_tag_equal[way] && way_valid[way];
+  end
+
+  always_comb begin
+    hit_way = '0;
+    single_way = '0;
+    double_way = '0;
+    invalid_way = '0;
+    for (int way = 7; way >= 0; way--) begin
+      if (match[way]) begin
+        hit_way = 3'(way);
+      end
+      if (l_single[way]) begin
+        single_way = 3'(way);
+      end
+      if (l_double[way]) begin
+        double_way = 3'(way);
+      end
+      if (invalid_free[way]) begin
+        invalid_way = 3'(way);
+      end
+    end
+  end
+
+  assign hit = |match;
+  assign hit_state = way_state[hit_way];
+  assign hit_ctag = way_ctag[hit_way];
+  assign any_single = |l_single;
+  assign any_double = |l_double;
+  assign row_error = any_single || any_double;
+
+  // Correct the lowest way with a single-bit error
+  // The corrector's flags repeat the lookup's and are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic corrector_single;
+  logic corrector_double;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  l2_ecc_tag_dec u_corrector (
+    .data(way_entry[single_way][38:0]),
+    .check(way_entry[single_way][45:39]),
+    .corrected(corrected_data),
+    .single_error(corrector_single),
+    .double_error(corrector_double)
+  );
+
+  // Keep ways that other line buffers hold out of the victim choice
+  always_comb begin
+    excluded = '0;
+    conflict = 1'b0;
+    write_back_conflict = 1'b0;
+    page_conflict = 1'b0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (buffer_active[buffer] && !(l_operation.source == SOURCE_REPLAY && l_operation.buffer == 2'(buffer))) begin
+        if (buffer_set[buffer] == l_operation.set) begin
+          excluded[buffer_way[buffer]] = 1'b1;
+        end
+        if (buffer_tag[buffer] == l_operation.tag && buffer_set[buffer] == l_operation.set) begin
+          conflict = 1'b1;
+        end
+      end
+      if (wb_valid[buffer] && wb_tag[buffer] == l_operation.tag && wb_set[buffer] == l_operation.set) begin
+        conflict = 1'b1;
+        write_back_conflict = 1'b1;
+      end
+      if (buffer_active[buffer] && buffer_tag[buffer] == l_operation.tag && buffer_set[buffer][5:3] == l_operation.set[5:3]) begin
+        page_conflict = 1'b1;
+      end
+    end
+  end
+
+  assign invalid_free = ~way_valid & ~excluded;
+  assign any_invalid_free = |invalid_free;
+
+  // At most three ways are excluded, so a victim always exists
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_plru_none;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_plru_none = plru_none;
+
+  l2_plru_victim u_victim (
+    .bits(l_plru),
+    .excluded(excluded),
+    .way(plru_way),
+    .none(plru_none)
+  );
+
+  assign victim_way = any_invalid_free ? invalid_way : plru_way;
+  assign victim_valid = way_valid[victim_way];
+  assign victim_dirty = way_state[victim_way] == purlin_pkg::STATE_M;
+  assign victim_tag = way_entry[victim_way][32:0];
+  assign victim_ctag = way_ctag[victim_way];
+
+  // A replay reuses its own buffer; a new miss takes a free one
+  assign own_buffer_valid = l_operation.source == SOURCE_REPLAY;
+  assign target_buffer = own_buffer_valid ? l_operation.buffer : free_buffer;
+  assign target_available = own_buffer_valid
+                            ? (!buffer_ack[slot(l_operation.buffer)] && !(!hit && victim_valid && victim_dirty && wb_valid[slot(l_operation.buffer)]))
+                            : free_buffer_valid;
+
+  // Apply a store's capability tag rule to the line's four tags
+  function automatic logic [3:0] store_ctags(input logic [3:0] ctag, input logic beat, input logic [1:0] word_full,
+                                            input logic [1:0] word_any, input logic [1:0] wtag);
+    logic [3:0] result;
+    result = ctag;
+    for (int word = 0; word < 2; word++) begin
+      if (word_full[word]) begin
+        result[2 * beat + word] = wtag[word];
+      end else if (word_any[word]) begin
+        result[2 * beat + word] = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  logic d_retry;
+  logic d_repair;
+  logic [1:0] d_release;
+  logic d_wait_buffer;
+  logic [7:0] d_replace;
+  logic [38:0] d_new_data;
+  logic [7:0] d_clear;
+  logic d_normal;
+  access_t d_first;
+  access_t d_second;
+  logic d_partial;
+  logic d_merge_load;
+  logic d_merge_from_buffer;
+  logic d_allocate;
+  logic d_allocate_dirty;
+  logic [2:0] d_allocate_way;
+  logic d_install;
+  logic d_replay_done;
+  logic d_snoop_done;
+  logic [3:0] d_snoop_response;
+  logic d_snoop_data;
+  logic d_inv;
+  logic [38:0] d_inv_line;
+  logic [1:0] d_reserve;
+  logic d_plru;
+  logic [2:0] d_plru_way;
+  logic d_event;
+  logic [1:0] d_event_kind;
+  logic [2:0] d_event_way;
+  logic d_probe_step;
+  logic d_probe_done;
+  logic d_interlock_release;
+  logic [3:0] new_ctag;
+  logic is_request;
+  logic is_replay;
+  logic [1:0] error_need;
+  logic [1:0] write_need;
+
+  assign is_request = l_operation.source == SOURCE_REQUEST;
+  assign is_replay = l_operation.source == SOURCE_REPLAY;
+  assign error_need = (l_operation.write && !l_operation.pair) ? 2'd1 : 2'd2;
+  assign write_need = l_operation.pair ? 2'd2 : 2'd1;
+
+  always_comb begin
+    new_ctag = store_ctags(hit_ctag, l_operation.beat, l_operation.word_full, l_operation.word_any, l_operation.wtag);
+    if (l_operation.pair) begin
+      new_ctag = store_ctags(new_ctag, l_operation.second_beat, 2'b11, 2'b11, l_operation.second_wtag);
+    end
+  end
+
+  // Build a data slot
+  function automatic access_t make_access(input logic sram, input logic write, input logic [2:0] way, input logic [5:0] set,
+                                          input logic beat, input logic [4:0] select, input logic [1:0] buffer,
+                                          input logic [QUEUE_INDEX_BITS-1:0] entry, input logic [2:0] kind,
+                                          input logic [7:0] id, input logic last, input logic [1:0] ctag,
+                                          input logic forced_error);
+    access_t result;
+    result.valid = 1'b1;
+    result.sram = sram;
+    result.write = write;
+    result.way = way;
+    result.set = set;
+    result.beat = beat;
+    result.select = select;
+    result.buffer = buffer;
+    result.entry = entry;
+    result.descriptor.kind = kind;
+    result.descriptor.id = id;
+    result.descriptor.last = last;
+    result.descriptor.ctag = ctag;
+    result.descriptor.forced_error = forced_error;
+    result.descriptor.buffer = buffer;
+    result.descriptor.beat = beat;
+    result.descriptor.set = set;
+    result.descriptor.way = way;
+    return result;
+  endfunction
+
+  always_comb begin
+    d_retry = 1'b0;
+    d_repair = 1'b0;
+    d_release = 2'd0;
+    d_wait_buffer = 1'b0;
+    d_replace = '0;
+    d_new_data = '0;
+    d_clear = '0;
+    d_normal = 1'b0;
+    d_first = '0;
+    d_second = '0;
+    d_partial = 1'b0;
+    d_merge_load = 1'b0;
+    d_merge_from_buffer = is_replay;
+    d_allocate = 1'b0;
+    d_allocate_dirty = 1'b0;
+    d_allocate_way = victim_way;
+    d_install = 1'b0;
+    d_replay_done = 1'b0;
+    d_snoop_done = 1'b0;
+    d_snoop_response = purlin_pkg::MSG_SNP_RESP_I;
+    d_snoop_data = 1'b0;
+    d_inv = 1'b0;
+    d_inv_line = {victim_tag, l_operation.set};
+    d_reserve = 2'd0;
+    d_plru = 1'b0;
+    d_plru_way = hit_way;
+    d_event = 1'b0;
+    d_event_kind = purlin_pkg::ERR_TAG_CORRECTED;
+    d_event_way = single_way;
+    d_probe_step = 1'b0;
+    d_probe_done = 1'b0;
+    d_interlock_release = 1'b0;
+
+    if (l_valid) begin
+      if (l_operation.source == SOURCE_SNOOP && write_back_conflict) begin
+        // A snoop of a line whose write-back is in flight
+        d_snoop_done = 1'b1;
+        d_snoop_response = purlin_pkg::MSG_SNP_RESP_WB;
+      end else if ((is_request || is_replay) && conflict) begin
+        // Wait for the line's buffer or write-back
+        d_retry = 1'b1;
+        d_interlock_release = l_operation.partial;
+      end else if (row_error) begin
+        d_event = 1'b1;
+        d_event_kind = any_double ? purlin_pkg::ERR_TAG_UNCORRECTABLE : purlin_pkg::ERR_TAG_CORRECTED;
+        d_event_way = any_double ? double_way : single_way;
+        d_interlock_release = l_operation.partial;
+        if (any_double && (is_request || is_replay)) begin
+          // Answer an uncorrectable tag error; no replay
+          if (return_free >= 3'(error_need)) begin
+            d_repair = 1'b1;
+            d_reserve = error_need;
+            d_release = is_request ? (l_operation.pair ? 2'd2 : 2'd1) : 2'd0;
+            d_replay_done = is_replay;
+            if (l_operation.write) begin
+              d_first = make_access(1'b0, 1'b0, '0, l_operation.set, l_operation.beat, '0, l_operation.buffer,
+                                    l_operation.entry, KIND_ACK, l_operation.id, 1'b1, 2'b00, 1'b1);
+              if (l_operation.pair) begin
+                d_second = make_access(1'b0, 1'b0, '0, l_operation.set, l_operation.second_beat, '0, l_operation.buffer,
+                                       l_operation.entry, KIND_ACK, l_operation.second_id, 1'b1, 2'b00, 1'b1);
+              end
+            end else begin
+              d_first = make_access(1'b0, 1'b0, '0, l_operation.set, l_operation.beat, '0, l_operation.buffer,
+                                    l_operation.entry, KIND_BEAT, l_operation.id, 1'b0, 2'b00, 1'b1);
+              d_second = make_access(1'b0, 1'b0, '0, l_operation.set, !l_operation.beat, '0, l_operation.buffer,
+                                     l_operation.entry, KIND_BEAT, l_operation.id, 1'b1, 2'b00, 1'b1);
+            end
+          end else begin
+            d_event = 1'b0;
+            d_retry = 1'b1;
+          end
+        end else begin
+          // Correct the row and replay the operation
+          d_repair = 1'b1;
+          d_retry = 1'b1;
+        end
+        if (d_repair) begin
+          d_replace = any_single ? (8'd1 << single_way) : 8'd0;
+          d_new_data = corrected_data;
+          d_clear = l_double;
+        end
+      end else begin
+        unique case (l_operation.source)
+          SOURCE_PROBE: begin
+            if (l_operation.step == 3'd7 && page_conflict) begin
+              d_retry = 1'b1;
+            end else begin
+              d_probe_step = 1'b1;
+              d_probe_done = l_operation.step == 3'd7;
+              d_release = {1'b0, l_operation.step == 3'd7};
+            end
+          end
+
+          SOURCE_FILL: begin
+            // Install the line in its reserved way, from the row just read
+            d_install = 1'b1;
+            d_replace = 8'd1 << buffer_way[slot(l_operation.buffer)];
+            d_new_data = {buffer_ctag[slot(l_operation.buffer)], buffer_exclusive[slot(l_operation.buffer)] ? purlin_pkg::STATE_E : purlin_pkg::STATE_S,
+                          buffer_tag[slot(l_operation.buffer)]};
+            d_normal = 1'b1;
+            d_plru = 1'b1;
+            d_plru_way = buffer_way[slot(l_operation.buffer)];
+            d_first = make_access(1'b1, 1'b1, buffer_way[slot(l_operation.buffer)], l_operation.set, 1'b0, SELECT_BUFFER_LINE,
+                                  l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
+            d_second = make_access(1'b1, 1'b1, buffer_way[slot(l_operation.buffer)], l_operation.set, 1'b1, SELECT_BUFFER_LINE,
+                                   l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
+          end
+
+          SOURCE_SNOOP: begin
+            if (hit && l_operation.snoop_invalid && inv_count == INV_FULL) begin
+              d_retry = 1'b1;
+            end else begin
+              d_snoop_done = 1'b1;
+              if (hit) begin
+                if (hit_state == purlin_pkg::STATE_M) begin
+                  d_snoop_data = 1'b1;
+                  d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_DATA_I : purlin_pkg::MSG_SNP_RESP_DATA_S;
+                  d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, 1'b0, '0, l_operation.buffer,
+                                        l_operation.entry, KIND_SNOOP, '0, 1'b0, 2'b00, 1'b0);
+                  d_second = make_access(1'b1, 1'b0, hit_way, l_operation.set, 1'b1, '0, l_operation.buffer,
+                                         l_operation.entry, KIND_SNOOP, '0, 1'b0, 2'b00, 1'b0);
+                end else begin
+                  d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_I : purlin_pkg::MSG_SNP_RESP_S;
+                end
+                if (l_operation.snoop_invalid) begin
+                  d_clear = 8'd1 << hit_way;
+                  d_inv = 1'b1;
+                  d_inv_line = {l_operation.tag, l_operation.set};
+                end else begin
+                  d_replace = 8'd1 << hit_way;
+                  d_new_data = {hit_ctag, purlin_pkg::STATE_S, l_operation.tag};
+                end
+                d_normal = 1'b1;
+              end
+            end
+          end
+
+          default: begin
+            if (hit && (!l_operation.write || hit_state == purlin_pkg::STATE_E || hit_state == purlin_pkg::STATE_M)) begin
+              if (return_free < 3'(l_operation.write ? write_need : 2'd2)) begin
+                d_retry = 1'b1;
+                d_interlock_release = l_operation.partial;
+              end else if (!l_operation.write) begin
+                // Read hit: the addressed beat first
+                d_reserve = 2'd2;
+                d_plru = 1'b1;
+                d_release = {1'b0, is_request};
+                d_replay_done = is_replay;
+                d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, l_operation.beat, '0, l_operation.buffer,
+                                      l_operation.entry, KIND_BEAT, l_operation.id, 1'b0,
+                                      l_operation.beat ? hit_ctag[3:2] : hit_ctag[1:0], 1'b0);
+                d_second = make_access(1'b1, 1'b0, hit_way, l_operation.set, !l_operation.beat, '0, l_operation.buffer,
+                                       l_operation.entry, KIND_BEAT, l_operation.id, 1'b1,
+                                       l_operation.beat ? hit_ctag[1:0] : hit_ctag[3:2], 1'b0);
+              end else begin
+                // Store hit in E or M
+                d_reserve = write_need;
+                d_plru = 1'b1;
+                d_release = is_request ? write_need : 2'd0;
+                d_replay_done = is_replay;
+                d_replace = 8'd1 << hit_way;
+                d_new_data = {new_ctag, purlin_pkg::STATE_M, l_operation.tag};
+                d_normal = 1'b1;
+                if (l_operation.partial) begin
+                  d_partial = 1'b1;
+                  d_merge_load = 1'b1;
+                  d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, l_operation.beat, '0, l_operation.buffer,
+                                        l_operation.entry, KIND_MERGE, l_operation.id, 1'b1, 2'b00, 1'b0);
+                end else begin
+                  d_first = make_access(!l_operation.zero, !l_operation.zero, hit_way, l_operation.set, l_operation.beat,
+                                        is_replay ? SELECT_BUFFER_REQUEST : SELECT_QUEUE_A, l_operation.buffer,
+                                        l_operation.entry, KIND_ACK, l_operation.id, 1'b1, 2'b00, 1'b0);
+                end
+                if (l_operation.pair) begin
+                  d_second = make_access(1'b1, 1'b1, hit_way, l_operation.set, l_operation.second_beat, SELECT_QUEUE_B,
+                                         l_operation.buffer, l_operation.second_entry, KIND_ACK, l_operation.second_id,
+                                         1'b1, 2'b00, 1'b0);
+                end
+              end
+            end else begin
+              // Miss, or a store to a line held in S
+              d_interlock_release = l_operation.partial;
+              if (!target_available) begin
+                d_retry = 1'b1;
+                d_wait_buffer = is_request;
+              end else if (!hit && victim_valid && inv_count == INV_FULL) begin
+                d_retry = 1'b1;
+              end else begin
+                d_allocate = 1'b1;
+                d_release = {1'b0, is_request};
+                if (hit) begin
+                  d_allocate_way = hit_way;
+                end else begin
+                  d_allocate_way = victim_way;
+                  d_allocate_dirty = victim_valid && victim_dirty;
+                  if (victim_valid) begin
+                    d_clear = 8'd1 << victim_way;
+                    d_normal = 1'b1;
+                    d_inv = 1'b1;
+                  end
+                  if (victim_valid && victim_dirty) begin
+                    d_first = make_access(1'b1, 1'b0, victim_way, l_operation.set, 1'b0, '0, target_buffer,
+                                          l_operation.entry, KIND_VICTIM, '0, 1'b0, 2'b00, 1'b0);
+                    d_second = make_access(1'b1, 1'b0, victim_way, l_operation.set, 1'b1, '0, target_buffer,
+                                           l_operation.entry, KIND_VICTIM, '0, 1'b0, 2'b00, 1'b0);
+                  end
+                end
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Cancel every younger request when a request is not resolved in order
+  assign d_kill = l_valid && (l_operation.source == SOURCE_REQUEST || l_operation.source == SOURCE_PROBE)
+                  && (d_retry || (l_operation.pair && d_release == 2'd1));
+  assign queue_rewind = d_kill;
+  assign queue_release = d_release;
+  assign return_reserve = d_reserve;
+  assign queue_read_index_a = l_operation.entry;
+  assign request_read_buffer = l_operation.buffer;
+  assign request_write = d_allocate && is_request;
+  assign request_buffer = target_buffer;
+  assign merge_load = d_merge_load;
+  assign merge_from_buffer = d_merge_from_buffer;
+
+  // ---------------------------------------------------------------------------
+  // Row update
+
+  logic [6:0] new_check;
+  logic [6:0] invalid_check;
+  logic [45:0] replace_entry;
+  logic [45:0] invalid_entry;
+  logic [45:0] new_entry [8];
+  logic [7:0] changed;
+  logic inject_tag;
+  logic [45:0] tag_inject_mask;
+  logic [1:0] row_write;
+
+  l2_ecc_tag_enc u_entry_encoder (
+    .data(d_new_data),
+    .check(new_check)
+  );
+
+  l2_ecc_tag_enc u_invalid_encoder (
+    .data(39'd0),
+    .check(invalid_check)
+  );
+
+  assign replace_entry = {new_check, d_new_data};
+  assign invalid_entry = {invalid_check, 39'd0};
+  assign tag_inject_mask = (46'd1 << inject_pos0) | (inject_double ? (46'd1 << inject_pos1) : 46'd0);
+  assign inject_tag = inject_armed && inject_kind && d_normal && |changed;
+
+  for (genvar way = 0; way < 8; way++) begin : g_row
+    assign changed[way] = (d_clear[way] && way_entry[way] != invalid_entry) || (d_replace[way] && replace_entry != way_entry[way]);
+
+    always_comb begin
+      if (d_clear[way]) begin
+        new_entry[way] = invalid_entry;
+      end else if (d_replace[way]) begin
+        new_entry[way] = replace_entry;
+      end else begin
+        new_entry[way] = way_entry[way];
+      end
+      if (inject_tag && changed[way]) begin
+        new_entry[way] = new_entry[way] ^ tag_inject_mask;
+      end
+    end
+  end
+
+  assign row_write[0] = l_valid && |changed[3:0];
+  assign row_write[1] = l_valid && |changed[7:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write <= 2'b00;
+    end else begin
+      pending_write <= row_write;
+    end
+    if (row_write != 2'b00) begin
+      pending_set <= l_operation.set;
+    end
+    if (row_write[0]) begin
+      pending_row[0] <= {new_entry[3], new_entry[2], new_entry[1], new_entry[0]};
+    end
+    if (row_write[1]) begin
+      pending_row[1] <= {new_entry[7], new_entry[6], new_entry[5], new_entry[4]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pseudo-LRU update
+
+  l2_plru_update u_plru_update (
+    .bits(l_plru),
+    .way(d_plru_way),
+    .next_bits(plru_write_bits)
+  );
+
+  assign plru_write = d_plru;
+  assign plru_write_set = l_operation.set;
+
+  // ---------------------------------------------------------------------------
+  // Data slots
+
+  access_t access_now;
+  logic partial_due;
+
+  assign partial_due = partial_valid && partial_count == 2'd0;
+
+  always_comb begin
+    if (d_first.valid) begin
+      access_now = d_first;
+    end else if (second_access.valid) begin
+      access_now = second_access;
+    end else if (partial_due) begin
+      access_now = make_access(1'b1, 1'b1, partial_way, partial_set, partial_beat, SELECT_MERGE, '0, '0,
+                               KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
+    end else begin
+      access_now = '0;
+    end
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      data_ce[pair] = access_now.valid && access_now.sram && access_now.way[1:0] == 2'(pair);
+    end
+  end
+
+  assign data_we = access_now.valid && access_now.sram && access_now.write;
+  assign data_addr = {access_now.way[2], access_now.set, access_now.beat};
+  assign write_select = data_we ? access_now.select : 5'd0;
+  assign queue_read_index_b = access_now.entry;
+  assign install_buffer = access_now.buffer;
+  assign install_beat = access_now.beat;
+
+  // Flip the armed data bits in the next beat written
+  assign inject_data = inject_armed && !inject_kind && data_we;
+  assign inject_lane = inject_lane_armed;
+  assign inject_mask = (72'd1 << inject_pos0) | (inject_double ? (72'd1 << inject_pos1) : 72'd0);
+
+  // Reserve data slots two and three edges after a pick, and five for a partial store.
+  // Bit k stands for the k-th edge from the last one; only the pick at the next edge uses the slot two edges ahead, so it is not kept.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+      second_access <= '0;
+      partial_valid <= 1'b0;
+      partial_count <= '0;
+      slot_descriptor <= '0;
+      read_descriptor <= '0;
+    end else begin
+      busy <= {1'b0, busy[6:4]};
+      if (pick_valid && pick_uses_data) begin
+        busy[3] <= 1'b1;
+        if (pick_operation.partial) begin
+          busy[5] <= 1'b1;
+        end
+      end
+      second_access <= d_second;
+      if (d_partial) begin
+        partial_valid <= 1'b1;
+        partial_count <= 2'd2;
+      end else if (partial_due) begin
+        partial_valid <= 1'b0;
+      end else if (partial_valid) begin
+        partial_count <= partial_count - 2'd1;
+      end
+      slot_descriptor <= access_now.valid ? access_now.descriptor : '0;
+      read_descriptor <= slot_descriptor;
+    end
+    if (d_partial) begin
+      partial_way <= hit_way;
+      partial_set <= l_operation.set;
+      partial_beat <= l_operation.beat;
+    end
+    slot_pair <= access_now.way[1:0];
+  end
+
+  assign capture_pair = slot_pair;
+
+  // Same-line interlock, from the pick of a partial store until its write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      interlock_valid <= 1'b0;
+    end else if (pick_valid && pick_operation.partial && !d_kill) begin
+      interlock_valid <= 1'b1;
+    end else if (partial_due || (l_valid && d_interlock_release) || (d_kill && p_valid && p_operation.partial)) begin
+      interlock_valid <= 1'b0;
+    end
+    if (pick_valid && pick_operation.partial) begin
+      interlock_set <= pick_operation.set;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Results two edges after each data slot
+
+  logic data_read;
+  logic data_event;
+
+  assign item_valid = read_descriptor.kind == KIND_BEAT || read_descriptor.kind == KIND_ACK || read_descriptor.kind == KIND_MERGE;
+  assign item_op = read_descriptor.kind == KIND_BEAT ? purlin_pkg::OP_READ : purlin_pkg::OP_WRITE;
+  assign item_id = read_descriptor.id;
+  assign item_tag = read_descriptor.kind == KIND_BEAT ? read_descriptor.ctag : 2'b00;
+  assign item_last = read_descriptor.last;
+  assign item_err = read_descriptor.forced_error || (read_descriptor.kind == KIND_BEAT && |lane_double);
+  assign item_zero = read_descriptor.kind != KIND_BEAT || read_descriptor.forced_error;
+
+  assign victim_write = read_descriptor.kind == KIND_VICTIM;
+  assign victim_buffer = read_descriptor.buffer;
+  assign victim_beat = read_descriptor.beat;
+  assign snoop_write = read_descriptor.kind == KIND_SNOOP;
+  assign snoop_write_beat = read_descriptor.beat;
+  assign merge_update = read_descriptor.kind == KIND_MERGE;
+
+  assign data_read = (read_descriptor.kind == KIND_BEAT && !read_descriptor.forced_error) || read_descriptor.kind == KIND_MERGE
+                     || read_descriptor.kind == KIND_VICTIM || read_descriptor.kind == KIND_SNOOP;
+  assign data_event = data_read && (|lane_double || |lane_single);
+
+  // ---------------------------------------------------------------------------
+  // Request queue wait for a line buffer
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_wait_buffer <= 1'b0;
+    end else if (d_wait_buffer) begin
+      head_wait_buffer <= 1'b1;
+    end else if (free_buffer_valid) begin
+      head_wait_buffer <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Probe sequencer
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_active <= 1'b0;
+      probe_step <= '0;
+      probe_valid <= 1'b0;
+    end else begin
+      probe_valid <= d_probe_done;
+      if (d_kill) begin
+        probe_active <= 1'b0;
+      end else if (pick_valid && pick_operation.source == SOURCE_PROBE) begin
+        probe_active <= pick_operation.step != 3'd7;
+        probe_step <= pick_operation.step + 3'd1;
+      end
+    end
+    if (pick_probe_start) begin
+      probe_entry <= head_index;
+      probe_tag <= head_tag;
+      probe_set_high <= head_set[5:3];
+    end
+    if (d_probe_step) begin
+      probe_found[l_operation.step] <= hit;
+      probe_found_tagged[l_operation.step] <= |(match & {way_ctag[7] != 4'd0, way_ctag[6] != 4'd0, way_ctag[5] != 4'd0,
+                                                         way_ctag[4] != 4'd0, way_ctag[3] != 4'd0, way_ctag[2] != 4'd0,
+                                                         way_ctag[1] != 4'd0, way_ctag[0] != 4'd0});
+    end
+  end
+
+  assign probe_resident = probe_found;
+  assign probe_tagged = probe_found_tagged;
+
+  // ---------------------------------------------------------------------------
+  // Messages toward the mesh
+
+  logic [LINE_BUFFERS-1:0] want_read;
+  logic [LINE_BUFFERS-1:0] want_ack;
+  logic [LINE_BUFFERS-1:0] want_write_back;
+  logic want_snoop;
+  logic [1:0] waiting [4];
+  logic [1:0] chosen [3];
+  logic send_start;
+  logic [1:0] send_class;
+  logic [1:0] send_slot;
+
+  always_comb begin
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      want_read[buffer] = buffer_state[buffer] == BUFFER_READ;
+      want_ack[buffer] = buffer_ack[buffer];
+      want_write_back[buffer] = buffer_state[buffer] == BUFFER_WRITE_BACK && buffer_wb_ready[buffer];
+    end
+    want_snoop = snoop_state == SNOOP_RESPOND && snoop_ready;
+    waiting[0] = 2'($countones(want_read));
+    waiting[1] = 2'($countones(want_ack));
+    waiting[2] = 2'($countones(want_write_back));
+    waiting[3] = 2'(want_snoop);
+    for (int class_index = 0; class_index < 3; class_index++) begin
+      chosen[class_index] = '0;
+    end
+    for (int buffer = LINE_BUFFERS - 1; buffer >= 0; buffer--) begin
+      if (want_read[buffer]) begin
+        chosen[0] = 2'(buffer);
+      end
+      if (want_ack[buffer]) begin
+        chosen[1] = 2'(buffer);
+      end
+      if (want_write_back[buffer]) begin
+        chosen[2] = 2'(buffer);
+      end
+    end
+  end
+
+  // Lower a request at the edge after its grant unless another message of the class waits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_req <= '0;
+      grant <= '0;
+    end else begin
+      for (int class_index = 0; class_index < 4; class_index++) begin
+        tx_req[class_index] <= {1'b0, waiting[class_index]} > ({2'b00, grant[class_index]} + {2'b00, tx_gnt[class_index]});
+      end
+      grant <= tx_gnt & {4{ready}};
+    end
+  end
+
+  // Start the granted message at the edge after the grant was registered
+  always_comb begin
+    send_start = 1'b0;
+    send_class = '0;
+    for (int class_index = 0; class_index < 4; class_index++) begin
+      if (grant[class_index] && waiting[class_index] != 2'd0) begin
+        send_start = 1'b1;
+        send_class = 2'(class_index);
+      end
+    end
+    send_slot = send_class == 2'd3 ? 2'd0 : chosen[send_class];
+  end
+
+  always_comb begin
+    tx_load = send_start || second_flit;
+    tx_load_class = {1'b0, send_class};
+    tx_load_op = '0;
+    tx_load_txn = {6'd0, send_slot};
+    tx_load_addr = {buffer_tag[slot(send_slot)], buffer_set[slot(send_slot)], 3'b000};
+    tx_load_tag = '0;
+    tx_load_last = 1'b1;
+    tx_load_from_buffer = 1'b0;
+    tx_load_from_snoop = 1'b0;
+    send_buffer = send_slot;
+    send_beat = 1'b0;
+    snoop_read_beat = second_flit;
+    if (second_flit) begin
+      tx_load_class = second_from_snoop ? purlin_pkg::TX_SRSP : purlin_pkg::TX_WB;
+      tx_load_op = second_from_snoop ? snoop_response : purlin_pkg::MSG_WRITE_BACK;
+      tx_load_txn = second_from_snoop ? snoop_txn : {6'd0, second_buffer};
+      tx_load_addr = second_from_snoop ? {snoop_tag, snoop_set, 3'b000} : {wb_tag[slot(second_buffer)], wb_set[slot(second_buffer)], 3'b000};
+      tx_load_tag = second_tag;
+      tx_load_from_buffer = !second_from_snoop;
+      tx_load_from_snoop = second_from_snoop;
+      send_buffer = second_buffer;
+      send_beat = 1'b1;
+    end else begin
+      unique case (send_class)
+        2'd0: begin
+          tx_load_op = buffer_unique[slot(send_slot)] ? purlin_pkg::MSG_READ_UNIQUE : purlin_pkg::MSG_READ_SHARED;
+        end
+        2'd1: begin
+          tx_load_op = purlin_pkg::MSG_COMP_ACK;
+        end
+        2'd2: begin
+          tx_load_op = purlin_pkg::MSG_WRITE_BACK;
+          tx_load_addr = {wb_tag[slot(send_slot)], wb_set[slot(send_slot)], 3'b000};
+          tx_load_tag = buffer_ctag[slot(send_slot)][1:0];
+          tx_load_last = 1'b0;
+          tx_load_from_buffer = 1'b1;
+        end
+        default: begin
+          tx_load_op = snoop_response;
+          tx_load_txn = snoop_txn;
+          tx_load_addr = {snoop_tag, snoop_set, 3'b000};
+          tx_load_tag = snoop_has_data ? snoop_ctag[1:0] : 2'b00;
+          tx_load_last = !snoop_has_data;
+          tx_load_from_snoop = snoop_has_data;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_flit <= 1'b0;
+    end else begin
+      second_flit <= send_start && (send_class == 2'd2 || (send_class == 2'd3 && snoop_has_data));
+    end
+    if (send_start) begin
+      second_from_snoop <= send_class == 2'd3;
+      second_buffer <= send_slot;
+      second_tag <= send_class == 2'd3 ? snoop_ctag[3:2] : buffer_ctag[slot(send_slot)][3:2];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line buffer control
+
+  for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_buffer
+    logic allocate_here;
+    logic fill_here;
+    logic sent_here;
+    logic ack_next;
+    logic replay_next;
+
+    assign allocate_here = d_allocate && target_buffer == 2'(buffer);
+    assign fill_here = fill_valid && fill_slot == 2'(buffer) && fill_op != purlin_pkg::FILL_OP_WB_ACK && buffer_state[buffer] == BUFFER_FILL;
+    assign sent_here = send_start && send_slot == 2'(buffer) && send_class != 2'd3;
+
+    always_comb begin
+      ack_next = buffer_ack[buffer];
+      replay_next = buffer_replay[buffer];
+      if (sent_here && send_class == 2'd1) begin
+        ack_next = 1'b0;
+      end
+      if (d_replay_done && l_operation.buffer == 2'(buffer)) begin
+        replay_next = 1'b0;
+      end
+      if (d_install && l_operation.buffer == 2'(buffer)) begin
+        ack_next = 1'b1;
+        replay_next = 1'b1;
+      end
+      if (allocate_here) begin
+        replay_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_state[buffer] <= BUFFER_FREE;
+        buffer_ack[buffer] <= 1'b0;
+        buffer_replay[buffer] <= 1'b0;
+        buffer_wb_ready[buffer] <= 1'b0;
+        wb_valid[buffer] <= 1'b0;
+      end else begin
+        buffer_ack[buffer] <= ack_next;
+        buffer_replay[buffer] <= replay_next;
+
+        // Take a miss
+        if (allocate_here) begin
+          buffer_state[buffer] <= d_allocate_dirty ? BUFFER_VICTIM : BUFFER_READ;
+          buffer_wb_ready[buffer] <= 1'b0;
+        end else if (victim_write && victim_buffer == 2'(buffer) && victim_beat) begin
+          buffer_state[buffer] <= BUFFER_WRITE_BACK;
+        end else if (sent_here && send_class == 2'd2) begin
+          buffer_state[buffer] <= BUFFER_WRITE_BACK_LAST;
+        end else if (second_flit && !second_from_snoop && second_buffer == 2'(buffer)) begin
+          buffer_state[buffer] <= BUFFER_READ;
+        end else if (sent_here && send_class == 2'd0) begin
+          buffer_state[buffer] <= BUFFER_FILL;
+        end else if (fill_here && fill_last) begin
+          buffer_state[buffer] <= BUFFER_INSTALL;
+        end else if (d_install && l_operation.buffer == 2'(buffer)) begin
+          buffer_state[buffer] <= BUFFER_DONE;
+        end else if (buffer_state[buffer] == BUFFER_DONE && !ack_next && !replay_next) begin
+          buffer_state[buffer] <= BUFFER_FREE;
+        end
+
+        // Send a write-back only after its invalidation has left
+        if (buffer_state[buffer] == BUFFER_WRITE_BACK && inv_count == '0) begin
+          buffer_wb_ready[buffer] <= 1'b1;
+        end
+
+        // Write-back table entry, kept until its acknowledgement
+        if (allocate_here && d_allocate_dirty) begin
+          wb_valid[buffer] <= 1'b1;
+        end else if (fill_valid && fill_op == purlin_pkg::FILL_OP_WB_ACK && fill_slot == 2'(buffer)) begin
+          wb_valid[buffer] <= 1'b0;
+        end
+      end
+
+      if (allocate_here) begin
+        buffer_tag[buffer] <= l_operation.tag;
+        buffer_set[buffer] <= l_operation.set;
+        buffer_way[buffer] <= d_allocate_way;
+        buffer_unique[buffer] <= l_operation.write;
+        buffer_ctag[buffer] <= victim_ctag;
+        if (is_request) begin
+          buffer_write[buffer] <= l_operation.write;
+          buffer_partial[buffer] <= l_operation.partial;
+          buffer_zero[buffer] <= l_operation.zero;
+          buffer_id[buffer] <= l_operation.id;
+          buffer_beat[buffer] <= l_operation.beat;
+          buffer_wtag[buffer] <= l_operation.wtag;
+          buffer_word_full[buffer] <= l_operation.word_full;
+          buffer_word_any[buffer] <= l_operation.word_any;
+        end
+      end
+      if (allocate_here && d_allocate_dirty) begin
+        wb_tag[buffer] <= victim_tag;
+        wb_set[buffer] <= l_operation.set;
+      end
+      if (fill_here) begin
+        buffer_ctag[buffer][2 * fill_last +: 2] <= fill_tag;
+        buffer_exclusive[buffer] <= fill_op == purlin_pkg::FILL_OP_E;
+      end
+    end
+  end
+
+  always_comb begin
+    fill_write = 1'b0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (fill_valid && fill_slot == 2'(buffer) && fill_op != purlin_pkg::FILL_OP_WB_ACK && buffer_state[buffer] == BUFFER_FILL) begin
+        fill_write = 1'b1;
+      end
+    end
+  end
+
+  assign fill_buffer = fill_slot;
+  assign fill_beat = fill_last;
+
+  // Return a fill credit as each flit leaves the input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_credit <= 1'b0;
+    end else begin
+      fill_credit <= fill_valid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Snoop control
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snoop_state <= SNOOP_IDLE;
+      snoop_ready <= 1'b0;
+      snp_credit <= 1'b0;
+    end else begin
+      snp_credit <= 1'b0;
+      unique case (snoop_state)
+        SNOOP_IDLE: begin
+          snoop_ready <= 1'b0;
+          if (snp_valid) begin
+            snoop_state <= SNOOP_LOOKUP;
+          end
+        end
+        SNOOP_LOOKUP: begin
+          if (d_snoop_done) begin
+            snoop_state <= d_snoop_data ? SNOOP_DATA : SNOOP_RESPOND;
+          end
+        end
+        SNOOP_DATA: begin
+          if (snoop_write && snoop_write_beat) begin
+            snoop_state <= SNOOP_RESPOND;
+          end
+        end
+        SNOOP_RESPOND: begin
+          if (inv_count == '0) begin
+            snoop_ready <= 1'b1;
+          end
+          if (send_start && send_class == 2'd3) begin
+            snoop_state <= snoop_has_data ? SNOOP_SEND : SNOOP_IDLE;
+            snp_credit <= !snoop_has_data;
+          end
+        end
+        default: begin
+          if (second_flit) begin
+            snoop_state <= SNOOP_IDLE;
+            snp_credit <= 1'b1;
+          end
+        end
+      endcase
+    end
+    if (snoop_state == SNOOP_IDLE && snp_valid) begin
+      snoop_invalid <= snp_op;
+      snoop_txn <= snp_txn;
+      snoop_tag <= snp_tag;
+      snoop_set <= snp_set;
+    end
+    if (d_snoop_done) begin
+      snoop_response <= d_snoop_response;
+      snoop_has_data <= d_snoop_data;
+      snoop_ctag <= hit_ctag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Invalidations toward the core, sent against invalidate credits
+
+  logic inv_send;
+
+  assign inv_send = inv_count != '0 && (inv_credits != 2'd0 || inv_credit_returned);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_write_pointer <= '0;
+      inv_read_pointer <= '0;
+      inv_count <= '0;
+      inv_credits <= 2'(purlin_pkg::INV_CREDITS);
+      inv_credit_returned <= 1'b0;
+      inv_valid <= 1'b0;
+      inv_line <= '0;
+    end else begin
+      inv_credit_returned <= inv_credit;
+      if (d_inv) begin
+        inv_write_pointer <= inv_write_pointer + INV_INDEX_BITS'(1);
+      end
+      if (inv_send) begin
+        inv_read_pointer <= inv_read_pointer + INV_INDEX_BITS'(1);
+        inv_line <= inv_entry[inv_read_pointer];
+      end
+      inv_valid <= inv_send;
+      inv_count <= inv_count + INV_COUNT_BITS'(d_inv) - INV_COUNT_BITS'(inv_send);
+      inv_credits <= inv_credits - 2'(inv_send) + 2'(inv_credit_returned);
+    end
+    if (d_inv) begin
+      inv_entry[inv_write_pointer] <= d_inv_line;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error injection
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_armed <= 1'b0;
+      err_inj_done <= 1'b0;
+    end else begin
+      err_inj_done <= 1'b0;
+      if (cfg_inj_arm) begin
+        inject_armed <= 1'b1;
+      end else if (inject_data || inject_tag) begin
+        inject_armed <= 1'b0;
+        err_inj_done <= 1'b1;
+      end
+    end
+    if (cfg_inj_arm) begin
+      inject_kind <= cfg_inj_kind;
+      inject_double <= cfg_inj_double;
+      inject_lane_armed <= cfg_inj_lane;
+      inject_pos0 <= cfg_inj_pos0;
+      inject_pos1 <= cfg_inj_pos1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error events, one per cycle. A tag event that meets a data event waits one edge.
+
+  logic tag_event;
+
+  assign tag_event = l_valid && d_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_valid <= 1'b0;
+      err_kind <= '0;
+      err_set <= '0;
+      err_way <= '0;
+      event_held <= 1'b0;
+    end else begin
+      err_valid <= data_event || event_held || tag_event;
+      if (data_event) begin
+        err_kind <= |lane_double ? purlin_pkg::ERR_DATA_UNCORRECTABLE : purlin_pkg::ERR_DATA_CORRECTED;
+        err_set <= read_descriptor.set;
+        err_way <= read_descriptor.way;
+      end else if (event_held) begin
+        err_kind <= event_held_kind;
+        err_set <= event_held_set;
+        err_way <= event_held_way;
+      end else if (tag_event) begin
+        err_kind <= d_event_kind;
+        err_set <= l_operation.set;
+        err_way <= d_event_way;
+      end
+      if (tag_event && (data_event || event_held)) begin
+        event_held <= 1'b1;
+        event_held_kind <= d_event_kind;
+        event_held_set <= l_operation.set;
+        event_held_way <= d_event_way;
+      end else if (!data_event) begin
+        event_held <= 1'b0;
+      end
+    end
+  end
+
+endmodule

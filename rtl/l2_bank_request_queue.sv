@@ -1,0 +1,197 @@
+// Bank core request queue
+
+module l2_bank_request_queue
+  import purlin_pkg::*;
+#(
+  parameter int DEPTH = REQ_CREDITS,
+  parameter int INDEX_BITS = $clog2(DEPTH)
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic scan_en,
+
+  input logic push_valid,
+  input logic [1:0] push_op,
+  input logic [7:0] push_id,
+  input logic [32:0] push_tag,
+  input logic [5:0] push_set,
+  input logic push_beat,
+  input logic [255:0] push_wdata,
+  input logic [31:0] push_be,
+  input logic [1:0] push_wtag,
+
+  output logic head_valid,
+  output logic [INDEX_BITS-1:0] head_index,
+  output logic [1:0] head_op,
+  output logic [7:0] head_id,
+  output logic [32:0] head_tag,
+  output logic [5:0] head_set,
+  output logic head_beat,
+  output logic [1:0] head_wtag,
+  output logic [1:0] head_word_full,
+  output logic [1:0] head_word_any,
+
+  output logic next_valid,
+  output logic [INDEX_BITS-1:0] next_index,
+  output logic [1:0] next_op,
+  output logic [7:0] next_id,
+  output logic [32:0] next_tag,
+  output logic [5:0] next_set,
+  output logic next_beat,
+  output logic [1:0] next_wtag,
+  output logic [1:0] next_word_full,
+
+  input logic [1:0] take,
+  input logic rewind,
+  input logic [1:0] release_count,
+
+  input logic [INDEX_BITS-1:0] read_index_a,
+  output logic [255:0] read_wdata_a,
+  output logic [31:0] read_be_a,
+  input logic [INDEX_BITS-1:0] read_index_b,
+  output logic [255:0] read_wdata_b,
+
+  output logic credit
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [INDEX_BITS-1:0] write_pointer;
+  logic [INDEX_BITS-1:0] pick_pointer;
+  logic [INDEX_BITS-1:0] release_pointer;
+  logic [COUNT_BITS-1:0] occupied;
+  logic [COUNT_BITS-1:0] picked;
+  logic [COUNT_BITS-1:0] owed;
+  logic [COUNT_BITS-1:0] owed_total;
+
+  logic [1:0] entry_op [DEPTH];
+  logic [7:0] entry_id [DEPTH];
+  logic [32:0] entry_tag [DEPTH];
+  logic [5:0] entry_set [DEPTH];
+  logic entry_beat [DEPTH];
+  logic [1:0] entry_wtag [DEPTH];
+  logic [1:0] entry_word_full [DEPTH];
+  logic [1:0] entry_word_any [DEPTH];
+  logic [255:0] entry_wdata [DEPTH];
+  logic [31:0] entry_be [DEPTH];
+
+  // Advance an index around the ring
+  function automatic logic [INDEX_BITS-1:0] advance(input logic [INDEX_BITS-1:0] index, input logic [1:0] step);
+    logic [INDEX_BITS:0] sum;
+    sum = {1'b0, index} + {{(INDEX_BITS - 1){1'b0}}, step};
+    if (sum >= (INDEX_BITS + 1)'(DEPTH)) begin
+      sum = sum - (INDEX_BITS + 1)'(DEPTH);
+    end
+    return sum[INDEX_BITS-1:0];
+  endfunction
+
+  // Store arriving requests
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+    logic [1:0] stored_op;
+    logic [7:0] stored_id;
+    logic [32:0] stored_tag;
+    logic [5:0] stored_set;
+    logic stored_beat;
+    logic [1:0] stored_wtag;
+    logic [1:0] stored_word_full;
+    logic [1:0] stored_word_any;
+    logic [255:0] stored_wdata;
+    logic [31:0] stored_be;
+
+    l2_clock_gate u_gate (
+      .clk(clk),
+      .enable(push_valid && write_pointer == INDEX_BITS'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_op <= push_op;
+      stored_id <= push_id;
+      stored_tag <= push_tag;
+      stored_set <= push_set;
+      stored_beat <= push_beat;
+      stored_wtag <= push_wtag;
+      stored_word_full <= {&push_be[31:16], &push_be[15:0]};
+      stored_word_any <= {|push_be[31:16], |push_be[15:0]};
+      stored_wdata <= push_wdata;
+      stored_be <= push_be;
+    end
+
+    assign entry_op[entry] = stored_op;
+    assign entry_id[entry] = stored_id;
+    assign entry_tag[entry] = stored_tag;
+    assign entry_set[entry] = stored_set;
+    assign entry_beat[entry] = stored_beat;
+    assign entry_wtag[entry] = stored_wtag;
+    assign entry_word_full[entry] = stored_word_full;
+    assign entry_word_any[entry] = stored_word_any;
+    assign entry_wdata[entry] = stored_wdata;
+    assign entry_be[entry] = stored_be;
+  end
+
+  // Keep the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      pick_pointer <= '0;
+      release_pointer <= '0;
+      occupied <= '0;
+      picked <= '0;
+    end else begin
+      if (push_valid) begin
+        write_pointer <= advance(write_pointer, 2'd1);
+      end
+      release_pointer <= advance(release_pointer, release_count);
+      occupied <= occupied + COUNT_BITS'(push_valid) - COUNT_BITS'(release_count);
+      if (rewind) begin
+        pick_pointer <= advance(release_pointer, release_count);
+        picked <= '0;
+      end else begin
+        pick_pointer <= advance(pick_pointer, take);
+        picked <= picked + COUNT_BITS'(take) - COUNT_BITS'(release_count);
+      end
+    end
+  end
+
+  // Show the head and the entry behind it
+  assign next_index = advance(pick_pointer, 2'd1);
+  assign head_valid = occupied > picked;
+  assign head_index = pick_pointer;
+  assign head_op = entry_op[pick_pointer];
+  assign head_id = entry_id[pick_pointer];
+  assign head_tag = entry_tag[pick_pointer];
+  assign head_set = entry_set[pick_pointer];
+  assign head_beat = entry_beat[pick_pointer];
+  assign head_wtag = entry_wtag[pick_pointer];
+  assign head_word_full = entry_word_full[pick_pointer];
+  assign head_word_any = entry_word_any[pick_pointer];
+  assign next_valid = occupied > picked + COUNT_BITS'(1);
+  assign next_op = entry_op[next_index];
+  assign next_id = entry_id[next_index];
+  assign next_tag = entry_tag[next_index];
+  assign next_set = entry_set[next_index];
+  assign next_beat = entry_beat[next_index];
+  assign next_wtag = entry_wtag[next_index];
+  assign next_word_full = entry_word_full[next_index];
+
+  // Read store data for the data path and the line buffers
+  assign read_wdata_a = entry_wdata[read_index_a];
+  assign read_be_a = entry_be[read_index_a];
+  assign read_wdata_b = entry_wdata[read_index_b];
+
+  // Return one credit per cycle for every freed entry
+  assign owed_total = owed + COUNT_BITS'(release_count);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+      credit <= 1'b0;
+    end else begin
+      owed <= owed_total - COUNT_BITS'(owed_total != '0);
+      credit <= owed_total != '0;
+    end
+  end
+
+endmodule
