@@ -76,6 +76,13 @@ module purlin_l2_fifo #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data = entry[read_pointer];
+  // Read the head as an and-or over the entries, so that no pointer value
+  // beyond the last entry is ever decoded
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entry[i] & {WIDTH{read_pointer == POINTER_BITS'(i)}});
+    end
+  end
 
 endmodule

@@ -28,11 +28,10 @@ module purlin_l2_half
   logic [3:0][BEAT_WIDTH-1:0] queue_head;
   logic [3:0] pop;
 
-  logic [1:0] pointer;
   logic locked;
-  logic [1:0] lock_bank;
+  logic [3:0] lock_bank;
+  logic [3:0] request;
   logic [3:0] choice;
-  logic [1:0] choice_bank;
   logic load;
   logic [BEAT_WIDTH-1:0] chosen;
   logic chosen_opens_read;
@@ -56,26 +55,27 @@ module purlin_l2_half
   end
 
   // Pick round robin, but stay on a bank between the two beats of a read
+  assign request = locked ? (queue_valid & lock_bank) : queue_valid;
+  assign load = (!beat_valid | take) & (|request);
+  assign pop = load ? choice : 4'b0000;
+
+  purlin_l2_arbiter #(
+    .N(4)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(request),
+    .advance(load),
+    .grant(choice)
+  );
+
   always_comb begin
-    choice = 4'b0000;
-    choice_bank = 2'd0;
-    if (locked) begin
-      choice[lock_bank] = queue_valid[lock_bank];
-      choice_bank = lock_bank;
-    end else begin
-      for (int i = 3; i >= 0; i--) begin
-        if (queue_valid[2'(pointer + 2'(i))]) begin
-          choice = 4'b0000;
-          choice[2'(pointer + 2'(i))] = 1'b1;
-          choice_bank = 2'(pointer + 2'(i));
-        end
-      end
+    chosen = '0;
+    for (int b = 0; b < 4; b++) begin
+      chosen = chosen | (queue_head[b] & {BEAT_WIDTH{choice[b]}});
     end
   end
 
-  assign load = (!beat_valid | take) & (|choice);
-  assign pop = load ? choice : 4'b0000;
-  assign chosen = queue_head[choice_bank];
   assign chosen_opens_read = (chosen[OP_LSB +: 2] == OP_READ) & !chosen[LAST_BIT];
 
   always_ff @(posedge clk) begin
@@ -87,15 +87,13 @@ module purlin_l2_half
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-      pointer <= 2'd0;
       locked <= 1'b0;
-      lock_bank <= 2'd0;
+      lock_bank <= 4'b0000;
     end else begin
       if (load) begin
         beat_valid <= 1'b1;
-        pointer <= choice_bank + 2'd1;
         locked <= chosen_opens_read;
-        lock_bank <= choice_bank;
+        lock_bank <= choice;
       end else if (take) begin
         beat_valid <= 1'b0;
       end

@@ -19,9 +19,8 @@ module purlin_l2_inv
 
   logic [7:0][38:0] queue_head;
   logic [7:0] pop;
-  logic [2:0] pointer;
-  logic [2:0] choice_bank;
-  logic any;
+  logic [38:0] chosen_line;
+  logic [2:0] chosen_bank;
 
   // Queue each bank's lines against its credits
   for (genvar b = 0; b < 8; b++) begin : g_queue
@@ -42,38 +41,38 @@ module purlin_l2_inv
   end
 
   // Send one line per cycle, round robin
-  always_comb begin
-    any = 1'b0;
-    choice_bank = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (inv_pending[3'(pointer + 3'(i))]) begin
-        any = 1'b1;
-        choice_bank = 3'(pointer + 3'(i));
-      end
-    end
-  end
+  purlin_l2_arbiter #(
+    .N(8)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(inv_pending),
+    .advance(1'b1),
+    .grant(pop)
+  );
 
-  for (genvar b = 0; b < 8; b++) begin : g_pop
-    assign pop[b] = any & (choice_bank == 3'(b));
+  always_comb begin
+    chosen_line = '0;
+    chosen_bank = 3'd0;
+    for (int b = 0; b < 8; b++) begin
+      chosen_line = chosen_line | (queue_head[b] & {39{pop[b]}});
+      chosen_bank = chosen_bank | (3'(b) & {3{pop[b]}});
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_inv_valid <= 1'b0;
-      pointer <= 3'd0;
       inv_credit <= 8'd0;
     end else begin
-      core_inv_valid <= any;
+      core_inv_valid <= |inv_pending;
       inv_credit <= pop;
-      if (any) begin
-        pointer <= choice_bank + 3'd1;
-      end
     end
   end
 
   // Line address {tag, set, bank}
   always_ff @(posedge clk) begin
-    core_inv_addr <= {queue_head[choice_bank], choice_bank};
+    core_inv_addr <= {chosen_line, chosen_bank};
   end
 
 endmodule

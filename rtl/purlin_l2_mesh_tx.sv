@@ -48,9 +48,8 @@ module purlin_l2_mesh_tx
   logic second_flit;
 
   logic [3:0][7:0] eligible;
-  logic [3:0][2:0] pointer;
   logic [3:0] class_any;
-  logic [3:0][2:0] class_bank;
+  logic [3:0][7:0] class_grant;
   logic grant_open;
   logic cfg_pick;
   logic [3:0] class_pick;
@@ -58,6 +57,11 @@ module purlin_l2_mesh_tx
 
   logic [7:0] select_next;
   logic [7:0] select;
+  logic snoop_granted;
+  logic stamp_txn_next;
+  logic stamp_txn;
+  logic [2:0] select_bank;
+  logic [FLIT_WIDTH-1:0] stamp;
   logic cfg_grant_delayed;
   logic [FLIT_WIDTH-1:0] bank_flit;
 
@@ -106,16 +110,17 @@ module purlin_l2_mesh_tx
       assign eligible[c][b] = request_seen[b][c] & (hold[b] == 2'd0) & credit_ok[c] & (!two_flit[c] | !inv_pending[b]);
     end
 
-    always_comb begin
-      class_any[c] = 1'b0;
-      class_bank[c] = 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (eligible[c][3'(pointer[c] + 3'(i))]) begin
-          class_any[c] = 1'b1;
-          class_bank[c] = 3'(pointer[c] + 3'(i));
-        end
-      end
-    end
+    purlin_l2_arbiter #(
+      .N(8)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(eligible[c]),
+      .advance(class_pick[c]),
+      .grant(class_grant[c])
+    );
+
+    assign class_any[c] = |eligible[c];
   end
 
   // Serve classes in order: configuration, CompAck, snoop response, write-back, read
@@ -139,7 +144,7 @@ module purlin_l2_mesh_tx
 
   for (genvar b = 0; b < 8; b++) begin : g_grant
     for (genvar c = 0; c < 4; c++) begin : g_class
-      assign grant[b][c] = class_pick[c] & (class_bank[c] == 3'(b));
+      assign grant[b][c] = class_pick[c] & class_grant[c][b];
     end
   end
 
@@ -154,16 +159,6 @@ module purlin_l2_mesh_tx
       tx_gnt <= grant;
       cfg_grant <= cfg_pick;
       skip <= class_pick[WB] | class_pick[SRSP];
-    end
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : g_pointer
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pointer[c] <= 3'd0;
-      end else if (class_pick[c]) begin
-        pointer[c] <= class_bank[c] + 3'd1;
-      end
     end
   end
 
@@ -191,19 +186,48 @@ module purlin_l2_mesh_tx
     end
   end
 
+  always_comb begin
+    snoop_granted = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      snoop_granted = snoop_granted | tx_gnt[b][SRSP];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamp_txn_next <= 1'b0;
+    end else if (|tx_gnt) begin
+      stamp_txn_next <= !snoop_granted;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select <= 8'd0;
+      stamp_txn <= 1'b0;
       cfg_grant_delayed <= 1'b0;
       cfg_sent <= 1'b0;
     end else begin
       if (|select_next) begin
         select <= select_next;
+        stamp_txn <= stamp_txn_next;
       end
       cfg_grant_delayed <= cfg_grant;
       cfg_sent <= cfg_grant_delayed;
     end
   end
+
+  // A bank leaves its own number out of its flits: put it into the line
+  // address, and into the transaction number except in a snoop response,
+  // which echoes the snoop's
+  always_comb begin
+    select_bank = 3'd0;
+    for (int b = 0; b < 8; b++) begin
+      select_bank = select_bank | (3'(b) & {3{select[b]}});
+    end
+  end
+
+  assign stamp = {7'd0, 3'd0, select_bank & {3{stamp_txn}}, 2'd0, 39'd0, select_bank, 256'd0, 4'd0};
 
   always_comb begin
     bank_flit = '0;
@@ -222,7 +246,7 @@ module purlin_l2_mesh_tx
   end
 
   always_ff @(posedge clk) begin
-    mesh_tx_flit <= cfg_sent ? cfg_flit : bank_flit;
+    mesh_tx_flit <= cfg_sent ? cfg_flit : (bank_flit | stamp);
   end
 
 endmodule
