@@ -86,7 +86,7 @@ Core port protocol
 Requests
 ~~~~~~~~
 
-``core_req_ready`` is a register, so it cannot depend on the request offered in the same cycle. Whatever is presented at an edge at which ``core_req_valid`` and ``core_req_ready`` are both high is taken, and the core can change or withdraw a request that has not been accepted. ``core_req_ready`` can fall in any cycle, for example when the request credits of a bank are used up.
+``core_req_ready`` is a register, so it cannot depend on the request offered in the same cycle. Whatever is presented at an edge at which ``core_req_valid`` and ``core_req_ready`` are both high is taken, and the core can change or withdraw a request that has not been accepted. ``core_req_ready`` is high only while the L2 is out of reset, every bank is ready, the mesh link is up and the port's 2-entry skid will have room after the edge. Requests go on to the banks in acceptance order. A request waits at the port until the top holds a request credit of its bank (a PROBE needs one in every bank and no other probe in flight), and every later request waits behind it, so ``core_req_ready`` falls once the skid is full.
 
 A READ names a line by PA[47:6], and PA[5] selects the beat returned first. A WRITE writes the beat PA[5] of its line with the enabled bytes. Capability tags change as follows, for word k of the beat (k = 0, 1).
 
@@ -115,7 +115,7 @@ WRITE      zero                                   zero                       1  
 PROBE      [63:0] resident, [127:64] tagged       zero                       1       1
 =========  =====================================  =========================  ======  ======
 
-A READ returns the addressed beat (PA[5]) first and the other beat second, with ``core_rsp_last`` set. No other response comes between the two beats of one READ. Without contention the second beat follows in the next cycle, and under contention cycles without a valid response can separate the two beats.
+A READ returns the addressed beat (PA[5]) first and the other beat second, with ``core_rsp_last`` set. No other response comes between the two beats of one READ. The second beat follows in the next cycle when the bank sent the two beats on consecutive edges and ``core_rsp_ready`` stays high; otherwise cycles without a valid response can separate them. A PROBE response never has ``core_rsp_err`` set.
 
 Bit i of the probe masks stands for line PA[11:6] = i of the page. A line is resident when it is valid (S, E or M) in the L2, and tagged when it is resident and any of its four capability tags is set.
 
@@ -126,13 +126,9 @@ The hit latency is the number of edges from the accepting edge to the edge at wh
 Invalidations
 ~~~~~~~~~~~~~
 
-``core_inv_valid`` is high for one cycle per line that the L2 gives up while the L1 may hold it. There is no ready, so the core must take it in that cycle. It is sent on:
+``core_inv_valid`` is high for one cycle per line that the L2 gives up while the L1 may hold it. There is no ready, so the core must take it in that cycle. It is sent on every eviction of a valid line, clean or dirty, and on every SnpInvalid that finds the line in S, E or M. At most one line is reported per cycle. No invalidation is sent for SnpShared, which leaves the line valid, nor for ways invalidated by a double-bit tag error, whose address is not known.
 
-* every eviction, of a clean or a dirty line;
-* every SnpInvalid that finds the line in S, E or M;
-* a double-bit tag error that invalidates a way whose address is known.
-
-At most one line is reported per cycle. No invalidation is sent for SnpShared, which leaves the line valid. An invalidation can reach the core before the data of an earlier READ to the same line, because the two take separate paths. The core must use such a READ's data for the load that issued it only, and must not keep it in the L1.
+An invalidation appears at the core port at least 4 edges before the first flit of the WriteBack or snoop response that belongs to it. Its order against the read that a miss sends after a clean victim is free. An invalidation can reach the core before the data of an earlier READ to the same line, because the two take separate paths, and that order is free too. The core must use such a READ's data for the load that issued it only, and must not keep it in the L1.
 
 Mesh port protocol
 ------------------
@@ -155,7 +151,7 @@ SnpRespDataI              3      2   the snoop's                    line        
 SnpRespDataS              3      3   the snoop's                    line                beat 0, then beat 1                        2
 SnpRespWb                 3      4   the snoop's                    line                not used                                   1
 CfgReadData               4      0   the packet's                   index in [7:0]      register value in data[63:0]               1
-CfgWriteAck               4      1   the packet's                   index in [7:0]      data[63:0] as for CfgReadData              1
+CfgWriteAck               4      1   the packet's                   index in [7:0]      the written value in data[63:0]            1
 ========================  =====  ==  =============================  ==================  =========================================  =====
 
 ========================  =====  ==  =============================  ==================  =========================================  =====
@@ -170,14 +166,14 @@ CfgRead                   3      0   chosen by the sender           index in [7:
 CfgWrite                  3      1   chosen by the sender           index in [7:0]      value in data[63:0]                        1
 ========================  =====  ==  =============================  ==================  =========================================  =====
 
-Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), so a read and a write-back can carry the same number in different classes.
+Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), so a read and a write-back can carry the same number in different classes.
 
 The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills.
 
 Credits
 ~~~~~~~
 
-A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up.
+A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up. The L2 grants its initial credits at one pulse per class per cycle, and afterwards returns one pulse per freed entry.
 
 ==========================  ===================  =========================================
 Class                       Credits granted      Granted by
@@ -200,7 +196,7 @@ Event                                                    What the L2 does
 =======================================================  =========================================================================
 ``rst_n`` asserted                                       ``mesh_tx_active`` falls, flits in the L2 are discarded, no flit is sent
 after reset, banks initialized, rx_active seen low       ``mesh_tx_active`` rises and stays high
-``mesh_rx_active`` rises with ``mesh_tx_active`` high    the link is up; the L2 grants its credits by pulses and accepts flits
+``mesh_rx_active`` rises with ``mesh_tx_active`` high    the link is up; the L2 grants its credits, accepts flits and raises ``core_req_ready``
 ``mesh_rx_active`` falls with ``mesh_tx_active`` high    fatal link error; the L2 sends no flit and accepts none until it is reset
 =======================================================  =========================================================================
 
@@ -209,7 +205,7 @@ While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit and re
 Configuration registers
 -----------------------
 
-A CfgRead or CfgWrite names a register by its index in ``addr[7:0]``. Every configuration packet is answered exactly once, by CfgReadData or CfgWriteAck with the packet's transaction number. Indexes that are not listed read 0 and ignore writes.
+A CfgRead or CfgWrite names a register by its index in ``addr[7:0]``. Packets are handled one at a time, in arrival order. A packet takes effect at the edge at which it leaves the L2's receive queue: a read returns the value from before that edge, and a write changes the register at that edge. Every packet is answered exactly once, by CfgReadData with the value or CfgWriteAck with the written value, with the packet's transaction number, and the next packet waits until the answer has left. Indexes that are not listed read 0 and ignore writes.
 
 =====  ==========  ======================  =========================================================
 Index  Name        Access                  Content
@@ -235,7 +231,7 @@ Bits     Field   Meaning
 [22:16]  pos1    second bit to flip (with double)
 =======  ======  =============================================================================
 
-Once armed, the named bank flips the chosen bits in the next codeword of the chosen kind that it writes. For data this is the next data-beat write (a store or a fill), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization do not count. Positions must be below 72 for data and below 46 for tags.
+A write with ``arm`` set arms the named bank at the next edge. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
 
 ERR_COUNT
 ~~~~~~~~~
@@ -247,7 +243,7 @@ Bits     Meaning
 [31:16]  uncorrectable errors (double-bit or poisoned, tag or data), saturating
 =======  =================================================================================
 
-Every decode that finds an error counts once, so an error that is read twice counts twice. A write of any value clears both fields.
+A lookup counts at most one tag error, a double-bit error taking priority. A data error counts once for every beat read that finds it (a core read, the read of a partial store, a victim read or a snoop read), so an error that is read twice counts twice. The events of one cycle, up to eight, are counted together one edge after they reach the top. A write of any value clears both fields; events counted at the edge of the write are counted after the clear.
 
 ERR_LOG
 ~~~~~~~
@@ -262,7 +258,7 @@ Bits     Field   Meaning
 [14:12]  way     way of the error
 =======  ======  ============================================================================
 
-A corrected error replaces the log unless it holds an uncorrectable one. A write of any value clears the log.
+An uncorrectable error stays in the log until it is cleared. Otherwise the log takes the latest event, and among the events of one cycle an uncorrectable one first, then the one of the lowest bank. A write of any value clears the log, and an event at the edge of the write is logged after the clear.
 
 Ports of l2_bank
 ----------------
@@ -299,7 +295,7 @@ req_beat    in     1      PA[5]
 req_wdata   in     256    WRITE data
 req_be      in     32     WRITE byte enables
 req_wtag    in     2      WRITE capability tags
-req_credit  out    1      pulse: one request entry freed; the top's counter starts at 4
+req_credit  out    1      pulse: one request entry freed; the top's counter starts at 4 (see below)
 ==========  =====  =====  ==============================================================================
 
 Fills, write-back acknowledgements and snoops
@@ -321,7 +317,7 @@ snp_op        in     1      0 SnpShared, 1 SnpInvalid
 snp_txn       in     8      the home's transaction number, echoed in the response
 snp_tag       in     33     PA[47:15] of the line
 snp_set       in     6      PA[14:9] of the line
-snp_credit    out    1      pulse: the snoop entry freed; the top's counter starts at 1
+snp_credit    out    1      pulse: the snoop entry freed when its response's last flit is loaded; the top's counter starts at 1
 ============  =====  =====  ============================================================================
 
 Responses and invalidations toward the core port
@@ -339,7 +335,7 @@ rsp_last      out    1      as ``core_rsp_last``
 rsp_err       out    1      as ``core_rsp_err``
 rsp_credit    in     1      pulse: one entry of this bank's half-station queue freed; the bank's counter starts at 3
 inv_valid     out    1      a line given up, sent only against an invalidate credit
-inv_line      out    39     {tag, set} of that line; the top adds the bank number
+inv_line      out    39     {tag, set} of that line; ``core_inv_addr`` is {``inv_line``, bank}
 inv_credit    in     1      pulse: one invalidate entry freed; the bank's counter starts at 2
 ============  =====  =====  ============================================================================
 
@@ -354,15 +350,17 @@ tx_gnt        in     4      one-hot pulse: send the waiting message of that clas
 tx_valid      out    1      a flit toward the mesh port
 tx_class      out    3      class
 tx_op         out    4      opcode
-tx_txn        out    8      transaction number
-tx_addr       out    42     line address
+tx_txn        out    8      transaction number, bank bits [4:2] zero (the top inserts them)
+tx_addr       out    42     line address, bank bits [2:0] zero (the top inserts them)
 tx_data       out    256    beat
 tx_tag        out    2      capability tags
 tx_poison     out    1      poison
 tx_last       out    1      last flit
 ============  =====  =====  ============================================================================
 
-The top drives ``tx_gnt[c]`` from a register after edge t. The bank registers it at edge t+1 and drives the message's flits from its ``tx`` register after edges t+2 and, for a second flit, t+3, with ``tx_valid`` high. It lowers ``tx_req[c]`` from edge t+1 unless another message of class c waits. The top grants class c only while it holds enough mesh credits (two for WB and SRSP, one otherwise) and while its mesh flit register is free in those cycles, grants at most one class of a bank at a time, and does not grant class c of the same bank again before edge t+4.
+A request entry is freed, and ``req_credit`` pulsed, when the request's lookup is resolved. A freed entry can still be read one edge later (the second store of a merged pair), so the top must not write that entry again before two edges after the pulse. The bank counts a return credit from the edge that registers ``rsp_credit``.
+
+The top drives ``tx_gnt[c]`` from a register after edge t. The bank registers it at edge t+1 and drives the message's flits from its ``tx`` register after edges t+2 and, for a second flit, t+3, with ``tx_valid`` high. It lowers ``tx_req[c]`` from edge t+1 unless another message of class c waits. The top grants class c only while it holds enough mesh credits (two for WB and SRSP, one otherwise) and while its mesh flit register is free in those cycles, grants at most one class of a bank at a time, and grants nothing to the same bank for three edges after a grant. A message's flits appear on ``mesh_tx`` three and four edges after the grant edge.
 
 Probe results, configuration and ECC events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,7 +384,7 @@ err_way           out    3      way of the event
 err_inj_done      out    1      pulse: the armed flip has been applied
 ================  =====  =====  ========================================================================
 
-A probe step uses one request credit in every bank. The bank waits until no line buffer holds a request to the same 4 KB page, reads the sets {PA[14:12], j} for j = 0 to 7 on consecutive tag accesses, and pulses ``probe_valid`` once with all 16 bits. The top gathers bit j of bank b into bit 8j + b of the masks. The top keeps at most one probe in flight, so probe results need no credit.
+A probe step uses one request credit in every bank. The bank waits until no line buffer holds a line of the same 4 KB page, reads the sets {PA[14:12], j} for j = 0 to 7 in eight free tag slots in a row, and pulses ``probe_valid`` once with all 16 bits, nine edges after it picks the step when nothing delays it. The step starts again if a line buffer holds a line of the page at its last read, or if a read meets a tag error. The top gathers bit j of bank b into bit 8j + b of the masks. The top keeps at most one probe in flight, so probe results need no credit.
 
 Where requests meet
 -------------------
@@ -399,7 +397,7 @@ Core requests to one line
 * Requests to one line are performed in the order of acceptance. A READ returns every byte and tag written by WRITEs to its line that were accepted before it, and none written by WRITEs accepted after it.
 * A WRITE is acknowledged once it is performed in the L2. Its acknowledgement and the responses of other requests can return in any order.
 * Back-to-back stores to one line share one lookup and one row write. This is visible only in throughput.
-* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens behind a partial store to the same line until its data write lands, for one edge behind a store to the same set, while the line has an open write-back, and while every line buffer of the bank is busy.
+* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens for five edges behind a partial store to the same set, for one edge behind any operation on the same set, while the line is held by a line buffer or has an open write-back, and while every line buffer of the bank is busy. Requests to one bank are resolved in order, so a held request also holds the requests behind it in that bank, and at the core port every later request once the skid is full.
 
 Stores against reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +419,7 @@ Snoops against misses and stores
 Fills and write-backs
 ~~~~~~~~~~~~~~~~~~~~~
 
-* A miss that chooses a clean victim gives the victim's ``core_inv``, then the read. A miss that chooses a dirty victim gives the victim's ``core_inv``, then both WriteBack flits on consecutive cycles, then the read.
+* A miss that chooses a clean victim gives the victim's ``core_inv`` and the read, in either order. A miss that chooses a dirty victim gives the victim's ``core_inv``, at least 4 edges later both WriteBack flits on consecutive cycles, and then the read.
 * A fill is always accepted, because its line buffer was reserved before the read left. The two flits can arrive in any cycles, and fills of different reads can arrive in any order.
 * CompAck leaves after both fill flits have arrived and the fill's tag row is written. The core's response to the miss can come before or after the CompAck appears on the mesh port.
 * A WbAck closes its write-back. A read or write of that line that waited in the bank then proceeds, misses and sends its read. At the mesh port no ReadShared or ReadUnique for a line appears between its WriteBack and its WbAck.
@@ -431,17 +429,17 @@ Fills and write-backs
 Probes against stores
 ~~~~~~~~~~~~~~~~~~~~~
 
-* A probe reflects every core request accepted before it, including misses to lines of its page, which it waits for. It reflects no core request accepted after it.
+* A probe reflects every core request accepted before it, including misses to lines of its page, which it waits for. It reflects no core request accepted after it. A line whose victim write-back is open reads as not resident.
 * A snoop, an eviction or a fill that is not a request of this core, and that meets a probe on a line of its page, is taken in either order, which is free. The line can be reported either way.
 * A WRITE that covers part of a word of a line clears that word's tag, so the line is reported as tagged only if another of its words keeps a tag.
 
 Configuration writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Configuration packets are answered in the order in which they arrive.
+* Configuration packets are handled one at a time and answered in the order in which they arrive.
 * An ERR_INJECT write takes effect in its bank some cycles after the packet is accepted. Which write is the next one, relative to writes already in the bank's pipeline when the packet arrives, is free. The ``arm`` bit reads 1 until the flip has been applied, and CfgWriteAck does not wait for it. To hit a chosen write, arm the injection while the bank is idle and read ``arm`` back before you issue the write.
-* A write that clears ERR_COUNT or ERR_LOG, and an error event that reaches the registers in the same few cycles, are taken in either order, which is free: the event is either cleared or counted after the clear.
-* A CfgRead returns the register's value at some cycle between the packet's arrival and the reply.
+* An error event reaches the registers some edges after the lookup or read that found it. A write that clears ERR_COUNT or ERR_LOG and an event found in the same few cycles are therefore taken in either order, which is free: the event is either cleared or counted after the clear.
+* A CfgRead returns the register's value at the edge at which the packet leaves the receive queue, which is free against events in flight.
 
 ECC errors
 ~~~~~~~~~~
@@ -449,26 +447,26 @@ ECC errors
 ================================  ======================  ======================================================================
 Error found by                    Count, ERR_LOG kind     Seen at the ports
 ================================  ======================  ======================================================================
-tag, single bit                   corrected, 0            the request completes normally, with a few more edges of latency
+tag, single bit                   corrected, 0            the request completes normally, after the row is repaired and the request retried
 tag, double bit, READ             uncorrectable, 1        two beats of zeros, ``core_rsp_err`` on both
 tag, double bit, WRITE            uncorrectable, 1        acknowledgement with ``core_rsp_err``, the store is dropped
-tag, double bit, PROBE            uncorrectable, 1        lines of that set reported not resident, ``core_rsp_err`` set
+tag, double bit, PROBE            uncorrectable, 1        the probe restarts after the repair, the bad ways read as not resident, no error bit
 data lane, single bit             corrected, 2            correct data
 data lane, double bit, READ       uncorrectable, 3        ``core_rsp_err`` on that beat, the lane's data is not defined
 data lane, double bit, to mesh    uncorrectable, 3        ``poison`` on that flit of a WriteBack or SnpRespData
 ================================  ======================  ======================================================================
 
-After a double-bit tag error the bad ways are invalid, so a later request to their lines misses. A single-bit data error is not written back corrected, so each later read of it counts again. A partial store over a lane with a double-bit error keeps the lane poisoned.
+After a double-bit tag error the bad ways are invalid, so a later request to their lines misses, and no ``core_inv`` is sent for them. A snoop that meets one is retried after the repair and answered from the repaired row. A single-bit data error is not written back corrected, so each later read of it counts again. A partial store over a lane with a double-bit error keeps the lane poisoned, unless its byte enables cover all 8 bytes of the lane.
 
 A reset of the L2 alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* From within three edges of ``rst_n`` falling until the L2 is ready again, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low, and ``mesh_rx_valid`` is ignored.
+* When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e+1 and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored.
 * Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either.
 * The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
-* After ``rst_n`` rises, ``core_req_ready`` rises once every bank has initialized its tags (about 70 edges), and ``mesh_tx_active`` rises once, in addition, ``mesh_rx_active`` has been seen low since the reset ended.
+* After ``rst_n`` rises, the synchronizer releases at the second edge. ``mesh_tx_active`` rises once every bank has initialized its tags (about 70 edges) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
 
 The first cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request presented in the first cycle after ``rst_n`` rises is not accepted until ``core_req_ready`` rises. It is then accepted and performed like any other. A READ or WRITE misses, since every line is invalid, and its read leaves on the mesh once the link is up and the mesh has granted a REQ credit. A PROBE reports every line not resident. A flit presented on ``mesh_rx`` in the first cycle after reset is ignored, since the link is not up.
+A request presented in the first cycle after ``rst_n`` rises is not accepted until ``core_req_ready`` rises, which needs the link up. It is then accepted and performed like any other. A READ or WRITE misses, since every line is invalid, and its read leaves on the mesh once the mesh has granted a REQ credit. A PROBE reports every line not resident. A flit presented on ``mesh_rx`` in the first cycle after reset is ignored, since the link is not up.

@@ -64,11 +64,28 @@ check 3   fakeram7_256x32    256 x 32   {way[2], set, beat}  codes of ways 3 and
 
 Data pair p (data macros 2p and 2p+1) and check macro p hold ways p and p+4, so a beat read touches three macros. The eight data macros hold 256 x 128 x 8 bits, which is 32 KB per bank and 256 KB in all.
 
-Every macro read is synchronous. The address is captured at a clock edge with ``ce_in`` high, and the data is valid after that edge until the next edge. A write returns the old row. The output is not defined after an edge at which ``ce_in`` was low. The kit ships a layout view and timing for the three macros but no simulation model, so the project writes its own models of them.
+Every macro read is synchronous. The address is captured at a clock edge with ``ce_in`` high, and the data is valid after that edge until the next edge. A write returns the old row. The output is not defined after an edge at which ``ce_in`` was low. The kit ships a layout view and a timing view for the three macros but no simulation model, so the project writes its own models, with the macros' cell and port names, that behave this way and give unknown data where the output is not defined. The timing view is for one typical corner only, so every figure that rests on it is an estimate.
 
-Tag and data arrays are not reset. After reset each bank writes all 64 rows of both tag macros as invalid with valid check bits, and only then reports that it is ready.
+Tag and data arrays are not reset. After reset each bank writes all 64 rows of both tag macros as invalid with valid check bits, and only then raises ``ready``.
 
-Replacement is tree pseudo-LRU with 7 bits per set, held in 448 flops per bank rather than in a macro. A walk down the tree takes the lower half where a bit is 0, and an update points the tree away from the way just used. The victim walk never enters a subtree whose ways are all excluded (ways already reserved by a line buffer of the bank).
+Error codes
+~~~~~~~~~~~
+
+Both codes are Hsiao codes, in which every column of the check matrix has odd weight. Check bit i is the XOR of the data bits whose column has bit i set.
+
+* Data, (72,64): columns 0 to 55 are the 56 bytes of weight 3 in ascending order, and columns 56 to 63 are 8'h1F rotated left by 0 to 7. Each check bit covers 26 data bits. A lane codeword is {check[7:0], data[63:0]}, bit 0 being data bit 0.
+* Tag, (46,39): columns 0 to 34 are the 35 seven-bit values of weight 3 in ascending order, and columns 35 to 38 are 7'h1F rotated left by 0, 2, 4 and 6.
+
+The syndrome is the recomputed check XOR the stored check. A syndrome equal to a data or check column is a single error, which is corrected (a check-bit error leaves the data as it is). Every other nonzero syndrome is uncorrectable.
+
+A poisoned lane or entry is stored with all its check bits inverted, which gives syndrome 8'hFF (data) or 7'h7F (tag) and decodes as uncorrectable. Note that one further flip of data bit 0, 3, 9, 19, 34, 35, 50, 55 or 56 to 63 of a poisoned data lane gives the syndrome of a single error, so that lane is then reported as corrected and its poison is lost. This cannot be avoided with 8 check bits over 64 data bits, because every column of weight 3 is in use. The tag code has no such case.
+
+Replacement
+~~~~~~~~~~~
+
+Replacement is tree pseudo-LRU with 7 bits per set, held in 448 flops per bank rather than in a macro. The bits are in heap order: bit 0 is the root and points to ways 0 to 3 when it is 0, bits 1 and 2 split ways 0 to 3 and 4 to 7, and bits 3 to 6 split the pairs 0-1, 2-3, 4-5 and 6-7 (0 points to the lower half). An update sets every node on the path of the way just used to point away from it. The state after reset is free, since the choice is correct from any state.
+
+A miss takes the lowest invalid way that no other line buffer of the bank holds in that set. When there is none, it walks the tree from the root but never enters a subtree whose ways are all held by line buffers.
 
 Capability tags on stores
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,15 +101,15 @@ Top units
 ======================  ====================================================================================
 Unit                    Function
 ======================  ====================================================================================
-core port               input register for ``core_req_*`` with acceptance against the banks' request credits, output register for ``core_rsp_*`` flow-controlled by ``core_rsp_ready``, output register for ``core_inv_*``
+core port               input register and a 2-entry skid for ``core_req_*``, sending requests to the banks in acceptance order against per-bank request credits, and the output register with one skid entry for ``core_rsp_*``
 request distribution    bank decode and the broadcast request bus along the spine
-return crossbar         a 3-entry queue per bank at its half station, credited to the bank, a round-robin 4:1 register per half (banks 0 to 3 south, 4 to 7 north), and a 2:1 stage with the probe result into the core-port output register
-invalidate path         a queue per bank for ``inv_*``, credited to the bank, merged into the ``core_inv`` register
-miss queue              one entry per line buffer of every bank (16 at ``LINE_BUFFERS`` = 2), indexed by transaction number, which steers fills and write-back acknowledgements to their bank
-mesh port               flit registers each way, per-class credit counters, the link-active handshake, receive queues, snoop intake, and the request and grant arbiter for bank traffic toward the mesh
+return crossbar         a queue of ``RSP_CREDITS`` entries per bank at its half station, credited to the bank, a round-robin 4:1 register per half (banks 0 to 3 south, 4 to 7 north), and a 2:1 stage with the probe result into the core-port output register
+invalidate path         a queue of ``INV_CREDITS`` entries per bank for ``inv_*``, credited to the bank, served round robin into the ``core_inv`` register
+miss queue              one bit per line buffer of every bank (16 at ``LINE_BUFFERS`` = 2) for reads in flight, and one for write-backs in flight, which admit fills and write-back acknowledgements; no addresses are held at the top
+mesh port               flit registers each way, per-class credit counters, the link-active handshake, receive queues, snoop intake, fill steering, and the grant arbiter for bank traffic toward the mesh
 probe sequencer         one probe step to every bank, and the gather of the eight results into the 64-bit resident and tagged masks
 configuration decoder   the configuration registers, error injection, error counters and the error log
-reset and clock         reset synchronizer ``l2_reset_sync``, one reset register per bank, clock gates through ``l2_clock_gate``
+reset and clock         reset synchronizer ``l2_reset_sync``, one reset register for the top's logic and one per bank, clock gates through ``l2_clock_gate``
 ======================  ====================================================================================
 
 Bank units
@@ -101,18 +118,18 @@ Bank units
 ======================  ====================================================================================
 Unit                    Function
 ======================  ====================================================================================
-input registers         separate registers and credits for core requests and probe steps, for fills and write-back acknowledgements, and for snoops
-arbiter                 picks one request per cycle for the tag port and holds requests that the same-line interlock or the pending row blocks
-tag check               eight raw tag compares with the eight tag syndromes in parallel, single-bit replay, double-bit report
-pending-row registers   one per tag macro, holding a row from its formation until its write, forwarded to any lookup of that set
+input registers         a request queue of ``REQ_CREDITS`` entries for core requests and probe steps, a fill register for fills and write-back acknowledgements, and a snoop register, each with its own credits
+arbiter                 picks one operation per cycle for the tag port, reserves the data slots that it will use, and holds operations that the same-set interlock blocks
+tag check               eight raw tag compares with the eight tag syndromes in parallel, repair of the row on an error
+pending-row registers   one per tag macro, holding a row from its decision until its write, forwarded to any lookup of that set
 replacement state       7 pseudo-LRU bits for each of 64 sets, in flops
-data path               SEC-DED decode per 64-bit lane, byte merge for partial stores, encoder, poison
-line buffers            ``LINE_BUFFERS`` buffers (2 planned, 1 to 3 accepted) with the miss, fill, snoop and write-back control, and the write-back table of one entry per buffer
+data path               SEC-DED decode per 64-bit lane, byte merge for partial stores, encoder, poison, error injection
+line buffers            ``LINE_BUFFERS`` buffers (2 planned, 1 to 3 accepted) with the miss, fill and write-back control, and the write-back table of one entry per buffer
+snoop control           one snoop at a time, matched against the write-back table and then the tag row
 probe step              eight tag reads for one page and the 16-bit result
 tag initialization      writes the 64 tag rows after reset and raises ``ready``
-return path             the return queue toward the core port, sent against credits for the half-station queue, and the invalidate output
+return path             a return queue of 4 entries behind the ``rsp`` output register, sent against credits for the half-station queue, and a 2-entry invalidate queue
 mesh side               one register for flits toward the mesh port, sent on the top's grant
-error reporting         ECC events and the injection of configured bit flips
 ======================  ====================================================================================
 
 SRAMs, clock gates and the reset synchronizer are each behind a wrapper module (``l2_tag_ram``, ``l2_data_ram``, ``l2_check_ram``, ``l2_clock_gate``, ``l2_reset_sync``). Every bank input is registered inside the bank before it is used, and every bank output comes straight from a register. Every transfer between top and bank is flow-controlled by credits or by a grant issued ahead, so no combinational path and no handshake round trip crosses a partition edge, and no beat is ever dropped.
@@ -127,11 +144,11 @@ Edge    Where  Work
 ======  =====  ==================================================================================
 0       top    core-port input register accepts the request
 1       bank   bank input register, after the request bus along the spine
-2       bank   arbiter picks the request, tag macros capture the set
-3       bank   lookup register: eight raw compares, tag syndromes, pseudo-LRU bits
-4       bank   data macros capture {way[2], set, beat}, tag-row and pseudo-LRU writes are scheduled
-5       bank   data register: raw beat and check bits
-6       bank   bank output register (``rsp_*``): corrected first beat
+2       bank   pick: the arbiter picks the request and the tag macros capture the set
+3       bank   lookup register: eight raw compares, eight tag syndromes, pseudo-LRU bits of the set
+4       bank   decision: hit, miss, victim or error, new row into the pending-row register, first data access {way[2], set, beat}
+5       bank   data register with the raw first beat and its check bits; second data access
+6       bank   bank output register (``rsp_*``) with the corrected first beat
 7       top    half-station queue of that bank, written without a multiplexer
 8       top    4:1 arbitration register of the half
 9       top    core-port output register, 2:1 of the two halves and the probe result
@@ -140,28 +157,37 @@ Edge    Where  Work
 
 The hit latency is 10 edges when ``core_rsp_ready`` is high and nothing else contends, which is the limit of 10. The second beat follows at edge 11. The addressed beat (PA[5]) comes first.
 
-A bank reserves an entry of its return queue when it issues a data read, and sends a beat to the top only while it holds a credit for its half-station queue. The top's arbiters therefore never need to stall a bank, and ``core_rsp_ready`` going low fills the queues and stops the banks through their credits, never by dropping a beat. Snoop and write-back data leave on the path toward the mesh, so they never wait on ``core_rsp_ready``.
+Requests leave the core port for the banks in the order in which they were accepted. A request waits at the core port until the top holds a request credit of its bank, and while it waits every later request waits behind it. A probe step goes to all eight banks at once and needs a request credit in every bank and no other probe in flight.
 
-A probe takes edges 1 and 2 like a read, then eight tag reads on consecutive edges, which cover the sets {PA[14:12], 0} to {PA[14:12], 7} in every bank at once. The result enters a probe result register in each bank, then one gather register at the top, then the core-port output register. The core takes it at edge 14, against the limit of 16.
+Inside a bank, requests also leave the request queue in order. The arbiter gives the tag port to, in falling priority, a tag-row write from a pending-row register, a running probe step, a fill install, a snoop, the replay of a line buffer's request, and the head of the request queue. An operation that may touch data reserves the data slots two and three edges after its pick, so two lookups that use data are at least two edges apart and a row write always finds the tag port free in the slot between them. A request whose lookup cannot be resolved at its decision (its line is held by a line buffer or the write-back table, no line buffer is free, the return or invalidate queue is full, or a tag error was found) is retried. Its queue entry is kept, every younger request already picked is cancelled, and the queue picks again from it, so requests stay in order. A request queue entry is freed, and ``req_credit`` pulsed, when the request's lookup is resolved.
 
-A read that misses reserves a line buffer and a transaction number, sends ReadShared (ReadUnique for a store) and waits for the fill. When the fill has been written, the bank sends CompAck and answers the core. The miss latency depends on the mesh and is not specified.
+A bank reserves entries of its return queue at the decision (two for a read, one for a write acknowledgement), and sends a beat to the top only while it holds a credit for its half-station queue. The top's half arbiter takes round robin over its four banks, but after the first beat of a READ it takes only that bank until the READ's last beat. The core-port output stage serves the second beat of an open READ first, then the probe result, then the two halves alternately. The top's arbiters therefore never need to stall a bank, and ``core_rsp_ready`` going low fills the queues and stops the banks through their credits, never by dropping a beat. Snoop and write-back data leave on the path toward the mesh, so they never wait on ``core_rsp_ready``.
+
+A probe takes edges 1 and 2 like a read and then uses eight free tag slots in a row, which read the sets {PA[14:12], 0} to {PA[14:12], 7} in every bank at once (a row write can come between them, and nothing else is picked meanwhile). The bank pulses ``probe_valid`` at edge 11, the top gathers the eight results, and the core takes the result at edge 14, against the limit of 16. A probe waits while any line buffer of the bank holds a line of its page, and starts again if that is still so at its last step.
+
+Misses
+~~~~~~
+
+A request that misses takes a line buffer, which is allocated only while its write-back table entry is free. At the decision the victim (lowest free invalid way, else the tree) is reserved. A valid victim is written invalid in the row and its ``core_inv`` is queued. A dirty victim's two beats are read into the line buffer at the two data slots after the pick and sent as a WriteBack, which opens its write-back table entry. The read, ReadShared for a READ and ReadUnique for a WRITE, is requested after that. A store to a line in S reserves that way, sends ReadUnique and keeps the line in S until the fill.
+
+When both fill flits have arrived, the install reads the row again (an ordinary lookup of the set) and writes the reserved way with the tag, the state from the fill (S for FillS, E for FillE) and the capability tags from the flits, and both data beats. CompAck is requested from the edge of the row write. The missed request is then replayed from the line buffer, where it normally hits. If the line was snooped away between install and replay, the replay misses again and takes the same buffer once its CompAck has left. The miss latency depends on the mesh and is not specified.
 
 Hazards inside a bank
 ~~~~~~~~~~~~~~~~~~~~~
 
-A bank reads a tag row at edge 2 and writes it back later, so the following rules keep every row write based on current data. The bank-pipeline model checks them.
+A bank reads a tag row at its pick and writes it back later, so the following rules keep every row write based on current data. The bank-pipeline model checks them.
 
-* Each tag macro has a pending-row register. A row changed by a lookup is held there until its write lands, and a lookup of the same set takes the pending row instead of the macro's output.
-* The new row is formed early enough that a lookup picked one edge after a store to the same set sees it. Where it is not ready in time, the bank holds that lookup for one edge.
+* Each tag macro has a pending-row register. A row is held there from its decision until its write, which issues at the next edge and takes priority over any pick. A lookup picked at the edge at which the pending row is formed reads the pending row instead of the macro's output.
+* A lookup is held for one edge when the operation picked one edge before it has the same set, so that no lookup reads a row whose earlier operation has not yet decided.
 * A fill reads its row again just before it installs, so it never writes a row from the copy that its miss read long before.
-* A request to a line that has a partial store between its data read and its data write waits in the arbiter until the write lands. The check starts at the edge at which the partial store wins the arbiter, not when it reads data.
-* Two stores to the same line that follow each other share one lookup and one row write.
-* A row write is skipped when nothing in the row changes.
+* From the pick of a partial store until its data write, every operation of the same set waits in the arbiter. The partial store reads its beat two edges after its pick, merges at four and writes at five. At most one partial store is in flight in a bank.
+* Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged separately. If the lookup does not hit in E or M, only the first is resolved and the second is picked again.
+* A row write is skipped when no way entry changes (a read hit, a store hit to M that keeps the capability tags, SnpShared on S).
 
 Throughput
 ~~~~~~~~~~
 
-Read hits to one bank need one tag access every second cycle and one data beat every cycle, so a bank returns one 256-bit beat per cycle with half of its tag port free for tag writes. Full-beat stores to lines held in M also run at one beat per cycle, because two stores to one line share a lookup and a row write. A partial store reads its beat and writes it back four edges later, so it takes one extra data cycle from other traffic.
+Read hits to one bank need one tag access every second cycle and one data beat every cycle, so a bank can produce one 256-bit beat per cycle with half of its tag port free for tag writes. Full-beat stores to lines held in M also run at one beat per cycle, because two stores to one line share a lookup and a row write. A partial store holds its set for five edges and uses one extra data slot for its write.
 
 The core port carries one beat per cycle in each direction, which is 32 bytes per cycle or 36 GB/s at 1.125 GHz. The testbench's workload run measures ``beats_per_cycle`` over at least 512 back-to-back line reads that hit in one bank and ``store_beats_per_cycle`` over at least 512 back-to-back full-beat stores to lines in M in one bank. Both must be at least 1.0.
 
@@ -170,13 +196,13 @@ Core port
 
 The core port is valid/ready on its request and response channels. A READ returns the whole line as two beats, the addressed beat first. A WRITE carries one beat of data with 32 byte enables and two capability tags, and is answered by one acknowledgement. A PROBE names a 4 KB page and is answered by one response whose data holds the resident mask in bits [63:0] and the tagged mask in bits [127:64]. Bit i of each mask stands for line PA[11:6] = i of the page. A line is tagged when it is valid and any of its four capability tags is set.
 
-Responses carry the request's id, and responses to different requests can return in any order. Requests to one line are performed in the order in which they were accepted, and a READ sees every WRITE to its line that was accepted before it. The two beats of one READ are adjacent at the core port.
+``core_req_ready`` is a register. It is high only while the L2 is out of reset, every bank is ready, the mesh link is up and the core port's skid will have room after the edge. Responses carry the request's id, and responses to different requests can return in any order. Requests to one line are performed in the order in which they were accepted, and a READ sees every WRITE to its line that was accepted before it. The two beats of one READ are adjacent at the core port.
 
-The L1 of the core is write-through and is not snooped, so the L2 is the core's point of coherence. Whenever a line leaves the L2 while the L1 may hold it, the L2 reports its address on ``core_inv_valid`` and ``core_inv_addr``. This happens on every eviction (clean or dirty), on every SnpInvalid that finds the line, and when a double-bit tag error invalidates a way whose address is known. The bank issues the invalidation before the matching write-back or snoop response is requested toward the mesh. ``core_inv`` has no ready signal, so the core must accept it in the cycle in which it is valid and drop the line from its L1.
+The L1 of the core is write-through and is not snooped, so the L2 is the core's point of coherence. Whenever a line leaves the L2 while the L1 may hold it, the L2 reports its address on ``core_inv_valid`` and ``core_inv_addr``. This happens on every eviction, of a clean or a dirty line, and on every SnpInvalid that finds the line valid. ``core_inv`` has no ready signal, so the core must accept it in the cycle in which it is valid and drop the line from its L1. A bank requests a write-back or snoop response toward the mesh only after its invalidate queue has drained, and the top grants no write-back or snoop response of a bank while an invalidation of that bank waits at the top. The invalidation therefore appears at the core port at least 4 edges before the first flit of the write-back or snoop response that belongs to it.
 
-An invalidation can overtake the data of a READ to the same line, because the two use separate paths. The core must therefore use the data of a READ whose line was invalidated while the READ was outstanding for the load that issued it only, and must not keep it in the L1.
+An invalidation can overtake the data of a READ to the same line, because the two use separate paths. The core must therefore use the data of a READ whose line was invalidated while the READ was outstanding for the load that issued it only, and must not keep it in the L1. Ways invalidated by a double-bit tag error get no invalidation, since their address is not known.
 
-A store to a line held in S or I is sent as ReadUnique, and a read of a line in I as ReadShared. Clean victims are dropped silently after their ``core_inv``. A dirty victim is read into the line buffer and written back, and the read for the new line leaves only after both write-back flits have gone.
+A store to a line held in S or I is sent as ReadUnique, and a read of a line in I as ReadShared. Clean victims are dropped silently after their ``core_inv``. A dirty victim is written back before the read for the new line is requested.
 
 Mesh port and protocol
 ----------------------
@@ -203,31 +229,33 @@ from mesh  3      CFG     CfgRead, CfgWrite                                     
 
 A two-flit message sends beat 0 first and beat 1 with the last bit. A fill always carries both data flits, also when it upgrades a line from S. ReadUnique is answered by FillE.
 
-Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer.
+Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
+
+The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests, and within a class the banks are served round robin. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped.
 
 Snoops
 ~~~~~~
 
-A bank answers a snoop from the current state of the line.
+A bank answers one snoop at a time from the current state of the line. A match in the write-back table is checked first.
 
 ===========  ===============  ==================  ===========  ==============
 Snoop        State found      Response            New state    ``core_inv``
 ===========  ===============  ==================  ===========  ==============
+either       write-back open  SnpRespWb           I            no
 SnpShared    M                SnpRespDataS        S            no
 SnpShared    E or S           SnpRespS            S            no
 SnpShared    I                SnpRespI            I            no
 SnpInvalid   M                SnpRespDataI        I            yes
 SnpInvalid   E or S           SnpRespI            I            yes
 SnpInvalid   I                SnpRespI            I            no
-either       write-back open  SnpRespWb           no change    no
 ===========  ===============  ==================  ===========  ==============
 
-A write-back is open from the moment its victim is chosen until its WbAck arrives. A snoop to such a line gets SnpRespWb, which carries no data. The home must then take the line's data from the write-back with the same line address, which it may already hold. Every other response without data lets the home use its own copy.
+A write-back is open from the moment its victim is chosen until its WbAck arrives, and the victim way is already invalid in the tag row during that time. A snoop to such a line gets SnpRespWb, which carries no data. The home must then take the line's data from the write-back with the same line address, which it may already hold. Every other response without data lets the home use its own copy.
 
 Credits
 ~~~~~~~
 
-A transmitter sends a flit only while it holds a credit of the flit's class, and spends one credit per flit. Both transmitters hold no credits when the link comes up, and each receiver then grants its buffer depth by pulses. The L2 grants 2 FILL, 2 WBACK, 2 SNP and 1 CFG credits. The home must grant at least 2 WB and 2 SRSP credits and at least 1 credit in each other class. The L2 starts a two-flit message only when it holds two credits of the class, and sends the two flits on consecutive cycles.
+A transmitter sends a flit only while it holds a credit of the flit's class, and spends one credit per flit. Both transmitters hold no credits when the link comes up, and each receiver then grants its buffer depth by pulses, at most one per class per cycle. The L2 grants 2 FILL, 2 WBACK, 2 SNP and 1 CFG credits. The home must grant at least 2 WB and 2 SRSP credits and at least 1 credit in each other class. The L2 starts a two-flit message only when it holds two credits of the class, and sends the two flits on consecutive cycles.
 
 Link bring-up
 ~~~~~~~~~~~~~
@@ -239,7 +267,7 @@ The link is up while both ``mesh_tx_active`` (from the L2) and ``mesh_rx_active`
 3. Both sides then grant their credits.
 4. When ``mesh_tx_active`` falls, the mesh stop lowers ``mesh_rx_active`` only once none of this L2's old transactions and credits remain in the mesh.
 
-While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit and returns no credit. ``mesh_rx_active`` falling while ``mesh_tx_active`` is high is a fatal link error, after which the L2 must be reset.
+While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit, returns no credit and accepts no core request. ``mesh_rx_active`` falling while ``mesh_tx_active`` is high is a fatal link error, after which the L2 must be reset.
 
 This handshake takes the place of a generation bit in the transaction number. Because the L2 does not raise ``mesh_tx_active`` before the mesh stop has shown that the old link is empty, no fill, acknowledgement or snoop from before a reset can reach the L2 after it, however many resets follow each other.
 
@@ -256,37 +284,43 @@ The message model checks each of these rules.
 * A bank answers snoops independently of its requests toward the mesh. Its requests to send are per class, so a REQ without credit never blocks SRSP, ACK or WB.
 * The home must accept write-backs and CompAcks without waiting for any snoop response or request.
 
+Configuration
+-------------
+
+Configuration packets arrive in the CFG class of the mesh port and are handled one at a time. A packet takes effect at the edge at which it leaves the receive queue: a read returns the register's value from before that edge, and a write changes the register at that edge. Each packet is answered by CfgReadData with the value, or by CfgWriteAck with the written data echoed, and the next packet waits until the answer has left. The registers are listed in the interface specification.
+
+An ERR_INJECT write with the arm bit set pulses ``cfg_inj_arm`` of the named bank at the next edge. The bank then flips the chosen bits of the next data-macro write (a store, a merge or a fill install) or of the way entry changed by the next ordinary tag-row write, and pulses ``err_inj_done``, which clears the arm bit. Initialization and repair writes of the tag row do not count. A write with arm clear clears the bit but does not disarm a bank that is already armed.
+
+The banks report every ECC event on ``err_*``. The top counts the events of one cycle together (up to eight) one edge later, saturating. A clearing write of ERR_COUNT or ERR_LOG applies first, and events counted at the same edge are counted after it. ERR_LOG keeps an uncorrectable entry until it is cleared and otherwise takes the latest event. Among events of one cycle an uncorrectable one is taken first, then the lowest bank.
+
 Errors and poison
 -----------------
 
-===============================  ======================================================================================
-Event                            Action
-===============================  ======================================================================================
-tag, single bit, any way         the lookup is not used, the bank writes the corrected row, counts the event and replays the request once
-tag, double bit                  no replay, the bad ways are written invalid, the set and way are logged and the request is answered with ``core_rsp_err``
-data lane, single bit            corrected in the response and counted, the array is not rewritten
-data lane, double bit            the beat is answered with ``core_rsp_err``, and the event is counted and logged
-partial store over a bad lane    the lane stays poisoned, stored with its check bits inverted, which decodes as uncorrectable
-poisoned data toward the mesh    the WB or SnpRespData flit of that beat has its poison bit set
-fill flit with poison            all four lanes of that beat are stored poisoned
-===============================  ======================================================================================
+================================  ======================================================================================
+Event                             Action
+================================  ======================================================================================
+tag, single bit                   the lookup is not used, the row is rewritten with the lowest single-error way corrected and every double-error way invalid, and the operation is retried
+tag, double bit, READ or WRITE    the bad ways are written invalid and the request is answered with ``core_rsp_err``, without retry
+tag, double bit, other            a probe, snoop or install repairs the row the same way and is retried, finding the bad ways invalid
+data lane, single bit             corrected in the response, the array is not rewritten
+data lane, double bit             the beat is answered with ``core_rsp_err``
+partial store over a bad lane     the lane stays poisoned unless the store covers all 8 bytes of the lane
+poisoned data toward the mesh     the WB or SnpRespData flit of that beat has its poison bit set
+fill flit with poison             all four lanes of that beat are stored poisoned
+================================  ======================================================================================
 
-On a double-bit tag error a READ is answered with two beats of zeros, a WRITE with an acknowledgement (the store is dropped) and a PROBE with the lines of that set reported not resident, each with ``core_rsp_err`` set. Because the address of a bad way is unknown, no ``core_inv`` is required for it. Every decode that finds an error counts once, so a poisoned lane that is read again is counted again.
+On a double-bit tag error a READ is answered with two beats of zeros and a WRITE with an acknowledgement (the store is dropped), both with ``core_rsp_err`` set. A PROBE response never carries ``core_rsp_err``: a probe step that meets a tag error repairs the row and starts again, and the bad ways then read as not resident. Because the address of a bad way is unknown, no ``core_inv`` is sent for it.
 
-Errors are injected for test through the configuration register ERR_INJECT, which flips chosen bits of the next codeword that the armed bank writes.
+A lookup reports at most one tag event, a double-bit error taking priority. A data event is reported for every beat read that finds an error (core read, merge read, victim read and snoop read), so an error that stays in the array is counted each time it is read.
 
 Reset
 -----
 
-There is one reset, ``rst_n``, asynchronous and active low. It passes the two-flop synchronizer ``l2_reset_sync`` at the top, then one register per bank in the spine, and enters each bank as a synchronous reset. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. In ``test_mode`` the synchronizer is bypassed so that the tester controls reset directly.
+There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, whose flops have an asynchronous clear, so that reset asserts at once and releases at the second rising edge after ``rst_n`` rises. The synchronized reset feeds one register for the top's logic and one register per bank in the spine, and enters each bank as a synchronous reset. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
 
-A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. While any part of the L2 is in reset or initializing its tags, the ports behave as follows.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. When ``rst_n`` falls before edge e, the reset registers are low after edge e, and ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e+1. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
-* ``core_req_ready`` is low, so no request is accepted.
-* ``core_rsp_valid`` and ``core_inv_valid`` are low.
-* ``mesh_tx_active`` and ``mesh_tx_valid`` are low, ``mesh_rx_valid`` is ignored and no credit is returned.
-
-No port therefore accepts a transfer while the logic behind it is in reset. After reset ends, ``core_req_ready`` rises once every bank has written its 64 tag rows, which takes about 70 edges (estimate). An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid, and its read leaves on the mesh once the link is up again.
+After reset ends, each bank writes its 64 tag rows and raises ``ready``, which takes about 70 edges (estimate). ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
 The chip must reset the core's record of outstanding L2 requests with the L2, or discard it, and the mesh stop must follow the link rules above.
 
@@ -300,7 +334,7 @@ func    889 ps  0        0            normal operation
 shift   10 ns   1        1            scan shift at 100 MHz
 ======  ======  =======  ===========  ==========================
 
-The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the floorplan and stitched by location after the first global placement. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. Clock gating uses ICG cells through ``l2_clock_gate``, whose test enable is tied to ``scan_en``.
+The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the floorplan and stitched by location after the first global placement. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
 
 Floorplan and clocking
 ----------------------
@@ -378,7 +412,7 @@ half-station queues   6,500 flops       8 banks x 3 entries x 270 bits, added to
 all                   217,000           8 x 25,000 + 17,000, with the 6,500 queue flops on top of it
 ====================  ================  ==============================================================
 
-``LINE_BUFFERS`` is set between 1 and 3 at trial synthesis so that a bank comes nearest 25,000 cells. At most 28% of the cells of each level are SLVT.
+``LINE_BUFFERS`` is set between 1 and 3 at trial synthesis so that a bank comes nearest 25,000 cells. At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement, and the project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -386,22 +420,25 @@ Port budgets
 ============  =====================  ==========================================================================
 Port          Budget                 Basis
 ============  =====================  ==========================================================================
-bank inputs   by 60% (533 ps)        the top's side carries up to about 320 um of spine wire, while the bank's side only reaches its input register
-bank outputs  within 30% (267 ps)    clock to output and the short wire from the output register at the edge, which leaves the top about 590 ps for the spine and the queue write
+bank inputs   by 60% (533.4 ps)      the top's side carries up to about 320 um of spine wire, while the bank's side only reaches its input register
+bank outputs  within 30% (266.7 ps)  clock to output and the short wire from the output register at the edge, which leaves the top about 590 ps for the spine and the queue write
 core port     315 ps in and out      adjacent core, driven by a BUFx4 and loaded with 4 fF
 mesh port     445 ps in and out      across the tile channel, driven by a BUFx4 and loaded with 10 fF
+scan ports    20% of the period      178 ps in ``func`` and 2 ns in ``shift``, driven by a BUFx4 and loaded with 4 fF
 ============  =====================  ==========================================================================
 
-The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
+Every budget is counted from the mean clock arrival at the registers of its level, and every minimum delay is 0. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
 
-Timing targets are 889 ps at SS (0.63 V, 100 C) with 5% OCV and 27 ps setup uncertainty, and hold at SS and FF with 8 ps uncertainty.
+``rst_n`` of the top has no input delay. Its path to the synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked, because it is asynchronous.
+
+Timing targets are 889 ps at SS (0.63 V, 100 C) with 5% OCV (derates of 0.95 and 1.05 on cells and nets) and 27 ps setup uncertainty, and hold at SS and FF with 8 ps uncertainty. The macros' timing view is derated by a further 10% each way (0.90 and 1.10), because it is a typical view used at every corner.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The hit latency of 10 edges equals its limit, so there is no spare station on the return path. Edges 7 to 9 exist because a bank cannot be stalled within a cycle from across the partition edge. The probe latency is 14 against 16, which leaves two edges of margin.
 
-The half-station queue has three entries because a credit takes three edges to return to the bank (the queue is read, the credit pulse is registered at the top, and the bank registers it), so three entries keep one bank sending one beat per cycle while the core accepts.
+A return credit comes back to the bank four edges after the beat that used it left the bank: the beat is written into the half-station queue at the next edge, leaves it for the arbitration register at the edge after, the top pulses ``rsp_credit`` in that cycle and the bank registers the pulse at the following edge, in time to send a beat at the edge after that. One bank streaming one beat per cycle therefore needs four return credits. With ``RSP_CREDITS`` = 3 one bank can return at most three beats in four cycles.
 
 IR drop
 ~~~~~~~
