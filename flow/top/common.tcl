@@ -1,0 +1,163 @@
+# Top flow common setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set platform_dir $::env(PLATFORM_DIR)
+set result_dir $::env(RESULT_DIR)
+set netlist $::env(NETLIST)
+set sdc_file $::env(SDC_FILE)
+set bank_lef $::env(BANK_LEF)
+set bank_lib $::env(BANK_LIB)
+file mkdir $result_dir
+
+set_thread_count $::env(THREADS)
+
+# Read the technology, the cells of one corner and the bank's abstract and timing view
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+proc read_libraries {} {
+  global platform_dir corner bank_lef bank_lib
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $bank_lef
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] {
+        read_liberty $lib
+      }
+    }
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  read_liberty $bank_lib
+}
+
+# Read the constraints, failing on any line that does not apply
+proc read_constraints {} {
+  global sdc_file platform_dir dont_use
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc_file} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed || [regexp {WARNING|ERROR} $text]} {
+    error "constraints of $sdc_file do not all apply: $message"
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
+
+# Load a saved stage
+proc load_stage {name} {
+  global result_dir
+  read_libraries
+  read_db $result_dir/$name.odb
+  read_constraints
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {name} {
+  global result_dir
+  write_db $result_dir/$name.odb
+  write_def $result_dir/$name.def
+  puts "saved $name"
+}
+
+# Convert between microns and database units
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc um {units} {
+  return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Find the bank copies, ordered by their number
+proc bank_copies {} {
+  global bank_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master && [regexp {^u_bank([0-9]+)$} [$inst getName] -> number]} {
+      lappend found [list $number $inst]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+
+# Fail on an endpoint that no constraint reaches
+# Before stitching, the scan inputs of the flops are open and are left out by pattern.
+proc check_endpoints {{ignore {}}} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [sta::redirect_string_end]
+  set open {}
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+      set skip 0
+      foreach pattern $ignore {
+        if {[string match $pattern $pin]} {
+          set skip 1
+        }
+      }
+      if {!$skip} {
+        lappend open $pin
+      }
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $open] > 0} {
+    error "[llength $open] unconstrained endpoints: [lrange $open 0 19]"
+  }
+  puts "every endpoint is constrained"
+}
+
+# Fail on a bank copy that is unplaced, outside the die or overlapping another
+proc check_banks {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach inst [bank_copies] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED COVER}} {
+      error "bank $name is not placed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "bank $name lies outside the die"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+        error "banks $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] != 8} {
+    error "expected 8 bank copies, found [llength $boxes]"
+  }
+  puts "8 bank copies placed legally"
+}
+
+# Fail on a supply pin without a net, or a supply net that the grid leaves open
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+  # The top has no supply ports: the bumps feed its M9 straps from above
+  check_power_grid -net VDD -dont_require_terminals
+  check_power_grid -net VSS -dont_require_terminals
+  puts "every supply pin is connected"
+}

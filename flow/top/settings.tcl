@@ -1,0 +1,89 @@
+# Top flow settings
+
+# Design
+set design purlin_l2
+set bank_master l2_bank
+set clock_port clk
+set reset_port rst_n
+set site asap7sc7p5t
+
+# Floorplan (um)
+# Banks stand on a 1.728 um grid in x, where every vertical track from M1 to M7 repeats.
+# South copies (R0) sit on a multiple of 8.64 um in y; north copies (MX) on 4.32 plus a
+# multiple of 8.64, which puts their mirrored M6 tracks and rows back on the top's grid.
+set bank_step_x 1.728
+set south_step_y 8.64
+set north_offset_y 4.32
+set edge_margin 8.64
+set south_margin 8.64
+set north_margin 8.64
+set spine_height 64.8
+set channel_width 10.368
+set channel_limit 12.0
+set bank_row_halo 1.08
+
+# Reserved M6 over a bank: seven bands at the bank's band pitch, centred on it
+set band_pitch 25.92
+set band_height 8.64
+set band_count 7
+set reserved_layer M6
+
+# Pins (um)
+set port_layer M7
+set port_pin_size {0.032 0.512}
+set port_pin_pitch 0.384
+set side_layer M4
+set side_pin_size {0.512 0.024}
+set side_pin_pitch 0.96
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid (um)
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.544
+set m6_strap_spacing 0.544
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set m7_strap_spacing 0.544
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.7
+set m8_strap_width 2.0
+set m8_strap_pitch 25.0
+set m9_strap_width 2.0
+set m9_strap_pitch 25.0
+set via_cut_pitch_m7 {0.078 0.078}
+set via_cut_pitch_m9 {0.114 0.114}
+
+# Bumps (um): VDD and VSS grids of the same pitch, offset by half a pitch in x and y
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains 4
+set scan_first_chain 32
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_band 5.4
+set sync_pattern {u_reset.u_sync.*}
+set scan_enable_fanout 24
+
+# Timing
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
+set max_fanout 24
+
+# Placement
+set place_density 0.55
+set place_pad_left 1
+set place_pad_right 1
