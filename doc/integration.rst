@@ -71,14 +71,14 @@ The home must also follow the protocol rules of the specification:
 The core
 --------
 
-The core must accept ``core_inv_valid`` in every cycle, since it has no ready, and drop the named line (``core_inv_addr`` = PA[47:6]) from its L1. If the invalidated line has a READ outstanding, the core may use that READ's data for the load that issued it, but must not keep it in the L1, because the invalidation can overtake the data. The L2 does not interpret request ids, so the core should keep them unique among its outstanding requests.
+The core must accept ``core_inv_valid`` in every cycle, since it has no ready, and drop the named line (``core_inv_addr`` = PA[47:6]) from its L1. The L2 sends it at least 4 cycles before the write-back or snoop response of that line leaves on the mesh port, so the L1 has dropped the line before the home can hand it to another core. If the invalidated line has a READ outstanding, the core may use that READ's data for the load that issued it, but must not keep it in the L1, because the invalidation can overtake the data. The L2 does not interpret request ids, so the core should keep them unique among its outstanding requests.
 
 Responses can return in any order, and the two beats of a READ are adjacent. The core can drive ``core_rsp_ready`` low at any time, and the L2 holds the response until it is taken.
 
 Reset and test mode
 -------------------
 
-``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which takes about 70 cycles (estimate).
+``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset, from the second edge after ``rst_n`` falls. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which takes about 70 cycles (estimate), and the mesh link is up again. The core therefore cannot use the L2 until the mesh stop has completed the link handshake.
 
 In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_mode`` high, which bypasses the reset synchronizer so that ``rst_n`` acts directly on every flop, and shift with ``scan_en`` high at up to 100 MHz through the 36 chains.
 
