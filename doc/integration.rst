@@ -71,7 +71,7 @@ The home must also follow the protocol rules of the specification:
 The core
 --------
 
-The core must accept ``core_inv_valid`` in every cycle, since it has no ready, and drop the named line (``core_inv_addr`` = PA[47:6]) from its L1. The L2 sends it at least 4 cycles before the write-back or snoop response of that line leaves on the mesh port, so the L1 has dropped the line before the home can hand it to another core. If the invalidated line has a READ outstanding, the core may use that READ's data for the load that issued it, but must not keep it in the L1, because the invalidation can overtake the data. The L2 does not interpret request ids, so the core should keep them unique among its outstanding requests.
+The core must accept ``core_inv_valid`` in every cycle, since it has no ready, and drop the named line (``core_inv_addr`` = PA[47:6]) from its L1. The L2 sends it at least 4 cycles before the write-back or snoop response of that line leaves on the mesh port, which gives the L1 time to drop the line before the home can hand it to another core. If the invalidated line has a READ outstanding, the core may use that READ's data for the load that issued it, but must not keep it in the L1, because the invalidation can overtake the data. The L2 does not interpret request ids, so the core should keep them unique among its outstanding requests.
 
 Responses can return in any order, and the two beats of a READ are adjacent. The core can drive ``core_rsp_ready`` low at any time, and the L2 holds the response until it is taken.
 
