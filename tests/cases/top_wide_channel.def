@@ -1,0 +1,17 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN purlin_l2 ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 967680 444960 ) ;
+COMPONENTS 8 ;
+    - u_bank0 l2_bank + FIXED ( 8640 8640 ) N ;
+    - u_bank1 l2_bank + FIXED ( 248832 8640 ) N ;
+    - u_bank2 l2_bank + FIXED ( 492480 8640 ) N ;
+    - u_bank3 l2_bank + FIXED ( 729216 8640 ) N ;
+    - u_bank4 l2_bank + FIXED ( 8640 254880 ) FS ;
+    - u_bank5 l2_bank + FIXED ( 248886 254880 ) FS ;
+    - u_bank6 l2_bank + FIXED ( 489024 254880 ) FS ;
+    - u_bank7 l2_bank + FIXED ( 729216 254880 ) FS ;
+END COMPONENTS
+END DESIGN
