@@ -1,0 +1,1060 @@
+// Purlin-L2 top-level testbench
+
+`timescale 1ns / 1ps
+
+module purlin_l2_tb;
+
+  import purlin_pkg::*;
+  import purlin_ref_model::*;
+  import purlin_tb_pkg::*;
+
+  // Clock and reset
+  logic clk;
+  logic rst_n;
+  real period_ns;
+
+  // Core port
+  logic core_req_valid;
+  logic core_req_ready;
+  logic [1:0] core_req_op;
+  logic [7:0] core_req_id;
+  logic [47:0] core_req_addr;
+  logic [255:0] core_req_wdata;
+  logic [31:0] core_req_be;
+  logic [1:0] core_req_wtag;
+  logic core_rsp_valid;
+  logic core_rsp_ready;
+  logic [1:0] core_rsp_op;
+  logic [7:0] core_rsp_id;
+  logic [255:0] core_rsp_data;
+  logic [1:0] core_rsp_tag;
+  logic core_rsp_last;
+  logic core_rsp_err;
+  logic core_inv_valid;
+  logic [41:0] core_inv_addr;
+
+  // Mesh port
+  logic mesh_tx_valid;
+  logic [2:0] mesh_tx_class;
+  logic [3:0] mesh_tx_op;
+  logic [7:0] mesh_tx_txn;
+  logic [41:0] mesh_tx_addr;
+  logic [255:0] mesh_tx_data;
+  logic [1:0] mesh_tx_tag;
+  logic mesh_tx_poison;
+  logic mesh_tx_last;
+  logic [4:0] mesh_tx_credit;
+  logic mesh_tx_active;
+  logic mesh_rx_valid;
+  logic [2:0] mesh_rx_class;
+  logic [3:0] mesh_rx_op;
+  logic [7:0] mesh_rx_txn;
+  logic [41:0] mesh_rx_addr;
+  logic [255:0] mesh_rx_data;
+  logic [1:0] mesh_rx_tag;
+  logic mesh_rx_poison;
+  logic mesh_rx_last;
+  logic [3:0] mesh_rx_credit;
+  logic mesh_rx_active;
+
+  // Test ports
+  logic scan_en;
+  logic test_mode;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  purlin_l2 dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .core_req_valid (core_req_valid),
+    .core_req_ready (core_req_ready),
+    .core_req_op    (core_req_op),
+    .core_req_id    (core_req_id),
+    .core_req_addr  (core_req_addr),
+    .core_req_wdata (core_req_wdata),
+    .core_req_be    (core_req_be),
+    .core_req_wtag  (core_req_wtag),
+    .core_rsp_valid (core_rsp_valid),
+    .core_rsp_ready (core_rsp_ready),
+    .core_rsp_op    (core_rsp_op),
+    .core_rsp_id    (core_rsp_id),
+    .core_rsp_data  (core_rsp_data),
+    .core_rsp_tag   (core_rsp_tag),
+    .core_rsp_last  (core_rsp_last),
+    .core_rsp_err   (core_rsp_err),
+    .core_inv_valid (core_inv_valid),
+    .core_inv_addr  (core_inv_addr),
+    .mesh_tx_valid  (mesh_tx_valid),
+    .mesh_tx_class  (mesh_tx_class),
+    .mesh_tx_op     (mesh_tx_op),
+    .mesh_tx_txn    (mesh_tx_txn),
+    .mesh_tx_addr   (mesh_tx_addr),
+    .mesh_tx_data   (mesh_tx_data),
+    .mesh_tx_tag    (mesh_tx_tag),
+    .mesh_tx_poison (mesh_tx_poison),
+    .mesh_tx_last   (mesh_tx_last),
+    .mesh_tx_credit (mesh_tx_credit),
+    .mesh_tx_active (mesh_tx_active),
+    .mesh_rx_valid  (mesh_rx_valid),
+    .mesh_rx_class  (mesh_rx_class),
+    .mesh_rx_op     (mesh_rx_op),
+    .mesh_rx_txn    (mesh_rx_txn),
+    .mesh_rx_addr   (mesh_rx_addr),
+    .mesh_rx_data   (mesh_rx_data),
+    .mesh_rx_tag    (mesh_rx_tag),
+    .mesh_rx_poison (mesh_rx_poison),
+    .mesh_rx_last   (mesh_rx_last),
+    .mesh_rx_credit (mesh_rx_credit),
+    .mesh_rx_active (mesh_rx_active)
+  );
+
+  // Bench state
+  purlin_model model;
+  bench_random rng;
+  core_agent core;
+  home_agent home;
+  string test_name;
+  longint seed;
+  longint edge_count;
+  longint max_edges;
+  longint grace_until;
+  longint reset_end_edge;
+  bit bench_started;
+  bit in_reset;
+  int hit_latency_max;
+  int probe_latency_max;
+
+  //--------------------------------------------------------------------
+  // Clock
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  //--------------------------------------------------------------------
+  // One cycle of the core, the home and the checks, between two edges
+
+  always @(negedge clk) begin
+    if (bench_started) bench_cycle();
+  end
+
+  function automatic void bench_cycle();
+    longint edge_number;
+    core_req_t request;
+    core_rsp_t rsp;
+    flit_t tx_flit;
+    flit_t rx_flit;
+    logic ready;
+    logic [4:0] tx_credit;
+    logic active;
+    bit checking;
+
+    edge_number = edge_count + 1;
+    model.tick(edge_number);
+    checking = rst_n && !in_reset && edge_number > grace_until;
+
+    // Sample the outputs that the coming edge takes
+    rsp.valid = core_rsp_valid;
+    rsp.op = core_rsp_op;
+    rsp.id = core_rsp_id;
+    rsp.data = core_rsp_data;
+    rsp.tag = core_rsp_tag;
+    rsp.last = core_rsp_last;
+    rsp.err = core_rsp_err;
+    tx_flit.valid = mesh_tx_valid;
+    tx_flit.cls = mesh_tx_class;
+    tx_flit.op = mesh_tx_op;
+    tx_flit.txn = mesh_tx_txn;
+    tx_flit.addr = mesh_tx_addr;
+    tx_flit.data = mesh_tx_data;
+    tx_flit.tag = mesh_tx_tag;
+    tx_flit.poison = mesh_tx_poison;
+    tx_flit.last = mesh_tx_last;
+
+    // Drive the inputs for the coming edge
+    core.drive(edge_number, request, ready);
+    home.drive(edge_number, mesh_tx_active, rx_flit, tx_credit, active);
+    if (!checking) ready = 1'b0;
+    core_req_valid = request.valid;
+    core_req_op = request.op;
+    core_req_id = request.id;
+    core_req_addr = request.addr;
+    core_req_wdata = request.wdata;
+    core_req_be = request.be;
+    core_req_wtag = request.wtag;
+    core_rsp_ready = ready;
+    mesh_rx_valid = rx_flit.valid;
+    mesh_rx_class = rx_flit.cls;
+    mesh_rx_op = rx_flit.op;
+    mesh_rx_txn = rx_flit.txn;
+    mesh_rx_addr = rx_flit.addr;
+    mesh_rx_data = rx_flit.data;
+    mesh_rx_tag = rx_flit.tag;
+    mesh_rx_poison = rx_flit.poison;
+    mesh_rx_last = rx_flit.last;
+    mesh_tx_credit = tx_credit;
+    mesh_rx_active = active;
+
+    // Nothing moves while the L2 is in reset
+    if (!rst_n && edge_number > grace_until) begin
+      if (core_req_ready !== 1'b0) model.fail("core_req_ready high in reset");
+      if (core_rsp_valid !== 1'b0) model.fail("core_rsp_valid high in reset");
+      if (core_inv_valid !== 1'b0) model.fail("core_inv_valid high in reset");
+      if (mesh_tx_valid !== 1'b0) model.fail("mesh_tx_valid high in reset");
+      if (mesh_tx_active !== 1'b0) model.fail("mesh_tx_active high in reset");
+      if (mesh_rx_credit !== 4'b0) model.fail("mesh_rx_credit pulsed in reset");
+    end
+    if (checking && edge_number < reset_end_edge + 64 && core_req_ready !== 1'b0) begin
+      model.fail("core_req_ready rose before the banks could have written their 64 tag rows");
+    end
+
+    // Transfers at the coming edge: outputs first, then inputs
+    if (checking) begin
+      core.observe_outputs(edge_number, rsp, ready, core_inv_valid, core_inv_addr);
+    end
+    home.observe_outputs(edge_number, tx_flit, mesh_rx_credit, mesh_tx_active, checking);
+    home.observe_inputs(edge_number, rx_flit, tx_credit);
+    if (checking) core.observe_inputs(edge_number, request, core_req_ready);
+
+    // Watchdogs
+    if (edge_number % 256 == 0) model.sweep();
+    if (edge_number > max_edges) begin
+      model.fail($sformatf("watchdog: run exceeded %0d edges", max_edges));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (rst_n && !in_reset && (!core.idle() || !home.idle())) begin
+      longint last;
+      last = core.last_activity_edge;
+      if (home.last_activity_edge > last) last = home.last_activity_edge;
+      if (reset_end_edge > last) last = reset_end_edge;
+      if (edge_number - last > 4000) begin
+        model.fail($sformatf("watchdog: no progress for 4000 edges (%0d requests outstanding, %0d queued, home idle %0b)",
+                             core.outstanding(), core.queue.size(), home.idle()));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Helpers
+
+  function automatic line_addr_t make_line(int bank, int set, int tag);
+    return {33'(tag), 6'(set), 3'(bank)};
+  endfunction
+
+  function automatic core_item read_item(line_addr_t line, bit beat);
+    core_item item;
+    item = new(OP_READ, {line, beat, 5'b0}, '0, '0, '0);
+    return item;
+  endfunction
+
+  function automatic core_item write_item(line_addr_t line, bit beat, logic [255:0] data, logic [31:0] be,
+                                          logic [1:0] wtag);
+    core_item item;
+    item = new(OP_WRITE, {line, beat, 5'b0}, data, be, wtag);
+    return item;
+  endfunction
+
+  function automatic core_item full_store(line_addr_t line, bit beat);
+    return write_item(line, beat, rng.beat(), '1, 2'(rng.range(0, 3)));
+  endfunction
+
+  function automatic logic [31:0] partial_be();
+    logic [31:0] be;
+    do be = 32'(rng.next64()) & 32'(rng.next64()); while (be == '0 || be == '1);
+    return be;
+  endfunction
+
+  function automatic core_item probe_item(logic [35:0] page);
+    core_item item;
+    item = new(OP_PROBE, {page, 12'b0}, '0, '0, '0);
+    return item;
+  endfunction
+
+  function automatic void issue(core_item item);
+    if (item.op != OP_PROBE) home.touch(item.line());
+    core.push(item);
+  endfunction
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_done(core_item item);
+    while (!item.done) @(posedge clk);
+  endtask
+
+  task automatic wait_queue_below(int depth);
+    while (core.queue.size() >= depth) @(posedge clk);
+  endtask
+
+  function automatic bit quiet();
+    return core.idle() && home.idle() && model.writeback_by_txn.size() == 0;
+  endfunction
+
+  task automatic wait_quiet(int extra);
+    while (!quiet()) @(posedge clk);
+    wait_edges(extra);
+    while (!quiet()) @(posedge clk);
+  endtask
+
+  task automatic wait_link();
+    while (!(home.link_up() && home.tx_avail[TX_REQ] > 0 && home.tx_avail[TX_SRSP] > 1 && core_req_ready)) @(posedge clk);
+  endtask
+
+  task automatic cfg_transaction(logic [3:0] op, logic [7:0] index, logic [63:0] value, output logic [63:0] answer);
+    cfg_record record;
+    while (!home.cfg_send(op, index, value, record)) @(posedge clk);
+    while (!record.answered) @(posedge clk);
+    answer = record.answer;
+  endtask
+
+  task automatic cfg_write(logic [7:0] index, logic [63:0] value);
+    logic [63:0] answer;
+    cfg_transaction(MSG_CFG_WRITE, index, value, answer);
+  endtask
+
+  task automatic cfg_read(logic [7:0] index, output logic [63:0] value);
+    cfg_transaction(MSG_CFG_READ, index, '0, value);
+  endtask
+
+  task automatic cfg_check(logic [7:0] index);
+    logic [63:0] value;
+    cfg_read(index, value);
+  endtask
+
+  // Random requests over a pool of lines
+  task automatic random_traffic(int count, line_addr_t pool[$], int read_percent, int partial_percent,
+                                int probe_percent, int window);
+    for (int i = 0; i < count; i++) begin
+      line_addr_t line;
+      int choice;
+      wait_queue_below(window);
+      line = pool[rng.range(0, pool.size() - 1)];
+      choice = rng.range(0, 99);
+      if (choice < probe_percent) issue(probe_item(line[41:6]));
+      else if (choice < probe_percent + read_percent) issue(read_item(line, rng.range(0, 1)));
+      else if (rng.percent(partial_percent)) begin
+        logic [31:0] be;
+        be = rng.percent(5) ? 32'b0 : partial_be();
+        issue(write_item(line, rng.range(0, 1), rng.beat(), be, 2'(rng.range(0, 3))));
+      end else issue(full_store(line, rng.range(0, 1)));
+    end
+  endtask
+
+  function automatic void build_pool(ref line_addr_t pool[$], input int bank_mask, int first_set, int sets, int tags,
+                                     int tag_base);
+    for (int bank = 0; bank < 8; bank++) begin
+      if (!bank_mask[bank]) continue;
+      for (int set = first_set; set < first_set + sets; set++) begin
+        for (int tag = 0; tag < tags; tag++) pool.push_back(make_line(bank, set, tag_base + tag));
+      end
+    end
+  endfunction
+
+  // Read back every line the run touched
+  task automatic read_back_all();
+    line_addr_t lines[$];
+    lines = home.touched;
+    foreach (lines[i]) begin
+      wait_queue_below(8);
+      issue(read_item(lines[i], rng.range(0, 1)));
+    end
+    wait_quiet(20);
+  endtask
+
+  //--------------------------------------------------------------------
+  // Reset of the L2 alone
+
+  task automatic reset_l2(int low_edges, core_item access);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    grace_until = edge_count + 4;
+    home.l2_reset(edge_count);
+    model.l2_reset();
+    core.l2_reset(edge_count);
+    $display("edge %0d: reset asserted", edge_count);
+    if (access != null) issue(access);
+    wait_edges(low_edges);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    @(negedge clk);
+    in_reset = 1'b0;
+    reset_end_edge = edge_count;
+    home.reset_released(edge_count);
+    $display("edge %0d: reset released", edge_count);
+  endtask
+
+  //--------------------------------------------------------------------
+  // Runs
+
+  // Sustained hits in one bank: line reads, then full-beat stores to lines in M
+  task automatic run_workload();
+    line_addr_t lines[$];
+    longint cycles;
+    real reads_rate;
+    real stores_rate;
+    for (int i = 0; i < 256; i++) lines.push_back(make_line(2, i % 64, 16 + i / 64));
+
+    $display("workload: bringing 256 lines of bank 2 into M");
+    foreach (lines[i]) begin
+      wait_queue_below(8);
+      issue(full_store(lines[i], 0));
+    end
+    wait_quiet(20);
+
+    $display("workload: 512 line reads that hit in bank 2");
+    core.max_outstanding = 64;
+    core.measuring = 1;
+    core.first_read_beat_edge = -1;
+    core.read_beats = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (lines[i]) begin
+        wait_queue_below(16);
+        issue(read_item(lines[i], i % 2));
+      end
+    end
+    wait_quiet(10);
+    cycles = core.last_read_beat_edge - core.first_read_beat_edge;
+    reads_rate = real'(core.read_beats) / real'(cycles);
+    $display("workload: %0d read beats from edge %0d to %0d", core.read_beats, core.first_read_beat_edge,
+             core.last_read_beat_edge);
+    $display("FIGURE beats_per_cycle %0.3f", reads_rate);
+
+    $display("workload: 512 full-beat stores to lines in M in bank 2");
+    core.first_ack_edge = -1;
+    core.store_acks = 0;
+    foreach (lines[i]) begin
+      wait_queue_below(16);
+      issue(full_store(lines[i], 0));
+      issue(full_store(lines[i], 1));
+    end
+    wait_quiet(10);
+    cycles = core.last_ack_edge - core.first_ack_edge;
+    stores_rate = real'(core.store_acks) / real'(cycles);
+    $display("workload: %0d store acknowledgements from edge %0d to %0d", core.store_acks, core.first_ack_edge,
+             core.last_ack_edge);
+    $display("FIGURE store_beats_per_cycle %0.3f", stores_rate);
+    core.measuring = 0;
+    if (reads_rate < 1.0) model.fail($sformatf("read hits give %0.3f beats per cycle, the specification asks for 1", reads_rate));
+    if (stores_rate < 1.0) model.fail($sformatf("full-beat stores give %0.3f beats per cycle, the specification asks for 1", stores_rate));
+
+    $display("workload: mixed traffic over all banks");
+    core.max_outstanding = 48;
+    begin
+      line_addr_t pool[$];
+      build_pool(pool, 8'hFF, 0, 4, 10, 40);
+      random_traffic(800, pool, 60, 30, 2, 8);
+    end
+  endtask
+
+  // Isolated hits and probes
+  task automatic run_latency();
+    line_addr_t lines[$];
+    for (int bank = 0; bank < 8; bank++) begin
+      lines.push_back(make_line(bank, 3 + bank, 200));
+      lines.push_back(make_line(bank, 40, 201 + bank));
+    end
+    home.fill_e_percent = 50;
+    foreach (lines[i]) issue(i % 2 ? full_store(lines[i], 0) : read_item(lines[i], 0));
+    wait_quiet(20);
+
+    hit_latency_max = 0;
+    foreach (lines[i]) begin
+      for (int beat = 0; beat < 2; beat++) begin
+        core_item item;
+        int latency;
+        item = read_item(lines[i], beat);
+        issue(item);
+        wait_done(item);
+        latency = int'(item.first_edge - item.accept_edge);
+        if (latency > hit_latency_max) hit_latency_max = latency;
+        wait_quiet(16);
+      end
+    end
+    begin
+      core_item item;
+      item = full_store(lines[1], 1);
+      issue(item);
+      wait_done(item);
+      $display("latency: isolated store hit acknowledged after %0d edges", item.first_edge - item.accept_edge);
+      wait_quiet(16);
+    end
+
+    probe_latency_max = 0;
+    for (int i = 0; i < 4; i++) begin
+      core_item item;
+      int latency;
+      item = probe_item(lines[i * 3][41:6]);
+      issue(item);
+      wait_done(item);
+      latency = int'(item.first_edge - item.accept_edge);
+      if (latency > probe_latency_max) probe_latency_max = latency;
+      wait_quiet(40);
+    end
+    $display("FIGURE hit_latency_cycles %0d", hit_latency_max);
+    $display("FIGURE probe_latency_cycles %0d", probe_latency_max);
+    if (hit_latency_max > 10) model.fail($sformatf("hit latency %0d edges, the limit is 10", hit_latency_max));
+    if (probe_latency_max > 16) model.fail($sformatf("probe latency %0d edges, the limit is 16", probe_latency_max));
+  endtask
+
+  // Reads, stores and misses with evictions, no snoops
+  task automatic run_basic();
+    line_addr_t pool[$];
+    build_pool(pool, 8'hFF, 0, 3, 11, 1);
+    core.ready_percent = 90;
+    random_traffic(1500, pool, 50, 30, 2, 8);
+  endtask
+
+  // A partial store followed at once by a request or snoop to the same beat
+  task automatic run_partial_stores();
+    home.fill_e_percent = 100;
+    for (int round = 0; round < 24; round++) begin
+      int bank;
+      int set;
+      bit beat;
+      line_addr_t x;
+      line_addr_t y;
+      core_item first;
+      bank = round % 8;
+      set = 8 + round;
+      beat = rng.range(0, 1);
+      x = make_line(bank, set, 300 + round);
+      y = make_line(bank, set, 400 + round);
+      issue(full_store(x, 0));
+      issue(read_item(y, 0));
+      wait_quiet(4);
+
+      // Partial store, then the follower on the next edge
+      first = write_item(x, beat, rng.beat(), partial_be(), 2'(rng.range(0, 3)));
+      issue(first);
+      case (round % 6)
+        0: issue(read_item(x, beat));
+        1: issue(write_item(x, beat, rng.beat(), partial_be(), 2'(rng.range(0, 3))));
+        2: issue(full_store(x, beat));
+        3: issue(read_item(x, !beat));
+        default: begin
+          // Snoop timed against the store's acceptance
+          wait_edges(1);
+          while (!first.accepted) @(posedge clk);
+          wait_edges(round % 3);
+          void'(home.snoop_now(x, round % 2 ? MSG_SNP_INVALID : MSG_SNP_SHARED, 0));
+        end
+      endcase
+      wait_quiet(4);
+
+      // Stores to two lines of one set on consecutive edges, then a read one edge behind a partial store
+      issue(full_store(x, beat));
+      issue(full_store(y, beat));
+      issue(write_item(y, !beat, rng.beat(), partial_be(), 2'(rng.range(0, 3))));
+      issue(read_item(y, !beat));
+      issue(read_item(x, beat));
+      wait_quiet(4);
+      void'(home.snoop_now(x, MSG_SNP_SHARED, 0));
+      wait_quiet(2);
+      void'(home.snoop_now(y, MSG_SNP_SHARED, 0));
+      wait_quiet(2);
+    end
+  endtask
+
+  // Tag-row races: two ways of one set, both beats of one line, a store while a fill installs
+  task automatic run_store_races();
+    home.fill_e_percent = 100;
+    for (int round = 0; round < 16; round++) begin
+      int bank;
+      int set;
+      line_addr_t a;
+      line_addr_t b;
+      bank = round % 8;
+      set = 20 + round;
+      a = make_line(bank, set, 500 + round);
+      b = make_line(bank, set, 600 + round);
+      issue(read_item(a, 0));
+      issue(read_item(b, 1));
+      wait_quiet(4);
+
+      // Two ways of one set on consecutive edges
+      issue(write_item(a, 0, rng.beat(), '1, 2'b11));
+      issue(write_item(b, 1, rng.beat(), '1, 2'b10));
+      wait_quiet(2);
+      issue(probe_item(a[41:6]));
+      wait_quiet(2);
+
+      // Both beats of one line on consecutive edges, full and partial
+      issue(write_item(a, 0, rng.beat(), '1, 2'b01));
+      issue(write_item(a, 1, rng.beat(), round % 2 ? '1 : partial_be(), 2'b11));
+      issue(write_item(b, 0, rng.beat(), partial_be(), 2'b11));
+      issue(write_item(b, 1, rng.beat(), '1, 2'b11));
+      wait_quiet(2);
+      issue(probe_item(b[41:6]));
+      wait_quiet(2);
+
+      // A store to the set while a fill to it installs
+      begin
+        line_addr_t c;
+        core_item miss;
+        int offset;
+        c = make_line(bank, set, 700 + round);
+        offset = round % 12;
+        home.hold_fills = 1;
+        miss = read_item(c, 0);
+        issue(miss);
+        while (home.requests.size() == 0) @(posedge clk);
+        wait_edges(2);
+        home.hold_fills = 0;
+        while (home.fill_q.size() == 0 && home.fill_current == null) @(posedge clk);
+        wait_edges(offset);
+        issue(write_item(a, round % 2, rng.beat(), round % 3 == 0 ? partial_be() : '1, 2'(rng.range(0, 3))));
+        issue(write_item(b, 0, rng.beat(), '1, 2'(rng.range(0, 3))));
+        wait_quiet(4);
+      end
+
+      // Check ownership and tags through the home
+      void'(home.snoop_now(a, MSG_SNP_SHARED, 0));
+      wait_quiet(2);
+      void'(home.snoop_now(b, MSG_SNP_INVALID, 0));
+      wait_quiet(2);
+      issue(probe_item(a[41:6]));
+      wait_quiet(2);
+    end
+  endtask
+
+  // Hits from every bank on consecutive edges, core_rsp_ready toggling
+  task automatic run_return_path();
+    line_addr_t pool[$];
+    build_pool(pool, 8'hFF, 10, 4, 4, 800);
+    foreach (pool[i]) begin
+      wait_queue_below(8);
+      issue(i % 3 == 0 ? full_store(pool[i], 0) : read_item(pool[i], 0));
+    end
+    wait_quiet(10);
+    core.ready_percent = 50;
+    core.max_outstanding = 64;
+    random_traffic(900, pool, 80, 20, 1, 16);
+    wait_quiet(10);
+    core.ready_percent = 85;
+    random_traffic(400, pool, 90, 20, 0, 16);
+  endtask
+
+  // More misses than line buffers in every bank, every victim dirty
+  task automatic run_dirty_misses();
+    line_addr_t full_sets[$];
+    line_addr_t misses[$];
+    home.credit_limit[TX_REQ] = 1;
+    home.credit_limit[TX_ACK] = 1;
+    home.starve_requests = 1;
+    home.latency_min[TX_REQ] = 4;
+    home.latency_max[TX_REQ] = 20;
+    home.service_min = 4;
+    home.service_max = 30;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int tag = 0; tag < 8; tag++) full_sets.push_back(make_line(bank, 33, 900 + tag));
+      for (int tag = 8; tag < 20; tag++) misses.push_back(make_line(bank, 33, 900 + tag));
+    end
+    $display("dirty_misses: eight dirty lines in one set of every bank");
+    foreach (full_sets[i]) begin
+      wait_queue_below(8);
+      issue(full_store(full_sets[i], rng.range(0, 1)));
+    end
+    wait_quiet(10);
+
+    $display("dirty_misses: misses to every bank at once, snoops arriving");
+    home.snoop_pool = full_sets;
+    home.snoop_permille = 60;
+    core.max_outstanding = 64;
+    foreach (misses[i]) begin
+      wait_queue_below(4);
+      issue(rng.percent(50) ? full_store(misses[i], rng.range(0, 1)) : read_item(misses[i], rng.range(0, 1)));
+    end
+    wait_queue_below(1);
+    foreach (full_sets[i]) begin
+      wait_queue_below(4);
+      issue(rng.percent(60) ? full_store(full_sets[i], rng.range(0, 1)) : read_item(full_sets[i], 0));
+    end
+    wait_quiet(10);
+
+    $display("dirty_misses: a dozen misses to bank 3");
+    begin
+      line_addr_t pool[$];
+      for (int set = 0; set < 4; set++) begin
+        for (int tag = 0; tag < 10; tag++) pool.push_back(make_line(3, 50 + set, 1000 + tag));
+      end
+      home.snoop_pool = pool;
+      foreach (pool[i]) issue(full_store(pool[i], 0));
+      wait_quiet(10);
+      random_traffic(300, pool, 40, 20, 0, 12);
+    end
+    home.snoop_pool.delete();
+  endtask
+
+  // Snoops against misses and write-backs, lines reread while their write-back is in flight
+  task automatic run_snoop_races();
+    line_addr_t pool[$];
+    home.latency_min[TX_WB] = 30;
+    home.latency_max[TX_WB] = 160;
+    home.latency_min[TX_REQ] = 1;
+    home.latency_max[TX_REQ] = 3;
+    home.latency_min[TX_SRSP] = 1;
+    home.latency_max[TX_SRSP] = 4;
+    home.wback_min = 10;
+    home.wback_max = 60;
+    home.service_min = 1;
+    home.service_max = 3;
+    home.foreign_percent = 40;
+    home.snoop_invalid_percent = 60;
+
+    $display("snoop_races: lines evicted dirty and read again at once");
+    for (int round = 0; round < 6; round++) begin
+      line_addr_t set_lines[$];
+      int bank;
+      bank = (round * 3) % 8;
+      for (int tag = 0; tag < 8; tag++) set_lines.push_back(make_line(bank, 44 + round, 1100 + tag));
+      foreach (set_lines[i]) issue(full_store(set_lines[i], 0));
+      wait_quiet(4);
+      for (int tag = 8; tag < 12; tag++) begin
+        issue(read_item(make_line(bank, 44 + round, 1100 + tag), 0));
+        issue(read_item(set_lines[tag - 8], 1));
+      end
+      home.snoop_pool = set_lines;
+      home.snoop_permille = 80;
+      wait_quiet(4);
+      home.snoop_permille = 0;
+    end
+
+    $display("snoop_races: random traffic with snoops and another agent's stores");
+    build_pool(pool, 8'hFF, 60, 2, 10, 1200);
+    home.snoop_pool = pool;
+    home.snoop_permille = 50;
+    core.ready_percent = 80;
+    random_traffic(1200, pool, 50, 25, 1, 8);
+    home.snoop_pool.delete();
+  endtask
+
+  // Configuration packets in the middle of traffic
+  task automatic run_config_traffic();
+    line_addr_t pool[$];
+    build_pool(pool, 8'hFF, 0, 2, 10, 1300);
+    home.snoop_permille = 10;
+    fork
+      random_traffic(1200, pool, 50, 25, 2, 8);
+      begin
+        for (int i = 0; i < 60; i++) begin
+          logic [63:0] value;
+          wait_edges(rng.range(2, 30));
+          case (rng.range(0, 7))
+            0: cfg_check(CFG_ID);
+            1: cfg_check(CFG_ERR_COUNT);
+            2: cfg_check(CFG_ERR_LOG);
+            3: cfg_check(8'(rng.range(4, 255)));
+            4: cfg_write(8'(rng.range(4, 255)), rng.next64());
+            5: begin
+              cfg_write(CFG_ERR_INJECT, {rng.next64()} & ~64'h1);
+              cfg_check(CFG_ERR_INJECT);
+            end
+            6: cfg_write(rng.percent(50) ? CFG_ERR_COUNT : CFG_ERR_LOG, rng.next64());
+            default: begin
+              cfg_check(CFG_ERR_INJECT);
+              cfg_check(CFG_ID);
+            end
+          endcase
+        end
+      end
+    join
+    cfg_write(CFG_ERR_INJECT, '0);
+    cfg_check(CFG_ERR_INJECT);
+  endtask
+
+  // ECC errors injected through ERR_INJECT
+  function automatic logic [63:0] inject_word(bit arm, bit tag, bit double, int bank, int lane, int pos0, int pos1);
+    logic [63:0] value;
+    value = '0;
+    value[0] = arm;
+    value[1] = tag;
+    value[2] = double;
+    value[5:3] = 3'(bank);
+    value[7:6] = 2'(lane);
+    value[14:8] = 7'(pos0);
+    value[22:16] = 7'(pos1);
+    return value;
+  endfunction
+
+  task automatic arm_injection(logic [63:0] value);
+    cfg_write(CFG_ERR_INJECT, value);
+    model.inject_arm_known = 1;
+    cfg_check(CFG_ERR_INJECT);
+  endtask
+
+  task automatic injection_done();
+    model.inject_applied();
+    cfg_check(CFG_ERR_INJECT);
+  endtask
+
+  task automatic check_counters();
+    cfg_check(CFG_ERR_COUNT);
+    cfg_check(CFG_ERR_LOG);
+  endtask
+
+  task automatic clear_counters();
+    cfg_write(CFG_ERR_COUNT, '1);
+    cfg_write(CFG_ERR_LOG, '1);
+    check_counters();
+  endtask
+
+  task automatic run_ecc();
+    line_addr_t x;
+    line_addr_t y;
+    line_addr_t z;
+    line_addr_t w;
+    core_item item;
+    home.fill_e_percent = 100;
+    x = make_line(1, 9, 1400);
+    y = make_line(1, 9, 1401);
+    z = make_line(5, 17, 1402);
+    w = make_line(6, 18, 1403);
+    issue(full_store(x, 0));
+    issue(read_item(y, 0));
+    issue(read_item(z, 1));
+    issue(read_item(w, 0));
+    wait_quiet(10);
+    check_counters();
+
+    $display("ecc: single-bit tag error, corrected and replayed");
+    arm_injection(inject_word(1, 1, 0, 1, 0, 5, 0));
+    issue(full_store(y, 0));
+    wait_quiet(4);
+    injection_done();
+    issue(read_item(y, 1));
+    wait_quiet(4);
+    model.note_error(ERR_TAG_CORRECTED, 1, 9, 1);
+    check_counters();
+    issue(read_item(y, 0));
+    wait_quiet(4);
+    check_counters();
+    clear_counters();
+
+    $display("ecc: double-bit tag error, answered with err and the way dropped");
+    arm_injection(inject_word(1, 1, 1, 5, 0, 2, 20));
+    issue(full_store(z, 0));
+    wait_quiet(4);
+    injection_done();
+    item = read_item(z, 0);
+    item.tag_error = 1;
+    issue(item);
+    wait_quiet(4);
+    model.line_lost(z);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 5, 17, 1);
+    check_counters();
+    issue(read_item(z, 1));
+    wait_quiet(4);
+    clear_counters();
+
+    $display("ecc: double-bit tag error met by a probe");
+    arm_injection(inject_word(1, 1, 1, 6, 0, 7, 33));
+    issue(full_store(w, 1));
+    wait_quiet(4);
+    injection_done();
+    item = probe_item(w[41:6]);
+    item.tag_error = 1;
+    model.line_lost(w);
+    issue(item);
+    wait_quiet(40);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 6, 18, 1);
+    check_counters();
+    issue(read_item(w, 0));
+    wait_quiet(4);
+    clear_counters();
+
+    $display("ecc: single-bit data error, corrected");
+    arm_injection(inject_word(1, 0, 0, 1, 2, 10, 0));
+    issue(full_store(x, 0));
+    wait_quiet(4);
+    injection_done();
+    issue(read_item(x, 0));
+    wait_quiet(4);
+    model.note_error(ERR_DATA_CORRECTED, 1, 9, 1);
+    check_counters();
+    clear_counters();
+
+    $display("ecc: double-bit data error, poisoned lane");
+    arm_injection(inject_word(1, 0, 1, 1, 1, 5, 40));
+    issue(full_store(x, 1));
+    wait_quiet(4);
+    injection_done();
+    model.poison_lane(x, 1, 1);
+    issue(read_item(x, 1));
+    wait_quiet(4);
+    model.note_error(ERR_DATA_UNCORRECTABLE, 1, 9, 1);
+    check_counters();
+
+    $display("ecc: partial store over the poisoned lane");
+    issue(write_item(x, 1, rng.beat(), 32'h0000_0F00, 2'b00));
+    wait_quiet(4);
+    issue(read_item(x, 1));
+    wait_quiet(4);
+    model.counters_known = 0;
+
+    $display("ecc: dirty write-back of the poisoned line");
+    for (int tag = 0; tag < 16; tag++) begin
+      issue(full_store(make_line(1, 9, 1500 + tag), 0));
+      wait_queue_below(2);
+    end
+    wait_quiet(10);
+    issue(read_item(x, 0));
+    wait_quiet(4);
+    issue(read_item(x, 1));
+    wait_quiet(4);
+    clear_counters();
+    model.counters_known = 1;
+    check_counters();
+  endtask
+
+  // Resets in the middle of traffic, with fills and snoops outstanding
+  task automatic run_reset();
+    line_addr_t pool[$];
+    build_pool(pool, 8'hFF, 5, 2, 10, 1600);
+    home.late_percent = 70;
+    home.service_min = 10;
+    home.service_max = 60;
+    home.snoop_pool = pool;
+    home.snoop_permille = 30;
+    for (int round = 0; round < 4; round++) begin
+      core_item access;
+      random_traffic(150 + round * 40, pool, 50, 25, 2, 12);
+      wait_edges(rng.range(5, 40));
+      $display("reset: round %0d with %0d requests outstanding and %0d fills queued at the home", round,
+               core.outstanding(), home.fill_q.size() + home.requests.size());
+      access = rng.percent(50) ? read_item(pool[rng.range(0, pool.size() - 1)], 0)
+                               : full_store(pool[rng.range(0, pool.size() - 1)], 1);
+      reset_l2(rng.range(3, 12), access);
+      if (round == 2) begin
+        // A second reset while the link is still coming up
+        wait_edges(rng.range(5, 60));
+        reset_l2(4, null);
+      end
+      while (!access.done && !access.discarded) @(posedge clk);
+      if (access.accepted) begin
+        $display("reset: first access accepted %0d edges after reset", access.accept_edge - reset_end_edge);
+      end
+      wait_link();
+    end
+    random_traffic(300, pool, 50, 25, 2, 12);
+  endtask
+
+  // Everything at once, shaped by the seed
+  task automatic run_random();
+    line_addr_t pool[$];
+    build_pool(pool, 8'hFF, rng.range(0, 50), rng.range(1, 3), rng.range(6, 12), 1700);
+    core.ready_percent = rng.range(40, 100);
+    core.gap_percent = rng.range(0, 30);
+    home.snoop_permille = rng.range(5, 60);
+    home.foreign_percent = rng.range(0, 40);
+    home.fill_e_percent = rng.range(0, 100);
+    home.credit_limit[TX_REQ] = rng.range(1, 4);
+    home.credit_limit[TX_WB] = rng.range(2, 4);
+    home.credit_limit[TX_SRSP] = rng.range(2, 3);
+    home.starve_requests = rng.percent(30);
+    for (int c = 0; c < 5; c++) home.latency_max[c] = rng.range(2, 40);
+    home.wback_max = rng.range(2, 60);
+    fork
+      random_traffic(2000, pool, rng.range(30, 70), rng.range(10, 50), 2, rng.range(4, 16));
+      begin
+        for (int i = 0; i < 20; i++) begin
+          wait_edges(rng.range(20, 200));
+          cfg_check(8'(rng.range(0, 5)));
+        end
+      end
+    join
+  endtask
+
+  //--------------------------------------------------------------------
+  // Run control
+
+  task automatic finish_run();
+    home.snoop_permille = 0;
+    home.foreign_percent = 0;
+    wait_quiet(20);
+    $display("%s: reading back %0d lines", test_name, home.touched.size());
+    core.ready_percent = 100;
+    read_back_all();
+    wait_quiet(60);
+    model.final_checks();
+    home.final_checks();
+    model.report();
+    $display("%s: %0d requests answered, %0d late flits driven while the link was down, %0d edges",
+             test_name, core.completed, home.stat_late, edge_count);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", model.errors);
+    $finish;
+  endtask
+
+  initial begin
+    edge_count = 0;
+    bench_started = 0;
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    grace_until = 4;
+    reset_end_edge = 0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    core_req_valid = 1'b0;
+    core_rsp_ready = 1'b0;
+    mesh_rx_valid = 1'b0;
+    mesh_tx_credit = '0;
+    mesh_rx_active = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("max_edges=%d", max_edges)) max_edges = 60000;
+    $display("purlin_l2_tb: run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    model = new();
+    rng = new(seed * 7919 + test_name.len());
+    core = new(model, rng);
+    home = new(model, rng, core);
+    core.enabled = 1;
+
+    // Power-on reset
+    bench_started = 1;
+    wait_edges(8);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    @(negedge clk);
+    in_reset = 1'b0;
+    reset_end_edge = edge_count;
+    home.reset_released(edge_count);
+    wait_link();
+    $display("edge %0d: link up, core port ready", edge_count);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "basic": run_basic();
+      "partial_stores": run_partial_stores();
+      "store_races": run_store_races();
+      "return_path": run_return_path();
+      "dirty_misses": run_dirty_misses();
+      "snoop_races": run_snoop_races();
+      "config_traffic": run_config_traffic();
+      "ecc": run_ecc();
+      "reset": run_reset();
+      "random": run_random();
+      default: begin
+        $display("BENCH FAIL unknown run %s", test_name);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
