@@ -57,12 +57,12 @@ module purlin_l2_config
   logic [7:0][2:0] event_way;
   logic [7:0] corrected;
   logic [7:0] uncorrectable;
+  logic [3:0] corrected_sum_next;
+  logic [3:0] uncorrectable_sum_next;
   logic [3:0] corrected_total;
   logic [3:0] uncorrectable_total;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
-  logic [15:0] corrected_base;
-  logic [15:0] uncorrectable_base;
   logic [16:0] corrected_sum;
   logic [16:0] uncorrectable_sum;
   logic clear_count;
@@ -175,26 +175,38 @@ module purlin_l2_config
     assign corrected[b] = event_valid[b] & !event_kind[b][0];
   end
 
-  // Count every event of the cycle, saturating; a clearing write goes first
+  // Count every event of the cycle, saturating, one edge after capture; a
+  // clearing write goes first
   always_comb begin
-    corrected_total = 4'd0;
-    uncorrectable_total = 4'd0;
+    corrected_sum_next = 4'd0;
+    uncorrectable_sum_next = 4'd0;
     for (int b = 0; b < 8; b++) begin
-      corrected_total = corrected_total + 4'(corrected[b]);
-      uncorrectable_total = uncorrectable_total + 4'(uncorrectable[b]);
+      corrected_sum_next = corrected_sum_next + 4'(corrected[b]);
+      uncorrectable_sum_next = uncorrectable_sum_next + 4'(uncorrectable[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corrected_total <= 4'd0;
+      uncorrectable_total <= 4'd0;
+    end else begin
+      corrected_total <= corrected_sum_next;
+      uncorrectable_total <= uncorrectable_sum_next;
     end
   end
 
   assign clear_count = write & (cfg_index == CFG_ERR_COUNT);
-  assign corrected_base = clear_count ? 16'd0 : corrected_count;
-  assign uncorrectable_base = clear_count ? 16'd0 : uncorrectable_count;
-  assign corrected_sum = {1'b0, corrected_base} + 17'(corrected_total);
-  assign uncorrectable_sum = {1'b0, uncorrectable_base} + 17'(uncorrectable_total);
+  assign corrected_sum = {1'b0, corrected_count} + 17'(corrected_total);
+  assign uncorrectable_sum = {1'b0, uncorrectable_count} + 17'(uncorrectable_total);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_count <= 16'd0;
       uncorrectable_count <= 16'd0;
+    end else if (clear_count) begin
+      corrected_count <= 16'(corrected_total);
+      uncorrectable_count <= 16'(uncorrectable_total);
     end else begin
       corrected_count <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
       uncorrectable_count <= uncorrectable_sum[16] ? 16'hffff : uncorrectable_sum[15:0];

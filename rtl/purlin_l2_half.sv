@@ -57,7 +57,7 @@ module purlin_l2_half
   // Pick round robin, but stay on a bank between the two beats of a read
   assign request = locked ? (queue_valid & lock_bank) : queue_valid;
   assign load = (!beat_valid | take) & (|request);
-  assign pop = load ? choice : 4'b0000;
+  assign pop = choice & {4{!beat_valid | take}};
 
   purlin_l2_arbiter #(
     .N(4)

@@ -221,9 +221,11 @@ module purlin_l2_mesh_rx
     assign fill_credit_ok[b] = (fill_credit_count[b] != 3'd0);
   end
 
-  // A head that matches nothing is dropped without a credit
-  assign fill_ready = fill_head_valid & (!fill_match | fill_credit_ok[fill_head_bank]);
-  assign wback_ready = wback_head_valid & (!wback_match | fill_credit_ok[wback_head_bank]);
+  // A head waits for a credit of the bank its txn names, and one that matches
+  // nothing is then dropped; keeping the match out of this test shortens the
+  // steering path
+  assign fill_ready = fill_head_valid & fill_credit_ok[fill_head_bank];
+  assign wback_ready = wback_head_valid & fill_credit_ok[wback_head_bank];
 
   // Alternate fills and acknowledgements, keeping the two flits of a fill together
   always_comb begin

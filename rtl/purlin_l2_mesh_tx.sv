@@ -42,7 +42,6 @@ module purlin_l2_mesh_tx
   logic [4:0] credit_pulse;
   logic [5:0] available [5];
   logic [4:0] credit_ok;
-  logic [4:0] two_flit;
   logic [4:0] spend;
   logic refund;
   logic second_flit;
@@ -79,16 +78,27 @@ module purlin_l2_mesh_tx
   end
 
   // Count mesh credits; they start at zero each time the link comes up
-  assign two_flit = 5'b01100;
-
+  // Both outcomes of this cycle's grant are summed ahead, so that the grant
+  // only selects one; the flag that enables the next grant is a register.
   for (genvar c = 0; c < 5; c++) begin : g_credit
-    assign credit_ok[c] = two_flit[c] ? (available[c] >= 6'd2) : (available[c] != 6'd0);
+    localparam logic [5:0] NEED = (c == WB || c == SRSP) ? 6'd2 : 6'd1;
+
+    logic [5:0] kept;
+    logic [5:0] spent;
+
+    assign kept = available[c] + 6'(credit_pulse[c]) + 6'((c == SRSP) & refund);
+    assign spent = kept - NEED;
 
     always_ff @(posedge clk) begin
       if (!rst_n || !link_up) begin
         available[c] <= 6'd0;
+        credit_ok[c] <= 1'b0;
+      end else if (spend[c]) begin
+        available[c] <= spent;
+        credit_ok[c] <= (spent >= NEED);
       end else begin
-        available[c] <= available[c] + 6'(credit_pulse[c]) - (two_flit[c] ? {4'd0, spend[c], 1'b0} : 6'(spend[c])) + 6'((c == SRSP) & refund);
+        available[c] <= kept;
+        credit_ok[c] <= (kept >= NEED);
       end
     end
   end
@@ -107,7 +117,7 @@ module purlin_l2_mesh_tx
   // Find the eligible banks of each class
   for (genvar c = 0; c < 4; c++) begin : g_class
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      assign eligible[c][b] = request_seen[b][c] & (hold[b] == 2'd0) & credit_ok[c] & (!two_flit[c] | !inv_pending[b]);
+      assign eligible[c][b] = request_seen[b][c] & (hold[b] == 2'd0) & credit_ok[c] & (((c != WB) && (c != SRSP)) | !inv_pending[b]);
     end
 
     purlin_l2_arbiter #(

@@ -61,6 +61,14 @@ module purlin_l2_probe (
     end
   end
 
-  assign result_valid = busy & (&answered);
+  // Flag the complete result from the next state, so that the core port
+  // sees a plain register
+  always_ff @(posedge clk) begin
+    if (!rst_n || issue || take) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= busy & (&(answered | probe_valid));
+    end
+  end
 
 endmodule
