@@ -10,10 +10,11 @@ foreach vt {R L SL} {
 read_lef $::env(BANK_LEF)
 read_def $::env(IMAGE_DEF)
 
-# Show the banks, the spine's cells, the pins and the M6 blockages; hide the grid below M7
-set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend hidden -display_option [list Layers/$layer false]
+# Show the banks, the spine's cells and the M6 blockages over the banks; leave out the grid
+set options {}
+foreach group {Nets/Power Nets/Ground {Shape Types/Pin Names} Misc/Instances/Blockages} {
+  lappend options -display_option [list $group false]
 }
-save_image -resolution 0.5 {*}$hidden $::env(IMAGE_FILE)
+lappend options -display_option [list {Heat Maps/Placement Density} true]
+save_image -resolution 0.5 {*}$options $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"
