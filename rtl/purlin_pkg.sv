@@ -15,10 +15,11 @@ package purlin_pkg;
   localparam int WAY_ENTRY_BITS = 46;
 
   // Credits into and out of a bank
-  localparam int REQ_CREDITS = 4;
+  // Six request and four return credits cover the credit loops (six and four edges), so a bank streams one beat per cycle.
+  localparam int REQ_CREDITS = 6;
   localparam int FILL_CREDITS = 2;
   localparam int SNP_CREDITS = 1;
-  localparam int RSP_CREDITS = 3;
+  localparam int RSP_CREDITS = 4;
   localparam int INV_CREDITS = 2;
 
   // Receive queue depths of the mesh port, granted as credits at link-up
