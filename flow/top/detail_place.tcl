@@ -12,6 +12,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Mend the slews that the timing repair's new buffers leave
+repair_design
+
 # Legalize
 detailed_placement
 optimize_mirroring
