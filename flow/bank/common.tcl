@@ -181,3 +181,45 @@ proc check_supplies {} {
   check_power_grid -net VSS
   puts "every supply pin is connected"
 }
+
+# Find the worst setup slack at an instance's outputs
+proc cell_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Count the cells of each threshold voltage, fill and taps left out
+proc count_flavours {} {
+  set count(R) 0
+  set count(L) 0
+  set count(SL) 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] || ![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+      continue
+    }
+    incr count($flavour)
+  }
+  return [array get count]
+}
+
+proc logic_cell_count {} {
+  array set count [count_flavours]
+  return [expr {$count(R) + $count(L) + $count(SL)}]
+}
+
+# Report the share of SLVT cells
+proc report_vt_share {} {
+  array set count [count_flavours]
+  set total [expr {$count(R) + $count(L) + $count(SL)}]
+  puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $total $count(R) $count(L) $count(SL) \
+    [expr {100.0 * $count(SL) / max($total, 1)}]]
+}

@@ -12,6 +12,40 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
+# Move cells with spare slack from SLVT to LVT
+# Repair reaches for SLVT freely, and the specification allows 28% of the cells. Cells are taken
+# from the most slack down, and each swap stays only if its own worst slack keeps the margin.
+set slvt_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} [[$inst getMaster] getName] -> base]} {
+    lappend slvt_cells [list $inst $base [cell_slack $inst]]
+  }
+}
+set allowed [expr {int($slvt_share_target / 100.0 * [logic_cell_count])}]
+set excess [expr {[llength $slvt_cells] - $allowed}]
+set swapped 0
+set kept 0
+foreach entry [lsort -real -decreasing -index 2 $slvt_cells] {
+  lassign $entry inst base slack
+  if {$swapped >= $excess || $slack < $vt_swap_margin} {
+    break
+  }
+  set lvt [get_lib_cells -quiet */${base}_ASAP7_75t_L]
+  if {$lvt eq ""} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set slvt [get_lib_cells -of_objects $cell]
+  replace_cell $cell $lvt
+  if {[cell_slack $inst] < $vt_swap_margin} {
+    replace_cell $cell $slvt
+    incr kept
+  } else {
+    incr swapped
+  }
+}
+puts "moved $swapped cells from SLVT to LVT, kept $kept that would lose the margin"
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -27,6 +61,7 @@ report_checks -path_delay max -format end -group_path_count 200 > $report_dir/6_
 report_worst_slack -max
 report_tns
 report_design_area
+report_vt_share
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_electrical.rpt
 
 save_stage 6_detail

@@ -48,15 +48,17 @@ set upper_y [snap [expr {$data_height + $macro_stack_gap / 2.0}] $macro_grid_y]
 place_pair [lindex $data_macros 0] [lindex $data_macros 6] 0 0 MY
 place_pair [lindex $data_macros 1] [lindex $data_macros 7] 0 $upper_y MY
 
-# Place check macros 0 and 3 on the far edge, facing their pairs across the side channels
-set check0_x [snap [expr {$data_width + $west_channel}] $macro_grid_x]
-place_pair [lindex $check_macros 0] [lindex $check_macros 3] $check0_x 0 R0
-
-# Place data pairs 1 and 2 on the far edge, back to back with the check macros
-set pair1_low_x [snap [expr {$check0_x + $check_width}] $site_width]
+# Place data pairs 1 and 2 on the far edge, their backs toward the side channels
+set half_free [expr {$centre_x - 3 * $data_width}]
+set pair1_low_x [snap [expr {$data_width + $side_channel_share * $half_free}] $site_width]
 place_pair [lindex $data_macros 2] [lindex $data_macros 5] $pair1_low_x 0 MY
 set pair1_high_x [snap [expr {$centre_x - $data_width}] $site_width]
 place_pair [lindex $data_macros 3] [lindex $data_macros 4] $pair1_high_x 0 R0
+
+# Place check macros 0 and 3 over the side channels, facing data macros 1 and 7
+# Sitting at the height of check macros 1 and 2 keeps all four near the encoder at the middle.
+set check0_x [expr {$pair1_low_x - $check_width}]
+place_pair [lindex $check_macros 0] [lindex $check_macros 3] $check0_x $upper_y R0
 
 # Stack check macros 1 and 2 on data macros 2 and 5, pin edges in line
 set check1_x [expr {$pair1_low_x + $data_width - $check_width}]

@@ -12,7 +12,7 @@ set band_height 8.64
 set band_count 7
 set bank_height [expr {$band_count * $band_pitch}]
 set width_step 1.728
-set width_steps 116
+set width_steps 133
 set bank_width [expr {$width_steps * $width_step}]
 set core_top_margin 1.08
 set target_utilization 54.0
@@ -27,8 +27,9 @@ set data_master fakeram_256x128
 set check_master fakeram7_256x32
 
 # Macro arrangement (um)
-# The west channel runs between data pair 0 and check macro 0, the centre channel between the tag macros.
-set west_channel 13.28
+# The side channel, between data pair 0 and check macro 0, takes this share of the free width of
+# a half; the rest goes to the wider channel of data pair 1, which has two data macros' pins.
+set side_channel_share 0.4
 set tag_channel 17.92
 set macro_stack_gap 2.16
 set tag_top_margin 4.32
@@ -74,7 +75,12 @@ set sync_pattern {*sync*}
 set scan_enable_fanout 24
 
 # Timing
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
+# Flops stay RVT for their hold margin at the fast corner.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC* SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
+
+# Repair
+set slvt_share_target 25.0
+set vt_swap_margin 10
 
 # Placement
 set place_density 0.62
