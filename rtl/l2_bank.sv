@@ -88,6 +88,13 @@ module l2_bank #(
   // Scan chains are stitched after placement
   assign scan_out = 4'b0000;
 
+  // Register the reset like every other input, so that its tree has a whole cycle
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // ---------------------------------------------------------------------------
   // Input registers for fills and configuration
 
@@ -107,7 +114,7 @@ module l2_bank #(
   logic [6:0] inj_pos1_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_valid_q <= 1'b0;
       inj_arm_q <= 1'b0;
     end else begin
@@ -162,17 +169,15 @@ module l2_bank #(
   logic [1:0] queue_take;
   logic queue_rewind;
   logic [1:0] queue_release;
-  logic [QUEUE_INDEX_BITS-1:0] queue_read_index_a;
-  logic [QUEUE_INDEX_BITS-1:0] queue_read_index_b;
-  logic [255:0] queue_wdata_a;
-  logic [31:0] queue_be_a;
-  logic [255:0] queue_wdata_b;
+  logic [QUEUE_INDEX_BITS-1:0] queue_read_index;
+  logic [255:0] queue_wdata;
+  logic [31:0] queue_be;
 
   l2_bank_request_queue #(
     .DEPTH(purlin_pkg::REQ_CREDITS)
   ) u_request_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .push_valid(req_valid),
     .push_op(req_op),
@@ -205,11 +210,9 @@ module l2_bank #(
     .take(queue_take),
     .rewind(queue_rewind),
     .release_count(queue_release),
-    .read_index_a(queue_read_index_a),
-    .read_wdata_a(queue_wdata_a),
-    .read_be_a(queue_be_a),
-    .read_index_b(queue_read_index_b),
-    .read_wdata_b(queue_wdata_b),
+    .read_index(queue_read_index),
+    .read_wdata(queue_wdata),
+    .read_be(queue_be),
     .credit(req_credit)
   );
 
@@ -364,7 +367,7 @@ module l2_bank #(
   logic [255:0] decoded_data;
   logic [3:0] lane_single;
   logic [3:0] lane_double;
-  logic [4:0] write_select;
+  logic [3:0] write_select;
   logic inject_data;
   logic [1:0] inject_lane;
   logic [71:0] inject_mask;
@@ -386,8 +389,7 @@ module l2_bank #(
     .lane_single(lane_single),
     .lane_double(lane_double),
     .write_select(write_select),
-    .queue_wdata_a(queue_wdata_a),
-    .queue_wdata_b(queue_wdata_b),
+    .queue_wdata(queue_wdata),
     .buffer_wdata(buffer_wdata),
     .buffer_line_data(install_data),
     .buffer_line_poison(install_poison),
@@ -395,7 +397,7 @@ module l2_bank #(
     .write_check(write_check),
     .merge_load(merge_load),
     .merge_from_buffer(merge_from_buffer),
-    .queue_be_a(queue_be_a),
+    .queue_be(queue_be),
     .buffer_be(buffer_be),
     .merge_update(merge_update),
     .inject(inject_data),
@@ -444,8 +446,8 @@ module l2_bank #(
     .fill_poison(fill_poison_q),
     .request_write(request_write),
     .request_buffer(request_buffer),
-    .request_wdata(queue_wdata_a),
-    .request_be(queue_be_a),
+    .request_wdata(queue_wdata),
+    .request_be(queue_be),
     .install_buffer(install_buffer),
     .install_beat(install_beat),
     .install_data(install_data),
@@ -482,7 +484,7 @@ module l2_bank #(
 
   l2_bank_plru_array u_plru (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .read_set(plru_read_set),
     .read_bits(plru_read_bits),
@@ -506,7 +508,7 @@ module l2_bank #(
 
   l2_bank_return_queue u_return_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .reserve(return_reserve),
     .free(return_free),
@@ -542,7 +544,7 @@ module l2_bank #(
 
   l2_bank_mesh_out u_mesh_out (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .load(tx_load),
     .load_class(tx_load_class),
@@ -576,7 +578,7 @@ module l2_bank #(
     .QUEUE_INDEX_BITS(QUEUE_INDEX_BITS)
   ) u_control (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .ready(ready),
     .head_valid(head_valid),
     .head_index(head_index),
@@ -600,8 +602,7 @@ module l2_bank #(
     .queue_take(queue_take),
     .queue_rewind(queue_rewind),
     .queue_release(queue_release),
-    .queue_read_index_a(queue_read_index_a),
-    .queue_read_index_b(queue_read_index_b),
+    .queue_read_index(queue_read_index),
     .tag_ce(tag_ce),
     .tag_we(tag_we),
     .tag_addr(tag_addr),

@@ -32,8 +32,7 @@ module l2_bank_control #(
   output logic [1:0] queue_take,
   output logic queue_rewind,
   output logic [1:0] queue_release,
-  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index_a,
-  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index_b,
+  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index,
 
   // Tag macros
   output logic [1:0] tag_ce,
@@ -54,7 +53,7 @@ module l2_bank_control #(
   output logic [1:0] capture_pair,
   input logic [3:0] lane_single,
   input logic [3:0] lane_double,
-  output logic [4:0] write_select,
+  output logic [3:0] write_select,
   output logic inject_data,
   output logic [1:0] inject_lane,
   output logic [71:0] inject_mask,
@@ -152,11 +151,11 @@ module l2_bank_control #(
 );
 
   // Operation sources
-  localparam logic [2:0] SOURCE_REQUEST = 3'd0;
-  localparam logic [2:0] SOURCE_PROBE = 3'd1;
-  localparam logic [2:0] SOURCE_REPLAY = 3'd2;
-  localparam logic [2:0] SOURCE_FILL = 3'd3;
-  localparam logic [2:0] SOURCE_SNOOP = 3'd4;
+  localparam logic [4:0] SOURCE_REQUEST = 5'b00001;
+  localparam logic [4:0] SOURCE_PROBE = 5'b00010;
+  localparam logic [4:0] SOURCE_REPLAY = 5'b00100;
+  localparam logic [4:0] SOURCE_FILL = 5'b01000;
+  localparam logic [4:0] SOURCE_SNOOP = 5'b10000;
 
   // Line buffer states
   localparam logic [2:0] BUFFER_FREE = 3'd0;
@@ -184,14 +183,13 @@ module l2_bank_control #(
   localparam logic [2:0] KIND_SNOOP = 3'd5;
 
   // Write data sources
-  localparam logic [4:0] SELECT_QUEUE_A = 5'b00001;
-  localparam logic [4:0] SELECT_QUEUE_B = 5'b00010;
-  localparam logic [4:0] SELECT_BUFFER_REQUEST = 5'b00100;
-  localparam logic [4:0] SELECT_BUFFER_LINE = 5'b01000;
-  localparam logic [4:0] SELECT_MERGE = 5'b10000;
+  localparam logic [3:0] SELECT_QUEUE = 4'b0001;
+  localparam logic [3:0] SELECT_BUFFER_REQUEST = 4'b0010;
+  localparam logic [3:0] SELECT_BUFFER_LINE = 4'b0100;
+  localparam logic [3:0] SELECT_MERGE = 4'b1000;
 
   typedef struct packed {
-    logic [2:0] source;
+    logic [4:0] source;
     logic [1:0] buffer;
     logic [QUEUE_INDEX_BITS-1:0] entry;
     logic [QUEUE_INDEX_BITS-1:0] second_entry;
@@ -232,7 +230,7 @@ module l2_bank_control #(
     logic [2:0] way;
     logic [5:0] set;
     logic beat;
-    logic [4:0] select;
+    logic [3:0] select;
     logic [1:0] buffer;
     logic [QUEUE_INDEX_BITS-1:0] entry;
     descriptor_t descriptor;
@@ -256,6 +254,13 @@ module l2_bank_control #(
   logic [1:0] pending_write;
   logic [5:0] pending_set;
   logic [183:0] pending_row [2];
+  // One copy of the forwarding select per way, for its fan-out
+  logic [7:0] forward;
+  logic repair_active;
+  logic repair_single;
+  logic [2:0] repair_way;
+  logic [45:0] repair_entry;
+  logic [1:0] repair_macros;
 
   logic p_valid;
   operation_t p_operation;
@@ -266,6 +271,14 @@ module l2_bank_control #(
   logic [7:0] l_single;
   logic [7:0] l_double;
   logic [6:0] l_plru;
+  logic [7:0] l_excluded;
+  logic l_conflict;
+  logic l_write_back_conflict;
+  logic l_page_conflict;
+  logic [2:0] l_plru_way;
+  logic [2:0] l_fill_way;
+  logic l_free_buffer_valid;
+  logic [1:0] l_free_buffer;
 
   logic [6:3] busy;
   logic interlock_valid;
@@ -340,6 +353,7 @@ module l2_bank_control #(
   logic inv_credit_returned;
 
   logic inject_armed;
+  logic inject_fired;
   logic inject_kind;
   logic inject_double;
   logic [1:0] inject_lane_armed;
@@ -391,32 +405,26 @@ module l2_bank_control #(
     end
   end
 
-  // Check a line against the buffers and the write-back table
-  function automatic logic line_busy(input logic [32:0] tag, input logic [5:0] set);
-    logic busy_line;
-    busy_line = 1'b0;
-    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      if (buffer_active[buffer] && buffer_tag[buffer] == tag && buffer_set[buffer] == set) begin
-        busy_line = 1'b1;
-      end
-      if (wb_valid[buffer] && wb_tag[buffer] == tag && wb_set[buffer] == set) begin
-        busy_line = 1'b1;
-      end
-    end
-    return busy_line;
-  endfunction
+  // Check the queue head against the buffers and the write-back table one edge ahead. The
+  // result holds only for the same head; the decision checks again.
+  logic head_busy;
+  logic [QUEUE_INDEX_BITS-1:0] head_busy_index;
 
-  // Check a 4 KB page against the buffers
-  function automatic logic page_busy(input logic [32:0] tag, input logic [2:0] set_high);
-    logic busy_page;
-    busy_page = 1'b0;
+  always_ff @(posedge clk) begin
+    logic busy_now;
+    busy_now = 1'b0;
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      if (buffer_active[buffer] && buffer_tag[buffer] == tag && buffer_set[buffer][5:3] == set_high) begin
-        busy_page = 1'b1;
+      if (buffer_active[buffer] && buffer_tag[buffer] == head_tag
+          && (head_op == purlin_pkg::OP_PROBE ? buffer_set[buffer][5:3] == head_set[5:3] : buffer_set[buffer] == head_set)) begin
+        busy_now = 1'b1;
+      end
+      if (head_op != purlin_pkg::OP_PROBE && wb_valid[buffer] && wb_tag[buffer] == head_tag && wb_set[buffer] == head_set) begin
+        busy_now = 1'b1;
       end
     end
-    return busy_page;
-  endfunction
+    head_busy <= head_valid && busy_now;
+    head_busy_index <= head_index;
+  end
 
   // ---------------------------------------------------------------------------
   // Arbiter
@@ -441,7 +449,7 @@ module l2_bank_control #(
   endfunction
 
   // Keep an operation of a line buffer or of the snoop from being picked again before it resolves
-  function automatic logic in_flight(input logic [2:0] source, input logic [1:0] buffer);
+  function automatic logic in_flight(input logic [4:0] source, input logic [1:0] buffer);
     return (p_valid && p_operation.source == source && p_operation.buffer == buffer)
            || (l_valid && l_operation.source == source && l_operation.buffer == buffer);
   endfunction
@@ -528,9 +536,9 @@ module l2_bank_control #(
       end
 
       // Take the head of the request queue
-      if (!found && head_valid && !head_wait_buffer) begin
+      if (!found && head_valid && !head_wait_buffer && !(head_busy && head_busy_index == head_index)) begin
         if (head_op == purlin_pkg::OP_PROBE) begin
-          if (!page_busy(head_tag, head_set[5:3]) && !set_held({head_set[5:3], 3'd0})) begin
+          if (!set_held({head_set[5:3], 3'd0})) begin
             found = 1'b1;
             pick_valid = 1'b1;
             pick_probe_start = 1'b1;
@@ -541,7 +549,7 @@ module l2_bank_control #(
             pick_operation.step = 3'd0;
           end
         end else if (slots_free && (!head_partial || partial_slot_free) && return_free >= 3'd2
-                     && inv_count != INV_FULL && !line_busy(head_tag, head_set) && !set_held(head_set)) begin
+                     && inv_count != INV_FULL && !set_held(head_set)) begin
           found = 1'b1;
           pick_valid = 1'b1;
           pick_request = 1'b1;
@@ -602,9 +610,12 @@ module l2_bank_control #(
   logic [7:0] lookup_single;
   logic [7:0] lookup_double;
 
-  // Take the pending row for a set whose write has not landed
-  assign lookup_row[0] = (pending_write[0] && pending_set == p_operation.set) ? pending_row[0] : tag_rdata0[183:0];
-  assign lookup_row[1] = (pending_write[1] && pending_set == p_operation.set) ? pending_row[1] : tag_rdata1[183:0];
+  // Take the pending row for a set decided at the edge of the pick, whose write lands
+  // one edge later; the select is registered with the pick
+  for (genvar way = 0; way < 8; way++) begin : g_forward
+    assign lookup_row[way / 4][46 * (way % 4) +: 46] = forward[way] ? pending_row[way / 4][46 * (way % 4) +: 46]
+                                                                   : (way < 4 ? tag_rdata0[46 * (way % 4) +: 46] : tag_rdata1[46 * (way % 4) +: 46]);
+  end
 
   for (genvar way = 0; way < 8; way++) begin : g_lookup
     logic [38:0] unused_corrected;
@@ -623,6 +634,55 @@ module l2_bank_control #(
 
   assign plru_read_set = p_operation.set;
 
+  // Check the line against the line buffers and the write-back table while the tag
+  // macros are read. An operation that changes these for the same set resolves at least
+  // two edges ahead, so the result is current; one that frees a buffer only makes it
+  // conservative.
+  logic [7:0] lookup_excluded;
+  logic lookup_conflict;
+  logic lookup_write_back_conflict;
+  logic lookup_page_conflict;
+  logic [2:0] lookup_plru_way;
+  logic lookup_plru_none;
+
+  always_comb begin
+    lookup_excluded = '0;
+    lookup_conflict = 1'b0;
+    lookup_write_back_conflict = 1'b0;
+    lookup_page_conflict = 1'b0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (buffer_active[buffer] && !(|(p_operation.source & SOURCE_REPLAY) && p_operation.buffer == 2'(buffer))) begin
+        if (buffer_set[buffer] == p_operation.set) begin
+          lookup_excluded[buffer_way[buffer]] = 1'b1;
+        end
+        if (buffer_tag[buffer] == p_operation.tag && buffer_set[buffer] == p_operation.set) begin
+          lookup_conflict = 1'b1;
+        end
+      end
+      if (wb_valid[buffer] && wb_tag[buffer] == p_operation.tag && wb_set[buffer] == p_operation.set) begin
+        lookup_conflict = 1'b1;
+        lookup_write_back_conflict = 1'b1;
+      end
+      if (buffer_active[buffer] && buffer_tag[buffer] == p_operation.tag && buffer_set[buffer][5:3] == p_operation.set[5:3]) begin
+        lookup_page_conflict = 1'b1;
+      end
+    end
+  end
+
+  // Walk the pseudo-LRU tree now; at most three ways are excluded, so a victim always exists
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_plru_none;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_plru_none = lookup_plru_none;
+
+  l2_plru_victim u_victim (
+    .bits(plru_read_bits),
+    .excluded(lookup_excluded),
+    .way(lookup_plru_way),
+    .none(lookup_plru_none)
+  );
+
   always_ff @(posedge clk) begin
     l_operation <= p_operation;
     l_row <= lookup_row;
@@ -630,7 +690,19 @@ module l2_bank_control #(
     l_single <= lookup_single;
     l_double <= lookup_double;
     l_plru <= plru_read_bits;
+    l_excluded <= lookup_excluded;
+    l_conflict <= lookup_conflict;
+    l_write_back_conflict <= lookup_write_back_conflict;
+    l_page_conflict <= lookup_page_conflict;
+    l_plru_way <= lookup_plru_way;
+    l_fill_way <= buffer_way[slot(p_operation.buffer)];
+    l_free_buffer_valid <= free_buffer_valid;
+    l_free_buffer <= free_buffer;
     p_operation <= pick_operation;
+  end
+
+  always_ff @(posedge clk) begin
+    forward <= {8{(l_valid && pick_operation.set == l_operation.set) || (repair_active && pick_operation.set == pending_set)}};
   end
 
   always_ff @(posedge clk) begin
@@ -660,22 +732,15 @@ module l2_bank_control #(
   logic any_single;
   logic [2:0] single_way;
   logic [2:0] double_way;
-  logic [38:0] corrected_data;
-  logic [7:0] excluded;
   logic [7:0] invalid_free;
   logic any_invalid_free;
   logic [2:0] invalid_way;
-  logic [2:0] plru_way;
-  logic plru_none;
   logic [2:0] victim_way;
   logic victim_valid;
   logic victim_dirty;
   logic [32:0] victim_tag;
   logic [3:0] victim_ctag;
   logic own_buffer_valid;
-  logic conflict;
-  logic write_back_conflict;
-  logic page_conflict;
   logic [1:0] target_buffer;
   logic target_available;
 
@@ -715,75 +780,23 @@ module l2_bank_control #(
   assign any_double = |l_double;
   assign row_error = any_single || any_double;
 
-  // Correct the lowest way with a single-bit error
-  // The corrector's flags repeat the lookup's and are not needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic corrector_single;
-  logic corrector_double;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  l2_ecc_tag_dec u_corrector (
-    .data(way_entry[single_way][38:0]),
-    .check(way_entry[single_way][45:39]),
-    .corrected(corrected_data),
-    .single_error(corrector_single),
-    .double_error(corrector_double)
-  );
-
-  // Keep ways that other line buffers hold out of the victim choice
-  always_comb begin
-    excluded = '0;
-    conflict = 1'b0;
-    write_back_conflict = 1'b0;
-    page_conflict = 1'b0;
-    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      if (buffer_active[buffer] && !(l_operation.source == SOURCE_REPLAY && l_operation.buffer == 2'(buffer))) begin
-        if (buffer_set[buffer] == l_operation.set) begin
-          excluded[buffer_way[buffer]] = 1'b1;
-        end
-        if (buffer_tag[buffer] == l_operation.tag && buffer_set[buffer] == l_operation.set) begin
-          conflict = 1'b1;
-        end
-      end
-      if (wb_valid[buffer] && wb_tag[buffer] == l_operation.tag && wb_set[buffer] == l_operation.set) begin
-        conflict = 1'b1;
-        write_back_conflict = 1'b1;
-      end
-      if (buffer_active[buffer] && buffer_tag[buffer] == l_operation.tag && buffer_set[buffer][5:3] == l_operation.set[5:3]) begin
-        page_conflict = 1'b1;
-      end
-    end
-  end
-
-  assign invalid_free = ~way_valid & ~excluded;
+  // Choose the victim: the lowest invalid way that no other line buffer holds, else the
+  // pseudo-LRU way chosen at lookup; a way chosen by pseudo-LRU is always valid
+  assign invalid_free = ~way_valid & ~l_excluded;
   assign any_invalid_free = |invalid_free;
-
-  // At most three ways are excluded, so a victim always exists
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_plru_none;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign unused_plru_none = plru_none;
-
-  l2_plru_victim u_victim (
-    .bits(l_plru),
-    .excluded(excluded),
-    .way(plru_way),
-    .none(plru_none)
-  );
-
-  assign victim_way = any_invalid_free ? invalid_way : plru_way;
-  assign victim_valid = way_valid[victim_way];
-  assign victim_dirty = way_state[victim_way] == purlin_pkg::STATE_M;
-  assign victim_tag = way_entry[victim_way][32:0];
-  assign victim_ctag = way_ctag[victim_way];
+  assign victim_way = any_invalid_free ? invalid_way : l_plru_way;
+  assign victim_valid = !any_invalid_free;
+  assign victim_dirty = !any_invalid_free && way_state[l_plru_way] == purlin_pkg::STATE_M;
+  assign victim_tag = way_entry[l_plru_way][32:0];
+  assign victim_ctag = way_ctag[l_plru_way];
 
   // A replay reuses its own buffer; a new miss takes a free one
-  assign own_buffer_valid = l_operation.source == SOURCE_REPLAY;
-  assign target_buffer = own_buffer_valid ? l_operation.buffer : free_buffer;
+  assign own_buffer_valid = |(l_operation.source & SOURCE_REPLAY);
+  assign target_buffer = own_buffer_valid ? l_operation.buffer : l_free_buffer;
   assign target_available = own_buffer_valid
-                            ? (!buffer_ack[slot(l_operation.buffer)] && !(!hit && victim_valid && victim_dirty && wb_valid[slot(l_operation.buffer)]))
-                            : free_buffer_valid;
+                            ? (!buffer_ack[slot(l_operation.buffer)] && !(!hit && victim_dirty && wb_valid[slot(l_operation.buffer)]))
+                            : l_free_buffer_valid;
 
   // Apply a store's capability tag rule to the line's four tags
   function automatic logic [3:0] store_ctags(input logic [3:0] ctag, input logic beat, input logic [1:0] word_full,
@@ -835,11 +848,17 @@ module l2_bank_control #(
   logic [3:0] new_ctag;
   logic is_request;
   logic is_replay;
+  logic is_probe;
+  logic is_fill;
+  logic is_snoop;
   logic [1:0] error_need;
   logic [1:0] write_need;
 
-  assign is_request = l_operation.source == SOURCE_REQUEST;
-  assign is_replay = l_operation.source == SOURCE_REPLAY;
+  assign is_request = |(l_operation.source & SOURCE_REQUEST);
+  assign is_replay = |(l_operation.source & SOURCE_REPLAY);
+  assign is_probe = |(l_operation.source & SOURCE_PROBE);
+  assign is_fill = |(l_operation.source & SOURCE_FILL);
+  assign is_snoop = |(l_operation.source & SOURCE_SNOOP);
   assign error_need = (l_operation.write && !l_operation.pair) ? 2'd1 : 2'd2;
   assign write_need = l_operation.pair ? 2'd2 : 2'd1;
 
@@ -852,7 +871,7 @@ module l2_bank_control #(
 
   // Build a data slot
   function automatic access_t make_access(input logic sram, input logic write, input logic [2:0] way, input logic [5:0] set,
-                                          input logic beat, input logic [4:0] select, input logic [1:0] buffer,
+                                          input logic beat, input logic [3:0] select, input logic [1:0] buffer,
                                           input logic [QUEUE_INDEX_BITS-1:0] entry, input logic [2:0] kind,
                                           input logic [7:0] id, input logic last, input logic [1:0] ctag,
                                           input logic forced_error);
@@ -913,11 +932,11 @@ module l2_bank_control #(
     d_interlock_release = 1'b0;
 
     if (l_valid) begin
-      if (l_operation.source == SOURCE_SNOOP && write_back_conflict) begin
+      if (|(l_operation.source & SOURCE_SNOOP) && l_write_back_conflict) begin
         // A snoop of a line whose write-back is in flight
         d_snoop_done = 1'b1;
         d_snoop_response = purlin_pkg::MSG_SNP_RESP_WB;
-      end else if ((is_request || is_replay) && conflict) begin
+      end else if ((is_request || is_replay) && l_conflict) begin
         // Wait for the line's buffer or write-back
         d_retry = 1'b1;
         d_interlock_release = l_operation.partial;
@@ -956,38 +975,33 @@ module l2_bank_control #(
           d_retry = 1'b1;
         end
         if (d_repair) begin
-          d_replace = any_single ? (8'd1 << single_way) : 8'd0;
-          d_new_data = corrected_data;
           d_clear = l_double;
         end
       end else begin
-        unique case (l_operation.source)
-          SOURCE_PROBE: begin
-            if (l_operation.step == 3'd7 && page_conflict) begin
+        if (is_probe) begin
+            if (l_operation.step == 3'd7 && l_page_conflict) begin
               d_retry = 1'b1;
             end else begin
               d_probe_step = 1'b1;
               d_probe_done = l_operation.step == 3'd7;
               d_release = {1'b0, l_operation.step == 3'd7};
             end
-          end
 
-          SOURCE_FILL: begin
+        end else if (is_fill) begin
             // Install the line in its reserved way, from the row just read
             d_install = 1'b1;
-            d_replace = 8'd1 << buffer_way[slot(l_operation.buffer)];
+            d_replace = 8'd1 << l_fill_way;
             d_new_data = {buffer_ctag[slot(l_operation.buffer)], buffer_exclusive[slot(l_operation.buffer)] ? purlin_pkg::STATE_E : purlin_pkg::STATE_S,
                           buffer_tag[slot(l_operation.buffer)]};
             d_normal = 1'b1;
             d_plru = 1'b1;
-            d_plru_way = buffer_way[slot(l_operation.buffer)];
-            d_first = make_access(1'b1, 1'b1, buffer_way[slot(l_operation.buffer)], l_operation.set, 1'b0, SELECT_BUFFER_LINE,
+            d_plru_way = l_fill_way;
+            d_first = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b0, SELECT_BUFFER_LINE,
                                   l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
-            d_second = make_access(1'b1, 1'b1, buffer_way[slot(l_operation.buffer)], l_operation.set, 1'b1, SELECT_BUFFER_LINE,
+            d_second = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b1, SELECT_BUFFER_LINE,
                                    l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
-          end
 
-          SOURCE_SNOOP: begin
+        end else if (is_snoop) begin
             if (hit && l_operation.snoop_invalid && inv_count == INV_FULL) begin
               d_retry = 1'b1;
             end else begin
@@ -1007,16 +1021,15 @@ module l2_bank_control #(
                   d_clear = 8'd1 << hit_way;
                   d_inv = 1'b1;
                   d_inv_line = {l_operation.tag, l_operation.set};
-                end else begin
+                end else if (hit_state != purlin_pkg::STATE_S) begin
                   d_replace = 8'd1 << hit_way;
                   d_new_data = {hit_ctag, purlin_pkg::STATE_S, l_operation.tag};
                 end
                 d_normal = 1'b1;
               end
             end
-          end
 
-          default: begin
+        end else begin
             if (hit && (!l_operation.write || hit_state == purlin_pkg::STATE_E || hit_state == purlin_pkg::STATE_M)) begin
               if (return_free < 3'(l_operation.write ? write_need : 2'd2)) begin
                 d_retry = 1'b1;
@@ -1039,7 +1052,10 @@ module l2_bank_control #(
                 d_plru = 1'b1;
                 d_release = is_request ? write_need : 2'd0;
                 d_replay_done = is_replay;
-                d_replace = 8'd1 << hit_way;
+                // Skip the row write when the way stays M with the same capability tags
+                if (hit_state != purlin_pkg::STATE_M || new_ctag != hit_ctag) begin
+                  d_replace = 8'd1 << hit_way;
+                end
                 d_new_data = {new_ctag, purlin_pkg::STATE_M, l_operation.tag};
                 d_normal = 1'b1;
                 if (l_operation.partial) begin
@@ -1049,11 +1065,11 @@ module l2_bank_control #(
                                         l_operation.entry, KIND_MERGE, l_operation.id, 1'b1, 2'b00, 1'b0);
                 end else begin
                   d_first = make_access(!l_operation.zero, !l_operation.zero, hit_way, l_operation.set, l_operation.beat,
-                                        is_replay ? SELECT_BUFFER_REQUEST : SELECT_QUEUE_A, l_operation.buffer,
+                                        is_replay ? SELECT_BUFFER_REQUEST : SELECT_QUEUE, l_operation.buffer,
                                         l_operation.entry, KIND_ACK, l_operation.id, 1'b1, 2'b00, 1'b0);
                 end
                 if (l_operation.pair) begin
-                  d_second = make_access(1'b1, 1'b1, hit_way, l_operation.set, l_operation.second_beat, SELECT_QUEUE_B,
+                  d_second = make_access(1'b1, 1'b1, hit_way, l_operation.set, l_operation.second_beat, SELECT_QUEUE,
                                          l_operation.buffer, l_operation.second_entry, KIND_ACK, l_operation.second_id,
                                          1'b1, 2'b00, 1'b0);
                 end
@@ -1088,19 +1104,16 @@ module l2_bank_control #(
                 end
               end
             end
-          end
-        endcase
+        end
       end
     end
   end
 
   // Cancel every younger request when a request is not resolved in order
-  assign d_kill = l_valid && (l_operation.source == SOURCE_REQUEST || l_operation.source == SOURCE_PROBE)
-                  && (d_retry || (l_operation.pair && d_release == 2'd1));
+  assign d_kill = l_valid && (d_repair || ((is_request || is_probe) && (d_retry || (l_operation.pair && d_release == 2'd1))));
   assign queue_rewind = d_kill;
   assign queue_release = d_release;
   assign return_reserve = d_reserve;
-  assign queue_read_index_a = l_operation.entry;
   assign request_read_buffer = l_operation.buffer;
   assign request_write = d_allocate && is_request;
   assign request_buffer = target_buffer;
@@ -1133,11 +1146,12 @@ module l2_bank_control #(
   assign replace_entry = {new_check, d_new_data};
   assign invalid_entry = {invalid_check, 39'd0};
   assign tag_inject_mask = (46'd1 << inject_pos0) | (inject_double ? (46'd1 << inject_pos1) : 46'd0);
-  assign inject_tag = inject_armed && inject_kind && d_normal && |changed;
+
+  // Every way the decision names changes; an ordinary operation names at most one
+  assign changed = d_clear | d_replace;
+  assign inject_tag = inject_armed && inject_kind && !inject_fired && d_normal && |changed;
 
   for (genvar way = 0; way < 8; way++) begin : g_row
-    assign changed[way] = (d_clear[way] && way_entry[way] != invalid_entry) || (d_replace[way] && replace_entry != way_entry[way]);
-
     always_comb begin
       if (d_clear[way]) begin
         new_entry[way] = invalid_entry;
@@ -1155,20 +1169,55 @@ module l2_bank_control #(
   assign row_write[0] = l_valid && |changed[3:0];
   assign row_write[1] = l_valid && |changed[7:4];
 
+  // Load the decided row at every decision, so that a lookup picked at that edge can take
+  // it; write it one edge later if it changed. A repair writes one edge later still: the
+  // corrected way is decoded from a register, and the operation behind it is cancelled.
+  logic [38:0] repair_data;
+  logic [6:0] repair_check;
+  // The decoder's flags repeat the lookup's and are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic repair_decoder_single;
+  logic repair_decoder_double;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  l2_ecc_tag_dec u_corrector (
+    .data(repair_entry[38:0]),
+    .check(repair_entry[45:39]),
+    .corrected(repair_data),
+    .single_error(repair_decoder_single),
+    .double_error(repair_decoder_double)
+  );
+
+  l2_ecc_tag_enc u_corrected_encoder (
+    .data(repair_data),
+    .check(repair_check)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_write <= 2'b00;
+      repair_active <= 1'b0;
     end else begin
-      pending_write <= row_write;
+      pending_write <= repair_active ? repair_macros : (d_repair ? 2'b00 : row_write);
+      repair_active <= l_valid && d_repair;
     end
-    if (row_write != 2'b00) begin
+    if (l_valid) begin
       pending_set <= l_operation.set;
-    end
-    if (row_write[0]) begin
       pending_row[0] <= {new_entry[3], new_entry[2], new_entry[1], new_entry[0]};
-    end
-    if (row_write[1]) begin
       pending_row[1] <= {new_entry[7], new_entry[6], new_entry[5], new_entry[4]};
+    end
+    if (repair_active && repair_single) begin
+      for (int way = 0; way < 8; way++) begin
+        if (repair_way == 3'(way)) begin
+          pending_row[way / 4][46 * (way % 4) +: 46] <= {repair_check, repair_data};
+        end
+      end
+    end
+    if (l_valid && d_repair) begin
+      repair_single <= any_single;
+      repair_way <= single_way;
+      repair_entry <= way_entry[single_way];
+      repair_macros <= {|l_double[7:4] || (any_single && single_way[2]), |l_double[3:0] || (any_single && !single_way[2])};
     end
   end
 
@@ -1187,13 +1236,38 @@ module l2_bank_control #(
   // ---------------------------------------------------------------------------
   // Data slots
 
+  // Write source, buffer and queue entry of the slot are taken from registered state instead
+  /* verilator lint_off UNUSEDSIGNAL */
   access_t access_now;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic partial_due;
+  logic hit_exclusive;
+  logic first_write;
+  logic first_slot;
+  logic [2:0] first_way;
+  logic first_beat;
+  logic slot_sram;
+  logic [2:0] slot_way;
 
   assign partial_due = partial_valid && partial_count == 2'd0;
 
+  // Write at the decision's slot only for a store hit in E or M or an install; the same
+  // conditions as the decision, kept flat for timing
+  assign hit_exclusive = |(match & {way_state[7][1], way_state[6][1], way_state[5][1], way_state[4][1],
+                                    way_state[3][1], way_state[2][1], way_state[1][1], way_state[0][1]});
+  assign first_write = l_valid && !row_error
+                       && (is_fill || ((is_request || is_replay) && l_operation.write && !l_operation.partial
+                                       && !l_operation.zero && !l_conflict && hit_exclusive
+                                       && return_free >= 3'(write_need)));
+
+  // The slot two edges after a pick belongs to that operation. Its macros are read at once
+  // from the hit or victim way, before the decision is complete; only a write waits for it.
+  assign first_slot = l_valid && l_operation.source != SOURCE_PROBE;
+  assign first_way = |(l_operation.source & SOURCE_FILL) ? l_fill_way : hit ? hit_way : victim_way;
+  assign first_beat = |(l_operation.source & SOURCE_FILL) || |(l_operation.source & SOURCE_SNOOP) || !hit ? 1'b0 : l_operation.beat;
+
   always_comb begin
-    if (d_first.valid) begin
+    if (first_slot) begin
       access_now = d_first;
     end else if (second_access.valid) begin
       access_now = second_access;
@@ -1205,21 +1279,44 @@ module l2_bank_control #(
     end
   end
 
+  assign slot_sram = first_slot || (access_now.valid && access_now.sram);
+  assign slot_way = first_slot ? first_way : access_now.way;
+
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
-      data_ce[pair] = access_now.valid && access_now.sram && access_now.way[1:0] == 2'(pair);
+      data_ce[pair] = slot_sram && slot_way[1:0] == 2'(pair);
     end
   end
 
-  assign data_we = access_now.valid && access_now.sram && access_now.write;
-  assign data_addr = {access_now.way[2], access_now.set, access_now.beat};
-  assign write_select = data_we ? access_now.select : 5'd0;
-  assign queue_read_index_b = access_now.entry;
-  assign install_buffer = access_now.buffer;
-  assign install_beat = access_now.beat;
+  assign data_we = first_slot ? first_write : access_now.valid && access_now.sram && access_now.write;
+  assign data_addr = {slot_way[2], first_slot ? l_operation.set : access_now.set, first_slot ? first_beat : access_now.beat};
+
+  // Select the write data from registered state only, so the source is ready before the decision
+  always_comb begin
+    if (second_access.valid) begin
+      write_select = second_access.select;
+    end else if (partial_due) begin
+      write_select = SELECT_MERGE;
+    end else if (|(l_operation.source & SOURCE_FILL)) begin
+      write_select = SELECT_BUFFER_LINE;
+    end else if (|(l_operation.source & SOURCE_REPLAY)) begin
+      write_select = SELECT_BUFFER_REQUEST;
+    end else begin
+      write_select = SELECT_QUEUE;
+    end
+  end
+
+  // The queue has one read port: the decision reads the entry it resolves, and the
+  // second store of a pair is read one edge later, when no decision needs the port.
+  // The index is registered with the operations it serves.
+  always_ff @(posedge clk) begin
+    queue_read_index <= d_second.valid ? d_second.entry : p_operation.entry;
+  end
+  assign install_buffer = second_access.valid ? second_access.buffer : l_operation.buffer;
+  assign install_beat = second_access.valid && second_access.beat;
 
   // Flip the armed data bits in the next beat written
-  assign inject_data = inject_armed && !inject_kind && data_we;
+  assign inject_data = inject_armed && !inject_kind && !inject_fired;
   assign inject_lane = inject_lane_armed;
   assign inject_mask = (72'd1 << inject_pos0) | (inject_double ? (72'd1 << inject_pos1) : 72'd0);
 
@@ -1258,7 +1355,7 @@ module l2_bank_control #(
       partial_set <= l_operation.set;
       partial_beat <= l_operation.beat;
     end
-    slot_pair <= access_now.way[1:0];
+    slot_pair <= slot_way[1:0];
   end
 
   assign capture_pair = slot_pair;
@@ -1300,7 +1397,26 @@ module l2_bank_control #(
 
   assign data_read = (read_descriptor.kind == KIND_BEAT && !read_descriptor.forced_error) || read_descriptor.kind == KIND_MERGE
                      || read_descriptor.kind == KIND_VICTIM || read_descriptor.kind == KIND_SNOOP;
-  assign data_event = data_read && (|lane_double || |lane_single);
+
+  // Register the lane flags before the event is formed
+  logic data_single_q;
+  logic data_double_q;
+  logic [5:0] data_set_q;
+  logic [2:0] data_way_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_single_q <= 1'b0;
+      data_double_q <= 1'b0;
+    end else begin
+      data_single_q <= data_read && |lane_single;
+      data_double_q <= data_read && |lane_double;
+    end
+    data_set_q <= read_descriptor.set;
+    data_way_q <= read_descriptor.way;
+  end
+
+  assign data_event = data_single_q || data_double_q;
 
   // ---------------------------------------------------------------------------
   // Request queue wait for a line buffer
@@ -1327,7 +1443,7 @@ module l2_bank_control #(
       probe_valid <= d_probe_done;
       if (d_kill) begin
         probe_active <= 1'b0;
-      end else if (pick_valid && pick_operation.source == SOURCE_PROBE) begin
+      end else if (pick_valid && |(pick_operation.source & SOURCE_PROBE)) begin
         probe_active <= pick_operation.step != 3'd7;
         probe_step <= pick_operation.step + 3'd1;
       end
@@ -1699,15 +1815,17 @@ module l2_bank_control #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_armed <= 1'b0;
+      inject_fired <= 1'b0;
       err_inj_done <= 1'b0;
     end else begin
       err_inj_done <= 1'b0;
       if (cfg_inj_arm) begin
         inject_armed <= 1'b1;
-      end else if (inject_data || inject_tag) begin
+      end else if (inject_fired) begin
         inject_armed <= 1'b0;
         err_inj_done <= 1'b1;
       end
+      inject_fired <= !cfg_inj_arm && ((inject_data && data_we) || (l_valid && inject_tag));
     end
     if (cfg_inj_arm) begin
       inject_kind <= cfg_inj_kind;
@@ -1735,9 +1853,9 @@ module l2_bank_control #(
     end else begin
       err_valid <= data_event || event_held || tag_event;
       if (data_event) begin
-        err_kind <= |lane_double ? purlin_pkg::ERR_DATA_UNCORRECTABLE : purlin_pkg::ERR_DATA_CORRECTED;
-        err_set <= read_descriptor.set;
-        err_way <= read_descriptor.way;
+        err_kind <= data_double_q ? purlin_pkg::ERR_DATA_UNCORRECTABLE : purlin_pkg::ERR_DATA_CORRECTED;
+        err_set <= data_set_q;
+        err_way <= data_way_q;
       end else if (event_held) begin
         err_kind <= event_held_kind;
         err_set <= event_held_set;

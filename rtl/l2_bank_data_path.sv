@@ -11,9 +11,8 @@ module l2_bank_data_path (
   output logic [3:0] lane_single,
   output logic [3:0] lane_double,
 
-  input logic [4:0] write_select,
-  input logic [255:0] queue_wdata_a,
-  input logic [255:0] queue_wdata_b,
+  input logic [3:0] write_select,
+  input logic [255:0] queue_wdata,
   input logic [255:0] buffer_wdata,
   input logic [255:0] buffer_line_data,
   input logic [3:0] buffer_line_poison,
@@ -22,7 +21,7 @@ module l2_bank_data_path (
 
   input logic merge_load,
   input logic merge_from_buffer,
-  input logic [31:0] queue_be_a,
+  input logic [31:0] queue_be,
   input logic [31:0] buffer_be,
   input logic merge_update,
 
@@ -69,8 +68,8 @@ module l2_bank_data_path (
 
   always_ff @(posedge merge_clk) begin
     if (merge_load) begin
-      merge_data <= merge_from_buffer ? buffer_wdata : queue_wdata_a;
-      merge_be <= merge_from_buffer ? buffer_be : queue_be_a;
+      merge_data <= merge_from_buffer ? buffer_wdata : queue_wdata;
+      merge_be <= merge_from_buffer ? buffer_be : queue_be;
       merge_poison <= '0;
     end else begin
       for (int byte_index = 0; byte_index < 32; byte_index++) begin
@@ -89,19 +88,16 @@ module l2_bank_data_path (
     source_data = '0;
     source_poison = '0;
     if (write_select[0]) begin
-      source_data = queue_wdata_a;
+      source_data = queue_wdata;
     end
     if (write_select[1]) begin
-      source_data = queue_wdata_b;
-    end
-    if (write_select[2]) begin
       source_data = buffer_wdata;
     end
-    if (write_select[3]) begin
+    if (write_select[2]) begin
       source_data = buffer_line_data;
       source_poison = buffer_line_poison;
     end
-    if (write_select[4]) begin
+    if (write_select[3]) begin
       source_data = merge_data;
       source_poison = merge_poison;
     end

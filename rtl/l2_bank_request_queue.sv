@@ -45,11 +45,9 @@ module l2_bank_request_queue
   input logic rewind,
   input logic [1:0] release_count,
 
-  input logic [INDEX_BITS-1:0] read_index_a,
-  output logic [255:0] read_wdata_a,
-  output logic [31:0] read_be_a,
-  input logic [INDEX_BITS-1:0] read_index_b,
-  output logic [255:0] read_wdata_b,
+  input logic [INDEX_BITS-1:0] read_index,
+  output logic [255:0] read_wdata,
+  output logic [31:0] read_be,
 
   output logic credit
 );
@@ -177,9 +175,8 @@ module l2_bank_request_queue
   assign next_word_full = entry_word_full[next_index];
 
   // Read store data for the data path and the line buffers
-  assign read_wdata_a = entry_wdata[read_index_a];
-  assign read_be_a = entry_be[read_index_a];
-  assign read_wdata_b = entry_wdata[read_index_b];
+  assign read_wdata = entry_wdata[read_index];
+  assign read_be = entry_be[read_index];
 
   // Return one credit per cycle for every freed entry
   assign owed_total = owed + COUNT_BITS'(release_count);

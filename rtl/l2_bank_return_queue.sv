@@ -3,7 +3,7 @@
 module l2_bank_return_queue
   import purlin_pkg::*;
 #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 3
 ) (
   input logic clk,
   input logic rst_n,
@@ -91,10 +91,10 @@ module l2_bank_return_queue
       rsp_valid <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + INDEX_BITS'(1);
+        write_pointer <= write_pointer == INDEX_BITS'(DEPTH - 1) ? '0 : write_pointer + INDEX_BITS'(1);
       end
       if (send_queued) begin
-        read_pointer <= read_pointer + INDEX_BITS'(1);
+        read_pointer <= read_pointer == INDEX_BITS'(DEPTH - 1) ? '0 : read_pointer + INDEX_BITS'(1);
       end
       count <= count + 3'(push) - 3'(send_queued);
       committed <= committed + 3'(reserve) - 3'(send);
@@ -104,7 +104,8 @@ module l2_bank_return_queue
     end
   end
 
-  assign free = 3'(DEPTH) - committed;
+  // An item sent in this cycle frees its place for a reservation made in this cycle
+  assign free = 3'(DEPTH) - committed + 3'(send);
 
   // Output register
   l2_clock_gate u_output_gate (
