@@ -69,6 +69,7 @@ module purlin_l2
 
   // Resets
   logic top_rst_n;
+  logic port_rst_n;
   logic [7:0] bank_rst_n;
   logic link_up;
   logic system_up;
@@ -189,12 +190,14 @@ module purlin_l2
     .rst_n(rst_n),
     .test_mode(test_mode),
     .top_rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .bank_rst_n(bank_rst_n)
   );
 
   purlin_l2_link u_link (
     .clk(clk),
     .rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .bank_ready(bank_ready),
     .mesh_rx_active(mesh_rx_active),
     .mesh_tx_active(mesh_tx_active),
@@ -206,6 +209,7 @@ module purlin_l2
   purlin_l2_core_in u_core_in (
     .clk(clk),
     .rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .system_up(system_up),
     .core_req_valid(core_req_valid),
     .core_req_ready(core_req_ready),
@@ -267,6 +271,7 @@ module purlin_l2
   ) u_core_out (
     .clk(clk),
     .rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .south_valid(south_valid),
     .south_beat(south_beat),
     .south_take(south_take),
@@ -309,6 +314,7 @@ module purlin_l2
   purlin_l2_inv u_inv (
     .clk(clk),
     .rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .inv_valid(inv_valid),
     .inv_line(inv_line),
     .inv_credit(inv_credit),
@@ -327,6 +333,7 @@ module purlin_l2
   ) u_mesh_tx (
     .clk(clk),
     .rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .link_up(link_up),
     .tx_req(tx_req),
     .tx_gnt(tx_gnt),
@@ -364,6 +371,7 @@ module purlin_l2
   purlin_l2_mesh_rx u_mesh_rx (
     .clk(clk),
     .rst_n(top_rst_n),
+    .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .link_up(link_up),
     .mesh_rx_valid(mesh_rx_valid),

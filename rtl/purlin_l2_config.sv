@@ -48,6 +48,12 @@ module purlin_l2_config
   logic [63:0] response_value;
 
   logic inject_armed;
+  logic inject_kind;
+  logic inject_double;
+  logic [1:0] inject_lane;
+  logic [6:0] inject_pos0;
+  logic [6:0] inject_pos1;
+  logic [7:0] inject_pulse;
   logic [2:0] inject_bank;
   logic [7:0] done_seen;
 
@@ -85,7 +91,7 @@ module purlin_l2_config
   always_comb begin
     case (cfg_index)
       CFG_ID: read_value = {32'd0, CFG_ID_VALUE};
-      CFG_ERR_INJECT: read_value = {41'd0, cfg_inj_pos1, 1'b0, cfg_inj_pos0, cfg_inj_lane, inject_bank, cfg_inj_double, cfg_inj_kind, inject_armed};
+      CFG_ERR_INJECT: read_value = {41'd0, inject_pos1, 1'b0, inject_pos0, inject_lane, inject_bank, inject_double, inject_kind, inject_armed};
       CFG_ERR_COUNT: read_value = {32'd0, uncorrectable_count, corrected_count};
       CFG_ERR_LOG: read_value = {49'd0, log_way, log_set, log_bank, log_kind, log_valid};
       default: read_value = 64'd0;
@@ -128,31 +134,49 @@ module purlin_l2_config
     if (!rst_n) begin
       inject_armed <= 1'b0;
       inject_bank <= 3'd0;
-      cfg_inj_kind <= 1'b0;
-      cfg_inj_double <= 1'b0;
-      cfg_inj_lane <= 2'd0;
-      cfg_inj_pos0 <= 7'd0;
-      cfg_inj_pos1 <= 7'd0;
-      cfg_inj_arm <= 8'd0;
+      inject_kind <= 1'b0;
+      inject_double <= 1'b0;
+      inject_lane <= 2'd0;
+      inject_pos0 <= 7'd0;
+      inject_pos1 <= 7'd0;
+      inject_pulse <= 8'd0;
       done_seen <= 8'd0;
     end else begin
       done_seen <= err_inj_done;
-      cfg_inj_arm <= 8'd0;
+      inject_pulse <= 8'd0;
       if (write && cfg_index == CFG_ERR_INJECT) begin
         inject_armed <= cfg_data[0];
-        cfg_inj_kind <= cfg_data[1];
-        cfg_inj_double <= cfg_data[2];
+        inject_kind <= cfg_data[1];
+        inject_double <= cfg_data[2];
         inject_bank <= cfg_data[5:3];
-        cfg_inj_lane <= cfg_data[7:6];
-        cfg_inj_pos0 <= cfg_data[14:8];
-        cfg_inj_pos1 <= cfg_data[22:16];
+        inject_lane <= cfg_data[7:6];
+        inject_pos0 <= cfg_data[14:8];
+        inject_pos1 <= cfg_data[22:16];
         for (int b = 0; b < 8; b++) begin
-          cfg_inj_arm[b] <= cfg_data[0] & (cfg_data[5:3] == 3'(b));
+          inject_pulse[b] <= cfg_data[0] & (cfg_data[5:3] == 3'(b));
         end
       end else if (|done_seen) begin
         inject_armed <= 1'b0;
       end
     end
+  end
+
+  // Retime the injection toward the banks once, so that the far banks are
+  // reached from a register near them; fields and pulse stay aligned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_inj_arm <= 8'd0;
+    end else begin
+      cfg_inj_arm <= inject_pulse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_inj_kind <= inject_kind;
+    cfg_inj_double <= inject_double;
+    cfg_inj_lane <= inject_lane;
+    cfg_inj_pos0 <= inject_pos0;
+    cfg_inj_pos1 <= inject_pos1;
   end
 
   // Capture the banks' error events

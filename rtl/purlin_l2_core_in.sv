@@ -5,6 +5,7 @@ module purlin_l2_core_in
 (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
   input logic system_up,
 
   // Core port
@@ -55,6 +56,16 @@ module purlin_l2_core_in
   logic skid_push;
   logic skid_pop;
 
+  localparam int REQUEST_BITS = $bits(request_t);
+  localparam int COPIES = 8;
+  localparam int SLICE = (REQUEST_BITS + COPIES - 1) / COPIES;
+
+  logic [REQUEST_BITS-1:0] port_bits;
+  logic [REQUEST_BITS-1:0] skid_bits;
+  logic [REQUEST_BITS-1:0] head_bits;
+  logic [COPIES-1:0] head_from_skid;
+  logic [2:0] credit_next [8];
+
   request_t head;
   logic head_valid;
   logic head_probe;
@@ -86,16 +97,25 @@ module purlin_l2_core_in
 
   assign accepted = port_valid & port_open;
 
-  // Pick the oldest request
-  assign head = skid_valid[0] ? skid_request[0] : port_request;
+  // Pick the oldest request. Eight copies of the select register each drive
+  // one slice of the bus, to keep the select's fanout off the path to the far
+  // banks.
+  assign port_bits = port_request;
+  assign skid_bits = skid_request[0];
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_slice
+    localparam int LOW = k * SLICE;
+    localparam int HIGH = ((k + 1) * SLICE < REQUEST_BITS) ? (k + 1) * SLICE - 1 : REQUEST_BITS - 1;
+
+    assign head_bits[HIGH:LOW] = head_from_skid[k] ? skid_bits[HIGH:LOW] : port_bits[HIGH:LOW];
+  end
+
+  assign head = head_bits;
   assign head_valid = skid_valid[0] | accepted;
   assign head_probe = (head.op == OP_PROBE);
   assign head_bank = head.addr[8:6];
 
   // Forward only holding a credit of the bank, or of every bank for a probe
-  for (genvar b = 0; b < 8; b++) begin : g_credit_ok
-    assign credit_ok[b] = (credit_count[b] != 3'd0);
-  end
 
   assign can_go = head_probe ? ((&credit_ok) & !probe_busy) : credit_ok[head_bank];
   assign forward = head_valid & can_go;
@@ -114,13 +134,17 @@ module purlin_l2_core_in
   assign req_be = head.be;
   assign req_wtag = head.wtag;
 
-  // Count request credits per bank
+  // Count request credits per bank, with the nonzero flag as a register
   for (genvar b = 0; b < 8; b++) begin : g_credit
+    assign credit_next[b] = credit_count[b] + 3'(req_credit[b]) - 3'(req_valid[b]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[b] <= 3'(REQ_CREDITS);
+        credit_ok[b] <= 1'b1;
       end else begin
-        credit_count[b] <= credit_count[b] + 3'(req_credit[b]) - 3'(req_valid[b]);
+        credit_count[b] <= credit_next[b];
+        credit_ok[b] <= (credit_next[b] != 3'd0);
       end
     end
   end
@@ -148,16 +172,18 @@ module purlin_l2_core_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 2'b00;
+      head_from_skid <= '0;
     end else begin
       skid_valid[0] <= (skid_count_next != 2'd0);
       skid_valid[1] <= (skid_count_next == 2'd2);
+      head_from_skid <= {COPIES{skid_count_next != 2'd0}};
     end
   end
 
   // Open the port only while the skid is empty, so that the request already
   // taken and the one taken at the next edge both find a place
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       core_req_ready <= 1'b0;
     end else begin
       core_req_ready <= system_up & (skid_count_next == 2'd0);

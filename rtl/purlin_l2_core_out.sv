@@ -7,6 +7,7 @@ module purlin_l2_core_out
 ) (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
 
   // Half stations and probe result
   input logic south_valid,
@@ -119,7 +120,7 @@ module purlin_l2_core_out
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       core_rsp_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin

@@ -100,9 +100,13 @@ module purlin_l2_half
     end
   end
 
-  // Return one credit for each freed entry in the cycle it is freed. The pop
-  // comes from registers only and the bank registers the pulse, so the
-  // credit loop is three edges long and three entries carry one beat per cycle.
-  assign rsp_credit = pop;
+  // Return one credit for each freed entry
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_credit <= 4'b0000;
+    end else begin
+      rsp_credit <= pop;
+    end
+  end
 
 endmodule

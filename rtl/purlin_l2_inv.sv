@@ -5,6 +5,7 @@ module purlin_l2_inv
 (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
 
   // Banks
   input logic [7:0] inv_valid,
@@ -62,11 +63,17 @@ module purlin_l2_inv
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_inv_valid <= 1'b0;
       inv_credit <= 8'd0;
     end else begin
-      core_inv_valid <= |inv_pending;
       inv_credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      core_inv_valid <= 1'b0;
+    end else begin
+      core_inv_valid <= |inv_pending;
     end
   end
 

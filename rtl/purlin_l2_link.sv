@@ -3,6 +3,7 @@
 module purlin_l2_link (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
   input logic [7:0] bank_ready,
   input logic mesh_rx_active,
   output logic mesh_tx_active,
@@ -31,14 +32,16 @@ module purlin_l2_link (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_low_seen <= 1'b0;
+    end else if (!rx_active) begin
+      rx_low_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       mesh_tx_active <= 1'b0;
-    end else begin
-      if (!rx_active) begin
-        rx_low_seen <= 1'b1;
-      end
-      if ((&ready_seen) && rx_low_seen) begin
-        mesh_tx_active <= 1'b1;
-      end
+    end else if ((&ready_seen) && rx_low_seen) begin
+      mesh_tx_active <= 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@ module purlin_l2_mesh_rx
 (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
   input logic scan_en,
   input logic link_up,
 
@@ -204,7 +205,7 @@ module purlin_l2_mesh_rx
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       mesh_rx_credit <= 4'b0000;
     end else begin
       mesh_rx_credit <= grant;

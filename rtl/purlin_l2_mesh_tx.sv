@@ -7,6 +7,7 @@ module purlin_l2_mesh_tx
 ) (
   input logic clk,
   input logic rst_n,
+  input logic port_rst_n,
   input logic link_up,
 
   // Bank requests, grants and flits
@@ -248,7 +249,7 @@ module purlin_l2_mesh_tx
 
   // Flit register at the port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       mesh_tx_valid <= 1'b0;
     end else begin
       mesh_tx_valid <= link_up & (cfg_sent | (|(select & tx_valid)));

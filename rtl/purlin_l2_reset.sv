@@ -5,6 +5,7 @@ module purlin_l2_reset (
   input logic rst_n,
   input logic test_mode,
   output logic top_rst_n,
+  output logic port_rst_n,
   output logic [7:0] bank_rst_n
 );
 
@@ -16,6 +17,10 @@ module purlin_l2_reset (
     .test_mode(test_mode),
     .sync_rst_n(sync_rst_n)
   );
+
+  // Quiet the port registers at the first edge of reset, so that no port
+  // takes a transfer while the logic behind it is in reset
+  assign port_rst_n = sync_rst_n;
 
   // Retime the synchronized reset once for the spine and once per bank
   always_ff @(posedge clk) begin
