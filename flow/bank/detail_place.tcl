@@ -59,7 +59,9 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/6_setup_paths.rpt
 report_checks -path_delay max -format end -group_path_count 200 > $report_dir/6_setup_ends.rpt
 report_worst_slack -max
+report_worst_slack -min
 report_tns
+puts "failing setup endpoints: [sta::endpoint_violation_count max]"
 report_design_area
 report_vt_share
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_electrical.rpt
