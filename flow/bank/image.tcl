@@ -19,5 +19,5 @@ set hidden {}
 foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(IMAGE_FILE)
+save_image -resolution 0.3 {*}$hidden $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"
