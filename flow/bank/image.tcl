@@ -15,9 +15,10 @@ foreach master [list $tag_master $data_master $check_master] {
 read_def $::env(IMAGE_DEF)
 
 # Show cells, macros, the M6 supply straps and the reserved M6 bands
+# Coarser than 0.27 um a pixel, the viewer leaves the standard cells out.
 set hidden {}
 foreach layer {M1 M2 M3 M4 M5 V1 V2 V3 V4 V5} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.3 {*}$hidden $::env(IMAGE_FILE)
+save_image -resolution 0.27 {*}$hidden $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"
