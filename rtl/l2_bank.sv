@@ -96,8 +96,13 @@ module l2_bank #(
   end
 
   // ---------------------------------------------------------------------------
-  // Input registers for fills and configuration
+  // Input registers for fills, snoops and configuration
 
+  logic snp_valid_q;
+  logic snp_op_q;
+  logic [7:0] snp_txn_q;
+  logic [32:0] snp_tag_q;
+  logic [5:0] snp_set_q;
   logic fill_valid_q;
   logic [1:0] fill_op_q;
   logic [1:0] fill_slot_q;
@@ -116,10 +121,18 @@ module l2_bank #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_valid_q <= 1'b0;
+      snp_valid_q <= 1'b0;
       inj_arm_q <= 1'b0;
     end else begin
       fill_valid_q <= fill_valid;
+      snp_valid_q <= snp_valid;
       inj_arm_q <= cfg_inj_arm;
+    end
+    if (snp_valid) begin
+      snp_op_q <= snp_op;
+      snp_txn_q <= snp_txn;
+      snp_tag_q <= snp_tag;
+      snp_set_q <= snp_set;
     end
     inj_kind_q <= cfg_inj_kind;
     inj_double_q <= cfg_inj_double;
@@ -642,11 +655,11 @@ module l2_bank #(
     .fill_tag(fill_tag_q),
     .fill_last(fill_last_q),
     .fill_credit(fill_credit),
-    .snp_valid(snp_valid),
-    .snp_op(snp_op),
-    .snp_txn(snp_txn),
-    .snp_tag(snp_tag),
-    .snp_set(snp_set),
+    .snp_valid(snp_valid_q),
+    .snp_op(snp_op_q),
+    .snp_txn(snp_txn_q),
+    .snp_tag(snp_tag_q),
+    .snp_set(snp_set_q),
     .snp_credit(snp_credit),
     .snoop_write(snoop_write),
     .snoop_write_beat(snoop_write_beat),

@@ -256,6 +256,8 @@ module l2_bank_control #(
   logic [183:0] pending_row [2];
   // One copy of the forwarding select per way, for its fan-out
   logic [7:0] forward;
+  logic [7:0] pending_single;
+  logic [7:0] pending_double;
   logic repair_active;
   logic repair_single;
   logic [2:0] repair_way;
@@ -619,17 +621,26 @@ module l2_bank_control #(
 
   for (genvar way = 0; way < 8; way++) begin : g_lookup
     logic [38:0] unused_corrected;
+    logic [45:0] macro_entry;
 
     assign lookup_entry[way] = lookup_row[way / 4][46 * (way % 4) +: 46];
     assign lookup_tag_equal[way] = lookup_entry[way][32:0] == p_operation.tag;
 
+    logic macro_single;
+    logic macro_double;
+
+    // Check the macro output itself; a forwarded row's flags are known from its forming
     l2_ecc_tag_dec u_syndrome (
-      .data(lookup_entry[way][38:0]),
-      .check(lookup_entry[way][45:39]),
+      .data(macro_entry[38:0]),
+      .check(macro_entry[45:39]),
       .corrected(unused_corrected),
-      .single_error(lookup_single[way]),
-      .double_error(lookup_double[way])
+      .single_error(macro_single),
+      .double_error(macro_double)
     );
+
+    assign macro_entry = way < 4 ? tag_rdata0[46 * (way % 4) +: 46] : tag_rdata1[46 * (way % 4) +: 46];
+    assign lookup_single[way] = forward[way] ? pending_single[way] : macro_single;
+    assign lookup_double[way] = forward[way] ? pending_double[way] : macro_double;
   end
 
   assign plru_read_set = p_operation.set;
@@ -702,7 +713,7 @@ module l2_bank_control #(
   end
 
   always_ff @(posedge clk) begin
-    forward <= {8{(l_valid && pick_operation.set == l_operation.set) || (repair_active && pick_operation.set == pending_set)}};
+    forward <= {8{(row_write != 2'b00 && pick_operation.set == l_operation.set) || (repair_patch && pick_operation.set == pending_set)}};
   end
 
   always_ff @(posedge clk) begin
@@ -817,10 +828,10 @@ module l2_bank_control #(
   logic d_repair;
   logic [1:0] d_release;
   logic d_wait_buffer;
+  logic d_row_commit;
   logic [7:0] d_replace;
   logic [38:0] d_new_data;
   logic [7:0] d_clear;
-  logic d_normal;
   access_t d_first;
   access_t d_second;
   logic d_partial;
@@ -902,10 +913,7 @@ module l2_bank_control #(
     d_repair = 1'b0;
     d_release = 2'd0;
     d_wait_buffer = 1'b0;
-    d_replace = '0;
-    d_new_data = '0;
-    d_clear = '0;
-    d_normal = 1'b0;
+    d_row_commit = 1'b0;
     d_first = '0;
     d_second = '0;
     d_partial = 1'b0;
@@ -974,9 +982,6 @@ module l2_bank_control #(
           d_repair = 1'b1;
           d_retry = 1'b1;
         end
-        if (d_repair) begin
-          d_clear = l_double;
-        end
       end else begin
         if (is_probe) begin
             if (l_operation.step == 3'd7 && l_page_conflict) begin
@@ -990,10 +995,7 @@ module l2_bank_control #(
         end else if (is_fill) begin
             // Install the line in its reserved way, from the row just read
             d_install = 1'b1;
-            d_replace = 8'd1 << l_fill_way;
-            d_new_data = {buffer_ctag[slot(l_operation.buffer)], buffer_exclusive[slot(l_operation.buffer)] ? purlin_pkg::STATE_E : purlin_pkg::STATE_S,
-                          buffer_tag[slot(l_operation.buffer)]};
-            d_normal = 1'b1;
+            d_row_commit = 1'b1;
             d_plru = 1'b1;
             d_plru_way = l_fill_way;
             d_first = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b0, SELECT_BUFFER_LINE,
@@ -1018,14 +1020,10 @@ module l2_bank_control #(
                   d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_I : purlin_pkg::MSG_SNP_RESP_S;
                 end
                 if (l_operation.snoop_invalid) begin
-                  d_clear = 8'd1 << hit_way;
                   d_inv = 1'b1;
                   d_inv_line = {l_operation.tag, l_operation.set};
-                end else if (hit_state != purlin_pkg::STATE_S) begin
-                  d_replace = 8'd1 << hit_way;
-                  d_new_data = {hit_ctag, purlin_pkg::STATE_S, l_operation.tag};
                 end
-                d_normal = 1'b1;
+                d_row_commit = 1'b1;
               end
             end
 
@@ -1052,12 +1050,7 @@ module l2_bank_control #(
                 d_plru = 1'b1;
                 d_release = is_request ? write_need : 2'd0;
                 d_replay_done = is_replay;
-                // Skip the row write when the way stays M with the same capability tags
-                if (hit_state != purlin_pkg::STATE_M || new_ctag != hit_ctag) begin
-                  d_replace = 8'd1 << hit_way;
-                end
-                d_new_data = {new_ctag, purlin_pkg::STATE_M, l_operation.tag};
-                d_normal = 1'b1;
+                d_row_commit = 1'b1;
                 if (l_operation.partial) begin
                   d_partial = 1'b1;
                   d_merge_load = 1'b1;
@@ -1091,8 +1084,7 @@ module l2_bank_control #(
                   d_allocate_way = victim_way;
                   d_allocate_dirty = victim_valid && victim_dirty;
                   if (victim_valid) begin
-                    d_clear = 8'd1 << victim_way;
-                    d_normal = 1'b1;
+                    d_row_commit = 1'b1;
                     d_inv = 1'b1;
                   end
                   if (victim_valid && victim_dirty) begin
@@ -1123,6 +1115,37 @@ module l2_bank_control #(
   // ---------------------------------------------------------------------------
   // Row update
 
+  // Form the row the operation would write from the lookup alone; the decision only says
+  // whether it is written. A retried operation writes nothing and forwards nothing, so its
+  // row need not be exact.
+  always_comb begin
+    d_replace = '0;
+    d_clear = '0;
+    d_new_data = {new_ctag, purlin_pkg::STATE_M, l_operation.tag};
+    if (row_error) begin
+      d_clear = l_double;
+    end else if (is_fill) begin
+      d_replace = 8'd1 << l_fill_way;
+      d_new_data = {buffer_ctag[slot(l_operation.buffer)],
+                    buffer_exclusive[slot(l_operation.buffer)] ? purlin_pkg::STATE_E : purlin_pkg::STATE_S,
+                    buffer_tag[slot(l_operation.buffer)]};
+    end else if (is_snoop) begin
+      d_new_data = {hit_ctag, purlin_pkg::STATE_S, l_operation.tag};
+      if (hit && l_operation.snoop_invalid) begin
+        d_clear = match;
+      end else if (hit && hit_state != purlin_pkg::STATE_S) begin
+        d_replace = match;
+      end
+    end else if (is_request || is_replay) begin
+      // Skip the row write when the way stays M with the same capability tags
+      if (hit && l_operation.write && hit_exclusive && (hit_state != purlin_pkg::STATE_M || new_ctag != hit_ctag)) begin
+        d_replace = match;
+      end else if (!hit && victim_valid) begin
+        d_clear = 8'd1 << victim_way;
+      end
+    end
+  end
+
   logic [6:0] new_check;
   logic [6:0] invalid_check;
   logic [45:0] replace_entry;
@@ -1147,9 +1170,9 @@ module l2_bank_control #(
   assign invalid_entry = {invalid_check, 39'd0};
   assign tag_inject_mask = (46'd1 << inject_pos0) | (inject_double ? (46'd1 << inject_pos1) : 46'd0);
 
-  // Every way the decision names changes; an ordinary operation names at most one
+  // Every way named changes; an ordinary operation names at most one
   assign changed = d_clear | d_replace;
-  assign inject_tag = inject_armed && inject_kind && !inject_fired && d_normal && |changed;
+  assign inject_tag = inject_armed && inject_kind && !inject_fired && !row_error && |changed;
 
   for (genvar way = 0; way < 8; way++) begin : g_row
     always_comb begin
@@ -1166,14 +1189,19 @@ module l2_bank_control #(
     end
   end
 
-  assign row_write[0] = l_valid && |changed[3:0];
-  assign row_write[1] = l_valid && |changed[7:4];
+  assign row_write[0] = l_valid && d_row_commit && !d_repair && |changed[3:0];
+  assign row_write[1] = l_valid && d_row_commit && !d_repair && |changed[7:4];
 
-  // Load the decided row at every decision, so that a lookup picked at that edge can take
-  // it; write it one edge later if it changed. A repair writes one edge later still: the
-  // corrected way is decoded from a register, and the operation behind it is cancelled.
+  // Load the row at every decision, so that a lookup picked at that edge can take it; write
+  // it one edge later if the decision commits a change. A repair writes two edges later
+  // still: the corrected way is decoded from a register, then encoded, and the operations
+  // behind the repaired one are cancelled.
+  logic [38:0] repair_decoded;
   logic [38:0] repair_data;
   logic [6:0] repair_check;
+  logic repair_patch;
+  logic [7:0] repair_other_single;
+
   // The decoder's flags repeat the lookup's and are not needed
   /* verilator lint_off UNUSEDSIGNAL */
   logic repair_decoder_single;
@@ -1183,7 +1211,7 @@ module l2_bank_control #(
   l2_ecc_tag_dec u_corrector (
     .data(repair_entry[38:0]),
     .check(repair_entry[45:39]),
-    .corrected(repair_data),
+    .corrected(repair_decoded),
     .single_error(repair_decoder_single),
     .double_error(repair_decoder_double)
   );
@@ -1193,20 +1221,32 @@ module l2_bank_control #(
     .check(repair_check)
   );
 
+  // Count the injected flips of the way that takes them, for a lookup that forwards the row
+  logic [1:0] inject_flips;
+
+  assign inject_flips = 2'($countones(tag_inject_mask));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_write <= 2'b00;
       repair_active <= 1'b0;
+      repair_patch <= 1'b0;
     end else begin
-      pending_write <= repair_active ? repair_macros : (d_repair ? 2'b00 : row_write);
+      pending_write <= repair_patch ? repair_macros : row_write;
       repair_active <= l_valid && d_repair;
+      repair_patch <= repair_active;
     end
     if (l_valid) begin
       pending_set <= l_operation.set;
       pending_row[0] <= {new_entry[3], new_entry[2], new_entry[1], new_entry[0]};
       pending_row[1] <= {new_entry[7], new_entry[6], new_entry[5], new_entry[4]};
+      pending_single <= d_repair ? repair_other_single : (inject_tag && inject_flips == 2'd1 ? changed : 8'd0);
+      pending_double <= (!d_repair && inject_tag && inject_flips == 2'd2) ? changed : 8'd0;
     end
-    if (repair_active && repair_single) begin
+    if (repair_active) begin
+      repair_data <= repair_decoded;
+    end
+    if (repair_patch && repair_single) begin
       for (int way = 0; way < 8; way++) begin
         if (repair_way == 3'(way)) begin
           pending_row[way / 4][46 * (way % 4) +: 46] <= {repair_check, repair_data};
@@ -1220,6 +1260,9 @@ module l2_bank_control #(
       repair_macros <= {|l_double[7:4] || (any_single && single_way[2]), |l_double[3:0] || (any_single && !single_way[2])};
     end
   end
+
+  // Ways with a single-bit error that this repair leaves for the next one
+  assign repair_other_single = l_single & ~(8'd1 << single_way);
 
   // ---------------------------------------------------------------------------
   // Pseudo-LRU update
@@ -1825,7 +1868,7 @@ module l2_bank_control #(
         inject_armed <= 1'b0;
         err_inj_done <= 1'b1;
       end
-      inject_fired <= !cfg_inj_arm && ((inject_data && data_we) || (l_valid && inject_tag));
+      inject_fired <= !cfg_inj_arm && ((inject_data && data_we) || (inject_tag && row_write != 2'b00));
     end
     if (cfg_inj_arm) begin
       inject_kind <= cfg_inj_kind;
