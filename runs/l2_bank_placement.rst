@@ -1,0 +1,91 @@
+Bank placement at the slow corner
+=================================
+
+The bank partition was carried through floorplan, power grid, scan swap, global
+placement, scan stitching, repair and detailed placement with
+``make -f flow/flow.mk place-bank``. Timing is at the SS corner with ideal clocks and
+placement parasitics, under the functional constraints (889 ps, 27 ps setup
+uncertainty, 5% OCV, the SRAM derate). Areas include the 15,753 um2 of macros, and
+cells are logic cells without taps.
+
+First placement of the bank RTL
+-------------------------------
+
+The first netlist of the bank RTL (commit 1430ee4, 30,663 cells from synthesis)
+was placed in the planned 200.448 um outline. It filled 61% of the core, not 54%,
+because the cells came to about 6,200 um2 against the plan's estimate of 3,600.
+Repair reached for SLVT freely, including the scan flops, and left 30.3% of the cells
+SLVT. The worst paths ended at the check macros and at the pending-row registers::
+
+  u_control.l_double[6]$_DFF_P_/D (SDFHx4_ASAP7_75t_SL)  837.16  890.98  -53.82 (VIOLATED)
+  u_control.pending_row[1][97]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)  831.13  881.50  -50.38 (VIOLATED)
+  u_check_ram0.u_macro/wd_in[25] (fakeram7_256x32)  812.00  855.87  -43.87 (VIOLATED)
+
+The check macro path ends in a chain of four inverters over about 120 ps of wire,
+because check macros 0 and 3 stood in the far corners while the encoder sits near
+the middle. A run that barred SLVT altogether missed by 205 ps, so SLVT stays in
+repair and its share is managed instead.
+
+Fixes
+-----
+
+- The width became a multiple of 1.728 um sized for 54% (133 steps on this netlist,
+  131 on the next one).
+- Check macros 0 and 3 moved from the south corners to the height of check macros
+  1 and 2, still facing their pairs across the side channels.
+- Flops stay RVT. After setup repair, cells with slack move from SLVT to LVT, most
+  slack first, until a quarter of the cells are SLVT. Each swap is kept only if the
+  cell's own worst slack stays at 10 ps or more.
+
+With the same netlist the worst slack became -36.0 ps (TNS -9.7 ns, 521 failing
+endpoints), all of it logic depth in the RTL: decode, merge and encode ahead of the
+check macros, and the corrected-row select ahead of the pending rows. The next
+RTL (commit 431b181) shortened those paths, and in the 226.368 um outline it met
+setup with 20.6 ps to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outline (um)
+     - WNS (ps)
+     - TNS (ps)
+     - SLVT
+     - core use
+   * - first placement (RTL 1430ee4)
+     - 200.448 x 181.44
+     - -53.8
+     - -12,765
+     - 30.3%
+     - 61%
+   * - SLVT barred (RTL 1430ee4)
+     - 229.824 x 181.44
+     - -205.3
+     - -192,666
+     - 0%
+     - 53%
+   * - macros moved, SLVT recovery (RTL 1430ee4)
+     - 229.824 x 181.44
+     - -36.0
+     - -9,738
+     - 25.0%
+     - 53%
+   * - current RTL (431b181)
+     - 226.368 x 181.44
+     - +20.6
+     - 0
+     - 11.8%
+     - 54.0%
+
+The SLVT-barred run used the working copy after commit 578fe8d with only that
+setting changed. The floorplan check passes on the stitched layout of the last run: 8,658 scan flops
+on four chains of 2,163 to 2,165 flops, scan_en on a buffer tree, macros, pins,
+keep-outs and M6 bands as planned.
+
+Not checked
+-----------
+
+Hold is not repaired before the clock tree. The worst hold slack with ideal clocks
+was -6.8 ps at SS, and the fast corner was not loaded. Nothing was routed, so
+overflow and DRC counts are not known. The SLVT share will change with the clock
+tree and hold buffers.

@@ -1,0 +1,5 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+l2_bank_placement,l2_bank,detailed placement,-53.8,-12765,,,,22005,37851,578fe8d
+l2_bank_placement,l2_bank,detailed placement,-205.3,-192666,,,,22035,36978,578fe8d+edits
+l2_bank_placement,l2_bank,detailed placement,-36.0,-9738,,,,22105,38109,94e9d89
+l2_bank_placement,l2_bank,detailed placement,20.6,0,-6.8,,,21792,33978,5950429
