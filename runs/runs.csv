@@ -3,3 +3,7 @@ l2_bank_placement,l2_bank,detailed placement,-53.8,-12765,,,,22005,37851,578fe8d
 l2_bank_placement,l2_bank,detailed placement,-205.3,-192666,,,,22035,36978,578fe8d+edits
 l2_bank_placement,l2_bank,detailed placement,-36.0,-9738,,,,22105,38109,94e9d89
 l2_bank_placement,l2_bank,detailed placement,20.6,0,-6.8,,,21792,33978,5950429
+synthesis-first,l2_bank,synthesis,3,,,,,20331,30001,5950429
+synthesis-first,purlin_l2,synthesis,3,,,,,5825,29649,5950429
+synthesis-first,l2_bank,synthesis LINE_BUFFERS=1,6,,,,,19800,27201,5950429
+synthesis-first,l2_bank,synthesis LINE_BUFFERS=3,5,,,,,20793,32417,5950429
