@@ -107,6 +107,7 @@ module purlin_l2_mesh_rx
   logic send;
   logic [7:0] send_bank;
   logic snp_send;
+  logic [7:0] snp_send_bank;
 
   // Capture the port every cycle; flits count only while the link is up
   always_ff @(posedge clk) begin
@@ -294,7 +295,7 @@ module purlin_l2_mesh_rx
       if (!rst_n) begin
         fill_credit_count[b] <= 3'(FILL_CREDITS);
       end else begin
-        fill_credit_count[b] <= fill_credit_count[b] + 3'(fill_credit[b]) - 3'(fill_valid[b]);
+        fill_credit_count[b] <= fill_credit_count[b] + 3'(fill_credit[b]) - 3'(send_bank[b]);
       end
     end
   end
@@ -304,13 +305,15 @@ module purlin_l2_mesh_rx
   assign snp_send = snp_head_valid & (snp_credit_count[snp_head_bank] != 3'd0);
   assign pop[SNP] = snp_send;
 
+  for (genvar b = 0; b < 8; b++) begin : g_snp_send_bank
+    assign snp_send_bank[b] = snp_send & (snp_head_bank == 3'(b));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snp_valid <= 8'd0;
     end else begin
-      for (int b = 0; b < 8; b++) begin
-        snp_valid[b] <= snp_send & (snp_head_bank == 3'(b));
-      end
+      snp_valid <= snp_send_bank;
     end
   end
 
@@ -328,7 +331,7 @@ module purlin_l2_mesh_rx
       if (!rst_n) begin
         snp_credit_count[b] <= 3'(SNP_CREDITS);
       end else begin
-        snp_credit_count[b] <= snp_credit_count[b] + 3'(snp_credit[b]) - 3'(snp_valid[b]);
+        snp_credit_count[b] <= snp_credit_count[b] + 3'(snp_credit[b]) - 3'(snp_send_bank[b]);
       end
     end
   end
