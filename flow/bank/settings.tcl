@@ -27,10 +27,12 @@ set data_master fakeram_256x128
 set check_master fakeram7_256x32
 
 # Macro arrangement (um)
-# The side channel, between data pair 0 and check macro 0, takes this share of the free width of
+# The side channel, between data pairs 0 and 1, takes this share of the free width of
 # a half; the rest goes to the wider channel of data pair 1, which has two data macros' pins.
 set side_channel_share 0.4
-set tag_channel 17.92
+# The lookup channel between the tag macros takes both macros' 520 pin rows; at 17.92 um a
+# trial global route found its mouth the tightest spot of the bank.
+set tag_channel 25.92
 set macro_stack_gap 2.16
 set tag_top_margin 4.32
 
