@@ -231,7 +231,7 @@ Bits     Field   Meaning
 [22:16]  pos1    second bit to flip (with double)
 =======  ======  =============================================================================
 
-A write with ``arm`` set arms the named bank at the next edge. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
+A write with ``arm`` set arms the named bank a few edges later. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
 
 ERR_COUNT
 ~~~~~~~~~
@@ -295,7 +295,7 @@ req_beat    in     1      PA[5]
 req_wdata   in     256    WRITE data
 req_be      in     32     WRITE byte enables
 req_wtag    in     2      WRITE capability tags
-req_credit  out    1      pulse: one request entry freed; the top's counter starts at 4 (see below)
+req_credit  out    1      pulse: one request entry freed; the top's counter starts at 6 (see below)
 ==========  =====  =====  ==============================================================================
 
 Fills, write-back acknowledgements and snoops
@@ -333,7 +333,7 @@ rsp_data      out    256    the beat
 rsp_tag       out    2      the beat's capability tags
 rsp_last      out    1      as ``core_rsp_last``
 rsp_err       out    1      as ``core_rsp_err``
-rsp_credit    in     1      pulse: one entry of this bank's half-station queue freed; the bank's counter starts at 3
+rsp_credit    in     1      pulse: one entry of this bank's half-station queue freed; the bank's counter starts at 4
 inv_valid     out    1      a line given up, sent only against an invalidate credit
 inv_line      out    39     {tag, set} of that line; ``core_inv_addr`` is {``inv_line``, bank}
 inv_credit    in     1      pulse: one invalidate entry freed; the bank's counter starts at 2
@@ -461,7 +461,7 @@ After a double-bit tag error the bad ways are invalid, so a later request to the
 A reset of the L2 alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e+1 and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored.
+* When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored. A request taken at edge e itself is discarded with every other transaction.
 * Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either.
 * The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
 * After ``rst_n`` rises, the synchronizer releases at the second edge. ``mesh_tx_active`` rises once every bank has initialized its tags (about 70 edges) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.

@@ -101,9 +101,9 @@ Top units
 ======================  ====================================================================================
 Unit                    Function
 ======================  ====================================================================================
-core port               input register and a 2-entry skid for ``core_req_*``, sending requests to the banks in acceptance order against per-bank request credits, and the output register with one skid entry for ``core_rsp_*``
+core port               input register and a 2-entry skid for ``core_req_*``, sending requests to the banks in acceptance order against ``REQ_CREDITS`` (6) request credits per bank, and the output register with one skid entry for ``core_rsp_*``
 request distribution    bank decode and the broadcast request bus along the spine
-return crossbar         a queue of ``RSP_CREDITS`` entries per bank at its half station, credited to the bank, a round-robin 4:1 register per half (banks 0 to 3 south, 4 to 7 north), and a 2:1 stage with the probe result into the core-port output register
+return crossbar         a queue of ``RSP_CREDITS`` (4) entries per bank at its half station, credited to the bank, a round-robin 4:1 register per half (banks 0 to 3 south, 4 to 7 north), and a 2:1 stage with the probe result into the core-port output register
 invalidate path         a queue of ``INV_CREDITS`` entries per bank for ``inv_*``, credited to the bank, served round robin into the ``core_inv`` register
 miss queue              one bit per line buffer of every bank (16 at ``LINE_BUFFERS`` = 2) for reads in flight, and one for write-backs in flight, which admit fills and write-back acknowledgements; no addresses are held at the top
 mesh port               flit registers each way, per-class credit counters, the link-active handshake, receive queues, snoop intake, fill steering, and the grant arbiter for bank traffic toward the mesh
@@ -118,7 +118,7 @@ Bank units
 ======================  ====================================================================================
 Unit                    Function
 ======================  ====================================================================================
-input registers         a request queue of ``REQ_CREDITS`` entries for core requests and probe steps, a fill register for fills and write-back acknowledgements, and a snoop register, each with its own credits
+input registers         a request queue of ``REQ_CREDITS`` (6) entries for core requests and probe steps, a fill register for fills and write-back acknowledgements, and a snoop register, each with its own credits
 arbiter                 picks one operation per cycle for the tag port, reserves the data slots that it will use, and holds operations that the same-set interlock blocks
 tag check               eight raw tag compares with the eight tag syndromes in parallel, repair of the row on an error
 pending-row registers   one per tag macro, holding a row from its decision until its write, forwarded to any lookup of that set
@@ -318,7 +318,7 @@ Reset
 
 There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, whose flops have an asynchronous clear, so that reset asserts at once and releases at the second rising edge after ``rst_n`` rises. The synchronized reset feeds one register for the top's logic and one register per bank in the spine, and enters each bank as a synchronous reset. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
 
-A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. When ``rst_n`` falls before edge e, the reset registers are low after edge e, and ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e+1. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. When ``rst_n`` falls before edge e, the reset registers are low after edge e. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
 After reset ends, each bank writes its 64 tag rows and raises ``ready``, which takes about 70 edges (estimate). ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
@@ -334,29 +334,30 @@ func    889 ps  0        0            normal operation
 shift   10 ns   1        1            scan shift at 100 MHz
 ======  ======  =======  ===========  ==========================
 
-The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the floorplan and stitched by location after the first global placement. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
+The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
 
 Floorplan and clocking
 ----------------------
 
-The die is a rectangle of about 850 um by 445 um. Four banks form the south row (banks 0 to 3, west to east) and four the north row (banks 4 to 7). A horizontal spine of about 70 um between the rows holds all of the top's logic. Each bank touches the spine with the one edge that carries all its signal pins, so south-row banks stand in R0 and north-row banks in MX, all from one abstract. Bank pins are on M5 and M3 on the top's track grid, and each bus keeps its x position in every copy, so the spine's buses run straight between a south bank and the north bank above it. The plain channels between banks of a row are at most 12 um wide.
+The die is a rectangle near 2:1. Four banks form the south row (banks 0 to 3, west to east) and four the north row (banks 4 to 7). A horizontal spine between the rows holds all of the top's logic, and standard-cell rows exist only there, 1.08 um clear of the banks' pin edges. Channels and edge margins hold no cells. Each bank touches the spine with the one edge that carries all its signal pins, so south-row banks stand in R0 and north-row banks in MX, all from one abstract. Each north bank stands straight above its south partner, so the spine's buses run straight between them. The plain channels between banks of a row are 10.368 um wide, within the limit of 12 um. The sizes are derived below.
 
-The core port's pins lie in the middle of the south edge, above banks 1 and 2, and the mesh port's pins in the middle of the north edge, above banks 5 and 6. Their nets cross one bank on M7 to the port registers in the spine. Clock and reset enter at the middle of the south edge, and the scan and test ports on the west and east edges.
+The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge, all on M7 at a nominal pitch of 0.384 um, clear of the M7 supply straps. Their nets cross one bank on M7 to the port registers in the spine. Clock and reset enter at the middle of the south edge, in the channel between banks 1 and 2. Data bits are interleaved, so that write bit i lies beside read bit i. The scan and test ports are on M4 on the west and east edges, centred on the spine.
 
-Inside a bank the port registers lie along the spine edge, the tag macros and the lookup logic near the middle of that edge, and the data and check macros along the far edge and the sides with their pin edges facing the logic. Data pair p and check macro p sit together. No macro is rotated by 90 degrees, and a strip at each macro's pin edge is kept free for hold buffers.
+Inside a bank the pins lie on the spine edge, inputs on M5 and outputs on M3, in slots of 0.432 um. The four data buses are sliced by bit, so that bit i of ``req_wdata``, ``fill_data``, ``rsp_data`` and ``tx_data`` share one slot, with the byte enables between the bytes, and the control groups sit between the low and high halves. The port registers lie along the spine edge. The tag macros sit near the middle of the spine edge, facing a lookup channel between them. Data pairs 0 and 3 are stacked on the west and east edges and pairs 1 and 2 on the far edge, each facing a channel of its own. Check macros 1 and 2 are stacked on data macros 2 and 5, and check macros 0 and 3 sit over the side channels near the encoder, facing data macros 1 and 7. No macro is rotated by 90 degrees (only R0 and MY are used). Each macro has a halo of 1.08 um beside and 0.54 um above and below it, and a strip of 3.24 um at its pin edge kept free of logic for hold buffers.
 
 ==========  ========================================================  ==========================================================
 Layer       Bank                                                      Top
 ==========  ========================================================  ==========================================================
-M1 to M5    routing, rails, M5 straps                                 routing in the spine and the channels
-M6          two thirds, with the bank's power straps                  buses over banks, in the reserved third only
-M7          not used                                                  vertical buses over banks, power stubs to the banks' M6 pins
+M1          rails and pin access                                      rails in the spine
+M2 to M5    routing, M5 straps                                        routing in the spine, M5 straps
+M6          two thirds, with the bank's supply straps                 buses over banks in the reserved third only, straps in the spine
+M7          not used                                                  routing, pins, supply straps over the whole die
 M8, M9      not used                                                  power only
 ==========  ========================================================  ==========================================================
 
-The reserved M6 tracks form seven horizontal bands 8.64 um tall at a pitch of 25.92 um, one centred in each 25.92 um slice of the bank, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies.
+Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock on M4 to M6 and M4 to M7. The reserved M6 tracks form seven horizontal bands 8.64 um tall, centred at 12.96 + 25.92k um (k = 0 to 6) from the bank's edge, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies. Over every bank the top blocks M6 outside the bands.
 
-The bank's power pins are its M6 straps. The top's M7 stubs join them to an M8 and M9 mesh fed from bumps. VDD and VSS bumps each lie on a 50 um square grid over the whole die, the two grids offset by half a pitch in x and y, and a bump is a source only where its 16 um pad lies over an M9 strap.
+The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 5.4 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap.
 
 There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own, and are clocked about 25 ps ahead of the registers that drive them. Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers most of that gap without buffers and also speeds the read paths. The hold buffers that remain are counted in the bank's cells.
 
@@ -370,16 +371,6 @@ Bank outline
 
 The bank's height is 181.44 um, which is 7 x 25.92 um. M6 runs horizontally at a pitch of 64 nm, so the height holds 2,835 M6 tracks and each 8.64 um band holds 135. Seven bands reserve 945 tracks, exactly a third. A height that is only a multiple of 8.64 um cannot keep the bands symmetric and reserve exactly a third: 6 or 7 bands in 19 or 20 units reserve 30% to 37%. The height is also 672 standard-cell rows of 0.27 um, an even number, so the rails of an MX copy line up with the top's rows.
 
-Among multiples of 25.92 um, seven slices give the die nearest 2:1.
-
-======  ==========  ============  ===============  ======
-Slices  Height      Width at 54%  Die (estimate)   Ratio
-======  ==========  ============  ===============  ======
-6       155.52 um   230.4 um      977 x 393 um     2.5
-7       181.44 um   197.5 um      850 x 445 um     1.9
-8       207.36 um   172.8 um      746 x 497 um     1.5
-======  ==========  ============  ===============  ======
-
 The width follows from the utilization of 54% at RTL freeze. The macros cover 15,752 um2 per bank.
 
 =================  =====  ===============  =============
@@ -391,14 +382,26 @@ fakeram7_256x32    4      8.36 x 42.0 um   1,404.5 um2
 total              14                      15,752.5 um2
 =================  =====  ===============  =============
 
-Standard cells, hold buffers included, add about 3,600 um2 (estimate, 25,000 cells). At 54% the bank needs (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. The two candidates are 196.99 um (114 steps, 54.1%) and 198.72 um (115 steps, 53.7%). The width is fixed at trial synthesis from the measured cell area, and is about 200 um.
+The plan counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. The placed netlist holds about 6,040 um2 of cells and taps (30,000 cells from synthesis, about 34,000 after scan and repair), and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added. The bank then needs (15,752.5 + 6,303) / 0.54 = 40,844 um2, or 225.1 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 131 steps the bank is 226.368 um wide. Its core, which leaves 1.08 um under the pin edge, is 40,828 um2 and is filled to 54.0% (53.4% without the hold reserve). These figures come from the bank's placement run on RTL commit 431b181, recorded in runs/l2_bank_placement.rst, and the width follows the netlist until RTL freeze.
+
+Among multiples of 25.92 um, seven slices still give the die nearest 2:1, with the plan's cell area as with the placed one.
+
+======  ==========  ===============  ===============  ======  ===============  ===============  ======
+Slices  Height      Width (plan)     Die (plan)       Ratio   Width (placed)   Die (placed)     Ratio
+======  ==========  ===============  ===============  ======  ===============  ===============  ======
+6       155.52 um   231.552 um       975 x 393 um     2.48    262.656 um       1,099 x 393 um   2.80
+7       181.44 um   198.72 um        843 x 445 um     1.90    226.368 um       954 x 445 um     2.14
+8       207.36 um   174.528 um       747 x 497 um     1.50    196.992 um       836 x 497 um     1.68
+======  ==========  ===============  ===============  ======  ===============  ===============  ======
 
 Die and spine
 ~~~~~~~~~~~~~
 
-Four banks of 198.72 um and three channels of 12 um take 830.9 um of the 850 um width, which leaves about 9.5 um on the west and east edges for the scan and test pins. Two bank rows take 362.9 um of the 445 um height. About 12 um go to the south and north edge strips, which leaves about 70 um for the spine.
+The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 953.856 um by 444.96 um (2.14:1, estimate until RTL freeze). At the planned 200.448 um it would have been 850.176 um by 444.96 um.
 
-The spine carries the buses between the banks and the port logic in its middle. Just west of the middle, the outputs of banks 0, 1, 4 and 5 (about 670 signals each) and the broadcast request, fill, snoop and configuration buses (about 670 signals) cross, about 3,400 wires (estimate, with every bank's buses running to the middle). A 70 um spine offers 1,458 M4 and 1,093 M6 horizontal tracks, and the reserved M6 bands over the two bank rows add 1,890, so that cut uses about 76% of the horizontal tracks above M2 (estimate). The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 6,200 tracks for about 670 signals per port.
+The spine is 64.8 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks, and 64.8 um is the value nearest 70 um that keeps the die's height at 445 um. The next step, 73.44 um, makes the die 453.6 um tall. The north row stands at y = 254.88 um, straight above the south row, so every bank pin keeps its x in both rows.
+
+The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. A 64.8 um spine holds about 2,500 horizontal tracks that routing can fill on M2, M4 and M6, and the reserved M6 bands over the two bank rows add 1,890. A trial global route of the top on a stand-in placement counted up to 4,180 nets across one vertical cut and overflowed on the horizontal layers (recorded by the top's layout runs). The cause is that every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. Selecting among the banks with one-hot AND-OR trees, whose first stage sits between two neighbouring banks, lets about one bus per half cross any cut. This is open at this revision. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 7,000 tracks for about 670 signals per port.
 
 Cells
 ~~~~~
@@ -409,10 +412,23 @@ Level                 Cells (estimate)  Basis
 ``l2_bank``           25,000            at ``LINE_BUFFERS`` = 2, hold buffers included
 top, own logic        17,000            core port, distribution, crossbar, mesh port, miss queue, probe, configuration
 half-station queues   6,500 flops       8 banks x 3 entries x 270 bits, added to the top
-all                   217,000           8 x 25,000 + 17,000, with the 6,500 queue flops on top of it
+all                   217,000           8 x 25,000 + 17,000, with the queue flops on top of it
 ====================  ================  ==============================================================
 
-``LINE_BUFFERS`` is set between 1 and 3 at trial synthesis so that a bank comes nearest 25,000 cells. At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement, and the project's share check holds every level to the limit. Registers are kept as written and hold their true value.
+The first synthesis (commit 5950429, recorded in runs/synthesis-first.rst) gave more than these estimates, before scan and hold buffers.
+
+==================================  ========  ======  ==========================================================
+Level                               Cells     Flops   Note
+==================================  ========  ======  ==========================================================
+``l2_bank``, ``LINE_BUFFERS`` = 1   27,201    7,738
+``l2_bank``, ``LINE_BUFFERS`` = 2   30,001    8,658   request queue 2,083 flops, control 1,713, each line buffer 808, return queue 1,095
+``l2_bank``, ``LINE_BUFFERS`` = 3   32,417    9,578
+top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
+==================================  ========  ======  ==========================================================
+
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures. It is still 2 in the shared package at this revision, and outstanding fills per bank follow from it.
+
+At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. The bank's repair moves cells with slack back to LVT until at most 25% are SLVT, and the project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -438,7 +454,7 @@ Latency and throughput
 
 The hit latency of 10 edges equals its limit, so there is no spare station on the return path. Edges 7 to 9 exist because a bank cannot be stalled within a cycle from across the partition edge. The probe latency is 14 against 16, which leaves two edges of margin.
 
-A return credit comes back to the bank four edges after the beat that used it left the bank: the beat is written into the half-station queue at the next edge, leaves it for the arbitration register at the edge after, the top pulses ``rsp_credit`` in that cycle and the bank registers the pulse at the following edge, in time to send a beat at the edge after that. One bank streaming one beat per cycle therefore needs four return credits. With ``RSP_CREDITS`` = 3 one bank can return at most three beats in four cycles.
+The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``, and the top can send on that credit at t+6. Six request credits (``REQ_CREDITS`` = 6) therefore let one bank take one store per cycle.
 
 IR drop
 ~~~~~~~
