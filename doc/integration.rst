@@ -1,42 +1,44 @@
 Purlin-L2 integration notes
 ===========================
 
-``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block of about 850 um by 445 um (estimate, fixed at RTL freeze) with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. These notes list what the core, the mesh stop and the chip must do around it. The ports and protocols themselves are specified in the interface specification.
+``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 444.96 um tall and, at the present bank width, 953.856 um wide (estimate, fixed at RTL freeze) with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. These notes list what the core, the mesh stop and the chip must do around it. The ports and protocols themselves are specified in the interface specification.
 
 Pin order
 ---------
 
-The core port's pins lie in the middle of the south edge, above banks 1 and 2, and the mesh port's pins in the middle of the north edge, above banks 5 and 6. The groups below are listed from west to east. The exact position of every bit is added to this table from the placed pins of the block, and neighbours must build to that final order.
+The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge. They are on M7 (0.032 um by 0.512 um, on the M7 tracks at x = 0.016 + 0.064k um), nominally 0.384 um apart, and skip the M7 supply straps (a 1.632 um pair every 10.8 um), so the pitch is not uniform. Within each group the least significant bit is at the west end. The groups below are listed from west to east. The layout flow writes every pin with its position, and those positions follow the final bank width, so build to the list delivered with the final abstract.
 
 South edge, core port and clock:
 
-================  =====  ====  ===================================================================
-Group             Dir    Pins  Signals
-================  =====  ====  ===================================================================
-request control   in     61    ``core_req_valid``, ``core_req_op``, ``core_req_id``, ``core_req_addr[47:0]``, ``core_req_wtag``
-request ready     out    1     ``core_req_ready``
-write data        in     288   ``core_req_wdata[255:0]`` and ``core_req_be[31:0]``, byte j beside its enable
-clock and reset   in     2     ``clk``, ``rst_n``, at the middle of the edge
-read data         out    258   ``core_rsp_data[255:0]`` and ``core_rsp_tag[1:0]``
-response control  out    13    ``core_rsp_valid``, ``core_rsp_op``, ``core_rsp_id``, ``core_rsp_last``, ``core_rsp_err``
-response ready    in     1     ``core_rsp_ready``
-invalidate        out    43    ``core_inv_valid``, ``core_inv_addr[41:0]``
-================  =====  ====  ===================================================================
+================  ====  ===================================================================
+Group             Pins  Signals
+================  ====  ===================================================================
+data, low half    272   ``core_req_wdata[i]`` beside ``core_rsp_data[i]`` for i = 0 to 127, and ``core_req_be[k]`` after bit 8k+7
+request control   62    ``core_req_valid``, ``core_req_ready``, ``core_req_op``, ``core_req_id``, ``core_req_wtag``, ``core_req_addr``
+clock and reset   2     ``clk``, ``rst_n``, in the channel between banks 1 and 2
+response control  59    ``core_rsp_valid``, ``core_rsp_ready``, ``core_rsp_op``, ``core_rsp_id``, ``core_rsp_tag``, ``core_rsp_last``, ``core_rsp_err``, ``core_inv_valid``, ``core_inv_addr``
+data, high half   272   the same for i = 128 to 255
+================  ====  ===================================================================
 
 North edge, mesh port:
 
-================  =====  ====  ===================================================================
-Group             Dir    Pins  Signals
-================  =====  ====  ===================================================================
-rx link           in     6     ``mesh_rx_active``, ``mesh_tx_credit[4:0]``
-rx header         in     60    ``mesh_rx_valid``, ``mesh_rx_class``, ``mesh_rx_op``, ``mesh_rx_txn``, ``mesh_rx_addr``, ``mesh_rx_last``, ``mesh_rx_poison``
-rx data           in     258   ``mesh_rx_data[255:0]``, ``mesh_rx_tag[1:0]``
-tx data           out    258   ``mesh_tx_data[255:0]``, ``mesh_tx_tag[1:0]``
-tx header         out    60    ``mesh_tx_valid``, ``mesh_tx_class``, ``mesh_tx_op``, ``mesh_tx_txn``, ``mesh_tx_addr``, ``mesh_tx_last``, ``mesh_tx_poison``
-tx link           out    5     ``mesh_tx_active``, ``mesh_rx_credit[3:0]``
-================  =====  ====  ===================================================================
+================  ====  ===================================================================
+Group             Pins  Signals
+================  ====  ===================================================================
+data, low half    256   ``mesh_tx_data[i]`` beside ``mesh_rx_data[i]`` for i = 0 to 127
+outbound control  68    ``mesh_tx_valid``, ``mesh_tx_class``, ``mesh_tx_op``, ``mesh_tx_txn``, ``mesh_tx_tag``, ``mesh_tx_poison``, ``mesh_tx_last``, ``mesh_tx_credit``, ``mesh_tx_active``, ``mesh_tx_addr``
+inbound control   67    ``mesh_rx_valid``, ``mesh_rx_class``, ``mesh_rx_op``, ``mesh_rx_txn``, ``mesh_rx_tag``, ``mesh_rx_poison``, ``mesh_rx_last``, ``mesh_rx_credit``, ``mesh_rx_active``, ``mesh_rx_addr``
+data, high half   256   the same for i = 128 to 255
+================  ====  ===================================================================
 
-West and east edges, test: ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_en`` and ``test_mode``. Bank b's chains are [4b+3:4b] and the top's own are [35:32].
+West and east edges, test ports on M4, 0.96 um apart and centred on the spine, from south to north:
+
+======  ========================================================================================
+Edge    Order
+======  ========================================================================================
+west    ``scan_en``, ``test_mode``, then ``scan_in[c]`` and ``scan_out[c]`` for c = 0 to 7 (banks 0 and 1), 16 to 23 (banks 4 and 5), 32 and 33 (the top's own)
+east    ``scan_in[c]`` and ``scan_out[c]`` for c = 8 to 15 (banks 2 and 3), 24 to 31 (banks 6 and 7), 34 and 35 (the top's own)
+======  ========================================================================================
 
 Port timing
 -----------
