@@ -115,3 +115,6 @@ check-floorplan-case:
 	  > $(BANK_OUT)/logs/rotated_macro.log; then echo "the check passed a turned macro"; exit 1; fi
 	@grep "in E, not turned" $(BANK_OUT)/logs/rotated_macro.log
 	@echo "the check rejects a turned macro"
+
+# Top-level stages
+-include $(FLOW_ROOT)/flow/top.mk
