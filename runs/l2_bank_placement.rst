@@ -82,6 +82,37 @@ setting changed. The floorplan check passes on the stitched layout of the last r
 on four chains of 2,163 to 2,165 flops, scan_en on a buffer tree, macros, pins,
 keep-outs and M6 bands as planned.
 
+Lookup channel
+--------------
+
+A trial global route of that placement (M2 to M6, 0.3 adjustment on every layer,
+outside the flow's stages) left 2,441 tracks over the adjusted capacity, all within
+the raw capacity, and named the mouth of the 17.92 um channel between the tag macros
+the tightest spot::
+
+  Tightest area (122.0, 130.0) (124.3, 132.2) um: 120% of what detailed routing can fill; 0.7% of the die is above 100%.
+
+Both tag macros face that channel with 520 pins each. Widened to 25.92 um, the
+overflow fell to 2,126 tracks and the tightest spot moved over data macro 3 (123%,
+0.5% of the die above 100%), where only M5 and the M6 gaps cross the macro. Setup
+slack was +42.4 ps in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lookup channel
+     - overflow (tracks)
+     - die above 100%
+     - WNS (ps)
+   * - 17.92 um
+     - 2,441
+     - 0.7%
+     - +20.6
+   * - 25.92 um
+     - 2,126
+     - 0.5%
+     - +42.4
+
 Not checked
 -----------
 

@@ -7,3 +7,4 @@ synthesis-first,l2_bank,synthesis,3,,,,,20331,30001,5950429
 synthesis-first,purlin_l2,synthesis,3,,,,,5825,29649,5950429
 synthesis-first,l2_bank,synthesis LINE_BUFFERS=1,6,,,,,19800,27201,5950429
 synthesis-first,l2_bank,synthesis LINE_BUFFERS=3,5,,,,,20793,32417,5950429
+l2_bank_placement,l2_bank,detailed placement,42.4,0,-8.8,2126,,21885,34362,c8f5de2
