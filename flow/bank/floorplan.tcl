@@ -69,6 +69,7 @@ set tag_x [snap [expr {$centre_x - $tag_channel / 2.0 - $tag_width}] $site_width
 set tag_y [expr {floor(($core_top - $tag_top_margin - $tag_height) / $macro_grid_y) * $macro_grid_y}]
 place_pair [lindex $tag_macros 0] [lindex $tag_macros 1] $tag_x $tag_y MY
 
+check_macros
 foreach inst [concat $data_macros $check_macros $tag_macros] {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
