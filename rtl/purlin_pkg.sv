@@ -3,7 +3,8 @@
 package purlin_pkg;
 
   // Sizes
-  localparam int LINE_BUFFERS = 2;
+  // One line buffer per bank brings a bank nearest its cell estimate in trial synthesis (runs/synthesis-first.rst).
+  localparam int LINE_BUFFERS = 1;
   localparam int BANKS = 8;
   localparam int SETS = 64;
   localparam int WAYS = 8;
