@@ -3,7 +3,7 @@
 package purlin_pkg;
 
   // Sizes
-  // One line buffer per bank brings a bank nearest its cell estimate in trial synthesis (runs/synthesis-first.rst).
+  // One line buffer per bank brings a bank nearest its cell estimate in trial synthesis.
   localparam int LINE_BUFFERS = 1;
   localparam int BANKS = 8;
   localparam int SETS = 64;
