@@ -113,6 +113,29 @@ slack was +42.4 ps in that run.
      - 0.5%
      - +42.4
 
+Checks seen to fail
+-------------------
+
+The checks that the global placement stage runs before it places were each given a
+bad input on a copy of the scan stage's database, outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - message
+   * - the clock on a port that does not exist
+     - constraints of l2_bank_func.sdc do not all apply (port 'clk_missing' not found)
+   * - output delays of the mesh group left out
+     - 324 unconstrained endpoints: fill_credit snp_credit tx_addr[0] ...
+   * - data macro 1 moved onto data macro 0
+     - macros u_data_ram1.u_macro and u_data_ram0.u_macro overlap
+   * - one cell's VDD pin disconnected
+     - 1 supply pins are not connected
+
+The floorplan check rejects tests/cases/rotated_macro.def (data macro 5 turned by 90
+degrees), which ``make -f flow/flow.mk check-floorplan-case`` repeats.
+
 Not checked
 -----------
 
