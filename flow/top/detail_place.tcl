@@ -9,10 +9,60 @@ file mkdir $report_dir
 # Repair slew, load and timing on placement parasitics
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+set_dont_use $slvt_cells
 repair_design
+unset_dont_use $slvt_cells
+set_dont_use $dont_use
 repair_timing -setup
 
+# Swap SLVT cells back to their LVT twins, those with the most slack first
+# The setup repair takes SLVT wherever it gains a little; the level must stay under the
+# specification's share, and the clock tree and hold repair still add cells later.
+proc slvt_count {} {
+  set total 0
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr total
+    if {$flavour eq "SL"} {
+      lappend slvt $inst
+    }
+  }
+  return [list $total $slvt]
+}
+lassign [slvt_count] total slvt
+set excess [expr {[llength $slvt] - int($total * $slvt_share_target / 100.0)}]
+puts [format "SLVT after the setup repair: %d of %d cells (%.1f%%)" [llength $slvt] $total [expr {100.0 * [llength $slvt] / $total}]]
+set ranked {}
+foreach inst $slvt {
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin]} {
+        set slack [expr {min($slack, [get_property $pin slack_max])}]
+      }
+    }
+  }
+  lappend ranked [list $slack $inst]
+}
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+  lassign $entry slack inst
+  if {$swapped >= $excess || $slack < $slvt_slack_margin} {
+    break
+  }
+  set twin [regsub {_SL$} [[$inst getMaster] getName] _L]
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */$twin]
+  incr swapped
+}
+puts "swapped $swapped SLVT cells with more than $slvt_slack_margin ps of slack to LVT"
+
 # Mend the slews that the timing repair's new buffers leave
+set_dont_use $slvt_cells
 repair_design
 
 # Legalize
@@ -36,3 +86,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 
 save_stage 6_detail
 write_verilog $result_dir/6_detail.v
+
+# Report the share of SLVT cells
+catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $result_dir/6_detail.def} share
+puts $share

@@ -146,6 +146,7 @@ if {$open > 0} {
 # Buffer the scan enable and other wide nets
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
+set_dont_use $slvt_cells
 repair_design
 set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
 puts "scan enable port drives $enable_loads pins"

@@ -80,7 +80,12 @@ set sync_pattern {u_reset.u_sync.*}
 set scan_enable_fanout 24
 
 # Timing
+# Buffers for slew, load and fanout are never SLVT; the setup repair's SLVT cells with slack
+# to spare go back to LVT, so that the level stays under its share of SLVT.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_share_target 25.0
+set slvt_slack_margin 30.0
 set max_fanout 24
 
 # Placement
