@@ -43,15 +43,11 @@ package purlin_ref_model;
       if (&be[16*k +: 16]) result.cap[2*beat + k] = wtag[k];
       else if (|be[16*k +: 16]) result.cap[2*beat + k] = 1'b0;
     end
+    // A lane whose 8 bytes are all written comes back clean; a partial store keeps a poisoned lane poisoned
     for (int lane = 0; lane < 4; lane++) begin
-      // A full beat is written without a read, so its lanes come back clean. A partial store
-      // keeps a poisoned lane poisoned; one that covers the whole lane is not fixed either way.
-      if (&be) begin
+      if (&be[8*lane +: 8]) begin
         result.poison[4*beat + lane] = 1'b0;
         result.unsure[4*beat + lane] = 1'b0;
-      end else if (&be[8*lane +: 8] && (value.poison[4*beat + lane] || value.unsure[4*beat + lane])) begin
-        result.poison[4*beat + lane] = 1'b0;
-        result.unsure[4*beat + lane] = 1'b1;
       end
     end
     return result;
@@ -110,6 +106,8 @@ package purlin_ref_model;
 
     // Residency as the core port shows it: fill delivered, no core_inv since
     bit resident;
+    bit resident_at_snoop;
+    longint inv_edge;
     int fills;
     longint resident_edge;
     longint changed_edge;
@@ -134,8 +132,9 @@ package purlin_ref_model;
     bit expect_inv;
     longint expect_inv_edge;
 
-    // Snoop outstanding from the home
+    // Snoop outstanding from the home, and a core_inv seen while it was
     bit snoop_pending;
+    bit inv_in_snoop;
     logic [3:0] snoop_op;
     logic [7:0] snoop_txn;
     longint snoop_edge;
@@ -165,6 +164,7 @@ package purlin_ref_model;
       fill_delivered = 0;
       expect_inv = 0;
       snoop_pending = 0;
+      inv_in_snoop = 0;
       outstanding = 0;
     endfunction
 
@@ -246,6 +246,10 @@ package purlin_ref_model;
     logic [63:0] log_value;
     bit counters_known;
 
+    // Event trace of one line, for debugging a run
+    line_addr_t trace_line;
+    bit tracing;
+
     // Statistics
     int stat_reads;
     int stat_writes;
@@ -268,6 +272,11 @@ package purlin_ref_model;
       count_uncorrectable = 0;
       log_value = '0;
       counters_known = 1;
+      tracing = 0;
+    endfunction
+
+    function void note(line_addr_t line, string message);
+      if (tracing && line == trace_line) $display("trace edge %0d: %s", edge_now, message);
     endfunction
 
     function void fail(string message);
@@ -355,6 +364,7 @@ package purlin_ref_model;
         return request;
       end
       state = get(request.line);
+      note(request.line, $sformatf("accept op %0d id %02h beat %0d be %08h", op, id, addr[5], be));
       state.outstanding++;
       state.touched_edge = edge_now;
       request.resident_at_accept = state.resident && !state.expect_inv;
@@ -379,6 +389,7 @@ package purlin_ref_model;
       bit poisoned;
       state = get(request.line);
       beat = (index == 0) ? request.beat : !request.beat;
+      note(request.line, $sformatf("read id %02h beat %0d err %0b", request.id, beat, err));
       if (index == 0 && !request.resident_at_accept && state.fills == request.fills_at_accept &&
           !request.tag_error) begin
         fail($sformatf("read id %0h of %s answered without a fill, though the line was not held at acceptance",
@@ -414,6 +425,7 @@ package purlin_ref_model;
     function void write_ack(request_record request, logic err);
       line_state state;
       state = get(request.line);
+      note(request.line, $sformatf("store ack id %02h err %0b", request.id, err));
       if (request.tag_error) begin
         if (err !== 1'b1) fail($sformatf("store id %0h to %s met a tag error but its ack has err low", request.id, hex_line(request.line)));
         return;
@@ -431,13 +443,17 @@ package purlin_ref_model;
     function void core_inv(line_addr_t line);
       line_state state;
       stat_invs++;
+      note(line, "core_inv");
       state = get(line);
       if (!state.resident) begin
         fail($sformatf("core_inv for %s, which this L2 does not hold", hex_line(line)));
         return;
       end
       set_resident(state, 0);
+      state.inv_edge = edge_now;
       state.expect_inv = 0;
+      // The bank may take the snoop first and evict afterwards, while the response waits for a grant
+      if (state.snoop_pending) state.inv_in_snoop = 1;
       if (known_dirty(state)) begin
         state.leaving_dirty = 1;
         state.leaving_edge = edge_now;
@@ -449,6 +465,7 @@ package purlin_ref_model;
 
     function void tx_request(logic [3:0] op, logic [7:0] txn, line_addr_t line);
       line_state state;
+      note(line, $sformatf("request op %0d txn %02h", op, txn));
       state = get(line);
       if (txn[7:5] != 3'b000 || txn[4:2] != bank_of(line) || int'(txn[1:0]) >= LINE_BUFFERS) begin
         fail($sformatf("request txn %02h does not name bank %0d and a line buffer", txn, bank_of(line)));
@@ -459,7 +476,8 @@ package purlin_ref_model;
         fail($sformatf("request for %s sent while its write-back (txn %02h) waits for WbAck", hex_line(line), state.writeback_txn));
       end
       if (state.read_pending) fail($sformatf("second request for %s while one is in flight", hex_line(line)));
-      if (state.leaving_dirty) fail($sformatf("request for %s whose dirty data was never written back", hex_line(line)));
+      // After a SnpInvalid the request may overtake the SnpRespData, since the home holds it behind the snoop
+      if (state.leaving_dirty && !state.snoop_pending) fail($sformatf("request for %s whose dirty data was never written back", hex_line(line)));
       if (op == MSG_READ_UNIQUE && state.resident && state.owned && !state.expect_inv) begin
         // A line held in E or M needs no ReadUnique unless it is on its way out
         state.expect_inv = 1;
@@ -484,6 +502,7 @@ package purlin_ref_model;
         return;
       end
       state = get(read_by_txn[txn]);
+      note(state.line, $sformatf("CompAck txn %02h", txn));
       if (!state.fill_delivered) fail($sformatf("CompAck txn %02h before its fill", txn));
       if (line !== state.line) fail($sformatf("CompAck txn %02h names %s, read was for %s", txn, hex_line(line), hex_line(state.line)));
       state.read_pending = 0;
@@ -496,11 +515,13 @@ package purlin_ref_model;
       int version;
       stat_writebacks++;
       state = get(line);
+      note(line, $sformatf("write-back txn %02h", txn));
       if (txn[7:5] != 3'b000 || txn[4:2] != bank_of(line) || int'(txn[1:0]) >= LINE_BUFFERS) begin
         fail($sformatf("write-back txn %02h does not name bank %0d and a buffer", txn, bank_of(line)));
       end
       if (writeback_by_txn.exists(txn)) fail($sformatf("write-back txn %02h reused before its WbAck", txn));
       if (state.resident) fail($sformatf("write-back of %s before core_inv", hex_line(line)));
+      else if (edge_now - 1 - state.inv_edge < 4) fail($sformatf("write-back of %s only %0d edges after its core_inv", hex_line(line), edge_now - 1 - state.inv_edge));
       if (!state.owned) fail($sformatf("write-back of %s, which the home holds as not owned", hex_line(line)));
       if (state.last == state.memory_version) fail($sformatf("write-back of %s, which was never written (clean victims are dropped)", hex_line(line)));
       version = state.match(seen, state.floor_version);
@@ -533,16 +554,26 @@ package purlin_ref_model;
                                     bit l1_holds);
       line_state state;
       int version;
+      bit inv_during;
       state = get(line);
       stat_snoops++;
+      note(line, $sformatf("snoop response op %0d txn %02h", op, txn));
       if (!state.snoop_pending || state.snoop_txn !== txn) begin
         fail($sformatf("snoop response txn %02h for %s matches no snoop", txn, hex_line(line)));
         return;
       end
+      inv_during = state.inv_in_snoop;
       state.snoop_pending = 0;
+      state.inv_in_snoop = 0;
       if (state.snoop_op == MSG_SNP_SHARED && (op == MSG_SNP_RESP_DATA_I)) fail("SnpShared answered with SnpRespDataI");
       if (state.snoop_op == MSG_SNP_INVALID && (op == MSG_SNP_RESP_S || op == MSG_SNP_RESP_DATA_S)) fail("SnpInvalid answered with a shared response");
       if (op > MSG_SNP_RESP_WB) fail($sformatf("snoop response opcode %0d", op));
+      if (state.snoop_op == MSG_SNP_INVALID && state.resident_at_snoop && !state.resident &&
+          (op == MSG_SNP_RESP_I || op == MSG_SNP_RESP_DATA_I)) begin
+        int first_flit;
+        first_flit = (op == MSG_SNP_RESP_DATA_I) ? int'(edge_now - 1) : int'(edge_now);
+        if (first_flit - state.inv_edge < 4) fail($sformatf("SnpInvalid response for %s only %0d edges after its core_inv", hex_line(line), first_flit - state.inv_edge));
+      end
       if (state.snoop_op == MSG_SNP_INVALID && l1_holds) begin
         fail($sformatf("SnpInvalid of %s answered while the core's L1 still holds it (no core_inv)", hex_line(line)));
       end
@@ -555,7 +586,7 @@ package purlin_ref_model;
           stat_snoop_data++;
           if (!state.owned) fail($sformatf("snoop data for %s, which the home holds as not owned", hex_line(line)));
           if (state.last == state.memory_version) fail($sformatf("snoop data for %s, which was never written", hex_line(line)));
-          if (op == MSG_SNP_RESP_DATA_S && !state.resident) fail($sformatf("SnpRespDataS for %s, which was given up", hex_line(line)));
+          if (op == MSG_SNP_RESP_DATA_S && !state.resident && !inv_during) fail($sformatf("SnpRespDataS for %s, which was given up", hex_line(line)));
           version = state.match(seen, state.floor_version);
           if (version < 0) begin
             fail($sformatf("snoop data for %s matches no store sequence (low lane %016h, expected %016h)",
@@ -569,7 +600,7 @@ package purlin_ref_model;
         end
         MSG_SNP_RESP_S: begin
           if (known_dirty(state)) fail($sformatf("SnpRespS for %s, which holds an acknowledged store", hex_line(line)));
-          if (!state.resident) fail($sformatf("SnpRespS for %s, which was given up", hex_line(line)));
+          if (!state.resident && !inv_during) fail($sformatf("SnpRespS for %s, which was given up", hex_line(line)));
           if (state.owned) lose_ownership(state, state.memory_version);
           state.home_state = 1;
         end
@@ -594,6 +625,7 @@ package purlin_ref_model;
       line_state state;
       stat_fills++;
       state = get(line);
+      note(line, $sformatf("fill op %0d txn %02h", op, txn));
       if (!read_by_txn.exists(txn)) fail($sformatf("bench home: fill txn %02h for %s matches no read", txn, hex_line(line)));
       else if (read_by_txn[txn] !== line) fail($sformatf("bench home: fill txn %02h for %s matches no read", txn, hex_line(line)));
       state.fill_delivered = 1;
@@ -617,6 +649,7 @@ package purlin_ref_model;
         return;
       end
       state = get(writeback_by_txn[txn]);
+      note(state.line, $sformatf("WbAck txn %02h", txn));
       state.writeback_pending = 0;
       state.writeback_ack_edge = edge_now;
       writeback_by_txn.delete(txn);
@@ -626,9 +659,11 @@ package purlin_ref_model;
     function void rx_snoop(logic [3:0] op, logic [7:0] txn, line_addr_t line);
       line_state state;
       state = get(line);
+      note(line, $sformatf("snoop op %0d txn %02h delivered", op, txn));
       if (state.snoop_pending) fail("bench home: two snoops to one line");
       if (state.read_pending && state.fill_delivered) fail("bench home: snoop before CompAck");
       state.snoop_pending = 1;
+      state.resident_at_snoop = state.resident;
       state.snoop_op = op;
       state.snoop_txn = txn;
       state.snoop_edge = edge_now;
@@ -684,6 +719,7 @@ package purlin_ref_model;
         state.fill_delivered = 0;
         state.expect_inv = 0;
         state.snoop_pending = 0;
+        state.inv_in_snoop = 0;
         state.outstanding = 0;
         state.changed_edge = edge_now;
         if (state.last != state.memory_version) state.memory_version = state.append(memory[line]);
@@ -771,7 +807,7 @@ package purlin_ref_model;
                        request.page, data[127:64], tagged_mask, care));
       end
       if (data[255:128] != '0) fail($sformatf("probe of page %09h: bits 255:128 not zero", request.page));
-      if (err !== request.tag_error) fail($sformatf("probe of page %09h answered with err %0b, expected %0b", request.page, err, request.tag_error));
+      if (err !== 1'b0) fail($sformatf("probe of page %09h answered with err", request.page));
     endfunction
 
     //------------------------------------------------------------------

@@ -179,6 +179,11 @@ module purlin_l2_tb;
     tx_flit.poison = mesh_tx_poison;
     tx_flit.last = mesh_tx_last;
 
+    // The core port opens only while the link is up
+    if (checking && core_req_ready === 1'b1 && !(mesh_tx_active === 1'b1 && home.rx_active)) begin
+      model.fail("core_req_ready high while the mesh link is not up");
+    end
+
     // Drive the inputs for the coming edge
     core.drive(edge_number, request, ready);
     home.drive(edge_number, mesh_tx_active, rx_flit, tx_credit, active);
@@ -239,6 +244,8 @@ module purlin_l2_tb;
       if (edge_number - last > 4000) begin
         model.fail($sformatf("watchdog: no progress for 4000 edges (%0d requests outstanding, %0d queued, home idle %0b)",
                              core.outstanding(), core.queue.size(), home.idle()));
+        core.dump();
+        home.dump();
         $display("BENCH FAIL");
         $finish;
       end
@@ -381,7 +388,7 @@ module purlin_l2_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     in_reset = 1'b1;
-    grace_until = edge_count + 4;
+    grace_until = edge_count + 2;
     home.l2_reset(edge_count);
     model.l2_reset();
     core.l2_reset(edge_count);
@@ -420,6 +427,7 @@ module purlin_l2_tb;
     core.measuring = 1;
     core.first_read_beat_edge = -1;
     core.read_beats = 0;
+    core.stalled_edges = 0;
     for (int pass = 0; pass < 2; pass++) begin
       foreach (lines[i]) begin
         wait_queue_below(16);
@@ -429,13 +437,15 @@ module purlin_l2_tb;
     wait_quiet(10);
     cycles = core.last_read_beat_edge - core.first_read_beat_edge;
     reads_rate = real'(core.read_beats) / real'(cycles);
-    $display("workload: %0d read beats from edge %0d to %0d", core.read_beats, core.first_read_beat_edge,
-             core.last_read_beat_edge);
+    $display("workload: %0d read beats from edge %0d to %0d, requests held by core_req_ready low on %0d edges",
+             core.read_beats, core.first_read_beat_edge, core.last_read_beat_edge, core.stalled_edges);
     $display("FIGURE beats_per_cycle %0.3f", reads_rate);
 
     $display("workload: 512 full-beat stores to lines in M in bank 2");
     core.first_ack_edge = -1;
     core.store_acks = 0;
+    core.stalled_edges = 0;
+    core.idle_edges = 0;
     foreach (lines[i]) begin
       wait_queue_below(16);
       issue(full_store(lines[i], 0));
@@ -444,8 +454,8 @@ module purlin_l2_tb;
     wait_quiet(10);
     cycles = core.last_ack_edge - core.first_ack_edge;
     stores_rate = real'(core.store_acks) / real'(cycles);
-    $display("workload: %0d store acknowledgements from edge %0d to %0d", core.store_acks, core.first_ack_edge,
-             core.last_ack_edge);
+    $display("workload: %0d store acknowledgements from edge %0d to %0d, requests held by core_req_ready low on %0d edges, %0d edges without a request",
+             core.store_acks, core.first_ack_edge, core.last_ack_edge, core.stalled_edges, core.idle_edges);
     $display("FIGURE store_beats_per_cycle %0.3f", stores_rate);
     core.measuring = 0;
     if (reads_rate < 1.0) model.fail($sformatf("read hits give %0.3f beats per cycle, the specification asks for 1", reads_rate));
@@ -866,7 +876,6 @@ module purlin_l2_tb;
     wait_quiet(4);
     injection_done();
     item = probe_item(w[41:6]);
-    item.tag_error = 1;
     model.line_lost(w);
     issue(item);
     wait_quiet(40);
@@ -885,6 +894,10 @@ module purlin_l2_tb;
     wait_quiet(4);
     model.note_error(ERR_DATA_CORRECTED, 1, 9, 1);
     check_counters();
+
+    // Rewrite the beat, since a corrected lane stays wrong in the array and counts again at every read
+    issue(full_store(x, 0));
+    wait_quiet(4);
     clear_counters();
 
     $display("ecc: double-bit data error, poisoned lane");
@@ -1023,6 +1036,13 @@ module purlin_l2_tb;
     core = new(model, rng);
     home = new(model, rng, core);
     core.enabled = 1;
+    begin
+      logic [63:0] trace_value;
+      if ($value$plusargs("trace_line=%h", trace_value)) begin
+        model.tracing = 1;
+        model.trace_line = trace_value[41:0];
+      end
+    end
 
     // Power-on reset
     bench_started = 1;

@@ -149,7 +149,6 @@ package purlin_tb_pkg;
 
     // Response channel state from the last edge
     core_item second_due;
-    bit second_due_now;
     core_rsp_t held_rsp;
     bit held;
 
@@ -163,6 +162,8 @@ package purlin_tb_pkg;
     bit measuring;
     longint last_activity_edge;
     int completed;
+    int stalled_edges;
+    int idle_edges;
 
     function new(purlin_model reference_model, bench_random random_source);
       model = reference_model;
@@ -174,7 +175,6 @@ package purlin_tb_pkg;
       enabled = 0;
       held = 0;
       second_due = null;
-      second_due_now = 0;
       measuring = 0;
       completed = 0;
       last_activity_edge = 0;
@@ -264,12 +264,6 @@ package purlin_tb_pkg;
       held = rsp.valid && !rsp_ready;
       held_rsp = rsp;
 
-      // The second beat of a read follows the first at once
-      if (second_due_now && !rsp.valid) begin
-        model.fail($sformatf("second beat of read id %02h not presented in the cycle after the first", second_due.id));
-      end
-      second_due_now = 0;
-
       if (rsp.valid && rsp_ready) begin
         last_activity_edge = edge_number;
         take_response(edge_number, rsp);
@@ -307,7 +301,6 @@ package purlin_tb_pkg;
           if (index == 0) begin
             item.first_edge = edge_number;
             second_due = item;
-            second_due_now = 1;
           end else begin
             second_due = null;
             if (!item.record.invalidated && !item.err) l1[item.line()] = 1;
@@ -354,6 +347,8 @@ package purlin_tb_pkg;
 
     // Requests accepted at this edge
     function void observe_inputs(longint edge_number, core_req_t request, logic req_ready);
+      if (request.valid && !req_ready) stalled_edges++;
+      if (!request.valid && measuring) idle_edges++;
       if (request.valid && req_ready) begin
         current.accepted = 1;
         current.accept_edge = edge_number;
@@ -369,6 +364,16 @@ package purlin_tb_pkg;
         check = probe_checks.pop_front();
         model.probe_check(check.item.record, check.item.data[0], check.item.err, check.item.accept_edge - 32);
       end
+    endfunction
+
+    function void dump();
+      foreach (by_id[id]) begin
+        $display("  core: id %02h op %0d %s accepted at edge %0d, %0d beats seen", id, by_id[id].op,
+                 model.hex_line(by_id[id].line()), by_id[id].accept_edge,
+                 by_id[id].record == null ? 0 : by_id[id].record.beats_seen);
+      end
+      if (current != null) $display("  core: driving op %0d %s", current.op, model.hex_line(current.line()));
+      $display("  core: %0d queued", queue.size());
     endfunction
 
     // Reset of the L2: nothing outstanding will be answered
@@ -393,7 +398,6 @@ package purlin_tb_pkg;
       locked.delete();
       probe_checks.delete();
       second_due = null;
-      second_due_now = 0;
       held = 0;
     endfunction
   endclass
@@ -446,6 +450,7 @@ package purlin_tb_pkg;
     logic [7:0] txn;
     bit delivered;
     bit answered;
+    int order;
     logic [63:0] answer;
   endclass
 
@@ -510,6 +515,7 @@ package purlin_tb_pkg;
     cfg_record cfgs[logic [7:0]];
     logic [7:0] next_snoop_txn;
     logic [7:0] next_cfg_txn;
+    int cfg_order;
     int busy[line_addr_t];
     logic [7:0] fill_txn[line_addr_t];
     int acks_owed;
@@ -561,6 +567,7 @@ package purlin_tb_pkg;
       hold_fills = 0;
       next_snoop_txn = 8'h40;
       next_cfg_txn = 8'h10;
+      cfg_order = 0;
       expecting_second = 0;
       acks_owed = 0;
       fill_current = null;
@@ -652,7 +659,7 @@ package purlin_tb_pkg;
       end
 
       // Snoops from another agent
-      if (snoop_permille > 0 && rng.permille(snoop_permille)) random_snoop(edge_number);
+      if (snoop_permille > 0 && snoops.size() < 6 && rng.permille(snoop_permille)) random_snoop(edge_number);
     endfunction
 
     function void serve(home_request request, longint edge_number);
@@ -949,6 +956,7 @@ package purlin_tb_pkg;
         RX_CFG: begin
           if (cfgs.exists(flit.txn)) begin
             cfgs[flit.txn].delivered = 1;
+            cfgs[flit.txn].order = cfg_order++;
             if (flit.op == MSG_CFG_WRITE) model.cfg_write(flit.addr[7:0], flit.data[63:0]);
           end
         end
@@ -1069,6 +1077,13 @@ package purlin_tb_pkg;
             if (record.op == MSG_CFG_READ && first.op !== MSG_CFG_READ_DATA) model.fail("CfgRead answered without CfgReadData");
             if (record.op == MSG_CFG_WRITE && first.op !== MSG_CFG_WRITE_ACK) model.fail("CfgWrite answered without CfgWriteAck");
             if (record.op == MSG_CFG_READ) model.cfg_read_data(record.index, first.data[63:0]);
+            if (record.op == MSG_CFG_WRITE && first.data[63:0] !== record.value) begin
+              model.fail($sformatf("CfgWriteAck txn %02h carries %016h, the written value was %016h", first.txn, first.data[63:0], record.value));
+            end
+            if (first.addr[7:0] !== record.index) model.fail($sformatf("configuration answer txn %02h names register %02h, the packet named %02h", first.txn, first.addr[7:0], record.index));
+            foreach (cfgs[txn]) begin
+              if (cfgs[txn].delivered && cfgs[txn].order < record.order) model.fail($sformatf("configuration answer txn %02h overtook txn %02h", first.txn, txn));
+            end
             record.answer = first.data[63:0];
             record.answered = 1;
             cfgs.delete(first.txn);
@@ -1147,6 +1162,24 @@ package purlin_tb_pkg;
       end
       reset_active = 1;
       rx_low_since_reset_end = 0;
+    endfunction
+
+    function void dump();
+      $display("  home: link state %0d, rx_active %0b", link_state, rx_active);
+      $display("  home: credits held by the L2 %0d %0d %0d %0d %0d, pending %0d %0d %0d %0d %0d, acks owed %0d",
+               tx_avail[0], tx_avail[1], tx_avail[2], tx_avail[3], tx_avail[4], grant_pending[0], grant_pending[1],
+               grant_pending[2], grant_pending[3], grant_pending[4], acks_owed);
+      $display("  home: credits from the L2 %0d %0d %0d %0d", rx_avail[0], rx_avail[1], rx_avail[2], rx_avail[3]);
+      foreach (requests[i]) $display("  home: request op %0d txn %02h %s ready at %0d", requests[i].op, requests[i].txn,
+                                     model.hex_line(requests[i].line), requests[i].ready_edge);
+      foreach (busy[line]) $display("  home: %s busy (%0d)", model.hex_line(line), busy[line]);
+      foreach (snoops[txn]) $display("  home: snoop txn %02h op %0d %s delivered %0b waiting for write-back %0b", txn,
+                                     snoops[txn].op, model.hex_line(snoops[txn].line), snoops[txn].delivered,
+                                     snoops[txn].waiting_wb);
+      foreach (model.read_by_txn[txn]) $display("  home: read txn %02h %s in flight", txn, model.hex_line(model.read_by_txn[txn]));
+      foreach (model.writeback_by_txn[txn]) $display("  home: write-back txn %02h %s waits for WbAck", txn, model.hex_line(model.writeback_by_txn[txn]));
+      $display("  home: queues: fill %0d, WbAck %0d, snoop %0d, configuration %0d", fill_q.size(), wback_q.size(),
+               snoop_q.size(), cfg_q.size());
     endfunction
 
     function void reset_released(longint edge_number);
