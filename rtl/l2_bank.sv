@@ -380,14 +380,13 @@ module l2_bank #(
   logic [255:0] decoded_data;
   logic [3:0] lane_single;
   logic [3:0] lane_double;
-  logic [3:0] write_select;
+  logic [2:0] write_select;
   logic inject_data;
   logic [1:0] inject_lane;
   logic [71:0] inject_mask;
   logic merge_load;
   logic merge_from_buffer;
   logic merge_update;
-  logic [255:0] buffer_wdata;
   logic [31:0] buffer_be;
   logic [255:0] install_data;
   logic [3:0] install_poison;
@@ -403,9 +402,8 @@ module l2_bank #(
     .lane_double(lane_double),
     .write_select(write_select),
     .queue_wdata(queue_wdata),
-    .buffer_wdata(buffer_wdata),
-    .buffer_line_data(install_data),
-    .buffer_line_poison(install_poison),
+    .buffer_data(install_data),
+    .buffer_poison(install_poison),
     .write_data(write_data),
     .write_check(write_check),
     .merge_load(merge_load),
@@ -428,6 +426,7 @@ module l2_bank #(
   logic [1:0] request_buffer;
   logic [1:0] install_buffer;
   logic install_beat;
+  logic install_request;
   logic [1:0] request_read_buffer;
   logic [1:0] send_buffer;
   logic send_beat;
@@ -463,6 +462,7 @@ module l2_bank #(
     .request_be(queue_be),
     .install_buffer(install_buffer),
     .install_beat(install_beat),
+    .install_request(install_request),
     .install_data(install_data),
     .install_poison(install_poison),
     .send_buffer(send_buffer),
@@ -470,7 +470,6 @@ module l2_bank #(
     .send_data(send_data),
     .send_poison(send_poison),
     .request_read_buffer(request_read_buffer),
-    .request_read_wdata(buffer_wdata),
     .request_read_be(buffer_be)
   );
 
@@ -643,6 +642,7 @@ module l2_bank #(
     .request_buffer(request_buffer),
     .install_buffer(install_buffer),
     .install_beat(install_beat),
+    .install_request(install_request),
     .request_read_buffer(request_read_buffer),
     .send_buffer(send_buffer),
     .send_beat(send_beat),

@@ -53,7 +53,7 @@ module l2_bank_control #(
   output logic [1:0] capture_pair,
   input logic [3:0] lane_single,
   input logic [3:0] lane_double,
-  output logic [3:0] write_select,
+  output logic [2:0] write_select,
   output logic inject_data,
   output logic [1:0] inject_lane,
   output logic [71:0] inject_mask,
@@ -69,6 +69,7 @@ module l2_bank_control #(
   output logic [1:0] request_buffer,
   output logic [1:0] install_buffer,
   output logic install_beat,
+  output logic install_request,
   output logic [1:0] request_read_buffer,
   output logic [1:0] send_buffer,
   output logic send_beat,
@@ -183,10 +184,9 @@ module l2_bank_control #(
   localparam logic [2:0] KIND_SNOOP = 3'd5;
 
   // Write data sources
-  localparam logic [3:0] SELECT_QUEUE = 4'b0001;
-  localparam logic [3:0] SELECT_BUFFER_REQUEST = 4'b0010;
-  localparam logic [3:0] SELECT_BUFFER_LINE = 4'b0100;
-  localparam logic [3:0] SELECT_MERGE = 4'b1000;
+  localparam logic [2:0] SELECT_QUEUE = 3'b001;
+  localparam logic [2:0] SELECT_BUFFER = 3'b010;
+  localparam logic [2:0] SELECT_MERGE = 3'b100;
 
   typedef struct packed {
     logic [4:0] source;
@@ -230,7 +230,7 @@ module l2_bank_control #(
     logic [2:0] way;
     logic [5:0] set;
     logic beat;
-    logic [3:0] select;
+    logic [2:0] select;
     logic [1:0] buffer;
     logic [QUEUE_INDEX_BITS-1:0] entry;
     descriptor_t descriptor;
@@ -252,6 +252,9 @@ module l2_bank_control #(
   logic [5:0] init_count;
 
   logic [1:0] pending_write;
+  logic [1:0] row_write;
+  logic repair_patch;
+  logic hit_exclusive;
   logic [5:0] pending_set;
   logic [183:0] pending_row [2];
   // One copy of the forwarding select per way, for its fan-out
@@ -444,10 +447,12 @@ module l2_bank_control #(
   logic head_zero;
   logic head_pair;
 
-  // Hold a lookup one edge behind another of the same set, and hold every
-  // lookup of a set with a partial store between its read and its write
+  // Hold a lookup one edge behind another of the same set, every lookup of a set with a
+  // partial store between its read and its write, and every lookup of a set under repair
+  // until its corrected row can be forwarded
   function automatic logic set_held(input logic [5:0] set);
-    return (p_valid && p_operation.set == set) || (interlock_valid && interlock_set == set);
+    return (p_valid && p_operation.set == set) || (interlock_valid && interlock_set == set)
+           || (repair_active && pending_set == set);
   endfunction
 
   // Keep an operation of a line buffer or of the snoop from being picked again before it resolves
@@ -882,7 +887,7 @@ module l2_bank_control #(
 
   // Build a data slot
   function automatic access_t make_access(input logic sram, input logic write, input logic [2:0] way, input logic [5:0] set,
-                                          input logic beat, input logic [3:0] select, input logic [1:0] buffer,
+                                          input logic beat, input logic [2:0] select, input logic [1:0] buffer,
                                           input logic [QUEUE_INDEX_BITS-1:0] entry, input logic [2:0] kind,
                                           input logic [7:0] id, input logic last, input logic [1:0] ctag,
                                           input logic forced_error);
@@ -998,9 +1003,9 @@ module l2_bank_control #(
             d_row_commit = 1'b1;
             d_plru = 1'b1;
             d_plru_way = l_fill_way;
-            d_first = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b0, SELECT_BUFFER_LINE,
+            d_first = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b0, SELECT_BUFFER,
                                   l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
-            d_second = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b1, SELECT_BUFFER_LINE,
+            d_second = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b1, SELECT_BUFFER,
                                    l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
 
         end else if (is_snoop) begin
@@ -1058,7 +1063,7 @@ module l2_bank_control #(
                                         l_operation.entry, KIND_MERGE, l_operation.id, 1'b1, 2'b00, 1'b0);
                 end else begin
                   d_first = make_access(!l_operation.zero, !l_operation.zero, hit_way, l_operation.set, l_operation.beat,
-                                        is_replay ? SELECT_BUFFER_REQUEST : SELECT_QUEUE, l_operation.buffer,
+                                        is_replay ? SELECT_BUFFER : SELECT_QUEUE, l_operation.buffer,
                                         l_operation.entry, KIND_ACK, l_operation.id, 1'b1, 2'b00, 1'b0);
                 end
                 if (l_operation.pair) begin
@@ -1154,7 +1159,6 @@ module l2_bank_control #(
   logic [7:0] changed;
   logic inject_tag;
   logic [45:0] tag_inject_mask;
-  logic [1:0] row_write;
 
   l2_ecc_tag_enc u_entry_encoder (
     .data(d_new_data),
@@ -1199,7 +1203,6 @@ module l2_bank_control #(
   logic [38:0] repair_decoded;
   logic [38:0] repair_data;
   logic [6:0] repair_check;
-  logic repair_patch;
   logic [7:0] repair_other_single;
 
   // The decoder's flags repeat the lookup's and are not needed
@@ -1284,7 +1287,6 @@ module l2_bank_control #(
   access_t access_now;
   /* verilator lint_on UNUSEDSIGNAL */
   logic partial_due;
-  logic hit_exclusive;
   logic first_write;
   logic first_slot;
   logic [2:0] first_way;
@@ -1340,10 +1342,8 @@ module l2_bank_control #(
       write_select = second_access.select;
     end else if (partial_due) begin
       write_select = SELECT_MERGE;
-    end else if (|(l_operation.source & SOURCE_FILL)) begin
-      write_select = SELECT_BUFFER_LINE;
-    end else if (|(l_operation.source & SOURCE_REPLAY)) begin
-      write_select = SELECT_BUFFER_REQUEST;
+    end else if (is_fill || is_replay) begin
+      write_select = SELECT_BUFFER;
     end else begin
       write_select = SELECT_QUEUE;
     end
@@ -1357,6 +1357,7 @@ module l2_bank_control #(
   end
   assign install_buffer = second_access.valid ? second_access.buffer : l_operation.buffer;
   assign install_beat = second_access.valid && second_access.beat;
+  assign install_request = !second_access.valid && is_replay;
 
   // Flip the armed data bits in the next beat written
   assign inject_data = inject_armed && !inject_kind && !inject_fired;

@@ -11,11 +11,10 @@ module l2_bank_data_path (
   output logic [3:0] lane_single,
   output logic [3:0] lane_double,
 
-  input logic [3:0] write_select,
+  input logic [2:0] write_select,
   input logic [255:0] queue_wdata,
-  input logic [255:0] buffer_wdata,
-  input logic [255:0] buffer_line_data,
-  input logic [3:0] buffer_line_poison,
+  input logic [255:0] buffer_data,
+  input logic [3:0] buffer_poison,
   output logic [255:0] write_data,
   output logic [31:0] write_check,
 
@@ -68,7 +67,7 @@ module l2_bank_data_path (
 
   always_ff @(posedge merge_clk) begin
     if (merge_load) begin
-      merge_data <= merge_from_buffer ? buffer_wdata : queue_wdata;
+      merge_data <= merge_from_buffer ? buffer_data : queue_wdata;
       merge_be <= merge_from_buffer ? buffer_be : queue_be;
       merge_poison <= '0;
     end else begin
@@ -91,13 +90,10 @@ module l2_bank_data_path (
       source_data = queue_wdata;
     end
     if (write_select[1]) begin
-      source_data = buffer_wdata;
+      source_data = buffer_data;
+      source_poison = buffer_poison;
     end
     if (write_select[2]) begin
-      source_data = buffer_line_data;
-      source_poison = buffer_line_poison;
-    end
-    if (write_select[3]) begin
       source_data = merge_data;
       source_poison = merge_poison;
     end

@@ -25,6 +25,7 @@ module l2_bank_line_buffers #(
 
   input logic [1:0] install_buffer,
   input logic install_beat,
+  input logic install_request,
   output logic [255:0] install_data,
   output logic [3:0] install_poison,
 
@@ -34,7 +35,6 @@ module l2_bank_line_buffers #(
   output logic [3:0] send_poison,
 
   input logic [1:0] request_read_buffer,
-  output logic [255:0] request_read_wdata,
   output logic [31:0] request_read_be
 );
 
@@ -98,25 +98,24 @@ module l2_bank_line_buffers #(
     assign stored_be[buffer] = request_enables;
   end
 
-  // Read ports
+  // Read ports. The install port also gives a replayed store its data, so the data path
+  // has one line-buffer source.
   always_comb begin
     install_data = '0;
     install_poison = '0;
     send_data = '0;
     send_poison = '0;
-    request_read_wdata = '0;
     request_read_be = '0;
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
       if (install_buffer == 2'(buffer)) begin
-        install_data = line_data[buffer][install_beat];
-        install_poison = line_poison[buffer][install_beat];
+        install_data = install_request ? stored_wdata[buffer] : line_data[buffer][install_beat];
+        install_poison = install_request ? 4'b0000 : line_poison[buffer][install_beat];
       end
       if (send_buffer == 2'(buffer)) begin
         send_data = line_data[buffer][send_beat];
         send_poison = line_poison[buffer][send_beat];
       end
       if (request_read_buffer == 2'(buffer)) begin
-        request_read_wdata = stored_wdata[buffer];
         request_read_be = stored_be[buffer];
       end
     end

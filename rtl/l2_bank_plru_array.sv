@@ -14,31 +14,28 @@ module l2_bank_plru_array (
 );
 
   logic [6:0] bits [64];
+  logic [6:0] next_bits;
 
-  // Update one group of eight sets per clock gate
-  for (genvar group = 0; group < 8; group++) begin : g_group
-    logic group_clk;
+  // Clear every set in reset, through the same port as an update
+  assign next_bits = rst_n ? write_bits : 7'd0;
+
+  // Update one set per clock gate, so no set needs a hold multiplexer
+  for (genvar set = 0; set < 64; set++) begin : g_set
+    logic set_clk;
+    logic [6:0] stored;
 
     l2_clock_gate u_gate (
       .clk(clk),
-      .enable(!rst_n || (write && write_set[5:3] == 3'(group))),
+      .enable(!rst_n || (write && write_set == 6'(set))),
       .test_enable(scan_en),
-      .gated_clk(group_clk)
+      .gated_clk(set_clk)
     );
 
-    for (genvar member = 0; member < 8; member++) begin : g_set
-      logic [6:0] stored;
-
-      always_ff @(posedge group_clk) begin
-        if (!rst_n) begin
-          stored <= '0;
-        end else if (write_set[2:0] == 3'(member)) begin
-          stored <= write_bits;
-        end
-      end
-
-      assign bits[8 * group + member] = stored;
+    always_ff @(posedge set_clk) begin
+      stored <= next_bits;
     end
+
+    assign bits[set] = stored;
   end
 
   assign read_bits = bits[read_set];
