@@ -78,6 +78,9 @@ foreach inst [concat $data_macros $check_macros $tag_macros] {
 }
 
 # Cut rows around the macros and insert taps
+# Row pieces narrower than the sliver width, as between the backs of check macros 0 and 1,
+# go too: fed from few straps and reached only around the macros, they are poor places for logic.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $sliver_width -endcap_master $tap_master
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 

@@ -31,6 +31,28 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Make each M6 strap a whole supply pin
+# The grid marks only the straps' ends at the die edge as pins; the top feeds the straps
+# anywhere along them from its M7 stubs, so the pins are the straps themselves.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer $top_routing_layer]
+foreach name {VDD VSS} {
+  set port [$block findBTerm $name]
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY]} {
+        set pin [odb::dbBPin_create $port]
+        odb::dbBox_create $pin $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
+  puts "$name has [llength [$port getBPins]] M6 pins"
+}
+
 # Fail on a supply pin that the grid leaves open
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -40,6 +40,7 @@ set tag_top_margin 4.32
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set hold_strip_width 3.24
+set sliver_width 12.0
 set hold_buffers_per_input 2
 set hold_buffer_master BUFx2_ASAP7_75t_R
 
@@ -62,7 +63,8 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# A 5.4 um pitch dropped 6.6% in a static analysis of the placed bank, 2.7 um 3.0%.
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 1.536
 set m6_strap_spacing 1.536
