@@ -113,6 +113,37 @@ slack was +42.4 ps in that run.
      - 0.5%
      - +42.4
 
+Power grid
+----------
+
+A static analysis of the placed bank (the router's grid analysis, default switching
+activity, 81 mW of which 44 mW in the macros, the platform's layer resistances, every
+M6 strap a source) gave these worst drops on VDD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - worst drop
+   * - M5 straps 0.12 um every 5.4 um
+     - 6.63%
+   * - M5 straps every 2.7 um
+     - 4.38%
+   * - the same, no row pieces between macro backs
+     - 2.73% (VSS 2.71%)
+   * - M5 straps 0.216 um every 2.7 um (trial only)
+     - 1.84%
+   * - M5 straps 0.12 um every 1.35 um (trial only)
+     - 1.38%
+
+The worst spots were the short rows between the backs of check macros 0 and 1 (and 2
+and 3), then the row ends beside check macro 2 under a reserved M6 band, where the
+M5 straps carry the current 13 um from the nearest M6 pair. The flow now uses
+2.7 um straps and removes row pieces narrower than 12 um. The specification's share
+for the bank is 1.0%, judged at sign-off with the workload's activity and the kit's
+resistances, which this analysis does not use, so the figure is an estimate and the
+denser grids stay options.
+
 Checks seen to fail
 -------------------
 
