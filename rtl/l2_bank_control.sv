@@ -236,20 +236,15 @@ module l2_bank_control #(
     descriptor_t descriptor;
   } access_t;
 
-  localparam int BUFFER_BITS = LINE_BUFFERS > 1 ? $clog2(LINE_BUFFERS) : 1;
-
-  // Index the line buffer arrays with a buffer number; the upper bit is zero below four buffers
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [BUFFER_BITS-1:0] slot(input logic [1:0] buffer);
-    return buffer[BUFFER_BITS-1:0];
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // ---------------------------------------------------------------------------
   // State
 
   logic init_active;
   logic [5:0] init_count;
+
+  // The port has a register of its own; logic inside reads the copy
+  logic initialized;
 
   logic [1:0] pending_write;
   logic [1:0] row_write;
@@ -341,6 +336,7 @@ module l2_bank_control #(
   logic snoop_ready;
 
   logic [3:0] grant;
+  logic [1:0] send_slot;
   logic second_flit;
   logic second_from_snoop;
   logic [1:0] second_buffer;
@@ -377,11 +373,13 @@ module l2_bank_control #(
     if (!rst_n) begin
       init_active <= 1'b1;
       init_count <= '0;
+      initialized <= 1'b0;
       ready <= 1'b0;
     end else if (init_active) begin
       init_count <= init_count + 6'd1;
       if (init_count == 6'd63) begin
         init_active <= 1'b0;
+        initialized <= 1'b1;
         ready <= 1'b1;
       end
     end
@@ -406,6 +404,64 @@ module l2_bank_control #(
       if (buffer_available[buffer]) begin
         free_buffer_valid = 1'b1;
         free_buffer = 2'(buffer);
+      end
+    end
+  end
+
+  // Select line buffer fields by buffer number: the operation's own buffer, the one whose
+  // message is sent, and the one whose second write-back flit follows
+  logic [2:0] pick_buffer_way;
+  logic own_ack;
+  logic own_wb_valid;
+  logic [3:0] own_ctag;
+  logic own_exclusive;
+  logic [32:0] own_tag;
+  logic [32:0] sent_tag;
+  logic [5:0] sent_set;
+  logic sent_unique;
+  logic [3:0] sent_ctag;
+  logic [32:0] sent_wb_tag;
+  logic [5:0] sent_wb_set;
+  logic [32:0] second_wb_tag;
+  logic [5:0] second_wb_set;
+
+  always_comb begin
+    pick_buffer_way = '0;
+    own_ack = 1'b0;
+    own_wb_valid = 1'b0;
+    own_ctag = '0;
+    own_exclusive = 1'b0;
+    own_tag = '0;
+    sent_tag = '0;
+    sent_set = '0;
+    sent_unique = 1'b0;
+    sent_ctag = '0;
+    sent_wb_tag = '0;
+    sent_wb_set = '0;
+    second_wb_tag = '0;
+    second_wb_set = '0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      if (p_operation.buffer == 2'(buffer)) begin
+        pick_buffer_way = buffer_way[buffer];
+      end
+      if (l_operation.buffer == 2'(buffer)) begin
+        own_ack = buffer_ack[buffer];
+        own_wb_valid = wb_valid[buffer];
+        own_ctag = buffer_ctag[buffer];
+        own_exclusive = buffer_exclusive[buffer];
+        own_tag = buffer_tag[buffer];
+      end
+      if (send_slot == 2'(buffer)) begin
+        sent_tag = buffer_tag[buffer];
+        sent_set = buffer_set[buffer];
+        sent_unique = buffer_unique[buffer];
+        sent_ctag = buffer_ctag[buffer];
+        sent_wb_tag = wb_tag[buffer];
+        sent_wb_set = wb_set[buffer];
+      end
+      if (second_buffer == 2'(buffer)) begin
+        second_wb_tag = wb_tag[buffer];
+        second_wb_set = wb_set[buffer];
       end
     end
   end
@@ -461,7 +517,7 @@ module l2_bank_control #(
            || (l_valid && l_operation.source == source && l_operation.buffer == buffer);
   endfunction
 
-  assign tag_port_free = ready && pending_write == 2'b00;
+  assign tag_port_free = initialized && pending_write == 2'b00;
   assign slots_free = !busy[3] && !busy[4];
   assign partial_slot_free = !busy[6] && !interlock_valid;
 
@@ -711,7 +767,7 @@ module l2_bank_control #(
     l_write_back_conflict <= lookup_write_back_conflict;
     l_page_conflict <= lookup_page_conflict;
     l_plru_way <= lookup_plru_way;
-    l_fill_way <= buffer_way[slot(p_operation.buffer)];
+    l_fill_way <= pick_buffer_way;
     l_free_buffer_valid <= free_buffer_valid;
     l_free_buffer <= free_buffer;
     p_operation <= pick_operation;
@@ -811,7 +867,7 @@ module l2_bank_control #(
   assign own_buffer_valid = |(l_operation.source & SOURCE_REPLAY);
   assign target_buffer = own_buffer_valid ? l_operation.buffer : l_free_buffer;
   assign target_available = own_buffer_valid
-                            ? (!buffer_ack[slot(l_operation.buffer)] && !(!hit && victim_dirty && wb_valid[slot(l_operation.buffer)]))
+                            ? (!own_ack && !(!hit && victim_dirty && own_wb_valid))
                             : l_free_buffer_valid;
 
   // Apply a store's capability tag rule to the line's four tags
@@ -1131,9 +1187,7 @@ module l2_bank_control #(
       d_clear = l_double;
     end else if (is_fill) begin
       d_replace = 8'd1 << l_fill_way;
-      d_new_data = {buffer_ctag[slot(l_operation.buffer)],
-                    buffer_exclusive[slot(l_operation.buffer)] ? purlin_pkg::STATE_E : purlin_pkg::STATE_S,
-                    buffer_tag[slot(l_operation.buffer)]};
+      d_new_data = {own_ctag, own_exclusive ? purlin_pkg::STATE_E : purlin_pkg::STATE_S, own_tag};
     end else if (is_snoop) begin
       d_new_data = {hit_ctag, purlin_pkg::STATE_S, l_operation.tag};
       if (hit && l_operation.snoop_invalid) begin
@@ -1519,7 +1573,6 @@ module l2_bank_control #(
   logic [1:0] chosen [3];
   logic send_start;
   logic [1:0] send_class;
-  logic [1:0] send_slot;
 
   always_comb begin
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
@@ -1557,7 +1610,7 @@ module l2_bank_control #(
       for (int class_index = 0; class_index < 4; class_index++) begin
         tx_req[class_index] <= {1'b0, waiting[class_index]} > ({2'b00, grant[class_index]} + {2'b00, tx_gnt[class_index]});
       end
-      grant <= tx_gnt & {4{ready}};
+      grant <= tx_gnt & {4{initialized}};
     end
   end
 
@@ -1571,7 +1624,12 @@ module l2_bank_control #(
         send_class = 2'(class_index);
       end
     end
-    send_slot = send_class == 2'd3 ? 2'd0 : chosen[send_class];
+    unique case (send_class)
+      2'd0: send_slot = chosen[0];
+      2'd1: send_slot = chosen[1];
+      2'd2: send_slot = chosen[2];
+      default: send_slot = 2'd0;
+    endcase
   end
 
   always_comb begin
@@ -1579,7 +1637,7 @@ module l2_bank_control #(
     tx_load_class = {1'b0, send_class};
     tx_load_op = '0;
     tx_load_txn = {6'd0, send_slot};
-    tx_load_addr = {buffer_tag[slot(send_slot)], buffer_set[slot(send_slot)], 3'b000};
+    tx_load_addr = {sent_tag, sent_set, 3'b000};
     tx_load_tag = '0;
     tx_load_last = 1'b1;
     tx_load_from_buffer = 1'b0;
@@ -1591,7 +1649,7 @@ module l2_bank_control #(
       tx_load_class = second_from_snoop ? purlin_pkg::TX_SRSP : purlin_pkg::TX_WB;
       tx_load_op = second_from_snoop ? snoop_response : purlin_pkg::MSG_WRITE_BACK;
       tx_load_txn = second_from_snoop ? snoop_txn : {6'd0, second_buffer};
-      tx_load_addr = second_from_snoop ? {snoop_tag, snoop_set, 3'b000} : {wb_tag[slot(second_buffer)], wb_set[slot(second_buffer)], 3'b000};
+      tx_load_addr = second_from_snoop ? {snoop_tag, snoop_set, 3'b000} : {second_wb_tag, second_wb_set, 3'b000};
       tx_load_tag = second_tag;
       tx_load_from_buffer = !second_from_snoop;
       tx_load_from_snoop = second_from_snoop;
@@ -1600,15 +1658,15 @@ module l2_bank_control #(
     end else begin
       unique case (send_class)
         2'd0: begin
-          tx_load_op = buffer_unique[slot(send_slot)] ? purlin_pkg::MSG_READ_UNIQUE : purlin_pkg::MSG_READ_SHARED;
+          tx_load_op = sent_unique ? purlin_pkg::MSG_READ_UNIQUE : purlin_pkg::MSG_READ_SHARED;
         end
         2'd1: begin
           tx_load_op = purlin_pkg::MSG_COMP_ACK;
         end
         2'd2: begin
           tx_load_op = purlin_pkg::MSG_WRITE_BACK;
-          tx_load_addr = {wb_tag[slot(send_slot)], wb_set[slot(send_slot)], 3'b000};
-          tx_load_tag = buffer_ctag[slot(send_slot)][1:0];
+          tx_load_addr = {sent_wb_tag, sent_wb_set, 3'b000};
+          tx_load_tag = sent_ctag[1:0];
           tx_load_last = 1'b0;
           tx_load_from_buffer = 1'b1;
         end
@@ -1633,7 +1691,7 @@ module l2_bank_control #(
     if (send_start) begin
       second_from_snoop <= send_class == 2'd3;
       second_buffer <= send_slot;
-      second_tag <= send_class == 2'd3 ? snoop_ctag[3:2] : buffer_ctag[slot(send_slot)][3:2];
+      second_tag <= send_class == 2'd3 ? snoop_ctag[3:2] : sent_ctag[3:2];
     end
   end
 

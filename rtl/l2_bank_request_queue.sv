@@ -153,30 +153,57 @@ module l2_bank_request_queue
     end
   end
 
-  // Show the head and the entry behind it
+  // Show the head and the entry behind it, and read store data for the data path and the
+  // line buffers; the selects name only existing entries
   assign next_index = advance(pick_pointer, 2'd1);
   assign head_valid = occupied > picked;
   assign head_index = pick_pointer;
-  assign head_op = entry_op[pick_pointer];
-  assign head_id = entry_id[pick_pointer];
-  assign head_tag = entry_tag[pick_pointer];
-  assign head_set = entry_set[pick_pointer];
-  assign head_beat = entry_beat[pick_pointer];
-  assign head_wtag = entry_wtag[pick_pointer];
-  assign head_word_full = entry_word_full[pick_pointer];
-  assign head_word_any = entry_word_any[pick_pointer];
   assign next_valid = occupied > picked + COUNT_BITS'(1);
-  assign next_op = entry_op[next_index];
-  assign next_id = entry_id[next_index];
-  assign next_tag = entry_tag[next_index];
-  assign next_set = entry_set[next_index];
-  assign next_beat = entry_beat[next_index];
-  assign next_wtag = entry_wtag[next_index];
-  assign next_word_full = entry_word_full[next_index];
 
-  // Read store data for the data path and the line buffers
-  assign read_wdata = entry_wdata[read_index];
-  assign read_be = entry_be[read_index];
+  always_comb begin
+    head_op = '0;
+    head_id = '0;
+    head_tag = '0;
+    head_set = '0;
+    head_beat = 1'b0;
+    head_wtag = '0;
+    head_word_full = '0;
+    head_word_any = '0;
+    next_op = '0;
+    next_id = '0;
+    next_tag = '0;
+    next_set = '0;
+    next_beat = 1'b0;
+    next_wtag = '0;
+    next_word_full = '0;
+    read_wdata = '0;
+    read_be = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (pick_pointer == INDEX_BITS'(entry)) begin
+        head_op = entry_op[entry];
+        head_id = entry_id[entry];
+        head_tag = entry_tag[entry];
+        head_set = entry_set[entry];
+        head_beat = entry_beat[entry];
+        head_wtag = entry_wtag[entry];
+        head_word_full = entry_word_full[entry];
+        head_word_any = entry_word_any[entry];
+      end
+      if (next_index == INDEX_BITS'(entry)) begin
+        next_op = entry_op[entry];
+        next_id = entry_id[entry];
+        next_tag = entry_tag[entry];
+        next_set = entry_set[entry];
+        next_beat = entry_beat[entry];
+        next_wtag = entry_wtag[entry];
+        next_word_full = entry_word_full[entry];
+      end
+      if (read_index == INDEX_BITS'(entry)) begin
+        read_wdata = entry_wdata[entry];
+        read_be = entry_be[entry];
+      end
+    end
+  end
 
   // Return one credit per cycle for every freed entry
   assign owed_total = owed + COUNT_BITS'(release_count);

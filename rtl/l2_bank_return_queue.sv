@@ -58,7 +58,14 @@ module l2_bank_return_queue
   assign bypass = item_valid && count == '0 && credit_available;
   assign push = item_valid && !bypass;
   assign send = send_queued || bypass;
-  assign outgoing = send_queued ? entry[read_pointer] : item;
+  always_comb begin
+    outgoing = item;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (send_queued && read_pointer == INDEX_BITS'(index)) begin
+        outgoing = entry[index];
+      end
+    end
+  end
 
   // Store items that wait for a credit
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
