@@ -25,7 +25,6 @@ if {[llength $tag_macros] != 2 || [llength $data_macros] != 8 || [llength $check
 set data_width [um [[[lindex $data_macros 0] getMaster] getWidth]]
 set data_height [um [[[lindex $data_macros 0] getMaster] getHeight]]
 set check_width [um [[[lindex $check_macros 0] getMaster] getWidth]]
-set check_height [um [[[lindex $check_macros 0] getMaster] getHeight]]
 set tag_width [um [[[lindex $tag_macros 0] getMaster] getWidth]]
 set tag_height [um [[[lindex $tag_macros 0] getMaster] getHeight]]
 

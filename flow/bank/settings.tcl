@@ -18,7 +18,6 @@ set core_top_margin 1.08
 set target_utilization 54.0
 set utilization_tolerance 1.5
 set site asap7sc7p5t
-set macro_grid_x 0.432
 set macro_grid_y 2.16
 
 # Macro masters by role
@@ -63,7 +62,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-# A 5.4 um pitch dropped 6.6% in a static analysis of the placed bank, 2.7 um 3.0%.
+# At a 5.4 um pitch a static analysis of the placed bank dropped 6.6%, at 2.7 um 2.7%.
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 1.536
