@@ -50,8 +50,10 @@ LINT_CELL_MODELS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LINT_RUN = $(SYNTHESIS) lint --rules chip --portable --no-latches --empty-blackboxes --threads $(THREADS)
 lint_trusted = $(foreach file,$(1),--ours $(file))
 
-# Reference netlist for the equivalence checker, from the RTL; scan outputs are not compared
-EQ_REF_RUN = $(SYNTHESIS) ref --threads $(THREADS) $(foreach lib,$(SYNTH_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out
+# Equivalence: the reference is the RTL, without the scan outputs; a placed netlist may hold
+# SLVT cells from timing repair, so all three flavours are read
+EQ_LIBS = $(call cell_libs,$(SYNTH_CORNER),RVT LVT SLVT) $(SRAM_LIBS)
+EQ_REF_RUN = $(SYNTHESIS) ref --threads $(THREADS) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out
 EQ_RUN = $(EQUIVALENCE) --config
 EQ_BUDGET_S := 3600
 
