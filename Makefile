@@ -136,7 +136,7 @@ EQ_CMD = rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in \
      > $(EQ_DIR)/reference.log 2>&1 \
   && tclsh tools/eqcheck/drop_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out \
   && cp -r $(BANK_SYNTH_DIR)/stages $(EQ_DIR)/in/stages \
-  && sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS) $(SRAM_LIBS)))|' \
+  && sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' \
      -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/l2_bank.yaml > $(EQ_DIR)/job.yaml \
   && cd $(EQ_DIR) && $(EQ_RUN) job.yaml > check.log 2>&1; \
   status=$$?; tail -n 15 $(EQ_DIR)/check.log; exit $$status
