@@ -39,6 +39,7 @@ set tag_top_margin 4.32
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set hold_strip_width 3.24
+set hold_strip_fill 10
 set sliver_width 12.0
 set hold_buffers_per_input 2
 set hold_buffer_master BUFx2_ASAP7_75t_R
