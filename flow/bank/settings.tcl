@@ -12,7 +12,7 @@ set band_height 8.64
 set band_count 7
 set bank_height [expr {$band_count * $band_pitch}]
 set width_step 1.728
-set width_steps 131
+set width_steps 127
 set bank_width [expr {$width_steps * $width_step}]
 set core_top_margin 1.08
 set target_utilization 54.0
