@@ -144,6 +144,21 @@ for the bank is 1.0%, judged at sign-off with the workload's activity and the ki
 resistances, which this analysis does not use, so the figure is an estimate and the
 denser grids stay options.
 
+One line buffer
+---------------
+
+With LINE_BUFFERS = 1 synthesis gives 26,248 cells (7,843 flops), and the floorplan
+check failed the 226.368 um outline::
+
+  a width of 127 steps (219.456 um) gives 54.0%
+  FAIL  utilization 52.4% with the hold buffer reserve (51.7% placed), target 54 +- 1.5%
+
+At 219.456 um the check passes at 54.0%, setup meets with 19.7 ps to spare, 9.7% of
+the 29,503 logic cells are SLVT, the trial global route leaves 1,875 tracks over the
+adjusted capacity (0.3% of the die above 100%), and the static analysis gives a worst
+drop of 2.99% on VDD and 2.91% on VSS at 79 mW. The four chains hold 1,960 and 1,961
+flops.
+
 Checks seen to fail
 -------------------
 
