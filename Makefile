@@ -108,10 +108,10 @@ ci-bench:
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
 	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
 
-# Constraints and taps before routing: the bank on its placed DEF once the flow has made
-# one, else on its synthesized netlist; the top on its synthesized netlist
-BANK_PLACED_DEF := build/physical/l2_bank/4_place.def
-BANK_PLACED_NETLIST := build/physical/l2_bank/4_place.v
+# Constraints and taps before routing: the bank on its placed and stitched DEF once the flow
+# has made one, else on its synthesized netlist; the top on its synthesized netlist
+BANK_PLACED_DEF := build/physical/l2_bank/5_stitch.def
+BANK_PLACED_NETLIST := build/physical/l2_bank/5_stitch.v
 BANK_EARLY_INPUT ?= $(if $(wildcard $(BANK_PLACED_DEF)),$(BANK_PLACED_DEF),$(BANK_NETLIST))
 
 .PHONY: early early-bank early-top
@@ -125,9 +125,10 @@ early-top:
 	@test -f $(TOP_NETLIST) || { echo "early-top: $(TOP_NETLIST) is missing (make synth-top)"; false; }
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --early $(TOP_NETLIST)
 
-# Equivalence of the bank's netlist (synthesized, or EQ_NETLIST) with its RTL. The checker
-# refuses paths through a link and inputs in its own folder, so it runs in the build
-# folder's real path with its inputs one folder below.
+# Equivalence of the bank's netlist (synthesized, or EQ_NETLIST) with its RTL. A placed
+# netlist is proved once its scan chains are stitched, since an open scan input is refused.
+# The checker refuses paths through a link and inputs in its own folder, so it runs in the
+# build folder's real path with its inputs one folder below.
 EQ_NETLIST ?= $(BANK_NETLIST)
 EQ_DIR = $(BUILD_DIR)/eqcheck/l2_bank
 EQ_INPUTS = $(BANK_RTL) $(EQ_NETLIST) tools/eqcheck/l2_bank.yaml tools/eqcheck/drop_outputs.tcl tools/tools.mk
@@ -158,6 +159,7 @@ ci:
 	$(MAKE) --no-print-directory ci-bench
 	$(MAKE) --no-print-directory synth-bank
 	$(MAKE) --no-print-directory -f flow/flow.mk bank-gpl-check
+	$(MAKE) --no-print-directory -f flow/flow.mk bank-stitch
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BANK_PLACED_NETLIST)
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
