@@ -24,12 +24,23 @@ and the victim choice of three); the netlist takes some value there, and no sing
 agrees with every one the RTL allows. The job now lets an unknown bit of the RTL take any
 value, which is what such a read means.
 
-==================  ================  =====================  ==========
-Commit              Unknown RTL bits  Verdict                Time
-==================  ================  =====================  ==========
-5950429             any value each    none (stopped)         over 13 min
-6440e0f             any value         EQUIVALENT (exit 0)    19 s
-==================  ================  =====================  ==========
+==========================  ================  =====================  ===========
+Netlist                     Unknown RTL bits  Verdict                Time
+==========================  ================  =====================  ===========
+5950429, synthesized        every value       none (stopped)         over 13 min
+6440e0f, synthesized        any value         EQUIVALENT (exit 0)    19 s
+6440e0f, global placement   any value         REJECTED (exit 3)      2 s
+6440e0f, scan stitched      any value         EQUIVALENT (exit 0)    2 s
+==========================  ================  =====================  ===========
+
+The placed netlists come from the physical flow in the same export (global placement,
+then scan stitching by location). Right after global placement the scan inputs of the
+swapped flops are still open, and the checker refuses an open input that it must compare::
+
+   Verdict: REJECTED (exit 3): candidate-undriven-net in/netlist.v:127872: instance
+   u_control.pending_row[1][0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R), open pin SI has no source
+
+The stitched netlist of the same placement is proved equal, so CI proves that one.
 
 Unchecked
 ---------
