@@ -166,7 +166,7 @@ CfgRead                   3      0   chosen by the sender           index in [7:
 CfgWrite                  3      1   chosen by the sender           index in [7:0]      value in data[63:0]                        1
 ========================  =====  ==  =============================  ==================  =========================================  =====
 
-Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), so a read and a write-back can carry the same number in different classes.
+Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
 
 The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills.
 

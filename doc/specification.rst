@@ -105,7 +105,7 @@ core port               input register and a 2-entry skid for ``core_req_*``, se
 request distribution    bank decode and the broadcast request bus along the spine
 return crossbar         a queue of ``RSP_CREDITS`` (4) entries per bank at its half station, credited to the bank, a round-robin 4:1 register per half (banks 0 to 3 south, 4 to 7 north), and a 2:1 stage with the probe result into the core-port output register
 invalidate path         a queue of ``INV_CREDITS`` entries per bank for ``inv_*``, credited to the bank, served round robin into the ``core_inv`` register
-miss queue              one bit per line buffer of every bank (16 at ``LINE_BUFFERS`` = 2) for reads in flight, and one for write-backs in flight, which admit fills and write-back acknowledgements; no addresses are held at the top
+miss queue              one bit per line buffer of every bank for reads in flight, and one for write-backs in flight, which admit fills and write-back acknowledgements; no addresses are held at the top
 mesh port               flit registers each way, per-class credit counters, the link-active handshake, receive queues, snoop intake, fill steering, and the grant arbiter for bank traffic toward the mesh
 probe sequencer         one probe step to every bank, and the gather of the eight results into the 64-bit resident and tagged masks
 configuration decoder   the configuration registers, error injection, error counters and the error log
@@ -118,17 +118,17 @@ Bank units
 ======================  ====================================================================================
 Unit                    Function
 ======================  ====================================================================================
-input registers         a request queue of ``REQ_CREDITS`` (6) entries for core requests and probe steps, a fill register for fills and write-back acknowledgements, and a snoop register, each with its own credits
+input registers         a request queue of ``REQ_CREDITS`` (6) entries for core requests and probe steps, which is their input register, a fill register for fills and write-back acknowledgements, and a snoop register, each with its own credits; ``rst_n`` also passes a register
 arbiter                 picks one operation per cycle for the tag port, reserves the data slots that it will use, and holds operations that the same-set interlock blocks
 tag check               eight raw tag compares with the eight tag syndromes in parallel, repair of the row on an error
 pending-row registers   one per tag macro, holding a row from its decision until its write, forwarded to any lookup of that set
 replacement state       7 pseudo-LRU bits for each of 64 sets, in flops
 data path               SEC-DED decode per 64-bit lane, byte merge for partial stores, encoder, poison, error injection
-line buffers            ``LINE_BUFFERS`` buffers (2 planned, 1 to 3 accepted) with the miss, fill and write-back control, and the write-back table of one entry per buffer
+line buffers            ``LINE_BUFFERS`` buffers (1, see Cells) with the miss, fill and write-back control, and the write-back table of one entry per buffer
 snoop control           one snoop at a time, matched against the write-back table and then the tag row
 probe step              eight tag reads for one page and the 16-bit result
 tag initialization      writes the 64 tag rows after reset and raises ``ready``
-return path             a return queue of 4 entries behind the ``rsp`` output register, sent against credits for the half-station queue, and a 2-entry invalidate queue
+return path             a return queue of 3 entries behind the ``rsp`` output register, sent against credits for the half-station queue, and a 2-entry invalidate queue
 mesh side               one register for flits toward the mesh port, sent on the top's grant
 ======================  ====================================================================================
 
@@ -161,14 +161,14 @@ Requests leave the core port for the banks in the order in which they were accep
 
 Inside a bank, requests also leave the request queue in order. The arbiter gives the tag port to, in falling priority, a tag-row write from a pending-row register, a running probe step, a fill install, a snoop, the replay of a line buffer's request, and the head of the request queue. An operation that may touch data reserves the data slots two and three edges after its pick, so two lookups that use data are at least two edges apart and a row write always finds the tag port free in the slot between them. A request whose lookup cannot be resolved at its decision (its line is held by a line buffer or the write-back table, no line buffer is free, the return or invalidate queue is full, or a tag error was found) is retried. Its queue entry is kept, every younger request already picked is cancelled, and the queue picks again from it, so requests stay in order. A request queue entry is freed, and ``req_credit`` pulsed, when the request's lookup is resolved.
 
-A bank reserves entries of its return queue at the decision (two for a read, one for a write acknowledgement), and sends a beat to the top only while it holds a credit for its half-station queue. The top's half arbiter takes round robin over its four banks, but after the first beat of a READ it takes only that bank until the READ's last beat. The core-port output stage serves the second beat of an open READ first, then the probe result, then the two halves alternately. The top's arbiters therefore never need to stall a bank, and ``core_rsp_ready`` going low fills the queues and stops the banks through their credits, never by dropping a beat. Snoop and write-back data leave on the path toward the mesh, so they never wait on ``core_rsp_ready``.
+A bank reserves entries of its return queue at the decision (two for a read, one for a write acknowledgement), and sends a beat to the top only while it holds a credit for its half-station queue. The top's half arbiter takes round robin over its four banks, but after the first beat of a READ it takes only that bank until the READ's last beat. The core-port output stage serves the second beat of an open READ first, then the probe result, then the two halves alternately. The top's arbiters therefore never need to stall a bank, and ``core_rsp_ready`` going low fills the queues and stops the banks through their credits, never by dropping a beat. Snoop and write-back data leave on the path toward the mesh, so they never wait on ``core_rsp_ready``. A snoop passes the bank's snoop register and is looked up two edges after it arrives at the earliest.
 
 A probe takes edges 1 and 2 like a read and then uses eight free tag slots in a row, which read the sets {PA[14:12], 0} to {PA[14:12], 7} in every bank at once (a row write can come between them, and nothing else is picked meanwhile). The bank pulses ``probe_valid`` at edge 11, the top gathers the eight results, and the core takes the result at edge 14, against the limit of 16. A probe waits while any line buffer of the bank holds a line of its page, and starts again if that is still so at its last step.
 
 Misses
 ~~~~~~
 
-A request that misses takes a line buffer, which is allocated only while its write-back table entry is free. At the decision the victim (lowest free invalid way, else the tree) is reserved. A valid victim is written invalid in the row and its ``core_inv`` is queued. A dirty victim's two beats are read into the line buffer at the two data slots after the pick and sent as a WriteBack, which opens its write-back table entry. The read, ReadShared for a READ and ReadUnique for a WRITE, is requested after that. A store to a line in S reserves that way, sends ReadUnique and keeps the line in S until the fill.
+Each bank has ``LINE_BUFFERS`` line buffers, so it has that many misses outstanding, and the L2 has eight times as many. With ``LINE_BUFFERS`` = 1 the top's miss queue and write-back tracking have 8 entries each. The requirements' 16-entry miss queue assumed the planned two line buffers per bank, and the RTL stays correct for 1, 2 and 3. A request that misses takes a line buffer, which is allocated only while its write-back table entry is free. At the decision the victim (lowest free invalid way, else the tree) is reserved. A valid victim is written invalid in the row and its ``core_inv`` is queued. A dirty victim's two beats are read into the line buffer at the two data slots after the pick and sent as a WriteBack, which opens its write-back table entry. The read, ReadShared for a READ and ReadUnique for a WRITE, is requested after that. A store to a line in S reserves that way, sends ReadUnique and keeps the line in S until the fill.
 
 When both fill flits have arrived, the install reads the row again (an ordinary lookup of the set) and writes the reserved way with the tag, the state from the fill (S for FillS, E for FillE) and the capability tags from the flits, and both data beats. CompAck is requested from the edge of the row write. The missed request is then replayed from the line buffer, where it normally hits. If the line was snooped away between install and replay, the replay misses again and takes the same buffer once its CompAck has left. The miss latency depends on the mesh and is not specified.
 
@@ -177,7 +177,7 @@ Hazards inside a bank
 
 A bank reads a tag row at its pick and writes it back later, so the following rules keep every row write based on current data. The bank-pipeline model checks them.
 
-* Each tag macro has a pending-row register. A row is held there from its decision until its write, which issues at the next edge and takes priority over any pick. A lookup picked at the edge at which the pending row is formed reads the pending row instead of the macro's output.
+* Each tag macro has a pending-row register. A row is held there from its decision until its write, which issues at the next edge and takes priority over any pick. A lookup picked at the edge of a decision that writes the row reads the pending row instead of the macro's output. The error flags of a forwarded row are known from its forming, so the syndromes check only macro outputs.
 * A lookup is held for one edge when the operation picked one edge before it has the same set, so that no lookup reads a row whose earlier operation has not yet decided.
 * A fill reads its row again just before it installs, so it never writes a row from the copy that its miss read long before.
 * From the pick of a partial store until its data write, every operation of the same set waits in the arbiter. The partial store reads its beat two edges after its pick, merges at four and writes at five. At most one partial store is in flight in a bank.
@@ -299,7 +299,7 @@ Errors and poison
 ================================  ======================================================================================
 Event                             Action
 ================================  ======================================================================================
-tag, single bit                   the lookup is not used, the row is rewritten with the lowest single-error way corrected and every double-error way invalid, and the operation is retried
+tag, single bit                   the lookup is not used, the row is repaired (the lowest single-error way corrected, every double-error way invalid) and the operation is retried
 tag, double bit, READ or WRITE    the bad ways are written invalid and the request is answered with ``core_rsp_err``, without retry
 tag, double bit, other            a probe, snoop or install repairs the row the same way and is retried, finding the bad ways invalid
 data lane, single bit             corrected in the response, the array is not rewritten
@@ -311,14 +311,16 @@ fill flit with poison             all four lanes of that beat are stored poisone
 
 On a double-bit tag error a READ is answered with two beats of zeros and a WRITE with an acknowledgement (the store is dropped), both with ``core_rsp_err`` set. A PROBE response never carries ``core_rsp_err``: a probe step that meets a tag error repairs the row and starts again, and the bad ways then read as not resident. Because the address of a bad way is unknown, no ``core_inv`` is sent for it.
 
-A lookup reports at most one tag event, a double-bit error taking priority. A data event is reported for every beat read that finds an error (core read, merge read, victim read and snoop read), so an error that stays in the array is counted each time it is read.
+A repair takes three edges. The decision writes the row with every double-error way invalid into the pending-row register, the next edge finds the lowest single-error way, the edge after encodes its corrected entry into the pending row, and the row is written one edge later. Operations picked at the repair's decision edge and one edge before it are cancelled and replayed in order, and lookups of the set are held one edge so that the next lookup forwards the repaired row. A second single-bit error in another way is corrected by the retry.
+
+A lookup reports at most one tag event, a double-bit error taking priority. A data event is reported for every beat read that finds an error (core read, merge read, victim read and snoop read), one edge after the beat, so an error that stays in the array is counted each time it is read. A tag event that meets a data event waits one edge.
 
 Reset
 -----
 
-There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, whose flops have an asynchronous clear, so that reset asserts at once and releases at the second rising edge after ``rst_n`` rises. The synchronized reset feeds one register for the top's logic and one register per bank in the spine, and enters each bank as a synchronous reset. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
+There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, whose flops have an asynchronous clear, so that reset asserts at once and releases at the second rising edge after ``rst_n`` rises. The synchronized reset feeds one register for the top's logic and one register per bank in the spine, and enters each bank as a synchronous reset, where it passes one more register like every bank input. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
 
-A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. When ``rst_n`` falls before edge e, the reset registers are low after edge e. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. When ``rst_n`` falls before edge e, the top's reset registers are low after edge e and the bank's own reset register after edge e+1. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
 After reset ends, each bank writes its 64 tag rows and raises ``ready``, which takes about 70 edges (estimate). ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
@@ -343,7 +345,7 @@ The die is a rectangle near 2:1. Four banks form the south row (banks 0 to 3, we
 
 The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge, all on M7 at a nominal pitch of 0.384 um, clear of the M7 supply straps. Their nets cross one bank on M7 to the port registers in the spine. Clock and reset enter at the middle of the south edge, in the channel between banks 1 and 2. Data bits are interleaved, so that write bit i lies beside read bit i. The scan and test ports are on M4 on the west and east edges, centred on the spine.
 
-Inside a bank the pins lie on the spine edge, inputs on M5 and outputs on M3, in slots of 0.432 um. The four data buses are sliced by bit, so that bit i of ``req_wdata``, ``fill_data``, ``rsp_data`` and ``tx_data`` share one slot, with the byte enables between the bytes, and the control groups sit between the low and high halves. The port registers lie along the spine edge. The tag macros sit near the middle of the spine edge, facing a lookup channel between them. Data pairs 0 and 3 are stacked on the west and east edges and pairs 1 and 2 on the far edge, each facing a channel of its own. Check macros 1 and 2 are stacked on data macros 2 and 5, and check macros 0 and 3 sit over the side channels near the encoder, facing data macros 1 and 7. No macro is rotated by 90 degrees (only R0 and MY are used). Each macro has a halo of 1.08 um beside and 0.54 um above and below it, and a strip of 3.24 um at its pin edge kept free of logic for hold buffers.
+Inside a bank the pins lie on the spine edge, inputs on M5 and outputs on M3, in slots of 0.432 um. The four data buses are sliced by bit, so that bit i of ``req_wdata``, ``fill_data``, ``rsp_data`` and ``tx_data`` share one slot, with the byte enables between the bytes, and the control groups sit between the low and high halves. The port registers lie along the spine edge. The tag macros sit near the middle of the spine edge, facing a lookup channel of 25.92 um between them. Data pairs 0 and 3 are stacked on the west and east edges and pairs 1 and 2 on the far edge, each facing a channel of its own. Check macros 1 and 2 are stacked on data macros 2 and 5, and check macros 0 and 3 sit over the side channels near the encoder, facing data macros 1 and 7. No macro is rotated by 90 degrees (only R0 and MY are used). Each macro has a halo of 1.08 um beside and 0.54 um above and below it, and a strip of 3.24 um at its pin edge kept free of logic for hold buffers.
 
 ==========  ========================================================  ==========================================================
 Layer       Bank                                                      Top
@@ -357,7 +359,7 @@ M8, M9      not used                                                  power only
 
 Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock on M4 to M6 and M4 to M7. The reserved M6 tracks form seven horizontal bands 8.64 um tall, centred at 12.96 + 25.92k um (k = 0 to 6) from the bank's edge, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies. Over every bank the top blocks M6 outside the bands.
 
-The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 5.4 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap.
+The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 2.7 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap.
 
 There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own, and are clocked about 25 ps ahead of the registers that drive them. Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers most of that gap without buffers and also speeds the read paths. The hold buffers that remain are counted in the bank's cells.
 
@@ -382,26 +384,26 @@ fakeram7_256x32    4      8.36 x 42.0 um   1,404.5 um2
 total              14                      15,752.5 um2
 =================  =====  ===============  =============
 
-The plan counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. The placed netlist holds about 6,040 um2 of cells and taps (30,000 cells from synthesis, about 34,000 after scan and repair), and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added. The bank then needs (15,752.5 + 6,303) / 0.54 = 40,844 um2, or 225.1 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 131 steps the bank is 226.368 um wide. Its core, which leaves 1.08 um under the pin edge, is 40,828 um2 and is filled to 54.0% (53.4% without the hold reserve). These figures come from the bank's placement run on RTL commit 431b181, recorded in runs/l2_bank_placement.rst, and the width follows the netlist until RTL freeze.
+The plan counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement run with one line buffer, recorded in runs/l2_bank_placement.rst, and the width follows the netlist until RTL freeze.
 
-Among multiples of 25.92 um, seven slices still give the die nearest 2:1, with the plan's cell area as with the placed one.
+Among multiples of 25.92 um, seven slices give the die nearest 2:1, with the plan's cell area as with the placed one (widths unrounded).
 
-======  ==========  ===============  ===============  ======  ===============  ===============  ======
-Slices  Height      Width (plan)     Die (plan)       Ratio   Width (placed)   Die (placed)     Ratio
-======  ==========  ===============  ===============  ======  ===============  ===============  ======
-6       155.52 um   231.552 um       975 x 393 um     2.48    262.656 um       1,099 x 393 um   2.80
-7       181.44 um   198.72 um        843 x 445 um     1.90    226.368 um       954 x 445 um     2.14
-8       207.36 um   174.528 um       747 x 497 um     1.50    196.992 um       836 x 497 um     1.68
-======  ==========  ===============  ===============  ======  ===============  ===============  ======
+======  ==========  ==============  ==========  ==============  ==========
+Slices  Height      Width (plan)    Die ratio   Width (placed)  Die ratio
+======  ==========  ==============  ==========  ==============  ==========
+6       155.52 um   230.4 um        2.41        256.2 um        2.67
+7       181.44 um   197.5 um        1.85        219.6 um        2.04
+8       207.36 um   172.8 um        1.46        192.1 um        1.62
+======  ==========  ==============  ==========  ==============  ==========
 
 Die and spine
 ~~~~~~~~~~~~~
 
-The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 953.856 um by 444.96 um (2.14:1, estimate until RTL freeze). At the planned 200.448 um it would have been 850.176 um by 444.96 um.
+The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 926.208 um by 453.6 um (2.04:1, estimate until RTL freeze). The plan's 850 um by 445 um assumed a bank of about 200 um and a spine of about 70 um.
 
-The spine is 64.8 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks, and 64.8 um is the value nearest 70 um that keeps the die's height at 445 um. The next step, 73.44 um, makes the die 453.6 um tall. The north row stands at y = 254.88 um, straight above the south row, so every bank pin keeps its x in both rows.
+The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). The north row stands straight above the south row, so every bank pin keeps its x in both rows.
 
-The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. A 64.8 um spine holds about 2,500 horizontal tracks that routing can fill on M2, M4 and M6, and the reserved M6 bands over the two bank rows add 1,890. A trial global route of the top on a stand-in placement counted up to 4,180 nets across one vertical cut and overflowed on the horizontal layers (recorded by the top's layout runs). The cause is that every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. Selecting among the banks with one-hot AND-OR trees, whose first stage sits between two neighbouring banks, lets about one bus per half cross any cut. This is open at this revision. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 7,000 tracks for about 670 signals per port.
+The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. On the first top placement up to 4,180 nets crossed one vertical cut, because every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. A 64.8 um spine held about 2,500 horizontal tracks that routing can fill, plus 1,890 in the reserved M6 bands over the two bank rows, which is why it overflowed. The taller spine adds about 13% of horizontal room. Selecting among the banks with one-hot AND-OR trees, whose first stage sits between two neighbouring banks, would let about one bus per half cross any cut. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 6,900 tracks for about 670 signals per port.
 
 Cells
 ~~~~~
@@ -426,9 +428,9 @@ Level                               Cells     Flops   Note
 top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
 ==================================  ========  ======  ==========================================================
 
-The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures. It is still 2 in the shared package at this revision, and outstanding fills per bank follow from it.
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
 
-At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. The bank's repair moves cells with slack back to LVT until at most 25% are SLVT, and the project's share check holds every level to the limit. Registers are kept as written and hold their true value.
+At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. At both levels the repair moves SLVT cells with slack back to LVT until at most 25% are SLVT, and never uses SLVT for slew, load or fanout buffers. The project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -460,6 +462,8 @@ IR drop
 ~~~~~~~
 
 Static IR drop is at most 3% per rail. Drops inside a bank and in the top's grid add, so the budget is split: 1.0% inside a bank, from its M6 pins to its cells and macros, and 2.0% at the top, from the bumps to the banks' pins. The top takes the larger share because its grid carries the current of all eight banks as well as its own. The macro powers used are 4.0 mW per fakeram_256x128, 2.5 mW per fakeram7_64x256 and 1.5 mW per fakeram7_256x32 (estimates), which is 43 mW of macro power per bank.
+
+The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave a worst drop of 6.6% at 5.4 um. At 2.7 um the same estimate gives 3.0%, still above the bank's share of 1.0%. The sign-off figure with the workload's activity is not yet available, so the bank's share is open.
 
 References
 ----------
