@@ -108,6 +108,7 @@ package purlin_ref_model;
     bit resident;
     bit resident_at_snoop;
     longint inv_edge;
+    longint lost_edge;
     int fills;
     longint resident_edge;
     longint changed_edge;
@@ -142,6 +143,9 @@ package purlin_ref_model;
     // Core requests accepted and not yet answered
     int outstanding;
 
+    // A store that left the value unchanged may not be in the last data seen
+    bit equal_store_open;
+
     function new(line_addr_t address, line_value_t initial_value);
       line = address;
       versions.push_back(initial_value);
@@ -158,6 +162,8 @@ package purlin_ref_model;
       resident_edge = 0;
       changed_edge = -1000;
       touched_edge = -1000;
+      inv_edge = -1000;
+      lost_edge = -1000;
       leaving_dirty = 0;
       writeback_pending = 0;
       read_pending = 0;
@@ -190,12 +196,18 @@ package purlin_ref_model;
       end
     endfunction
 
-    // Highest version in [low, last] that matches a value, or -1
+    // Highest version in [low, last] that matches a value, or -1. When a lower version matches too
+    // (a store that changed nothing), note that such a store may still be performed later.
     function int match(line_value_t seen, int low);
+      int found;
+      found = -1;
       for (int v = last; v >= low && v >= first; v--) begin
-        if (value_matches(value(v), seen)) return v;
+        if (value_matches(value(v), seen)) begin
+          if (found < 0) found = v;
+          else if (v < found) equal_store_open = 1;
+        end
       end
-      return -1;
+      return found;
     endfunction
   endclass
 
@@ -261,6 +273,9 @@ package purlin_ref_model;
     int stat_snoop_wb;
     int stat_invs;
     int stat_cfg;
+    int stat_wait_writeback;
+    int stat_snoop_on_miss;
+    int stat_snoop_on_writeback;
 
     function new();
       errors = 0;
@@ -367,6 +382,7 @@ package purlin_ref_model;
       note(request.line, $sformatf("accept op %0d id %02h beat %0d be %08h", op, id, addr[5], be));
       state.outstanding++;
       state.touched_edge = edge_now;
+      if (state.writeback_pending) stat_wait_writeback++;
       request.resident_at_accept = state.resident && !state.expect_inv;
       request.fills_at_accept = state.fills;
       if (op == OP_READ) begin
@@ -523,7 +539,8 @@ package purlin_ref_model;
       if (state.resident) fail($sformatf("write-back of %s before core_inv", hex_line(line)));
       else if (edge_now - 1 - state.inv_edge < 4) fail($sformatf("write-back of %s only %0d edges after its core_inv", hex_line(line), edge_now - 1 - state.inv_edge));
       if (!state.owned) fail($sformatf("write-back of %s, which the home holds as not owned", hex_line(line)));
-      if (state.last == state.memory_version) fail($sformatf("write-back of %s, which was never written (clean victims are dropped)", hex_line(line)));
+      if (state.last == state.memory_version && !state.equal_store_open) fail($sformatf("write-back of %s, which was never written (clean victims are dropped)", hex_line(line)));
+      state.equal_store_open = 0;
       version = state.match(seen, state.floor_version);
       if (version < 0) begin
         fail($sformatf("write-back of %s carries data that no store sequence gives (low lane %016h, expected %016h)",
@@ -585,7 +602,8 @@ package purlin_ref_model;
         MSG_SNP_RESP_DATA_I, MSG_SNP_RESP_DATA_S: begin
           stat_snoop_data++;
           if (!state.owned) fail($sformatf("snoop data for %s, which the home holds as not owned", hex_line(line)));
-          if (state.last == state.memory_version) fail($sformatf("snoop data for %s, which was never written", hex_line(line)));
+          if (state.last == state.memory_version && !state.equal_store_open) fail($sformatf("snoop data for %s, which was never written", hex_line(line)));
+          state.equal_store_open = 0;
           if (op == MSG_SNP_RESP_DATA_S && !state.resident && !inv_during) fail($sformatf("SnpRespDataS for %s, which was given up", hex_line(line)));
           version = state.match(seen, state.floor_version);
           if (version < 0) begin
@@ -661,6 +679,8 @@ package purlin_ref_model;
       state = get(line);
       note(line, $sformatf("snoop op %0d txn %02h delivered", op, txn));
       if (state.snoop_pending) fail("bench home: two snoops to one line");
+      if (state.read_pending) stat_snoop_on_miss++;
+      if (state.writeback_pending) stat_snoop_on_writeback++;
       if (state.read_pending && state.fill_delivered) fail("bench home: snoop before CompAck");
       state.snoop_pending = 1;
       state.resident_at_snoop = state.resident;
@@ -686,6 +706,7 @@ package purlin_ref_model;
       line_state state;
       state = get(line);
       if (state.resident) set_resident(state, 0);
+      state.lost_edge = edge_now;
       state.owned = 0;
       state.leaving_dirty = 0;
       state.memory_version = state.append(memory[line]);
@@ -722,6 +743,7 @@ package purlin_ref_model;
         state.inv_in_snoop = 0;
         state.outstanding = 0;
         state.changed_edge = edge_now;
+        state.lost_edge = edge_now;
         if (state.last != state.memory_version) state.memory_version = state.append(memory[line]);
         state.floor_version = state.memory_version;
         state.loss_version = state.memory_version;
@@ -795,7 +817,9 @@ package purlin_ref_model;
           state = lines[line];
           resident_mask[i] = state.resident;
           tagged_mask[i] = state.resident && (|state.current().cap);
-          if (state.changed_edge >= window_start || state.touched_edge >= window_start || state.expect_inv || state.outstanding != 0) care[i] = 1'b0;
+          // Leave out lines given up near the probe and lines of requests accepted after it
+          if (state.inv_edge >= window_start - 8 || state.lost_edge >= window_start - 8 || state.touched_edge >= window_start) care[i] = 1'b0;
+          if (state.expect_inv || state.outstanding != 0) care[i] = 1'b0;
         end
       end
       if (((data[63:0] ^ resident_mask) & care) != 0) begin
@@ -894,6 +918,8 @@ package purlin_ref_model;
       $display("model: %0d reads, %0d stores, %0d probes, %0d fills, %0d write-backs, %0d snoop responses (%0d with data, %0d SnpRespWb), %0d core_inv, %0d configuration answers",
                stat_reads, stat_writes, stat_probes, stat_fills, stat_writebacks, stat_snoops, stat_snoop_data,
                stat_snoop_wb, stat_invs, stat_cfg);
+      $display("model: %0d requests to a line with an open write-back, %0d snoops to a line with a read in flight, %0d to a line with an open write-back",
+               stat_wait_writeback, stat_snoop_on_miss, stat_snoop_on_writeback);
     endfunction
   endclass
 

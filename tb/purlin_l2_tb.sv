@@ -226,6 +226,11 @@ module purlin_l2_tb;
       core.observe_outputs(edge_number, rsp, ready, core_inv_valid, core_inv_addr);
     end
     home.observe_outputs(edge_number, tx_flit, mesh_rx_credit, mesh_tx_active, checking);
+
+    // Another agent's snoop that meets a victim on its way out
+    if (checking && core_inv_valid && rng.percent(home.snoop_on_victim_percent)) begin
+      void'(home.snoop_now(core_inv_addr, rng.percent(50) ? MSG_SNP_INVALID : MSG_SNP_SHARED, 0));
+    end
     home.observe_inputs(edge_number, rx_flit, tx_credit);
     if (checking) core.observe_inputs(edge_number, request, core_req_ready);
 
@@ -683,6 +688,8 @@ module purlin_l2_tb;
     $display("dirty_misses: misses to every bank at once, snoops arriving");
     home.snoop_pool = full_sets;
     home.snoop_permille = 60;
+    home.snoop_on_request_percent = 20;
+    home.snoop_on_victim_percent = 20;
     core.max_outstanding = 64;
     foreach (misses[i]) begin
       wait_queue_below(4);
@@ -724,17 +731,19 @@ module purlin_l2_tb;
     home.service_max = 3;
     home.foreign_percent = 40;
     home.snoop_invalid_percent = 60;
+    home.snoop_on_request_percent = 30;
+    home.snoop_on_victim_percent = 40;
 
     $display("snoop_races: lines evicted dirty and read again at once");
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 12; round++) begin
       line_addr_t set_lines[$];
       int bank;
       bank = (round * 3) % 8;
-      for (int tag = 0; tag < 8; tag++) set_lines.push_back(make_line(bank, 44 + round, 1100 + tag));
+      for (int tag = 0; tag < 8; tag++) set_lines.push_back(make_line(bank, 40 + round, 1100 + tag));
       foreach (set_lines[i]) issue(full_store(set_lines[i], 0));
       wait_quiet(4);
       for (int tag = 8; tag < 12; tag++) begin
-        issue(read_item(make_line(bank, 44 + round, 1100 + tag), 0));
+        issue(read_item(make_line(bank, 40 + round, 1100 + tag), 0));
         issue(read_item(set_lines[tag - 8], 1));
       end
       home.snoop_pool = set_lines;
@@ -773,7 +782,10 @@ module purlin_l2_tb;
               cfg_write(CFG_ERR_INJECT, {rng.next64()} & ~64'h1);
               cfg_check(CFG_ERR_INJECT);
             end
-            6: cfg_write(rng.percent(50) ? CFG_ERR_COUNT : CFG_ERR_LOG, rng.next64());
+            6: begin
+              cfg_write(rng.percent(50) ? CFG_ERR_COUNT : CFG_ERR_LOG, rng.next64());
+              home.stray(rng.percent(50));
+            end
             default: begin
               cfg_check(CFG_ERR_INJECT);
               cfg_check(CFG_ID);
@@ -978,6 +990,8 @@ module purlin_l2_tb;
     home.credit_limit[TX_WB] = rng.range(2, 4);
     home.credit_limit[TX_SRSP] = rng.range(2, 3);
     home.starve_requests = rng.percent(30);
+    home.snoop_on_request_percent = rng.range(0, 30);
+    home.snoop_on_victim_percent = rng.range(0, 30);
     for (int c = 0; c < 5; c++) home.latency_max[c] = rng.range(2, 40);
     home.wback_max = rng.range(2, 60);
     fork
@@ -986,6 +1000,7 @@ module purlin_l2_tb;
         for (int i = 0; i < 20; i++) begin
           wait_edges(rng.range(20, 200));
           cfg_check(8'(rng.range(0, 5)));
+          if (rng.percent(30)) home.stray(rng.percent(50));
         end
       end
     join
@@ -997,6 +1012,8 @@ module purlin_l2_tb;
   task automatic finish_run();
     home.snoop_permille = 0;
     home.foreign_percent = 0;
+    home.snoop_on_request_percent = 0;
+    home.snoop_on_victim_percent = 0;
     wait_quiet(20);
     $display("%s: reading back %0d lines", test_name, home.touched.size());
     core.ready_percent = 100;
@@ -1005,8 +1022,8 @@ module purlin_l2_tb;
     model.final_checks();
     home.final_checks();
     model.report();
-    $display("%s: %0d requests answered, %0d late flits driven while the link was down, %0d edges",
-             test_name, core.completed, home.stat_late, edge_count);
+    $display("%s: %0d requests answered, %0d late flits driven while the link was down, %0d stray fills or WbAcks, %0d edges",
+             test_name, core.completed, home.stat_late, home.stat_stray, edge_count);
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", model.errors);
     $finish;

@@ -362,7 +362,7 @@ package purlin_tb_pkg;
         probe_check_item check;
         if (probe_checks[0].check_edge > edge_number) break;
         check = probe_checks.pop_front();
-        model.probe_check(check.item.record, check.item.data[0], check.item.err, check.item.accept_edge - 32);
+        model.probe_check(check.item.record, check.item.data[0], check.item.err, check.item.accept_edge);
       end
     endfunction
 
@@ -498,6 +498,8 @@ package purlin_tb_pkg;
     int snoop_invalid_percent;
     int foreign_percent;
     int fill_gap_percent;
+    int snoop_on_request_percent;
+    int snoop_on_victim_percent;
     int late_percent;
     bit starve_requests;
     bit hold_fills;
@@ -531,6 +533,7 @@ package purlin_tb_pkg;
 
     longint last_activity_edge;
     int stat_late;
+    int stat_stray;
 
     function new(purlin_model reference_model, bench_random random_source, core_agent core_side);
       model = reference_model;
@@ -562,6 +565,8 @@ package purlin_tb_pkg;
       snoop_invalid_percent = 50;
       foreign_percent = 0;
       fill_gap_percent = 10;
+      snoop_on_request_percent = 0;
+      snoop_on_victim_percent = 0;
       late_percent = 0;
       starve_requests = 0;
       hold_fills = 0;
@@ -573,6 +578,7 @@ package purlin_tb_pkg;
       fill_current = null;
       last_activity_edge = 0;
       stat_late = 0;
+      stat_stray = 0;
     endfunction
 
     function bit link_up();
@@ -771,6 +777,28 @@ package purlin_tb_pkg;
       return 1;
     endfunction
 
+    // A fill or WbAck that names no transaction of this L2: dropped, its credit returned
+    function void stray(bit fill);
+      rx_message message;
+      message = new();
+      message.sent = 0;
+      message.ready_edge = 0;
+      message.count = fill ? 2 : 1;
+      for (int beat = 0; beat < message.count; beat++) begin
+        message.flits[beat] = '0;
+        message.flits[beat].valid = 1'b1;
+        message.flits[beat].cls = fill ? RX_FILL : RX_WBACK;
+        message.flits[beat].op = fill ? MSG_FILL_E : MSG_WB_ACK;
+        message.flits[beat].txn = {3'b000, 3'(rng.range(0, 7)), 2'b11};
+        message.flits[beat].addr = {rng.next64()}[41:0];
+        message.flits[beat].data = rng.beat();
+        message.flits[beat].last = (beat == message.count - 1);
+      end
+      if (fill) fill_q.push_back(message);
+      else wback_q.push_back(message);
+      stat_stray++;
+    endfunction
+
     // A message reaches the home
     function void deliver(mesh_message message, longint edge_number);
       grant_pending[message.cls] += message.flits;
@@ -784,6 +812,9 @@ package purlin_tb_pkg;
           request.line = message.line;
           request.ready_edge = edge_number + rng.range(service_min, service_max);
           requests.push_back(request);
+
+          // Another agent's snoop that crosses this request
+          if (rng.percent(snoop_on_request_percent)) void'(snoop_now(message.line, rng.percent(50) ? MSG_SNP_INVALID : MSG_SNP_SHARED, 0));
         end
         TX_ACK: begin
           if (busy.exists(message.line) && fill_txn.exists(message.line)) begin
@@ -921,6 +952,7 @@ package purlin_tb_pkg;
       last_activity_edge = edge_number;
       case (flit.cls)
         RX_FILL: begin
+          if (int'(flit.txn[1:0]) >= LINE_BUFFERS) return;
           if (flit.last) model.rx_fill(flit.txn, flit.addr, flit.op);
           if (flit.last && flit.poison) begin
             line_state state;
@@ -941,6 +973,7 @@ package purlin_tb_pkg;
         end
         RX_WBACK: begin
           line_addr_t line;
+          if (int'(flit.txn[1:0]) >= LINE_BUFFERS) return;
           line = flit.addr;
           model.rx_writeback_ack(flit.txn);
           if (home_wb_unacked.exists(line)) home_wb_unacked[line]--;
@@ -1079,6 +1112,9 @@ package purlin_tb_pkg;
             if (record.op == MSG_CFG_READ) model.cfg_read_data(record.index, first.data[63:0]);
             if (record.op == MSG_CFG_WRITE && first.data[63:0] !== record.value) begin
               model.fail($sformatf("CfgWriteAck txn %02h carries %016h, the written value was %016h", first.txn, first.data[63:0], record.value));
+            end
+            if (first.addr[41:8] !== '0 || first.data[255:64] !== '0 || first.tag !== '0 || first.poison !== 1'b0) begin
+              model.fail($sformatf("configuration answer txn %02h has nonzero bits beyond the index and the value", first.txn));
             end
             if (first.addr[7:0] !== record.index) model.fail($sformatf("configuration answer txn %02h names register %02h, the packet named %02h", first.txn, first.addr[7:0], record.index));
             foreach (cfgs[txn]) begin
