@@ -102,8 +102,7 @@ proc um {units} {
 }
 
 # Fail on an endpoint that no constraint reaches
-# Before stitching, the scan inputs of the flops are open and are left out by pattern.
-proc check_endpoints {{ignore {}}} {
+proc check_endpoints {} {
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
   set text [sta::redirect_string_end]
@@ -113,15 +112,7 @@ proc check_endpoints {{ignore {}}} {
     if {[regexp {unconstrained endpoint} $line]} {
       set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
-      set skip 0
-      foreach pattern $ignore {
-        if {[string match $pattern $pin]} {
-          set skip 1
-        }
-      }
-      if {!$skip} {
-        lappend open $pin
-      }
+      lappend open $pin
     } else {
       set listing 0
     }

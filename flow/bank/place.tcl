@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage 3_scan
 
 # Check what the placement starts from
-check_endpoints {*/SI}
+check_endpoints
 check_macros
 check_supplies
 

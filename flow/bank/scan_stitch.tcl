@@ -122,6 +122,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_port [connected_port "$scan_in_port\[$chain\]"]
   set previous [$in_port getNet]
   foreach inst $order {
+    [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect $previous
     set previous [net_of $inst QN]
   }

@@ -19,7 +19,9 @@ if {$enable_net eq "NULL"} {
 
 # Swap every plain flop for its scan twin
 # The cells cannot be swapped in place because the scan twin has two more pins, so each
-# flop is rebuilt under its own name with D, CLK and QN on the same nets.
+# flop is rebuilt under its own name with D, CLK and QN on the same nets. Until stitching,
+# each scan input takes the flop's own output, so that no input is left undriven and every
+# output already carries the load of one scan input.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -40,6 +42,11 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $enable_net
+  set output [$scan_flop findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block "${name}_QN"]
+  }
+  [$scan_flop findITerm SI] connect [$output getNet]
   incr swapped
 }
 puts "swapped $swapped flops for scan flops"
