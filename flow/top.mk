@@ -16,6 +16,11 @@ TOP_OUT ?= $(TOP_ROOT)/build/physical/purlin_l2
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_THREADS := 4
 
+# Hold the banks' inputs to their budget: due by 60% of the 889 ps period, less the 27 ps
+# setup uncertainty that the top's timing subtracts, as the functional constraints have them
+TOP_BANK_BUDGET_LIB := $(TOP_OUT)/views/l2_bank_budget_ss.lib
+TOP_BUDGET_ARGS := --period 889 --input-share 0.6 --uncertainty 27
+
 # Run the router on the top's own thread count
 $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
@@ -32,18 +37,23 @@ endef
 .PHONY: TOP_FORCE
 TOP_FORCE:
 
-TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_LIB)
-TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place,$(TOP_FLOW)/$(script).tcl) \
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
+TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_FLOW)/pins.tcl \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
-# Run one stage script in the router: $(1) script, $(2) log name
+# Derive the budget view from the bank's timing view
+$(TOP_BANK_BUDGET_LIB): $(TOP_BANK_LIB) $(TOP_ROOT)/scripts/budget_view
+	@mkdir -p $(@D)
+	python3 $(TOP_ROOT)/scripts/budget_view $< $@ $(TOP_BUDGET_ARGS)
+
+# Run one stage script in the router: $(1) script, $(2) log name, $(3) bank timing view
 define top_run_stage
 	@mkdir -p $(TOP_OUT)/logs
 	@echo "top stage $(2)"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) NETLIST=$(TOP_LAYOUT_NETLIST) \
-	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(TOP_BANK_LIB) CORNER=SS THREADS=$(THREADS) \
+	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=SS THREADS=$(THREADS) \
 	  $(ROUTER_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/$(2).log; echo "top stage $(2) failed, log in $(TOP_OUT)/logs/$(2).log"; exit 1; }
 endef
@@ -72,15 +82,21 @@ $(TOP_OUT)/6_detail.odb: $(call top_stamp,$(TOP_FLOW)/detail_place.tcl) $(call t
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,detail_place,detail_place)
 
+# Time the placed top with the bank's own view as well
+$(TOP_OUT)/reports/6_view_summary.txt: $(call top_stamp,$(TOP_FLOW)/report.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
+    $(call top_stamp,$(TOP_BANK_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,report,report,$(TOP_BANK_LIB))
+
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail place-top
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-report place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
 top-scan: $(TOP_OUT)/3_scan.odb
 top-place: $(TOP_OUT)/4_place.odb
 top-stitch: $(TOP_OUT)/5_stitch.odb
 top-detail: $(TOP_OUT)/6_detail.odb
-place-top: top-detail
+top-report: $(TOP_OUT)/reports/6_view_summary.txt
+place-top: top-detail top-report
 
 # Bump sources for the sign-off's drop analysis, from the top's grid
 TOP_BUMPS := $(TOP_ROOT)/signoff/purlin_l2.bumps.toml

@@ -161,3 +161,42 @@ proc check_supplies {} {
   check_power_grid -net VSS -dont_require_terminals
   puts "every supply pin is connected"
 }
+
+# Route the buses that every bank receives on the upper layers
+# The request, fill, snoop and configuration buses run the spine's whole length to all eight
+# banks; held to M6 and M7 they cross it with less resistance, and their repeaters are
+# spaced for those layers. Each net is followed back through its repeaters to the logic.
+proc route_bank_buses {} {
+  global bus_pins bus_layers
+  set nets {}
+  foreach inst [bank_copies] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[$iterm getMTerm] getName]
+      set match 0
+      foreach pattern $bus_pins {
+        if {[string match $pattern $name]} {
+          set match 1
+        }
+      }
+      while {$match && $net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set net "NULL"
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            set net [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  set_net_routing -layers $bus_layers [get_nets [dict keys $nets]]
+  puts "[dict size $nets] bus nets held to $bus_layers"
+}

@@ -7,6 +7,7 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 
 # Repair slew, load and timing on placement parasitics
+route_bank_buses
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 set_dont_use $slvt_cells

@@ -8,6 +8,8 @@ check_endpoints {*/SI}
 check_banks
 check_supplies
 
+route_bank_buses
+
 # Place the cells, timing driven, with a site of padding on each side
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 global_placement -timing_driven -density $place_density

@@ -17,7 +17,7 @@ set north_offset_y 4.32
 set edge_margin 8.64
 set south_margin 8.64
 set north_margin 8.64
-set spine_height 64.8
+set spine_height 73.44
 set channel_width 10.368
 set channel_limit 12.0
 set bank_row_halo 1.08
@@ -39,6 +39,8 @@ set side_pin_pitch 0.96
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bus_layers M6-M7
+set bus_pins {req_* fill_* snp_* cfg_inj_*}
 
 # Power grid (um)
 set rail_width 0.018
@@ -86,6 +88,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_target 25.0
 set slvt_slack_margin 30.0
+
+# Bank port budgets: inputs due by this share of the period
+set bank_input_share 0.6
 set max_fanout 24
 
 # Placement
