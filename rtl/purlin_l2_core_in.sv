@@ -18,16 +18,17 @@ module purlin_l2_core_in
   input logic [31:0] core_req_be,
   input logic [1:0] core_req_wtag,
 
-  // Request bus to the banks
+  // Request bus to the banks, one copy for the west banks (0, 1, 4, 5) and
+  // one for the east banks (2, 3, 6, 7)
   output logic [7:0] req_valid,
-  output logic [1:0] req_op,
-  output logic [7:0] req_id,
-  output logic [32:0] req_tag,
-  output logic [5:0] req_set,
-  output logic req_beat,
-  output logic [255:0] req_wdata,
-  output logic [31:0] req_be,
-  output logic [1:0] req_wtag,
+  output logic [1:0][1:0] req_op,
+  output logic [1:0][7:0] req_id,
+  output logic [1:0][32:0] req_tag,
+  output logic [1:0][5:0] req_set,
+  output logic [1:0] req_beat,
+  output logic [1:0][255:0] req_wdata,
+  output logic [1:0][31:0] req_be,
+  output logic [1:0][1:0] req_wtag,
   input logic [7:0] req_credit,
 
   // Probe sequencer
@@ -44,10 +45,12 @@ module purlin_l2_core_in
     logic [1:0] wtag;
   } request_t;
 
-  request_t port_request;
-  logic port_valid;
-  logic port_open;
-  logic accepted;
+  localparam int REQUEST_BITS = $bits(request_t);
+  localparam int SLICES = 4;
+  localparam int SLICE = (REQUEST_BITS + SLICES - 1) / SLICES;
+
+  request_t incoming;
+  logic arriving;
 
   request_t skid_request [2];
   logic [1:0] skid_valid;
@@ -55,88 +58,88 @@ module purlin_l2_core_in
   logic [1:0] skid_count_next;
   logic skid_push;
   logic skid_pop;
+  logic [1:0][SLICES-1:0] from_skid;
 
-  localparam int REQUEST_BITS = $bits(request_t);
-  localparam int COPIES = 8;
-  localparam int SLICE = (REQUEST_BITS + COPIES - 1) / COPIES;
-
-  logic [REQUEST_BITS-1:0] port_bits;
-  logic [REQUEST_BITS-1:0] skid_bits;
-  logic [REQUEST_BITS-1:0] head_bits;
-  logic [COPIES-1:0] head_from_skid;
-  logic [2:0] credit_next [8];
-
-  request_t head;
-  logic head_valid;
-  logic head_probe;
-  logic [2:0] head_bank;
+  logic candidate_valid;
+  logic candidate_probe;
+  logic [2:0] candidate_bank;
   logic can_go;
   logic forward;
+  logic [7:0] send;
 
   logic [2:0] credit_count [8];
+  logic [2:0] credit_next [8];
   logic [7:0] credit_ok;
+  logic [7:0] credit_usable;
 
-  // Capture the port every cycle; the copy of ready tells whether it was a transfer
-  always_ff @(posedge clk) begin
-    port_valid <= core_req_valid;
-    port_request.op <= core_req_op;
-    port_request.id <= core_req_id;
-    port_request.addr <= core_req_addr;
-    port_request.wdata <= core_req_wdata;
-    port_request.be <= core_req_be;
-    port_request.wtag <= core_req_wtag;
+  logic [1:0][REQUEST_BITS-1:0] bus;
+
+  // Take the port as it stands; a transfer happens where valid and ready meet
+  assign incoming.op = core_req_op;
+  assign incoming.id = core_req_id;
+  assign incoming.addr = core_req_addr;
+  assign incoming.wdata = core_req_wdata;
+  assign incoming.be = core_req_be;
+  assign incoming.wtag = core_req_wtag;
+  assign arriving = core_req_valid & core_req_ready;
+
+  // Pick the oldest request: a parked one, else the one arriving
+  assign candidate_valid = skid_valid[0] | arriving;
+  assign candidate_probe = ((skid_valid[0] ? skid_request[0].op : incoming.op) == OP_PROBE);
+  assign candidate_bank = skid_valid[0] ? skid_request[0].addr[8:6] : incoming.addr[8:6];
+
+  // Send only holding a credit of the bank, or of every bank for a probe;
+  // one probe at a time. A credit pulse counts in the cycle it arrives, since
+  // the decision is registered with the bus: this keeps the credit loop at
+  // five edges.
+  assign credit_usable = credit_ok | req_credit;
+
+  assign can_go = candidate_probe ? ((&credit_usable) & !probe_busy & !probe_issue) : credit_usable[candidate_bank];
+  assign forward = candidate_valid & can_go;
+
+  for (genvar b = 0; b < 8; b++) begin : g_send
+    assign send[b] = forward & (candidate_probe | (candidate_bank == 3'(b)));
+  end
+
+  // Load the bus registers, which are the core port's input registers. Each
+  // slice of each copy has its own select register, so that the select does
+  // not fan out along the spine.
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar k = 0; k < SLICES; k++) begin : g_slice
+      localparam int LOW = k * SLICE;
+      localparam int HIGH = ((k + 1) * SLICE < REQUEST_BITS) ? (k + 1) * SLICE - 1 : REQUEST_BITS - 1;
+
+      always_ff @(posedge clk) begin
+        bus[h][HIGH:LOW] <= from_skid[h][k] ? skid_request[0][HIGH:LOW] : incoming[HIGH:LOW];
+      end
+    end
+
+    request_t copy;
+
+    assign copy = bus[h];
+    assign req_op[h] = copy.op;
+    assign req_id[h] = copy.id;
+    assign req_tag[h] = copy.addr[47:15];
+    assign req_set[h] = copy.addr[14:9];
+    assign req_beat[h] = copy.addr[5];
+    assign req_wdata[h] = copy.wdata;
+    assign req_be[h] = copy.be;
+    assign req_wtag[h] = copy.wtag;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_open <= 1'b0;
+      req_valid <= 8'd0;
+      probe_issue <= 1'b0;
     end else begin
-      port_open <= core_req_ready;
+      req_valid <= send;
+      probe_issue <= forward & candidate_probe;
     end
   end
 
-  assign accepted = port_valid & port_open;
-
-  // Pick the oldest request. Eight copies of the select register each drive
-  // one slice of the bus, to keep the select's fanout off the path to the far
-  // banks.
-  assign port_bits = port_request;
-  assign skid_bits = skid_request[0];
-
-  for (genvar k = 0; k < COPIES; k++) begin : g_slice
-    localparam int LOW = k * SLICE;
-    localparam int HIGH = ((k + 1) * SLICE < REQUEST_BITS) ? (k + 1) * SLICE - 1 : REQUEST_BITS - 1;
-
-    assign head_bits[HIGH:LOW] = head_from_skid[k] ? skid_bits[HIGH:LOW] : port_bits[HIGH:LOW];
-  end
-
-  assign head = head_bits;
-  assign head_valid = skid_valid[0] | accepted;
-  assign head_probe = (head.op == OP_PROBE);
-  assign head_bank = head.addr[8:6];
-
-  // Forward only holding a credit of the bank, or of every bank for a probe
-
-  assign can_go = head_probe ? ((&credit_ok) & !probe_busy) : credit_ok[head_bank];
-  assign forward = head_valid & can_go;
-  assign probe_issue = forward & head_probe;
-
-  for (genvar b = 0; b < 8; b++) begin : g_req_valid
-    assign req_valid[b] = forward & (head_probe | (head_bank == 3'(b)));
-  end
-
-  assign req_op = head.op;
-  assign req_id = head.id;
-  assign req_tag = head.addr[47:15];
-  assign req_set = head.addr[14:9];
-  assign req_beat = head.addr[5];
-  assign req_wdata = head.wdata;
-  assign req_be = head.be;
-  assign req_wtag = head.wtag;
-
   // Count request credits per bank, with the nonzero flag as a register
   for (genvar b = 0; b < 8; b++) begin : g_credit
-    assign credit_next[b] = credit_count[b] + 3'(req_credit[b]) - 3'(req_valid[b]);
+    assign credit_next[b] = credit_count[b] + 3'(req_credit[b]) - 3'(send[b]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -151,20 +154,20 @@ module purlin_l2_core_in
 
   // Park a request that cannot leave at once
   assign skid_pop = forward & skid_valid[0];
-  assign skid_push = accepted & !(forward & !skid_valid[0]);
+  assign skid_push = arriving & !(forward & !skid_valid[0]);
   assign skid_count = 2'(skid_valid[0]) + 2'(skid_valid[1]);
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
     if (skid_pop) begin
-      skid_request[0] <= skid_valid[1] ? skid_request[1] : port_request;
-      skid_request[1] <= port_request;
+      skid_request[0] <= skid_valid[1] ? skid_request[1] : incoming;
+      skid_request[1] <= incoming;
     end else begin
       if (!skid_valid[0]) begin
-        skid_request[0] <= port_request;
+        skid_request[0] <= incoming;
       end
       if (!skid_valid[1]) begin
-        skid_request[1] <= port_request;
+        skid_request[1] <= incoming;
       end
     end
   end
@@ -172,21 +175,21 @@ module purlin_l2_core_in
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 2'b00;
-      head_from_skid <= '0;
+      from_skid <= '0;
     end else begin
       skid_valid[0] <= (skid_count_next != 2'd0);
       skid_valid[1] <= (skid_count_next == 2'd2);
-      head_from_skid <= {COPIES{skid_count_next != 2'd0}};
+      from_skid <= {(2 * SLICES){skid_count_next != 2'd0}};
     end
   end
 
-  // Open the port only while the skid is empty, so that the request already
-  // taken and the one taken at the next edge both find a place
+  // Open the port while one skid entry is free, so that a request taken at
+  // the next edge always finds a place
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       core_req_ready <= 1'b0;
     end else begin
-      core_req_ready <= system_up & (skid_count_next == 2'd0);
+      core_req_ready <= system_up & (skid_count_next != 2'd2);
     end
   end
 
