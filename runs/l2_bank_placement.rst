@@ -159,6 +159,19 @@ adjusted capacity (0.3% of the die above 100%), and the static analysis gives a 
 drop of 2.99% on VDD and 2.91% on VSS at 79 mW. The four chains hold 1,960 and 1,961
 flops.
 
+Equivalence and early sign-off
+------------------------------
+
+The equivalence check first refused the placed netlist for its open scan inputs::
+
+  Verdict: REJECTED (exit 3): candidate-undriven-net in/netlist.v:127996: instance u_control.pending_row[1][0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R), open pin SI has no source and is compared
+
+From the scan swap on, each scan input now takes its own flop's output until the
+chains are stitched. The placed netlist of commit 461f0e0 is then proved equal to the
+RTL with scan_en held at 0 (EQUIVALENT, exit 0), and the early sign-off run on its
+DEF passes (lock, placement taps, exceptions, constrained, sdc). In that run setup
+meets with 35.2 ps to spare, and 10.0% of the 29,787 logic cells are SLVT.
+
 Checks seen to fail
 -------------------
 

@@ -11,3 +11,4 @@ l2_bank_placement,l2_bank,detailed placement,42.4,0,-8.8,2126,,21885,34362,c8f5d
 l2_bank_placement,l2_bank,detailed placement,33.3,0,-7.8,,,21856,34324,200f8d3
 bank-equivalence,l2_bank,synthesis,5,,,,,19780,26248,6440e0f
 l2_bank_placement,l2_bank,detailed placement,19.7,0,-8.9,1875,,21110,29503,9cf83b6
+l2_bank_placement,l2_bank,detailed placement,35.2,0,-8.6,,,21141,29787,461f0e0
