@@ -31,6 +31,8 @@ module purlin_l2_mesh_tx
 
   // Flit layout: {class, op, txn, addr, data, tag, poison, last}
   localparam int CLASS_LSB = 314;
+  localparam int SLICES = 4;
+  localparam int SLICE = (FLIT_WIDTH + SLICES - 1) / SLICES;
   localparam int REQ = int'(TX_REQ);
   localparam int ACK = int'(TX_ACK);
   localparam int WB = int'(TX_WB);
@@ -242,10 +244,27 @@ module purlin_l2_mesh_tx
 
   assign stamp = {7'd0, 3'd0, select_bank & {3{stamp_txn}}, 2'd0, 39'd0, select_bank, 256'd0, 4'd0};
 
-  always_comb begin
-    bank_flit = '0;
-    for (int b = 0; b < 8; b++) begin
-      bank_flit = bank_flit | (tx_flit[b] & {FLIT_WIDTH{select[b]}});
+  // Select each slice of the flit with its own copy of the select register,
+  // to keep the select's fanout off the banks' long flit wires
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    localparam int LOW = k * SLICE;
+    localparam int HIGH = ((k + 1) * SLICE < FLIT_WIDTH) ? (k + 1) * SLICE - 1 : FLIT_WIDTH - 1;
+
+    logic [7:0] slice_select;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_select <= 8'd0;
+      end else if (|select_next) begin
+        slice_select <= select_next;
+      end
+    end
+
+    always_comb begin
+      bank_flit[HIGH:LOW] = '0;
+      for (int b = 0; b < 8; b++) begin
+        bank_flit[HIGH:LOW] = bank_flit[HIGH:LOW] | (tx_flit[b][HIGH:LOW] & {(HIGH - LOW + 1){slice_select[b]}});
+      end
     end
   end
 
