@@ -13,6 +13,15 @@ set core_top [expr {$bank_height - $core_top_margin}]
 initialize_floorplan -die_area [list 0 0 $bank_width $bank_height] \
   -core_area [list 0 0 $bank_width $core_top] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
+
+# Remove the row on the far edge
+# Its lower rail would be centred on the outline, so half of it and its vias would lie outside.
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
 puts [format "outline %.3f x %.3f um" $bank_width $bank_height]
 
 # Find the macros by master and index
@@ -86,7 +95,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Keep strips at every macro pin edge free for hold buffers
 # The strips are soft: global placement keeps logic out of them, while the legalizer and the
 # hold repair after the clock tree may still use them.
-set block [ord::get_db_block]
 foreach inst [concat $data_macros $check_macros $tag_macros] {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
