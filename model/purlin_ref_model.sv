@@ -274,6 +274,7 @@ package purlin_ref_model;
     int stat_invs;
     int stat_cfg;
     int stat_wait_writeback;
+    int stat_poisoned_flits;
     int stat_snoop_on_miss;
     int stat_snoop_on_writeback;
 
@@ -530,6 +531,7 @@ package purlin_ref_model;
       line_state state;
       int version;
       stat_writebacks++;
+      if (|seen.poison) stat_poisoned_flits++;
       state = get(line);
       note(line, $sformatf("write-back txn %02h", txn));
       if (txn[7:5] != 3'b000 || txn[4:2] != bank_of(line) || int'(txn[1:0]) >= LINE_BUFFERS) begin

@@ -125,8 +125,7 @@ module purlin_l2_tb;
   longint reset_end_edge;
   bit bench_started;
   bit in_reset;
-  int hit_latency_max;
-  int probe_latency_max;
+  logic [2:0] rx_active_history;
 
   //--------------------------------------------------------------------
   // Clock
@@ -179,8 +178,9 @@ module purlin_l2_tb;
     tx_flit.poison = mesh_tx_poison;
     tx_flit.last = mesh_tx_last;
 
-    // The core port opens only while the link is up
-    if (checking && core_req_ready === 1'b1 && !(mesh_tx_active === 1'b1 && home.rx_active)) begin
+    // The core port opens only while the link is up; it may take two edges to close
+    rx_active_history = {rx_active_history[1:0], home.rx_active};
+    if (checking && core_req_ready === 1'b1 && (mesh_tx_active !== 1'b1 || rx_active_history == 3'b000)) begin
       model.fail("core_req_ready high while the mesh link is not up");
     end
 
@@ -388,7 +388,7 @@ module purlin_l2_tb;
   //--------------------------------------------------------------------
   // Reset of the L2 alone
 
-  task automatic reset_l2(int low_edges, core_item access);
+  task automatic reset_l2(int low_edges, core_item access, bit at_release);
     @(negedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
@@ -397,11 +397,12 @@ module purlin_l2_tb;
     home.l2_reset(edge_count);
     model.l2_reset();
     core.l2_reset(edge_count);
-    $display("edge %0d: reset asserted", edge_count);
-    if (access != null) issue(access);
+    $display("edge %0d: reset asserted%s", edge_count, test_mode ? " in test mode" : "");
+    if (access != null && !at_release) issue(access);
     wait_edges(low_edges);
     #(period_ns * 0.3);
     rst_n = 1'b1;
+    if (access != null && at_release) issue(access);
     @(negedge clk);
     in_reset = 1'b0;
     reset_end_edge = edge_count;
@@ -416,6 +417,7 @@ module purlin_l2_tb;
   task automatic run_workload();
     line_addr_t lines[$];
     longint cycles;
+    int fills_before;
     real reads_rate;
     real stores_rate;
     for (int i = 0; i < 256; i++) lines.push_back(make_line(2, i % 64, 16 + i / 64));
@@ -428,11 +430,13 @@ module purlin_l2_tb;
     wait_quiet(20);
 
     $display("workload: 512 line reads that hit in bank 2");
+    fills_before = model.stat_fills;
     core.max_outstanding = 64;
     core.measuring = 1;
     core.first_read_beat_edge = -1;
     core.read_beats = 0;
     core.stalled_edges = 0;
+    core.gaps_reported = 0;
     for (int pass = 0; pass < 2; pass++) begin
       foreach (lines[i]) begin
         wait_queue_below(16);
@@ -442,15 +446,18 @@ module purlin_l2_tb;
     wait_quiet(10);
     cycles = core.last_read_beat_edge - core.first_read_beat_edge;
     reads_rate = real'(core.read_beats) / real'(cycles);
+    if (model.stat_fills != fills_before) model.fail("workload reads missed, so the figure is not one of hits");
     $display("workload: %0d read beats from edge %0d to %0d, requests held by core_req_ready low on %0d edges",
              core.read_beats, core.first_read_beat_edge, core.last_read_beat_edge, core.stalled_edges);
     $display("FIGURE beats_per_cycle %0.3f", reads_rate);
 
     $display("workload: 512 full-beat stores to lines in M in bank 2");
+    fills_before = model.stat_fills;
     core.first_ack_edge = -1;
     core.store_acks = 0;
     core.stalled_edges = 0;
     core.idle_edges = 0;
+    core.gaps_reported = 0;
     foreach (lines[i]) begin
       wait_queue_below(16);
       issue(full_store(lines[i], 0));
@@ -459,6 +466,7 @@ module purlin_l2_tb;
     wait_quiet(10);
     cycles = core.last_ack_edge - core.first_ack_edge;
     stores_rate = real'(core.store_acks) / real'(cycles);
+    if (model.stat_fills != fills_before) model.fail("workload stores missed, so the figure is not one of stores to lines in M");
     $display("workload: %0d store acknowledgements from edge %0d to %0d, requests held by core_req_ready low on %0d edges, %0d edges without a request",
              core.store_acks, core.first_ack_edge, core.last_ack_edge, core.stalled_edges, core.idle_edges);
     $display("FIGURE store_beats_per_cycle %0.3f", stores_rate);
@@ -478,6 +486,8 @@ module purlin_l2_tb;
   // Isolated hits and probes
   task automatic run_latency();
     line_addr_t lines[$];
+    int hit_latency_max;
+    int probe_latency_max;
     for (int bank = 0; bank < 8; bank++) begin
       lines.push_back(make_line(bank, 3 + bank, 200));
       lines.push_back(make_line(bank, 40, 201 + bank));
@@ -835,6 +845,7 @@ module purlin_l2_tb;
   endtask
 
   task automatic run_ecc();
+    int poisoned_before;
     line_addr_t x;
     line_addr_t y;
     line_addr_t z;
@@ -931,11 +942,13 @@ module purlin_l2_tb;
     model.counters_known = 0;
 
     $display("ecc: dirty write-back of the poisoned line");
+    poisoned_before = model.stat_poisoned_flits;
     for (int tag = 0; tag < 16; tag++) begin
       issue(full_store(make_line(1, 9, 1500 + tag), 0));
       wait_queue_below(2);
     end
     wait_quiet(10);
+    if (model.stat_poisoned_flits == poisoned_before) model.fail("the poisoned line left without a poisoned write-back flit");
     issue(read_item(x, 0));
     wait_quiet(4);
     issue(read_item(x, 1));
@@ -960,19 +973,33 @@ module purlin_l2_tb;
       wait_edges(rng.range(5, 40));
       $display("reset: round %0d with %0d requests outstanding and %0d fills queued at the home", round,
                core.outstanding(), home.fill_q.size() + home.requests.size());
-      access = rng.percent(50) ? read_item(pool[rng.range(0, pool.size() - 1)], 0)
-                               : full_store(pool[rng.range(0, pool.size() - 1)], 1);
-      reset_l2(rng.range(3, 12), access);
+      case (round % 3)
+        0: access = read_item(pool[rng.range(0, pool.size() - 1)], 0);
+        1: access = full_store(pool[rng.range(0, pool.size() - 1)], 1);
+        default: access = probe_item(pool[rng.range(0, pool.size() - 1)][41:6]);
+      endcase
+
+      // Round 1 resets through the test-mode bypass of the synchronizer
+      if (round == 1) test_mode = 1'b1;
+
+      // Round 3 first loses the link: nothing may move until the L2 is reset
+      if (round == 3) begin
+        home.fatal_drop(edge_count + 1);
+        $display("reset: mesh_rx_active dropped with the link up");
+        wait_edges(40);
+      end
+      reset_l2(rng.range(3, 12), access, round % 2);
       if (round == 2) begin
         // A second reset while the link is still coming up
         wait_edges(rng.range(5, 60));
-        reset_l2(4, null);
+        reset_l2(4, null, 0);
       end
       while (!access.done && !access.discarded) @(posedge clk);
       if (access.accepted) begin
         $display("reset: first access accepted %0d edges after reset", access.accept_edge - reset_end_edge);
       end
       wait_link();
+      test_mode = 1'b0;
     end
     random_traffic(300, pool, 50, 25, 2, 12);
   endtask
@@ -1031,6 +1058,7 @@ module purlin_l2_tb;
 
   initial begin
     edge_count = 0;
+    rx_active_history = '0;
     bench_started = 0;
     rst_n = 1'b0;
     in_reset = 1'b1;

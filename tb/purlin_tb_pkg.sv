@@ -164,6 +164,7 @@ package purlin_tb_pkg;
     int completed;
     int stalled_edges;
     int idle_edges;
+    int gaps_reported;
 
     function new(purlin_model reference_model, bench_random random_source);
       model = reference_model;
@@ -296,6 +297,10 @@ package purlin_tb_pkg;
           read_beats++;
           if (measuring) begin
             if (first_read_beat_edge < 0) first_read_beat_edge = edge_number;
+            else if (edge_number - last_read_beat_edge > 1 && gaps_reported < 5) begin
+              $display("workload: no read beat on the %0d edges before edge %0d", edge_number - last_read_beat_edge - 1, edge_number);
+              gaps_reported++;
+            end
             last_read_beat_edge = edge_number;
           end
           if (index == 0) begin
@@ -316,6 +321,10 @@ package purlin_tb_pkg;
           store_acks++;
           if (measuring) begin
             if (first_ack_edge < 0) first_ack_edge = edge_number;
+            else if (edge_number - last_ack_edge > 1 && gaps_reported < 5) begin
+              $display("workload: no store acknowledgement on the %0d edges before edge %0d", edge_number - last_ack_edge - 1, edge_number);
+              gaps_reported++;
+            end
             last_ack_edge = edge_number;
           end
           finish(item, edge_number);
@@ -475,6 +484,7 @@ package purlin_tb_pkg;
     int link_state;
     longint link_timer;
     longint grant_edge;
+    longint down_edge;
     bit tx_active_prev;
     bit rx_low_since_reset_end;
     bit reset_active;
@@ -627,6 +637,7 @@ package purlin_tb_pkg;
           end
         end
         2: ;
+        4: rx_active = 0;
         3: begin
           if (edge_number >= link_timer && late_q.size() == 0) begin
             rx_active = 0;
@@ -1005,6 +1016,9 @@ package purlin_tb_pkg;
       bit was_up;
       was_up = (link_state == 2) && rx_active_prev;
 
+      // Flits and credits already on their way when the link dropped
+      if (link_state == 4 && edge_number <= down_edge + 2) was_up = 1;
+
       // Link-active rules
       if (checking) begin
         if (tx_active && !tx_active_prev && !rx_low_since_reset_end) begin
@@ -1191,6 +1205,7 @@ package purlin_tb_pkg;
       home_wb_unacked.delete();
       for (int c = 0; c < 4; c++) rx_avail[c] = 0;
       expecting_second = 0;
+      if (link_state == 4) link_state = 0;
       if (link_state != 0) begin
         link_state = 3;
         link_timer = edge_number + rng.range(4, 120);
@@ -1216,6 +1231,13 @@ package purlin_tb_pkg;
       foreach (model.writeback_by_txn[txn]) $display("  home: write-back txn %02h %s waits for WbAck", txn, model.hex_line(model.writeback_by_txn[txn]));
       $display("  home: queues: fill %0d, WbAck %0d, snoop %0d, configuration %0d", fill_q.size(), wback_q.size(),
                snoop_q.size(), cfg_q.size());
+    endfunction
+
+    // Fatal link error: the mesh stop lowers mesh_rx_active while the link is up
+    function void fatal_drop(longint edge_number);
+      link_state = 4;
+      rx_active = 0;
+      down_edge = edge_number;
     endfunction
 
     function void reset_released(longint edge_number);
