@@ -172,6 +172,21 @@ RTL with scan_en held at 0 (EQUIVALENT, exit 0), and the early sign-off run on i
 DEF passes (lock, placement taps, exceptions, constrained, sdc). In that run setup
 meets with 35.2 ps to spare, and 10.0% of the 29,787 logic cells are SLVT.
 
+Far-edge row
+------------
+
+The abstract showed obstruction shapes up to 0.023 um below the outline: the lower
+rail of the row on the far edge was centred on the outline, with its vias to the M5
+straps. Moving the core up by a row is refused, because the macros on the far edge
+would leave the core::
+
+  [ERROR MPL-0034] Cannot place u_data_ram0.u_macro at (0, 0) (16.72, 84), outside of the core (0, 0.27) (219.456, 180.36).
+
+The flow now removes that row instead, and the floorplan check counts supply wires
+outside the outline (48 on the earlier layout, none now). On the netlist of the RTL
+at commit de02664 the bank meets setup with 52.0 ps to spare, 14.9% of its 30,374
+logic cells are SLVT, and the floorplan check passes at 54.2%.
+
 Checks seen to fail
 -------------------
 

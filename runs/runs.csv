@@ -12,3 +12,4 @@ l2_bank_placement,l2_bank,detailed placement,33.3,0,-7.8,,,21856,34324,200f8d3
 bank-equivalence,l2_bank,synthesis,5,,,,,19780,26248,6440e0f
 l2_bank_placement,l2_bank,detailed placement,19.7,0,-8.9,1875,,21110,29503,9cf83b6
 l2_bank_placement,l2_bank,detailed placement,35.2,0,-8.6,,,21141,29787,461f0e0
+l2_bank_placement,l2_bank,detailed placement,52.0,0,-9.7,,,21225,30374,c305098
