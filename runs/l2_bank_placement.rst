@@ -88,9 +88,8 @@ Lookup channel
 A trial global route of that placement (M2 to M6, 0.3 adjustment on every layer,
 outside the flow's stages) left 2,441 tracks over the adjusted capacity, all within
 the raw capacity, and named the mouth of the 17.92 um channel between the tag macros
-the tightest spot::
-
-  Tightest area (122.0, 130.0) (124.3, 132.2) um: 120% of what detailed routing can fill; 0.7% of the die is above 100%.
+the tightest spot: the gcells at (122, 130) um asked for 120% of what detailed routing
+can fill, and 0.7% of the die was above 100%.
 
 Both tag macros face that channel with 520 pins each. Widened to 25.92 um, the
 overflow fell to 2,126 tracks and the tightest spot moved over data macro 3 (123%,
@@ -162,13 +161,12 @@ flops.
 Equivalence and early sign-off
 ------------------------------
 
-The equivalence check first refused the placed netlist for its open scan inputs::
-
-  Verdict: REJECTED (exit 3): candidate-undriven-net in/netlist.v:127996: instance u_control.pending_row[1][0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R), open pin SI has no source and is compared
+The equivalence check first refused the placed netlist, because the scan input of
+every swapped flop (the first named was u_control.pending_row[1][0]) had no driver.
 
 From the scan swap on, each scan input now takes its own flop's output until the
 chains are stitched. The placed netlist of commit 461f0e0 is then proved equal to the
-RTL with scan_en held at 0 (EQUIVALENT, exit 0), and the early sign-off run on its
+RTL with scan_en held at 0, and the early sign-off run on its
 DEF passes (lock, placement taps, exceptions, constrained, sdc). In that run setup
 meets with 35.2 ps to spare, and 10.0% of the 29,787 logic cells are SLVT.
 
@@ -177,10 +175,8 @@ Far-edge row
 
 The abstract showed obstruction shapes up to 0.023 um below the outline: the lower
 rail of the row on the far edge was centred on the outline, with its vias to the M5
-straps. Moving the core up by a row is refused, because the macros on the far edge
-would leave the core::
-
-  [ERROR MPL-0034] Cannot place u_data_ram0.u_macro at (0, 0) (16.72, 84), outside of the core (0, 0.27) (219.456, 180.36).
+straps. Moving the core up by a row failed at once, because the macros on the far
+edge would then stand outside the core.
 
 The flow now removes that row instead, and the floorplan check counts supply wires
 outside the outline (48 on the earlier layout, none now). On the netlist of the RTL
