@@ -601,7 +601,9 @@ module l2_bank_control #(
       // Take the head of the request queue
       if (!found && head_valid && !head_wait_buffer && !(head_busy && head_busy_index == head_index)) begin
         if (head_op == purlin_pkg::OP_PROBE) begin
-          if (!set_held({head_set[5:3], 3'd0})) begin
+          // Start a probe only on a check of this very head, so that a probe sent back by
+          // a busy page waits for the page instead of blocking the install it waits for
+          if (head_busy_index == head_index && !set_held({head_set[5:3], 3'd0})) begin
             found = 1'b1;
             pick_valid = 1'b1;
             pick_probe_start = 1'b1;
@@ -1430,7 +1432,8 @@ module l2_bank_control #(
       read_descriptor <= '0;
     end else begin
       busy <= {1'b0, busy[6:4]};
-      if (pick_valid && pick_uses_data) begin
+      // A cancelled pick keeps no slot
+      if (pick_valid && pick_uses_data && !d_kill) begin
         busy[3] <= 1'b1;
         if (pick_operation.partial) begin
           busy[5] <= 1'b1;
