@@ -1,7 +1,7 @@
 Purlin-L2 design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and each was fixed in the plan before the specification was written. A second review of the plan, also by reading only, gave six further cases, and the model checking of the protocol gave its own findings. The last column names the test or run that covers each row. Bench runs are named by their ``+test`` name, and their coverage of each row is the planned one.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and each was fixed in the plan before the specification was written. A second review of the plan, also by reading only, gave six further cases, and the model checking of the protocol gave its own findings. The last column names the test or run that covers each row. Bench runs are named by their ``+test`` name. Besides its own cases, every bench run checks the data and tags of every READ against the reference model, the credits of every class, the valid/ready rules, the order of each invalidation before its line's write-back or snoop response, and that no read of a line leaves between its WriteBack and its WbAck.
 
 Plan review
 -----------
@@ -21,25 +21,25 @@ Plan review
      - A store to way 1 of set 5 reads the row at edge 2 and writes it later. A store to way 2 of set 5 reads the row before that write and writes back way 1's old state and capability tags, so the first store is lost and a cleared tag can come back. A fill that installs from its miss's copy undoes every change to the other three ways.
      - high
      - A pending-row register per tag macro, forwarded to every lookup of the same set. A fill reads its row again just before it installs.
-     - bank-pipeline model; bench ``store_races`` (back-to-back stores to two ways of one set and to both beats of one line, a store to a set while a fill to it installs)
+     - bench ``store_races`` (stores to two ways of one set on consecutive edges, to both beats of one line, and to a set while a fill to it installs, with the fill's arrival swept over 12 offsets) and ``partial_stores``; bank-pipeline model (planned)
    * - R2
      - Partial stores without a same-line interlock
      - A partial store reads its beat at edge 4 and writes the merged beat at edge 8. A read of the same beat one slot later returns the beat without the store's bytes. A second partial store merges into old data, a full-beat store is overwritten, and a SnpInvalid hands old data to the home.
      - high
      - The arbiter holds every request to a line whose partial store is between its data read and its data write. The hold starts when the partial store wins the arbiter (case 4 of the second review).
-     - bench ``partial_stores`` (a partial store followed at once by a read, a partial store, a full-beat store and a snoop to the same beat)
+     - bench ``partial_stores`` (a partial store followed at the next edge by a READ, a partial store, a full store, a READ of the other beat, and SnpShared or SnpInvalid 0 to 2 edges after it)
    * - R3
      - Return path without flow control
      - Hits in banks 0 and 1 accepted on consecutive edges meet at the half-station multiplexer. The loser's output register is overwritten at the next edge, because holding it would need a round trip across the partition edge. ``core_rsp_ready`` low loses beats the same way.
      - high
      - A bank reserves a return-queue entry when it reads data and sends a beat only against a credit for its own 3-entry queue at the half station. Arbitration 4:1 into a register, then 2:1 into the core-port output register. Hit latency becomes 10. Snoop and write-back data use the path toward the mesh.
-     - bench ``return_path`` (hits from several banks on consecutive edges, ``core_rsp_ready`` toggled at random), ``latency``, ``workload``
+     - bench ``return_path`` (hits from all eight banks on consecutive edges, ``core_rsp_ready`` random at 50% and 85%), ``latency``, ``workload``
    * - R4
      - Write-backs sharing the miss queue with fills
      - With ``LINE_BUFFERS`` = 2 and every victim dirty, 16 read misses take all 16 miss-queue entries. The dirty victim of the first fill finds no entry for its write-back, and entries free only after installs, so every bank stops.
      - high
      - A dirty victim is read into the line buffer and written back before the read leaves. Write-backs are kept in a write-back table of one entry per line buffer in the bank, which snoops and requests match.
-     - bench ``dirty_misses`` (more misses than line buffers in every bank, all victims dirty); message model with dirty victims
+     - bench ``dirty_misses`` (eight dirty lines in one set of every bank, then misses to every bank at once so that every victim is dirty); message model with dirty victims
    * - R5
      - Stores below one beat per cycle
      - Each beat stored to a line in E takes a tag read and a tag write, four tag cycles for two beats, so a bank stores 0.5 beats per cycle.
@@ -51,19 +51,19 @@ Plan review
      - At ``LINE_BUFFERS`` = 1, read A misses in bank 3 and takes its buffer. Reads B, C and D to bank 3 use up the request credits. Fill A cannot enter the bank, and no credit returns until B moves, which needs A's buffer. A snoop to bank 3 is stuck the same way.
      - high
      - Fills and snoops have their own input registers and credits in each bank, which core requests never use.
-     - bench ``dirty_misses`` and ``snoop_races`` (more outstanding misses to one bank than line buffers, with fills and snoops arriving); a build at ``LINE_BUFFERS`` = 1
+     - bench ``dirty_misses`` (more outstanding misses to each bank than it has line buffers, a dozen to bank 3, with fills and snoops arriving), at ``LINE_BUFFERS`` = 1, the chosen size
    * - R7
      - Reset in mid-traffic leaves the mesh link inconsistent
      - Bank 3 has ReadShared A out as transaction 5 and the mesh holds snoop credits when ``rst_n`` is asserted. A snoop sent on a held credit is dropped and the home waits forever. After reset the L2 grants its credits again and the intake can overrun. Fill A arrives late and is written as the line that transaction 5 now names.
      - high
      - Link-active signals each way. While the link is not up the L2 ignores ``mesh_rx_valid``, sends nothing and returns no credit. The mesh stop clears this L2's state when ``mesh_tx_active`` falls, and the L2 raises ``mesh_tx_active`` again only after ``mesh_rx_active`` has been seen low (case 6 of the second review). The specification states what a reset of the L2 alone does.
-     - bench ``reset`` (reset with fills and snoops outstanding, and an access in the first cycle after reset)
+     - bench ``reset`` (four resets with misses, fills and snoops outstanding, one while the link comes up, old flits driven while the link is down, and a request held valid from the first cycle after reset)
    * - R8
      - Double-bit errors replayed forever, poison lost
      - A double-bit error in way 1 of set 9 makes every lookup of the set unusable, and a correct-and-replay loops. A partial store over a lane with a double-bit error re-encodes it with a clean code, and a dirty write-back sends it unmarked.
      - high
      - A single-bit tag error is replayed once. A double-bit tag error is answered with ``core_rsp_err``, the ways are written invalid and the set and way logged. A bad data lane stays poisoned through a merge, and mesh data flits carry a poison bit.
-     - bench ``ecc`` (single- and double-bit errors in tags and data, a partial store over a poisoned lane, a dirty write-back of a poisoned line)
+     - bench ``ecc`` (single- and double-bit errors in a tag entry and a data lane, a double-bit tag error met by a probe, a partial store over the poisoned lane, a dirty write-back of the poisoned line and its refill with poison)
    * - R9
      - Half-station cycle does not fit
      - From a bank output register with a 45% budget (400 ps), across up to 165 um, through a round-robin arbiter, the grant fanout over 265 multiplexer bits and the multiplexer into a register, the path adds to about 1,060 ps against 889 ps at SS.
@@ -103,37 +103,37 @@ Every case below held for the plan. The specification now states the rule in eac
      - Dirty line A is evicted and both write-back flits leave. The core loads A, which misses, and ReadShared A overtakes the write-back in the mesh, since the classes are not ordered. The home returns old memory data and the core's store is lost.
      - high
      - A read or write to a line that matches an open write-back waits in the bank until its WbAck arrives.
-     - bench ``dirty_misses`` (a load of a line right after its dirty eviction, with the bench home delivering REQ ahead of WB); message model
+     - bench ``snoop_races`` (dirty lines evicted and read again at once, with write-backs 30 to 160 edges in the mesh against 1 to 3 for requests), and the check in every run; message model
    * - 2
      - A snoop answer for a write-back in flight looks like one for a clean line
      - Line X is modified silently from E and evicted, and its write-back is delayed. SnpShared X is answered without data and arrives first. The home cannot tell this from a clean line, so it either uses stale memory or waits after every clean answer.
      - high
      - A new response SnpRespWb. The home waits for the write-back with the same line address, and every other answer without data lets it use its copy.
-     - bench ``snoop_races`` (a snoop to a line with an open write-back); message model
+     - bench ``snoop_races`` and ``dirty_misses`` (snoops sent as a victim's invalidation appears, and to lines being evicted, with the home waiting for the write-back's data); message model
    * - 3
      - CompAck in the request class deadlocks two L2s
      - L2 A owes CompAck X and L2 B owes CompAck Y. A sends ReadUnique Y and B sends ReadUnique X on the last request credits. The home may snoop neither before the CompAcks arrive, so no request credit returns and neither CompAck can leave.
      - high
      - CompAck has a class of its own (ACK) with its own credits and its own request from the bank, and the home always accepts it.
-     - message model with two agents at one credit per class
+     - message model with two agents at one credit per class; bench ``dirty_misses`` (one REQ credit, returned only when no CompAck is owed) and some seeds of ``random``
    * - 4
      - A request one edge behind a store escapes the pending row and the interlock
      - Lines A and B share a tag row. A store to A is picked at edge 2 and a store to B at edge 3, which takes the old row from the macro and later returns A to E with its old tags. A load picked one edge behind a partial store is not held and reads old data.
      - high
      - Both checks start when the store wins the arbiter. A lookup of the same set one edge behind a store is held one edge where the new row is not ready, and requests to a partially stored line wait until its data write lands.
-     - bank-pipeline model; bench ``store_races`` and ``partial_stores`` (stores to two ways of one set on consecutive edges, a read one edge behind a partial store)
+     - bench ``partial_stores`` and ``store_races``; bank-pipeline model (planned)
    * - 5
      - The L1 keeps stale lines
      - Core A holds flag X in its L1. Core B stores to X and the home invalidates X in A's L2, but nothing reaches A's L1, so A reads the old value for ever. The same happens after an eviction.
      - high
      - The core port has an invalidate output (``core_inv_valid``, ``core_inv_addr``) without ready, sent on every eviction and every SnpInvalid that finds the line, before the write-back or snoop response is requested. The core must not keep READ data whose line was invalidated while the READ was outstanding.
-     - bench ``snoop_races`` and ``random`` (a core model that checks every invalidation against the lines it has read)
+     - every bench run (the core model's L1 drops a line on ``core_inv``, and a WriteBack or SnpInvalid response that leaves while the L1 holds the line, or less than 4 edges after its invalidation, fails); ``snoop_races`` adds another agent's stores after SnpInvalid
    * - 6
      - A generation bit cannot separate transactions across a reset
      - A fill for transaction 5 is delayed in the mesh and the L2 alone is reset. A generation bit cleared by reset accepts the old fill for a new transaction 5. A bit left out of reset is unknown at power-up, and two resets in succession bring it back.
      - high
      - The generation bit is dropped. ``mesh_tx_active`` stays low after reset until ``mesh_rx_active`` has been seen low, and the mesh stop lowers ``mesh_rx_active`` only when none of this L2's old transactions remain.
-     - bench ``reset`` (a fill held by the bench home across the reset, two resets in succession); four-state simulation after reset
+     - bench ``reset`` (``mesh_rx_active`` held high after reset while old flits are driven; no credit, flit or response from before the reset may be accepted); four-state simulation after reset
 
 Model checking
 --------------

@@ -58,7 +58,7 @@ When ``mesh_tx_active`` falls, the L2 is being reset and has discarded all of it
 4. drop a write-back of which only the first flit has arrived, and keep one that arrived whole;
 5. lower ``mesh_rx_active`` only after none of this L2's old transactions, flits or credits remains anywhere in the mesh.
 
-At link-up, after ``mesh_tx_active`` rises, the mesh stop raises ``mesh_rx_active`` and grants its credits by pulses on ``mesh_tx_credit``: at least 2 in WB (class 2) and SRSP (class 3), and at least 1 in REQ (class 0), ACK (class 1) and CFG (class 4). The L2 in turn grants 2 credits in FILL, WBACK and SNP and 1 in CFG on ``mesh_rx_credit``. Before the link is up, a flit sent to the L2 is lost.
+At link-up, after ``mesh_tx_active`` rises, the mesh stop raises ``mesh_rx_active`` and, from the next edge on, grants its credits by pulses on ``mesh_tx_credit``: at least 2 in WB (class 2) and SRSP (class 3), and at least 1 in REQ (class 0), ACK (class 1) and CFG (class 4). The L2 in turn grants 2 credits in FILL, WBACK and SNP and 1 in CFG on ``mesh_rx_credit``. Before the link is up, a flit sent to the L2 is lost.
 
 Lowering ``mesh_rx_active`` while ``mesh_tx_active`` is high is a fatal link error. The L2 stops all traffic and must be reset.
 
@@ -80,7 +80,7 @@ Responses can return in any order, and the two beats of a READ are adjacent. The
 Reset and test mode
 -------------------
 
-``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset, from the second edge after ``rst_n`` falls. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which takes about 70 cycles (estimate), and the mesh link is up again. The core therefore cannot use the L2 until the mesh stop has completed the link handshake.
+``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset, from the second edge after ``rst_n`` falls. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which takes about 70 cycles (estimate), and the mesh link is up again. The core therefore cannot use the L2 until the mesh stop has completed the link handshake.
 
 In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_mode`` high, which bypasses the reset synchronizer so that ``rst_n`` acts directly on every flop, and shift with ``scan_en`` high at up to 100 MHz through the 36 chains.
 

@@ -166,14 +166,16 @@ CfgRead                   3      0   chosen by the sender           index in [7:
 CfgWrite                  3      1   chosen by the sender           index in [7:0]      value in data[63:0]                        1
 ========================  =====  ==  =============================  ==================  =========================================  =====
 
-Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
+A transaction number of a read names that read from its request until its CompAck has left, so the L2 never sends a ReadShared or ReadUnique with a number whose CompAck is still owed. Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
 
-The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills.
+The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills, but may send flits of other classes between them.
+
+At the mesh port a bank's ReadShared or ReadUnique never overtakes a snoop response or WriteBack of the same bank that was requested before it. Every other order between classes, and between banks, is free.
 
 Credits
 ~~~~~~~
 
-A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up. The L2 grants its initial credits at one pulse per class per cycle, and afterwards returns one pulse per freed entry.
+A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up. The L2 grants its initial credits at one pulse per class per cycle, and afterwards returns one pulse per freed entry. The mesh stop starts its credit pulses no earlier than the edge after it raises ``mesh_rx_active``, and the L2 counts every pulse from then on.
 
 ==========================  ===================  =========================================
 Class                       Credits granted      Granted by
@@ -231,7 +233,7 @@ Bits     Field   Meaning
 [22:16]  pos1    second bit to flip (with double)
 =======  ======  =============================================================================
 
-A write with ``arm`` set arms the named bank a few edges later. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
+A write with ``arm`` set arms the named bank two edges after the write is executed. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
 
 ERR_COUNT
 ~~~~~~~~~
@@ -243,7 +245,7 @@ Bits     Meaning
 [31:16]  uncorrectable errors (double-bit or poisoned, tag or data), saturating
 =======  =================================================================================
 
-A lookup counts at most one tag error, a double-bit error taking priority. A data error counts once for every beat read that finds it (a core read, the read of a partial store, a victim read or a snoop read), so an error that is read twice counts twice. The events of one cycle, up to eight, are counted together one edge after they reach the top. A write of any value clears both fields; events counted at the edge of the write are counted after the clear.
+A lookup counts at most one tag error, a double-bit error taking priority. A data error counts once for every beat read that finds it (a core read, the read of a partial store, a victim read or a snoop read), so an error that is read twice counts twice. An event pulsed by a bank in the cycle before edge k is captured at k, summed with the other events of that cycle (up to eight) at k+1 and counted at k+2, and a CfgRead executed at k+3 or later sees it. A write of any value executed at edge e clears both fields, which then hold the events summed at e.
 
 ERR_LOG
 ~~~~~~~
@@ -258,7 +260,7 @@ Bits     Field   Meaning
 [14:12]  way     way of the error
 =======  ======  ============================================================================
 
-An uncorrectable error stays in the log until it is cleared. Otherwise the log takes the latest event, and among the events of one cycle an uncorrectable one first, then the one of the lowest bank. A write of any value clears the log, and an event at the edge of the write is logged after the clear.
+An uncorrectable error stays in the log until it is cleared. Otherwise the log takes the latest event, and among the events of one cycle an uncorrectable one first, then the one of the lowest bank. A write of any value clears the log, and events summed at the edge at which the write is executed are logged after the clear.
 
 Ports of l2_bank
 ----------------
@@ -462,7 +464,7 @@ A reset of the L2 alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored. A request taken at edge e itself is discarded with every other transaction.
-* Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either.
+* Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either. No ``core_inv`` is sent for the discarded lines, so the core must empty its L1 itself.
 * The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
 * After ``rst_n`` rises, the synchronizer releases at the second edge. ``mesh_tx_active`` rises once every bank has initialized its tags (about 70 edges) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
 

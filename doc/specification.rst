@@ -101,7 +101,7 @@ Top units
 ======================  ====================================================================================
 Unit                    Function
 ======================  ====================================================================================
-core port               input register and a 2-entry skid for ``core_req_*``, sending requests to the banks in acceptance order against ``REQ_CREDITS`` (6) request credits per bank, and the output register with one skid entry for ``core_rsp_*``
+core port               the request-bus registers, one copy for the west banks (0, 1, 4, 5) and one for the east banks (2, 3, 6, 7), loaded at every edge with the oldest waiting request, and a 2-entry skid, sending requests to the banks in acceptance order against ``REQ_CREDITS`` (6) request credits per bank, and the output register with one skid entry for ``core_rsp_*``
 request distribution    bank decode and the broadcast request bus along the spine
 return crossbar         a queue of ``RSP_CREDITS`` (4) entries per bank at its half station, credited to the bank, a round-robin 4:1 register per half (banks 0 to 3 south, 4 to 7 north), and a 2:1 stage with the probe result into the core-port output register
 invalidate path         a queue of ``INV_CREDITS`` entries per bank for ``inv_*``, credited to the bank, served round robin into the ``core_inv`` register
@@ -157,7 +157,7 @@ Edge    Where  Work
 
 The hit latency is 10 edges when ``core_rsp_ready`` is high and nothing else contends, which is the limit of 10. The second beat follows at edge 11. The addressed beat (PA[5]) comes first.
 
-Requests leave the core port for the banks in the order in which they were accepted. A request waits at the core port until the top holds a request credit of its bank, and while it waits every later request waits behind it. A probe step goes to all eight banks at once and needs a request credit in every bank and no other probe in flight.
+Requests leave the core port for the banks in the order in which they were accepted. The core-port input registers are the request bus itself. At every edge they load the oldest waiting request (one parked in the skid, else the one transferred at that edge), which reaches its bank's input register at the next edge if the top holds a request credit of that bank. A request that cannot go is parked in the skid, and every later request waits behind it. A probe step goes to all eight banks at once and needs a request credit in every bank and no other probe in flight.
 
 Inside a bank, requests also leave the request queue in order. The arbiter gives the tag port to, in falling priority, a tag-row write from a pending-row register, a running probe step, a fill install, a snoop, the replay of a line buffer's request, and the head of the request queue. An operation that may touch data reserves the data slots two and three edges after its pick, so two lookups that use data are at least two edges apart and a row write always finds the tag port free in the slot between them. A request whose lookup cannot be resolved at its decision (its line is held by a line buffer or the write-back table, no line buffer is free, the return or invalidate queue is full, or a tag error was found) is retried. Its queue entry is kept, every younger request already picked is cancelled, and the queue picks again from it, so requests stay in order. A request queue entry is freed, and ``req_credit`` pulsed, when the request's lookup is resolved.
 
@@ -229,9 +229,9 @@ from mesh  3      CFG     CfgRead, CfgWrite                                     
 
 A two-flit message sends beat 0 first and beat 1 with the last bit. A fill always carries both data flits, also when it upgrades a line from S. ReadUnique is answered by FillE.
 
-Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
+Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A number names one read from its request until its CompAck has left, so the L2 never sends a request with a number whose CompAck is still owed. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
 
-The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests, and within a class the banks are served round robin. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped.
+The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests, and within a class the banks are served round robin. A bank's REQ is not granted while the same bank requests SRSP or WB, so a read never overtakes that bank's snoop response or write-back, while SRSP, WB and ACK never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped.
 
 Snoops
 ~~~~~~
@@ -264,7 +264,7 @@ The link is up while both ``mesh_tx_active`` (from the L2) and ``mesh_rx_active`
 
 1. ``mesh_tx_active`` is low in reset. After reset it rises once every bank has initialized its tags and ``mesh_rx_active`` has been seen low since reset ended. It then stays high until the next reset.
 2. The mesh stop raises ``mesh_rx_active`` after it sees ``mesh_tx_active`` high.
-3. Both sides then grant their credits.
+3. Both sides then grant their credits. The mesh stop starts its credit pulses no earlier than the edge after it raises ``mesh_rx_active``, and the L2 counts every pulse from then on.
 4. When ``mesh_tx_active`` falls, the mesh stop lowers ``mesh_rx_active`` only once none of this L2's old transactions and credits remain in the mesh.
 
 While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit, returns no credit and accepts no core request. ``mesh_rx_active`` falling while ``mesh_tx_active`` is high is a fatal link error, after which the L2 must be reset.
@@ -289,9 +289,9 @@ Configuration
 
 Configuration packets arrive in the CFG class of the mesh port and are handled one at a time. A packet takes effect at the edge at which it leaves the receive queue: a read returns the register's value from before that edge, and a write changes the register at that edge. Each packet is answered by CfgReadData with the value, or by CfgWriteAck with the written data echoed, and the next packet waits until the answer has left. The registers are listed in the interface specification.
 
-An ERR_INJECT write with the arm bit set pulses ``cfg_inj_arm`` of the named bank at the next edge. The bank then flips the chosen bits of the next data-macro write (a store, a merge or a fill install) or of the way entry changed by the next ordinary tag-row write, and pulses ``err_inj_done``, which clears the arm bit. Initialization and repair writes of the tag row do not count. A write with arm clear clears the bit but does not disarm a bank that is already armed.
+An ERR_INJECT write with the arm bit set reaches the named bank's ``cfg_inj_arm`` and fields two edges after the write is executed. The bank then flips the chosen bits of the next data-macro write (a store, a merge or a fill install) or of the way entry changed by the next ordinary tag-row write, and pulses ``err_inj_done``, which clears the arm bit. Initialization and repair writes of the tag row do not count. A write with arm clear clears the bit but does not disarm a bank that is already armed.
 
-The banks report every ECC event on ``err_*``. The top counts the events of one cycle together (up to eight) one edge later, saturating. A clearing write of ERR_COUNT or ERR_LOG applies first, and events counted at the same edge are counted after it. ERR_LOG keeps an uncorrectable entry until it is cleared and otherwise takes the latest event. Among events of one cycle an uncorrectable one is taken first, then the lowest bank.
+The banks report every ECC event on ``err_*``. A pulse in the cycle before edge k is captured at k, the events of one cycle (up to eight) are summed at k+1 and counted at k+2, saturating, and a CfgRead executed at k+3 or later sees them. A clearing write executed at edge e sets the counts to the events summed at e. ERR_LOG is cleared the same way. ERR_LOG keeps an uncorrectable entry until it is cleared and otherwise takes the latest event. Among events of one cycle an uncorrectable one is taken first, then the lowest bank.
 
 Errors and poison
 -----------------
@@ -320,7 +320,7 @@ Reset
 
 There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, whose flops have an asynchronous clear, so that reset asserts at once and releases at the second rising edge after ``rst_n`` rises. The synchronized reset feeds one register for the top's logic and one register per bank in the spine, and enters each bank as a synchronous reset, where it passes one more register like every bank input. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
 
-A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered. When ``rst_n`` falls before edge e, the top's reset registers are low after edge e and the bank's own reset register after edge e+1. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered, and no ``core_inv`` is sent for the lines discarded, so the core must empty its L1 itself when the L2 is reset. When ``rst_n`` falls before edge e, the top's reset registers are low after edge e and the bank's own reset register after edge e+1. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
 After reset ends, each bank writes its 64 tag rows and raises ``ready``, which takes about 70 edges (estimate). ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
@@ -456,7 +456,7 @@ Latency and throughput
 
 The hit latency of 10 edges equals its limit, so there is no spare station on the return path. Edges 7 to 9 exist because a bank cannot be stalled within a cycle from across the partition edge. The probe latency is 14 against 16, which leaves two edges of margin.
 
-The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``, and the top can send on that credit at t+6. Six request credits (``REQ_CREDITS`` = 6) therefore let one bank take one store per cycle.
+The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``. The top counts the pulse in the cycle in which it arrives and can send on that credit at t+5. Six request credits (``REQ_CREDITS`` = 6) cover this loop of five edges, so one bank can take one store per cycle.
 
 IR drop
 ~~~~~~~
