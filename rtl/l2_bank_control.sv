@@ -1540,6 +1540,8 @@ module l2_bank_control #(
       probe_active <= 1'b0;
       probe_step <= '0;
       probe_valid <= 1'b0;
+      probe_found <= '0;
+      probe_found_tagged <= '0;
     end else begin
       probe_valid <= d_probe_done;
       if (d_kill) begin
@@ -1548,17 +1550,17 @@ module l2_bank_control #(
         probe_active <= pick_operation.step != 3'd7;
         probe_step <= pick_operation.step + 3'd1;
       end
+      if (d_probe_step) begin
+        probe_found[l_operation.step] <= hit;
+        probe_found_tagged[l_operation.step] <= |(match & {way_ctag[7] != 4'd0, way_ctag[6] != 4'd0, way_ctag[5] != 4'd0,
+                                                           way_ctag[4] != 4'd0, way_ctag[3] != 4'd0, way_ctag[2] != 4'd0,
+                                                           way_ctag[1] != 4'd0, way_ctag[0] != 4'd0});
+      end
     end
     if (pick_probe_start) begin
       probe_entry <= head_index;
       probe_tag <= head_tag;
       probe_set_high <= head_set[5:3];
-    end
-    if (d_probe_step) begin
-      probe_found[l_operation.step] <= hit;
-      probe_found_tagged[l_operation.step] <= |(match & {way_ctag[7] != 4'd0, way_ctag[6] != 4'd0, way_ctag[5] != 4'd0,
-                                                         way_ctag[4] != 4'd0, way_ctag[3] != 4'd0, way_ctag[2] != 4'd0,
-                                                         way_ctag[1] != 4'd0, way_ctag[0] != 4'd0});
     end
   end
 
