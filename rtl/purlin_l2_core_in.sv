@@ -6,6 +6,7 @@ module purlin_l2_core_in
   input logic clk,
   input logic rst_n,
   input logic port_rst_n,
+  input logic scan_en,
   input logic system_up,
 
   // Core port
@@ -52,12 +53,15 @@ module purlin_l2_core_in
   request_t incoming;
   logic arriving;
 
-  request_t skid_request [2];
+  request_t skid_first;
+  request_t skid_second;
   logic [1:0] skid_valid;
   logic [1:0] skid_count;
   logic [1:0] skid_count_next;
   logic skid_push;
   logic skid_pop;
+  logic [1:0] skid_load;
+  logic [1:0] skid_clk;
   logic [1:0][SLICES-1:0] from_skid;
 
   logic candidate_valid;
@@ -85,8 +89,8 @@ module purlin_l2_core_in
 
   // Pick the oldest request: a parked one, else the one arriving
   assign candidate_valid = skid_valid[0] | arriving;
-  assign candidate_probe = ((skid_valid[0] ? skid_request[0].op : incoming.op) == OP_PROBE);
-  assign candidate_bank = skid_valid[0] ? skid_request[0].addr[8:6] : incoming.addr[8:6];
+  assign candidate_probe = ((skid_valid[0] ? skid_first.op : incoming.op) == OP_PROBE);
+  assign candidate_bank = skid_valid[0] ? skid_first.addr[8:6] : incoming.addr[8:6];
 
   // Send only holding a credit of the bank, or of every bank for a probe;
   // one probe at a time. A credit pulse counts in the cycle it arrives, since
@@ -110,7 +114,7 @@ module purlin_l2_core_in
       localparam int HIGH = ((k + 1) * SLICE < REQUEST_BITS) ? (k + 1) * SLICE - 1 : REQUEST_BITS - 1;
 
       always_ff @(posedge clk) begin
-        bus[h][HIGH:LOW] <= from_skid[h][k] ? skid_request[0][HIGH:LOW] : incoming[HIGH:LOW];
+        bus[h][HIGH:LOW] <= from_skid[h][k] ? skid_first[HIGH:LOW] : incoming[HIGH:LOW];
       end
     end
 
@@ -158,18 +162,25 @@ module purlin_l2_core_in
   assign skid_count = 2'(skid_valid[0]) + 2'(skid_valid[1]);
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
-  always_ff @(posedge clk) begin
-    if (skid_pop) begin
-      skid_request[0] <= skid_valid[1] ? skid_request[1] : incoming;
-      skid_request[1] <= incoming;
-    end else begin
-      if (!skid_valid[0]) begin
-        skid_request[0] <= incoming;
-      end
-      if (!skid_valid[1]) begin
-        skid_request[1] <= incoming;
-      end
-    end
+  // Clock each skid entry only when it may take a request
+  assign skid_load[0] = skid_pop | !skid_valid[0];
+  assign skid_load[1] = skid_pop | !skid_valid[1];
+
+  for (genvar i = 0; i < 2; i++) begin : g_skid_gate
+    l2_clock_gate u_gate (
+      .clk(clk),
+      .enable(skid_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(skid_clk[i])
+    );
+  end
+
+  always_ff @(posedge skid_clk[0]) begin
+    skid_first <= (skid_pop & skid_valid[1]) ? skid_second : incoming;
+  end
+
+  always_ff @(posedge skid_clk[1]) begin
+    skid_second <= incoming;
   end
 
   always_ff @(posedge clk) begin

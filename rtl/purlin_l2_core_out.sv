@@ -8,6 +8,7 @@ module purlin_l2_core_out
   input logic clk,
   input logic rst_n,
   input logic port_rst_n,
+  input logic scan_en,
 
   // Half stations and probe result
   input logic south_valid,
@@ -40,9 +41,14 @@ module purlin_l2_core_out
   logic [BEAT_WIDTH-1:0] probe_beat;
   logic [BEAT_WIDTH-1:0] incoming;
   logic [BEAT_WIDTH-1:0] skid_beat;
-  logic [BEAT_WIDTH-1:0] out_beat;
+  logic [BEAT_WIDTH-1:256] out_control;
+  logic [255:0] out_data;
   logic skid_valid;
   logic out_load;
+  logic skid_load;
+  logic data_load;
+  logic skid_clk;
+  logic data_clk;
   logic push;
   logic pick_north;
   logic pointer_north;
@@ -98,25 +104,39 @@ module purlin_l2_core_out
   // the registered skid state alone.
   assign out_load = !core_rsp_valid | core_rsp_ready;
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_beat <= incoming;
-    end
+  // Clock the skid entry and the data of the output register only when they load
+  assign skid_load = !skid_valid & push;
+  assign data_load = out_load & (skid_valid | push);
+
+  l2_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  l2_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(data_load),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= incoming;
   end
 
   // Load only real beats, so that the fields stay defined from reset on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_beat[BEAT_WIDTH-1:256] <= '0;
+      out_control <= '0;
     end else if (out_load && (skid_valid || push)) begin
-      out_beat[BEAT_WIDTH-1:256] <= skid_valid ? skid_beat[BEAT_WIDTH-1:256] : incoming[BEAT_WIDTH-1:256];
+      out_control <= skid_valid ? skid_beat[BEAT_WIDTH-1:256] : incoming[BEAT_WIDTH-1:256];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load && (skid_valid || push)) begin
-      out_beat[255:0] <= skid_valid ? skid_beat[255:0] : incoming[255:0];
-    end
+  always_ff @(posedge data_clk) begin
+    out_data <= skid_valid ? skid_beat[255:0] : incoming[255:0];
   end
 
   always_ff @(posedge clk) begin
@@ -135,11 +155,11 @@ module purlin_l2_core_out
     end
   end
 
-  assign core_rsp_data = out_beat[255:0];
-  assign core_rsp_tag = out_beat[257:256];
-  assign core_rsp_last = out_beat[LAST_BIT];
-  assign core_rsp_err = out_beat[259];
-  assign core_rsp_id = out_beat[267:260];
-  assign core_rsp_op = out_beat[OP_LSB +: 2];
+  assign core_rsp_data = out_data;
+  assign core_rsp_tag = out_control[257:256];
+  assign core_rsp_last = out_control[LAST_BIT];
+  assign core_rsp_err = out_control[259];
+  assign core_rsp_id = out_control[267:260];
+  assign core_rsp_op = out_control[OP_LSB +: 2];
 
 endmodule

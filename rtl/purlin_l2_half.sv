@@ -33,6 +33,7 @@ module purlin_l2_half
   logic [3:0] request;
   logic [3:0] choice;
   logic load;
+  logic beat_clk;
   logic [BEAT_WIDTH-1:0] chosen;
   logic chosen_opens_read;
 
@@ -78,10 +79,16 @@ module purlin_l2_half
 
   assign chosen_opens_read = (chosen[OP_LSB +: 2] == OP_READ) & !chosen[LAST_BIT];
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      beat <= chosen;
-    end
+  // Clock the arbitration register only when it loads
+  l2_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= chosen;
   end
 
   always_ff @(posedge clk) begin

@@ -89,12 +89,14 @@ module purlin_l2_mesh_rx
 
   // Credits toward the mesh
   logic [1:0] owed [4];
+  logic [3:0] freed;
   logic [3:0] grant;
 
   // Steering
   logic [2:0] fill_credit_count [8];
   logic [7:0] fill_credit_ok;
   logic [2:0] snp_credit_count [8];
+  logic [7:0] snp_credit_ok;
   logic [2:0] fill_head_bank;
   logic [2:0] wback_head_bank;
   logic [2:0] snp_head_bank;
@@ -105,6 +107,7 @@ module purlin_l2_mesh_rx
   logic take_fill;
   logic take_wback;
   logic send;
+  logic fill_bus_clk;
   logic [7:0] send_bank;
   logic snp_send;
   logic [7:0] snp_send_bank;
@@ -188,7 +191,18 @@ module purlin_l2_mesh_rx
     .head_data(cfg_head)
   );
 
-  // Grant each queue's depth at link-up, then one credit per freed entry
+  // Grant each queue's depth at link-up, then one credit per freed entry,
+  // counted from a register one edge after the entry is freed. Fill and
+  // snoop credits toward the banks likewise count a flit from its bus
+  // register and hold it back from the test until then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed <= 4'b0000;
+    end else begin
+      freed <= pop;
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_owed
     localparam int DEPTH = (c == FILL) ? RX_FILL_DEPTH :
                            (c == WBACK) ? RX_WBACK_DEPTH :
@@ -200,7 +214,7 @@ module purlin_l2_mesh_rx
       if (!rst_n) begin
         owed[c] <= 2'(DEPTH);
       end else begin
-        owed[c] <= owed[c] + 2'(pop[c]) - 2'(grant[c]);
+        owed[c] <= owed[c] + 2'(freed[c]) - 2'(grant[c]);
       end
     end
   end
@@ -220,7 +234,7 @@ module purlin_l2_mesh_rx
   assign wback_head_bank = wback_txn[4:2];
 
   for (genvar b = 0; b < 8; b++) begin : g_fill_credit
-    assign fill_credit_ok[b] = (fill_credit_count[b] != 3'd0);
+    assign fill_credit_ok[b] = fill_valid[b] ? (fill_credit_count[b] >= 3'd2) : (fill_credit_count[b] != 3'd0);
   end
 
   // A head waits for a credit of the bank its txn names, and one that matches
@@ -279,15 +293,21 @@ module purlin_l2_mesh_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send) begin
-      fill_op <= take_fill ? {1'b0, fill_head[268]} : FILL_OP_WB_ACK;
-      fill_slot <= take_fill ? fill_txn[1:0] : wback_txn[1:0];
-      fill_data <= fill_head[255:0];
-      fill_tag <= fill_head[257:256] & {2{take_fill}};
-      fill_poison <= take_fill & fill_head[259];
-      fill_last <= !take_fill | fill_head[258];
-    end
+  // Fill bus register, clocked only when a flit is sent
+  l2_clock_gate u_fill_bus_gate (
+    .clk(clk),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(fill_bus_clk)
+  );
+
+  always_ff @(posedge fill_bus_clk) begin
+    fill_op <= take_fill ? {1'b0, fill_head[268]} : FILL_OP_WB_ACK;
+    fill_slot <= take_fill ? fill_txn[1:0] : wback_txn[1:0];
+    fill_data <= fill_head[255:0];
+    fill_tag <= fill_head[257:256] & {2{take_fill}};
+    fill_poison <= take_fill & fill_head[259];
+    fill_last <= !take_fill | fill_head[258];
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_fill_count
@@ -295,14 +315,18 @@ module purlin_l2_mesh_rx
       if (!rst_n) begin
         fill_credit_count[b] <= 3'(FILL_CREDITS);
       end else begin
-        fill_credit_count[b] <= fill_credit_count[b] + 3'(fill_credit[b]) - 3'(send_bank[b]);
+        fill_credit_count[b] <= fill_credit_count[b] + 3'(fill_credit[b]) - 3'(fill_valid[b]);
       end
     end
   end
 
   // Snoop intake to the bank of PA[8:6]
   assign snp_head_bank = snp_head[2:0];
-  assign snp_send = snp_head_valid & (snp_credit_count[snp_head_bank] != 3'd0);
+  for (genvar b = 0; b < 8; b++) begin : g_snp_credit_ok
+    assign snp_credit_ok[b] = snp_valid[b] ? (snp_credit_count[b] >= 3'd2) : (snp_credit_count[b] != 3'd0);
+  end
+
+  assign snp_send = snp_head_valid & snp_credit_ok[snp_head_bank];
   assign pop[SNP] = snp_send;
 
   for (genvar b = 0; b < 8; b++) begin : g_snp_send_bank
@@ -331,7 +355,7 @@ module purlin_l2_mesh_rx
       if (!rst_n) begin
         snp_credit_count[b] <= 3'(SNP_CREDITS);
       end else begin
-        snp_credit_count[b] <= snp_credit_count[b] + 3'(snp_credit[b]) - 3'(snp_send_bank[b]);
+        snp_credit_count[b] <= snp_credit_count[b] + 3'(snp_credit[b]) - 3'(snp_valid[b]);
       end
     end
   end
