@@ -19,7 +19,8 @@ purlin_l2   29,649  14,046     5,825        +3           17,000
 
 The bank's count holds its 14 macros (15,418 um2 of its area); its standard cells number
 29,987. The top's count is of its own cells, without the eight banks. No cell is SLVT
-(``scripts/vt_share``: 0.0% at both levels).
+(``scripts/vt_share``: 0.0% at both levels). The script was seen to fail on a copy of a
+bank netlist with every cell renamed to its SLVT twin (100.0%, exit 1).
 
 ::
 
