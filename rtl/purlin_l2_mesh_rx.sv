@@ -192,9 +192,7 @@ module purlin_l2_mesh_rx
   );
 
   // Grant each queue's depth at link-up, then one credit per freed entry,
-  // counted from a register one edge after the entry is freed. Fill and
-  // snoop credits toward the banks likewise count a flit from its bus
-  // register and hold it back from the test until then.
+  // counted from a register one edge after the entry is freed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       freed <= 4'b0000;
@@ -284,7 +282,7 @@ module purlin_l2_mesh_rx
     end
   end
 
-  // Fill bus register
+  // Fill valids per bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 8'd0;
@@ -310,6 +308,8 @@ module purlin_l2_mesh_rx
     fill_last <= !take_fill | fill_head[258];
   end
 
+  // Spend a bank's fill credit from the bus register one edge after the
+  // flit leaves; the credit test above counts the flit on the bus meanwhile
   for (genvar b = 0; b < 8; b++) begin : g_fill_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
