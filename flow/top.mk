@@ -39,7 +39,7 @@ TOP_FORCE:
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
 TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report,$(TOP_FLOW)/$(script).tcl) \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
@@ -87,8 +87,13 @@ $(TOP_OUT)/reports/6_view_summary.txt: $(call top_stamp,$(TOP_FLOW)/report.tcl) 
     $(call top_stamp,$(TOP_BANK_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,report,report,$(TOP_BANK_LIB))
 
+# Route the placed top globally as a trial, for congestion and timing on its routes
+$(TOP_OUT)/reports/6_route_trial_paths.rpt: $(call top_stamp,$(TOP_FLOW)/route_trial.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
+    $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,route_trial,route_trial)
+
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-report place-top
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-report top-route-trial place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
 top-scan: $(TOP_OUT)/3_scan.odb
@@ -96,6 +101,7 @@ top-place: $(TOP_OUT)/4_place.odb
 top-stitch: $(TOP_OUT)/5_stitch.odb
 top-detail: $(TOP_OUT)/6_detail.odb
 top-report: $(TOP_OUT)/reports/6_view_summary.txt
+top-route-trial: $(TOP_OUT)/reports/6_route_trial_paths.rpt
 place-top: top-detail top-report
 
 # Bump sources for the sign-off's drop analysis, from the top's grid

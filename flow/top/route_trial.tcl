@@ -1,0 +1,19 @@
+# Top trial global route
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_detail
+
+set report_dir $result_dir/reports
+file mkdir $report_dir
+
+# Route globally with the buses held to their layers, and keep going past congestion
+route_bank_buses
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/6_route_trial_congestion.rpt
+
+# Report timing on the global routes' parasitics
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/6_route_trial_paths.rpt
+report_checks -path_delay max -format end -group_path_count 500 > $report_dir/6_route_trial_ends.rpt
+report_worst_slack -max
+report_tns
