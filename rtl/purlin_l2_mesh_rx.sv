@@ -300,12 +300,24 @@ module purlin_l2_mesh_rx
   );
 
   always_ff @(posedge fill_bus_clk) begin
-    fill_op <= take_fill ? {1'b0, fill_head[268]} : FILL_OP_WB_ACK;
-    fill_slot <= take_fill ? fill_txn[1:0] : wback_txn[1:0];
     fill_data <= fill_head[255:0];
-    fill_tag <= fill_head[257:256] & {2{take_fill}};
-    fill_poison <= take_fill & fill_head[259];
-    fill_last <= !take_fill | fill_head[258];
+  end
+
+  // Keep the fill bus's control fields defined from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_op <= 2'd0;
+      fill_slot <= 2'd0;
+      fill_tag <= 2'd0;
+      fill_poison <= 1'b0;
+      fill_last <= 1'b0;
+    end else if (send) begin
+      fill_op <= take_fill ? {1'b0, fill_head[268]} : FILL_OP_WB_ACK;
+      fill_slot <= take_fill ? fill_txn[1:0] : wback_txn[1:0];
+      fill_tag <= fill_head[257:256] & {2{take_fill}};
+      fill_poison <= take_fill & fill_head[259];
+      fill_last <= !take_fill | fill_head[258];
+    end
   end
 
   // Spend a bank's fill credit from the bus register one edge after the
@@ -342,7 +354,12 @@ module purlin_l2_mesh_rx
   end
 
   always_ff @(posedge clk) begin
-    if (snp_send) begin
+    if (!rst_n) begin
+      snp_op <= 1'b0;
+      snp_txn <= 8'd0;
+      snp_tag <= 33'd0;
+      snp_set <= 6'd0;
+    end else if (snp_send) begin
       snp_op <= snp_head[50];
       snp_txn <= snp_head[49:42];
       snp_tag <= snp_head[41:9];
