@@ -13,3 +13,7 @@ bank-equivalence,l2_bank,synthesis,5,,,,,19780,26248,6440e0f
 l2_bank_placement,l2_bank,detailed placement,19.7,0,-8.9,1875,,21110,29503,9cf83b6
 l2_bank_placement,l2_bank,detailed placement,35.2,0,-8.6,,,21141,29787,461f0e0
 l2_bank_placement,l2_bank,detailed placement,52.0,0,-9.7,,,21225,30374,c305098
+top_placement,purlin_l2,detailed placement (stand-in bank view),-51.6,-10983,29.5,,,,56022,ff643fc
+top_placement,purlin_l2,detailed placement (budget view),22.4,0,24.8,,,9627,59074,9904772
+top_placement,purlin_l2,detailed placement (bank view),27.0,0,,,,9627,59074,9904772
+top_placement,purlin_l2,global route trial,-279.9,-144220,,0,,9627,59074,9904772

@@ -1,0 +1,133 @@
+Top placement at the slow corner
+================================
+
+The top level was carried through floorplan, power grid, scan swap, global
+placement, scan stitching of its own four chains, repair and detailed placement
+with ``make -f flow/top.mk place-top``. Timing is at the SS corner with ideal clocks
+and placement parasitics, under the functional constraints (889 ps, 27 ps setup
+uncertainty, 5% OCV). Cells are the top's own logic cells without taps, and the
+area is theirs, the banks left out.
+
+First placement on a stand-in bank view
+---------------------------------------
+
+Before the bank had an abstract, the top RTL of commit ff643fc was placed around
+eight copies of a stand-in bank (229.824 x 181.44 um, pins on the north edge) whose
+timing view followed the port budgets: inputs required by 60% of the period,
+outputs valid at 30%. The die was 967.68 x 444.96 um with a 64.8 um spine. Every
+failing endpoint was a bank input at the far ends of the spine::
+
+  u_bank7/req_wdata[121] (l2_bank)  506.4  558.0  -51.6 (VIOLATED)
+  u_bank7/cfg_inj_arm (l2_bank)     506.4  552.8  -46.4 (VIOLATED)
+  u_bank2/rsp_credit (l2_bank)      506.4  537.1  -30.7 (VIOLATED)
+
+The request bus was driven through the head select of the core-port skid, whose
+select fanned out to about 350 multiplexer bits along the spine before each bit
+ran 480 um to the farthest bank. The injection arm left the configuration
+decoder in the middle of the spine, and the return credit came out of twelve
+levels of the half station's round-robin decision. The RTL then gave the request
+bus eight copies of its select, retimed the injection once and registered the
+return credit (commit 7cf04f8).
+
+The same run left 33.7% of the top's cells SLVT, over the specification's 28%:
+timing-driven placement and the setup repair both reached for SLVT. The flow now
+keeps SLVT out of the buffers for slew, load and fanout, and after the setup
+repair swaps SLVT cells with more than 30 ps of slack back to their LVT twins,
+most slack first, until a quarter of the cells are SLVT. On the next netlist this
+took the share from 29.4% to 24.9% with the worst slack unchanged.
+
+Spine height
+------------
+
+A trial global route of that placement (M2 to M7, over the banks only M7 and
+the reserved M6 bands) overflowed on the horizontal layers alone: 5,867 gcell
+edges short, M4 at 39% and M6 at 19% of their capacity, the vertical layers
+nearly empty (RTL of the working tree after 7cf04f8, stand-in bank of 226.368 um).
+In the first run about 4,000 nets crossed the spine at x = 360 and at x = 600 um.
+With the spine at 73.44 um, the next height that keeps the north row on its
+grid, the same netlist routed globally with no overflow, and at 82.08 um also
+with none. The spine is now 73.44 um, and the die 453.6 um tall.
+
+Bank budgets
+------------
+
+The bank's own timing view (placed views of the bank's flow) asks for far less
+than the budget: its input setup arcs are 30 to 300 ps, where the budget leaves
+329 ps. Placed against that view alone (RTL fd1d679, the bank's abstract of
+226.368 um), the top met timing but delivered 40 bank inputs after 60% of the
+period, the worst 34 ps late. The flow therefore places
+and repairs against a budget view, the bank's view with every setup arc raised
+to 328.6 ps (40% of the period less the uncertainty), and reports timing with
+the bank's own view afterwards (``6_view_summary.txt``). The request, fill, snoop
+and configuration buses, which every bank receives, are held to M6 and M7 with
+their repeaters. Together these took the late inputs from 40 to none.
+
+Placement on the bank's abstract
+--------------------------------
+
+The last run placed the top RTL of commit 9904772 around the bank's abstract of
+219.456 x 181.44 um (bank flow commit 9cf83b6). The die is 926.208 x 453.6 um,
+2.04:1, with channels of 10.368 um; ``scripts/check_channels`` passes on it.
+From ``reports/6_view_summary.txt`` and the stage log::
+
+  worst slack max 22.37            (budget view)
+  worst slack max 27.0             (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 22.4 ps
+  vt_share: 6_detail.def: 59074 cells, SLVT 14712 (24.9%), LVT 8444, RVT 35918
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bank view
+     - spine (um)
+     - WNS (ps)
+     - TNS (ps)
+     - late bank inputs
+     - SLVT
+   * - RTL ff643fc
+     - stand-in, budgets
+     - 64.8
+     - -51.6
+     - -10,983
+     - 500 or more
+     - 33.7%
+   * - working tree after 7cf04f8
+     - stand-in, budgets
+     - 73.44
+     - -28.1
+     - -285
+     - not counted
+     - 24.9%
+   * - RTL 9904772
+     - bank's own
+     - 73.44
+     - 27.0
+     - 0
+     - 0
+     - 24.9%
+   * - RTL 9904772
+     - budget view
+     - 73.44
+     - 22.4
+     - 0
+     - 0
+     - 24.9%
+
+What is still open
+------------------
+
+A trial global route of the last placement (``make -f flow/top.mk
+top-route-trial``) has no overflow, but 8% of the die asks for more than detailed
+routing can fill, up to 162% in the M6 bands over the banks next to the spine.
+On the global routes' parasitics the worst slack is -279.9 ps and the TNS
+-144.2 ns. The failing ends are where the banks' buses meet in the middle of the
+spine: the mesh output register (94 of the 500 worst ends), the core-port output
+register and its skid (164), the half stations' arbitration registers (89) and
+their queues (60). Long nets there take detours and M2, which placement's
+estimate does not see. Each bank's 270-bit return bus and 317-bit mesh bus runs
+to the middle of the spine, and bit i of every bank lies at the same x, so up to
+four copies of each bit cross any point of the spine.
+
+Not checked here: clock tree, hold at FF, scan shift timing, detailed routing and
+the static IR drop of the grid.
