@@ -85,7 +85,8 @@ module l2_bank_control #(
   input logic fill_last,
   output logic fill_credit,
 
-  // Snoops
+  // Snoops; the input register holds a snoop until it is answered, as there is one
+  // snoop credit
   input logic snp_valid,
   input logic snp_op,
   input logic [7:0] snp_txn,
@@ -326,10 +327,6 @@ module l2_bank_control #(
   logic [5:0] wb_set [LINE_BUFFERS];
 
   logic [2:0] snoop_state;
-  logic snoop_invalid;
-  logic [7:0] snoop_txn;
-  logic [32:0] snoop_tag;
-  logic [5:0] snoop_set;
   logic [3:0] snoop_response;
   logic snoop_has_data;
   logic [3:0] snoop_ctag;
@@ -564,14 +561,14 @@ module l2_bank_control #(
       end
 
       // Look up a snoop
-      if (!found && slots_free && snoop_state == SNOOP_LOOKUP && !set_held(snoop_set) && !in_flight(SOURCE_SNOOP, 2'd0)) begin
+      if (!found && slots_free && snoop_state == SNOOP_LOOKUP && !set_held(snp_set) && !in_flight(SOURCE_SNOOP, 2'd0)) begin
         found = 1'b1;
         pick_valid = 1'b1;
         pick_uses_data = 1'b1;
         pick_operation.source = SOURCE_SNOOP;
-        pick_operation.tag = snoop_tag;
-        pick_operation.set = snoop_set;
-        pick_operation.snoop_invalid = snoop_invalid;
+        pick_operation.tag = snp_tag;
+        pick_operation.set = snp_set;
+        pick_operation.snoop_invalid = snp_op;
       end
 
       // Replay a request after its fill
@@ -1653,8 +1650,8 @@ module l2_bank_control #(
     if (second_flit) begin
       tx_load_class = second_from_snoop ? purlin_pkg::TX_SRSP : purlin_pkg::TX_WB;
       tx_load_op = second_from_snoop ? snoop_response : purlin_pkg::MSG_WRITE_BACK;
-      tx_load_txn = second_from_snoop ? snoop_txn : {6'd0, second_buffer};
-      tx_load_addr = second_from_snoop ? {snoop_tag, snoop_set, 3'b000} : {second_wb_tag, second_wb_set, 3'b000};
+      tx_load_txn = second_from_snoop ? snp_txn : {6'd0, second_buffer};
+      tx_load_addr = second_from_snoop ? {snp_tag, snp_set, 3'b000} : {second_wb_tag, second_wb_set, 3'b000};
       tx_load_tag = second_tag;
       tx_load_from_buffer = !second_from_snoop;
       tx_load_from_snoop = second_from_snoop;
@@ -1677,8 +1674,8 @@ module l2_bank_control #(
         end
         default: begin
           tx_load_op = snoop_response;
-          tx_load_txn = snoop_txn;
-          tx_load_addr = {snoop_tag, snoop_set, 3'b000};
+          tx_load_txn = snp_txn;
+          tx_load_addr = {snp_tag, snp_set, 3'b000};
           tx_load_tag = snoop_has_data ? snoop_ctag[1:0] : 2'b00;
           tx_load_last = !snoop_has_data;
           tx_load_from_snoop = snoop_has_data;
@@ -1868,12 +1865,6 @@ module l2_bank_control #(
           end
         end
       endcase
-    end
-    if (snoop_state == SNOOP_IDLE && snp_valid) begin
-      snoop_invalid <= snp_op;
-      snoop_txn <= snp_txn;
-      snoop_tag <= snp_tag;
-      snoop_set <= snp_set;
     end
     if (d_snoop_done) begin
       snoop_response <= d_snoop_response;
