@@ -140,7 +140,8 @@ module purlin_l2_mesh_tx
 
   // Serve classes in order: configuration, CompAck, snoop response, write-back, read
   assign grant_open = link_up & !skip;
-  assign cfg_pick = grant_open & cfg_request & credit_ok[CFG];
+  // The decoder drops its request one edge after the grant, so skip that edge
+  assign cfg_pick = grant_open & cfg_request & !cfg_grant & credit_ok[CFG];
 
   always_comb begin
     class_pick = 4'b0000;
