@@ -547,14 +547,20 @@ module purlin_l2_tb;
 
   // A partial store followed at once by a request or snoop to the same beat
   task automatic run_partial_stores();
+    int back_to_back;
+    int snoops_close;
+    back_to_back = 0;
+    snoops_close = 0;
     home.fill_e_percent = 100;
-    for (int round = 0; round < 24; round++) begin
+    for (int round = 0; round < 36; round++) begin
       int bank;
       int set;
       bit beat;
       line_addr_t x;
       line_addr_t y;
       core_item first;
+      core_item follower;
+      core_item pair [2];
       bank = round % 8;
       set = 8 + round;
       beat = rng.range(0, 1);
@@ -566,38 +572,55 @@ module purlin_l2_tb;
 
       // Partial store, then the follower on the next edge
       first = write_item(x, beat, rng.beat(), partial_be(), 2'(rng.range(0, 3)));
+      follower = null;
       issue(first);
       case (round % 6)
-        0: issue(read_item(x, beat));
-        1: issue(write_item(x, beat, rng.beat(), partial_be(), 2'(rng.range(0, 3))));
-        2: issue(full_store(x, beat));
-        3: issue(read_item(x, !beat));
+        0: follower = read_item(x, beat);
+        1: follower = write_item(x, beat, rng.beat(), partial_be(), 2'(rng.range(0, 3)));
+        2: follower = full_store(x, beat);
+        3: follower = read_item(x, !beat);
         default: begin
-          // Snoop timed against the store's acceptance
-          wait_edges(1);
-          while (!first.accepted) @(posedge clk);
-          wait_edges(round % 3);
+          // Snoop delivered 0 to 3 edges after the store's acceptance
+          int delay;
+          longint delivered;
+          delay = (round / 6) % 4;
+          if (delay > 0) begin
+            while (!first.accepted) @(posedge clk);
+            wait_edges(delay - 1);
+          end
           void'(home.snoop_now(x, round % 2 ? MSG_SNP_INVALID : MSG_SNP_SHARED, 0));
+          while (!first.accepted) @(posedge clk);
         end
       endcase
+      if (follower != null) issue(follower);
       wait_quiet(4);
+      if (follower != null) begin
+        if (follower.accept_edge == first.accept_edge + 1) back_to_back++;
+      end else if (model.get(x).snoop_edge - first.accept_edge <= 3) snoops_close++;
 
       // Stores to two lines of one set on consecutive edges, then a read one edge behind a partial store
-      issue(full_store(x, beat));
-      issue(full_store(y, beat));
+      pair[0] = full_store(x, beat);
+      pair[1] = full_store(y, beat);
+      issue(pair[0]);
+      issue(pair[1]);
       issue(write_item(y, !beat, rng.beat(), partial_be(), 2'(rng.range(0, 3))));
       issue(read_item(y, !beat));
       issue(read_item(x, beat));
       wait_quiet(4);
+      if (pair[1].accept_edge == pair[0].accept_edge + 1) back_to_back++;
       void'(home.snoop_now(x, MSG_SNP_SHARED, 0));
       wait_quiet(2);
       void'(home.snoop_now(y, MSG_SNP_SHARED, 0));
       wait_quiet(2);
     end
+    $display("partial_stores: %0d of %0d pairs accepted on consecutive edges, %0d snoops delivered within 3 edges of the partial store",
+             back_to_back, 36 + 24, snoops_close);
   endtask
 
   // Tag-row races: two ways of one set, both beats of one line, a store while a fill installs
   task automatic run_store_races();
+    string offsets;
+    offsets = "";
     home.fill_e_percent = 100;
     for (int round = 0; round < 16; round++) begin
       int bank;
@@ -632,6 +655,7 @@ module purlin_l2_tb;
       begin
         line_addr_t c;
         core_item miss;
+        core_item racing;
         int offset;
         c = make_line(bank, set, 700 + round);
         offset = round % 12;
@@ -643,9 +667,11 @@ module purlin_l2_tb;
         home.hold_fills = 0;
         while (home.fill_q.size() == 0 && home.fill_current == null) @(posedge clk);
         wait_edges(offset);
-        issue(write_item(a, round % 2, rng.beat(), round % 3 == 0 ? partial_be() : '1, 2'(rng.range(0, 3))));
+        racing = write_item(a, round % 2, rng.beat(), round % 3 == 0 ? partial_be() : '1, 2'(rng.range(0, 3)));
+        issue(racing);
         issue(write_item(b, 0, rng.beat(), '1, 2'(rng.range(0, 3))));
         wait_quiet(4);
+        offsets = {offsets, $sformatf(" %0d", racing.accept_edge - model.get(c).resident_edge)};
       end
 
       // Check ownership and tags through the home
@@ -656,6 +682,7 @@ module purlin_l2_tb;
       issue(probe_item(a[41:6]));
       wait_quiet(2);
     end
+    $display("store_races: stores accepted at these edges after their set's fill arrived:%s", offsets);
   endtask
 
   // Hits from every bank on consecutive edges, core_rsp_ready toggling
