@@ -317,6 +317,7 @@ module purlin_l2
     .clk(clk),
     .rst_n(top_rst_n),
     .port_rst_n(port_rst_n),
+    .scan_en(scan_en),
     .inv_valid(inv_valid),
     .inv_line(inv_line),
     .inv_credit(inv_credit),

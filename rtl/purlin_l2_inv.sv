@@ -6,6 +6,7 @@ module purlin_l2_inv
   input logic clk,
   input logic rst_n,
   input logic port_rst_n,
+  input logic scan_en,
 
   // Banks
   input logic [7:0] inv_valid,
@@ -28,11 +29,11 @@ module purlin_l2_inv
     purlin_l2_fifo #(
       .WIDTH(39),
       .DEPTH(INV_CREDITS),
-      .GATED(1'b0)
+      .GATED(1'b1)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(1'b0),
+      .scan_en(scan_en),
       .push(inv_valid[b]),
       .push_data(inv_line[b]),
       .pop(pop[b]),
