@@ -126,6 +126,7 @@ module purlin_l2_tb;
   bit bench_started;
   bit in_reset;
   logic [2:0] rx_active_history;
+  logic [32:0] tag_salt;
 
   //--------------------------------------------------------------------
   // Clock
@@ -260,8 +261,11 @@ module purlin_l2_tb;
   //--------------------------------------------------------------------
   // Helpers
 
+  // Spread small tag numbers over all 33 tag bits; multiplying by an odd constant keeps them distinct
   function automatic line_addr_t make_line(int bank, int set, int tag);
-    return {33'(tag), 6'(set), 3'(bank)};
+    logic [32:0] spread;
+    spread = 33'(tag) * 33'h1_9E37_79B1 ^ tag_salt;
+    return {spread, 6'(set), 3'(bank)};
   endfunction
 
   function automatic core_item read_item(line_addr_t line, bit beat);
@@ -1107,6 +1111,7 @@ module purlin_l2_tb;
     $display("purlin_l2_tb: run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     model = new();
     rng = new(seed * 7919 + test_name.len());
+    tag_salt = {rng.next64()}[32:0];
     core = new(model, rng);
     home = new(model, rng, core);
     core.enabled = 1;
