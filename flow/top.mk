@@ -12,6 +12,7 @@ TOP_SDC_BODY ?= $(TOP_ROOT)/constraints/purlin_l2.sdc
 TOP_BANK_DIR ?= $(TOP_ROOT)/build/physical/l2_bank/abstract
 TOP_BANK_LEF ?= $(TOP_BANK_DIR)/l2_bank.lef
 TOP_BANK_LIB ?= $(TOP_BANK_DIR)/l2_bank_ss.lib
+TOP_BANK_TT_LIB ?= $(TOP_BANK_DIR)/l2_bank_tt.lib
 TOP_OUT ?= $(TOP_ROOT)/build/physical/purlin_l2
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_THREADS := 4
@@ -39,7 +40,7 @@ TOP_FORCE:
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
 TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial,$(TOP_FLOW)/$(script).tcl) \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial drop,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
@@ -48,12 +49,13 @@ $(TOP_BANK_BUDGET_LIB): $(TOP_BANK_LIB) $(TOP_ROOT)/scripts/budget_view
 	@mkdir -p $(@D)
 	python3 $(TOP_ROOT)/scripts/budget_view $< $@ $(TOP_BUDGET_ARGS)
 
-# Run one stage script in the router: $(1) script, $(2) log name, $(3) bank timing view
+# Run one stage script in the router: $(1) script, $(2) log name, $(3) bank timing view, $(4) corner
 define top_run_stage
 	@mkdir -p $(TOP_OUT)/logs
 	@echo "top stage $(2)"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) NETLIST=$(TOP_LAYOUT_NETLIST) \
-	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=SS THREADS=$(THREADS) \
+	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=$(or $(4),SS) \
+	  BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) \
 	  $(ROUTER_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/$(2).log; echo "top stage $(2) failed, log in $(TOP_OUT)/logs/$(2).log"; exit 1; }
 endef
@@ -92,8 +94,16 @@ $(TOP_OUT)/reports/6_route_trial_paths.rpt: $(call top_stamp,$(TOP_FLOW)/route_t
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,route_trial,route_trial)
 
+# Estimate the grid's static drop from the bump sources
+$(TOP_OUT)/reports/6_drop_VSS.csv: $(call top_stamp,$(TOP_FLOW)/drop.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
+    $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file))) $(TOP_OUT)/bumps/VSS.vsrc
+	$(call top_run_stage,drop,drop,$(TOP_BANK_TT_LIB),TT)
+
+$(TOP_OUT)/bumps/VSS.vsrc: $(call top_stamp,$(TOP_OUT)/2_power.odb) $(TOP_ROOT)/scripts/bump_sources
+	python3 $(TOP_ROOT)/scripts/bump_sources $(TOP_OUT)/2_power.def $(TOP_OUT)/bumps/sources.toml --vsrc-dir $(TOP_OUT)/bumps
+
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-report top-route-trial place-top
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-report top-route-trial top-drop place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
 top-scan: $(TOP_OUT)/3_scan.odb
@@ -102,6 +112,7 @@ top-stitch: $(TOP_OUT)/5_stitch.odb
 top-detail: $(TOP_OUT)/6_detail.odb
 top-report: $(TOP_OUT)/reports/6_view_summary.txt
 top-route-trial: $(TOP_OUT)/reports/6_route_trial_paths.rpt
+top-drop: $(TOP_OUT)/reports/6_drop_VSS.csv
 place-top: top-detail top-report
 
 # Bump sources for the sign-off's drop analysis, from the top's grid
