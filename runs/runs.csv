@@ -17,3 +17,5 @@ top_placement,purlin_l2,detailed placement (stand-in bank view),-51.6,-10983,29.
 top_placement,purlin_l2,detailed placement (budget view),22.4,0,24.8,,,9627,59074,9904772
 top_placement,purlin_l2,detailed placement (bank view),27.0,0,,,,9627,59074,9904772
 top_placement,purlin_l2,global route trial,-279.9,-144220,,0,,9627,59074,9904772
+top_placement,purlin_l2,detailed placement (budget view M8 10 um),-6.9,-147,27.0,,,9643,58930,9904772
+top_placement,purlin_l2,global route trial (M8 10 um),-400.4,-157283,,0,,9643,58930,9904772

@@ -65,15 +65,29 @@ their repeaters. Together these took the late inputs from 40 to none.
 Placement on the bank's abstract
 --------------------------------
 
-The last run placed the top RTL of commit 9904772 around the bank's abstract of
+The last runs placed the top RTL of commit 9904772 around the bank's abstract of
 219.456 x 181.44 um (bank flow commit 9cf83b6). The die is 926.208 x 453.6 um,
 2.04:1, with channels of 10.368 um; ``scripts/check_channels`` passes on it.
-From ``reports/6_view_summary.txt`` and the stage log::
+The first of them had M8 straps at a 25 um pitch; from
+``reports/6_view_summary.txt`` and the stage log::
 
   worst slack max 22.37            (budget view)
   worst slack max 27.0             (the bank's own view)
   bank inputs due at 533.4 ps: 0 late, worst margin 22.4 ps
   vt_share: 6_detail.def: 59074 cells, SLVT 14712 (24.9%), LVT 8444, RVT 35918
+
+The second, with the M8 pitch at 10 um (see below) and nothing else changed,
+placed differently, since global placement weighs the routing room that the
+grid leaves, and ended 29 ps worse::
+
+  worst slack max -6.9             (both views)
+  tns max -144.2
+  bank inputs due at 533.4 ps: 1 late, worst margin -3.1 ps
+  vt_share: 6_detail.def: 58930 cells, SLVT 14689 (24.9%), LVT 8472, RVT 35769
+
+Its worst paths run from the input ``core_rsp_ready`` (due at 315 ps) through
+the output stage's hold select to the 270 bits of ``u_core_out.out_beat``.
+A second run of the same inputs gave the same figures to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -99,29 +113,64 @@ From ``reports/6_view_summary.txt`` and the stage log::
      - -285
      - not counted
      - 24.9%
-   * - RTL 9904772
-     - bank's own
-     - 73.44
-     - 27.0
-     - 0
-     - 0
-     - 24.9%
-   * - RTL 9904772
+   * - RTL 9904772, M8 at 25 um
      - budget view
      - 73.44
      - 22.4
      - 0
      - 0
      - 24.9%
+   * - RTL 9904772, M8 at 10 um
+     - budget view
+     - 73.44
+     - -6.9
+     - -147
+     - 1
+     - 24.9%
+
+Grid drop
+---------
+
+``make -f flow/top.mk top-drop`` feeds each supply at its bump sources and
+gives each bank 63 mW, the power of the bank's placed netlist at TT with 10%
+activity (placed bank of commit 9cf83b6, read with the kit's TT views), with
+M8 and M9 at 0.4 ohm a square. The analysis takes a bank's current at a single
+point, so the figure at the banks is pessimistic. With M8 straps at a 25 um
+pitch the worst bank point dropped 16.7 mV on VDD (2.65% of 0.63 V), over the
+top's share of 2%. Halving the pitch helped most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 pitch (um)
+     - VDD at the banks
+     - VSS at the banks
+   * - 25
+     - 2.65%
+     - 2.04%
+   * - 12.5
+     - 1.68%
+     - 1.17%
+   * - 10
+     - 1.45%
+     - 1.20%
+   * - 6.25
+     - 1.07%
+     - 0.97%
+
+The grid now has M8 at 10 um. On the placed top (total 547 mW) the median cell
+sees 0.3% and the banks at most 1.45%; the worst points, 1.86% on VDD and 2.28%
+on VSS, are the half stations' clock gates, each carrying the clock power of
+270 flops before any clock tree.
 
 What is still open
 ------------------
 
-A trial global route of the last placement (``make -f flow/top.mk
-top-route-trial``) has no overflow, but 8% of the die asks for more than detailed
-routing can fill, up to 162% in the M6 bands over the banks next to the spine.
-On the global routes' parasitics the worst slack is -279.9 ps and the TNS
--144.2 ns. The failing ends are where the banks' buses meet in the middle of the
+A trial global route of the first placement on the abstract (``make -f
+flow/top.mk top-route-trial``) has no overflow, but 8% of the die asks for more
+than detailed routing can fill, up to 162% in the M6 bands over the banks next
+to the spine. On the global routes' parasitics the worst slack is -279.9 ps and
+the TNS -144.2 ns (-400.4 ps and -157.3 ns on the second placement). The failing ends are where the banks' buses meet in the middle of the
 spine: the mesh output register (94 of the 500 worst ends), the core-port output
 register and its skid (164), the half stations' arbitration registers (89) and
 their queues (60). Long nets there take detours and M2, which placement's
@@ -129,5 +178,5 @@ estimate does not see. Each bank's 270-bit return bus and 317-bit mesh bus runs
 to the middle of the spine, and bit i of every bank lies at the same x, so up to
 four copies of each bit cross any point of the spine.
 
-Not checked here: clock tree, hold at FF, scan shift timing, detailed routing and
-the static IR drop of the grid.
+Not checked here: clock tree, hold at FF, scan shift timing, detailed routing, and
+the drop with the sign-off's own power and extraction.
