@@ -14,4 +14,18 @@ COMPONENTS 8 ;
     - u_bank6 l2_bank + FIXED ( 489024 254880 ) FS ;
     - u_bank7 l2_bank + FIXED ( 729216 254880 ) FS ;
 END COMPONENTS
+PINS 3 ;
+    - core_req_valid + NET core_req_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -256 ) ( 16 256 )
+        + FIXED ( 400016 256 ) N ;
+    - mesh_tx_valid + NET mesh_tx_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M7 ( -16 -256 ) ( 16 256 )
+        + FIXED ( 500016 256 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -256 -12 ) ( 256 12 )
+        + FIXED ( 256 222444 ) E ;
+END PINS
 END DESIGN
