@@ -9,7 +9,7 @@ module purlin_l2_half
   input logic rst_n,
   input logic scan_en,
 
-  // Beats from the four banks of this half
+  // Beats from the four banks of this half, west to east
   input logic [3:0] rsp_valid,
   input logic [3:0][BEAT_WIDTH-1:0] rsp_beat,
   output logic [3:0] rsp_credit,
@@ -23,19 +23,35 @@ module purlin_l2_half
   // Beat layout: {op, id, err, last, tag, data}
   localparam int LAST_BIT = 258;
   localparam int OP_LSB = 268;
+  localparam int SLICES = 4;
+  localparam int SLICE = (BEAT_WIDTH + SLICES - 1) / SLICES;
 
   logic [3:0] queue_valid;
+  logic [3:0] queue_valid_next;
+  logic [2:0] occupancy [4];
+  logic [2:0] occupancy_next [4];
   logic [3:0][BEAT_WIDTH-1:0] queue_head;
+  logic [3:0] queue_opens_read;
   logic [3:0] pop;
 
-  logic locked;
-  logic [3:0] lock_bank;
-  logic [3:0] request;
-  logic [3:0] choice;
+  logic free;
   logic load;
   logic beat_clk;
   logic [BEAT_WIDTH-1:0] chosen;
-  logic chosen_opens_read;
+
+  logic [3:0] choice;
+  logic [SLICES-1:0][3:0] slice_choice;
+  logic locked;
+  logic [3:0] lock_bank;
+  logic [3:0] after_last;
+  logic locked_next;
+  logic [3:0] lock_bank_next;
+  logic [3:0] after_last_next;
+  logic [3:0] request_next;
+  logic [3:0] upper;
+  logic [3:0] first_upper;
+  logic [3:0] first_any;
+  logic [3:0] choice_next;
 
   // Queue each bank's beats without a mux at the write side
   for (genvar b = 0; b < 4; b++) begin : g_queue
@@ -53,31 +69,42 @@ module purlin_l2_half
       .head_valid(queue_valid[b]),
       .head_data(queue_head[b])
     );
-  end
 
-  // Pick round robin, but stay on a bank between the two beats of a read
-  assign request = locked ? (queue_valid & lock_bank) : queue_valid;
-  assign load = (!beat_valid | take) & (|request);
-  assign pop = choice & {4{!beat_valid | take}};
+    // Track how the queue will stand after this edge
+    assign occupancy_next[b] = occupancy[b] + 3'(rsp_valid[b]) - 3'(pop[b]);
+    assign queue_valid_next[b] = (occupancy_next[b] != 3'd0);
 
-  purlin_l2_arbiter #(
-    .N(4)
-  ) u_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(request),
-    .advance(load),
-    .grant(choice)
-  );
-
-  always_comb begin
-    chosen = '0;
-    for (int b = 0; b < 4; b++) begin
-      chosen = chosen | (queue_head[b] & {BEAT_WIDTH{choice[b]}});
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupancy[b] <= 3'd0;
+      end else begin
+        occupancy[b] <= occupancy_next[b];
+      end
     end
+
+    assign queue_opens_read[b] = (queue_head[b][OP_LSB +: 2] == OP_READ) & !queue_head[b][LAST_BIT];
   end
 
-  assign chosen_opens_read = (chosen[OP_LSB +: 2] == OP_READ) & !chosen[LAST_BIT];
+  // Load the bank chosen at the previous edge whenever the register is free.
+  // The choice only names a bank whose queue holds a beat, and only this
+  // station takes beats from the queues, so it stays good until used.
+  assign free = !beat_valid | take;
+  assign load = free & (|choice);
+  assign pop = choice & {4{free}};
+
+  // Select with one register copy of the choice per slice, as an or-tree of
+  // the west pair and the east pair
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    localparam int LOW = k * SLICE;
+    localparam int HIGH = ((k + 1) * SLICE < BEAT_WIDTH) ? (k + 1) * SLICE - 1 : BEAT_WIDTH - 1;
+
+    logic [HIGH:LOW] west;
+    logic [HIGH:LOW] east;
+
+    assign west = (queue_head[0][HIGH:LOW] & {(HIGH - LOW + 1){slice_choice[k][0]}}) | (queue_head[1][HIGH:LOW] & {(HIGH - LOW + 1){slice_choice[k][1]}});
+    assign east = (queue_head[2][HIGH:LOW] & {(HIGH - LOW + 1){slice_choice[k][2]}}) | (queue_head[3][HIGH:LOW] & {(HIGH - LOW + 1){slice_choice[k][3]}});
+    assign chosen[HIGH:LOW] = west | east;
+  end
 
   // Clock the arbitration register only when it loads
   l2_clock_gate u_beat_gate (
@@ -91,21 +118,49 @@ module purlin_l2_half
     beat <= chosen;
   end
 
+  // Choose for the next edge from the queues as they will stand after this
+  // one: round robin, but stay on a bank between the two beats of a read
+  assign locked_next = load ? (|(queue_opens_read & choice)) : locked;
+  assign lock_bank_next = load ? choice : lock_bank;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      after_last_next[i] = load ? (|(choice & ((4'd1 << i) - 4'd1))) : after_last[i];
+    end
+  end
+
+  assign request_next = locked_next ? (queue_valid_next & lock_bank_next) : queue_valid_next;
+  assign upper = request_next & after_last_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      first_upper[i] = upper[i] & !(|(upper & ((4'd1 << i) - 4'd1)));
+      first_any[i] = request_next[i] & !(|(request_next & ((4'd1 << i) - 4'd1)));
+    end
+  end
+
+  assign choice_next = (|upper) ? first_upper : first_any;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       locked <= 1'b0;
       lock_bank <= 4'b0000;
+      after_last <= 4'b0000;
+      choice <= 4'b0000;
+      slice_choice <= '0;
     end else begin
-      if (load) begin
-        beat_valid <= 1'b1;
-        locked <= chosen_opens_read;
-        lock_bank <= choice;
-      end else if (take) begin
-        beat_valid <= 1'b0;
-      end
+      beat_valid <= load | (beat_valid & !take);
+      locked <= locked_next;
+      lock_bank <= lock_bank_next;
+      after_last <= after_last_next;
+      choice <= choice_next;
+      slice_choice <= {SLICES{choice_next}};
     end
   end
+
+  // Check that a choice never names an empty queue
+  choice_holds_beat: assert property (@(posedge clk) disable iff (!rst_n) (choice & ~queue_valid) == 4'b0000);
 
   // Return one credit for each freed entry
   always_ff @(posedge clk) begin
