@@ -163,7 +163,7 @@ Inside a bank, requests also leave the request queue in order. The arbiter gives
 
 A bank reserves entries of its return queue at the decision (two for a read, one for a write acknowledgement), and sends a beat to the top only while it holds a credit for its half-station queue. The top's half arbiter takes round robin over its four banks, but after the first beat of a READ it takes only that bank until the READ's last beat. The core-port output stage serves the second beat of an open READ first, then the probe result, then the two halves alternately. The top's arbiters therefore never need to stall a bank, and ``core_rsp_ready`` going low fills the queues and stops the banks through their credits, never by dropping a beat. Snoop and write-back data leave on the path toward the mesh, so they never wait on ``core_rsp_ready``. A snoop passes the bank's snoop register and is looked up two edges after it arrives at the earliest.
 
-A probe takes edges 1 and 2 like a read and then uses eight free tag slots in a row, which read the sets {PA[14:12], 0} to {PA[14:12], 7} in every bank at once (a row write can come between them, and nothing else is picked meanwhile). The bank pulses ``probe_valid`` at edge 11, the top gathers the eight results, and the core takes the result at edge 14, against the limit of 16. A probe waits while any line buffer of the bank holds a line of its page, and starts again if that is still so at its last step.
+A probe takes edges 1 and 2 like a read and then uses eight free tag slots in a row, which read the sets {PA[14:12], 0} to {PA[14:12], 7} in every bank at once (a row write can come between them, and nothing else is picked meanwhile). The bank pulses ``probe_valid`` at edge 11, the top gathers the eight results, and the core takes the result at edge 14, against the limit of 16. A probe starts only after a check, made one edge before, that no line buffer of the bank holds a line of its page. If such a line appears while it runs, the probe is sent back at its last step and waits for its page in the same way, so it never holds the arbiter while the install that it waits for is pending.
 
 Misses
 ~~~~~~
@@ -183,6 +183,7 @@ A bank reads a tag row at its pick and writes it back later, so the following ru
 * From the pick of a partial store until its data write, every operation of the same set waits in the arbiter. The partial store reads its beat two edges after its pick, merges at four and writes at five. At most one partial store is in flight in a bank.
 * Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged separately. If the lookup does not hit in E or M, only the first is resolved and the second is picked again.
 * A row write is skipped when no way entry changes (a read hit, a store hit to M that keeps the capability tags, SnpShared on S).
+* An operation whose pick is cancelled (by a retry, a split pair or a repair) keeps no data slot.
 
 Throughput
 ~~~~~~~~~~
@@ -322,7 +323,7 @@ There is one reset, ``rst_n``, asynchronous and active low. It enters the two-fl
 
 A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered, and no ``core_inv`` is sent for the lines discarded, so the core must empty its L1 itself when the L2 is reset. When ``rst_n`` falls before edge e, the top's reset registers are low after edge e and the bank's own reset register after edge e+1. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
-After reset ends, each bank writes its 64 tag rows and raises ``ready``, which takes about 70 edges (estimate). ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
+Every bank output is defined after reset, the probe result registers included. After reset ends, each bank writes its 64 tag rows and raises ``ready``, which takes about 70 edges (estimate). ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
 The chip must reset the core's record of outstanding L2 requests with the L2, or discard it, and the mesh stop must follow the link rules above.
 
@@ -359,7 +360,7 @@ M8, M9      not used                                                  power only
 
 Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock on M4 to M6 and M4 to M7. The reserved M6 tracks form seven horizontal bands 8.64 um tall, centred at 12.96 + 25.92k um (k = 0 to 6) from the bank's edge, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies. Over every bank the top blocks M6 outside the bands.
 
-The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 2.7 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap.
+The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 2.7 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources.
 
 There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own, and are clocked about 25 ps ahead of the registers that drive them. Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers most of that gap without buffers and also speeds the read paths. The hold buffers that remain are counted in the bank's cells.
 
@@ -401,7 +402,7 @@ Die and spine
 
 The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 926.208 um by 453.6 um (2.04:1, estimate until RTL freeze). The plan's 850 um by 445 um assumed a bank of about 200 um and a spine of about 70 um.
 
-The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). The north row stands straight above the south row, so every bank pin keeps its x in both rows.
+The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). Bank c of each row (c = 0 to 3) stands at x = 8.64 + 229.824c um, the south row at y = 8.64 um in R0 and the north row at y = 263.52 um in MX, so every bank pin keeps its x in both rows.
 
 The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. On the first top placement up to 4,180 nets crossed one vertical cut, because every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. A 64.8 um spine held about 2,500 horizontal tracks that routing can fill, plus 1,890 in the reserved M6 bands over the two bank rows, which is why it overflowed. The taller spine adds about 13% of horizontal room. Selecting among the banks with one-hot AND-OR trees, whose first stage sits between two neighbouring banks, would let about one bus per half cross any cut. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 6,900 tracks for about 670 signals per port.
 
@@ -445,7 +446,7 @@ mesh port     445 ps in and out      across the tile channel, driven by a BUFx4 
 scan ports    20% of the period      178 ps in ``func`` and 2 ns in ``shift``, driven by a BUFx4 and loaded with 4 fF
 ============  =====================  ==========================================================================
 
-Every budget is counted from the mean clock arrival at the registers of its level, and every minimum delay is 0. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
+Every budget is counted from the mean clock arrival at the registers of its level, and every minimum delay is 0. The top is placed and repaired against a budget view of the bank, the bank's slow-corner view with every setup arc raised to 328.6 ps (the 40% of the period left after the input budget, less 27 ps of uncertainty), so that the top delivers every bank input by its budget and not only by the bank's own setup time. The buses that every bank receives are held to M6 and M7. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
 
 ``rst_n`` of the top has no input delay. Its path to the synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked, because it is asynchronous.
 
@@ -464,6 +465,8 @@ IR drop
 Static IR drop is at most 3% per rail. Drops inside a bank and in the top's grid add, so the budget is split: 1.0% inside a bank, from its M6 pins to its cells and macros, and 2.0% at the top, from the bumps to the banks' pins. The top takes the larger share because its grid carries the current of all eight banks as well as its own. The macro powers used are 4.0 mW per fakeram_256x128, 2.5 mW per fakeram7_64x256 and 1.5 mW per fakeram7_256x32 (estimates), which is 43 mW of macro power per bank.
 
 The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave a worst drop of 6.6% at 5.4 um. At 2.7 um the same estimate gives 3.0%, still above the bank's share of 1.0%. The sign-off figure with the workload's activity is not yet available, so the bank's share is open.
+
+At the top, the M8 pitch was cut from 25 um to 10 um. A static estimate from the bump sources, with each bank drawing 63 mW (its placed netlist at the typical corner with 10% activity) at one point, gives a worst drop at the banks of 1.45% on VDD and 1.20% on VSS of 0.63 V, inside the top's share of 2.0% (2.65% and 2.04% at 25 um). The clock gates of the half stations reach 1.86% and 2.28% before the clock tree exists, because the clock power of 270 flops is placed on one cell. These are estimates, recorded with the top's placement runs.
 
 References
 ----------
