@@ -337,7 +337,7 @@ func    889 ps  0        0            normal operation
 shift   10 ns   1        1            scan shift at 100 MHz
 ======  ======  =======  ===========  ==========================
 
-The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
+The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most. With one line buffer each bank chain holds about 1,960 flops. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
 
 Floorplan and clocking
 ----------------------
@@ -429,7 +429,7 @@ Level                               Cells     Flops   Note
 top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
 ==================================  ========  ======  ==========================================================
 
-The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
 
 At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. At both levels the repair moves SLVT cells with slack back to LVT until at most 25% are SLVT, and never uses SLVT for slew, load or fanout buffers. The project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
