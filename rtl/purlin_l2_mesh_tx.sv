@@ -40,7 +40,8 @@ module purlin_l2_mesh_tx
   localparam int CFG = int'(TX_CFG);
 
   logic [7:0][3:0] request_seen;
-  logic [1:0] hold [8];
+  logic [1:0] recent [8];
+  logic [7:0] bank_open;
   logic skip;
   logic [4:0] credit_pulse;
   logic [5:0] available [5];
@@ -122,7 +123,7 @@ module purlin_l2_mesh_tx
   // never overtakes them; those two never wait for a read request.
   for (genvar c = 0; c < 4; c++) begin : g_class
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      assign eligible[c][b] = request_seen[b][c] & (hold[b] == 2'd0) & credit_ok[c] & (((c != WB) && (c != SRSP)) | !inv_pending[b]) & (c != REQ || !(request_seen[b][WB] | request_seen[b][SRSP]));
+      assign eligible[c][b] = request_seen[b][c] & bank_open[b] & credit_ok[c] & (((c != WB) && (c != SRSP)) | !inv_pending[b]) & (c != REQ || !(request_seen[b][WB] | request_seen[b][SRSP]));
     end
 
     purlin_l2_arbiter #(
@@ -178,15 +179,16 @@ module purlin_l2_mesh_tx
     end
   end
 
-  // Keep a bank off the grant for three edges, until its request is current again
+  // Keep a bank off the grant for three edges, until its request is current
+  // again; the flag that opens it is a register
   for (genvar b = 0; b < 8; b++) begin : g_hold
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        hold[b] <= 2'd0;
-      end else if (|grant[b]) begin
-        hold[b] <= 2'd3;
-      end else if (hold[b] != 2'd0) begin
-        hold[b] <= hold[b] - 2'd1;
+        recent[b] <= 2'b00;
+        bank_open[b] <= 1'b1;
+      end else begin
+        recent[b] <= {recent[b][0], |grant[b]};
+        bank_open[b] <= !(|grant[b]) & !(|recent[b]);
       end
     end
   end
