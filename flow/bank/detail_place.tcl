@@ -6,6 +6,31 @@ load_stage 5_stitch
 set report_dir $result_dir/reports
 file mkdir $report_dir
 
+# Put a small buffer behind every input pin and keep it through repair
+# The broadcast buses reach all eight banks, so the top drives eight copies of each input's
+# load; a buffer at the pin hides the bank's wire and fanout behind one small input. Inputs
+# that global placement already buffered keep their buffer, moved to the pin at the small size.
+buffer_ports -inputs -buffer_cell $port_buffer_master
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set cell [get_cells -of_objects $loads]
+  if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    continue
+  }
+  replace_cell $cell [get_lib_cells */$port_buffer_master]
+  set pin_box [lindex [[[ord::get_db_block] findBTerm [get_full_name $port]] getBPins] 0]
+  set pin_x [[$pin_box getBBox] xMin]
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  $inst setLocation $pin_x [dbu [expr {$bank_height - $core_top_margin - 0.27}]]
+  lappend port_buffers $cell
+}
+set_dont_touch $port_buffers
+puts "[llength $port_buffers] input pins buffered"
+
 # Repair slew, load and timing on placement parasitics
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
@@ -45,6 +70,7 @@ foreach entry [lsort -real -decreasing -index 2 $slvt_cells] {
   }
 }
 puts "moved $swapped cells from SLVT to LVT, kept $kept that would lose the margin"
+unset_dont_touch $port_buffers
 
 # Legalize
 detailed_placement

@@ -83,6 +83,7 @@ set scan_enable_fanout 24
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC* SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL}
 
 # Repair
+set port_buffer_master BUFx2_ASAP7_75t_R
 set slvt_share_target 25.0
 set vt_swap_margin 10
 
