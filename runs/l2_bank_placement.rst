@@ -183,6 +183,18 @@ outside the outline (48 on the earlier layout, none now). On the netlist of the 
 at commit de02664 the bank meets setup with 52.0 ps to spare, 14.9% of its 30,374
 logic cells are SLVT, and the floorplan check passes at 54.2%.
 
+Input pins
+----------
+
+The placed timing view gave the top a median load of 9.4 fF at each input pin, up to
+21 fF, which is the bank's own wire and fanout behind the pin. The request and fill
+buses reach all eight banks, so the top pays that eight times a bit. The detailed
+placement stage now puts a BUFx2 at every input pin (moving the buffers that global
+placement had already put on two data bits to their pins) and keeps them through
+repair. In the view every input but scan_en, which is constant in this mode, is
+now 0.70 fF at the median and 0.96 fF at most. Setup meets with 14.5 ps to spare and
+hold at the slow corner with 18.3 ps, since every input path gained a buffer.
+
 Checks seen to fail
 -------------------
 

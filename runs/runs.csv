@@ -19,3 +19,4 @@ top_placement,purlin_l2,detailed placement (bank view),27.0,0,,,,9627,59074,9904
 top_placement,purlin_l2,global route trial,-279.9,-144220,,0,,9627,59074,9904772
 top_placement,purlin_l2,detailed placement (budget view M8 10 um),-6.9,-147,27.0,,,9643,58930,9904772
 top_placement,purlin_l2,global route trial (M8 10 um),-400.4,-157283,,0,,9643,58930,9904772
+l2_bank_placement,l2_bank,detailed placement,14.5,0,18.3,,,21152,30591,f3e601b
