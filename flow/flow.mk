@@ -86,7 +86,7 @@ bank-stitch: $(BANK_OUT)/5_stitch.odb
 bank-detail: $(BANK_OUT)/6_detail.odb
 place-bank: bank-detail
 bank-gpl-check: bank-place
-layout: place-bank bank-abstract
+layout: place-bank bank-abstract place-top
 
 # Views for the top's floorplan: the abstract and the placed timing at each corner
 .PHONY: bank-abstract
