@@ -170,7 +170,11 @@ A trial global route of the first placement on the abstract (``make -f
 flow/top.mk top-route-trial``) has no overflow, but 8% of the die asks for more
 than detailed routing can fill, up to 162% in the M6 bands over the banks next
 to the spine. On the global routes' parasitics the worst slack is -279.9 ps and
-the TNS -144.2 ns (-400.4 ps and -157.3 ns on the second placement). The failing ends are where the banks' buses meet in the middle of the
+the TNS -144.2 ns (-400.4 ps and -157.3 ns on the second placement). The same
+target then repairs on those parasitics, as the routing stage will, without
+routing again: on the second placement that left -61.3 ps and -17.9 ns, at the
+mesh output register (73 of the 500 worst ends), the far banks' fill inputs
+(231) and the south half station (79). The failing ends are where the banks' buses meet in the middle of the
 spine: the mesh output register (94 of the 500 worst ends), the core-port output
 register and its skid (164), the half stations' arbitration registers (89) and
 their queues (60). Long nets there take detours and M2, which placement's

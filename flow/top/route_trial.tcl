@@ -17,3 +17,15 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay max -format end -group_path_count 500 > $report_dir/6_route_trial_ends.rpt
 report_worst_slack -max
 report_tns
+
+# Repair on the global routes' parasitics, as the routing stage will, and report again; nothing is saved
+set_dont_use $slvt_cells
+repair_design
+unset_dont_use $slvt_cells
+set_dont_use $dont_use
+repair_timing -setup
+estimate_parasitics -global_routing
+report_checks -path_delay max -format end -group_path_count 500 > $report_dir/6_route_trial_repaired_ends.rpt
+puts "after repair on the global routes:"
+report_worst_slack -max
+report_tns
