@@ -263,12 +263,15 @@ module purlin_l2_mesh_tx
       end
     end
 
-    always_comb begin
-      bank_flit[HIGH:LOW] = '0;
-      for (int b = 0; b < 8; b++) begin
-        bank_flit[HIGH:LOW] = bank_flit[HIGH:LOW] | (tx_flit[b][HIGH:LOW] & {(HIGH - LOW + 1){slice_select[b]}});
-      end
+    // Combine each south bank with the north bank above it first, then the
+    // west and east pairs, following the floorplan
+    logic [3:0][HIGH:LOW] column;
+
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      assign column[c] = (tx_flit[c][HIGH:LOW] & {(HIGH - LOW + 1){slice_select[c]}}) | (tx_flit[c + 4][HIGH:LOW] & {(HIGH - LOW + 1){slice_select[c + 4]}});
     end
+
+    assign bank_flit[HIGH:LOW] = (column[0] | column[1]) | (column[2] | column[3]);
   end
 
   // Flit register at the port
