@@ -108,11 +108,13 @@ ci-bench:
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
 	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
 
-# Constraints and taps before routing: the bank on its placed and stitched DEF once the flow
-# has made one, else on its synthesized netlist; the top on its synthesized netlist
+# Constraints and taps before routing: each level on its placed DEF once the flow has made
+# one, else on its synthesized netlist. CI places only the bank, so it takes the top's netlist.
 BANK_PLACED_DEF := build/physical/l2_bank/5_stitch.def
 BANK_PLACED_NETLIST := build/physical/l2_bank/5_stitch.v
 BANK_EARLY_INPUT ?= $(if $(wildcard $(BANK_PLACED_DEF)),$(BANK_PLACED_DEF),$(BANK_NETLIST))
+TOP_PLACED_DEF := build/physical/purlin_l2/6_detail.def
+TOP_EARLY_INPUT ?= $(if $(wildcard $(TOP_PLACED_DEF)),$(TOP_PLACED_DEF),$(TOP_NETLIST))
 
 .PHONY: early early-bank early-top
 early: early-bank early-top
@@ -122,8 +124,8 @@ early-bank:
 	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --early $(BANK_EARLY_INPUT)
 
 early-top:
-	@test -f $(TOP_NETLIST) || { echo "early-top: $(TOP_NETLIST) is missing (make synth-top)"; false; }
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --early $(TOP_NETLIST)
+	@test -f $(TOP_EARLY_INPUT) || { echo "early-top: $(TOP_EARLY_INPUT) is missing (make synth-top)"; false; }
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --early $(TOP_EARLY_INPUT)
 
 # Equivalence of the bank's netlist (synthesized, or EQ_NETLIST) with its RTL. A placed
 # netlist is proved once its scan chains are stitched, since an open scan input is refused.
@@ -163,7 +165,7 @@ ci:
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BANK_PLACED_NETLIST)
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
-	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory early-top TOP_EARLY_INPUT=$(TOP_NETLIST)
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
 
 # Every level rebuilt and signed off, the bank first
