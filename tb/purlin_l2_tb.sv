@@ -710,8 +710,8 @@ module purlin_l2_tb;
   task automatic run_dirty_misses();
     line_addr_t full_sets[$];
     line_addr_t misses[$];
-    home.credit_limit[TX_REQ] = 1;
-    home.credit_limit[TX_ACK] = 1;
+    home.set_credit_limit(TX_REQ, 1);
+    home.set_credit_limit(TX_ACK, 1);
     home.starve_requests = 1;
     home.latency_min[TX_REQ] = 4;
     home.latency_max[TX_REQ] = 20;
@@ -809,6 +809,8 @@ module purlin_l2_tb;
     line_addr_t pool[$];
     build_pool(pool, 8'hFF, 0, 2, 10, 1300);
     home.snoop_permille = 10;
+    home.set_credit_limit(TX_CFG, 3);
+    home.set_credit_limit(TX_ACK, 2);
     fork
       random_traffic(1200, pool, 50, 25, 2, 8);
       begin
@@ -830,8 +832,14 @@ module purlin_l2_tb;
               home.stray(rng.percent(50));
             end
             default: begin
-              cfg_check(CFG_ERR_INJECT);
-              cfg_check(CFG_ID);
+              // Several packets at once, answered one at a time in order
+              cfg_record burst [4];
+              for (int k = 0; k < 4; k++) begin
+                while (!home.cfg_send(k % 2 ? MSG_CFG_WRITE : MSG_CFG_READ, k == 3 ? 8'hC5 : 8'(k), rng.next64() & ~64'h1, burst[k])) @(posedge clk);
+              end
+              for (int k = 0; k < 4; k++) begin
+                while (!burst[k].answered) @(posedge clk);
+              end
             end
           endcase
         end
@@ -1046,9 +1054,11 @@ module purlin_l2_tb;
     home.snoop_permille = rng.range(5, 60);
     home.foreign_percent = rng.range(0, 40);
     home.fill_e_percent = rng.range(0, 100);
-    home.credit_limit[TX_REQ] = rng.range(1, 4);
-    home.credit_limit[TX_WB] = rng.range(2, 4);
-    home.credit_limit[TX_SRSP] = rng.range(2, 3);
+    home.set_credit_limit(TX_REQ, rng.range(1, 4));
+    home.set_credit_limit(TX_WB, rng.range(2, 4));
+    home.set_credit_limit(TX_SRSP, rng.range(2, 3));
+    home.set_credit_limit(TX_ACK, rng.range(1, 3));
+    home.set_credit_limit(TX_CFG, rng.range(1, 3));
     home.starve_requests = rng.percent(30);
     home.snoop_on_request_percent = rng.range(0, 30);
     home.snoop_on_victim_percent = rng.range(0, 30);

@@ -493,6 +493,7 @@ package purlin_tb_pkg;
     // Credits toward the mesh (ours to give) and from the L2 (ours to spend)
     int credit_limit [5];
     int grant_pending [5];
+    int absorb [5];
     int tx_avail [5];
     int rx_avail [4];
 
@@ -561,6 +562,7 @@ package purlin_tb_pkg;
         mesh[c].last_edge = 0;
         credit_limit[c] = (c == 2 || c == 3) ? 2 : 1;
         grant_pending[c] = 0;
+        absorb[c] = 0;
         tx_avail[c] = 0;
         latency_min[c] = 1;
         latency_max[c] = 6;
@@ -633,7 +635,10 @@ package purlin_tb_pkg;
             rx_active = 1;
             link_state = 2;
             grant_edge = edge_number + rng.range(1, 3);
-            for (int c = 0; c < 5; c++) grant_pending[c] = credit_limit[c];
+            for (int c = 0; c < 5; c++) begin
+              grant_pending[c] = credit_limit[c];
+              absorb[c] = 0;
+            end
           end
         end
         2: ;
@@ -812,9 +817,21 @@ package purlin_tb_pkg;
       stat_stray++;
     endfunction
 
+    // Change the credits held by the L2 in a class; fewer are taken back by not returning some
+    function void set_credit_limit(int cls, int credits);
+      if (link_state == 2) begin
+        if (credits > credit_limit[cls]) grant_pending[cls] += credits - credit_limit[cls];
+        else absorb[cls] += credit_limit[cls] - credits;
+      end
+      credit_limit[cls] = credits;
+    endfunction
+
     // A message reaches the home
     function void deliver(mesh_message message, longint edge_number);
-      grant_pending[message.cls] += message.flits;
+      for (int flit = 0; flit < message.flits; flit++) begin
+        if (absorb[message.cls] > 0) absorb[message.cls]--;
+        else grant_pending[message.cls]++;
+      end
       last_activity_edge = edge_number;
       case (message.cls)
         TX_REQ: begin
@@ -1120,7 +1137,7 @@ package purlin_tb_pkg;
           cfg_record record;
           record = null;
           if (cfgs.exists(first.txn)) record = cfgs[first.txn];
-          if (record == null) model.fail($sformatf("configuration answer txn %02h matches no packet", first.txn));
+          if (record == null) model.fail($sformatf("configuration answer txn %02h matches no packet waiting for one (answered twice?)", first.txn));
           else if (!record.delivered) model.fail($sformatf("configuration answer txn %02h before its packet", first.txn));
           else begin
             if (record.op == MSG_CFG_READ && first.op !== MSG_CFG_READ_DATA) model.fail("CfgRead answered without CfgReadData");
