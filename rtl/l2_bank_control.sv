@@ -252,7 +252,7 @@ module l2_bank_control #(
   logic repair_patch;
   logic hit_exclusive;
   logic [5:0] pending_set;
-  logic [183:0] pending_row [2];
+  logic [1:0][183:0] pending_row;
   // One copy of the forwarding select per way, for its fan-out
   logic [7:0] forward;
   logic [7:0] pending_single;
@@ -267,7 +267,7 @@ module l2_bank_control #(
   operation_t p_operation;
   logic l_valid;
   operation_t l_operation;
-  logic [183:0] l_row [2];
+  logic [1:0][183:0] l_row;
   logic [7:0] l_tag_equal;
   logic [7:0] l_single;
   logic [7:0] l_double;
@@ -666,7 +666,7 @@ module l2_bank_control #(
   // ---------------------------------------------------------------------------
   // Lookup stage: raw compares and syndromes only
 
-  logic [183:0] lookup_row [2];
+  logic [1:0][183:0] lookup_row;
   logic [45:0] lookup_entry [8];
   logic [7:0] lookup_tag_equal;
   logic [7:0] lookup_single;
@@ -1706,14 +1706,35 @@ module l2_bank_control #(
     logic sent_here;
     logic ack_next;
     logic replay_next;
+    logic [2:0] stored_state;
+    logic stored_ack;
+    logic stored_replay;
+    logic stored_wb_ready;
+    logic [32:0] stored_tag;
+    logic [5:0] stored_set;
+    logic [2:0] stored_way;
+    logic stored_unique;
+    logic [3:0] stored_ctag;
+    logic stored_write;
+    logic stored_partial;
+    logic stored_zero;
+    logic [7:0] stored_id;
+    logic stored_beat;
+    logic [1:0] stored_wtag;
+    logic [1:0] stored_word_full;
+    logic [1:0] stored_word_any;
+    logic stored_exclusive;
+    logic stored_wb_valid;
+    logic [32:0] stored_wb_tag;
+    logic [5:0] stored_wb_set;
 
     assign allocate_here = d_allocate && target_buffer == 2'(buffer);
-    assign fill_here = fill_valid && fill_slot == 2'(buffer) && fill_op != purlin_pkg::FILL_OP_WB_ACK && buffer_state[buffer] == BUFFER_FILL;
+    assign fill_here = fill_valid && fill_slot == 2'(buffer) && fill_op != purlin_pkg::FILL_OP_WB_ACK && stored_state == BUFFER_FILL;
     assign sent_here = send_start && send_slot == 2'(buffer) && send_class != 2'd3;
 
     always_comb begin
-      ack_next = buffer_ack[buffer];
-      replay_next = buffer_replay[buffer];
+      ack_next = stored_ack;
+      replay_next = stored_replay;
       if (sent_here && send_class == 2'd1) begin
         ack_next = 1'b0;
       end
@@ -1731,74 +1752,97 @@ module l2_bank_control #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        buffer_state[buffer] <= BUFFER_FREE;
-        buffer_ack[buffer] <= 1'b0;
-        buffer_replay[buffer] <= 1'b0;
-        buffer_wb_ready[buffer] <= 1'b0;
-        wb_valid[buffer] <= 1'b0;
+        stored_state <= BUFFER_FREE;
+        stored_ack <= 1'b0;
+        stored_replay <= 1'b0;
+        stored_wb_ready <= 1'b0;
+        stored_wb_valid <= 1'b0;
       end else begin
-        buffer_ack[buffer] <= ack_next;
-        buffer_replay[buffer] <= replay_next;
+        stored_ack <= ack_next;
+        stored_replay <= replay_next;
 
         // Take a miss
         if (allocate_here) begin
-          buffer_state[buffer] <= d_allocate_dirty ? BUFFER_VICTIM : BUFFER_READ;
-          buffer_wb_ready[buffer] <= 1'b0;
+          stored_state <= d_allocate_dirty ? BUFFER_VICTIM : BUFFER_READ;
+          stored_wb_ready <= 1'b0;
         end else if (victim_write && victim_buffer == 2'(buffer) && victim_beat) begin
-          buffer_state[buffer] <= BUFFER_WRITE_BACK;
+          stored_state <= BUFFER_WRITE_BACK;
         end else if (sent_here && send_class == 2'd2) begin
-          buffer_state[buffer] <= BUFFER_WRITE_BACK_LAST;
+          stored_state <= BUFFER_WRITE_BACK_LAST;
         end else if (second_flit && !second_from_snoop && second_buffer == 2'(buffer)) begin
-          buffer_state[buffer] <= BUFFER_READ;
+          stored_state <= BUFFER_READ;
         end else if (sent_here && send_class == 2'd0) begin
-          buffer_state[buffer] <= BUFFER_FILL;
+          stored_state <= BUFFER_FILL;
         end else if (fill_here && fill_last) begin
-          buffer_state[buffer] <= BUFFER_INSTALL;
+          stored_state <= BUFFER_INSTALL;
         end else if (d_install && l_operation.buffer == 2'(buffer)) begin
-          buffer_state[buffer] <= BUFFER_DONE;
-        end else if (buffer_state[buffer] == BUFFER_DONE && !ack_next && !replay_next) begin
-          buffer_state[buffer] <= BUFFER_FREE;
+          stored_state <= BUFFER_DONE;
+        end else if (stored_state == BUFFER_DONE && !ack_next && !replay_next) begin
+          stored_state <= BUFFER_FREE;
         end
 
         // Send a write-back only after its invalidation has left
-        if (buffer_state[buffer] == BUFFER_WRITE_BACK && inv_count == '0) begin
-          buffer_wb_ready[buffer] <= 1'b1;
+        if (stored_state == BUFFER_WRITE_BACK && inv_count == '0) begin
+          stored_wb_ready <= 1'b1;
         end
 
         // Write-back table entry, kept until its acknowledgement
         if (allocate_here && d_allocate_dirty) begin
-          wb_valid[buffer] <= 1'b1;
+          stored_wb_valid <= 1'b1;
         end else if (fill_valid && fill_op == purlin_pkg::FILL_OP_WB_ACK && fill_slot == 2'(buffer)) begin
-          wb_valid[buffer] <= 1'b0;
+          stored_wb_valid <= 1'b0;
         end
       end
 
       if (allocate_here) begin
-        buffer_tag[buffer] <= l_operation.tag;
-        buffer_set[buffer] <= l_operation.set;
-        buffer_way[buffer] <= d_allocate_way;
-        buffer_unique[buffer] <= l_operation.write;
-        buffer_ctag[buffer] <= victim_ctag;
+        stored_tag <= l_operation.tag;
+        stored_set <= l_operation.set;
+        stored_way <= d_allocate_way;
+        stored_unique <= l_operation.write;
+        stored_ctag <= victim_ctag;
         if (is_request) begin
-          buffer_write[buffer] <= l_operation.write;
-          buffer_partial[buffer] <= l_operation.partial;
-          buffer_zero[buffer] <= l_operation.zero;
-          buffer_id[buffer] <= l_operation.id;
-          buffer_beat[buffer] <= l_operation.beat;
-          buffer_wtag[buffer] <= l_operation.wtag;
-          buffer_word_full[buffer] <= l_operation.word_full;
-          buffer_word_any[buffer] <= l_operation.word_any;
+          stored_write <= l_operation.write;
+          stored_partial <= l_operation.partial;
+          stored_zero <= l_operation.zero;
+          stored_id <= l_operation.id;
+          stored_beat <= l_operation.beat;
+          stored_wtag <= l_operation.wtag;
+          stored_word_full <= l_operation.word_full;
+          stored_word_any <= l_operation.word_any;
         end
       end
       if (allocate_here && d_allocate_dirty) begin
-        wb_tag[buffer] <= victim_tag;
-        wb_set[buffer] <= l_operation.set;
+        stored_wb_tag <= victim_tag;
+        stored_wb_set <= l_operation.set;
       end
       if (fill_here) begin
-        buffer_ctag[buffer][2 * fill_last +: 2] <= fill_tag;
-        buffer_exclusive[buffer] <= fill_op == purlin_pkg::FILL_OP_E;
+        stored_ctag <= fill_last ? {fill_tag, stored_ctag[1:0]} : {stored_ctag[3:2], fill_tag};
+        stored_exclusive <= fill_op == purlin_pkg::FILL_OP_E;
       end
     end
+
+    // Each buffer keeps its fields in registers of its own
+    assign buffer_state[buffer] = stored_state;
+    assign buffer_ack[buffer] = stored_ack;
+    assign buffer_replay[buffer] = stored_replay;
+    assign buffer_wb_ready[buffer] = stored_wb_ready;
+    assign buffer_tag[buffer] = stored_tag;
+    assign buffer_set[buffer] = stored_set;
+    assign buffer_way[buffer] = stored_way;
+    assign buffer_unique[buffer] = stored_unique;
+    assign buffer_ctag[buffer] = stored_ctag;
+    assign buffer_write[buffer] = stored_write;
+    assign buffer_partial[buffer] = stored_partial;
+    assign buffer_zero[buffer] = stored_zero;
+    assign buffer_id[buffer] = stored_id;
+    assign buffer_beat[buffer] = stored_beat;
+    assign buffer_wtag[buffer] = stored_wtag;
+    assign buffer_word_full[buffer] = stored_word_full;
+    assign buffer_word_any[buffer] = stored_word_any;
+    assign buffer_exclusive[buffer] = stored_exclusive;
+    assign wb_valid[buffer] = stored_wb_valid;
+    assign wb_tag[buffer] = stored_wb_tag;
+    assign wb_set[buffer] = stored_wb_set;
   end
 
   always_comb begin
