@@ -1063,7 +1063,8 @@ package purlin_tb_pkg;
         end
       end
 
-      // Flits toward the mesh
+      // Flits toward the mesh; after a fatal link error a message may stop after its first flit
+      if (expecting_second && link_state == 4 && !flit.valid) expecting_second = 0;
       if (expecting_second) begin
         expecting_second = 0;
         if (!flit.valid) model.fail($sformatf("second flit of class %0d txn %02h not on the next edge", first_flit.cls, first_flit.txn));
