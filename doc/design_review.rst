@@ -83,6 +83,8 @@ Plan review
      - SRAM clock pins on the register tree, clocked about 25 ps ahead of their drivers. The remaining hold buffers are counted in the bank's cells and in the 54% sizing (a reserve of two BUFx2 per macro input), with a free strip of 3.24 um at each macro's pin edge.
      - hold at FF in the bank's post-tree timing and sign-off; cell count in the runs table
 
+At the first sign-off checks of both levels (runs/signoff-first-checks.rst), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, so R5 stays open and is listed as pending.
+
 Second review
 -------------
 

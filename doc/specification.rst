@@ -404,7 +404,7 @@ The die is derived from the bank. Its width is two edge margins of 8.64 um, four
 
 The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). Bank c of each row (c = 0 to 3) stands at x = 8.64 + 229.824c um, the south row at y = 8.64 um in R0 and the north row at y = 263.52 um in MX, so every bank pin keeps its x in both rows.
 
-The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. On the first top placement up to 4,180 nets crossed one vertical cut, because every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. A 64.8 um spine held about 2,500 horizontal tracks that routing can fill, plus 1,890 in the reserved M6 bands over the two bank rows, which is why it overflowed. The taller spine adds about 13% of horizontal room. Selecting among the banks with one-hot AND-OR trees, whose first stage sits between two neighbouring banks, would let about one bus per half cross any cut. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 6,900 tracks for about 670 signals per port.
+The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. On the first top placement up to 4,180 nets crossed one vertical cut, because every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. A 64.8 um spine held about 2,500 horizontal tracks that routing can fill, plus 1,890 in the reserved M6 bands over the two bank rows, which is why it overflowed. The taller spine adds about 13% of horizontal room. The banks are now selected with one-hot AND-OR trees that follow the floorplan, so that fewer buses cross the middle. Each half station selects among its four banks as an OR of the west pair and the east pair, and the mesh side combines each south bank with the north bank above it first, then the two west and the two east columns. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 6,900 tracks for about 670 signals per port.
 
 Cells
 ~~~~~
