@@ -505,6 +505,15 @@ package purlin_ref_model;
         state.expect_inv_edge = edge_now;
       end
       if (state.outstanding == 0) fail($sformatf("request for %s with no core request to it outstanding", hex_line(line)));
+
+      // With one line buffer a dirty victim of the same set must be written back before the read leaves
+      if (LINE_BUFFERS == 1) begin
+        foreach (lines[other]) begin
+          if (other != line && set_key(other) == set_key(line) && lines[other].leaving_dirty && !lines[other].snoop_pending) begin
+            fail($sformatf("request for %s sent before the write-back of its dirty victim %s", hex_line(line), hex_line(other)));
+          end
+        end
+      end
       read_by_txn[txn] = line;
       state.read_pending = 1;
       state.fill_delivered = 0;
@@ -716,6 +725,16 @@ package purlin_ref_model;
       state.loss_version = state.memory_version;
       state.acked_version = state.memory_version;
       state.trim();
+    endfunction
+
+    // The last store to a line was dropped (its lookup met an uncorrectable tag error)
+    function void store_dropped(line_addr_t line);
+      line_state state;
+      state = get(line);
+      if (state.last > state.first && state.last > state.floor_version) begin
+        void'(state.versions.pop_back());
+        state.last--;
+      end
     endfunction
 
     // A lane of the line's current value now holds an uncorrectable error
