@@ -20,3 +20,5 @@ top_placement,purlin_l2,global route trial,-279.9,-144220,,0,,9627,59074,9904772
 top_placement,purlin_l2,detailed placement (budget view M8 10 um),-6.9,-147,27.0,,,9643,58930,9904772
 top_placement,purlin_l2,global route trial (M8 10 um),-400.4,-157283,,0,,9643,58930,9904772
 l2_bank_placement,l2_bank,detailed placement,14.5,0,18.3,,,21152,30591,f3e601b
+top_placement,purlin_l2,detailed placement (budget view 10 ps margin),9.5,0,26.6,,,9637,58964,9904772
+top_placement,purlin_l2,global route trial (10 ps margin),-359.2,-137449,,0,,9637,58964,9904772

@@ -89,6 +89,16 @@ Its worst paths run from the input ``core_rsp_ready`` (due at 315 ps) through
 the output stage's hold select to the 270 bits of ``u_core_out.out_beat``.
 A second run of the same inputs gave the same figures to the picosecond.
 
+The setup repair now aims 10 ps past the required time (``setup_margin``), so
+that a placement does not pass or fail by a few ps. Repeating only the last
+stage of that placement with margins of 10 and 20 ps gave +9.5 and +7.9 ps; the
+flow keeps 10 ps, and the full run gave::
+
+  worst slack max 9.52             (budget view)
+  worst slack max 9.5              (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 14.4 ps
+  vt_share: 6_detail.def: 58964 cells, SLVT 14703 (24.9%), LVT 8658, RVT 35603
+
 .. list-table::
    :header-rows: 1
 
@@ -126,6 +136,13 @@ A second run of the same inputs gave the same figures to the picosecond.
      - -6.9
      - -147
      - 1
+     - 24.9%
+   * - RTL 9904772, M8 at 10 um, 10 ps margin
+     - budget view
+     - 73.44
+     - 9.5
+     - 0
+     - 0
      - 24.9%
 
 Grid drop
@@ -174,7 +191,11 @@ the TNS -144.2 ns (-400.4 ps and -157.3 ns on the second placement). The same
 target then repairs on those parasitics, as the routing stage will, without
 routing again: on the second placement that left -61.3 ps and -17.9 ns, at the
 mesh output register (73 of the 500 worst ends), the far banks' fill inputs
-(231) and the south half station (79). The failing ends are where the banks' buses meet in the middle of the
+(231) and the south half station (79). On the last placement the figures are
+-359.2 ps before and -80.6 ps (TNS -32.2 ns) after that repair. Holding the
+banks' buses to M4 to M7 instead of M6 and M7, or halving the spine's M6 straps,
+placed within 3 ps of the same slack but left -188.8 and -129.9 ps after the
+repair on global routes, so neither was kept. The failing ends are where the banks' buses meet in the middle of the
 spine: the mesh output register (94 of the 500 worst ends), the core-port output
 register and its skid (164), the half stations' arbitration registers (89) and
 their queues (60). Long nets there take detours and M2, which placement's

@@ -14,7 +14,7 @@ set_dont_use $slvt_cells
 repair_design
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Swap SLVT cells back to their LVT twins, those with the most slack first
 # The setup repair takes SLVT wherever it gains a little; the level must stay under the

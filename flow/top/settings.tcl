@@ -93,6 +93,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* ICGx*DC*}
 set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_target 25.0
 set slvt_slack_margin 30.0
+set setup_margin 10.0
 
 # Bank port budgets: inputs due by this share of the period
 set bank_input_share 0.6
