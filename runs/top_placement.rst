@@ -194,7 +194,7 @@ mesh output register (73 of the 500 worst ends), the far banks' fill inputs
 (231) and the south half station (79). On the last placement the figures are
 -359.2 ps before and -80.6 ps (TNS -32.2 ns) after that repair. Holding the
 banks' buses to M4 to M7 instead of M6 and M7, or halving the spine's M6 straps,
-placed within 3 ps of the same slack but left -188.8 and -129.9 ps after the
+placed within 6 ps of the same slack but left -188.8 and -129.9 ps after the
 repair on global routes, so neither was kept. The failing ends are where the banks' buses meet in the middle of the
 spine: the mesh output register (94 of the 500 worst ends), the core-port output
 register and its skid (164), the half stations' arbitration registers (89) and
