@@ -175,10 +175,10 @@ top's share of 2%. Halving the pitch helped most:
      - 1.07%
      - 0.97%
 
-The grid now has M8 at 10 um. On the placed top (total 547 mW) the median cell
-sees 0.3% and the banks at most 1.45%; the worst points, 1.86% on VDD and 2.28%
-on VSS, are the half stations' clock gates, each carrying the clock power of
-270 flops before any clock tree.
+The grid now has M8 at 10 um. On the last placement (547 mW in all) the median
+cell sees 0.3% and the banks at most 1.45%; the worst points, 1.78% on VDD and
+2.39% on VSS, are the half stations' clock gates, each carrying the clock power
+of 270 flops before any clock tree.
 
 What is still open
 ------------------
@@ -187,21 +187,22 @@ A trial global route of the first placement on the abstract (``make -f
 flow/top.mk top-route-trial``) has no overflow, but 8% of the die asks for more
 than detailed routing can fill, up to 162% in the M6 bands over the banks next
 to the spine. On the global routes' parasitics the worst slack is -279.9 ps and
-the TNS -144.2 ns (-400.4 ps and -157.3 ns on the second placement). The same
-target then repairs on those parasitics, as the routing stage will, without
-routing again: on the second placement that left -61.3 ps and -17.9 ns, at the
-mesh output register (73 of the 500 worst ends), the far banks' fill inputs
-(231) and the south half station (79). On the last placement the figures are
--359.2 ps before and -80.6 ps (TNS -32.2 ns) after that repair. Holding the
-banks' buses to M4 to M7 instead of M6 and M7, or halving the spine's M6 straps,
-placed within 6 ps of the same slack but left -188.8 and -129.9 ps after the
-repair on global routes, so neither was kept. The failing ends are where the banks' buses meet in the middle of the
-spine: the mesh output register (94 of the 500 worst ends), the core-port output
-register and its skid (164), the half stations' arbitration registers (89) and
-their queues (60). Long nets there take detours and M2, which placement's
-estimate does not see. Each bank's 270-bit return bus and 317-bit mesh bus runs
-to the middle of the spine, and bit i of every bank lies at the same x, so up to
-four copies of each bit cross any point of the spine.
+the TNS -144.2 ns. The failing ends are where the banks' buses meet in the
+middle of the spine: the mesh output register (94 of the 500 worst ends), the
+core-port output register and its skid (164), the half stations' arbitration
+registers (89) and their queues (60). Long nets there take detours and M2, which
+placement's estimate does not see. Each bank's 270-bit return bus and 317-bit
+mesh bus runs to the middle of the spine, and bit i of every bank lies at the
+same x, so up to four copies of each bit cross any point of the spine.
+
+The same target then repairs on those parasitics, as the routing stage will,
+without routing again. On the second placement this went from -400.4 ps (TNS
+-157.3 ns) to -61.3 ps (-17.9 ns), the rest at the mesh output register (73 of
+the 500 worst ends), the far banks' fill inputs (231) and the south half station
+(79). On the last placement it went from -359.2 ps to -80.6 ps (TNS -32.2 ns).
+Holding the banks' buses to M4 to M7 instead of M6 and M7, or halving the
+spine's M6 straps, placed within 6 ps of the second placement's slack but left
+-188.8 and -129.9 ps after the repair on global routes, so neither was kept.
 
 Not checked here: clock tree, hold at FF, scan shift timing, detailed routing, and
 the drop with the sign-off's own power and extraction.
