@@ -94,10 +94,10 @@ set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_target 25.0
 set slvt_slack_margin 30.0
 set setup_margin 10.0
+set max_fanout 24
 
 # Bank port budgets: inputs due by this share of the period
 set bank_input_share 0.6
-set max_fanout 24
 
 # Placement
 set place_density 0.55
