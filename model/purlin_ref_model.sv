@@ -142,6 +142,7 @@ package purlin_ref_model;
 
     // Core requests accepted and not yet answered
     int outstanding;
+    int outstanding_writes;
 
     // A store that left the value unchanged may not be in the last data seen
     bit equal_store_open;
@@ -172,6 +173,7 @@ package purlin_ref_model;
       snoop_pending = 0;
       inv_in_snoop = 0;
       outstanding = 0;
+      outstanding_writes = 0;
     endfunction
 
     function line_value_t value(int version);
@@ -386,6 +388,7 @@ package purlin_ref_model;
       if (state.writeback_pending) stat_wait_writeback++;
       request.resident_at_accept = state.resident && !state.expect_inv;
       request.fills_at_accept = state.fills;
+      if (op == OP_WRITE) state.outstanding_writes++;
       if (op == OP_READ) begin
         stat_reads++;
         request.expected = state.current();
@@ -436,6 +439,7 @@ package purlin_ref_model;
       if (request.op == OP_PROBE) return;
       state = get(request.line);
       state.outstanding--;
+      if (request.op == OP_WRITE) state.outstanding_writes--;
     endfunction
 
     // Store acknowledgement: the store was performed while the line was owned
@@ -505,6 +509,8 @@ package purlin_ref_model;
         state.expect_inv_edge = edge_now;
       end
       if (state.outstanding == 0) fail($sformatf("request for %s with no core request to it outstanding", hex_line(line)));
+      else if (op == MSG_READ_UNIQUE && state.outstanding_writes == 0) fail($sformatf("ReadUnique for %s with no store to it outstanding", hex_line(line)));
+      else if (op == MSG_READ_SHARED && state.outstanding_writes == state.outstanding) fail($sformatf("ReadShared for %s with only stores to it outstanding", hex_line(line)));
 
       // With one line buffer a dirty victim of the same set must be written back before the read leaves
       if (LINE_BUFFERS == 1) begin
@@ -763,6 +769,7 @@ package purlin_ref_model;
         state.snoop_pending = 0;
         state.inv_in_snoop = 0;
         state.outstanding = 0;
+        state.outstanding_writes = 0;
         state.changed_edge = edge_now;
         state.lost_edge = edge_now;
         if (state.last != state.memory_version) state.memory_version = state.append(memory[line]);
