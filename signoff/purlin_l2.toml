@@ -1,4 +1,4 @@
-include = "signoff/purlin_l2.limits.toml"
+include = ["signoff/purlin_l2.limits.toml", "signoff/purlin_l2.bumps.toml"]
 design = "designs/purlin_l2.json"
 
 [vars]
