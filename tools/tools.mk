@@ -54,6 +54,7 @@ lint_trusted = $(foreach file,$(1),--ours $(file))
 # SLVT cells from timing repair, so all three flavours are read
 EQ_LIBS = $(call cell_libs,$(SYNTH_CORNER),RVT LVT SLVT) $(SRAM_LIBS)
 EQ_REF_RUN = $(SYNTHESIS) ref --threads $(THREADS) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out
+EQ_TOP_REF_OPTIONS := --blackbox l2_bank
 EQ_RUN = $(EQUIVALENCE) --config
 EQ_BUDGET_S := 3600
 
