@@ -127,29 +127,34 @@ early-top:
 	@test -f $(TOP_EARLY_INPUT) || { echo "early-top: $(TOP_EARLY_INPUT) is missing (make synth-top)"; false; }
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --early $(TOP_EARLY_INPUT)
 
-# Equivalence of the bank's netlist (synthesized, or EQ_NETLIST) with its RTL. A placed
-# netlist is proved once its scan chains are stitched, since an open scan input is refused.
-# The checker refuses paths through a link and inputs in its own folder, so it runs in the
-# build folder's real path with its inputs one folder below.
-EQ_NETLIST ?= $(BANK_NETLIST)
-EQ_DIR = $(BUILD_DIR)/eqcheck/l2_bank
-EQ_INPUTS = $(BANK_RTL) $(EQ_NETLIST) tools/eqcheck/l2_bank.yaml tools/eqcheck/drop_outputs.tcl tools/tools.mk
-EQ_CMD = rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in \
-  && $(EQ_REF_RUN) --top l2_bank -o $(EQ_DIR)/in/reference.v --findings $(EQ_DIR)/in/reference.findings $(BANK_RTL) \
-     > $(EQ_DIR)/reference.log 2>&1 \
-  && tclsh tools/eqcheck/drop_outputs.tcl $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out \
-  && cp -r $(BANK_SYNTH_DIR)/stages $(EQ_DIR)/in/stages \
+# Equivalence of each level's netlist (synthesized, or EQ_NETLIST for the bank) with its RTL.
+# A placed netlist is proved once its scan chains are stitched, since an open scan input is
+# refused. The checker refuses paths through a link and inputs in its own folder, so it runs
+# in the build folder's real path with its inputs one folder below.
+# $(1) level, $(2) netlist, $(3) synthesis folder, $(4) RTL, $(5) options of the reference
+eq_dir = $(BUILD_DIR)/eqcheck/$(1)
+eq_cmd = rm -rf $(eq_dir)/in && mkdir -p $(eq_dir)/in \
+  && $(EQ_REF_RUN) $(5) --top $(1) -o $(eq_dir)/in/reference.v --findings $(eq_dir)/in/reference.findings $(4) \
+     > $(eq_dir)/reference.log 2>&1 \
+  && tclsh tools/eqcheck/drop_outputs.tcl $(2) $(eq_dir)/in/netlist.v scan_out \
+  && cp -r $(3)/stages $(eq_dir)/in/stages \
   && sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' \
-     -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/l2_bank.yaml > $(EQ_DIR)/job.yaml \
-  && cd $(EQ_DIR) && $(EQ_RUN) job.yaml > check.log 2>&1; \
-  status=$$?; tail -n 15 $(EQ_DIR)/check.log; exit $$status
+     -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$(1).yaml > $(eq_dir)/job.yaml \
+  && cd $(eq_dir) && $(EQ_RUN) job.yaml > check.log 2>&1; \
+  status=$$?; tail -n 15 $(eq_dir)/check.log; exit $$status
+eq_inputs = $(4) $(2) tools/eqcheck/$(1).yaml tools/eqcheck/drop_outputs.tcl tools/tools.mk
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: eqcheck
+EQ_NETLIST ?= $(BANK_NETLIST)
+
+.PHONY: eqcheck eqcheck-top
 eqcheck: synth-bank
-	$(call stage,$(EQ_DIR)/done,$(EQ_INPUTS),$(EQ_CMD))
+	$(call stage,$(call eq_dir,l2_bank)/done,$(call eq_inputs,l2_bank,$(EQ_NETLIST),,$(BANK_RTL)),$(call eq_cmd,l2_bank,$(EQ_NETLIST),$(BANK_SYNTH_DIR),$(BANK_RTL),))
+
+eqcheck-top: synth-top
+	$(call stage,$(call eq_dir,purlin_l2)/done,$(call eq_inputs,purlin_l2,$(TOP_NETLIST),,$(TOP_RTL)),$(call eq_cmd,purlin_l2,$(TOP_NETLIST),$(TOP_SYNTH_DIR),$(TOP_RTL),$(EQ_TOP_REF_OPTIONS)))
 
 # Layout targets of the physical flow
 -include flow/flow.mk
