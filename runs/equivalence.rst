@@ -1,5 +1,5 @@
-Equivalence of the bank's netlist with its RTL
-==============================================
+Equivalence of the netlists with the RTL
+========================================
 
 The synthesized ``l2_bank`` netlist of commit 6440e0f (``LINE_BUFFERS`` = 1) was proved
 equal to its RTL with ``make eqcheck`` in a clean export of that commit, in 19 s on four
@@ -41,6 +41,18 @@ swapped flops are still open, and the checker refuses an open input that it must
    u_control.pending_row[1][0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R), open pin SI has no source
 
 The stitched netlist of the same placement is proved equal, so CI proves that one.
+
+Top level
+---------
+
+The synthesized ``purlin_l2`` netlist of commit a2b7a7a was proved equal to its RTL with
+``make eqcheck-top`` in a clean export of that commit, in 10 s, with the eight banks black
+boxes compared at their pins and the same job settings as the bank's::
+
+   Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... inputs held at
+   constants: scan_en=0; the run starts from a reset, 4 ticks of clk: rst_n=0; ...
+
+The bank's synthesized netlist of the same export was proved again (EQUIVALENT).
 
 Unchecked
 ---------
