@@ -169,6 +169,7 @@ ci:
 	$(MAKE) --no-print-directory -f flow/flow.mk bank-stitch
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BANK_PLACED_NETLIST)
 	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory eqcheck-top
 	$(MAKE) --no-print-directory early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
 	$(MAKE) --no-print-directory early-top TOP_EARLY_INPUT=$(TOP_NETLIST)
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
