@@ -667,29 +667,25 @@ module l2_bank_control #(
   // Lookup stage: raw compares and syndromes only
 
   logic [1:0][183:0] lookup_row;
-  logic [45:0] lookup_entry [8];
   logic [7:0] lookup_tag_equal;
   logic [7:0] lookup_single;
   logic [7:0] lookup_double;
 
-  // Take the pending row for a set decided at the edge of the pick, whose write lands
-  // one edge later; the select is registered with the pick
-  for (genvar way = 0; way < 8; way++) begin : g_forward
-    assign lookup_row[way / 4][46 * (way % 4) +: 46] = forward[way] ? pending_row[way / 4][46 * (way % 4) +: 46]
-                                                                   : (way < 4 ? tag_rdata0[46 * (way % 4) +: 46] : tag_rdata1[46 * (way % 4) +: 46]);
-  end
-
+  // Take the pending row for a set decided at the edge of the pick, whose write lands one
+  // edge later; the select is registered with the pick. The macro output is compared and
+  // checked on its own, so that only a one-bit select follows it; a forwarded row's flags
+  // are known from its forming.
   for (genvar way = 0; way < 8; way++) begin : g_lookup
-    logic [38:0] unused_corrected;
     logic [45:0] macro_entry;
-
-    assign lookup_entry[way] = lookup_row[way / 4][46 * (way % 4) +: 46];
-    assign lookup_tag_equal[way] = lookup_entry[way][32:0] == p_operation.tag;
-
+    logic [45:0] pending_entry;
+    logic [38:0] unused_corrected;
     logic macro_single;
     logic macro_double;
 
-    // Check the macro output itself; a forwarded row's flags are known from its forming
+    assign macro_entry = way < 4 ? tag_rdata0[46 * (way % 4) +: 46] : tag_rdata1[46 * (way % 4) +: 46];
+    assign pending_entry = pending_row[way / 4][46 * (way % 4) +: 46];
+    assign lookup_row[way / 4][46 * (way % 4) +: 46] = forward[way] ? pending_entry : macro_entry;
+
     l2_ecc_tag_dec u_syndrome (
       .data(macro_entry[38:0]),
       .check(macro_entry[45:39]),
@@ -698,7 +694,7 @@ module l2_bank_control #(
       .double_error(macro_double)
     );
 
-    assign macro_entry = way < 4 ? tag_rdata0[46 * (way % 4) +: 46] : tag_rdata1[46 * (way % 4) +: 46];
+    assign lookup_tag_equal[way] = forward[way] ? pending_entry[32:0] == p_operation.tag : macro_entry[32:0] == p_operation.tag;
     assign lookup_single[way] = forward[way] ? pending_single[way] : macro_single;
     assign lookup_double[way] = forward[way] ? pending_double[way] : macro_double;
   end
