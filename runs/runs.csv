@@ -22,3 +22,6 @@ top_placement,purlin_l2,global route trial (M8 10 um),-400.4,-157283,,0,,9643,58
 l2_bank_placement,l2_bank,detailed placement,14.5,0,18.3,,,21152,30591,f3e601b
 top_placement,purlin_l2,detailed placement (budget view 10 ps margin),9.5,0,26.6,,,9637,58964,9904772
 top_placement,purlin_l2,global route trial (10 ps margin),-359.2,-137449,,0,,9637,58964,9904772
+top_placement,purlin_l2,detailed placement (budget view),13.9,0,27.4,,,8990,51969,a2b7a7a
+top_placement,purlin_l2,global route trial,-224.0,-84787,,0,,8990,51969,a2b7a7a
+top_placement,purlin_l2,global route trial after repair,19.5,0,,0,,8990,51969,a2b7a7a

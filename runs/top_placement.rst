@@ -145,6 +145,47 @@ flow keeps 10 ps, and the full run gave::
      - 0
      - 24.9%
 
+Placement after the bus trees
+-----------------------------
+
+The RTL then chose each half station's next bank a cycle ahead into registers
+copied per slice, and built the return and mesh selects as and-or trees that
+join neighbouring banks first (commits 7441f9c to 1240a99). The bank's views
+were rebuilt with a buffer behind every input pin, which took the input pins
+from 15 fF to under 1 fF. Placed at commit a2b7a7a on those views::
+
+  worst slack max 13.93            (budget view)
+  worst slack max 13.9             (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 60.2 ps
+  vt_share: 6_detail.def: 51969 cells, SLVT 8700 (16.7%), LVT 3797, RVT 39472
+
+The trial global route now has 5.9% of the die above what detailed routing can
+fill, at most 119%, against 8% and 162% before. On its parasitics the worst slack
+is -224.0 ps (TNS -84.8 ns), mostly the north half station's queue entries, and
+after the repair on those parasitics it is +19.5 ps with a TNS of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS placed (ps)
+     - WNS on global routes (ps)
+     - after repair on them (ps)
+     - TNS after repair (ns)
+     - cells
+   * - 9904772, 10 ps margin
+     - 9.5
+     - -359.2
+     - -80.6
+     - -32.2
+     - 58,964
+   * - a2b7a7a
+     - 13.9
+     - -224.0
+     - 19.5
+     - 0
+     - 51,969
+
 Grid drop
 ---------
 
@@ -175,10 +216,11 @@ top's share of 2%. Halving the pitch helped most:
      - 1.07%
      - 0.97%
 
-The grid now has M8 at 10 um. On the last placement (547 mW in all) the median
-cell sees 0.3% and the banks at most 1.45%; the worst points, 1.78% on VDD and
-2.39% on VSS, are the half stations' clock gates, each carrying the clock power
-of 270 flops before any clock tree.
+The grid now has M8 at 10 um. On the placement of 9904772 (547 mW in all) the
+median cell sees 0.3% and the banks at most 1.45%; the worst points, 1.78% on
+VDD and 2.39% on VSS, are the half stations' clock gates, each carrying the clock
+power of 270 flops before any clock tree. On that of a2b7a7a the banks are the
+same and the clock gates reach 2.77% and 2.37%.
 
 What is still open
 ------------------
@@ -203,6 +245,8 @@ the 500 worst ends), the far banks' fill inputs (231) and the south half station
 Holding the banks' buses to M4 to M7 instead of M6 and M7, or halving the
 spine's M6 straps, placed within 6 ps of the second placement's slack but left
 -188.8 and -129.9 ps after the repair on global routes, so neither was kept.
+The and-or trees of a2b7a7a (above) removed most of it; what is left for the
+routing stage is the drop at the clock gates, which the clock tree should spread.
 
 Not checked here: clock tree, hold at FF, scan shift timing, detailed routing, and
 the drop with the sign-off's own power and extraction.
