@@ -182,7 +182,7 @@ module l2_bank #(
   logic [1:0] queue_take;
   logic queue_rewind;
   logic [1:0] queue_release;
-  logic [QUEUE_INDEX_BITS-1:0] queue_read_index;
+  logic [QUEUE_INDEX_BITS-1:0] queue_read_index_next;
   logic [255:0] queue_wdata;
   logic [31:0] queue_be;
 
@@ -223,7 +223,7 @@ module l2_bank #(
     .take(queue_take),
     .rewind(queue_rewind),
     .release_count(queue_release),
-    .read_index(queue_read_index),
+    .read_index_next(queue_read_index_next),
     .read_wdata(queue_wdata),
     .read_be(queue_be),
     .credit(req_credit)
@@ -614,7 +614,7 @@ module l2_bank #(
     .queue_take(queue_take),
     .queue_rewind(queue_rewind),
     .queue_release(queue_release),
-    .queue_read_index(queue_read_index),
+    .queue_read_index_next(queue_read_index_next),
     .tag_ce(tag_ce),
     .tag_we(tag_we),
     .tag_addr(tag_addr),

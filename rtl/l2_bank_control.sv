@@ -32,7 +32,7 @@ module l2_bank_control #(
   output logic [1:0] queue_take,
   output logic queue_rewind,
   output logic [1:0] queue_release,
-  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index,
+  output logic [QUEUE_INDEX_BITS-1:0] queue_read_index_next,
 
   // Tag macros
   output logic [1:0] tag_ce,
@@ -1400,10 +1400,8 @@ module l2_bank_control #(
 
   // The queue has one read port: the decision reads the entry it resolves, and the
   // second store of a pair is read one edge later, when no decision needs the port.
-  // The index is registered with the operations it serves.
-  always_ff @(posedge clk) begin
-    queue_read_index <= d_second.valid ? d_second.entry : p_operation.entry;
-  end
+  // The queue registers the index with the operations it serves.
+  assign queue_read_index_next = d_second.valid ? d_second.entry : p_operation.entry;
   assign install_buffer = second_access.valid ? second_access.buffer : l_operation.buffer;
   assign install_beat = second_access.valid && second_access.beat;
   assign install_request = !second_access.valid && is_replay;

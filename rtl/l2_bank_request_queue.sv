@@ -45,7 +45,7 @@ module l2_bank_request_queue
   input logic rewind,
   input logic [1:0] release_count,
 
-  input logic [INDEX_BITS-1:0] read_index,
+  input logic [INDEX_BITS-1:0] read_index_next,
   output logic [255:0] read_wdata,
   output logic [31:0] read_be,
 
@@ -129,7 +129,15 @@ module l2_bank_request_queue
     assign entry_be[entry] = stored_be;
   end
 
-  // Keep the pointers
+  // Keep the pointers. The head and the entry behind it are also kept one-hot, decoded
+  // ahead of the edge, because their selects feed the tag macro address.
+  logic [INDEX_BITS-1:0] pick_pointer_next;
+  logic [DEPTH-1:0] head_select;
+  logic [DEPTH-1:0] next_select;
+  logic [DEPTH-1:0] read_select;
+
+  assign pick_pointer_next = rewind ? advance(release_pointer, release_count) : advance(pick_pointer, take);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -137,24 +145,27 @@ module l2_bank_request_queue
       release_pointer <= '0;
       occupied <= '0;
       picked <= '0;
+      head_select <= DEPTH'(1);
+      next_select <= DEPTH'(2);
+      read_select <= DEPTH'(1);
     end else begin
       if (push_valid) begin
         write_pointer <= advance(write_pointer, 2'd1);
       end
       release_pointer <= advance(release_pointer, release_count);
       occupied <= occupied + COUNT_BITS'(push_valid) - COUNT_BITS'(release_count);
-      if (rewind) begin
-        pick_pointer <= advance(release_pointer, release_count);
-        picked <= '0;
-      end else begin
-        pick_pointer <= advance(pick_pointer, take);
-        picked <= picked + COUNT_BITS'(take) - COUNT_BITS'(release_count);
+      pick_pointer <= pick_pointer_next;
+      picked <= rewind ? '0 : picked + COUNT_BITS'(take) - COUNT_BITS'(release_count);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        read_select[entry] <= read_index_next == INDEX_BITS'(entry);
+        head_select[entry] <= pick_pointer_next == INDEX_BITS'(entry);
+        next_select[entry] <= advance(pick_pointer_next, 2'd1) == INDEX_BITS'(entry);
       end
     end
   end
 
   // Show the head and the entry behind it, and read store data for the data path and the
-  // line buffers; the selects name only existing entries
+  // line buffers; the read index is registered here, one-hot, like the head's
   assign next_index = advance(pick_pointer, 2'd1);
   assign head_valid = occupied > picked;
   assign head_index = pick_pointer;
@@ -179,29 +190,24 @@ module l2_bank_request_queue
     read_wdata = '0;
     read_be = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (pick_pointer == INDEX_BITS'(entry)) begin
-        head_op = entry_op[entry];
-        head_id = entry_id[entry];
-        head_tag = entry_tag[entry];
-        head_set = entry_set[entry];
-        head_beat = entry_beat[entry];
-        head_wtag = entry_wtag[entry];
-        head_word_full = entry_word_full[entry];
-        head_word_any = entry_word_any[entry];
-      end
-      if (next_index == INDEX_BITS'(entry)) begin
-        next_op = entry_op[entry];
-        next_id = entry_id[entry];
-        next_tag = entry_tag[entry];
-        next_set = entry_set[entry];
-        next_beat = entry_beat[entry];
-        next_wtag = entry_wtag[entry];
-        next_word_full = entry_word_full[entry];
-      end
-      if (read_index == INDEX_BITS'(entry)) begin
-        read_wdata = entry_wdata[entry];
-        read_be = entry_be[entry];
-      end
+      // Select by one-hot, so the head's fields are an and-or of the entries
+      head_op = head_op | ({2{head_select[entry]}} & entry_op[entry]);
+      head_id = head_id | ({8{head_select[entry]}} & entry_id[entry]);
+      head_tag = head_tag | ({33{head_select[entry]}} & entry_tag[entry]);
+      head_set = head_set | ({6{head_select[entry]}} & entry_set[entry]);
+      head_beat = head_beat | (head_select[entry] & entry_beat[entry]);
+      head_wtag = head_wtag | ({2{head_select[entry]}} & entry_wtag[entry]);
+      head_word_full = head_word_full | ({2{head_select[entry]}} & entry_word_full[entry]);
+      head_word_any = head_word_any | ({2{head_select[entry]}} & entry_word_any[entry]);
+      next_op = next_op | ({2{next_select[entry]}} & entry_op[entry]);
+      next_id = next_id | ({8{next_select[entry]}} & entry_id[entry]);
+      next_tag = next_tag | ({33{next_select[entry]}} & entry_tag[entry]);
+      next_set = next_set | ({6{next_select[entry]}} & entry_set[entry]);
+      next_beat = next_beat | (next_select[entry] & entry_beat[entry]);
+      next_wtag = next_wtag | ({2{next_select[entry]}} & entry_wtag[entry]);
+      next_word_full = next_word_full | ({2{next_select[entry]}} & entry_word_full[entry]);
+      read_wdata = read_wdata | ({256{read_select[entry]}} & entry_wdata[entry]);
+      read_be = read_be | ({32{read_select[entry]}} & entry_be[entry]);
     end
   end
 
