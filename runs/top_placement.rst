@@ -152,8 +152,8 @@ The RTL then chose each half station's next bank a cycle ahead into registers
 copied per slice, and built the return and mesh selects as and-or trees that
 join neighbouring banks first (commits 7441f9c to 1240a99). The bank's views
 were rebuilt with a buffer behind every input pin (bank flow commit f3e601b),
-which took the input pins
-from 15 fF to under 1 fF (scan_en aside). Placed at commit a2b7a7a on those views::
+which took the input pins from 15 fF to under 1 fF (scan_en aside). Placed at
+commit a2b7a7a on those views::
 
   worst slack max 13.93            (budget view)
   worst slack max 13.9             (the bank's own view)
