@@ -212,7 +212,7 @@ A CfgRead or CfgWrite names a register by its index in ``addr[7:0]``. Packets ar
 =====  ==========  ======================  =========================================================
 Index  Name        Access                  Content
 =====  ==========  ======================  =========================================================
-0x00   ID          read only               [31:0] 0x504C3200 + ``LINE_BUFFERS`` (0x504C3202 as planned)
+0x00   ID          read only               [31:0] 0x504C3200 + ``LINE_BUFFERS`` (0x504C3201 with one line buffer)
 0x01   ERR_INJECT  read, write             error injection for test
 0x02   ERR_COUNT   read, write clears      corrected and uncorrectable error counts, all banks
 0x03   ERR_LOG     read, write clears      the first uncorrectable error since cleared, else the latest corrected one
