@@ -1040,118 +1040,115 @@ module l2_bank_control #(
         end
       end else begin
         if (is_probe) begin
-            if (l_operation.step == 3'd7 && l_page_conflict) begin
-              d_retry = 1'b1;
-            end else begin
-              d_probe_step = 1'b1;
-              d_probe_done = l_operation.step == 3'd7;
-              d_release = {1'b0, l_operation.step == 3'd7};
-            end
-
+          if (l_operation.step == 3'd7 && l_page_conflict) begin
+            d_retry = 1'b1;
+          end else begin
+            d_probe_step = 1'b1;
+            d_probe_done = l_operation.step == 3'd7;
+            d_release = {1'b0, l_operation.step == 3'd7};
+          end
         end else if (is_fill) begin
-            // Install the line in its reserved way, from the row just read
-            d_install = 1'b1;
-            d_row_commit = 1'b1;
-            d_plru = 1'b1;
-            d_plru_way = l_fill_way;
-            d_first = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b0, SELECT_BUFFER,
-                                  l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
-            d_second = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b1, SELECT_BUFFER,
-                                   l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
-
+          // Install the line in its reserved way, from the row just read
+          d_install = 1'b1;
+          d_row_commit = 1'b1;
+          d_plru = 1'b1;
+          d_plru_way = l_fill_way;
+          d_first = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b0, SELECT_BUFFER,
+                                l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
+          d_second = make_access(1'b1, 1'b1, l_fill_way, l_operation.set, 1'b1, SELECT_BUFFER,
+                                 l_operation.buffer, l_operation.entry, KIND_NONE, '0, 1'b0, 2'b00, 1'b0);
         end else if (is_snoop) begin
-            if (hit && l_operation.snoop_invalid && inv_count == INV_FULL) begin
+          if (hit && l_operation.snoop_invalid && inv_count == INV_FULL) begin
+            d_retry = 1'b1;
+          end else begin
+            d_snoop_done = 1'b1;
+            if (hit) begin
+              if (hit_state == purlin_pkg::STATE_M) begin
+                d_snoop_data = 1'b1;
+                d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_DATA_I : purlin_pkg::MSG_SNP_RESP_DATA_S;
+                d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, 1'b0, '0, l_operation.buffer,
+                                      l_operation.entry, KIND_SNOOP, '0, 1'b0, 2'b00, 1'b0);
+                d_second = make_access(1'b1, 1'b0, hit_way, l_operation.set, 1'b1, '0, l_operation.buffer,
+                                       l_operation.entry, KIND_SNOOP, '0, 1'b0, 2'b00, 1'b0);
+              end else begin
+                d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_I : purlin_pkg::MSG_SNP_RESP_S;
+              end
+              if (l_operation.snoop_invalid) begin
+                d_inv = 1'b1;
+                d_inv_line = {l_operation.tag, l_operation.set};
+              end
+              d_row_commit = 1'b1;
+            end
+          end
+        end else begin
+          if (hit && (!l_operation.write || hit_state == purlin_pkg::STATE_E || hit_state == purlin_pkg::STATE_M)) begin
+            if (return_free < 3'(l_operation.write ? write_need : 2'd2)) begin
+              d_retry = 1'b1;
+              d_interlock_release = l_operation.partial;
+            end else if (!l_operation.write) begin
+              // Read hit: the addressed beat first
+              d_reserve = 2'd2;
+              d_plru = 1'b1;
+              d_release = {1'b0, is_request};
+              d_replay_done = is_replay;
+              d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, l_operation.beat, '0, l_operation.buffer,
+                                    l_operation.entry, KIND_BEAT, l_operation.id, 1'b0,
+                                    l_operation.beat ? hit_ctag[3:2] : hit_ctag[1:0], 1'b0);
+              d_second = make_access(1'b1, 1'b0, hit_way, l_operation.set, !l_operation.beat, '0, l_operation.buffer,
+                                     l_operation.entry, KIND_BEAT, l_operation.id, 1'b1,
+                                     l_operation.beat ? hit_ctag[1:0] : hit_ctag[3:2], 1'b0);
+            end else begin
+              // Store hit in E or M
+              d_reserve = write_need;
+              d_plru = 1'b1;
+              d_release = is_request ? write_need : 2'd0;
+              d_replay_done = is_replay;
+              d_row_commit = 1'b1;
+              if (l_operation.partial) begin
+                d_partial = 1'b1;
+                d_merge_load = 1'b1;
+                d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, l_operation.beat, '0, l_operation.buffer,
+                                      l_operation.entry, KIND_MERGE, l_operation.id, 1'b1, 2'b00, 1'b0);
+              end else begin
+                d_first = make_access(!l_operation.zero, !l_operation.zero, hit_way, l_operation.set, l_operation.beat,
+                                      is_replay ? SELECT_BUFFER : SELECT_QUEUE, l_operation.buffer,
+                                      l_operation.entry, KIND_ACK, l_operation.id, 1'b1, 2'b00, 1'b0);
+              end
+              if (l_operation.pair) begin
+                d_second = make_access(1'b1, 1'b1, hit_way, l_operation.set, l_operation.second_beat, SELECT_QUEUE,
+                                       l_operation.buffer, l_operation.second_entry, KIND_ACK, l_operation.second_id,
+                                       1'b1, 2'b00, 1'b0);
+              end
+            end
+          end else begin
+            // Miss, or a store to a line held in S
+            d_interlock_release = l_operation.partial;
+            if (!target_available) begin
+              d_retry = 1'b1;
+              d_wait_buffer = is_request;
+            end else if (!hit && victim_valid && inv_count == INV_FULL) begin
               d_retry = 1'b1;
             end else begin
-              d_snoop_done = 1'b1;
+              d_allocate = 1'b1;
+              d_release = {1'b0, is_request};
               if (hit) begin
-                if (hit_state == purlin_pkg::STATE_M) begin
-                  d_snoop_data = 1'b1;
-                  d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_DATA_I : purlin_pkg::MSG_SNP_RESP_DATA_S;
-                  d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, 1'b0, '0, l_operation.buffer,
-                                        l_operation.entry, KIND_SNOOP, '0, 1'b0, 2'b00, 1'b0);
-                  d_second = make_access(1'b1, 1'b0, hit_way, l_operation.set, 1'b1, '0, l_operation.buffer,
-                                         l_operation.entry, KIND_SNOOP, '0, 1'b0, 2'b00, 1'b0);
-                end else begin
-                  d_snoop_response = l_operation.snoop_invalid ? purlin_pkg::MSG_SNP_RESP_I : purlin_pkg::MSG_SNP_RESP_S;
-                end
-                if (l_operation.snoop_invalid) begin
+                d_allocate_way = hit_way;
+              end else begin
+                d_allocate_way = victim_way;
+                d_allocate_dirty = victim_valid && victim_dirty;
+                if (victim_valid) begin
+                  d_row_commit = 1'b1;
                   d_inv = 1'b1;
-                  d_inv_line = {l_operation.tag, l_operation.set};
                 end
-                d_row_commit = 1'b1;
-              end
-            end
-
-        end else begin
-            if (hit && (!l_operation.write || hit_state == purlin_pkg::STATE_E || hit_state == purlin_pkg::STATE_M)) begin
-              if (return_free < 3'(l_operation.write ? write_need : 2'd2)) begin
-                d_retry = 1'b1;
-                d_interlock_release = l_operation.partial;
-              end else if (!l_operation.write) begin
-                // Read hit: the addressed beat first
-                d_reserve = 2'd2;
-                d_plru = 1'b1;
-                d_release = {1'b0, is_request};
-                d_replay_done = is_replay;
-                d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, l_operation.beat, '0, l_operation.buffer,
-                                      l_operation.entry, KIND_BEAT, l_operation.id, 1'b0,
-                                      l_operation.beat ? hit_ctag[3:2] : hit_ctag[1:0], 1'b0);
-                d_second = make_access(1'b1, 1'b0, hit_way, l_operation.set, !l_operation.beat, '0, l_operation.buffer,
-                                       l_operation.entry, KIND_BEAT, l_operation.id, 1'b1,
-                                       l_operation.beat ? hit_ctag[1:0] : hit_ctag[3:2], 1'b0);
-              end else begin
-                // Store hit in E or M
-                d_reserve = write_need;
-                d_plru = 1'b1;
-                d_release = is_request ? write_need : 2'd0;
-                d_replay_done = is_replay;
-                d_row_commit = 1'b1;
-                if (l_operation.partial) begin
-                  d_partial = 1'b1;
-                  d_merge_load = 1'b1;
-                  d_first = make_access(1'b1, 1'b0, hit_way, l_operation.set, l_operation.beat, '0, l_operation.buffer,
-                                        l_operation.entry, KIND_MERGE, l_operation.id, 1'b1, 2'b00, 1'b0);
-                end else begin
-                  d_first = make_access(!l_operation.zero, !l_operation.zero, hit_way, l_operation.set, l_operation.beat,
-                                        is_replay ? SELECT_BUFFER : SELECT_QUEUE, l_operation.buffer,
-                                        l_operation.entry, KIND_ACK, l_operation.id, 1'b1, 2'b00, 1'b0);
-                end
-                if (l_operation.pair) begin
-                  d_second = make_access(1'b1, 1'b1, hit_way, l_operation.set, l_operation.second_beat, SELECT_QUEUE,
-                                         l_operation.buffer, l_operation.second_entry, KIND_ACK, l_operation.second_id,
-                                         1'b1, 2'b00, 1'b0);
-                end
-              end
-            end else begin
-              // Miss, or a store to a line held in S
-              d_interlock_release = l_operation.partial;
-              if (!target_available) begin
-                d_retry = 1'b1;
-                d_wait_buffer = is_request;
-              end else if (!hit && victim_valid && inv_count == INV_FULL) begin
-                d_retry = 1'b1;
-              end else begin
-                d_allocate = 1'b1;
-                d_release = {1'b0, is_request};
-                if (hit) begin
-                  d_allocate_way = hit_way;
-                end else begin
-                  d_allocate_way = victim_way;
-                  d_allocate_dirty = victim_valid && victim_dirty;
-                  if (victim_valid) begin
-                    d_row_commit = 1'b1;
-                    d_inv = 1'b1;
-                  end
-                  if (victim_valid && victim_dirty) begin
-                    d_first = make_access(1'b1, 1'b0, victim_way, l_operation.set, 1'b0, '0, target_buffer,
-                                          l_operation.entry, KIND_VICTIM, '0, 1'b0, 2'b00, 1'b0);
-                    d_second = make_access(1'b1, 1'b0, victim_way, l_operation.set, 1'b1, '0, target_buffer,
-                                           l_operation.entry, KIND_VICTIM, '0, 1'b0, 2'b00, 1'b0);
-                  end
+                if (victim_valid && victim_dirty) begin
+                  d_first = make_access(1'b1, 1'b0, victim_way, l_operation.set, 1'b0, '0, target_buffer,
+                                        l_operation.entry, KIND_VICTIM, '0, 1'b0, 2'b00, 1'b0);
+                  d_second = make_access(1'b1, 1'b0, victim_way, l_operation.set, 1'b1, '0, target_buffer,
+                                         l_operation.entry, KIND_VICTIM, '0, 1'b0, 2'b00, 1'b0);
                 end
               end
             end
+          end
         end
       end
     end
