@@ -1409,7 +1409,8 @@ module l2_bank_control #(
   assign inject_mask = (72'd1 << inject_pos0) | (inject_double ? (72'd1 << inject_pos1) : 72'd0);
 
   // Reserve data slots two and three edges after a pick, and five for a partial store.
-  // Bit k stands for the k-th edge from the last one; only the pick at the next edge uses the slot two edges ahead, so it is not kept.
+  // Bit k stands for the k-th edge from the last one. The slot two edges ahead matters
+  // only to the pick at the next edge, so it is not kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
@@ -1594,7 +1595,10 @@ module l2_bank_control #(
     end
   end
 
-  // Lower a request at the edge after its grant unless another message of the class waits
+  // Lower a request at the edge after its grant unless another message of the class
+  // waits. This is the one use of an input pin ahead of a register (a compare into
+  // tx_req), because the request must fall at that edge; the grant is otherwise used
+  // from its register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_req <= '0;
