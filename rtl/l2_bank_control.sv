@@ -1596,9 +1596,8 @@ module l2_bank_control #(
   end
 
   // Lower a request at the edge after its grant unless another message of the class
-  // waits. This is the one use of an input pin ahead of a register (a compare into
-  // tx_req), because the request must fall at that edge; the grant is otherwise used
-  // from its register.
+  // waits. The grant pin enters this register through one compare, because the request
+  // must fall at that edge; everything else uses the registered grant.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_req <= '0;
