@@ -5,7 +5,7 @@ MODEL_BUILD := build/model
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 MODEL_CFLAGS ?= -std=c11 -O2 -mcx16
-MODELS := mesh_messages
+MODELS := mesh_messages bank_pipeline
 
 .PHONY: model model-mutants $(addprefix model-,$(MODELS))
 

@@ -57,6 +57,28 @@ plant dirty_victim_dropped mesh_messages "read returns a stale value" '
 plant home_ignores_snp_resp_wb mesh_messages "write-back from an agent that does not own the line" '
 /case SnpRespWb:/,/end;$/ s/t\.phase := WaitWb;/t.phase := SendFill;/'
 
+# Bank pipeline
+
+plant no_pending_row_forwarding bank_pipeline "failed" '
+s/^  port_row := CurrentRow();$/  port_row := macro;/'
+
+plant no_hold_after_lookup bank_pipeline "failed" '
+s/^  return stage\[1\]\.valid & !stage\[1\]\.merged;$/  return false;/'
+
+plant hold_after_stores_only bank_pipeline "failed" '
+s/^  return stage\[1\]\.valid & !stage\[1\]\.merged;$/  return stage[1].valid \& !stage[1].merged \& (stage[1].kind = Store | stage[1].kind = Partial);/'
+
+plant interlock_from_data_read bank_pipeline "failed" '
+s/^    stage\[k\]\.valid & stage\[k\]\.kind = Partial & stage\[k\]\.line = x$/    k >= 3 \& &/'
+
+plant fill_from_miss_copy bank_pipeline "failed" '
+s/^    exclusive: boolean;$/&\n    row: Row;/
+s/^      buffer\[s\]\.way := w;$/&\n      buffer[s].row := lookup;/
+s/^      w := buffer\[s\]\.way;$/      row := buffer[s].row;\n&/'
+
+plant victim_with_partial_store bank_pipeline "failed" '
+s/^  return WayReserved(w) |$/  return WayReserved(w) | false \&/'
+
 if [ $failed -ne 0 ]; then
   echo "mutants: FAILED"
   exit 1
