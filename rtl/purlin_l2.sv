@@ -98,9 +98,11 @@ module purlin_l2
   logic [7:0][BEAT_WIDTH-1:0] rsp_beat;
   logic [7:0] rsp_credit;
   logic south_valid;
+  logic south_valid_next;
   logic [BEAT_WIDTH-1:0] south_beat;
   logic south_take;
   logic north_valid;
+  logic north_valid_next;
   logic [BEAT_WIDTH-1:0] north_beat;
   logic north_take;
 
@@ -111,6 +113,7 @@ module purlin_l2
   logic [7:0][7:0] probe_resident;
   logic [7:0][7:0] probe_tagged;
   logic probe_result_valid;
+  logic probe_result_valid_next;
   logic [7:0] probe_result_id;
   logic [63:0] probe_resident_mask;
   logic [63:0] probe_tagged_mask;
@@ -249,6 +252,7 @@ module purlin_l2
     .rsp_beat(rsp_beat[3:0]),
     .rsp_credit(rsp_credit[3:0]),
     .beat_valid(south_valid),
+    .beat_valid_next(south_valid_next),
     .beat(south_beat),
     .take(south_take)
   );
@@ -263,6 +267,7 @@ module purlin_l2
     .rsp_beat(rsp_beat[7:4]),
     .rsp_credit(rsp_credit[7:4]),
     .beat_valid(north_valid),
+    .beat_valid_next(north_valid_next),
     .beat(north_beat),
     .take(north_take)
   );
@@ -275,12 +280,15 @@ module purlin_l2
     .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .south_valid(south_valid),
+    .south_valid_next(south_valid_next),
     .south_beat(south_beat),
     .south_take(south_take),
     .north_valid(north_valid),
+    .north_valid_next(north_valid_next),
     .north_beat(north_beat),
     .north_take(north_take),
     .probe_valid(probe_result_valid),
+    .probe_valid_next(probe_result_valid_next),
     .probe_id(probe_result_id),
     .probe_resident(probe_resident_mask),
     .probe_tagged(probe_tagged_mask),
@@ -306,6 +314,7 @@ module purlin_l2
     .probe_resident(probe_resident),
     .probe_tagged(probe_tagged),
     .result_valid(probe_result_valid),
+    .result_valid_next(probe_result_valid_next),
     .result_id(probe_result_id),
     .resident_mask(probe_resident_mask),
     .tagged_mask(probe_tagged_mask),

@@ -12,12 +12,15 @@ module purlin_l2_core_out
 
   // Half stations and probe result
   input logic south_valid,
+  input logic south_valid_next,
   input logic [BEAT_WIDTH-1:0] south_beat,
   output logic south_take,
   input logic north_valid,
+  input logic north_valid_next,
   input logic [BEAT_WIDTH-1:0] north_beat,
   output logic north_take,
   input logic probe_valid,
+  input logic probe_valid_next,
   input logic [7:0] probe_id,
   input logic [63:0] probe_resident,
   input logic [63:0] probe_tagged,
@@ -37,6 +40,8 @@ module purlin_l2_core_out
   // Beat layout: {op, id, err, last, tag, data}
   localparam int LAST_BIT = 258;
   localparam int OP_LSB = 268;
+  localparam int SLICES = 4;
+  localparam int SLICE = (BEAT_WIDTH + SLICES - 1) / SLICES;
 
   logic [BEAT_WIDTH-1:0] probe_beat;
   logic [BEAT_WIDTH-1:0] incoming;
@@ -50,54 +55,81 @@ module purlin_l2_core_out
   logic skid_clk;
   logic data_clk;
   logic push;
-  logic pick_north;
-  logic pointer_north;
+  logic [2:0] source;
+  logic [SLICES-1:0][2:0] slice_source;
+  logic [2:0] source_next;
+  logic south_opens_read;
+  logic north_opens_read;
+  logic half_taken;
   logic locked;
   logic lock_north;
-  logic incoming_opens_read;
+  logic pointer_north;
+  logic locked_next;
+  logic lock_north_next;
+  logic pointer_north_next;
 
   assign probe_beat = {OP_PROBE, probe_id, 1'b0, 1'b1, 2'b00, 128'd0, probe_tagged, probe_resident};
 
-  // Choose a source: the open read's half first, then the probe, then round robin
-  always_comb begin
-    south_take = 1'b0;
-    north_take = 1'b0;
-    probe_take = 1'b0;
-    pick_north = 1'b0;
-    if (!skid_valid) begin
-      if (locked) begin
-        north_take = lock_north & north_valid;
-        south_take = !lock_north & south_valid;
-        pick_north = lock_north;
-      end else if (probe_valid) begin
-        probe_take = 1'b1;
-      end else if (south_valid && north_valid) begin
-        north_take = pointer_north;
-        south_take = !pointer_north;
-        pick_north = pointer_north;
-      end else begin
-        north_take = north_valid;
-        south_take = south_valid;
-        pick_north = north_valid;
-      end
-    end
+  // Take from the source chosen at the previous edge, with one register copy
+  // of the choice per slice
+  assign push = !skid_valid & (|source);
+  assign south_take = push & source[0];
+  assign north_take = push & source[1];
+  assign probe_take = push & source[2];
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    localparam int LOW = k * SLICE;
+    localparam int HIGH = ((k + 1) * SLICE < BEAT_WIDTH) ? (k + 1) * SLICE - 1 : BEAT_WIDTH - 1;
+
+    assign incoming[HIGH:LOW] = (south_beat[HIGH:LOW] & {(HIGH - LOW + 1){slice_source[k][0]}}) | (north_beat[HIGH:LOW] & {(HIGH - LOW + 1){slice_source[k][1]}}) | (probe_beat[HIGH:LOW] & {(HIGH - LOW + 1){slice_source[k][2]}});
   end
 
-  assign push = south_take | north_take | probe_take;
-  assign incoming = probe_take ? probe_beat : (pick_north ? north_beat : south_beat);
-  assign incoming_opens_read = (incoming[OP_LSB +: 2] == OP_READ) & !incoming[LAST_BIT];
+  assign south_opens_read = (south_beat[OP_LSB +: 2] == OP_READ) & !south_beat[LAST_BIT];
+  assign north_opens_read = (north_beat[OP_LSB +: 2] == OP_READ) & !north_beat[LAST_BIT];
+
+  // Choose for the next edge from the sources as they will stand after this
+  // one: the open read's half first, then the probe, then the halves in turn.
+  // The choice only names a source that holds a beat, and only this port
+  // takes them, so it stays good until used.
+  assign half_taken = south_take | north_take;
+  assign locked_next = half_taken ? ((south_take & south_opens_read) | (north_take & north_opens_read)) : locked;
+  assign lock_north_next = half_taken ? north_take : lock_north;
+  assign pointer_north_next = half_taken ? !north_take : pointer_north;
+
+  always_comb begin
+    source_next = 3'b000;
+    if (locked_next) begin
+      source_next[0] = !lock_north_next & south_valid_next;
+      source_next[1] = lock_north_next & north_valid_next;
+    end else if (probe_valid_next) begin
+      source_next[2] = 1'b1;
+    end else if (south_valid_next && north_valid_next) begin
+      source_next[0] = !pointer_north_next;
+      source_next[1] = pointer_north_next;
+    end else begin
+      source_next[0] = south_valid_next;
+      source_next[1] = north_valid_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       locked <= 1'b0;
       lock_north <= 1'b0;
       pointer_north <= 1'b0;
-    end else if (south_take | north_take) begin
-      locked <= incoming_opens_read;
-      lock_north <= pick_north;
-      pointer_north <= !pick_north;
+      source <= 3'b000;
+      slice_source <= '0;
+    end else begin
+      locked <= locked_next;
+      lock_north <= lock_north_next;
+      pointer_north <= pointer_north_next;
+      source <= source_next;
+      slice_source <= {SLICES{source_next}};
     end
   end
+
+  // Check that a choice never names an empty source
+  source_holds_beat: assert property (@(posedge clk) disable iff (!rst_n) (source & ~{probe_valid, north_valid, south_valid}) == 3'b000);
 
   // Output register and one skid entry. Only the output register's enable
   // sees core_rsp_ready, which is the port's own handshake; the sources see

@@ -16,6 +16,7 @@ module purlin_l2_half
 
   // Arbitration register toward the core port
   output logic beat_valid,
+  output logic beat_valid_next,
   output logic [BEAT_WIDTH-1:0] beat,
   input logic take
 );
@@ -89,6 +90,7 @@ module purlin_l2_half
   // The choice only names a bank whose queue holds a beat, and only this
   // station takes beats from the queues, so it stays good until used.
   assign free = !beat_valid | take;
+  assign beat_valid_next = load | (beat_valid & !take);
   assign load = free & (|choice);
   assign pop = choice & {4{free}};
 
@@ -150,7 +152,7 @@ module purlin_l2_half
       choice <= 4'b0000;
       slice_choice <= '0;
     end else begin
-      beat_valid <= load | (beat_valid & !take);
+      beat_valid <= beat_valid_next;
       locked <= locked_next;
       lock_bank <= lock_bank_next;
       after_last <= after_last_next;

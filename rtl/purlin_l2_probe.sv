@@ -16,6 +16,7 @@ module purlin_l2_probe (
 
   // Gathered result toward the core port
   output logic result_valid,
+  output logic result_valid_next,
   output logic [7:0] result_id,
   output logic [63:0] resident_mask,
   output logic [63:0] tagged_mask,
@@ -63,11 +64,13 @@ module purlin_l2_probe (
 
   // Flag the complete result from the next state, so that the core port
   // sees a plain register
+  assign result_valid_next = !issue & !take & busy & (&(answered | probe_valid));
+
   always_ff @(posedge clk) begin
-    if (!rst_n || issue || take) begin
+    if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= busy & (&(answered | probe_valid));
+      result_valid <= result_valid_next;
     end
   end
 
