@@ -638,7 +638,29 @@ module l2_bank_control #(
     end
   end
 
-  assign queue_take = pick_probe_start ? 2'd1 : pick_request ? (pick_operation.pair ? 2'd2 : 2'd1) : 2'd0;
+  // Join a full-beat store that arrives one edge behind a lone full-beat store to the same
+  // line: the pair shares the lookup already made and the data slot it reserved, so a
+  // store stream that starts on an odd edge still runs at one beat per edge
+  logic join_store;
+  operation_t joined_operation;
+
+  assign join_store = p_valid && |(p_operation.source & SOURCE_REQUEST) && p_operation.write && !p_operation.pair
+                      && p_operation.word_full == 2'b11 && head_valid && !head_wait_buffer && head_op == purlin_pkg::OP_WRITE
+                      && head_word_full == 2'b11 && head_tag == p_operation.tag && head_set == p_operation.set
+                      && !pick_request && !pick_probe_start;
+
+  always_comb begin
+    joined_operation = p_operation;
+    if (join_store) begin
+      joined_operation.pair = 1'b1;
+      joined_operation.second_entry = head_index;
+      joined_operation.second_id = head_id;
+      joined_operation.second_beat = head_beat;
+      joined_operation.second_wtag = head_wtag;
+    end
+  end
+
+  assign queue_take = pick_probe_start ? 2'd1 : pick_request ? (pick_operation.pair ? 2'd2 : 2'd1) : join_store ? 2'd1 : 2'd0;
 
   // ---------------------------------------------------------------------------
   // Tag macro port: initialization, row writes, then lookups
@@ -751,7 +773,7 @@ module l2_bank_control #(
   );
 
   always_ff @(posedge clk) begin
-    l_operation <= p_operation;
+    l_operation <= joined_operation;
     l_row <= lookup_row;
     l_tag_equal <= lookup_tag_equal;
     l_single <= lookup_single;
