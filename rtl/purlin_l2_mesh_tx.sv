@@ -119,11 +119,12 @@ module purlin_l2_mesh_tx
   end
 
   // Find the eligible banks of each class. A bank's read request waits while
-  // the same bank asks to send a snoop response or write-back, so that it
-  // never overtakes them; those two never wait for a read request.
+  // the same bank asks to send a CompAck, snoop response or write-back, so
+  // that it never overtakes them (a new read may reuse the txn of the read
+  // being acknowledged); those never wait for a read request.
   for (genvar c = 0; c < 4; c++) begin : g_class
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      assign eligible[c][b] = request_seen[b][c] & bank_open[b] & credit_ok[c] & (((c != WB) && (c != SRSP)) | !inv_pending[b]) & (c != REQ || !(request_seen[b][WB] | request_seen[b][SRSP]));
+      assign eligible[c][b] = request_seen[b][c] & bank_open[b] & credit_ok[c] & (((c != WB) && (c != SRSP)) | !inv_pending[b]) & (c != REQ || !(request_seen[b][ACK] | request_seen[b][WB] | request_seen[b][SRSP]));
     end
 
     purlin_l2_arbiter #(
