@@ -140,4 +140,29 @@ Every case below held for the plan. The specification now states the rule in eac
 Model checking
 --------------
 
-The mesh-message model and the bank-pipeline model are described in the model-checking document. At this revision neither has been run to completion, so no finding from them is listed.
+The bank-pipeline model found two rules of the plan too weak. Each counterexample is kept as a planted bug that the model must catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 18 32 7 22 16
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - What was done
+     - Covered by
+   * - M1
+     - A partial store does not protect its line from eviction
+     - Partial store P to line A (in M, way 0) reads its beat two edges after its pick and writes the merged beat later. A read of line B in the same set is not interlocked, misses and takes way 0 as its victim. A is written back without P's bytes, and P's merged write lands in the way reserved for B, whose fill then overwrites it. P is lost.
+     - high
+     - The bank holds every operation of the set from the partial store's pick until its data write. The model excludes the stored line from the victim choice.
+     - bank-pipeline model, planted bug ``victim_with_partial_store``
+   * - M2
+     - The one-edge hold after a store is not enough
+     - A partial store to A misses. Its fill installs A in M, and a read of A picked one edge after the install takes the old row, misses again and fetches memory's copy without the store.
+     - high
+     - No lookup of a set is picked on the edge after any lookup of that set. Only the second of two merged full-beat stores, which does no lookup of its own, is exempt.
+     - bank-pipeline model, planted bugs ``hold_after_stores_only`` and ``no_hold_after_lookup``
+
+The other planted bugs check that the models catch the faults of the review rows: ``fill_from_miss_copy`` and ``no_pending_row_forwarding`` (R1), ``interlock_from_data_read`` (R2 and case 4), ``dirty_victim_dropped`` (R4), ``miss_ignores_write_back`` (case 1), ``home_ignores_snp_resp_wb`` (case 2), ``ack_in_request_class`` (case 3) and ``snoop_before_comp_ack``. The sizes and run times of both models, and what each leaves out, are in the model-checking document.

@@ -168,7 +168,7 @@ CfgWrite                  3      1   chosen by the sender           index in [7:
 
 A transaction number of a read names that read from its request until its CompAck has left, so the L2 never sends a ReadShared or ReadUnique with a number whose CompAck is still owed. Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
 
-The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills, but may send flits of other classes between them.
+ReadUnique is answered by FillE only. ReadShared is answered by FillS, or by FillE when no other agent holds the line, and the line is then installed in E. The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills, but may send flits of other classes between them.
 
 At the mesh port a bank's ReadShared or ReadUnique never overtakes a snoop response or WriteBack of the same bank that was requested before it. Every other order between classes, and between banks, is free.
 
@@ -199,10 +199,10 @@ Event                                                    What the L2 does
 ``rst_n`` asserted                                       ``mesh_tx_active`` falls, flits in the L2 are discarded, no flit is sent
 after reset, banks initialized, rx_active seen low       ``mesh_tx_active`` rises and stays high
 ``mesh_rx_active`` rises with ``mesh_tx_active`` high    the link is up; the L2 grants its credits, accepts flits and raises ``core_req_ready``
-``mesh_rx_active`` falls with ``mesh_tx_active`` high    fatal link error; the L2 sends no flit and accepts none until it is reset
+``mesh_rx_active`` falls with ``mesh_tx_active`` high    fatal link error; after two more edges the L2 sends no flit, returns no credit and accepts none until it is reset
 =======================================================  =========================================================================
 
-While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit and returns no credit. The mesh stop's duties are listed in the integration notes.
+While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit and returns no credit. After a fatal link error, flits and credit pulses can still pass on the two edges after ``mesh_rx_active`` falls, a two-flit message can stop after its first flit, and ``core_req_ready`` can stay high for those two edges. The mesh stop's duties are listed in the integration notes.
 
 Configuration registers
 -----------------------
@@ -416,6 +416,7 @@ Snoops against misses and stores
 * A snoop and a core request to the same line that meet in the bank are taken in either order, which is free. If the store is taken first, the snoop finds the line in M and its SnpRespData carries the stored data. If the snoop is taken first, the store finds the line in S or I and sends ReadUnique.
 * A snoop to a line with a partial store between its data read and data write waits until the write lands, so SnpRespData carries the merged data.
 * A snoop to a line whose write-back is open is answered with SnpRespWb, whether or not the write-back flits have left.
+* A partial store holds its whole set until its data write lands, so no miss in the set can choose the stored line as its victim in that time.
 * A snoop that meets the choice of its line as a victim is taken in either order, which is free. Either the snoop finds the line and answers normally, or it finds the write-back open and answers SnpRespWb. In the first case no write-back follows, because after SnpInvalid the line is gone and after SnpShared it is clean.
 
 Fills and write-backs

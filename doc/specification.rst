@@ -165,6 +165,29 @@ A bank reserves entries of its return queue at the decision (two for a read, one
 
 A probe takes edges 1 and 2 like a read and then uses eight free tag slots in a row, which read the sets {PA[14:12], 0} to {PA[14:12], 7} in every bank at once (a row write can come between them, and nothing else is picked meanwhile). The bank pulses ``probe_valid`` at edge 11, the top gathers the eight results, and the core takes the result at edge 14, against the limit of 16. A probe starts only after a check, made one edge before, that no line buffer of the bank holds a line of its page. If such a line appears while it runs, the probe is sent back at its last step and waits for its page in the same way, so it never holds the arbiter while the install that it waits for is pending.
 
+Operation timing
+~~~~~~~~~~~~~~~~
+
+The table gives each bank operation in edges from its pick P. A request picked at P = 2 entered the bank at edge 1.
+
+=================================  ==================================  ========  ====================================  ===================================================
+Operation                          Tag macros                          Decision  Data macros                           Out of the bank
+=================================  ==================================  ========  ====================================  ===================================================
+READ hit                           read P                              P+2       beat b at P+2, other beat at P+3      beat b at P+4, other beat at P+5
+WRITE hit in E or M, full beat     read P, row write P+3 if changed    P+2       write P+2, pair's second P+3          acknowledgement P+4 (pair's second P+5)
+WRITE hit, partial                 read P, row write P+3 if changed    P+2       read P+2, merge P+4, write P+5        acknowledgement P+4
+WRITE with no byte enabled         as a full-beat store                P+2       none                                  acknowledgement P+4
+miss, clean or invalid victim      read P, victim invalid at P+3       P+2       none                                  invalidation queued P+2, REQ requested from P+3
+miss, dirty victim                 read P, victim invalid at P+3       P+2       victim read P+2, P+3                  invalidation P+2, WB once it has left and both beats are in, REQ after the second WB flit
+fill install                       row read again P, row write P+3     P+2       beats written P+2, P+3                ACK requested from P+3, the missed request replayed as a new pick
+snoop                              read P, row write P+3 if changed    P+2       in M, beats read P+2, P+3             SRSP requested once the beats are in and the invalidate queue is empty
+probe step j (j = 0 to 7)          read P+j                            P+j+2     none                                  ``probe_valid`` after the last step's decision
+=================================  ==================================  ========  ====================================  ===================================================
+
+A pick needs the tag port free (no row write at that edge), its data slots free, no operation of the same set picked one edge earlier, no partial store or repair in progress on its set and, for a request, room in the return and invalidate queues. The only bypass is the pending row of a decision made at the pick's edge, which is forwarded to that lookup.
+
+Only a few inputs are used before their register. The request fields are written straight into the request queue's entries behind a clock gate per entry, and ``req_valid`` also steps the queue's write pointer and count. ``fill_valid`` and ``snp_valid`` enable their input registers, and ``tx_gnt`` reaches the register of ``tx_req`` through one compare. These paths are held to the bank's input budget.
+
 Misses
 ~~~~~~
 
@@ -178,10 +201,10 @@ Hazards inside a bank
 A bank reads a tag row at its pick and writes it back later, so the following rules keep every row write based on current data. The bank-pipeline model checks them.
 
 * Each tag macro has a pending-row register. A row is held there from its decision until its write, which issues at the next edge and takes priority over any pick. A lookup picked at the edge of a decision that writes the row reads the pending row instead of the macro's output. The error flags of a forwarded row are known from its forming, so the syndromes check only macro outputs.
-* A lookup is held for one edge when the operation picked one edge before it has the same set, so that no lookup reads a row whose earlier operation has not yet decided.
+* A lookup is held for one edge when the operation picked one edge before it has the same set, so that no lookup reads a row whose earlier operation has not yet decided. This applies after every lookup, not only after a store, because a fill install, a snoop and a miss that invalidates its victim all write the row.
 * A fill reads its row again just before it installs, so it never writes a row from the copy that its miss read long before.
-* From the pick of a partial store until its data write, every operation of the same set waits in the arbiter. The partial store reads its beat two edges after its pick, merges at four and writes at five. At most one partial store is in flight in a bank.
-* Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged separately. If the lookup does not hit in E or M, only the first is resolved and the second is picked again.
+* From the pick of a partial store until its data write, every operation of the same set waits in the arbiter. The partial store reads its beat two edges after its pick, merges at four and writes at five. Holding the whole set, not only the line, keeps a miss in the set from choosing the stored line as its victim and writing it back without the store's bytes. At most one partial store is in flight in a bank.
+* Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged four and five edges after it. A full-beat store that reaches the queue head one edge after a lone full-beat store to the same line was picked joins that store's lookup in the same way, so a stream of stores runs at one beat per edge from its first store. If the lookup does not hit in E or M, only the first is resolved and the second is picked again. Partial stores never merge, and no more than two stores share a lookup.
 * A row write is skipped when no way entry changes (a read hit, a store hit to M that keeps the capability tags, SnpShared on S).
 * An operation whose pick is cancelled (by a retry, a split pair or a repair) keeps no data slot.
 
@@ -228,7 +251,7 @@ from mesh  2      SNP     SnpShared, SnpInvalid                                 
 from mesh  3      CFG     CfgRead, CfgWrite                                               1
 =========  =====  ======  ==============================================================  =====
 
-A two-flit message sends beat 0 first and beat 1 with the last bit. A fill always carries both data flits, also when it upgrades a line from S. ReadUnique is answered by FillE.
+A two-flit message sends beat 0 first and beat 1 with the last bit. A fill always carries both data flits, also when it upgrades a line from S. ReadUnique is answered by FillE only. ReadShared is answered by FillS, or by FillE when no other agent holds the line, and the L2 then installs the line in E.
 
 Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A number names one read from its request until its CompAck has left, so the L2 never sends a request with a number whose CompAck is still owed. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
 
@@ -338,6 +361,24 @@ shift   10 ns   1        1            scan shift at 100 MHz
 ======  ======  =======  ===========  ==========================
 
 The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most. With one line buffer each bank chain holds about 1,960 flops. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
+
+Model checking
+--------------
+
+Two Murphi models check the protocol and the bank pipeline before and beside the RTL. The mesh-message model holds two caching agents and the home with a bounded request buffer, one credit per class each way and classes without any order. It checks that one writer at a time holds a line, that every read returns the last written data, that no agent receives a message it does not expect, and that the system never deadlocks. The bank-pipeline model follows one bank cycle by cycle, with the tag row read at the lookup and written later, the pending rows, the interlocks, the line buffers and the write-back table, and only the stalls and bypasses stated above. It checks the same properties for the lines of one set. Planted bugs, each a known wrong rule in a copy of a model, show that each model catches what it is meant to catch. The sizes, run times and what each model leaves out are given in the model-checking document.
+
+The bank-pipeline model found two rules of the plan too weak, and its counterexamples became the rules stated above.
+
+* A partial store was interlocked only against requests to its own line. A read of another line of the same set could miss, choose the stored line's way as its victim and write it back before the store's merged write, which then landed in the way reserved for the new line. The store was lost. The bank now holds the whole set for the partial store's duration, and the model excludes the stored line from the victim choice.
+* The one-edge hold was applied only after a store. A fill that installs a partial store's line, followed one edge later by a read of that line, let the read take the old row, miss again and fetch memory's copy without the store. The hold now follows every lookup.
+
+Writing the models settled these rules, which the specification states:
+
+* A line buffer and its transaction number stay reserved until the line's CompAck has left, and a request to a line held by a line buffer waits like one to a line with an open write-back.
+* ReadShared can be answered by FillE, and FillS never answers ReadUnique.
+* The WriteBack named by a SnpRespWb can reach the home before or after the response, and the home holds the snoop's transaction until it has the data.
+* A snoop for a line between its fill and its CompAck, data in a snoop response from a line in S, and SnpRespS or SnpRespDataS to a SnpInvalid are protocol errors.
+* Only two full-beat stores to one line share a lookup, the first hitting in E or M. A newer pending row for a set replaces an unwritten older one, which it was formed from.
 
 Floorplan and clocking
 ----------------------
