@@ -21,7 +21,7 @@ Plan review
      - A store to way 1 of set 5 reads the row at edge 2 and writes it later. A store to way 2 of set 5 reads the row before that write and writes back way 1's old state and capability tags, so the first store is lost and a cleared tag can come back. A fill that installs from its miss's copy undoes every change to the other three ways.
      - high
      - A pending-row register per tag macro, forwarded to every lookup of the same set. A fill reads its row again just before it installs.
-     - bench ``store_races`` (stores to two ways of one set on consecutive edges, to both beats of one line, and to a set while a fill to it installs, with the fill's arrival swept over 12 offsets) and ``partial_stores``; bank-pipeline model (planned)
+     - bench ``store_races`` (stores to two ways of one set on consecutive edges, to both beats of one line, and to a set while a fill to it installs, with the fill's arrival swept over 12 offsets) and ``partial_stores``; bank-pipeline model, planted bugs ``no_pending_row_forwarding`` and ``fill_from_miss_copy``
    * - R2
      - Partial stores without a same-line interlock
      - A partial store reads its beat at edge 4 and writes the merged beat at edge 8. A read of the same beat one slot later returns the beat without the store's bytes. A second partial store merges into old data, a full-beat store is overwritten, and a SnpInvalid hands old data to the home.
@@ -83,7 +83,7 @@ Plan review
      - SRAM clock pins on the register tree, clocked about 25 ps ahead of their drivers. The remaining hold buffers are counted in the bank's cells and in the 54% sizing (a reserve of two BUFx2 per macro input), with a free strip of 3.24 um at each macro's pin edge.
      - hold at FF in the bank's post-tree timing and sign-off; cell count in the runs table
 
-At the first sign-off checks of both levels (runs/signoff-first-checks.rst), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, so R5 stays open and is listed as pending.
+At the first sign-off checks of both levels (runs/signoff-first-checks.rst), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, because the first two stores of a stream were not merged. With a full-beat store that arrives one edge behind a lone store to the same line joining its lookup, the workload run at commit cb9f6ac gave 1.002.
 
 Second review
 -------------
@@ -123,7 +123,7 @@ Every case below held for the plan. The specification now states the rule in eac
      - Lines A and B share a tag row. A store to A is picked at edge 2 and a store to B at edge 3, which takes the old row from the macro and later returns A to E with its old tags. A load picked one edge behind a partial store is not held and reads old data.
      - high
      - Both checks start when the store wins the arbiter. A lookup of the same set one edge behind a store is held one edge where the new row is not ready, and requests to a partially stored line wait until its data write lands.
-     - bench ``partial_stores`` and ``store_races``; bank-pipeline model (planned)
+     - bench ``partial_stores`` and ``store_races``; bank-pipeline model, planted bug ``interlock_from_data_read``
    * - 5
      - The L1 keeps stale lines
      - Core A holds flag X in its L1. Core B stores to X and the home invalidates X in A's L2, but nothing reaches A's L1, so A reads the old value for ever. The same happens after an eviction.
