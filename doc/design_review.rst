@@ -83,7 +83,7 @@ Plan review
      - SRAM clock pins on the register tree, clocked about 25 ps ahead of their drivers. The remaining hold buffers are counted in the bank's cells and in the 54% sizing (a reserve of two BUFx2 per macro input), with a free strip of 3.24 um at each macro's pin edge.
      - hold at FF in the bank's post-tree timing and sign-off; cell count in the runs table
 
-At the first sign-off checks of both levels (runs/signoff-first-checks.rst), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, because the first two stores of a stream were not merged. With a full-beat store that arrives one edge behind a lone store to the same line joining its lookup, the workload run at commit cb9f6ac gave 1.002.
+At the first sign-off checks of both levels (runs/signoff-first-checks.rst), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, because the first two stores of a stream were not merged. A full-beat store that arrives one edge behind a lone store to the same line now joins its lookup. The bench of the top on a clean export of commit 21743ce (the sign-off command with ``--only bench``, one thread) passed 15 of 15 items, with 1.001 read beats and 1.002 store beats per cycle, a hit latency of 10 and a probe latency of 14.
 
 Second review
 -------------
