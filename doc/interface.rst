@@ -170,7 +170,7 @@ A transaction number of a read names that read from its request until its CompAc
 
 ReadUnique is answered by FillE only. ReadShared is answered by FillS, or by FillE when no other agent holds the line, and the line is then installed in E. The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills, but may send flits of other classes between them.
 
-At the mesh port a bank's ReadShared or ReadUnique never overtakes a snoop response or WriteBack of the same bank that was requested before it. Every other order between classes, and between banks, is free.
+At the mesh port a bank's ReadShared or ReadUnique never overtakes a CompAck, snoop response or WriteBack of the same bank that was requested before it, so a read that reuses a transaction number always follows the CompAck of the read before it. Every other order between classes, and between banks, is free.
 
 Credits
 ~~~~~~~
