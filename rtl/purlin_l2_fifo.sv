@@ -76,6 +76,10 @@ module purlin_l2_fifo #(
   end
 
   assign head_valid = (count != '0);
+
+  // Check that the credits keep the queue from overflowing or running dry
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
   // Read the head as an and-or over the entries, so that no pointer value
   // beyond the last entry is ever decoded
   always_comb begin
