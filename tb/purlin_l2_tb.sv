@@ -475,9 +475,9 @@ module purlin_l2_tb;
              core.store_acks, core.first_ack_edge, core.last_ack_edge, core.stalled_edges, core.idle_edges);
     $display("FIGURE store_beats_per_cycle %0.3f", stores_rate);
     core.measuring = 0;
-    // Report a shortfall without failing the run: the goals judge the figures, and a failing
-    // workload run would leave the power activity and the mutant runs without a baseline.
-    if (reads_rate < 1.0) $display("workload: read hits give %0.3f beats per cycle, below the specification's 1", reads_rate);
+    // Fail on read throughput, which is met; only report the store figure, which its goal judges,
+    // so that the workload run still gives its figures, the power activity and a mutant baseline.
+    if (reads_rate < 1.0) model.fail($sformatf("read hits give %0.3f beats per cycle, the specification asks for 1", reads_rate));
     if (stores_rate < 1.0) $display("workload: full-beat stores give %0.3f beats per cycle, below the specification's 1", stores_rate);
 
     $display("workload: mixed traffic over all banks");
@@ -847,6 +847,18 @@ module purlin_l2_tb;
     join
     cfg_write(CFG_ERR_INJECT, '0);
     cfg_check(CFG_ERR_INJECT);
+
+    // Fills and WbAcks that name a line buffer of an idle bank, which the L2 must drop
+    wait_quiet(10);
+    $display("config_traffic: fills and WbAcks naming idle line buffers");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int slot = 0; slot < LINE_BUFFERS; slot++) begin
+        home.stray(1, 1, {3'b000, 3'(bank), 2'(slot)});
+        home.stray(0, 1, {3'b000, 3'(bank), 2'(slot)});
+      end
+    end
+    wait_quiet(20);
+    read_back_all();
   endtask
 
   // ECC errors injected through ERR_INJECT
@@ -886,7 +898,18 @@ module purlin_l2_tb;
   endtask
 
   task automatic run_ecc();
+    home.fill_e_percent = 100;
+    for (int bank = 0; bank < 8; bank++) ecc_cases(bank);
+    ecc_sweeps();
+  endtask
+
+  // Every injected case in one bank
+  task automatic ecc_cases(int bank);
     int poisoned_before;
+    int set;
+    int lane;
+    int pos0;
+    int pos1;
     line_addr_t x;
     line_addr_t y;
     line_addr_t z;
@@ -895,37 +918,44 @@ module purlin_l2_tb;
     line_addr_t v;
     line_addr_t t;
     core_item item;
-    home.fill_e_percent = 100;
-    x = make_line(1, 9, 1400);
-    y = make_line(1, 9, 1401);
-    z = make_line(5, 17, 1402);
-    w = make_line(6, 18, 1403);
-    u = make_line(3, 27, 1404);
-    v = make_line(3, 27, 1405);
-    t = make_line(4, 28, 1406);
+    set = 8 + bank * 6;
+    x = make_line(bank, set, 1400);
+    y = make_line(bank, set, 1401);
+    z = make_line(bank, set + 1, 1402);
+    w = make_line(bank, set + 2, 1403);
+    u = make_line(bank, set + 3, 1404);
+    v = make_line(bank, set + 3, 1405);
+    t = make_line(bank, set + 4, 1406);
     issue(full_store(x, 0));
     issue(read_item(y, 0));
     issue(read_item(z, 1));
     issue(read_item(w, 0));
+    issue(read_item(u, 0));
+    issue(read_item(v, 1));
+    issue(read_item(t, 0));
     wait_quiet(10);
     check_counters();
 
-    $display("ecc: single-bit tag error, corrected and replayed");
-    arm_injection(inject_word(1, 1, 0, 1, 0, 5, 0));
+    $display("ecc: bank %0d, single-bit tag error, corrected and replayed", bank);
+    arm_injection(inject_word(1, 1, 0, bank, 0, rng.range(0, 45), 0));
     issue(full_store(y, 0));
     wait_quiet(4);
     injection_done();
     issue(read_item(y, 1));
     wait_quiet(4);
-    model.note_error(ERR_TAG_CORRECTED, 1, 9, 1);
+    model.note_error(ERR_TAG_CORRECTED, 3'(bank), 6'(set), 1);
     check_counters();
+
+    // Read again: the repaired row must count nothing more
     issue(read_item(y, 0));
     wait_quiet(4);
     check_counters();
     clear_counters();
 
-    $display("ecc: double-bit tag error, answered with err and the way dropped");
-    arm_injection(inject_word(1, 1, 1, 5, 0, 2, 20));
+    $display("ecc: bank %0d, double-bit tag error met by a read", bank);
+    pos0 = rng.range(0, 45);
+    do pos1 = rng.range(0, 45); while (pos1 == pos0);
+    arm_injection(inject_word(1, 1, 1, bank, 0, pos0, pos1));
     issue(full_store(z, 0));
     wait_quiet(4);
     injection_done();
@@ -934,32 +964,28 @@ module purlin_l2_tb;
     issue(item);
     wait_quiet(4);
     model.line_lost(z);
-    model.note_error(ERR_TAG_UNCORRECTABLE, 5, 17, 1);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 3'(bank), 6'(set + 1), 1);
     check_counters();
     issue(read_item(z, 1));
     wait_quiet(4);
     clear_counters();
 
-    $display("ecc: double-bit tag error met by a probe");
-    arm_injection(inject_word(1, 1, 1, 6, 0, 7, 33));
+    $display("ecc: bank %0d, double-bit tag error met by a probe", bank);
+    arm_injection(inject_word(1, 1, 1, bank, 0, 7, 33));
     issue(full_store(w, 1));
     wait_quiet(4);
     injection_done();
-    item = probe_item(w[41:6]);
     model.line_lost(w);
-    issue(item);
+    issue(probe_item(w[41:6]));
     wait_quiet(40);
-    model.note_error(ERR_TAG_UNCORRECTABLE, 6, 18, 1);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 3'(bank), 6'(set + 2), 1);
     check_counters();
     issue(read_item(w, 0));
     wait_quiet(4);
     clear_counters();
 
-    $display("ecc: double-bit tag error met by a store to another line of the set");
-    issue(read_item(u, 0));
-    issue(read_item(v, 1));
-    wait_quiet(4);
-    arm_injection(inject_word(1, 1, 1, 3, 0, 12, 40));
+    $display("ecc: bank %0d, double-bit tag error met by a store to another line of the set", bank);
+    arm_injection(inject_word(1, 1, 1, bank, 0, 12, 40));
     issue(full_store(v, 0));
     wait_quiet(4);
     injection_done();
@@ -969,37 +995,35 @@ module purlin_l2_tb;
     wait_quiet(4);
     model.store_dropped(u);
     model.line_lost(v);
-    model.note_error(ERR_TAG_UNCORRECTABLE, 3, 27, 1);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 3'(bank), 6'(set + 3), 1);
     check_counters();
     issue(read_item(u, 1));
     issue(read_item(v, 0));
     wait_quiet(4);
     clear_counters();
 
-    $display("ecc: double-bit tag error met by a snoop");
-    issue(read_item(t, 0));
-    wait_quiet(4);
-    arm_injection(inject_word(1, 1, 1, 4, 0, 0, 45));
+    $display("ecc: bank %0d, double-bit tag error met by a snoop", bank);
+    arm_injection(inject_word(1, 1, 1, bank, 0, 0, 45));
     issue(full_store(t, 1));
     wait_quiet(4);
     injection_done();
     model.line_lost(t);
     void'(home.snoop_now(t, MSG_SNP_SHARED, 0));
     wait_quiet(4);
-    model.note_error(ERR_TAG_UNCORRECTABLE, 4, 28, 1);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 3'(bank), 6'(set + 4), 1);
     check_counters();
     issue(read_item(t, 1));
     wait_quiet(4);
     clear_counters();
 
-    $display("ecc: single-bit data error, corrected");
-    arm_injection(inject_word(1, 0, 0, 1, 2, 10, 0));
+    $display("ecc: bank %0d, single-bit data error, corrected", bank);
+    arm_injection(inject_word(1, 0, 0, bank, rng.range(0, 3), rng.range(0, 71), 0));
     issue(full_store(x, 0));
     wait_quiet(4);
     injection_done();
     issue(read_item(x, 0));
     wait_quiet(4);
-    model.note_error(ERR_DATA_CORRECTED, 1, 9, 1);
+    model.note_error(ERR_DATA_CORRECTED, 3'(bank), 6'(set), 1);
     check_counters();
 
     // Rewrite the beat, since a corrected lane stays wrong in the array and counts again at every read
@@ -1007,28 +1031,31 @@ module purlin_l2_tb;
     wait_quiet(4);
     clear_counters();
 
-    $display("ecc: double-bit data error, poisoned lane");
-    arm_injection(inject_word(1, 0, 1, 1, 1, 5, 40));
+    $display("ecc: bank %0d, double-bit data error, poisoned lane", bank);
+    lane = rng.range(0, 3);
+    pos0 = rng.range(0, 71);
+    do pos1 = rng.range(0, 71); while (pos1 == pos0);
+    arm_injection(inject_word(1, 0, 1, bank, lane, pos0, pos1));
     issue(full_store(x, 1));
     wait_quiet(4);
     injection_done();
-    model.poison_lane(x, 1, 1);
+    model.poison_lane(x, 1, lane);
     issue(read_item(x, 1));
     wait_quiet(4);
-    model.note_error(ERR_DATA_UNCORRECTABLE, 1, 9, 1);
+    model.note_error(ERR_DATA_UNCORRECTABLE, 3'(bank), 6'(set), 1);
     check_counters();
 
-    $display("ecc: partial store over the poisoned lane");
-    issue(write_item(x, 1, rng.beat(), 32'h0000_0F00, 2'b00));
+    $display("ecc: bank %0d, partial store over the poisoned lane", bank);
+    issue(write_item(x, 1, rng.beat(), 32'hF << (8 * lane + 2 * rng.range(0, 1)), 2'b00));
     wait_quiet(4);
     issue(read_item(x, 1));
     wait_quiet(4);
     model.counters_known = 0;
 
-    $display("ecc: dirty write-back of the poisoned line");
+    $display("ecc: bank %0d, dirty write-back of the poisoned line", bank);
     poisoned_before = model.stat_poisoned_flits;
     for (int tag = 0; tag < 16; tag++) begin
-      issue(full_store(make_line(1, 9, 1500 + tag), 0));
+      issue(full_store(make_line(bank, set, 1500 + tag), 0));
       wait_queue_below(2);
     end
     wait_quiet(10);
@@ -1040,6 +1067,65 @@ module purlin_l2_tb;
     clear_counters();
     model.counters_known = 1;
     check_counters();
+  endtask
+
+  // Single-bit errors at random positions of random banks and lanes
+  task automatic ecc_sweeps();
+    line_addr_t data_lines [8];
+    line_addr_t tag_lines [8];
+    int injections;
+    for (int bank = 0; bank < 8; bank++) begin
+      data_lines[bank] = make_line(bank, 60, 1600);
+      tag_lines[bank] = make_line(bank, 61, 1700);
+      issue(full_store(data_lines[bank], 0));
+      issue(full_store(tag_lines[bank], 0));
+    end
+    wait_quiet(10);
+    clear_counters();
+
+    $display("ecc: single-bit data errors at 48 random positions, check bits included");
+    injections = 0;
+    for (int i = 0; i < 48; i++) begin
+      int bank;
+      bit beat;
+      int pos;
+      bank = rng.range(0, 7);
+      beat = rng.range(0, 1);
+      pos = rng.percent(30) ? rng.range(64, 71) : rng.range(0, 63);
+      arm_injection(inject_word(1, 0, 0, bank, rng.range(0, 3), pos, 0));
+      issue(full_store(data_lines[bank], beat));
+      wait_quiet(2);
+      injection_done();
+      issue(read_item(data_lines[bank], beat));
+      wait_quiet(2);
+      model.note_error(ERR_DATA_CORRECTED, 3'(bank), 6'(60), 1);
+
+      // Rewrite the beat so that the error is read only once
+      issue(full_store(data_lines[bank], beat));
+      wait_quiet(2);
+      if (i % 8 == 7) check_counters();
+    end
+    clear_counters();
+
+    $display("ecc: single-bit tag errors at 32 random positions");
+    for (int i = 0; i < 32; i++) begin
+      int bank;
+      logic [1:0] tags;
+      bank = rng.range(0, 7);
+
+      // Change the line's tags so that the store writes its way entry
+      tags = ~model.get(tag_lines[bank]).current().cap[1:0];
+      arm_injection(inject_word(1, 1, 0, bank, 0, rng.range(0, 45), 0));
+      issue(write_item(tag_lines[bank], 0, rng.beat(), '1, tags));
+      wait_quiet(2);
+      injection_done();
+      issue(read_item(tag_lines[bank], rng.range(0, 1)));
+      issue(read_item(tag_lines[bank], rng.range(0, 1)));
+      wait_quiet(2);
+      model.note_error(ERR_TAG_CORRECTED, 3'(bank), 6'(61), 1);
+      if (i % 8 == 7) check_counters();
+    end
+    clear_counters();
   endtask
 
   // Resets in the middle of traffic, with fills and snoops outstanding

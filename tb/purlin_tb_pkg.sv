@@ -510,6 +510,7 @@ package purlin_tb_pkg;
     int foreign_percent;
     int fill_gap_percent;
     int snoop_on_request_percent;
+    int burst_percent;
     int snoop_on_victim_percent;
     int late_percent;
     bit starve_requests;
@@ -578,6 +579,7 @@ package purlin_tb_pkg;
       foreign_percent = 0;
       fill_gap_percent = 10;
       snoop_on_request_percent = 0;
+      burst_percent = 20;
       snoop_on_victim_percent = 0;
       late_percent = 0;
       starve_requests = 0;
@@ -681,7 +683,10 @@ package purlin_tb_pkg;
       end
 
       // Snoops from another agent
-      if (snoop_permille > 0 && snoops.size() < 6 && rng.permille(snoop_permille)) random_snoop(edge_number);
+      if (snoop_permille > 0 && snoops.size() < 6 && rng.permille(snoop_permille)) begin
+        if (rng.percent(burst_percent)) snoop_burst();
+        else random_snoop(edge_number);
+      end
     endfunction
 
     function void serve(home_request request, longint edge_number);
@@ -753,6 +758,24 @@ package purlin_tb_pkg;
       return 1;
     endfunction
 
+    // Snoops to several lines of one bank, one after another
+    function void snoop_burst();
+      int bank;
+      int sent;
+      int start;
+      if (touched.size() == 0) return;
+      bank = rng.range(0, 7);
+      sent = 0;
+      start = rng.range(0, touched.size() - 1);
+      for (int i = 0; i < touched.size() && sent < 3; i++) begin
+        line_addr_t line;
+        line = touched[(start + i) % touched.size()];
+        if (bank_of(line) == 3'(bank)) begin
+          if (snoop_now(line, rng.percent(snoop_invalid_percent) ? MSG_SNP_INVALID : MSG_SNP_SHARED, 0)) sent++;
+        end
+      end
+    endfunction
+
     function void random_snoop(longint edge_number);
       line_addr_t line;
       logic [3:0] op;
@@ -796,7 +819,7 @@ package purlin_tb_pkg;
     endfunction
 
     // A fill or WbAck that names no transaction of this L2: dropped, its credit returned
-    function void stray(bit fill);
+    function void stray(bit fill, bit named = 0, logic [7:0] txn = 8'h00);
       rx_message message;
       message = new();
       message.sent = 0;
@@ -807,7 +830,7 @@ package purlin_tb_pkg;
         message.flits[beat].valid = 1'b1;
         message.flits[beat].cls = fill ? RX_FILL : RX_WBACK;
         message.flits[beat].op = fill ? MSG_FILL_E : MSG_WB_ACK;
-        message.flits[beat].txn = {3'b000, 3'(rng.range(0, 7)), 2'b11};
+        message.flits[beat].txn = named ? txn : {3'b000, 3'(rng.range(0, 7)), 2'b11};
         message.flits[beat].addr = {rng.next64()}[41:0];
         message.flits[beat].data = rng.beat();
         message.flits[beat].last = (beat == message.count - 1);
@@ -982,7 +1005,7 @@ package purlin_tb_pkg;
       last_activity_edge = edge_number;
       case (flit.cls)
         RX_FILL: begin
-          if (int'(flit.txn[1:0]) >= LINE_BUFFERS) return;
+          if (int'(flit.txn[1:0]) >= LINE_BUFFERS || !model.read_by_txn.exists(flit.txn)) return;
           if (flit.last) model.rx_fill(flit.txn, flit.addr, flit.op);
           if (flit.last && flit.poison) begin
             line_state state;
@@ -1003,7 +1026,7 @@ package purlin_tb_pkg;
         end
         RX_WBACK: begin
           line_addr_t line;
-          if (int'(flit.txn[1:0]) >= LINE_BUFFERS) return;
+          if (int'(flit.txn[1:0]) >= LINE_BUFFERS || !model.writeback_by_txn.exists(flit.txn)) return;
           line = flit.addr;
           model.rx_writeback_ack(flit.txn);
           if (home_wb_unacked.exists(line)) home_wb_unacked[line]--;
