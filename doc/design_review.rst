@@ -63,7 +63,7 @@ Plan review
      - A double-bit error in way 1 of set 9 makes every lookup of the set unusable, and a correct-and-replay loops. A partial store over a lane with a double-bit error re-encodes it with a clean code, and a dirty write-back sends it unmarked.
      - high
      - A single-bit tag error is replayed once. A double-bit tag error is answered with ``core_rsp_err``, the ways are written invalid and the set and way logged. A bad data lane stays poisoned through a merge, and mesh data flits carry a poison bit.
-     - bench ``ecc`` (single- and double-bit errors in a tag entry and a data lane, a double-bit tag error met by a probe, a partial store over the poisoned lane, a dirty write-back of the poisoned line and its refill with poison)
+     - bench ``ecc`` (in each of the eight banks: a single-bit tag error with a second read that must count nothing, double-bit tag errors met by a READ, a probe, a store to another line of the set and a snoop, single- and double-bit data errors at random lanes and positions, a partial store over the poisoned lane, a dirty write-back of it and its refill; then 48 single-bit data and 32 single-bit tag errors at random positions)
    * - R9
      - Half-station cycle does not fit
      - From a bank output register with a 45% budget (400 ps), across up to 165 um, through a round-robin arbiter, the grant fanout over 265 multiplexer bits and the multiplexer into a register, the path adds to about 1,060 ps against 889 ps at SS.

@@ -175,7 +175,7 @@ At the mesh port a bank's ReadShared or ReadUnique never overtakes a CompAck, sn
 Credits
 ~~~~~~~
 
-A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up. The L2 grants its initial credits at one pulse per class per cycle, and afterwards returns one pulse per freed entry. The mesh stop starts its credit pulses no earlier than the edge after it raises ``mesh_rx_active``, and the L2 counts every pulse from then on.
+A transmitter holds a counter per class. It sends a flit only while the counter of the flit's class is above zero and decrements it per flit. A pulse on bit c of the credit signal increments counter c by one. Both counters start at zero each time the link comes up. The L2 grants its initial credits at one pulse per class per cycle, and afterwards returns one pulse per freed entry. The L2 counts every pulse on ``mesh_tx_credit`` that arrives in a cycle in which ``mesh_rx_active`` is high (with ``mesh_tx_active`` high), the cycle in which it rises included, and ignores earlier pulses. The mesh stop must therefore not pulse a credit before it raises ``mesh_rx_active``.
 
 ==========================  ===================  =========================================
 Class                       Credits granted      Granted by

@@ -288,7 +288,7 @@ The link is up while both ``mesh_tx_active`` (from the L2) and ``mesh_rx_active`
 
 1. ``mesh_tx_active`` is low in reset. After reset it rises once every bank has initialized its tags and ``mesh_rx_active`` has been seen low since reset ended. It then stays high until the next reset.
 2. The mesh stop raises ``mesh_rx_active`` after it sees ``mesh_tx_active`` high.
-3. Both sides then grant their credits. The mesh stop starts its credit pulses no earlier than the edge after it raises ``mesh_rx_active``, and the L2 counts every pulse from then on.
+3. Both sides then grant their credits. The L2 captures ``mesh_tx_credit`` and ``mesh_rx_active`` at the same edge and counts every pulse captured at or after the edge at which it first captures ``mesh_rx_active`` high, while ``mesh_tx_active`` is high. Earlier pulses are ignored, so the mesh stop must not pulse a credit before it raises ``mesh_rx_active``.
 4. When ``mesh_tx_active`` falls, the mesh stop lowers ``mesh_rx_active`` only once none of this L2's old transactions and credits remain in the mesh.
 
 While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit, returns no credit and accepts no core request. ``mesh_rx_active`` falling while ``mesh_tx_active`` is high is a fatal link error, after which the L2 must be reset.
