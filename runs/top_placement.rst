@@ -187,6 +187,20 @@ after the repair on those parasitics it is +19.5 ps with a TNS of 0.
      - 0
      - 51,969
 
+The next placement, of commit 0d0cc36 on the bank's views of bank flow commit
+f3e601b rebuilt after the bank's own RTL changes, missed by 17.7 ps (TNS -260 ps,
+32 ends), every failing end a core-port input into the request skid::
+
+  core_req_op[1] (in)                    315.0 input external delay
+  load_slew38827/Y (BUFx2_ASAP7_75t_R)   526.4   first repeater in the spine
+  u_core_in.skid_valid[0]$_SDFF_PP0_/D   831.8   against 814.1 required
+
+The input pins stand on the south edge, so their nets cross a bank before the
+first repeater, and the request's decode, the credit check and the skid's count
+(an adder) follow in the spine. The same logic met by a few ps on a2b7a7a, and
+this path is reported to the RTL side. Bank inputs were 3.1 ps inside their
+budget, and the trial route was at -96.3 ps (TNS -5.1 ns) after its repair.
+
 Grid drop
 ---------
 
