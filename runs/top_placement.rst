@@ -187,9 +187,9 @@ after the repair on those parasitics it is +19.5 ps with a TNS of 0.
      - 0
      - 51,969
 
-The next placement, of commit 0d0cc36 on the bank's views of bank flow commit
-f3e601b rebuilt after the bank's own RTL changes, missed by 17.7 ps (TNS -260 ps,
-32 ends), every failing end a core-port input into the request skid::
+The next placement, of commit 0d0cc36 on the bank's views rebuilt by the bank
+flow of f3e601b from the bank RTL of that commit range, missed by 17.7 ps (TNS
+-260 ps, 32 ends), every failing end a core-port input into the request skid::
 
   core_req_op[1] (in)                    315.0 input external delay
   load_slew38827/Y (BUFx2_ASAP7_75t_R)   526.4   first repeater in the spine
