@@ -33,6 +33,8 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%.verifier
 	fi; \
 	echo "model: $* passed, $$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$*.log), $$((end - start)) s"
 
-# Plant known bugs in copies of the models and expect each to fail
+# Plant known bugs in copies of the models and expect each to fail. One
+# thread keeps the search order, and so the first counterexample, the same
+# from run to run.
 model-mutants:
-	sh model/plant_bugs.sh $(MODEL_DIR) $(MODEL_BUILD)/mutants $(MODEL_THREADS)
+	sh model/plant_bugs.sh $(MODEL_DIR) $(MODEL_BUILD)/mutants 1

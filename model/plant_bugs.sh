@@ -59,24 +59,24 @@ plant home_ignores_snp_resp_wb mesh_messages "write-back from an agent that does
 
 # Bank pipeline
 
-plant no_pending_row_forwarding bank_pipeline "failed" '
+plant no_pending_row_forwarding bank_pipeline "a line is held in one way at most" '
 s/^  port_row := CurrentRow();$/  port_row := macro;/'
 
-plant no_hold_after_lookup bank_pipeline "failed" '
+plant no_hold_after_lookup bank_pipeline "read returns a stale capability tag" '
 s/^  return stage\[1\]\.valid & !stage\[1\]\.merged;$/  return false;/'
 
-plant hold_after_stores_only bank_pipeline "failed" '
+plant hold_after_stores_only bank_pipeline "a line is held in one way at most" '
 s/^  return stage\[1\]\.valid & !stage\[1\]\.merged;$/  return stage[1].valid \& !stage[1].merged \& (stage[1].kind = Store | stage[1].kind = Partial);/'
 
-plant interlock_from_data_read bank_pipeline "failed" '
+plant interlock_from_data_read bank_pipeline "read returns a stale value" '
 s/^    stage\[k\]\.valid & stage\[k\]\.kind = Partial & stage\[k\]\.line = x$/    k >= 3 \& &/'
 
-plant fill_from_miss_copy bank_pipeline "failed" '
+plant fill_from_miss_copy bank_pipeline "no update is lost" '
 s/^    exclusive: boolean;$/&\n    row: Row;/
 s/^      buffer\[s\]\.way := w;$/&\n      buffer[s].row := lookup;/
 s/^      w := buffer\[s\]\.way;$/      row := buffer[s].row;\n&/'
 
-plant victim_with_partial_store bank_pipeline "failed" '
+plant victim_with_partial_store bank_pipeline "no update is lost" '
 s/^  return WayReserved(w) |$/  return WayReserved(w) | false \&/'
 
 if [ $failed -ne 0 ]; then

@@ -25,7 +25,7 @@ type
   end;
   Row: array[Way] of WayEntry;
 
-  -- A beat is one data bit and its capability tag; the tag lives in the row
+  -- A beat is one data bit and its capability tag, which lives in the row
   BeatData: record
     value: boolean;
     tag: boolean;

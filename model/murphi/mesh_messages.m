@@ -207,8 +207,8 @@ begin
          (!agent[a].core.write | agent[a].way.state = E | agent[a].way.state = M);
 end;
 
--- Perform a hit at once; a store always writes a new value, so that a lost
--- store shows
+-- Perform a hit at once. A store always writes a new value, so that a lost
+-- store shows.
 ruleset a: Agent; x: Line do
   rule "core reads"
     agent[a].core.state = Idle
@@ -246,7 +246,7 @@ ruleset a: Agent do
   end;
 end;
 
--- Allocate a line buffer for a miss. A clean victim is dropped; a dirty one
+-- Allocate a line buffer for a miss. A clean victim is dropped. A dirty one
 -- moves to the write-back table of the same slot, and the read leaves only
 -- once its write-back has been sent.
 ruleset a: Agent; s: Slot do
