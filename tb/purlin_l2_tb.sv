@@ -475,10 +475,8 @@ module purlin_l2_tb;
              core.store_acks, core.first_ack_edge, core.last_ack_edge, core.stalled_edges, core.idle_edges);
     $display("FIGURE store_beats_per_cycle %0.3f", stores_rate);
     core.measuring = 0;
-    // Fail on read throughput, which is met; only report the store figure, which its goal judges,
-    // so that the workload run still gives its figures, the power activity and a mutant baseline.
     if (reads_rate < 1.0) model.fail($sformatf("read hits give %0.3f beats per cycle, the specification asks for 1", reads_rate));
-    if (stores_rate < 1.0) $display("workload: full-beat stores give %0.3f beats per cycle, below the specification's 1", stores_rate);
+    if (stores_rate < 1.0) model.fail($sformatf("full-beat stores give %0.3f beats per cycle, the specification asks for 1", stores_rate));
 
     $display("workload: mixed traffic over all banks");
     core.max_outstanding = 48;
@@ -662,18 +660,27 @@ module purlin_l2_tb;
         core_item racing;
         int offset;
         c = make_line(bank, set, 700 + round);
-        offset = round % 12;
+        offset = round % 16 - 4;
         home.hold_fills = 1;
         miss = read_item(c, 0);
         issue(miss);
         while (home.requests.size() == 0) @(posedge clk);
         wait_edges(2);
-        home.hold_fills = 0;
-        while (home.fill_q.size() == 0 && home.fill_current == null) @(posedge clk);
-        wait_edges(offset);
         racing = write_item(a, round % 2, rng.beat(), round % 3 == 0 ? partial_be() : '1, 2'(rng.range(0, 3)));
-        issue(racing);
-        issue(write_item(b, 0, rng.beat(), '1, 2'(rng.range(0, 3))));
+
+        // Negative offsets store while the fill is still held at the home
+        if (offset < 0) begin
+          issue(racing);
+          issue(write_item(b, 0, rng.beat(), '1, 2'(rng.range(0, 3))));
+          wait_edges(-offset);
+          home.hold_fills = 0;
+        end else begin
+          home.hold_fills = 0;
+          while (home.fill_q.size() == 0 && home.fill_current == null) @(posedge clk);
+          wait_edges(offset);
+          issue(racing);
+          issue(write_item(b, 0, rng.beat(), '1, 2'(rng.range(0, 3))));
+        end
         wait_quiet(4);
         offsets = {offsets, $sformatf(" %0d", racing.accept_edge - model.get(c).resident_edge)};
       end
@@ -687,6 +694,69 @@ module purlin_l2_tb;
       wait_quiet(2);
     end
     $display("store_races: stores accepted at these edges after their set's fill arrived:%s", offsets);
+    model_cases();
+  endtask
+
+  // Cases from the message and pipeline models' counterexamples
+  task automatic model_cases();
+    for (int bank = 0; bank < 8; bank++) begin
+      line_addr_t a;
+      line_addr_t c;
+      line_addr_t others[$];
+      core_item partial;
+      int fills_seen;
+
+      // A partial store to a line that then becomes the victim of a read picked one or two edges later
+      $display("store_races: bank %0d, partial store to the victim of the next miss", bank);
+      a = make_line(bank, 40 + bank, 2000);
+      issue(full_store(a, 0));
+      wait_quiet(2);
+      for (int tag = 1; tag < 8; tag++) others.push_back(make_line(bank, 40 + bank, 2000 + tag));
+      foreach (others[i]) issue(read_item(others[i], 0));
+      wait_quiet(2);
+      foreach (others[i]) issue(read_item(others[i], 1));
+      wait_quiet(2);
+      partial = write_item(a, bank % 2, rng.beat(), partial_be(), 2'(rng.range(0, 3)));
+      issue(partial);
+      if (bank >= 4) begin
+        while (!partial.accepted) @(posedge clk);
+      end
+      for (int tag = 10; tag < 18; tag++) issue(read_item(make_line(bank, 40 + bank, 2000 + tag), 0));
+      wait_quiet(4);
+      issue(read_item(a, bank % 2));
+      wait_quiet(2);
+
+      // A store that misses, then reads of its line on every edge from the fill's arrival
+      $display("store_races: bank %0d, reads of a stored line as its fill arrives", bank);
+      c = make_line(bank, 48 + bank, 2100);
+      home.hold_fills = 1;
+      issue(write_item(c, bank % 2, rng.beat(), bank < 4 ? partial_be() : '1, 2'(rng.range(0, 3))));
+      while (home.requests.size() == 0) @(posedge clk);
+      fills_seen = model.get(c).fills;
+      home.hold_fills = 0;
+      while (model.get(c).fills == fills_seen) @(posedge clk);
+      for (int i = 0; i < 4; i++) issue(read_item(c, i % 2));
+      wait_quiet(2);
+
+      // A full store with both tags set, read on the next edge
+      issue(write_item(c, 0, rng.beat(), '1, 2'b11));
+      issue(read_item(c, 0));
+      wait_quiet(2);
+
+      // A read that misses, and more reads of its line while the fill installs
+      $display("store_races: bank %0d, reads of a line while its fill installs", bank);
+      c = make_line(bank, 56 + bank, 2200);
+      home.hold_fills = 1;
+      issue(read_item(c, 0));
+      while (home.requests.size() == 0) @(posedge clk);
+      fills_seen = model.get(c).fills;
+      home.hold_fills = 0;
+      while (model.get(c).fills == fills_seen) @(posedge clk);
+      wait_edges(bank % 3);
+      issue(read_item(c, 1));
+      issue(read_item(c, 0));
+      wait_quiet(2);
+    end
   endtask
 
   // Hits from every bank on consecutive edges, core_rsp_ready toggling
