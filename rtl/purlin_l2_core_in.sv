@@ -56,23 +56,28 @@ module purlin_l2_core_in
   request_t skid_first;
   request_t skid_second;
   logic [1:0] skid_valid;
-  logic [1:0] skid_count;
-  logic [1:0] skid_count_next;
+  logic skid_first_next;
+  logic skid_second_next;
   logic skid_push;
   logic skid_pop;
   logic [1:0] skid_load;
   logic [1:0] skid_clk;
   logic [1:0][SLICES-1:0] from_skid;
 
-  logic candidate_valid;
+  logic skid_probe;
+  logic skid_can_go;
+  logic incoming_probe;
+  logic port_can_go;
+  logic all_usable;
   logic candidate_probe;
-  logic [2:0] candidate_bank;
-  logic can_go;
   logic forward;
+  logic [7:0] skid_send;
+  logic [7:0] port_send;
   logic [7:0] send;
 
   logic [2:0] credit_count [8];
-  logic [2:0] credit_next [8];
+  logic [2:0] credit_kept [8];
+  logic [2:0] credit_spent [8];
   logic [7:0] credit_ok;
   logic [7:0] credit_usable;
 
@@ -87,23 +92,28 @@ module purlin_l2_core_in
   assign incoming.wtag = core_req_wtag;
   assign arriving = core_req_valid & core_req_ready;
 
-  // Pick the oldest request: a parked one, else the one arriving
-  assign candidate_valid = skid_valid[0] | arriving;
-  assign candidate_probe = ((skid_valid[0] ? skid_first.op : incoming.op) == OP_PROBE);
-  assign candidate_bank = skid_valid[0] ? skid_first.addr[8:6] : incoming.addr[8:6];
-
-  // Send only holding a credit of the bank, or of every bank for a probe;
-  // one probe at a time. A credit pulse counts in the cycle it arrives, since
-  // the decision is registered with the bus: this keeps the credit loop at
-  // five edges.
+  // Send the oldest request: a parked one, else the one arriving. It goes
+  // only holding a credit of its bank, or of every bank for a probe, and one
+  // probe at a time. A credit pulse counts in the cycle it arrives, since the
+  // decision is registered with the bus: this keeps the credit loop at five
+  // edges. The port's pins pass a decode and a few gates at most, so each
+  // case is worked out on its own.
   assign credit_usable = credit_ok | req_credit;
+  assign all_usable = (&credit_usable) & !probe_busy & !probe_issue;
 
-  assign can_go = candidate_probe ? ((&credit_usable) & !probe_busy & !probe_issue) : credit_usable[candidate_bank];
-  assign forward = candidate_valid & can_go;
+  assign skid_probe = (skid_first.op == OP_PROBE);
+  assign skid_can_go = skid_probe ? all_usable : credit_usable[skid_first.addr[8:6]];
+  assign incoming_probe = (incoming.op == OP_PROBE);
 
   for (genvar b = 0; b < 8; b++) begin : g_send
-    assign send[b] = forward & (candidate_probe | (candidate_bank == 3'(b)));
+    assign skid_send[b] = skid_can_go & (skid_probe | (skid_first.addr[8:6] == 3'(b)));
+    assign port_send[b] = incoming_probe ? all_usable : ((incoming.addr[8:6] == 3'(b)) & credit_usable[b]);
+    assign send[b] = skid_valid[0] ? skid_send[b] : (arriving & port_send[b]);
   end
+
+  assign port_can_go = |port_send;
+  assign forward = skid_valid[0] ? skid_can_go : (arriving & port_can_go);
+  assign candidate_probe = skid_valid[0] ? skid_probe : incoming_probe;
 
   // Load the bus registers, which are the core port's input registers. Each
   // slice of each copy has its own select register, so that the select does
@@ -141,26 +151,32 @@ module purlin_l2_core_in
     end
   end
 
-  // Count request credits per bank, with the nonzero flag as a register
+  // Count request credits per bank, with the nonzero flag as a register; both
+  // outcomes are summed ahead, so that the send only selects one
   for (genvar b = 0; b < 8; b++) begin : g_credit
-    assign credit_next[b] = credit_count[b] + 3'(req_credit[b]) - 3'(send[b]);
+    assign credit_kept[b] = credit_count[b] + 3'(req_credit[b]);
+    assign credit_spent[b] = credit_kept[b] - 3'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_count[b] <= 3'(REQ_CREDITS);
         credit_ok[b] <= 1'b1;
+      end else if (send[b]) begin
+        credit_count[b] <= credit_spent[b];
+        credit_ok[b] <= (credit_spent[b] != 3'd0);
       end else begin
-        credit_count[b] <= credit_next[b];
-        credit_ok[b] <= (credit_next[b] != 3'd0);
+        credit_count[b] <= credit_kept[b];
+        credit_ok[b] <= (credit_kept[b] != 3'd0);
       end
     end
   end
 
-  // Park a request that cannot leave at once
-  assign skid_pop = forward & skid_valid[0];
-  assign skid_push = arriving & !(forward & !skid_valid[0]);
-  assign skid_count = 2'(skid_valid[0]) + 2'(skid_valid[1]);
-  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  // Park a request that cannot leave at once. The two entries' flags are
+  // updated straight from the arrival and the send, without a count.
+  assign skid_pop = skid_valid[0] & skid_can_go;
+  assign skid_push = arriving & (skid_valid[0] | !port_can_go);
+  assign skid_first_next = skid_valid[1] | (skid_valid[0] & !skid_pop) | skid_push;
+  assign skid_second_next = skid_valid[0] & !skid_pop & (skid_valid[1] | skid_push);
 
   // Clock each skid entry only when it may take a request
   assign skid_load[0] = skid_pop | !skid_valid[0];
@@ -188,9 +204,8 @@ module purlin_l2_core_in
       skid_valid <= 2'b00;
       from_skid <= '0;
     end else begin
-      skid_valid[0] <= (skid_count_next != 2'd0);
-      skid_valid[1] <= (skid_count_next == 2'd2);
-      from_skid <= {(2 * SLICES){skid_count_next != 2'd0}};
+      skid_valid <= {skid_second_next, skid_first_next};
+      from_skid <= {(2 * SLICES){skid_first_next}};
     end
   end
 
@@ -200,7 +215,7 @@ module purlin_l2_core_in
     if (!port_rst_n) begin
       core_req_ready <= 1'b0;
     end else begin
-      core_req_ready <= system_up & (skid_count_next != 2'd2);
+      core_req_ready <= system_up & !skid_second_next;
     end
   end
 
