@@ -140,7 +140,7 @@ Every case below held for the plan. The specification now states the rule in eac
 Model checking
 --------------
 
-The bank-pipeline model found two rules of the plan too weak. Each counterexample is kept as a planted bug that the model must catch.
+The bank-pipeline model found two rules of the plan too weak. Each counterexample is kept as a planted bug that the model must catch, and as a bench case in the ``store_races`` run (its model cases, in every bank).
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +157,12 @@ The bank-pipeline model found two rules of the plan too weak. Each counterexampl
      - Partial store P to line A (in M, way 0) reads its beat two edges after its pick and writes the merged beat later. A read of line B in the same set is not interlocked, misses and takes way 0 as its victim. A is written back without P's bytes, and P's merged write lands in the way reserved for B, whose fill then overwrites it. P is lost.
      - high
      - The bank holds every operation of the set from the partial store's pick until its data write. The model excludes the stored line from the victim choice.
-     - bank-pipeline model, planted bug ``victim_with_partial_store``
+     - bank-pipeline model, planted bug ``victim_with_partial_store``; bench ``store_races`` (a line in M made least recently used, a partial store to it, then misses to eight new lines of its set, the first on the next edge or two edges later; the victim's WriteBack data and tags and a later READ are checked)
    * - M2
      - The one-edge hold after a store is not enough
      - A partial store to A misses. Its fill installs A in M, and a read of A picked one edge after the install takes the old row, misses again and fetches memory's copy without the store.
      - high
      - No lookup of a set is picked on the edge after any lookup of that set. Only the second of two merged full-beat stores, which does no lookup of its own, is exempt.
-     - bank-pipeline model, planted bugs ``hold_after_stores_only`` and ``no_hold_after_lookup``
+     - bank-pipeline model, planted bugs ``hold_after_stores_only`` and ``no_hold_after_lookup``; bench ``store_races`` (a store that misses, its fill held at the home, then four READs of the line from the edge the fill arrives; a second request for the line fails the run)
 
-The other planted bugs check that the models catch the faults of the review rows: ``fill_from_miss_copy`` and ``no_pending_row_forwarding`` (R1), ``interlock_from_data_read`` (R2 and case 4), ``dirty_victim_dropped`` (R4), ``miss_ignores_write_back`` (case 1), ``home_ignores_snp_resp_wb`` (case 2), ``ack_in_request_class`` (case 3) and ``snoop_before_comp_ack``. The sizes and run times of both models, and what each leaves out, are in the model-checking document.
+The other planted bugs check that the models catch the faults of the review rows: ``fill_from_miss_copy`` and ``no_pending_row_forwarding`` (R1), ``interlock_from_data_read`` (R2 and case 4), ``dirty_victim_dropped`` (R4), ``miss_ignores_write_back`` (case 1), ``home_ignores_snp_resp_wb`` (case 2), ``ack_in_request_class`` (case 3) and ``snoop_before_comp_ack``. Every planted bug also has a bench case in ``store_races``, ``partial_stores`` or ``dirty_misses``. Both models pass, with 6,304,597 states in 219 s for the mesh messages and 3,716,420 states in 139 s for the bank pipeline (one run of the model target with two threads). Their sizes, and what each leaves out, are in the model-checking document.
