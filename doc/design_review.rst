@@ -165,4 +165,4 @@ The bank-pipeline model found two rules of the plan too weak. Each counterexampl
      - No lookup of a set is picked on the edge after any lookup of that set. Only the second of two merged full-beat stores, which does no lookup of its own, is exempt.
      - bank-pipeline model, planted bugs ``hold_after_stores_only`` and ``no_hold_after_lookup``; bench ``store_races`` (a store that misses, its fill held at the home, then four READs of the line from the edge the fill arrives; a second request for the line fails the run)
 
-The other planted bugs check that the models catch the faults of the review rows: ``fill_from_miss_copy`` and ``no_pending_row_forwarding`` (R1), ``interlock_from_data_read`` (R2 and case 4), ``dirty_victim_dropped`` (R4), ``miss_ignores_write_back`` (case 1), ``home_ignores_snp_resp_wb`` (case 2), ``ack_in_request_class`` (case 3) and ``snoop_before_comp_ack``. Every planted bug also has a bench case in ``store_races``, ``partial_stores`` or ``dirty_misses``. Both models pass, with 6,304,597 states in 219 s for the mesh messages and 3,716,420 states in 139 s for the bank pipeline (one run of the model target with two threads). Their sizes, and what each leaves out, are in the model-checking document.
+The other planted bugs check that the models catch the faults of the review rows: ``fill_from_miss_copy`` and ``no_pending_row_forwarding`` (R1), ``interlock_from_data_read`` (R2 and case 4), ``dirty_victim_dropped`` (R4), ``miss_ignores_write_back`` (case 1), ``home_ignores_snp_resp_wb`` (case 2), ``ack_in_request_class`` (case 3) and ``snoop_before_comp_ack``. Every planted bug also has a bench case, in ``store_races``, ``partial_stores``, ``dirty_misses`` or ``snoop_races``, or as a check in every run. Both models pass, with 6,304,597 states in 219 s for the mesh messages and 3,716,420 states in 139 s for the bank pipeline (one run of the model target with two threads). Their sizes, and what each leaves out, are in the model-checking document.
