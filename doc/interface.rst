@@ -115,7 +115,7 @@ WRITE      zero                                   zero                       1  
 PROBE      [63:0] resident, [127:64] tagged       zero                       1       1
 =========  =====================================  =========================  ======  ======
 
-A READ returns the addressed beat (PA[5]) first and the other beat second, with ``core_rsp_last`` set. No other response comes between the two beats of one READ. The second beat follows in the next cycle when the bank sent the two beats on consecutive edges and ``core_rsp_ready`` stays high; otherwise cycles without a valid response can separate them. A PROBE response never has ``core_rsp_err`` set.
+A READ returns the addressed beat (PA[5]) first and the other beat second, with ``core_rsp_last`` set. No other response comes between the two beats of one READ. The second beat follows in the next cycle when the bank sent the two beats on consecutive edges and ``core_rsp_ready`` stays high. Otherwise cycles without a valid response can separate them. A PROBE response never has ``core_rsp_err`` set.
 
 Bit i of the probe masks stands for line PA[11:6] = i of the page. A line is resident when it is valid (S, E or M) in the L2, and tagged when it is resident and any of its four capability tags is set.
 
@@ -166,7 +166,7 @@ CfgRead                   3      0   chosen by the sender           index in [7:
 CfgWrite                  3      1   chosen by the sender           index in [7:0]      value in data[63:0]                        1
 ========================  =====  ==  =============================  ==================  =========================================  =====
 
-A transaction number of a read names that read from its request until its CompAck has left, so the L2 never sends a ReadShared or ReadUnique with a number whose CompAck is still owed. Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver; in configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
+A transaction number of a read names that read from its request until its CompAck has left, so the L2 never sends a ReadShared or ReadUnique with a number whose CompAck is still owed. Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver. In configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
 
 ReadUnique is answered by FillE only. ReadShared is answered by FillS, or by FillE when no other agent holds the line, and the line is then installed in E. The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills, but may send flits of other classes between them.
 
@@ -233,7 +233,7 @@ Bits     Field   Meaning
 [22:16]  pos1    second bit to flip (with double)
 =======  ======  =============================================================================
 
-A write with ``arm`` set arms the named bank two edges after the write is executed. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0; the writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
+A write with ``arm`` set arms the named bank two edges after the write is executed. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0. The writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
 
 ERR_COUNT
 ~~~~~~~~~
