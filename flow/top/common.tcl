@@ -200,3 +200,24 @@ proc route_bank_buses {} {
   set_net_routing -layers $bus_layers [get_nets [dict keys $nets]]
   puts "[dict size $nets] bus nets held to $bus_layers"
 }
+
+# Route the core and mesh port nets on the upper layers
+# Their pins stand on the south and north edges, so each net crosses a bank, where only M7
+# and the reserved M6 bands are open; held there, the estimate sees the wire they will have.
+proc route_port_nets {} {
+  global port_nets bus_layers
+  set nets {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach pattern $port_nets {
+      if {[string match $pattern [$port getName]]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set_net_routing -layers $bus_layers [get_nets [lsort -unique $nets]]
+  puts "[llength [lsort -unique $nets]] port nets held to $bus_layers"
+}

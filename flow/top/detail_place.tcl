@@ -8,6 +8,7 @@ file mkdir $report_dir
 
 # Repair slew, load and timing on placement parasitics
 route_bank_buses
+route_port_nets
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 set_dont_use $slvt_cells

@@ -9,6 +9,7 @@ check_banks
 check_supplies
 
 route_bank_buses
+route_port_nets
 
 # Place the cells, timing driven, with a site of padding on each side
 set_placement_padding -global -left $place_pad_left -right $place_pad_right

@@ -8,6 +8,7 @@ file mkdir $report_dir
 
 # Route globally with the buses held to their layers, and keep going past congestion
 route_bank_buses
+route_port_nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/6_route_trial_congestion.rpt
 

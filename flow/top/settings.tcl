@@ -31,7 +31,7 @@ set reserved_layer M6
 # Pins (um)
 set port_layer M7
 set port_pin_size {0.032 0.512}
-set port_pin_pitch 0.384
+set port_pin_pitch 0.256
 set side_layer M4
 set side_pin_size {0.512 0.024}
 set side_pin_pitch 0.96
@@ -41,6 +41,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set bus_layers M6-M7
 set bus_pins {req_* fill_* snp_* cfg_inj_*}
+set port_nets {core_* mesh_*}
 
 # Power grid (um)
 set rail_width 0.018
