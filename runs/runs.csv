@@ -27,3 +27,5 @@ top_placement,purlin_l2,global route trial,-224.0,-84787,,0,,8990,51969,a2b7a7a
 top_placement,purlin_l2,global route trial after repair,19.5,0,,0,,8990,51969,a2b7a7a
 top_placement,purlin_l2,detailed placement (budget view),-17.7,-260,27.4,,,8833,51383,0d0cc36
 top_placement,purlin_l2,global route trial after repair,-96.3,-5068,,0,,8833,51383,0d0cc36
+top_placement,purlin_l2,detailed placement (budget view ports 0.256 um),32.7,0,30.2,,,8953,51621,0d0cc36
+top_placement,purlin_l2,global route trial after repair,-91.7,-2469,,0,,8953,51621,0d0cc36

@@ -201,6 +201,48 @@ first repeater, and the request's decode, the credit check and the skid's count
 this path is reported to the RTL side. Bank inputs were 3.1 ps inside their
 budget, and the trial route was at -96.3 ps (TNS -5.1 ns) after its repair.
 
+Placement seeds and the port pins
+---------------------------------
+
+Three placement seeds (``global_placement -random_seed``, 1 being the flow's
+default) on the same netlist and views showed how far a placement alone moves
+the result, and what the port pins' spread costs. Holding the core and mesh port
+nets to M6 and M7, the only layers they can use over a bank, gives the estimate
+their real wire; packing the port pins from 0.384 to 0.256 um apart narrows the
+core port from 300 to 200 um, and with it the span of the skid's and output
+stage's 270-bit enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - seed 1 (ps)
+     - seed 2 (ps)
+     - seed 3 (ps)
+   * - 0.384 um apart, nets free
+     - -17.7
+     - 1.0
+     - -63.7
+   * - 0.384 um apart, nets on M6 and M7
+     - -45.6
+     - 40.6
+     - 10.2
+   * - 0.256 um apart, nets on M6 and M7
+     - 32.7
+     - 41.3
+     - 36.7
+
+The flow keeps the last row. Its run with the default seed (RTL 0d0cc36)::
+
+  worst slack max 32.69            (budget view)
+  worst slack max 32.7             (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 55.8 ps
+  vt_share: 6_detail.def: 51621 cells, SLVT 9318 (18.1%), LVT 3711, RVT 38592
+
+The trial route of it is at -171.7 ps before and -91.7 ps (TNS -2.5 ns) after the
+repair on its parasitics, with 6.0% of the die above what detailed routing can
+fill (at most 119%).
+
 Grid drop
 ---------
 
@@ -234,8 +276,9 @@ top's share of 2%. Halving the pitch helped most:
 The grid now has M8 at 10 um. On the placement of 9904772 (547 mW in all) the
 median cell sees 0.3% and the banks at most 1.45%; the worst points, 1.78% on
 VDD and 2.39% on VSS, are the half stations' clock gates, each carrying the clock
-power of 270 flops before any clock tree. On that of a2b7a7a the banks are the
-same and the clock gates reach 2.77% and 2.37%.
+power of 270 flops before any clock tree. On those of a2b7a7a and 0d0cc36 the
+banks are the same and the clock gates reach 2.77% and 2.37%, and 2.61% and
+2.36%.
 
 What is still open
 ------------------
