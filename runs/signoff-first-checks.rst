@@ -69,6 +69,18 @@ while every other run passes there::
    RTL as Yosys reads it: BENCH FAIL edge 8370: read id 1 of line 0000000200a (bank 2
    set 1) beat 1: data or tags differ (tags 00, expected 10 ...)
 
-Some value that the RTL leaves undefined decides a stored tag. This is open with the RTL,
-and CI adds mutants once it passes. Gate simulation, coverage and every layout check were
+Some value that the RTL leaves undefined decides a stored tag. The RTL was changed to
+write the second beat's capability tags as whole registers (commit 7ee2a8e), and mutants
+then ran on the working tree of 15:48, each level into its own folder:
+
+==========  ==================  =============  =======  ============
+Level       General draw        Needed         Control  Time
+==========  ==================  =============  =======  ============
+purlin_l2   16 of 30 (53.3%)    85%            pass     24.7 min
+l2_bank     24 of 30 (80%)      85%            pass     5.8 min
+==========  ==================  =============  =======  ============
+
+Both general draws miss, and their survivors (``mutants/mutants.csv`` of each run) wait for
+better tests; both stand in ``signoff/pending``. CI runs mutants from commit a8965e2 on,
+which takes it to about 37 minutes. Gate simulation, coverage and every layout check were
 not run.
