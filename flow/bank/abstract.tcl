@@ -27,11 +27,68 @@ foreach name {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $width $top
 }
 set m6 [$tech findLayer $reserved_layer]
+set m6_spacing [um [$m6 getSpacing]]
+set straps {}
+foreach name {VDD VSS} {
+  foreach wire [[$block findNet $name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY]} {
+        lappend straps [list [um [$box yMin]] [um [$box yMax]]]
+      }
+    }
+  }
+}
+
+# Leave the supply straps out of the M6 obstruction, with the layer's spacing around them
+# The top's grid lands its vias on these pins, which must not sit in an obstruction. The
+# abstract writer merges the straps into the obstruction of their layer, so its M6 list is
+# replaced afterwards by these rectangles.
+set m6_rects {}
 set bottom 0
 for {set band 0} {$band <= $band_count} {incr band} {
   set top [expr {$band < $band_count ? ($band + 0.5) * $band_pitch - $band_height / 2.0 : $bank_height}]
-  odb::dbObstruction_create $block $m6 0 [dbu $bottom] $width [dbu $top]
+  set low $top
+  set high $bottom
+  foreach strap $straps {
+    lassign $strap y1 y2
+    if {$y1 >= $bottom && $y2 <= $top} {
+      set low [expr {min($low, $y1 - $m6_spacing)}]
+      set high [expr {max($high, $y2 + $m6_spacing)}]
+    }
+  }
+  if {$low >= $high} {
+    lappend m6_rects [list $bottom $top]
+  } else {
+    lappend m6_rects [list $bottom $low] [list $high $top]
+  }
   set bottom [expr {$top + $band_height}]
 }
 write_abstract_lef $view_dir/l2_bank.lef
+
+set source [open $view_dir/l2_bank.lef]
+set lines [split [read $source] "\n"]
+close $source
+set sink [open $view_dir/l2_bank.lef w]
+set in_obs 0
+set layer ""
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    puts $sink $line
+    if {$layer eq $reserved_layer} {
+      foreach rect $m6_rects {
+        puts $sink [format "     RECT  0 %.3f %.3f %.3f ;" [lindex $rect 0] $bank_width [lindex $rect 1]]
+      }
+    }
+    continue
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  }
+  if {$in_obs && $layer eq $reserved_layer && [regexp {^\s*RECT} $line]} {
+    continue
+  }
+  puts $sink $line
+}
+close $sink
 puts "wrote $view_dir/l2_bank.lef and $view_dir/$view_name.lib"
