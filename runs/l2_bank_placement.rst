@@ -221,7 +221,11 @@ degrees), which ``make -f flow/flow.mk check-floorplan-case`` repeats.
 Not checked
 -----------
 
-Hold is not repaired before the clock tree. The worst hold slack with ideal clocks
-was -6.8 ps at SS, and the fast corner was not loaded. Nothing was routed, so
-overflow and DRC counts are not known. The SLVT share will change with the clock
-tree and hold buffers.
+Hold is not repaired before the clock tree, and all hold figures here use ideal
+clocks. On the placement of commit b3e8f2e the worst hold slack is +17.0 ps at SS, and
+at FF (a session with the fast libraries, same constraints) every one of the 1,800
+macro data, address and control inputs meets hold with 14 ps or more, so the reserve
+of two hold buffers an input is an allowance for the clock tree's skew, not a measured
+need. Nothing was routed but the trial global routes, so DRC counts are not known, and
+the drop figures are estimates as said above. The SLVT share will change with the
+clock tree and hold buffers.
