@@ -223,8 +223,9 @@ Not checked
 
 Hold is not repaired before the clock tree, and all hold figures here use ideal
 clocks. On the placement of commit b3e8f2e the worst hold slack is +17.0 ps at SS, and
-at FF (a session with the fast libraries, same constraints) every one of the 1,800
-macro data, address and control inputs meets hold with 14 ps or more, so the reserve
+at FF (a session with the fast libraries, same constraints) all 1,656 timed macro
+inputs meet hold with 14 ps or more (the other 144 are the tag macros' unused bits,
+held constant), so the reserve
 of two hold buffers an input is an allowance for the clock tree's skew, not a measured
 need. Nothing was routed but the trial global routes, so DRC counts are not known, and
 the drop figures are estimates as said above. The SLVT share will change with the
