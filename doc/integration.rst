@@ -6,18 +6,18 @@ Purlin-L2 integration notes
 Pin order
 ---------
 
-The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge. They are on M7 (0.032 um by 0.512 um, on the M7 tracks at x = 0.016 + 0.064k um), nominally 0.384 um apart, and skip the M7 supply straps (a 1.632 um pair every 10.8 um), so the pitch is not uniform. Within each group the least significant bit is at the west end. The groups below are listed from west to east. The layout flow writes every pin with its position, and those positions follow the final bank width, so build to the list delivered with the final abstract.
+The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge. They are on M7 (0.032 um by 0.512 um, on the M7 tracks at x = 0.016 + 0.064k um), nominally 0.256 um apart, and skip the M7 supply straps (a 1.632 um pair every 10.8 um), so the pitch is not uniform. The core port spans about 201 um and the mesh port about 194 um, and their nets are held to M6 and M7, the only layers that they can use over a bank. Within each group the least significant bit is at the west end. The groups below are listed from west to east. The layout flow writes every pin with its position, and those positions follow the final bank width, so build to the list delivered with the final abstract.
 
 South edge, core port and clock, with positions on the present die (926.208 um wide):
 
 ================  ====  =====================  ===================================================================
 Group             Pins  x (um)                 Signals
 ================  ====  =====================  ===================================================================
-data, low half    272   312.208 to 435.280     ``core_req_wdata[i]`` beside ``core_rsp_data[i]`` for i = 0 to 127, and ``core_req_be[k]`` after bit 8k+7
-request control   62    435.664 to 462.352     ``core_req_valid``, ``core_req_ready``, ``core_req_op``, ``core_req_id``, ``core_req_wtag``, ``core_req_addr``
-clock and reset   2     462.736, 463.120       ``clk``, ``rst_n``, in the channel between banks 1 and 2
-response control  59    463.504 to 490.704     ``core_rsp_valid``, ``core_rsp_ready``, ``core_rsp_op``, ``core_rsp_id``, ``core_rsp_tag``, ``core_rsp_last``, ``core_rsp_err``, ``core_inv_valid``, ``core_inv_addr``
-data, high half   272   491.088 to 612.560     the same for i = 128 to 255
+data, low half    272   363.024 to 445.072     ``core_req_wdata[i]`` beside ``core_rsp_data[i]`` for i = 0 to 127, and ``core_req_be[k]`` after bit 8k+7
+request control   62    445.328 to 462.608     ``core_req_valid``, ``core_req_ready``, ``core_req_op``, ``core_req_id``, ``core_req_wtag``, ``core_req_addr``
+clock and reset   2     462.864, 463.120       ``clk``, ``rst_n``, in the channel between banks 1 and 2
+response control  59    463.376 to 481.552     ``core_rsp_valid``, ``core_rsp_ready``, ``core_rsp_op``, ``core_rsp_id``, ``core_rsp_tag``, ``core_rsp_last``, ``core_rsp_err``, ``core_inv_valid``, ``core_inv_addr``
+data, high half   272   481.808 to 563.856     the same for i = 128 to 255
 ================  ====  =====================  ===================================================================
 
 North edge, mesh port:
@@ -25,10 +25,10 @@ North edge, mesh port:
 ================  ====  =====================  ===================================================================
 Group             Pins  x (um)                 Signals
 ================  ====  =====================  ===================================================================
-data, low half    256   318.032 to 431.760     ``mesh_tx_data[i]`` beside ``mesh_rx_data[i]`` for i = 0 to 127
-outbound control  68    432.144 to 462.736     ``mesh_tx_valid``, ``mesh_tx_class``, ``mesh_tx_op``, ``mesh_tx_txn``, ``mesh_tx_tag``, ``mesh_tx_poison``, ``mesh_tx_last``, ``mesh_tx_credit``, ``mesh_tx_active``, ``mesh_tx_addr``
-inbound control   67    463.120 to 493.392     ``mesh_rx_valid``, ``mesh_rx_class``, ``mesh_rx_op``, ``mesh_rx_txn``, ``mesh_rx_tag``, ``mesh_rx_poison``, ``mesh_rx_last``, ``mesh_rx_credit``, ``mesh_rx_active``, ``mesh_rx_addr``
-data, high half   256   493.776 to 609.104     the same for i = 128 to 255
+data, low half    256   365.840 to 442.192     ``mesh_tx_data[i]`` beside ``mesh_rx_data[i]`` for i = 0 to 127
+outbound control  68    442.448 to 462.864     ``mesh_tx_valid``, ``mesh_tx_class``, ``mesh_tx_op``, ``mesh_tx_txn``, ``mesh_tx_tag``, ``mesh_tx_poison``, ``mesh_tx_last``, ``mesh_tx_credit``, ``mesh_tx_active``, ``mesh_tx_addr``
+inbound control   67    463.120 to 483.344     ``mesh_rx_valid``, ``mesh_rx_class``, ``mesh_rx_op``, ``mesh_rx_txn``, ``mesh_rx_tag``, ``mesh_rx_poison``, ``mesh_rx_last``, ``mesh_rx_credit``, ``mesh_rx_active``, ``mesh_rx_addr``
+data, high half   256   483.600 to 559.952     the same for i = 128 to 255
 ================  ====  =====================  ===================================================================
 
 West and east edges, test ports on M4, 0.96 um apart and centred on the spine's middle (y = 226.8 um), from south to north (38 pins on the west edge, 36 on the east):

@@ -186,7 +186,7 @@ REQ, ACK, CFG (out)         at least 1 each      the mesh stop, once the link is
 WB, SRSP (out)              at least 2 each      the mesh stop, once the link is up
 ==========================  ===================  =========================================
 
-The L2 starts a WriteBack, SnpRespDataI or SnpRespDataS only while it holds two credits of the class.
+The L2 starts a WriteBack, SnpRespDataI or SnpRespDataS only while it holds two credits of the class. It holds at most 63 credits per class, so the mesh stop must never have more than 63 of its grants unspent.
 
 Link handshake
 ~~~~~~~~~~~~~~

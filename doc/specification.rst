@@ -255,7 +255,7 @@ A two-flit message sends beat 0 first and beat 1 with the last bit. A fill alway
 
 Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A number names one read from its request until its CompAck has left, so the L2 never sends a request with a number whose CompAck is still owed. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
 
-The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests, and within a class the banks are served round robin. A bank's REQ is not granted while the same bank requests ACK, SRSP or WB, so a read never overtakes that bank's CompAck, snoop response or write-back, while those never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped.
+The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests, and within a class the banks are served round robin. A bank's REQ is not granted while the same bank requests ACK, SRSP or WB, so a read never overtakes that bank's CompAck, snoop response or write-back, while those never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. The L2 holds at most 63 unspent mesh credits per class, so the home must never have more than 63 of its grants unspent. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped.
 
 Snoops
 ~~~~~~
@@ -385,7 +385,7 @@ Floorplan and clocking
 
 The die is a rectangle near 2:1. Four banks form the south row (banks 0 to 3, west to east) and four the north row (banks 4 to 7). A horizontal spine between the rows holds all of the top's logic, and standard-cell rows exist only there, 1.08 um clear of the banks' pin edges. Channels and edge margins hold no cells. Each bank touches the spine with the one edge that carries all its signal pins, so south-row banks stand in R0 and north-row banks in MX, all from one abstract. Each north bank stands straight above its south partner, so the spine's buses run straight between them. The plain channels between banks of a row are 10.368 um wide, within the limit of 12 um. The sizes are derived below.
 
-The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge, all on M7 at a nominal pitch of 0.384 um, clear of the M7 supply straps. Their nets cross one bank on M7 to the port registers in the spine. Clock and reset enter at the middle of the south edge, in the channel between banks 1 and 2. Data bits are interleaved, so that write bit i lies beside read bit i. The scan and test ports are on M4 on the west and east edges, centred on the spine.
+The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge, all on M7 at a nominal pitch of 0.256 um, clear of the M7 supply straps, so that the core port spans about 201 um. Their nets are held to M6 and M7. Their nets cross one bank on M7 to the port registers in the spine. Clock and reset enter at the middle of the south edge, in the channel between banks 1 and 2. Data bits are interleaved, so that write bit i lies beside read bit i. The scan and test ports are on M4 on the west and east edges, centred on the spine.
 
 Inside a bank the pins lie on the spine edge, inputs on M5 and outputs on M3, in slots of 0.432 um. The four data buses are sliced by bit, so that bit i of ``req_wdata``, ``fill_data``, ``rsp_data`` and ``tx_data`` share one slot, with the byte enables between the bytes, and the control groups sit between the low and high halves. The port registers lie along the spine edge. The tag macros sit near the middle of the spine edge, facing a lookup channel of 25.92 um between them. Data pairs 0 and 3 are stacked on the west and east edges and pairs 1 and 2 on the far edge, each facing a channel of its own. Check macros 1 and 2 are stacked on data macros 2 and 5, and check macros 0 and 3 sit over the side channels near the encoder, facing data macros 1 and 7. No macro is rotated by 90 degrees (only R0 and MY are used). Each macro has a halo of 1.08 um beside and 0.54 um above and below it, and a strip of 3.24 um at its pin edge kept free of logic for hold buffers.
 
@@ -498,7 +498,7 @@ Latency and throughput
 
 The hit latency of 10 edges equals its limit, so there is no spare station on the return path. Edges 7 to 9 exist because a bank cannot be stalled within a cycle from across the partition edge. The probe latency is 14 against 16, which leaves two edges of margin.
 
-The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``. The top counts the pulse in the cycle in which it arrives and can send on that credit at t+5. Six request credits (``REQ_CREDITS`` = 6) cover this loop of five edges, so one bank can take one store per cycle.
+The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``. The top counts the pulse in the cycle in which it arrives and can send on that credit at t+5. Six request credits (``REQ_CREDITS`` = 6) cover this loop of five edges, so one bank can take one store per cycle. The top's credit counters toward a bank are 3 bits wide, so ``REQ_CREDITS``, ``FILL_CREDITS`` and ``SNP_CREDITS`` are at most 7.
 
 IR drop
 ~~~~~~~
