@@ -58,7 +58,7 @@ When ``mesh_tx_active`` falls, the L2 is being reset and has discarded all of it
 4. drop a write-back of which only the first flit has arrived, and keep one that arrived whole;
 5. lower ``mesh_rx_active`` only after none of this L2's old transactions, flits or credits remains anywhere in the mesh.
 
-At link-up, after ``mesh_tx_active`` rises, the mesh stop raises ``mesh_rx_active`` and, in that cycle or later, grants its credits by pulses on ``mesh_tx_credit`` (a pulse before ``mesh_rx_active`` rises is ignored): at least 2 in WB (class 2) and SRSP (class 3), and at least 1 in REQ (class 0), ACK (class 1) and CFG (class 4). The L2 in turn grants 2 credits in FILL, WBACK and SNP and 1 in CFG on ``mesh_rx_credit``. Before the link is up, a flit sent to the L2 is lost.
+At link-up, after ``mesh_tx_active`` rises, the mesh stop raises ``mesh_rx_active`` and, in that cycle or later, grants its credits by pulses on ``mesh_tx_credit`` (a pulse before ``mesh_rx_active`` rises is ignored): at least 2 in WB (class 2) and SRSP (class 3), and at least 1 in REQ (class 0), ACK (class 1) and CFG (class 4). Never have more than 63 credits of one class unspent, since the L2 counts no higher. The L2 in turn grants 2 credits in FILL, WBACK and SNP and 1 in CFG on ``mesh_rx_credit``. Before the link is up, a flit sent to the L2 is lost.
 
 Lowering ``mesh_rx_active`` while ``mesh_tx_active`` is high is a fatal link error. The L2 stops all traffic and must be reset.
 
