@@ -282,8 +282,6 @@ module l2_bank_control #(
   logic [1:0] l_free_buffer;
 
   logic [6:3] busy;
-  logic interlock_valid;
-  logic [5:0] interlock_set;
   access_t second_access;
   logic partial_valid;
   logic [1:0] partial_count;
@@ -500,12 +498,10 @@ module l2_bank_control #(
   logic head_zero;
   logic head_pair;
 
-  // Hold a lookup one edge behind another of the same set, every lookup of a set with a
-  // partial store between its read and its write, and every lookup of a set under repair
-  // until its corrected row can be forwarded
+  // Hold a lookup one edge behind another of the same set, and every lookup of a set under
+  // repair until its corrected row can be forwarded
   function automatic logic set_held(input logic [5:0] set);
-    return (p_valid && p_operation.set == set) || (interlock_valid && interlock_set == set)
-           || (repair_active && pending_set == set);
+    return (p_valid && p_operation.set == set) || (repair_active && pending_set == set);
   endfunction
 
   // Keep an operation of a line buffer or of the snoop from being picked again before it resolves
@@ -516,7 +512,7 @@ module l2_bank_control #(
 
   assign tag_port_free = initialized && pending_write == 2'b00;
   assign slots_free = !busy[3] && !busy[4];
-  assign partial_slot_free = !busy[6] && !interlock_valid;
+  assign partial_slot_free = !busy[6];
 
   assign head_partial = head_op == purlin_pkg::OP_WRITE && head_word_full != 2'b11 && head_word_any != 2'b00;
   assign head_zero = head_op == purlin_pkg::OP_WRITE && head_word_any == 2'b00;
@@ -933,7 +929,6 @@ module l2_bank_control #(
   logic [2:0] d_event_way;
   logic d_probe_step;
   logic d_probe_done;
-  logic d_interlock_release;
   logic [3:0] new_ctag;
   logic is_request;
   logic is_replay;
@@ -1015,7 +1010,6 @@ module l2_bank_control #(
     d_event_way = single_way;
     d_probe_step = 1'b0;
     d_probe_done = 1'b0;
-    d_interlock_release = 1'b0;
 
     if (l_valid) begin
       if (|(l_operation.source & SOURCE_SNOOP) && l_write_back_conflict) begin
@@ -1025,12 +1019,10 @@ module l2_bank_control #(
       end else if ((is_request || is_replay) && l_conflict) begin
         // Wait for the line's buffer or write-back
         d_retry = 1'b1;
-        d_interlock_release = l_operation.partial;
       end else if (row_error) begin
         d_event = 1'b1;
         d_event_kind = any_double ? purlin_pkg::ERR_TAG_UNCORRECTABLE : purlin_pkg::ERR_TAG_CORRECTED;
         d_event_way = any_double ? double_way : single_way;
-        d_interlock_release = l_operation.partial;
         if (any_double && (is_request || is_replay)) begin
           // Answer an uncorrectable tag error; no replay
           if (return_free >= 3'(error_need)) begin
@@ -1106,7 +1098,6 @@ module l2_bank_control #(
           if (hit && (!l_operation.write || hit_state == purlin_pkg::STATE_E || hit_state == purlin_pkg::STATE_M)) begin
             if (return_free < 3'(l_operation.write ? write_need : 2'd2)) begin
               d_retry = 1'b1;
-              d_interlock_release = l_operation.partial;
             end else if (!l_operation.write) begin
               // Read hit: the addressed beat first
               d_reserve = 2'd2;
@@ -1144,7 +1135,6 @@ module l2_bank_control #(
             end
           end else begin
             // Miss, or a store to a line held in S
-            d_interlock_release = l_operation.partial;
             if (!target_available) begin
               d_retry = 1'b1;
               d_wait_buffer = is_request;
@@ -1432,7 +1422,10 @@ module l2_bank_control #(
 
   // Reserve data slots two and three edges after a pick, and five for a partial store.
   // Bit k stands for the k-th edge from the last one. The slot two edges ahead matters
-  // only to the pick at the next edge, so it is not kept.
+  // only to the pick at the next edge, so it is not kept. These reservations are also the
+  // same-line interlock: from a partial store's pick until its merged write at pick+5, no
+  // operation that reads or writes the data macros can be picked, so none sees the line
+  // between the partial store's read and its write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
@@ -1471,20 +1464,6 @@ module l2_bank_control #(
   end
 
   assign capture_pair = slot_pair;
-
-  // Same-line interlock, from the pick of a partial store until its write
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      interlock_valid <= 1'b0;
-    end else if (pick_valid && pick_operation.partial && !d_kill) begin
-      interlock_valid <= 1'b1;
-    end else if (partial_due || (l_valid && d_interlock_release) || (d_kill && p_valid && p_operation.partial)) begin
-      interlock_valid <= 1'b0;
-    end
-    if (pick_valid && pick_operation.partial) begin
-      interlock_set <= pick_operation.set;
-    end
-  end
 
   // ---------------------------------------------------------------------------
   // Results two edges after each data slot
