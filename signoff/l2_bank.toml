@@ -36,6 +36,12 @@ output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no logic that test mode changes: its reset is synchronous and its clock gates take scan_en"
+
 # Scan chains are stitched in layout; the RTL declares the ports with outputs tied low
 [[inserted]]
 hold = { scan_en = 0 }

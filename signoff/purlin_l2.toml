@@ -76,6 +76,17 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "scan shift holds test_mode at 1, which hands the reset to the tester around the synchronizer"
 
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["core_req_addr[0]", "core_req_addr[1]", "core_req_addr[2]", "core_req_addr[3]", "core_req_addr[4]"]
+reason = "a read or write names a 32-byte beat and a probe a 4 KB page, so the byte address PA[4:0] is never used"
+
+[[allow]]
+what = "unread_input"
+names = ["mesh_rx_op[1]", "mesh_rx_op[2]", "mesh_rx_op[3]"]
+reason = "every opcode from the mesh is 0 or 1 in its class, so only bit 0 of the four-bit field is read"
+
 # Scan chains are stitched in layout; the RTL declares the ports with outputs tied low
 [[inserted]]
 hold = { scan_en = 0 }
