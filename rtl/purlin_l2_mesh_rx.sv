@@ -88,7 +88,7 @@ module purlin_l2_mesh_rx
   logic [CFG_WIDTH-1:0] cfg_head;
 
   // Credits toward the mesh
-  logic [1:0] owed [4];
+  logic [2:0] owed [4];
   logic [3:0] freed;
   logic [3:0] grant;
 
@@ -206,13 +206,13 @@ module purlin_l2_mesh_rx
                            (c == WBACK) ? RX_WBACK_DEPTH :
                            (c == SNP) ? RX_SNP_DEPTH : RX_CFG_DEPTH;
 
-    assign grant[c] = link_up & (owed[c] != 2'd0);
+    assign grant[c] = link_up & (owed[c] != 3'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        owed[c] <= 2'(DEPTH);
+        owed[c] <= 3'(DEPTH);
       end else begin
-        owed[c] <= owed[c] + 2'(freed[c]) - 2'(grant[c]);
+        owed[c] <= owed[c] + 3'(freed[c]) - 3'(grant[c]);
       end
     end
   end
