@@ -1,0 +1,100 @@
+# Project checks: unknown outputs after reset, scan shift and flat timing
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifndef SIM_RUN
+include $(CHECKS_ROOT)/tools/tools.mk
+endif
+include $(CHECKS_ROOT)/tools/checks.mk
+
+CHECKS_OUT ?= $(CHECKS_ROOT)/build/checks
+CHECK_RTL = $(CHECKS_ROOT)/rtl/purlin_pkg.sv $(sort $(wildcard $(CHECKS_ROOT)/rtl/l2_*.sv)) \
+  $(sort $(wildcard $(CHECKS_ROOT)/rtl/purlin_l2*.sv))
+CHECK_SRAM_MODELS = $(sort $(wildcard $(CHECKS_ROOT)/model/sram/*.sv))
+
+# Cell models: the kit's RVT views, and LVT and SLVT copies of them made under build/
+CELL_MODEL_DIR := $(KIT_DIR)/verilog/stdcell
+CELL_MODELS_RVT := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
+CELL_MODELS = $(CELL_MODELS_RVT) $(CHECKS_OUT)/cells/asap7_L.v $(CHECKS_OUT)/cells/asap7_SL.v
+
+$(CHECKS_OUT)/cells/asap7_%.v: $(CELL_MODELS_RVT)
+	@mkdir -p $(@D)
+	cat $^ | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Netlists: synthesis for the reset check, the latest layout for the scan check
+CHECK_BANK_NETLIST ?= $(CHECKS_ROOT)/build/synth/l2_bank/l2_bank.v
+CHECK_TOP_NETLIST ?= $(CHECKS_ROOT)/build/synth/purlin_l2/purlin_l2.v
+latest_layout = $(firstword $(wildcard $(CHECKS_ROOT)/build/physical/$(1)/6_final.v) $(CHECKS_ROOT)/build/physical/$(1)/6_detail.v)
+SCAN_BANK_NETLIST ?= $(call latest_layout,l2_bank)
+SCAN_TOP_NETLIST ?= $(call latest_layout,purlin_l2)
+SCAN_BANK_LOG ?= $(CHECKS_ROOT)/build/physical/l2_bank/logs/scan_stitch.log
+SCAN_TOP_LOG ?= $(CHECKS_ROOT)/build/physical/purlin_l2/logs/scan_stitch.log
+
+# Run a bench into a log; pass only on a clean exit with its closing line
+# $(1) log name, $(2) command, $(3) closing line
+define run_check
+	@mkdir -p $(CHECKS_OUT)
+	@echo "$(1): running, log in $(CHECKS_OUT)/$(1).log"
+	@$(2) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|xcheck|scan shift|ERROR)" $(CHECKS_OUT)/$(1).log | grep -v "edges$$"; \
+	if [ $$status -ne 0 ] || ! grep -q "$(3)" $(CHECKS_OUT)/$(1).log; then \
+	  tail -n 5 $(CHECKS_OUT)/$(1).log; echo "$(1): FAIL"; exit 1; fi; \
+	echo "$(1): PASS"
+endef
+
+# Unknown control outputs after reset, on the RTL and on both levels' synthesized netlists
+XCHECK_BENCH := $(CHECKS_ROOT)/tests/xcheck/purlin_l2_xcheck_tb.sv
+XCHECK_PASS := every control output known after reset
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-case
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call run_check,xcheck_rtl,$(call sim_check,purlin_l2_xcheck_tb,$(CHECK_RTL) $(CHECK_SRAM_MODELS) \
+	  $(LINT_CELL_MODELS) $(XCHECK_BENCH)),$(XCHECK_PASS))
+
+xcheck-netlist: $(CELL_MODELS)
+	@test -f $(CHECK_TOP_NETLIST) || { echo "xcheck-netlist: $(CHECK_TOP_NETLIST) is missing (make synth-top)"; false; }
+	@test -f $(CHECK_BANK_NETLIST) || { echo "xcheck-netlist: $(CHECK_BANK_NETLIST) is missing (make synth-bank)"; false; }
+	$(call run_check,xcheck_netlist,$(call sim_check_gates,purlin_l2_xcheck_tb,$(CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	  $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST) $(XCHECK_BENCH)),$(XCHECK_PASS))
+
+# Show the check failing when the mesh stop drives an unknown rx_active
+xcheck-case:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(call sim_check,purlin_l2_xcheck_tb,$(CHECK_RTL) $(CHECK_SRAM_MODELS) $(LINT_CELL_MODELS) \
+	  $(XCHECK_BENCH) +unknown_rx_active) > $(CHECKS_OUT)/xcheck_case.log 2>&1; then \
+	  echo "xcheck-case: the check passed an unknown rx_active"; exit 1; fi
+	@grep "FAIL  core_req_ready unknown" $(CHECKS_OUT)/xcheck_case.log
+	@echo "xcheck-case: the check rejects an unknown core_req_ready"
+
+# Scan shift through every chain of the bank's and the top's latest netlists
+SCAN_BENCH := $(CHECKS_ROOT)/tests/scan/scan_driver.sv
+SCAN_BANK_LENGTHS = $$($(CHECKS_ROOT)/scripts/scan_lengths $(SCAN_BANK_LOG) $(SCAN_BANK_NETLIST))
+SCAN_TOP_LENGTHS = $$($(CHECKS_ROOT)/scripts/scan_lengths $(SCAN_TOP_LOG) $(SCAN_TOP_NETLIST) \
+  $(SCAN_BANK_LOG) $(SCAN_BANK_NETLIST))
+SCAN_PASS = all $(1) chains pass
+
+.PHONY: scan-shift scan-shift-bank scan-shift-top scan-shift-case
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank: $(CELL_MODELS)
+	@lengths="$(SCAN_BANK_LENGTHS)" && test -n "$$lengths" || { echo "scan-shift-bank: no chain lengths"; false; }
+	$(call run_check,scan_bank,$(call sim_check_gates,l2_bank_scan_tb,$(CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	  $(SCAN_BANK_NETLIST) $(SCAN_BENCH) $(CHECKS_ROOT)/tests/scan/l2_bank_scan_tb.sv $(SCAN_BANK_LENGTHS)),$(call SCAN_PASS,4))
+
+scan-shift-top: $(CELL_MODELS)
+	@lengths="$(SCAN_TOP_LENGTHS)" && test -n "$$lengths" || { echo "scan-shift-top: no chain lengths"; false; }
+	$(call run_check,scan_top,$(call sim_check_gates,purlin_l2_scan_tb,$(CELL_MODELS) $(CHECK_SRAM_MODELS) \
+	  $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) $(CHECKS_ROOT)/tests/scan/purlin_l2_scan_tb.sv \
+	  $(SCAN_TOP_LENGTHS)),$(call SCAN_PASS,36))
+
+# Show the check failing on a copy of the bank with one scan input joined to its flop's data net
+SCAN_BROKEN := $(CHECKS_OUT)/l2_bank_broken_chain.v
+scan-shift-case: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_OUT)
+	$(CHECKS_ROOT)/tests/scan/break_chain $(SCAN_BANK_NETLIST) $(SCAN_BROKEN) 1000
+	@if $(call sim_check_gates,l2_bank_scan_tb,$(CELL_MODELS) $(CHECK_SRAM_MODELS) $(SCAN_BROKEN) $(SCAN_BENCH) \
+	  $(CHECKS_ROOT)/tests/scan/l2_bank_scan_tb.sv $(SCAN_BANK_LENGTHS)) > $(CHECKS_OUT)/scan_case.log 2>&1; then \
+	  echo "scan-shift-case: the check passed a broken chain"; exit 1; fi
+	@grep "^FAIL  chain" $(CHECKS_OUT)/scan_case.log
+	@echo "scan-shift-case: the check rejects a broken chain"
