@@ -69,8 +69,8 @@ module purlin_l2_config
   logic [3:0] uncorrectable_total;
   logic [15:0] corrected_count;
   logic [15:0] uncorrectable_count;
-  logic [16:0] corrected_sum;
-  logic [16:0] uncorrectable_sum;
+  logic [15:0] corrected_sum;
+  logic [15:0] uncorrectable_sum;
   logic clear_count;
 
   logic log_valid;
@@ -220,9 +220,23 @@ module purlin_l2_config
     end
   end
 
+  // Add a cycle's events to a count, saturating. The upper twelve bits are
+  // incremented ahead and only picked by the carry of the low four.
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [3:0] events);
+    logic [4:0] low;
+    low = {1'b0, count[3:0]} + {1'b0, events};
+    if (!low[4]) begin
+      return {count[15:4], low[3:0]};
+    end else if (&count[15:4]) begin
+      return 16'hffff;
+    end else begin
+      return {count[15:4] + 12'd1, low[3:0]};
+    end
+  endfunction
+
   assign clear_count = write & (cfg_index == CFG_ERR_COUNT);
-  assign corrected_sum = {1'b0, corrected_count} + 17'(corrected_total);
-  assign uncorrectable_sum = {1'b0, uncorrectable_count} + 17'(uncorrectable_total);
+  assign corrected_sum = saturating_add(corrected_count, corrected_total);
+  assign uncorrectable_sum = saturating_add(uncorrectable_count, uncorrectable_total);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,8 +246,8 @@ module purlin_l2_config
       corrected_count <= 16'(corrected_total);
       uncorrectable_count <= 16'(uncorrectable_total);
     end else begin
-      corrected_count <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
-      uncorrectable_count <= uncorrectable_sum[16] ? 16'hffff : uncorrectable_sum[15:0];
+      corrected_count <= corrected_sum;
+      uncorrectable_count <= uncorrectable_sum;
     end
   end
 
