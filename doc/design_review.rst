@@ -156,7 +156,7 @@ The bank-pipeline model found two rules of the plan too weak. Each counterexampl
      - A partial store does not protect its line from eviction
      - Partial store P to line A (in M, way 0) reads its beat two edges after its pick and writes the merged beat later. A read of line B in the same set is not interlocked, misses and takes way 0 as its victim. A is written back without P's bytes, and P's merged write lands in the way reserved for B, whose fill then overwrites it. P is lost.
      - high
-     - The bank holds every operation of the set from the partial store's pick until its data write. The model excludes the stored line from the victim choice.
+     - The data slots that a partial store reserves at its pick keep every operation that may touch data, every miss of the set included, from being picked until the merged write lands. The model excludes the stored line from the victim choice.
      - bank-pipeline model, planted bug ``victim_with_partial_store``; bench ``store_races`` (a line in M made least recently used, a partial store to it, then misses to eight new lines of its set, the first on the next edge or two edges later; the victim's WriteBack data and tags and a later READ are checked)
    * - M2
      - The one-edge hold after a store is not enough

@@ -399,7 +399,7 @@ Core requests to one line
 * Requests to one line are performed in the order of acceptance. A READ returns every byte and tag written by WRITEs to its line that were accepted before it, and none written by WRITEs accepted after it.
 * A WRITE is acknowledged once it is performed in the L2. Its acknowledgement and the responses of other requests can return in any order.
 * Back-to-back stores to one line share one lookup and one row write. This is visible only in throughput.
-* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens for five edges behind a partial store to the same set, for one edge behind any operation on the same set, while the line is held by a line buffer or has an open write-back, and while every line buffer of the bank is busy. Requests to one bank are resolved in order, so a held request also holds the requests behind it in that bank, and at the core port every later request once the skid is full.
+* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens for up to four edges behind a partial store anywhere in the bank, for one edge behind any operation on the same set, while the line is held by a line buffer or has an open write-back, and while every line buffer of the bank is busy. Requests to one bank are resolved in order, so a held request also holds the requests behind it in that bank, and at the core port every later request once the skid is full.
 
 Stores against reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +416,7 @@ Snoops against misses and stores
 * A snoop and a core request to the same line that meet in the bank are taken in either order, which is free. If the store is taken first, the snoop finds the line in M and its SnpRespData carries the stored data. If the snoop is taken first, the store finds the line in S or I and sends ReadUnique.
 * A snoop to a line with a partial store between its data read and data write waits until the write lands, so SnpRespData carries the merged data.
 * A snoop to a line whose write-back is open is answered with SnpRespWb, whether or not the write-back flits have left.
-* A partial store holds its whole set until its data write lands, so no miss in the set can choose the stored line as its victim in that time.
+* No operation that may touch data is picked in a bank from a partial store's pick until its merged write is safe, so no miss can choose the stored line as its victim before that write lands.
 * A snoop that meets the choice of its line as a victim is taken in either order, which is free. Either the snoop finds the line and answers normally, or it finds the write-back open and answers SnpRespWb. In the first case no write-back follows, because after SnpInvalid the line is gone and after SnpShared it is clean.
 
 Fills and write-backs

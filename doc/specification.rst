@@ -184,7 +184,7 @@ snoop                              read P, row write P+3 if changed    P+2      
 probe step j (j = 0 to 7)          read P+j                            P+j+2     none                                  ``probe_valid`` after the last step's decision
 =================================  ==================================  ========  ====================================  ===================================================
 
-A pick needs the tag port free (no row write at that edge), its data slots free, no operation of the same set picked one edge earlier, no partial store or repair in progress on its set and, for a request, room in the return and invalidate queues. The only bypass is the pending row of a decision made at the pick's edge, which is forwarded to that lookup.
+A pick needs the tag port free (no row write at that edge), its data slots free (which holds everything that may touch data behind a partial store), no operation of the same set picked one edge earlier, no repair in progress on its set and, for a request, room in the return and invalidate queues. The only bypass is the pending row of a decision made at the pick's edge, which is forwarded to that lookup.
 
 Only a few inputs are used before their register. The request fields are written straight into the request queue's entries behind a clock gate per entry, and ``req_valid`` also steps the queue's write pointer and count. ``fill_valid`` and ``snp_valid`` enable their input registers, and ``tx_gnt`` reaches the register of ``tx_req`` through one compare. These paths are held to the bank's input budget.
 
@@ -203,7 +203,7 @@ A bank reads a tag row at its pick and writes it back later, so the following ru
 * Each tag macro has a pending-row register. A row is held there from its decision until its write, which issues at the next edge and takes priority over any pick. A lookup picked at the edge of a decision that writes the row reads the pending row instead of the macro's output. The error flags of a forwarded row are known from its forming, so the syndromes check only macro outputs.
 * A lookup is held for one edge when the operation picked one edge before it has the same set, so that no lookup reads a row whose earlier operation has not yet decided. This applies after every lookup, not only after a store, because a fill install, a snoop and a miss that invalidates its victim all write the row.
 * A fill reads its row again just before it installs, so it never writes a row from the copy that its miss read long before.
-* From the pick of a partial store until its data write, every operation of the same set waits in the arbiter. The partial store reads its beat two edges after its pick, merges at four and writes at five. Holding the whole set, not only the line, keeps a miss in the set from choosing the stored line as its victim and writing it back without the store's bytes. At most one partial store is in flight in a bank.
+* A partial store reads its beat two edges after its pick, merges at four and writes at five. It reserves the data slots two, three and five edges after its pick, while every other operation that may touch the data macros reserves the two slots after its own pick. Nothing that may touch data is therefore picked from the partial store's pick until four edges after it, and its data accesses fall after the merged write. This keeps out requests to the line, misses in the set that could choose the stored line as their victim and write it back without the store's bytes, snoops, installs and a second partial store. Probe steps use the tag port only, are not held, and see the new row through forwarding.
 * Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged four and five edges after it. A full-beat store that reaches the queue head one edge after a lone full-beat store to the same line was picked joins that store's lookup in the same way, so a stream of stores runs at one beat per edge from its first store. If the lookup does not hit in E or M, only the first is resolved and the second is picked again. Partial stores never merge, and no more than two stores share a lookup.
 * A row write is skipped when no way entry changes (a read hit, a store hit to M that keeps the capability tags, SnpShared on S).
 * An operation whose pick is cancelled (by a retry, a split pair or a repair) keeps no data slot.
@@ -211,7 +211,7 @@ A bank reads a tag row at its pick and writes it back later, so the following ru
 Throughput
 ~~~~~~~~~~
 
-Read hits to one bank need one tag access every second cycle and one data beat every cycle, so a bank can produce one 256-bit beat per cycle with half of its tag port free for tag writes. Full-beat stores to lines held in M also run at one beat per cycle, because two stores to one line share a lookup and a row write. A partial store holds its set for five edges and uses one extra data slot for its write.
+Read hits to one bank need one tag access every second cycle and one data beat every cycle, so a bank can produce one 256-bit beat per cycle with half of its tag port free for tag writes. Full-beat stores to lines held in M also run at one beat per cycle, because two stores to one line share a lookup and a row write. A partial store keeps every other data access out for four edges and uses one extra data slot for its write.
 
 The core port carries one beat per cycle in each direction, which is 32 bytes per cycle or 36 GB/s at 1.125 GHz. The testbench's workload run measures ``beats_per_cycle`` over at least 512 back-to-back line reads that hit in one bank and ``store_beats_per_cycle`` over at least 512 back-to-back full-beat stores to lines in M in one bank. Both must be at least 1.0.
 
@@ -369,7 +369,7 @@ Two Murphi models check the protocol and the bank pipeline before and beside the
 
 The bank-pipeline model found two rules of the plan too weak, and its counterexamples became the rules stated above.
 
-* A partial store was interlocked only against requests to its own line. A read of another line of the same set could miss, choose the stored line's way as its victim and write it back before the store's merged write, which then landed in the way reserved for the new line. The store was lost. The bank now holds the whole set for the partial store's duration, and the model excludes the stored line from the victim choice.
+* A partial store was interlocked only against requests to its own line. A read of another line of the same set could miss, choose the stored line's way as its victim and write it back before the store's merged write, which then landed in the way reserved for the new line. The store was lost. In the bank, the data slots that a partial store reserves keep every operation that may touch data, and so every miss of the set, from being picked until the merged write lands. The model excludes the stored line from the victim choice.
 * The one-edge hold was applied only after a store. A fill that installs a partial store's line, followed one edge later by a read of that line, let the read take the old row, miss again and fetch memory's copy without the store. The hold now follows every lookup.
 
 Writing the models settled these rules, which the specification states:
