@@ -26,7 +26,7 @@ Plan review
      - Partial stores without a same-line interlock
      - A partial store reads its beat at edge 4 and writes the merged beat at edge 8. A read of the same beat one slot later returns the beat without the store's bytes. A second partial store merges into old data, a full-beat store is overwritten, and a SnpInvalid hands old data to the home.
      - high
-     - The arbiter holds every request to a line whose partial store is between its data read and its data write. The hold starts when the partial store wins the arbiter (case 4 of the second review).
+     - From the edge at which a partial store wins the arbiter (case 4 of the second review), the data slots that it reserves keep every operation that may touch data from being picked until its merged write is safe.
      - bench ``partial_stores`` (a partial store followed at the next edge by a READ, a partial store, a full store, a READ of the other beat, and SnpShared or SnpInvalid 0 to 2 edges after it)
    * - R3
      - Return path without flow control
