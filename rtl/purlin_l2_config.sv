@@ -71,6 +71,10 @@ module purlin_l2_config
   logic [15:0] uncorrectable_count;
   logic [15:0] corrected_sum;
   logic [15:0] uncorrectable_sum;
+  logic [15:0] corrected_next;
+  logic [15:0] uncorrectable_next;
+  logic corrected_full;
+  logic uncorrectable_full;
   logic clear_count;
 
   logic log_valid;
@@ -221,13 +225,14 @@ module purlin_l2_config
   end
 
   // Add a cycle's events to a count, saturating. The upper twelve bits are
-  // incremented ahead and only picked by the carry of the low four.
-  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [3:0] events);
+  // incremented ahead and only picked by the carry of the low four; whether
+  // they are all ones is kept in a register.
+  function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic upper_full, input logic [3:0] events);
     logic [4:0] low;
     low = {1'b0, count[3:0]} + {1'b0, events};
     if (!low[4]) begin
       return {count[15:4], low[3:0]};
-    end else if (&count[15:4]) begin
+    end else if (upper_full) begin
       return 16'hffff;
     end else begin
       return {count[15:4] + 12'd1, low[3:0]};
@@ -235,19 +240,22 @@ module purlin_l2_config
   endfunction
 
   assign clear_count = write & (cfg_index == CFG_ERR_COUNT);
-  assign corrected_sum = saturating_add(corrected_count, corrected_total);
-  assign uncorrectable_sum = saturating_add(uncorrectable_count, uncorrectable_total);
+  assign corrected_sum = saturating_add(corrected_count, corrected_full, corrected_total);
+  assign uncorrectable_sum = saturating_add(uncorrectable_count, uncorrectable_full, uncorrectable_total);
+  assign corrected_next = clear_count ? 16'(corrected_total) : corrected_sum;
+  assign uncorrectable_next = clear_count ? 16'(uncorrectable_total) : uncorrectable_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       corrected_count <= 16'd0;
       uncorrectable_count <= 16'd0;
-    end else if (clear_count) begin
-      corrected_count <= 16'(corrected_total);
-      uncorrectable_count <= 16'(uncorrectable_total);
+      corrected_full <= 1'b0;
+      uncorrectable_full <= 1'b0;
     end else begin
-      corrected_count <= corrected_sum;
-      uncorrectable_count <= uncorrectable_sum;
+      corrected_count <= corrected_next;
+      uncorrectable_count <= uncorrectable_next;
+      corrected_full <= &corrected_next[15:4];
+      uncorrectable_full <= &uncorrectable_next[15:4];
     end
   end
 
