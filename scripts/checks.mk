@@ -98,3 +98,69 @@ scan-shift-case: $(CELL_MODELS)
 	  echo "scan-shift-case: the check passed a broken chain"; exit 1; fi
 	@grep "^FAIL  chain" $(CHECKS_OUT)/scan_case.log
 	@echo "scan-shift-case: the check rejects a broken chain"
+
+# Flat timing of the top over all eight bank copies, one corner and mode a session, with the
+# extracted parasitics of a routed level where they exist and placement estimates until then
+FLAT_OUT := $(CHECKS_OUT)/flat
+FLAT_THREADS := 3
+FLAT_BANK_NETLIST ?= $(call latest_layout,l2_bank)
+FLAT_TOP_NETLIST ?= $(call latest_layout,purlin_l2)
+FLAT_BANK_EXTRACTED := $(wildcard $(CHECKS_ROOT)/build/physical/l2_bank/6_final.spef)
+FLAT_TOP_EXTRACTED := $(wildcard $(CHECKS_ROOT)/build/physical/purlin_l2/6_final.spef)
+FLAT_BANK_SPEF ?= $(or $(FLAT_BANK_EXTRACTED),$(FLAT_OUT)/l2_bank_estimate.spef)
+FLAT_TOP_SPEF ?= $(or $(FLAT_TOP_EXTRACTED),$(FLAT_OUT)/purlin_l2_estimate.spef)
+FLAT_PARASITICS ?= $(if $(FLAT_BANK_EXTRACTED),$(if $(FLAT_TOP_EXTRACTED),extracted,bank extracted and top estimated),$(if $(FLAT_TOP_EXTRACTED),top extracted and bank estimated,estimated))
+FLAT_CLOCK_TREE ?= $(if $(FLAT_BANK_EXTRACTED),$(if $(FLAT_TOP_EXTRACTED),1,0),0)
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
+FLAT_INPUT_SHARE ?= 0.6
+FLAT_OUTPUT_SHARE ?= 0.3
+
+flat-timing flat-timing-case $(FLAT_OUT)/%_estimate.spef: THREADS := $(FLAT_THREADS)
+
+# Estimate a placed level's parasitics with its own flow's setup
+$(FLAT_OUT)/l2_bank_estimate.spef: $(CHECKS_ROOT)/build/physical/l2_bank/6_detail.odb $(CHECKS_ROOT)/scripts/flat_estimate.tcl
+	@mkdir -p $(@D)
+	@echo "flat timing: estimating the bank's parasitics from its placement"
+	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/l2_bank NETLIST=$(FLAT_BANK_NETLIST) \
+	  SDC_FILE=constraints/l2_bank_func.sdc THREADS=$(THREADS) FLAT_LEVEL=l2_bank FLAT_STAGE=6_detail FLAT_SPEF=$@ \
+	  $(ROUTER_RUN) scripts/flat_estimate.tcl > $(FLAT_OUT)/estimate_l2_bank.log 2>&1 \
+	  || { tail -n 20 $(FLAT_OUT)/estimate_l2_bank.log; rm -f $@; false; }
+
+$(FLAT_OUT)/purlin_l2_estimate.spef: $(CHECKS_ROOT)/build/physical/purlin_l2/6_detail.odb $(CHECKS_ROOT)/scripts/flat_estimate.tcl
+	@mkdir -p $(@D)
+	@echo "flat timing: estimating the top's parasitics from its placement"
+	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/purlin_l2 NETLIST=$(FLAT_TOP_NETLIST) \
+	  SDC_FILE=constraints/purlin_l2_func.sdc BANK_LEF=build/physical/l2_bank/abstract/l2_bank.lef \
+	  BANK_LIB=build/physical/l2_bank/abstract/l2_bank_ss.lib THREADS=$(THREADS) FLAT_LEVEL=purlin_l2 \
+	  FLAT_STAGE=6_detail FLAT_SPEF=$@ $(ROUTER_RUN) scripts/flat_estimate.tcl > $(FLAT_OUT)/estimate_purlin_l2.log 2>&1 \
+	  || { tail -n 20 $(FLAT_OUT)/estimate_purlin_l2.log; rm -f $@; false; }
+
+# Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share
+flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+  FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_REPORT_DIR=$(3) \
+  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_INPUT_SHARE=$(4) FLAT_OUTPUT_SHARE=$(FLAT_OUTPUT_SHARE) \
+  $(ROUTER_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
+
+.PHONY: flat-timing flat-timing-case
+flat-timing: $(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  corner=$${session%_*}; mode=$${session#*_}; \
+	  echo "flat timing: $$corner $$mode running, log in $(FLAT_OUT)/$${session}.log"; \
+	  $(call flat_session,$$corner,$$mode,$(FLAT_OUT),$(FLAT_INPUT_SHARE)) || status=1; \
+	  summary=$(FLAT_OUT)/flat_$$(echo $$corner | tr A-Z a-z)_$${mode}_summary.txt; \
+	  if [ -f $$summary ] && grep -q "^flat timing $$corner $$mode" $$summary; then cat $$summary; \
+	  else tail -n 10 $(FLAT_OUT)/$${session}.log; status=1; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
+
+# Show the check failing when the banks' inputs are due at 30% of the period
+flat-timing-case: $(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)
+	@mkdir -p $(FLAT_OUT)/case
+	@rm -f $(FLAT_OUT)/case/flat_ss_func_summary.txt
+	@if $(call flat_session,SS,func,$(FLAT_OUT)/case,0.3); then \
+	  echo "flat-timing-case: the check passed inputs due at 30% of the period"; exit 1; fi
+	@grep "^bank ports" $(FLAT_OUT)/case/flat_ss_func_summary.txt
+	@grep -m 3 "late:" $(FLAT_OUT)/case/flat_ss_func_summary.txt
+	@echo "flat-timing-case: the check rejects late bank inputs"

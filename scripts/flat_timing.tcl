@@ -1,0 +1,206 @@
+# Flat timing of the top with its eight bank copies
+
+set platform_dir $::env(PLATFORM_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set parasitics $::env(FLAT_PARASITICS)
+set report_dir $::env(FLAT_REPORT_DIR)
+set clock_tree [expr {[info exists ::env(FLAT_CLOCK_TREE)] && $::env(FLAT_CLOCK_TREE)}]
+set constraints [file join [file dirname [info script]] .. constraints purlin_l2_$mode.sdc]
+set session "$corner $mode"
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# Read the cells of this corner and the SRAM macros' typical views
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz] {
+      read_liberty $lib
+    }
+  }
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+set sram_masters {fakeram7_64x256 fakeram_256x128 fakeram7_256x32}
+foreach master $sram_masters {
+  read_liberty $platform_dir/lib/NLDM/$master.lib
+}
+
+# Link the top over the bank's netlist
+read_verilog $::env(FLAT_BANK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier purlin_l2
+set banks {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  lappend banks u_bank$bank
+}
+
+# Read the top's parasitics, then the bank's into every copy
+read_spef $::env(FLAT_TOP_SPEF)
+foreach bank $banks {
+  read_spef -path $bank $::env(FLAT_BANK_SPEF)
+}
+puts "$session: $parasitics parasitics of the top and of the eight bank copies read"
+
+# Read the mode's constraints, failing on any line that does not apply
+# After the clock tree the budgets take the mean arrival of the propagated clock.
+if {$clock_tree} {
+  set ::clock_tree_built 1
+}
+sta::redirect_string_begin
+set failed [catch {read_sdc $constraints} message]
+set text [sta::redirect_string_end]
+puts -nonewline $text
+foreach line [split $text "\n"] {
+  if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-3366} $line]} {
+    set failed 1
+  }
+}
+if {$failed} {
+  error "constraints of $constraints do not all apply: $message"
+}
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derate the SRAM macros by 10% each way, as the bank's constraints do, since their views are typical-only
+set sram_cells [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Count the timed nets that no parasitics reached
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+set unannotated 0
+set unannotated_timed {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s+(\S+/\S+|\S+)$} $line -> name] && [llength [set pin [get_pins -quiet $name]]] == 1} {
+    incr unannotated
+    set arrival [get_property $pin arrival_max]
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ![sta::is_clock $pin] && [llength $loads] > 0} {
+      lappend unannotated_timed $name
+    }
+  }
+}
+
+# Report setup and hold
+proc slack_figures {side} {
+  sta::redirect_string_begin
+  report_worst_slack -$side -digits 1
+  report_tns -$side -digits 1
+  set text [sta::redirect_string_end]
+  regexp {worst slack \S+ (\S+)} $text -> worst
+  regexp {tns \S+ (\S+)} $text -> total
+  return [list $worst $total]
+}
+lassign [slack_figures max] setup_worst setup_total
+lassign [slack_figures min] hold_worst hold_total
+set prefix $report_dir/flat_[string tolower $corner]_$mode
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_hold_paths.rpt
+report_checks -path_delay max -format end -slack_max 0 -group_path_count 100000 > ${prefix}_setup_ends.rpt
+report_checks -path_delay min -format end -slack_max 0 -group_path_count 100000 > ${prefix}_hold_ends.rpt
+
+# Count the failing endpoints of a report
+proc violations {file} {
+  set channel [open $file]
+  set count [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+set setup_failing [violations ${prefix}_setup_ends.rpt]
+set hold_failing [violations ${prefix}_hold_ends.rpt]
+
+# Measure every bank port of every copy against its budget
+# An input is taken where it reaches the bank's first cells, and an output where it reaches the
+# top's, so each figure holds the whole wire across the pin and errs on the late side.
+set period [get_property [lindex [get_clocks clk] 0] period]
+set mean [mean_clock_arrival clk]
+set input_due [expr {$mean + $::env(FLAT_INPUT_SHARE) * $period}]
+set output_due [expr {$mean + $::env(FLAT_OUTPUT_SHARE) * $period}]
+proc latest {pins} {
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set budget_file [open ${prefix}_budgets.txt w]
+puts $budget_file "bank port budgets, $session, $parasitics parasitics, mean clock arrival [format %.1f $mean] ps"
+puts $budget_file "inputs due at [format %.1f $input_due] ps at the bank's first cells, outputs at [format %.1f $output_due] ps at the top's"
+set measured 0
+set untimed {}
+set late {}
+set worst_margin ""
+set worst_pin ""
+foreach bank $banks {
+  foreach pin [get_pins $bank/*] {
+    set name [get_full_name $pin]
+    set port [string range $name [string length $bank/] end]
+    if {$port eq "clk"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+      set arrival [latest $loads]
+      set due $input_due
+      set kind in
+    } else {
+      set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+      set outside {}
+      foreach load $loads {
+        if {![string match $bank/* [get_full_name $load]]} {
+          lappend outside $load
+        }
+      }
+      set arrival [latest $outside]
+      set due $output_due
+      set kind out
+    }
+    if {$arrival eq ""} {
+      lappend untimed $name
+      puts $budget_file [format "%-40s %-3s not timed" $name $kind]
+      continue
+    }
+    incr measured
+    set margin [expr {$due - $arrival}]
+    if {$worst_margin eq "" || $margin < $worst_margin} {
+      set worst_margin $margin
+      set worst_pin $name
+    }
+    if {$margin < 0} {
+      lappend late [list $name $kind [expr {-$margin}]]
+    }
+    puts $budget_file [format "%-40s %-3s %8.1f ps  margin %7.1f ps%s" $name $kind $arrival $margin [expr {$margin < 0 ? "  LATE" : ""}]]
+  }
+}
+close $budget_file
+
+# Summarize the session
+set summary [list \
+  "flat timing $session: $parasitics parasitics, [expr {$clock_tree ? {propagated} : {ideal}}] clocks" \
+  "setup WNS $setup_worst ps, TNS $setup_total ps, $setup_failing failing endpoints" \
+  "hold WNS $hold_worst ps, TNS $hold_total ps, $hold_failing failing endpoints" \
+  [format "bank ports: %d measured in 8 copies, %d late, worst margin %.1f ps at %s, %d not timed" \
+    $measured [llength $late] $worst_margin $worst_pin [llength $untimed]] \
+  "drivers without parasitics: $unannotated, of them timed: [llength $unannotated_timed] [lrange $unannotated_timed 0 9]"]
+foreach entry [lrange [lsort -real -decreasing -index 2 $late] 0 19] {
+  lappend summary [format "  late: %s %s %.1f ps" {*}$entry]
+}
+set channel [open ${prefix}_summary.txt w]
+puts $channel [join $summary "\n"]
+close $channel
+puts [join $summary "\n"]
+
+if {[llength $unannotated_timed] > 0} {
+  error "flat timing $session: [llength $unannotated_timed] timed nets have no parasitics"
+}
+if {$setup_worst < 0 || $hold_worst < 0 || [llength $late] > 0} {
+  error "flat timing $session misses"
+}
+puts "flat timing $session: met"
