@@ -37,7 +37,8 @@ define run_check
 	@$(2) > $(CHECKS_OUT)/$(1).log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|xcheck|scan shift|ERROR)" $(CHECKS_OUT)/$(1).log | grep -v "edges$$"; \
 	if [ $$status -ne 0 ] || ! grep -q "$(3)" $(CHECKS_OUT)/$(1).log; then \
-	  tail -n 5 $(CHECKS_OUT)/$(1).log; echo "$(1): FAIL"; exit 1; fi; \
+	  grep -qE "^(PASS|FAIL)" $(CHECKS_OUT)/$(1).log || tail -n 20 $(CHECKS_OUT)/$(1).log; \
+	  echo "$(1): FAIL"; exit 1; fi; \
 	echo "$(1): PASS"
 endef
 
