@@ -29,3 +29,5 @@ top_placement,purlin_l2,detailed placement (budget view),-17.7,-260,27.4,,,8833,
 top_placement,purlin_l2,global route trial after repair,-96.3,-5068,,0,,8833,51383,0d0cc36
 top_placement,purlin_l2,detailed placement (budget view ports 0.256 um),32.7,0,30.2,,,8953,51621,0d0cc36
 top_placement,purlin_l2,global route trial after repair,-91.7,-2469,,0,,8953,51621,0d0cc36
+top_placement,purlin_l2,detailed placement (budget view),51.9,0,31.3,,,8955,51707,90ef0b3
+top_placement,purlin_l2,global route trial after repair,-101.2,-2724,,0,,8955,51707,90ef0b3

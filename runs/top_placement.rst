@@ -243,6 +243,24 @@ The trial route of it is at -171.7 ps before and -91.7 ps (TNS -2.5 ns) after th
 repair on its parasitics, with 6.0% of the die above what detailed routing can
 fill (at most 119%).
 
+Latest placement
+----------------
+
+The RTL of commit 90ef0b3 sends a core request with a decode and a few gates
+behind the pins and no count in the skid, and the bank's abstract (bank flow
+commit b3e8f2e) leaves its M6 supply pins out of its M6 obstruction. Placed with
+the flow as it stands::
+
+  worst slack max 51.91            (budget view)
+  worst slack max 56.5             (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 51.9 ps
+  vt_share: 6_detail.def: 51707 cells, SLVT 8871 (17.2%), LVT 4190, RVT 38646
+
+The trial route is at -182.3 ps before and -101.2 ps (TNS -2.7 ns) after its
+repair, with 6.2% of the die above what detailed routing can fill (at most 119%).
+The drop estimate gives 2.39% on VDD and 2.41% on VSS at the clock gates, the
+banks unchanged at 1.45% and 1.20%.
+
 Grid drop
 ---------
 
