@@ -148,9 +148,10 @@ flat-timing: $(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	  corner=$${session%_*}; mode=$${session#*_}; \
-	  echo "flat timing: $$corner $$mode running, log in $(FLAT_OUT)/$${session}.log"; \
-	  $(call flat_session,$$corner,$$mode,$(FLAT_OUT),$(FLAT_INPUT_SHARE)) || status=1; \
 	  summary=$(FLAT_OUT)/flat_$$(echo $$corner | tr A-Z a-z)_$${mode}_summary.txt; \
+	  rm -f $$summary; \
+	  echo "flat timing: $$corner $$mode running, log in $(FLAT_OUT)/$${session}.log"; \
+	  $(call flat_session,$${corner},$${mode},$(FLAT_OUT),$(FLAT_INPUT_SHARE)) || status=1; \
 	  if [ -f $$summary ] && grep -q "^flat timing $$corner $$mode" $$summary; then cat $$summary; \
 	  else tail -n 10 $(FLAT_OUT)/$${session}.log; status=1; fi; \
 	done; \
