@@ -182,8 +182,12 @@ foreach bank $banks {
 close $budget_file
 
 # Summarize the session
+proc written {path} {
+  return "[file tail $path] of [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1]"
+}
 set summary [list \
   "flat timing $session: $parasitics parasitics, [expr {$clock_tree ? {propagated} : {ideal}}] clocks" \
+  "top [written $::env(FLAT_TOP_NETLIST)] with [written $::env(FLAT_TOP_SPEF)], bank [written $::env(FLAT_BANK_NETLIST)] with [written $::env(FLAT_BANK_SPEF)]" \
   "setup WNS $setup_worst ps, TNS $setup_total ps, $setup_failing failing endpoints" \
   "hold WNS $hold_worst ps, TNS $hold_total ps, $hold_failing failing endpoints" \
   [format "bank ports: %d measured in 8 copies, %d late, worst margin %.1f ps at %s, %d not timed" \
