@@ -159,6 +159,7 @@ foreach bank $banks {
         }
       }
       set arrival [latest $outside]
+      set driver [latest [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]]
       set due $output_due
       set kind out
     }
@@ -176,7 +177,9 @@ foreach bank $banks {
     if {$margin < 0} {
       lappend late [list $name $kind [expr {-$margin}]]
     }
-    puts $budget_file [format "%-40s %-3s %8.1f ps  margin %7.1f ps%s" $name $kind $arrival $margin [expr {$margin < 0 ? "  LATE" : ""}]]
+    set note [expr {$kind eq "out" && $driver ne "" ? [format "  (%.1f ps at the bank's driver)" $driver] : ""}]
+    puts $budget_file [format "%-40s %-3s %8.1f ps  margin %7.1f ps%s%s" $name $kind $arrival $margin \
+      [expr {$margin < 0 ? "  LATE" : ""}] $note]
   }
 }
 close $budget_file
