@@ -31,3 +31,7 @@ top_placement,purlin_l2,detailed placement (budget view ports 0.256 um),32.7,0,3
 top_placement,purlin_l2,global route trial after repair,-91.7,-2469,,0,,8953,51621,0d0cc36
 top_placement,purlin_l2,detailed placement (budget view),51.9,0,31.3,,,8955,51707,90ef0b3
 top_placement,purlin_l2,global route trial after repair,-101.2,-2724,,0,,8955,51707,90ef0b3
+project-checks-first,purlin_l2,flat timing SS func (estimated parasitics),26.1,0,31.3,,,,310563,90ef0b3+b3e8f2e
+project-checks-first,purlin_l2,flat timing SS shift (estimated parasitics),7429.9,0,31.3,,,,310563,90ef0b3+b3e8f2e
+project-checks-first,purlin_l2,flat timing FF func (estimated parasitics),230.5,0,12.6,,,,310563,90ef0b3+b3e8f2e
+project-checks-first,purlin_l2,flat timing FF shift (estimated parasitics),7636.6,0,12.6,,,,310563,90ef0b3+b3e8f2e
