@@ -116,25 +116,28 @@ FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 FLAT_INPUT_SHARE ?= 0.6
 FLAT_OUTPUT_SHARE ?= 0.3
 
-flat-timing flat-timing-case $(FLAT_OUT)/%_estimate.spef: THREADS := $(FLAT_THREADS)
+flat-timing flat-timing-case: THREADS := $(FLAT_THREADS)
 
-# Estimate a placed level's parasitics with its own flow's setup
-$(FLAT_OUT)/l2_bank_estimate.spef: $(CHECKS_ROOT)/build/physical/l2_bank/6_detail.odb $(CHECKS_ROOT)/scripts/flat_estimate.tcl
-	@mkdir -p $(@D)
-	@echo "flat timing: estimating the bank's parasitics from its placement"
-	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/l2_bank NETLIST=$(FLAT_BANK_NETLIST) \
-	  SDC_FILE=constraints/l2_bank_func.sdc THREADS=$(THREADS) FLAT_LEVEL=l2_bank FLAT_STAGE=6_detail FLAT_SPEF=$@ \
-	  $(ROUTER_RUN) scripts/flat_estimate.tcl > $(FLAT_OUT)/estimate_l2_bank.log 2>&1 \
-	  || { tail -n 20 $(FLAT_OUT)/estimate_l2_bank.log; rm -f $@; false; }
-
-$(FLAT_OUT)/purlin_l2_estimate.spef: $(CHECKS_ROOT)/build/physical/purlin_l2/6_detail.odb $(CHECKS_ROOT)/scripts/flat_estimate.tcl
-	@mkdir -p $(@D)
-	@echo "flat timing: estimating the top's parasitics from its placement"
-	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/purlin_l2 NETLIST=$(FLAT_TOP_NETLIST) \
-	  SDC_FILE=constraints/purlin_l2_func.sdc BANK_LEF=build/physical/l2_bank/abstract/l2_bank.lef \
-	  BANK_LIB=build/physical/l2_bank/abstract/l2_bank_ss.lib THREADS=$(THREADS) FLAT_LEVEL=purlin_l2 \
-	  FLAT_STAGE=6_detail FLAT_SPEF=$@ $(ROUTER_RUN) scripts/flat_estimate.tcl > $(FLAT_OUT)/estimate_purlin_l2.log 2>&1 \
-	  || { tail -n 20 $(FLAT_OUT)/estimate_purlin_l2.log; rm -f $@; false; }
+# Estimate a placed level's parasitics with its own flow's setup, each time, so that no
+# estimate outlives its placement; the flow's databases are read, never rebuilt from here
+# $(1) level, $(2) its flow's environment
+define flat_estimate
+	@test -f $(CHECKS_ROOT)/build/physical/$(1)/6_detail.odb \
+	  || { echo "flat timing: build/physical/$(1)/6_detail.odb is missing (place the level first)"; false; }
+	@echo "flat timing: estimating the parasitics of $(1) from its placement"
+	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/$(1) THREADS=$(THREADS) $(2) \
+	  FLAT_LEVEL=$(1) FLAT_STAGE=6_detail FLAT_SPEF=$(FLAT_OUT)/$(1)_estimate.spef \
+	  $(ROUTER_RUN) scripts/flat_estimate.tcl > $(FLAT_OUT)/estimate_$(1).log 2>&1 \
+	  || { tail -n 20 $(FLAT_OUT)/estimate_$(1).log; rm -f $(FLAT_OUT)/$(1)_estimate.spef; false; }
+endef
+FLAT_BANK_FLOW_ENV = NETLIST=$(FLAT_BANK_NETLIST) SDC_FILE=constraints/l2_bank_func.sdc
+FLAT_TOP_FLOW_ENV = NETLIST=$(FLAT_TOP_NETLIST) SDC_FILE=constraints/purlin_l2_func.sdc \
+  BANK_LEF=build/physical/l2_bank/abstract/l2_bank.lef BANK_LIB=build/physical/l2_bank/abstract/l2_bank_ss.lib
+define flat_parasitics
+	@mkdir -p $(FLAT_OUT)
+	$(if $(FLAT_BANK_EXTRACTED),,$(call flat_estimate,l2_bank,$(FLAT_BANK_FLOW_ENV)))
+	$(if $(FLAT_TOP_EXTRACTED),,$(call flat_estimate,purlin_l2,$(FLAT_TOP_FLOW_ENV)))
+endef
 
 # Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share
 flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
@@ -144,8 +147,8 @@ flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) F
   $(ROUTER_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
 .PHONY: flat-timing flat-timing-case
-flat-timing: $(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)
-	@mkdir -p $(FLAT_OUT)
+flat-timing:
+	$(flat_parasitics)
 	@status=0; for session in $(FLAT_SESSIONS); do \
 	  corner=$${session%_*}; mode=$${session#*_}; \
 	  summary=$(FLAT_OUT)/flat_$$(echo $$corner | tr A-Z a-z)_$${mode}_summary.txt; \
@@ -158,7 +161,8 @@ flat-timing: $(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)
 	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"
 
 # Show the check failing when the banks' inputs are due at 30% of the period
-flat-timing-case: $(FLAT_BANK_SPEF) $(FLAT_TOP_SPEF)
+flat-timing-case:
+	$(flat_parasitics)
 	@mkdir -p $(FLAT_OUT)/case
 	@rm -f $(FLAT_OUT)/case/flat_ss_func_summary.txt
 	@if $(call flat_session,SS,func,$(FLAT_OUT)/case,0.3); then \
