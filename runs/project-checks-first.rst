@@ -6,7 +6,7 @@ flat timing of the top over its eight bank copies with every bank port against i
 a scan shift through every chain of both levels' latest netlists, and a four-state
 simulation in which no control output of ``purlin_l2`` may be unknown after reset. Each
 check has a case target that shows it failing on a bad input. The runs below were made on
-20 December 2026 with the checks at commit 4cd6253.
+20 December 2026 with the checks at commit 0e0fe58.
 
 Flat timing across both levels
 ------------------------------
@@ -119,7 +119,7 @@ Failing cases
 =====================  ====================================================  =========================================================
 Target                 Bad input                                             Result
 =====================  ====================================================  =========================================================
-flat-timing-case       bank inputs due at 30% of the period                  2,953 ports late, worst ``u_bank7/req_id[2]`` by 210.9 ps
+flat-timing-case       bank inputs due at 30% of the period                  2,950 ports late, worst ``u_bank3/req_id[2]`` by 214.9 ps
 scan-shift-case        bank netlist with the SI pin of scan flop 1000        chain 2 wrong in all 257 compared bits
                        joined to its own D net
 xcheck-case            the mesh stop drives ``mesh_rx_active`` unknown       ``core_req_ready`` unknown in 316 of 408 cycles
