@@ -13,6 +13,7 @@ TOP_BANK_DIR ?= $(TOP_ROOT)/build/physical/l2_bank/abstract
 TOP_BANK_LEF ?= $(TOP_BANK_DIR)/l2_bank.lef
 TOP_BANK_LIB ?= $(TOP_BANK_DIR)/l2_bank_ss.lib
 TOP_BANK_TT_LIB ?= $(TOP_BANK_DIR)/l2_bank_tt.lib
+TOP_BANK_FF_LIB ?= $(TOP_BANK_DIR)/l2_bank_ff.lib
 TOP_OUT ?= $(TOP_ROOT)/build/physical/purlin_l2
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_THREADS := 4
@@ -26,7 +27,7 @@ TOP_BUDGET_ARGS := --period 889 --input-share 0.6 --uncertainty 27
 $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
 TOP_STAMPS := $(TOP_OUT)/stamps
-TOP_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail
+TOP_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail 7_cts
 
 # Record each input's content, so that a stage is redone when a content changes, never on a date alone
 top_stamp = $(TOP_STAMPS)/$(subst /,_,$(patsubst $(TOP_ROOT)/%,%,$(abspath $(1)))).sha
@@ -39,8 +40,8 @@ endef
 TOP_FORCE:
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
-TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial drop,$(TOP_FLOW)/$(script).tcl) \
+TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_BANK_FF_LIB) $(TOP_FLOW)/pins.tcl \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial drop cts,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
@@ -55,7 +56,7 @@ define top_run_stage
 	@echo "top stage $(2)"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) NETLIST=$(TOP_LAYOUT_NETLIST) \
 	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=$(or $(4),SS) \
-	  BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) \
+	  BANK_FF_LIB=$(TOP_BANK_FF_LIB) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) \
 	  $(ROUTER_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/$(2).log; echo "top stage $(2) failed, log in $(TOP_OUT)/logs/$(2).log"; exit 1; }
 endef
@@ -84,6 +85,10 @@ $(TOP_OUT)/6_detail.odb: $(call top_stamp,$(TOP_FLOW)/detail_place.tcl) $(call t
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,detail_place,detail_place)
 
+$(TOP_OUT)/7_cts.odb: $(call top_stamp,$(TOP_FLOW)/cts.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
+    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,cts,cts)
+
 # Time the placed top with the bank's own view as well
 $(TOP_OUT)/reports/6_view_summary.txt: $(call top_stamp,$(TOP_FLOW)/report.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
     $(call top_stamp,$(TOP_BANK_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
@@ -103,13 +108,14 @@ $(TOP_OUT)/bumps/VSS.vsrc: $(call top_stamp,$(TOP_OUT)/2_power.odb) $(TOP_ROOT)/
 	python3 $(TOP_ROOT)/scripts/bump_sources $(TOP_OUT)/2_power.def $(TOP_OUT)/bumps/sources.toml --vsrc-dir $(TOP_OUT)/bumps
 
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-report top-route-trial top-drop place-top
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-report top-route-trial top-drop place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
 top-scan: $(TOP_OUT)/3_scan.odb
 top-place: $(TOP_OUT)/4_place.odb
 top-stitch: $(TOP_OUT)/5_stitch.odb
 top-detail: $(TOP_OUT)/6_detail.odb
+top-cts: $(TOP_OUT)/7_cts.odb
 top-report: $(TOP_OUT)/reports/6_view_summary.txt
 top-route-trial: $(TOP_OUT)/reports/6_route_trial_paths.rpt
 top-drop: $(TOP_OUT)/reports/6_drop_VSS.csv

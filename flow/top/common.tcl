@@ -33,6 +33,28 @@ proc read_libraries {} {
   read_liberty $bank_lib
 }
 
+# Read the technology and the cells of the slow and fast corners, for setup and hold together
+proc read_corner_libraries {} {
+  global platform_dir bank_lef bank_lib
+  define_corners SS FF
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $bank_lef
+  # Name each library's release, since the fast corner also ships a later one of some groups
+  foreach corner {SS FF} {
+    foreach vt {RVT LVT SLVT} {
+      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+      }
+      read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+  }
+  read_liberty -corner SS $bank_lib
+  read_liberty -corner FF $::env(BANK_FF_LIB)
+}
+
 # Read the constraints, failing on any line that does not apply
 proc read_constraints {} {
   global sdc_file platform_dir dont_use

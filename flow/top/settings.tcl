@@ -97,6 +97,12 @@ set slvt_slack_margin 30.0
 set setup_margin 10.0
 set max_fanout 24
 
+# Clock tree
+set clock_estimate_layer M5
+set clock_max_skew 30
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set hold_margin 10
+
 # Bank port budgets: inputs due by this share of the period
 set bank_input_share 0.6
 
