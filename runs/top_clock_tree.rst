@@ -9,10 +9,10 @@ needs the bank's views from after the bank's own clock tree, and none exist yet.
 
 On the bank's placed views (bank flow commit b3e8f2e) the bank's ``clk`` pin is
 the whole unbuffered clock net of the bank, 1,427 fF, and carries no insertion
-delay. Built on those (RTL 90ef0b3), the tree reached 14,485 sinks at 906 to
-1,062 ps, 32 levels deep, with slews of 1,231 ps on the nets into the banks::
+delay. Built on those (RTL 90ef0b3), the tree reached 14,485 sinks at 1,034 to
+1,235 ps, 30 levels deep, with slews of 1,229 ps on the nets into the banks::
 
-  [INFO CTS-0901]  Latency 906.4 - 1062.1 ps, skew 155.7 ps, largest slew at a register 1231.2 ps
+  [INFO CTS-0901]  Latency 1034.0 - 1234.7 ps, skew 200.7 ps, largest slew at a register 1228.8 ps
 
 To see how the stage treats a bank with a tree of its own, a scratch copy of the
 bank's SS and FF views was given a ``clk`` pin of 4 fF and a clock tree path of
