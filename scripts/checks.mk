@@ -1,4 +1,4 @@
-# Project checks: unknown outputs after reset, scan shift and flat timing
+# Project checks of both levels
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef SIM_RUN

@@ -20,7 +20,7 @@ module scan_driver #(
   int edges;
   int failed;
 
-  // Read each chain's expected length; its output inverts when the count of SDFH stages is odd
+  // Read each chain's length. A chain of odd length comes out inverted, since every SDFH stage inverts.
   initial begin
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
