@@ -109,9 +109,10 @@ same result::
 ``core_rsp_last`` belongs to a register that the top's reset register clears one edge
 after the port reset, and ``mesh_tx_last`` to the mesh flit register, which has no reset
 and becomes known once the banks' flits are. Every other output is known in all 408
-cycles. The placed netlists of both levels, given to the same target as ``CHECK_TOP_NETLIST``
-and ``CHECK_BANK_NETLIST``, fail in the same two outputs. ``mesh_tx_active`` rises after edge 79, ``core_req_ready`` after edge 91, and the
-L2 grants its 7 inbound credits. The miss is listed in ``signoff/pending`` until the top's
+cycles. The placed netlists of both levels, given to the same target as
+``CHECK_TOP_NETLIST`` and ``CHECK_BANK_NETLIST``, fail in the same two outputs.
+``mesh_tx_active`` rises after edge 79, ``core_req_ready`` after edge 91, and the L2
+grants its 7 inbound credits. The miss is listed in ``signoff/pending`` until the top's
 RTL resets both.
 
 Failing cases
