@@ -80,7 +80,7 @@ Responses can return in any order, and the two beats of a READ are adjacent. The
 Reset and test mode
 -------------------
 
-``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset, from the first edge after ``rst_n`` falls. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which takes about 70 cycles (estimate), and the mesh link is up again. The core therefore cannot use the L2 until the mesh stop has completed the link handshake.
+``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset, from the first edge after ``rst_n`` falls. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which took 71 cycles after release in the project's reset check, and the mesh link is up again. The core therefore cannot use the L2 until the mesh stop has completed the link handshake.
 
 In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_mode`` high, which bypasses the reset synchronizer so that ``rst_n`` acts directly on every flop, and shift with ``scan_en`` high at up to 100 MHz through the 36 chains.
 

@@ -121,7 +121,7 @@ Bit i of the probe masks stands for line PA[11:6] = i of the page. A line is res
 
 Responses to different requests can return in any order. Requests to the same line are performed in the order of acceptance.
 
-The hit latency is the number of edges from the accepting edge to the edge at which the core accepts the first beat of a READ that hits, with ``core_rsp_ready`` high and no other traffic. It is 10 at most. The probe latency, counted the same way, is 16 at most (14 as designed). The testbench prints them as ``hit_latency_cycles`` and ``probe_latency_cycles``.
+The hit latency is the number of edges from the accepting edge to the edge at which the core accepts the first beat of a READ that hits, with ``core_rsp_ready`` high and no other traffic. It is 10 at most. The probe latency, counted the same way, is 16 at most (14 as designed). A READ picked one edge behind any operation on the same set waits one edge, so its first beat comes at most 11 edges after its acceptance when nothing else contends. The testbench prints them as ``hit_latency_cycles`` and ``probe_latency_cycles``.
 
 Invalidations
 ~~~~~~~~~~~~~
@@ -467,7 +467,7 @@ A reset of the L2 alone
 * When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored. A request taken at edge e itself is discarded with every other transaction.
 * Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either. No ``core_inv`` is sent for the discarded lines, so the core must empty its L1 itself.
 * The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
-* After ``rst_n`` rises, the synchronizer releases at the second edge. ``mesh_tx_active`` rises once every bank has initialized its tags (about 70 edges) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
+* After ``rst_n`` rises, the synchronizer releases at the second edge. ``mesh_tx_active`` rises once every bank has initialized its tags (71 edges after release in the reset check) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
 
 The first cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
