@@ -492,6 +492,7 @@ module purlin_l2_tb;
     line_addr_t lines[$];
     int hit_latency_max;
     int probe_latency_max;
+    int same_set_max;
     for (int bank = 0; bank < 8; bank++) begin
       lines.push_back(make_line(bank, 3 + bank, 200));
       lines.push_back(make_line(bank, 40, 201 + bank));
@@ -501,6 +502,7 @@ module purlin_l2_tb;
     wait_quiet(20);
 
     hit_latency_max = 0;
+    same_set_max = 0;
     foreach (lines[i]) begin
       for (int beat = 0; beat < 2; beat++) begin
         core_item item;
@@ -521,6 +523,31 @@ module purlin_l2_tb;
       $display("latency: isolated store hit acknowledged after %0d edges", item.first_edge - item.accept_edge);
       wait_quiet(16);
     end
+
+    // Requests one edge behind another to the same set are held at most one edge
+    for (int bank = 0; bank < 8; bank++) begin
+      core_item leader;
+      core_item follower;
+      for (int kind = 0; kind < 3; kind++) begin
+        int latency;
+        leader = kind == 2 ? write_item(lines[2 * bank], 0, rng.beat(), '1, 2'b01) : read_item(lines[2 * bank], 0);
+        follower = read_item(kind == 1 ? lines[2 * bank] : make_line(bank, 3 + bank, 210), 1);
+        if (kind == 0) begin
+          issue(follower);
+          wait_quiet(16);
+          follower = read_item(make_line(bank, 3 + bank, 210), 1);
+        end
+        issue(leader);
+        issue(follower);
+        wait_quiet(16);
+        latency = int'(follower.first_edge - follower.accept_edge);
+        if (follower.accept_edge == leader.accept_edge + 1) begin
+          if (latency > same_set_max) same_set_max = latency;
+        end
+      end
+    end
+    $display("latency: a read one edge behind a request to its set answered after %0d edges at worst", same_set_max);
+    if (same_set_max > 11) model.fail($sformatf("a read one edge behind a request to its set took %0d edges; 10 and the one-edge hold give 11", same_set_max));
 
     probe_latency_max = 0;
     for (int i = 0; i < 4; i++) begin
@@ -847,6 +874,16 @@ module purlin_l2_tb;
     home.snoop_on_request_percent = 30;
     home.snoop_on_victim_percent = 40;
 
+    $display("snoop_races: bursts of snoops into each bank");
+    for (int bank = 0; bank < 8; bank++) begin
+      line_addr_t held[$];
+      for (int tag = 0; tag < 4; tag++) held.push_back(make_line(bank, 30 + tag, 1050 + tag));
+      foreach (held[i]) issue(i % 2 ? full_store(held[i], 0) : read_item(held[i], 0));
+      wait_quiet(4);
+      foreach (held[i]) void'(home.snoop_now(held[i], i % 2 ? MSG_SNP_SHARED : MSG_SNP_INVALID, 0));
+      wait_quiet(4);
+    end
+
     $display("snoop_races: lines evicted dirty and read again at once");
     for (int round = 0; round < 12; round++) begin
       line_addr_t set_lines[$];
@@ -1101,7 +1138,7 @@ module purlin_l2_tb;
     wait_quiet(4);
     clear_counters();
 
-    $display("ecc: bank %0d, double-bit data error, poisoned lane", bank);
+    $display("ecc: bank %0d, double-bit data error, poisoned lane of %s", bank, model.hex_line(x));
     lane = rng.range(0, 3);
     pos0 = rng.range(0, 71);
     do pos1 = rng.range(0, 71); while (pos1 == pos0);
@@ -1121,6 +1158,20 @@ module purlin_l2_tb;
     issue(read_item(x, 1));
     wait_quiet(4);
     model.counters_known = 0;
+
+    // A partial store that writes all 8 bytes of the poisoned lane cleans it
+    $display("ecc: bank %0d, partial store over the whole poisoned lane", bank);
+    issue(write_item(x, 1, rng.beat(), 32'hFF << (8 * lane), 2'b00));
+    wait_quiet(4);
+    issue(read_item(x, 1));
+    wait_quiet(4);
+
+    // Poison the lane again for the write-back
+    arm_injection(inject_word(1, 0, 1, bank, lane, pos0, pos1));
+    issue(full_store(x, 1));
+    wait_quiet(4);
+    injection_done();
+    model.poison_lane(x, 1, lane);
 
     $display("ecc: bank %0d, dirty write-back of the poisoned line", bank);
     poisoned_before = model.stat_poisoned_flits;
@@ -1153,15 +1204,15 @@ module purlin_l2_tb;
     wait_quiet(10);
     clear_counters();
 
-    $display("ecc: single-bit data errors at 48 random positions, check bits included");
+    $display("ecc: single-bit data errors at 128 random positions, check bits included");
     injections = 0;
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 128; i++) begin
       int bank;
       bit beat;
       int pos;
       bank = rng.range(0, 7);
       beat = rng.range(0, 1);
-      pos = rng.percent(30) ? rng.range(64, 71) : rng.range(0, 63);
+      pos = rng.percent(50) ? rng.range(64, 71) : rng.range(0, 63);
       arm_injection(inject_word(1, 0, 0, bank, rng.range(0, 3), pos, 0));
       issue(full_store(data_lines[bank], beat));
       wait_quiet(2);
