@@ -160,7 +160,7 @@ module purlin_l2_core_out
 
   // Load only real beats, so that the fields stay defined from reset on
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       out_control <= '0;
     end else if (out_load && (skid_valid || push)) begin
       out_control <= skid_valid ? skid_beat[BEAT_WIDTH-1:256] : incoming[BEAT_WIDTH-1:256];

@@ -67,6 +67,7 @@ module purlin_l2_mesh_tx
   logic [FLIT_WIDTH-1:0] stamp;
   logic cfg_grant_delayed;
   logic [FLIT_WIDTH-1:0] bank_flit;
+  logic [FLIT_WIDTH-1:0] next_flit;
 
   // Capture requests and credit pulses
   always_ff @(posedge clk) begin
@@ -284,8 +285,22 @@ module purlin_l2_mesh_tx
     end
   end
 
+  // Reset the flit's fields at the first edge of reset; only the data and
+  // tags need no reset
+  assign next_flit = cfg_sent ? cfg_flit : (bank_flit | stamp);
+
   always_ff @(posedge clk) begin
-    mesh_tx_flit <= cfg_sent ? cfg_flit : (bank_flit | stamp);
+    if (!port_rst_n) begin
+      mesh_tx_flit[FLIT_WIDTH-1:260] <= '0;
+      mesh_tx_flit[1:0] <= 2'b00;
+    end else begin
+      mesh_tx_flit[FLIT_WIDTH-1:260] <= next_flit[FLIT_WIDTH-1:260];
+      mesh_tx_flit[1:0] <= next_flit[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mesh_tx_flit[259:2] <= next_flit[259:2];
   end
 
 endmodule
