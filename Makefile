@@ -156,8 +156,9 @@ eqcheck: synth-bank
 eqcheck-top: synth-top
 	$(call stage,$(call eq_dir,purlin_l2)/done,$(call eq_inputs,purlin_l2,$(TOP_NETLIST),,$(TOP_RTL)),$(call eq_cmd,purlin_l2,$(TOP_NETLIST),$(TOP_SYNTH_DIR),$(TOP_RTL),$(EQ_TOP_REF_OPTIONS)))
 
-# Layout targets of the physical flow
+# Layout targets of the physical flow, and the project's own checks
 -include flow/flow.mk
+-include scripts/checks.mk
 
 # Continuous integration: stops at the first failure
 .PHONY: ci
