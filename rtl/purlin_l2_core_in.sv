@@ -171,6 +171,14 @@ module purlin_l2_core_in
     end
   end
 
+  // Check that a bank gets a request only when one was taken or parked, and
+  // that no bank returns more request credits than it has
+  send_has_request: assert property (@(posedge clk) disable iff (!rst_n) (|send) |-> (skid_valid[0] | arriving));
+
+  for (genvar b = 0; b < 8; b++) begin : g_credit_check
+    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_count[b] <= 3'(REQ_CREDITS));
+  end
+
   // Park a request that cannot leave at once. The two entries' flags are
   // updated straight from the arrival and the send, without a count.
   assign skid_pop = skid_valid[0] & skid_can_go;

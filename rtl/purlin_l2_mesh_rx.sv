@@ -377,6 +377,12 @@ module purlin_l2_mesh_rx
     end
   end
 
+  // Check that no bank returns more fill or snoop credits than it has
+  for (genvar b = 0; b < 8; b++) begin : g_credit_check
+    fill_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) fill_credit_count[b] <= 3'(FILL_CREDITS));
+    snp_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) snp_credit_count[b] <= 3'(SNP_CREDITS));
+  end
+
   // Configuration packets
   assign pop[CFG] = cfg_pop;
   assign cfg_op = cfg_head[80];
