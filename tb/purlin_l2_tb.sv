@@ -770,6 +770,26 @@ module purlin_l2_tb;
       issue(read_item(c, 0));
       wait_quiet(2);
 
+      // A probe that waits for a miss of its page, after a probe of another page
+      $display("store_races: bank %0d, probe waiting for a miss of its page", bank);
+      begin
+        line_addr_t page_lines[$];
+        core_item waiting;
+        for (int j = 0; j < 8; j++) page_lines.push_back(make_line(bank, 16 + j, 2300 + bank));
+        for (int j = 0; j < 4; j++) issue(read_item(page_lines[j], 0));
+        wait_quiet(2);
+        issue(probe_item(make_line(bank, 16, 2400 + bank)[41:6]));
+        wait_quiet(40);
+        home.hold_fills = 1;
+        waiting = read_item(page_lines[5], 0);
+        issue(waiting);
+        while (home.requests.size() == 0) @(posedge clk);
+        issue(probe_item(page_lines[0][41:6]));
+        wait_edges(30);
+        home.hold_fills = 0;
+        wait_quiet(40);
+      end
+
       // A read that misses, and more reads of its line while the fill installs
       $display("store_races: bank %0d, reads of a line while its fill installs", bank);
       c = make_line(bank, 56 + bank, 2200);
@@ -1252,13 +1272,14 @@ module purlin_l2_tb;
   // Resets in the middle of traffic, with fills and snoops outstanding
   task automatic run_reset();
     line_addr_t pool[$];
+    int link_delay [2];
     build_pool(pool, 8'hFF, 5, 2, 10, 1600);
     home.late_percent = 70;
     home.service_min = 10;
     home.service_max = 60;
     home.snoop_pool = pool;
     home.snoop_permille = 30;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       core_item access;
       random_traffic(150 + round * 40, pool, 50, 25, 2, 12);
       wait_edges(rng.range(5, 40));
@@ -1270,11 +1291,11 @@ module purlin_l2_tb;
         default: access = probe_item(pool[rng.range(0, pool.size() - 1)][41:6]);
       endcase
 
-      // Round 1 resets through the test-mode bypass of the synchronizer
-      if (round == 1) test_mode = 1'b1;
+      // Rounds 1 and 4 reset through the test-mode bypass of the synchronizer
+      if (round == 1 || round == 4) test_mode = 1'b1;
 
-      // Round 3 first loses the link: nothing may move until the L2 is reset
-      if (round == 3) begin
+      // Rounds 3 and 4 first lose the link: nothing may move until the L2 is reset
+      if (round >= 3) begin
         home.fatal_drop(edge_count + 1);
         $display("reset: mesh_rx_active dropped with the link up");
         wait_edges(40);
@@ -1290,8 +1311,14 @@ module purlin_l2_tb;
         $display("reset: first access accepted %0d edges after reset", access.accept_edge - reset_end_edge);
       end
       wait_link();
+      if (round >= 3) begin
+        // With mesh_rx_active already low, mesh_tx_active rises as soon as the banks are ready
+        link_delay[round - 3] = int'(home.tx_rise_edge - reset_end_edge);
+        $display("reset: mesh_tx_active rose %0d edges after reset%s", link_delay[round - 3], test_mode ? " in test mode" : "");
+      end
       test_mode = 1'b0;
     end
+    if (link_delay[1] >= link_delay[0]) model.fail("test_mode does not shorten the reset: the synchronizer is not bypassed");
     random_traffic(300, pool, 50, 25, 2, 12);
   endtask
 

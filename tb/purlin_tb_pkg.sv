@@ -485,6 +485,7 @@ package purlin_tb_pkg;
     longint link_timer;
     longint grant_edge;
     longint down_edge;
+    longint tx_rise_edge;
     bit tx_active_prev;
     bit rx_low_since_reset_end;
     bit reset_active;
@@ -1071,6 +1072,7 @@ package purlin_tb_pkg;
         end
         if (!tx_active && tx_active_prev && !reset_active) model.fail("mesh_tx_active fell without a reset");
       end
+      if (tx_active && !tx_active_prev) tx_rise_edge = edge_number;
       tx_active_prev = tx_active;
       if (!reset_active && !rx_active) rx_low_since_reset_end = 1;
       if (!checking) return;
