@@ -81,6 +81,7 @@ l2_bank     24 of 30 (80%)      85%            pass     5.8 min
 ==========  ==================  =============  =======  ============
 
 Both general draws miss, and their survivors (``mutants/mutants.csv`` of each run) wait for
-better tests; both stand in ``signoff/pending``. CI runs mutants from commit a8965e2 on,
-which takes it to about 37 minutes. Gate simulation, coverage and every layout check were
+better tests; both stand in ``signoff/pending``. CI runs mutants from commit a8965e2 on:
+``make ci`` in a clean export of commit 912e14a, as above, passed in 34 minutes, with both
+bench runs OPEN on the pending mutant rows. Gate simulation, coverage and every layout check were
 not run.
