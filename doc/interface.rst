@@ -32,7 +32,7 @@ core_req_valid   in     1      request valid
 core_req_ready   out    1      the L2 accepts a request at this edge, registered
 core_req_op      in     2      0 READ (64-byte line), 1 WRITE (one 32-byte beat), 2 PROBE (4 KB page), 3 reserved and never sent
 core_req_id      in     8      returned with the response, not interpreted by the L2
-core_req_addr    in     48     physical address; READ and WRITE use PA[47:5], PROBE uses PA[47:12]
+core_req_addr    in     48     physical address; READ and WRITE use PA[47:5], PROBE uses PA[47:12], PA[4:0] is not read
 core_req_wdata   in     256    WRITE data, byte j in bits [8j+7:8j]
 core_req_be      in     32     WRITE byte enables, bit j for byte j
 core_req_wtag    in     2      WRITE capability tags, bit k for 128-bit word k of the beat
@@ -69,7 +69,7 @@ mesh_tx_credit         in     5      bit c: one pulse returns one credit of clas
 mesh_tx_active         out    1      the L2 side of the link is active
 mesh_rx_valid          in     1      a flit arrives in this cycle
 mesh_rx_class          in     3      message class from the mesh, 0 to 3
-mesh_rx_op             in     4      opcode within the class
+mesh_rx_op             in     4      opcode within the class; only bit 0 is read, since every inbound opcode is 0 or 1
 mesh_rx_txn            in     8      transaction number
 mesh_rx_addr           in     42     line address PA[47:6]; CFG packets: register index in [7:0]
 mesh_rx_data           in     256    one beat; CfgWrite: value in [63:0]
@@ -276,7 +276,7 @@ Signal      Dir    Width  Meaning
 clk         in     1      clock
 rst_n       in     1      synchronous reset, active low, from the top's reset register of this bank
 scan_en     in     1      scan shift enable
-test_mode   in     1      test mode
+test_mode   in     1      test mode, not read inside the bank
 scan_in     in     4      chain inputs
 scan_out    out    4      chain outputs, tied low in the RTL until the chains are stitched
 ready       out    1      tag initialization is done and the bank accepts work
@@ -464,7 +464,7 @@ After a double-bit tag error the bad ways are invalid, so a later request to the
 A reset of the L2 alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored. A request taken at edge e itself is discarded with every other transaction.
+* When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored. The control fields of ``core_rsp`` and every ``mesh_tx`` field except the data and tags are reset at the same edge, so no control output is unknown from edge e on. A request taken at edge e itself is discarded with every other transaction.
 * Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either. No ``core_inv`` is sent for the discarded lines, so the core must empty its L1 itself.
 * The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
 * After ``rst_n`` rises, the synchronizer releases at the second edge. ``mesh_tx_active`` rises once every bank has initialized its tags (71 edges after release in the reset check) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
