@@ -31,8 +31,8 @@ FORCE:
 
 BANK_COMMON := $(BANK_FLOW)/common.tcl $(BANK_FLOW)/settings.tcl $(BANK_SDC_BODY)
 BANK_INPUTS := $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC) $(BANK_VIEW_SDC) $(BANK_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place abstract,$(BANK_FLOW)/$(script).tcl) \
-  $(foreach stage,$(BANK_STAGES),$(BANK_OUT)/$(stage).odb)
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place clock_tree route abstract,$(BANK_FLOW)/$(script).tcl) \
+  $(foreach stage,$(BANK_STAGES) 7_clock,$(BANK_OUT)/$(stage).odb)
 $(foreach file,$(BANK_INPUTS),$(eval $(call content_rule,$(file))))
 
 # Run one stage script in the router: $(1) script, $(2) log name, $(3) constraints, $(4) corner
@@ -69,6 +69,14 @@ $(BANK_OUT)/6_detail.odb: $(call stamp,$(BANK_FLOW)/detail_place.tcl) $(call sta
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
 	$(call run_stage,detail_place,detail_place)
 
+$(BANK_OUT)/7_clock.odb: $(call stamp,$(BANK_FLOW)/clock_tree.tcl) $(call stamp,$(BANK_OUT)/6_detail.odb) \
+    $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
+	$(call run_stage,clock_tree,clock_tree)
+
+$(BANK_OUT)/8_route.odb: $(call stamp,$(BANK_FLOW)/route.tcl) $(call stamp,$(BANK_OUT)/7_clock.odb) \
+    $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
+	$(call run_stage,route,route)
+
 # Write each corner's view in a session of its own, so that no view takes another corner's delays
 $(BANK_OUT)/abstract/l2_bank.lef: $(call stamp,$(BANK_FLOW)/abstract.tcl) $(call stamp,$(BANK_OUT)/6_detail.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_VIEW_SDC),$(call stamp,$(file)))
@@ -77,7 +85,8 @@ $(BANK_OUT)/abstract/l2_bank.lef: $(call stamp,$(BANK_FLOW)/abstract.tcl) $(call
 	$(call run_stage,abstract,abstract_ff,$(BANK_VIEW_SDC),FF)
 
 # Stages by name; bank-gpl-check is the flow through global placement, with its checks
-.PHONY: bank-floorplan bank-power bank-scan bank-place bank-stitch bank-detail place-bank bank-gpl-check layout
+.PHONY: bank-floorplan bank-power bank-scan bank-place bank-stitch bank-detail place-bank bank-gpl-check \
+  bank-clock bank-route layout
 bank-floorplan: $(BANK_OUT)/1_floorplan.odb
 bank-power: $(BANK_OUT)/2_power.odb
 bank-scan: $(BANK_OUT)/3_scan.odb
@@ -85,6 +94,8 @@ bank-place: $(BANK_OUT)/4_place.odb
 bank-stitch: $(BANK_OUT)/5_stitch.odb
 bank-detail: $(BANK_OUT)/6_detail.odb
 place-bank: bank-detail
+bank-clock: $(BANK_OUT)/7_clock.odb
+bank-route: $(BANK_OUT)/8_route.odb
 bank-gpl-check: bank-place
 layout: place-bank bank-abstract place-top
 

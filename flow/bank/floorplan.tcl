@@ -57,10 +57,12 @@ place_pair [lindex $data_macros 0] [lindex $data_macros 6] 0 0 MY
 place_pair [lindex $data_macros 1] [lindex $data_macros 7] 0 $upper_y MY
 
 # Place data pairs 1 and 2 on the far edge, their backs toward the side channels
+# Data macros 3 and 4 abut at the centre line: a sliver between their M4 obstructions would
+# break the M4 spacing rule.
 set half_free [expr {$centre_x - 3 * $data_width}]
 set pair1_low_x [snap [expr {$data_width + $side_channel_share * $half_free}] $site_width]
 place_pair [lindex $data_macros 2] [lindex $data_macros 5] $pair1_low_x 0 MY
-set pair1_high_x [snap [expr {$centre_x - $data_width}] $site_width]
+set pair1_high_x [expr {$centre_x - $data_width}]
 place_pair [lindex $data_macros 3] [lindex $data_macros 4] $pair1_high_x 0 R0
 
 # Place check macros 0 and 3 over the side channels, facing data macros 1 and 7

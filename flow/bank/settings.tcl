@@ -87,6 +87,23 @@ set port_buffer_master BUFx2_ASAP7_75t_R
 set slvt_share_target 25.0
 set vt_swap_margin 10
 
+# Clock tree
+set timing_corners {SS FF}
+set clock_rc_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set macro_clock_pin clk
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.3
+set fill_masters {}
+foreach flavour {R L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${master}_ASAP7_75t_$flavour
+  }
+}
+
 # Placement
 set place_density 0.62
 set place_pad_left 1
