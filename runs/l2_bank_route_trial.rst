@@ -1,0 +1,75 @@
+Bank clock tree and first route
+===============================
+
+After placement met timing, the bank was carried on through the clock tree and one
+detailed route (``make -f flow/flow.mk bank-clock bank-route``, flow commit
+089e163, RTL at commit bc7330e, LINE_BUFFERS = 1). Timing uses the SS and FF corners
+together, 27 ps setup and 8 ps hold uncertainty, 5% OCV and the constraints re-read
+on the built tree. This is a first pass: there is no repair after routing, no antenna
+step, no GDS and no sign-off run.
+
+Clock tree
+----------
+
+The register tree has 7,810 sinks, 385 leaf buffers, a latency of 287 to 307 ps and
+20.5 ps of skew at SS, with clock wires priced on M5. The 14 SRAM clock pins were taken
+off the clock net before the tree was built and then hung on the input of the nearest
+leaf buffer, so each macro is clocked one buffer ahead of the registers that drive it.
+Hold repair at both corners then added 6,870 hold buffers, and setup and hold met
+(+0.8 ps and +1.1 ps) with 39,408 logic cells, 12.8% of them SLVT.
+
+Most of the hold buffers serve two kinds of endpoint. Before repair, 1,031 of the
+failing endpoints were register inputs fed straight from an input pin, whose budget
+lets the data arrive at the mean clock arrival (no later than 0 ps of hold margin
+outside), and 722 were scan inputs, fed from the previous flop's output over a few
+microns. The macro inputs themselves failed on 2 endpoints only.
+
+First route
+-----------
+
+Global routing on M2 to M6 with a 0.3 adjustment left 2,912 tracks over the adjusted
+capacity, all within the raw capacity, and detailed routing finished with no violation.
+The first detailed route had one: an M4 spacing marker in the 0.04 um sliver between
+the obstructions of data macros 3 and 4, which now abut at the centre line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - failing setup ends
+     - hold WNS (ps)
+     - failing hold ends
+   * - after the clock tree (placement parasitics)
+     - +0.8
+     - 0
+     - +1.1
+     - 0
+   * - global routes (estimate)
+     - -124.5
+     - 185
+     - -11.6
+     - 64
+   * - detailed routes (extracted)
+     - -66.0
+     - 147
+     - -7.2
+     - 3
+
+The failing setup paths all end at the write data of data macros 0 and 2, the two on
+the west side of the far edge::
+
+  u_control.l_operation[79]$_DFF_P_       -> u_data_ram0.u_macro/wd_in   -66.0
+  u_control.inject_pos1[3]$_DFFE_PP_      -> u_data_ram2.u_macro/wd_in   -61.5
+  u_request_queue.read_select[2]$_SDFF_PP0_ -> u_data_ram0.u_macro/wd_in -57.7
+
+They run through the error injection flip and the write data select, then across the
+bank to the far corner, and the early macro clock takes one buffer delay off them.
+Repair on the routed layout, and a clock pin one level lower for the data macros
+whose write paths fail, are the next steps; neither was run.
+
+Not checked
+-----------
+
+Antennas, fill density, the GDS and every sign-off check were not run. The hold
+buffer count was not optimized.
