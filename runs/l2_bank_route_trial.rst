@@ -18,11 +18,11 @@ leaf buffer, so each macro is clocked one buffer ahead of the registers that dri
 Hold repair at both corners then added 6,870 hold buffers, and setup and hold met
 (+0.8 ps and +1.1 ps) with 39,408 logic cells, 12.8% of them SLVT.
 
-Most of the hold buffers serve two kinds of endpoint. Before repair, 1,031 of the
-failing endpoints were register inputs fed straight from an input pin, whose budget
-lets the data arrive at the mean clock arrival (no later than 0 ps of hold margin
-outside), and 722 were scan inputs, fed from the previous flop's output over a few
-microns. The macro inputs themselves failed on 2 endpoints only.
+Most of the hold buffers serve two kinds of endpoint. In the first build of the tree,
+1,031 of the endpoints that failed hold before repair were register inputs fed
+straight from an input pin, whose budget lets the data change right at the mean
+clock arrival (a minimum input delay of 0), and 722 were scan inputs, fed from the
+previous flop's output over a few microns. Only 2 were macro inputs.
 
 First route
 -----------
