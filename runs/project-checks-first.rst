@@ -112,8 +112,19 @@ and becomes known once the banks' flits are. Every other output is known in all 
 cycles. The placed netlists of both levels, given to the same target as
 ``CHECK_TOP_NETLIST`` and ``CHECK_BANK_NETLIST``, fail in the same two outputs.
 ``mesh_tx_active`` rises after edge 79, ``core_req_ready`` after edge 91, and the L2
-grants its 7 inbound credits. The miss is listed in ``signoff/pending`` until the top's
-RTL resets both.
+grants its 7 inbound credits.
+
+The top's RTL then reset both registers from the port reset (commit d5136c1). On a clean
+export of commit 089e163, synthesized there with ``make synth-top synth-bank``, the check
+passes on the RTL and on the synthesized netlists.
+
+============================  ================================  ================================
+Output                        RTL of 90ef0b3, both netlists     RTL and netlists of 089e163
+============================  ================================  ================================
+``core_rsp_last``             unknown after edge 1              known in all 408 cycles
+``mesh_tx_last``              unknown after edges 1 and 2       known in all 408 cycles
+every other control output    known in all 408 cycles           known in all 408 cycles
+============================  ================================  ================================
 
 Failing cases
 -------------
