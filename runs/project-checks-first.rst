@@ -147,4 +147,5 @@ move with the clock trees. The SRAM macros have typical views only, derated by 1
 as in the bank's constraints, so their figures are estimates. Once a level has a routed
 SPEF (``6_final.spef`` in its physical folder), the flat timing reads it in place of the
 estimate, and with both levels routed it propagates the clocks and measures the budgets
-from their mean arrival.
+from their mean arrival. The placed netlists that failed the reset check predate
+the fix in the top's RTL and were not placed again for this record.
