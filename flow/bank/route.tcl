@@ -12,9 +12,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $result_dir/reports/8_congestion.rpt
 
-# Time on global routes
+# Time on global routes and repair there
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $result_dir/reports/8_global_setup_paths.rpt
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
