@@ -65,8 +65,38 @@ the west side of the far edge::
 
 They run through the error injection flip and the write data select, then across the
 bank to the far corner, and the early macro clock takes one buffer delay off them.
-Repair on the routed layout, and a clock pin one level lower for the data macros
-whose write paths fail, are the next steps; neither was run.
+
+Repair on the global routes
+---------------------------
+
+The routing stage now repairs setup and then hold on global-route parasitics, places
+the changed cells and routes them incrementally before the detailed route (flow commit
+3599ccc). Hold repair there added another
+2,044 hold buffers. The extracted layout then meets at both corners with no router
+violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - failing ends
+   * - global routes, before repair
+     - -124.5
+     - -11.6
+     - 185 setup, 64 hold
+   * - global routes, after repair
+     - -8.3
+     - +12.0
+     - not counted
+   * - detailed routes (extracted)
+     - +6.2
+     - +6.2
+     - 0
+
+The routed bank has 41,372 logic cells, 13.7% of them SLVT, and 22,110 um2 of cells
+and macros.
 
 Not checked
 -----------
