@@ -5,8 +5,8 @@ After placement met timing, the bank was carried on through the clock tree and o
 detailed route (``make -f flow/flow.mk bank-clock bank-route``, flow commit
 089e163, RTL at commit bc7330e, LINE_BUFFERS = 1). Timing uses the SS and FF corners
 together, 27 ps setup and 8 ps hold uncertainty, 5% OCV and the constraints re-read
-on the built tree. This is a first pass: there is no repair after routing, no antenna
-step, no GDS and no sign-off run.
+on the built tree. This is a first pass: there is no repair after the detailed route,
+no antenna step, no GDS and no sign-off run.
 
 Clock tree
 ----------
@@ -70,10 +70,9 @@ Repair on the global routes
 ---------------------------
 
 The routing stage now repairs setup and then hold on global-route parasitics, places
-the changed cells and routes them incrementally before the detailed route (flow commit
-3599ccc). Hold repair there added another
-2,044 hold buffers. The extracted layout then meets at both corners with no router
-violation:
+the changed cells and routes them incrementally before the detailed route (flow
+commit 3599ccc). Hold repair there added another 2,044 hold buffers. The extracted
+layout then meets at both corners with no router violation:
 
 .. list-table::
    :header-rows: 1
