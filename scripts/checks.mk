@@ -23,7 +23,9 @@ $(CHECKS_OUT)/cells/asap7_%.v: $(CELL_MODELS_RVT)
 # Netlists: synthesis for the reset check, the latest layout for the scan check
 CHECK_BANK_NETLIST ?= $(CHECKS_ROOT)/build/synth/l2_bank/l2_bank.v
 CHECK_TOP_NETLIST ?= $(CHECKS_ROOT)/build/synth/purlin_l2/purlin_l2.v
-latest_layout = $(firstword $(wildcard $(CHECKS_ROOT)/build/physical/$(1)/6_final.v) $(CHECKS_ROOT)/build/physical/$(1)/6_detail.v)
+# The latest stitched stage of a level's layout, such as 6_detail or 8_route
+latest_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(CHECKS_ROOT)/build/physical/$(1)/[5-9]_*.v)))))
+latest_layout = $(CHECKS_ROOT)/build/physical/$(1)/$(or $(call latest_stage,$(1)),6_detail).v
 SCAN_BANK_NETLIST ?= $(call latest_layout,l2_bank)
 SCAN_TOP_NETLIST ?= $(call latest_layout,purlin_l2)
 SCAN_BANK_LOG ?= $(CHECKS_ROOT)/build/physical/l2_bank/logs/scan_stitch.log
@@ -100,18 +102,22 @@ scan-shift-case: $(CELL_MODELS)
 	@grep "^FAIL  chain" $(CHECKS_OUT)/scan_case.log
 	@echo "scan-shift-case: the check rejects a broken chain"
 
-# Flat timing of the top over all eight bank copies, one corner and mode a session, with the
-# extracted parasitics of a routed level where they exist and placement estimates until then
+# Flat timing of the top over all eight bank copies, one corner and mode a session, on each
+# level's latest stage: its extracted parasitics where the stage has them, else estimates
 FLAT_OUT := $(CHECKS_OUT)/flat
 FLAT_THREADS := 3
-FLAT_BANK_NETLIST ?= $(call latest_layout,l2_bank)
-FLAT_TOP_NETLIST ?= $(call latest_layout,purlin_l2)
-FLAT_BANK_EXTRACTED := $(wildcard $(CHECKS_ROOT)/build/physical/l2_bank/6_final.spef)
-FLAT_TOP_EXTRACTED := $(wildcard $(CHECKS_ROOT)/build/physical/purlin_l2/6_final.spef)
+FLAT_BANK_STAGE ?= $(or $(call latest_stage,l2_bank),6_detail)
+FLAT_TOP_STAGE ?= $(or $(call latest_stage,purlin_l2),6_detail)
+FLAT_BANK_NETLIST ?= $(CHECKS_ROOT)/build/physical/l2_bank/$(FLAT_BANK_STAGE).v
+FLAT_TOP_NETLIST ?= $(CHECKS_ROOT)/build/physical/purlin_l2/$(FLAT_TOP_STAGE).v
+FLAT_BANK_EXTRACTED := $(wildcard $(CHECKS_ROOT)/build/physical/l2_bank/$(FLAT_BANK_STAGE).spef)
+FLAT_TOP_EXTRACTED := $(wildcard $(CHECKS_ROOT)/build/physical/purlin_l2/$(FLAT_TOP_STAGE).spef)
 FLAT_BANK_SPEF ?= $(or $(FLAT_BANK_EXTRACTED),$(FLAT_OUT)/l2_bank_estimate.spef)
 FLAT_TOP_SPEF ?= $(or $(FLAT_TOP_EXTRACTED),$(FLAT_OUT)/purlin_l2_estimate.spef)
 FLAT_PARASITICS ?= $(if $(FLAT_BANK_EXTRACTED),$(if $(FLAT_TOP_EXTRACTED),extracted,bank extracted and top estimated),$(if $(FLAT_TOP_EXTRACTED),top extracted and bank estimated,estimated))
-FLAT_CLOCK_TREE ?= $(if $(FLAT_BANK_EXTRACTED),$(if $(FLAT_TOP_EXTRACTED),1,0),0)
+# Clocks: ideal before the trees, the banks' own trees once they have one, propagated once both do
+has_tree = $(filter 7 8 9,$(firstword $(subst _, ,$(1))))
+FLAT_CLOCKS ?= $(if $(call has_tree,$(FLAT_BANK_STAGE)),$(if $(call has_tree,$(FLAT_TOP_STAGE)),propagated,banks),ideal)
 FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 FLAT_INPUT_SHARE ?= 0.6
 FLAT_OUTPUT_SHARE ?= 0.3
@@ -120,30 +126,39 @@ flat-timing flat-timing-case: THREADS := $(FLAT_THREADS)
 
 # Estimate a placed level's parasitics with its own flow's setup, each time, so that no
 # estimate outlives its placement; the flow's databases are read, never rebuilt from here
-# $(1) level, $(2) its flow's environment
+# $(1) level, $(2) stage, $(3) its flow's environment
 define flat_estimate
-	@test -f $(CHECKS_ROOT)/build/physical/$(1)/6_detail.odb \
-	  || { echo "flat timing: build/physical/$(1)/6_detail.odb is missing (place the level first)"; false; }
-	@echo "flat timing: estimating the parasitics of $(1) from its placement"
-	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/$(1) THREADS=$(THREADS) $(2) \
-	  FLAT_LEVEL=$(1) FLAT_STAGE=6_detail FLAT_SPEF=$(FLAT_OUT)/$(1)_estimate.spef \
+	@test -f $(CHECKS_ROOT)/build/physical/$(1)/$(2).odb \
+	  || { echo "flat timing: build/physical/$(1)/$(2).odb is missing (place the level first)"; false; }
+	@echo "flat timing: estimating the parasitics of $(1) from its placement ($(2))"
+	@cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) RESULT_DIR=build/physical/$(1) THREADS=$(THREADS) $(3) \
+	  FLAT_LEVEL=$(1) FLAT_STAGE=$(2) FLAT_SPEF=$(FLAT_OUT)/$(1)_estimate.spef \
 	  $(ROUTER_RUN) scripts/flat_estimate.tcl > $(FLAT_OUT)/estimate_$(1).log 2>&1 \
 	  || { tail -n 20 $(FLAT_OUT)/estimate_$(1).log; rm -f $(FLAT_OUT)/$(1)_estimate.spef; false; }
 endef
 FLAT_BANK_FLOW_ENV = NETLIST=$(FLAT_BANK_NETLIST) SDC_FILE=constraints/l2_bank_func.sdc
 FLAT_TOP_FLOW_ENV = NETLIST=$(FLAT_TOP_NETLIST) SDC_FILE=constraints/purlin_l2_func.sdc \
   BANK_LEF=build/physical/l2_bank/abstract/l2_bank.lef BANK_LIB=build/physical/l2_bank/abstract/l2_bank_ss.lib
+
+# Take a copy of each level's netlist and parasitics, so that every session reads the same
+# files while the layout flows go on writing theirs
+FLAT_INPUTS := $(FLAT_OUT)/inputs
 define flat_parasitics
-	@mkdir -p $(FLAT_OUT)
-	$(if $(FLAT_BANK_EXTRACTED),,$(call flat_estimate,l2_bank,$(FLAT_BANK_FLOW_ENV)))
-	$(if $(FLAT_TOP_EXTRACTED),,$(call flat_estimate,purlin_l2,$(FLAT_TOP_FLOW_ENV)))
+	@mkdir -p $(FLAT_OUT) $(FLAT_INPUTS)
+	$(if $(FLAT_BANK_EXTRACTED),,$(call flat_estimate,l2_bank,$(FLAT_BANK_STAGE),$(FLAT_BANK_FLOW_ENV)))
+	$(if $(FLAT_TOP_EXTRACTED),,$(call flat_estimate,purlin_l2,$(FLAT_TOP_STAGE),$(FLAT_TOP_FLOW_ENV)))
+	@cp -p $(FLAT_BANK_NETLIST) $(FLAT_INPUTS)/l2_bank.v && cp -p $(FLAT_BANK_SPEF) $(FLAT_INPUTS)/l2_bank.spef \
+	  && cp -p $(FLAT_TOP_NETLIST) $(FLAT_INPUTS)/purlin_l2.v && cp -p $(FLAT_TOP_SPEF) $(FLAT_INPUTS)/purlin_l2.spef
+	@echo "flat timing: l2_bank $(FLAT_BANK_STAGE) and purlin_l2 $(FLAT_TOP_STAGE), $(FLAT_PARASITICS) parasitics, clocks $(FLAT_CLOCKS)"
 endef
 
 # Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share
 flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-  FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) FLAT_REPORT_DIR=$(3) \
-  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
-  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_INPUT_SHARE=$(4) FLAT_OUTPUT_SHARE=$(FLAT_OUTPUT_SHARE) \
+  FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT_DIR=$(3) \
+  FLAT_BANK_NETLIST=$(FLAT_INPUTS)/l2_bank.v FLAT_TOP_NETLIST=$(FLAT_INPUTS)/purlin_l2.v \
+  FLAT_BANK_SPEF=$(FLAT_INPUTS)/l2_bank.spef FLAT_TOP_SPEF=$(FLAT_INPUTS)/purlin_l2.spef \
+  FLAT_BANK_STAGE=$(FLAT_BANK_STAGE) FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) \
+  FLAT_INPUT_SHARE=$(4) FLAT_OUTPUT_SHARE=$(FLAT_OUTPUT_SHARE) \
   $(ROUTER_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
 .PHONY: flat-timing flat-timing-case

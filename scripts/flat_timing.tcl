@@ -5,7 +5,7 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set parasitics $::env(FLAT_PARASITICS)
 set report_dir $::env(FLAT_REPORT_DIR)
-set clock_tree [expr {[info exists ::env(FLAT_CLOCK_TREE)] && $::env(FLAT_CLOCK_TREE)}]
+set clocks $::env(FLAT_CLOCKS)
 set constraints [file join [file dirname [info script]] .. constraints purlin_l2_$mode.sdc]
 set session "$corner $mode"
 file mkdir $report_dir
@@ -42,9 +42,25 @@ foreach bank $banks {
 puts "$session: $parasitics parasitics of the top and of the eight bank copies read"
 
 # Read the mode's constraints, failing on any line that does not apply
-# After the clock tree the budgets take the mean arrival of the propagated clock.
-if {$clock_tree} {
+# With both levels' trees built the budgets take the mean arrival of the propagated clock.
+if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
+}
+
+# Leave the clock port without its driving cell while only the banks have trees
+# The top's clock net has no tree and no parasitics yet, so a port driver would load it with
+# every sink of the top and start each bank's tree from a slew of nanoseconds.
+if {$clocks eq "banks"} {
+  rename set_driving_cell set_driving_cell_of_constraints
+  proc set_driving_cell {args} {
+    set ports {}
+    foreach port [lindex $args end] {
+      if {[get_full_name $port] ne "clk"} {
+        lappend ports $port
+      }
+    }
+    set_driving_cell_of_constraints {*}[lrange $args 0 end-1] $ports
+  }
 }
 sta::redirect_string_begin
 set failed [catch {read_sdc $constraints} message]
@@ -58,8 +74,54 @@ foreach line [split $text "\n"] {
 if {$failed} {
   error "constraints of $constraints do not all apply: $message"
 }
-if {$clock_tree} {
+if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
+}
+
+# Read the clock's arrival at a pin, midway between early and late
+proc clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Find the register clock pins of a bank copy, without macros and clock gates
+proc bank_sinks {bank} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $bank/* [get_full_name $pin]]} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match fakeram* $master] && ![string match ICG* $master]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+# Time each bank on its own tree while the top has none
+# The top's tree is to reach every bank's clk pin early by the bank's mean insertion delay, so
+# the ideal clock of the top's own registers and ports is given that delay as its latency.
+set mean 0.0
+if {$clocks eq "banks"} {
+  foreach bank $banks {
+    set_propagated_clock [get_pins -of_objects [get_nets $bank/clk] -filter "direction == input"]
+  }
+  set sinks [bank_sinks [lindex $banks 0]]
+  set total 0.0
+  foreach pin $sinks {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  set mean [expr {$total / [llength $sinks]}]
+  set_clock_latency $mean [get_clocks clk]
+  puts [format "%s: each bank on its own tree, mean insertion %.1f ps over %d registers, given to the top's clock" \
+    $session $mean [llength $sinks]]
+} elseif {$clocks eq "propagated"} {
+  set mean [mean_clock_arrival clk]
 }
 
 # Derate the SRAM macros by 10% each way, as the bank's constraints do, since their views are typical-only
@@ -116,7 +178,6 @@ set hold_failing [violations ${prefix}_hold_ends.rpt]
 # An input is taken where it reaches the bank's first cells, and an output where it reaches the
 # top's, so each figure holds the whole wire across the pin and errs on the late side.
 set period [get_property [lindex [get_clocks clk] 0] period]
-set mean [mean_clock_arrival clk]
 set input_due [expr {$mean + $::env(FLAT_INPUT_SHARE) * $period}]
 set output_due [expr {$mean + $::env(FLAT_OUTPUT_SHARE) * $period}]
 proc latest {pins} {
@@ -186,11 +247,11 @@ close $budget_file
 
 # Summarize the session
 proc written {path} {
-  return "[file tail $path] of [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1]"
+  return "written [clock format [file mtime $path] -format {%Y-%m-%d %H:%M} -gmt 1]"
 }
 set summary [list \
-  "flat timing $session: $parasitics parasitics, [expr {$clock_tree ? {propagated} : {ideal}}] clocks" \
-  "top [written $::env(FLAT_TOP_NETLIST)] with [written $::env(FLAT_TOP_SPEF)], bank [written $::env(FLAT_BANK_NETLIST)] with [written $::env(FLAT_BANK_SPEF)]" \
+  "flat timing $session: $parasitics parasitics, [dict get {ideal {ideal clocks} banks {the banks' own trees} propagated {propagated clocks}} $clocks]" \
+  "top $::env(FLAT_TOP_STAGE) ([written $::env(FLAT_TOP_NETLIST)], parasitics [written $::env(FLAT_TOP_SPEF)]), bank $::env(FLAT_BANK_STAGE) ([written $::env(FLAT_BANK_NETLIST)], parasitics [written $::env(FLAT_BANK_SPEF)])" \
   "setup WNS $setup_worst ps, TNS $setup_total ps, $setup_failing failing endpoints" \
   "hold WNS $hold_worst ps, TNS $hold_total ps, $hold_failing failing endpoints" \
   [format "bank ports: %d measured in 8 copies, %d late, worst margin %.1f ps at %s, %d not timed" \
