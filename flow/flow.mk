@@ -13,6 +13,7 @@ BANK_SDC_BODY ?= $(FLOW_ROOT)/constraints/l2_bank.sdc
 BANK_OUT ?= $(FLOW_ROOT)/build/physical/l2_bank
 BANK_FLOW := $(FLOW_ROOT)/flow/bank
 BANK_THREADS := 6
+PYTHON_EXE ?= python3
 
 # Run the router on the bank's own thread count
 $(BANK_OUT)/%: THREADS := $(BANK_THREADS)
@@ -31,8 +32,8 @@ FORCE:
 
 BANK_COMMON := $(BANK_FLOW)/common.tcl $(BANK_FLOW)/settings.tcl $(BANK_SDC_BODY)
 BANK_INPUTS := $(BANK_COMMON) $(BANK_NETLIST) $(BANK_SDC) $(BANK_VIEW_SDC) $(BANK_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place clock_tree route abstract,$(BANK_FLOW)/$(script).tcl) \
-  $(foreach stage,$(BANK_STAGES) 7_clock,$(BANK_OUT)/$(stage).odb)
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place clock_tree route final abstract,$(BANK_FLOW)/$(script).tcl) \
+  $(BANK_FLOW)/gds.py $(foreach stage,$(BANK_STAGES) 7_clock 8_route 6_final,$(BANK_OUT)/$(stage).odb)
 $(foreach file,$(BANK_INPUTS),$(eval $(call content_rule,$(file))))
 
 # Run one stage script in the router: $(1) script, $(2) log name, $(3) constraints, $(4) corner
@@ -77,8 +78,19 @@ $(BANK_OUT)/8_route.odb: $(call stamp,$(BANK_FLOW)/route.tcl) $(call stamp,$(BAN
     $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
 	$(call run_stage,route,route)
 
+$(BANK_OUT)/6_final.odb: $(call stamp,$(BANK_FLOW)/final.tcl) $(call stamp,$(BANK_OUT)/8_route.odb) \
+    $(foreach file,$(BANK_COMMON) $(BANK_SDC),$(call stamp,$(file)))
+	$(call run_stage,final,final)
+
+# Merge the cells' drawn layouts into the routed bank
+$(BANK_OUT)/6_final.gds: $(call stamp,$(BANK_FLOW)/gds.py) $(call stamp,$(BANK_OUT)/6_final.odb)
+	@echo "bank stage gds"
+	@cd $(FLOW_ROOT) && PLATFORM_DIR=$(PLATFORM_DIR) RESULT_DIR=$(BANK_OUT) $(PYTHON_EXE) $(BANK_FLOW)/gds.py \
+	  fakeram7_64x256 fakeram_256x128 fakeram7_256x32 > $(BANK_OUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BANK_OUT)/logs/gds.log; echo "bank stage gds failed"; exit 1; }
+
 # Write each corner's view in a session of its own, so that no view takes another corner's delays
-$(BANK_OUT)/abstract/l2_bank.lef: $(call stamp,$(BANK_FLOW)/abstract.tcl) $(call stamp,$(BANK_OUT)/6_detail.odb) \
+$(BANK_OUT)/abstract/l2_bank.lef: $(call stamp,$(BANK_FLOW)/abstract.tcl) $(call stamp,$(BANK_OUT)/6_final.odb) \
     $(foreach file,$(BANK_COMMON) $(BANK_VIEW_SDC),$(call stamp,$(file)))
 	$(call run_stage,abstract,abstract_ss,$(BANK_VIEW_SDC),SS)
 	$(call run_stage,abstract,abstract_tt,$(BANK_VIEW_SDC),TT)
@@ -86,7 +98,7 @@ $(BANK_OUT)/abstract/l2_bank.lef: $(call stamp,$(BANK_FLOW)/abstract.tcl) $(call
 
 # Stages by name; bank-gpl-check is the flow through global placement, with its checks
 .PHONY: bank-floorplan bank-power bank-scan bank-place bank-stitch bank-detail place-bank bank-gpl-check \
-  bank-clock bank-route layout
+  bank-clock bank-route bank-final layout
 bank-floorplan: $(BANK_OUT)/1_floorplan.odb
 bank-power: $(BANK_OUT)/2_power.odb
 bank-scan: $(BANK_OUT)/3_scan.odb
@@ -96,10 +108,11 @@ bank-detail: $(BANK_OUT)/6_detail.odb
 place-bank: bank-detail
 bank-clock: $(BANK_OUT)/7_clock.odb
 bank-route: $(BANK_OUT)/8_route.odb
+bank-final: $(BANK_OUT)/6_final.gds
 bank-gpl-check: bank-place
-layout: place-bank bank-abstract place-top
+layout: place-bank bank-final bank-abstract place-top
 
-# Views for the top's floorplan: the abstract and the placed timing at each corner
+# Views for the top: the abstract and the routed bank's timing at each corner
 .PHONY: bank-abstract
 bank-abstract: $(BANK_OUT)/abstract/l2_bank.lef
 

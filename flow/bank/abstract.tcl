@@ -1,17 +1,19 @@
-# Bank abstract and placed timing view of one corner
+# Bank abstract and timing view of one corner
 
 source [file join [file dirname [info script]] common.tcl]
 read_libraries
-read_db $result_dir/6_detail.odb
+read_db $result_dir/6_final.odb
 
 set view_dir $result_dir/abstract
 file mkdir $view_dir
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
-# Time from the view constraints, which leave the ports undriven
+# Time the routed bank from the view constraints, which leave the ports undriven
+set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $result_dir/6_final.spef
 set view_name l2_bank_[string tolower $corner]
 write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
 
