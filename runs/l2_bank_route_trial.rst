@@ -97,8 +97,24 @@ layout then meets at both corners with no router violation:
 The routed bank has 41,372 logic cells, 13.7% of them SLVT, and 22,110 um2 of cells
 and macros.
 
+Final database and views
+------------------------
+
+The final stage (flow commit 58c208a) checks placement, antennas (none found; the
+kit's technology file has no antenna rules) and supplies on the routed bank, extracts
+it again and saves 6_final with its SPEF; setup and hold stay at +6.2 ps. KLayout then
+merges the kit's drawn cells into 6_final.gds. The SRAM macros have no drawn layout in
+the kit and keep their LEF shapes there. The abstract and the SS, TT and FF timing views
+are now written from this routed and extracted bank.
+
+Keeping the input pin buffers fixed through the clock tree and routing as well was
+tried and dropped. It kept every input below 1 fF, but the buffers could then not be
+sized for the request bus's fanout, and the routed bank missed setup by 17.0 ps on
+paths from req_be[21] and req_valid. With the buffers free after placement, three
+data inputs (req_wdata[134], [139] and [143]) show 8 to 13 fF in the views.
+
 Not checked
 -----------
 
-Antennas, fill density, the GDS and every sign-off check were not run. The hold
-buffer count was not optimized.
+Fill density, DRC and LVS on the GDS, and the sign-off checks beyond slack and
+electrical were not run. The hold buffer count was not optimized.
