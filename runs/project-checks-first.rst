@@ -6,7 +6,8 @@ flat timing of the top over its eight bank copies with every bank port against i
 a scan shift through every chain of both levels' latest netlists, and a four-state
 simulation in which no control output of ``purlin_l2`` may be unknown after reset. Each
 check has a case target that shows it failing on a bad input. The runs below were made on
-20 December 2026 with the checks at commit 0e0fe58.
+20 December 2026. The first flat timing and scan runs used the checks of commit 0e0fe58, the
+run on the routed bank those of commit 974b02e.
 
 Flat timing across both levels
 ------------------------------
@@ -40,6 +41,36 @@ The worst hold path at FF is in the top's fill receive queue (12.6 ps, from
 ``u_mesh_rx.fill_data[177]`` to ``u_mesh_rx.u_fill_queue.g_entry[1].stored[175]``). For
 comparison, the bank's own placement reported 19.7 ps at SS against its budgets, and the
 top's 51.9 ps against its budget view.
+
+Routed bank
+~~~~~~~~~~~
+
+The bank then reached a detailed route with its own clock tree (its stage ``8_route`` of
+17:07, with the bank's extracted SPEF), while the top was still placed. The check now reads
+each level's latest stitched stage and the stage's own SPEF where it has one. The bank's
+tree is timed as built, from an ideal edge at each copy's ``clk`` pin, and the top's own
+registers and ports take the bank's mean insertion delay as the latency of their ideal
+clock (275.2 ps at SS, 147.0 ps at FF), since the top's tree is to reach every bank's
+``clk`` pin early by that delay. Without that step the banks' trees started from the
+unbuilt clock net of the top, whose port driver alone took 1.4 to 2.1 ns, and the run
+failed hold by 442 ps. Each session took about 17 seconds.
+
+===============================  ==================  ==================
+Figure                           Both levels placed  Bank routed
+===============================  ==================  ==================
+Setup WNS, SS func (ps)          26.1                2.5
+Hold WNS, SS func (ps)           31.3                29.6
+Setup WNS, FF func (ps)          230.5               230.5
+Hold WNS, FF func (ps)           12.6                6.1
+Worst input margin, SS (ps)      51.8                45.9
+Worst output margin, SS (ps)     21.9                28.8
+Late bank ports, any session     0                   0
+===============================  ==================  ==================
+
+The worst setup path at SS runs from ``u_request_queue.read_select[1]`` into the check
+macro ``u_check_ram0`` of each bank (2.5 ps), and the worst hold path at FF from a line
+buffer's data into the snoop buffer, inside the bank (6.1 ps). The bank's own record of
+its route gives 6.2 ps for both. Both shift sessions meet with the same hold figures.
 
 Every net that carries a timed signal to a load has parasitics. The 9,740 drivers without
 them are the clock nets, the scan enable and test mode trees (constant in both modes) and
@@ -89,7 +120,9 @@ purlin_l2       36      bank chains as above in each    6 s        pass
 
 The netlists are the same placements as in the flat timing. The top's three chains of
 3,619 flops come out inverted and its chain of 3,618 does not. An earlier run on the top's
-placement of 16:22 (own chains 3618, 3618, 3618, 3615) passed as well.
+placement of 16:22 (own chains 3618, 3618, 3618, 3615) passed as well, and so did both
+levels with the routed bank of 17:07, in whose netlist 3,820 scan inputs are driven
+through a buffer and 32 through an inverter.
 
 Unknown outputs after reset
 ---------------------------
@@ -142,10 +175,9 @@ xcheck-case            the mesh stop drives ``mesh_rx_active`` unknown       ``c
 Not checked
 -----------
 
-All timing here rests on placement estimates with ideal clocks, so hold in particular will
-move with the clock trees. The SRAM macros have typical views only, derated by 10% each way
-as in the bank's constraints, so their figures are estimates. Once a level has a routed
-SPEF (``6_final.spef`` in its physical folder), the flat timing reads it in place of the
-estimate, and with both levels routed it propagates the clocks and measures the budgets
-from their mean arrival. The placed netlists that failed the reset check predate
+The top's figures rest on placement estimates and an ideal clock, so hold in particular
+will move with its tree. The SRAM macros have typical views only, derated by 10% each way
+as in the bank's constraints, so their figures are estimates. Once the top has a tree, the
+flat timing propagates the clock through both levels and measures the budgets from its
+mean arrival. The placed netlists that failed the reset check predate
 the fix in the top's RTL and were not placed again for this record.

@@ -39,3 +39,7 @@ l2_bank_route_trial,l2_bank,clock tree,0.8,0,1.1,,,21951,39408,089e163
 l2_bank_route_trial,l2_bank,detailed route,-66.0,-3719,-7.2,2912,0,,39408,089e163
 l2_bank_route_trial,l2_bank,detailed route,6.2,0,6.2,2891,0,22110,41372,3599ccc
 l2_bank_route_trial,l2_bank,final,6.2,0,6.2,,0,22110,41372,58c208a
+project-checks-first,purlin_l2,flat timing SS func (bank routed with its tree),2.5,0,29.6,,,,,90ef0b3+3599ccc
+project-checks-first,purlin_l2,flat timing SS shift (bank routed with its tree),7419.1,0,29.6,,,,,90ef0b3+3599ccc
+project-checks-first,purlin_l2,flat timing FF func (bank routed with its tree),230.5,0,6.1,,,,,90ef0b3+3599ccc
+project-checks-first,purlin_l2,flat timing FF shift (bank routed with its tree),7661.5,0,6.1,,,,,90ef0b3+3599ccc
