@@ -75,9 +75,9 @@ module purlin_l2_core_in
   logic [7:0] port_send;
   logic [7:0] send;
 
-  logic [2:0] credit_count [8];
-  logic [2:0] credit_kept [8];
-  logic [2:0] credit_spent [8];
+  logic [7:0][2:0] credit_count;
+  logic [7:0][2:0] credit_kept;
+  logic [7:0][2:0] credit_spent;
   logic [7:0] credit_ok;
   logic [7:0] credit_usable;
 
@@ -173,7 +173,7 @@ module purlin_l2_core_in
 
   // Check that a bank gets a request only when one was taken or parked, and
   // that no bank returns more request credits than it has
-  send_has_request: assert property (@(posedge clk) disable iff (!rst_n) (|send) |-> (skid_valid[0] | arriving));
+  send_has_request: assert property (@(posedge clk) disable iff (!rst_n) !(|send) || skid_valid[0] || arriving);
 
   for (genvar b = 0; b < 8; b++) begin : g_credit_check
     credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_count[b] <= 3'(REQ_CREDITS));

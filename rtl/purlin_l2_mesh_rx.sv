@@ -93,9 +93,9 @@ module purlin_l2_mesh_rx
   logic [3:0] grant;
 
   // Steering
-  logic [2:0] fill_credit_count [8];
+  logic [7:0][2:0] fill_credit_count;
   logic [7:0] fill_credit_ok;
-  logic [2:0] snp_credit_count [8];
+  logic [7:0][2:0] snp_credit_count;
   logic [7:0] snp_credit_ok;
   logic [2:0] fill_head_bank;
   logic [2:0] wback_head_bank;
