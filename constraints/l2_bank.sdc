@@ -30,11 +30,16 @@ set outside [at_mean_arrival clk]
 set arrive [expr {0.6 * $period}]
 set leave [expr {0.7 * $period}]
 
-proc bank_inputs {patterns} {
+# Functional inputs come from the top's registers, whose clock-to-output at the fast corner is
+# at least 32 ps; 20 ps of it is the earliest arrival, the rest is left to clock skew between
+# the levels. Scan inputs come straight from the top's ports and may change at the edge.
+set earliest 20
+
+proc bank_inputs {patterns earliest} {
     upvar outside outside arrive arrive
     set ports [get_ports -filter "direction == input" $patterns]
     set_input_delay {*}$outside -max $arrive $ports
-    set_input_delay {*}$outside -min 0 $ports
+    set_input_delay {*}$outside -min $earliest $ports
 }
 
 proc bank_outputs {patterns} {
@@ -45,21 +50,21 @@ proc bank_outputs {patterns} {
 }
 
 # Core requests, responses, invalidations and probe results
-bank_inputs {req_* rsp_credit inv_credit}
+bank_inputs {req_* rsp_credit inv_credit} $earliest
 bank_outputs {req_credit rsp_* inv_valid inv_line probe_*}
 
 # Fills, snoops and flits toward the mesh port
-bank_inputs {fill_* snp_* tx_gnt}
+bank_inputs {fill_* snp_* tx_gnt} $earliest
 bank_outputs {fill_credit snp_credit tx_*}
 
 # Configuration and error events
-bank_inputs {cfg_*}
+bank_inputs {cfg_*} $earliest
 bank_outputs {err_*}
 
 # Reset from the top's per-bank register, synchronous here, and the ready flag
-bank_inputs {rst_n}
+bank_inputs {rst_n} $earliest
 bank_outputs {ready}
 
 # Scan chains
-bank_inputs {scan_in}
+bank_inputs {scan_in} 0
 bank_outputs {scan_out}

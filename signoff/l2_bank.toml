@@ -28,10 +28,17 @@ name = "fakeram7_256x32"
 model = ["model/sram/fakeram7_256x32.sv"]
 
 # Partition budgets: inputs arrive by 60% of the period at a bank pin, outputs leave
-# within 30% (required 70% ahead of the next edge); the top drives and loads every pin
+# within 30% (required 70% ahead of the next edge); the top drives and loads every pin.
+# Functional inputs come from the top's registers and arrive no earlier than 20 ps after
+# the edge, scan inputs at the edge.
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 60.0]
+input_pct = [2.3, 60.0]
 output_pct = [0.0, 70.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
