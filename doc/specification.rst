@@ -403,7 +403,7 @@ Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock 
 
 The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 2.7 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources.
 
-There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own. They are taken off the clock net before the tree is built and then joined to the input of the nearest leaf buffer, so each macro is clocked one buffer delay (about 25 ps) ahead of the registers that drive it. Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers that gap without buffers and also speeds the read paths. In the bank's first routed build (runs/l2_bank_route_trial.rst) the register tree had 7,810 sinks, 385 leaf buffers, a latency of 287 to 307 ps and 20.5 ps of skew at SS, and only 2 macro inputs failed hold before repair. The hold buffers that remain, 6,870 in that build, mostly serve register inputs fed straight from a bank input pin and scan inputs, and they are counted in the bank's cells. The minimum arrival of 20 ps at the bank's inputs was set to remove the first group.
+There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own. They are taken off the clock net before the tree is built and then joined to the input of the nearest leaf buffer, so each macro is clocked one leaf buffer's delay ahead of the registers that drive it (the plan asked for about 25 ps). Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers that gap without buffers and also speeds the read paths. In the bank's first routed build (runs/l2_bank_route_trial.rst) the register tree had 7,810 sinks, 385 leaf buffers, a latency of 287 to 307 ps and 20.5 ps of skew at SS, and only 2 macro inputs failed hold before repair. The hold buffers that remain, 6,870 in that build, mostly serve register inputs fed straight from a bank input pin and scan inputs, and they are counted in the bank's cells. The minimum arrival of 20 ps at the bank's inputs was set to remove the first group.
 
 Sizes and margins
 -----------------
