@@ -191,7 +191,7 @@ Only a few inputs are used before their register. The request fields are written
 Misses
 ~~~~~~
 
-Each bank has ``LINE_BUFFERS`` line buffers, so it has that many misses outstanding, and the L2 has eight times as many. With ``LINE_BUFFERS`` = 1 the top's miss queue and write-back tracking have 8 entries each. The requirements' 16-entry miss queue assumed the planned two line buffers per bank, and the RTL stays correct for 1, 2 and 3. A request that misses takes a line buffer, which is allocated only while its write-back table entry is free. At the decision the victim (lowest free invalid way, else the tree) is reserved. A valid victim is written invalid in the row and its ``core_inv`` is queued. A dirty victim's two beats are read into the line buffer at the two data slots after the pick and sent as a WriteBack, which opens its write-back table entry. The read, ReadShared for a READ and ReadUnique for a WRITE, is requested after that. A store to a line in S reserves that way, sends ReadUnique and keeps the line in S until the fill.
+Each bank has ``LINE_BUFFERS`` line buffers, so it has that many misses outstanding, and the L2 has eight times as many. With ``LINE_BUFFERS`` = 1 the top's miss queue and write-back tracking have 8 entries each. The requirements' 16-entry miss queue assumed two line buffers per bank, and the RTL stays correct for 1, 2 and 3. A request that misses takes a line buffer, which is allocated only while its write-back table entry is free. At the decision the victim (lowest free invalid way, else the tree) is reserved. A valid victim is written invalid in the row and its ``core_inv`` is queued. A dirty victim's two beats are read into the line buffer at the two data slots after the pick and sent as a WriteBack, which opens its write-back table entry. The read, ReadShared for a READ and ReadUnique for a WRITE, is requested after that. A store to a line in S reserves that way, sends ReadUnique and keeps the line in S until the fill.
 
 When both fill flits have arrived, the install reads the row again (an ordinary lookup of the set) and writes the reserved way with the tag, the state from the fill (S for FillS, E for FillE) and the capability tags from the flits, and both data beats. CompAck is requested from the edge of the row write. The missed request is then replayed from the line buffer, where it normally hits. If the line was snooped away between install and replay, the replay misses again and takes the same buffer once its CompAck has left. The miss latency depends on the mesh and is not specified.
 
@@ -367,7 +367,7 @@ Model checking
 
 Two Murphi models check the protocol and the bank pipeline before and beside the RTL. The mesh-message model holds two caching agents and the home with a bounded request buffer, one credit per class each way and classes without any order. It checks that one writer at a time holds a line, that every read returns the last written data, that no agent receives a message it does not expect, and that the system never deadlocks. The bank-pipeline model follows one bank cycle by cycle, with the tag row read at the lookup and written later, the pending rows, the interlocks, the line buffers and the write-back table, and only the stalls and bypasses stated above. It checks the same properties for the lines of one set. Planted bugs, each a known wrong rule in a copy of a model, show that each model catches what it is meant to catch. The sizes, run times and what each model leaves out are given in the model-checking document.
 
-The bank-pipeline model found two rules of the plan too weak, and its counterexamples became the rules stated above.
+The bank-pipeline model found two rules too weak, and its counterexamples became the rules stated above.
 
 * A partial store was interlocked only against requests to its own line. A read of another line of the same set could miss, choose the stored line's way as its victim and write it back before the store's merged write, which then landed in the way reserved for the new line. The store was lost. In the bank, the data slots that a partial store reserves keep every operation that may touch data, and so every miss of the set, from being picked until the merged write lands. The model excludes the stored line from the victim choice.
 * The one-edge hold was applied only after a store. A fill that installs a partial store's line, followed one edge later by a read of that line, let the read take the old row, miss again and fetch memory's copy without the store. The hold now follows every lookup.
@@ -403,7 +403,7 @@ Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock 
 
 The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 2.7 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources.
 
-There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own. They are taken off the clock net before the tree is built and then joined to the input of the nearest leaf buffer, so each macro is clocked one leaf buffer's delay ahead of the registers that drive it (the plan asked for about 25 ps). Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers that gap without buffers and also speeds the read paths. In the bank's first routed build (runs/l2_bank_route_trial.rst) the register tree had 7,810 sinks, 385 leaf buffers, a latency of 287 to 307 ps and 20.5 ps of skew at SS, and only 2 macro inputs failed hold before repair. The hold buffers that remain, 6,870 in that build, mostly serve register inputs fed straight from a bank input pin and scan inputs, and they are counted in the bank's cells. The minimum arrival of 20 ps at the bank's inputs was set to remove the first group.
+There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own. They are taken off the clock net before the tree is built and then joined to the input of the nearest leaf buffer, so each macro is clocked one leaf buffer's delay ahead of the registers that drive it (about 25 ps is the target). Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers that gap without buffers and also speeds the read paths. In the bank's first routed build (runs/l2_bank_route_trial.rst) the register tree had 7,810 sinks, 385 leaf buffers, a latency of 287 to 307 ps and 20.5 ps of skew at SS, and only 2 macro inputs failed hold before repair. The hold buffers that remain, 6,870 in that build, mostly serve register inputs fed straight from a bank input pin and scan inputs, and they are counted in the bank's cells. The minimum arrival of 20 ps at the bank's inputs was set to remove the first group.
 
 Sizes and margins
 -----------------
@@ -426,12 +426,12 @@ fakeram7_256x32    4      8.36 x 42.0 um   1,404.5 um2
 total              14                      15,752.5 um2
 =================  =====  ===============  =============
 
-The plan counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement run with one line buffer, recorded in runs/l2_bank_placement.rst, and the width follows the netlist until RTL freeze.
+The first estimate counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement run with one line buffer, recorded in runs/l2_bank_placement.rst, and the width follows the netlist until RTL freeze.
 
-Among multiples of 25.92 um, seven slices give the die nearest 2:1, with the plan's cell area as with the placed one (widths unrounded).
+Among multiples of 25.92 um, seven slices give the die nearest 2:1, with the estimated cell area as with the placed one (widths unrounded).
 
 ======  ==========  ==============  ==========  ==============  ==========
-Slices  Height      Width (plan)    Die ratio   Width (placed)  Die ratio
+Slices  Height      Width (est.)    Die ratio   Width (placed)  Die ratio
 ======  ==========  ==============  ==========  ==============  ==========
 6       155.52 um   230.4 um        2.41        256.2 um        2.67
 7       181.44 um   197.5 um        1.85        219.6 um        2.04
@@ -441,7 +441,7 @@ Slices  Height      Width (plan)    Die ratio   Width (placed)  Die ratio
 Die and spine
 ~~~~~~~~~~~~~
 
-The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 926.208 um by 453.6 um (2.04:1, estimate until RTL freeze). The plan's 850 um by 445 um assumed a bank of about 200 um and a spine of about 70 um.
+The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 926.208 um by 453.6 um (2.04:1, estimate until RTL freeze). The first estimate of 850 um by 445 um assumed a bank of about 200 um and a spine of about 70 um.
 
 The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). Bank c of each row (c = 0 to 3) stands at x = 8.64 + 229.824c um, the south row at y = 8.64 um in R0 and the north row at y = 263.52 um in MX, so every bank pin keeps its x in both rows.
 
