@@ -43,3 +43,5 @@ project-checks-first,purlin_l2,flat timing SS func (bank routed with its tree),2
 project-checks-first,purlin_l2,flat timing SS shift (bank routed with its tree),7419.1,0,29.6,,,,,90ef0b3+3599ccc
 project-checks-first,purlin_l2,flat timing FF func (bank routed with its tree),230.5,0,6.1,,,,,90ef0b3+3599ccc
 project-checks-first,purlin_l2,flat timing FF shift (bank routed with its tree),7661.5,0,6.1,,,,,90ef0b3+3599ccc
+synthesis,l2_bank,synthesis,11,,,,,19880,27283,fd0efee
+synthesis,purlin_l2,synthesis,8,,,,,5745,29074,fd0efee
