@@ -79,6 +79,26 @@ package purlin_ref_model;
     return 1;
   endfunction
 
+  // Tree pseudo-LRU of one set: bit 0 the root (0 points to ways 0 to 3), bits 1 and 2 the halves,
+  // bits 3 to 6 the pairs (0 points to the lower side); a use points every node on its path away
+  function automatic logic [6:0] plru_use(logic [6:0] bits, int way);
+    logic [6:0] next;
+    next = bits;
+    next[0] = (way < 4);
+    if (way < 4) next[1] = (way < 2);
+    else next[2] = (way < 6);
+    next[3 + way / 2] = (way % 2 == 0);
+    return next;
+  endfunction
+
+  function automatic int plru_victim(logic [6:0] bits);
+    int half;
+    int pair;
+    half = bits[0] ? 1 : 0;
+    pair = 2 * half + (bits[1 + half] ? 1 : 0);
+    return 2 * pair + (bits[3 + pair] ? 1 : 0);
+  endfunction
+
   // One line of the address space
   class line_state;
     line_addr_t line;

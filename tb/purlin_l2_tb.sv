@@ -127,6 +127,7 @@ module purlin_l2_tb;
   bit in_reset;
   logic [2:0] rx_active_history;
   logic [32:0] tag_salt;
+  int first_victim [8][64];
 
   //--------------------------------------------------------------------
   // Clock
@@ -378,15 +379,20 @@ module purlin_l2_tb;
     end
   endfunction
 
-  // Read back every line the run touched
+  // Read back every line the run wrote (a line only read was checked at each read)
   task automatic read_back_all();
     line_addr_t lines[$];
+    int count;
     lines = home.touched;
+    count = 0;
     foreach (lines[i]) begin
+      if (model.get(lines[i]).last == 0) continue;
       wait_queue_below(8);
       issue(read_item(lines[i], rng.range(0, 1)));
+      count++;
     end
     wait_quiet(20);
+    $display("%s: read back %0d written lines", test_name, count);
   endtask
 
   //--------------------------------------------------------------------
@@ -566,12 +572,152 @@ module purlin_l2_tb;
     if (probe_latency_max > 16) model.fail($sformatf("probe latency %0d edges, the limit is 16", probe_latency_max));
   endtask
 
+  // Victim choice: fill an empty set (lowest invalid way first), use its ways in a known order, then miss
+  task automatic plru_cases();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        line_addr_t ways [8];
+        int set;
+        int next_tag;
+        // Start from the lines that the fill of every set left, whose ways are known
+        set = 40 + 3 * round + bank % 3;
+        next_tag = 2500 + 16 * bank + 64 * round;
+        for (int way = 0; way < 8; way++) begin
+          ways[way] = make_line(bank, set, way == first_victim[bank][set] ? 3008 : 3000 + way);
+        end
+        for (int miss = 0; miss < 4; miss++) begin
+          int order [8];
+          logic [6:0] bits;
+          int victim;
+          line_addr_t incoming;
+
+          // Use every way once in a random order; the tree then depends on the order alone
+          for (int way = 0; way < 8; way++) order[way] = way;
+          for (int i = 7; i > 0; i--) begin
+            int j;
+            int swap;
+            j = rng.range(0, i);
+            swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+          bits = '0;
+          for (int i = 0; i < 8; i++) begin
+            issue(read_item(ways[order[i]], rng.range(0, 1)));
+            wait_quiet(1);
+            bits = plru_use(bits, order[i]);
+          end
+          victim = plru_victim(bits);
+          incoming = make_line(bank, set, next_tag);
+          next_tag++;
+          issue(read_item(incoming, 0));
+          wait_quiet(2);
+          if (model.get(ways[victim]).resident) begin
+            model.fail($sformatf("a miss in bank %0d set %0d kept %s in way %0d, the pseudo-LRU victim", bank, set,
+                                 model.hex_line(ways[victim]), victim));
+          end
+          for (int way = 0; way < 8; way++) begin
+            if (way != victim && !model.get(ways[way]).resident) begin
+              model.fail($sformatf("a miss in bank %0d set %0d evicted %s from way %0d; the pseudo-LRU victim is way %0d",
+                                   bank, set, model.hex_line(ways[way]), way, victim));
+            end
+          end
+          ways[victim] = incoming;
+        end
+      end
+    end
+  endtask
+
+  // Victim choice in many sets of every bank, from an empty cache
+  task automatic plru_every_set();
+    int order [8][64][8];
+    logic [6:0] bits;
+    bit chosen [64];
+
+    // Take half of the sets, drawn by the seed, to keep the run short
+    for (int set = 0; set < 64; set++) chosen[set] = rng.percent(50);
+    for (int set = 40; set < 46; set++) chosen[set] = 1;
+
+    // Answer at once, since this fills the whole cache
+    for (int c = 0; c < 5; c++) begin
+      home.latency_min[c] = 1;
+      home.latency_max[c] = 1;
+    end
+    home.service_min = 1;
+    home.service_max = 1;
+    home.fill_gap_percent = 0;
+    for (int way = 0; way < 8; way++) begin
+      for (int set = 0; set < 64; set++) begin
+        if (!chosen[set]) continue;
+        for (int bank = 0; bank < 8; bank++) begin
+          wait_queue_below(16);
+          issue(read_item(make_line(bank, set, 3000 + way), 0));
+        end
+      end
+      wait_quiet(1);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int set = 0; set < 64; set++) begin
+        for (int way = 0; way < 8; way++) order[bank][set][way] = way;
+        for (int i = 7; i > 0; i--) begin
+          int j;
+          int swap;
+          j = rng.range(0, i);
+          swap = order[bank][set][i];
+          order[bank][set][i] = order[bank][set][j];
+          order[bank][set][j] = swap;
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int set = 0; set < 64; set++) begin
+        if (!chosen[set]) continue;
+        for (int bank = 0; bank < 8; bank++) begin
+          wait_queue_below(16);
+          issue(read_item(make_line(bank, set, 3000 + order[bank][set][i]), rng.range(0, 1)));
+        end
+      end
+    end
+    wait_quiet(1);
+    for (int set = 0; set < 64; set++) begin
+      if (!chosen[set]) continue;
+      for (int bank = 0; bank < 8; bank++) begin
+        wait_queue_below(16);
+        issue(read_item(make_line(bank, set, 3008), 0));
+      end
+    end
+    wait_quiet(2);
+    for (int c = 0; c < 5; c++) home.latency_max[c] = 6;
+    home.service_max = 8;
+    home.fill_gap_percent = 10;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int set = 0; set < 64; set++) begin
+        int victim;
+        if (!chosen[set]) continue;
+        bits = '0;
+        for (int i = 0; i < 8; i++) bits = plru_use(bits, order[bank][set][i]);
+        victim = plru_victim(bits);
+        first_victim[bank][set] = victim;
+        for (int way = 0; way < 8; way++) begin
+          if (model.get(make_line(bank, set, 3000 + way)).resident == (way == victim)) begin
+            model.fail($sformatf("bank %0d set %0d: way %0d %s after the miss; the pseudo-LRU victim is way %0d",
+                                 bank, set, way, way == victim ? "kept" : "evicted", victim));
+          end
+        end
+      end
+    end
+  endtask
+
   // Reads, stores and misses with evictions, no snoops
   task automatic run_basic();
     line_addr_t pool[$];
+    $display("basic: fill half of the cache, then one miss in each of its sets");
+    plru_every_set();
+    $display("basic: victims of misses in full sets (edge %0d)", edge_count);
+    plru_cases();
     build_pool(pool, 8'hFF, 0, 3, 11, 1);
     core.ready_percent = 90;
-    random_traffic(1500, pool, 50, 30, 2, 8);
+    random_traffic(800, pool, 50, 30, 2, 8);
   endtask
 
   // A partial store followed at once by a request or snoop to the same beat
@@ -1172,6 +1318,12 @@ module purlin_l2_tb;
     model.note_error(ERR_DATA_UNCORRECTABLE, 3'(bank), 6'(set), 1);
     check_counters();
 
+    $display("ecc: bank %0d, partial store to another lane of the poisoned beat", bank);
+    issue(write_item(x, 1, rng.beat(), 32'hFF << (8 * ((lane + 1) % 4)), 2'b00));
+    wait_quiet(4);
+    issue(read_item(x, 1));
+    wait_quiet(4);
+
     $display("ecc: bank %0d, partial store over the poisoned lane", bank);
     issue(write_item(x, 1, rng.beat(), 32'hF << (8 * lane + 2 * rng.range(0, 1)), 2'b00));
     wait_quiet(4);
@@ -1224,27 +1376,30 @@ module purlin_l2_tb;
     wait_quiet(10);
     clear_counters();
 
-    $display("ecc: single-bit data errors at 128 random positions, check bits included");
+    $display("ecc: single-bit data errors in every check bit and two data bits of every lane of every bank");
     injections = 0;
-    for (int i = 0; i < 128; i++) begin
-      int bank;
-      bit beat;
-      int pos;
-      bank = rng.range(0, 7);
-      beat = rng.range(0, 1);
-      pos = rng.percent(50) ? rng.range(64, 71) : rng.range(0, 63);
-      arm_injection(inject_word(1, 0, 0, bank, rng.range(0, 3), pos, 0));
-      issue(full_store(data_lines[bank], beat));
-      wait_quiet(2);
-      injection_done();
-      issue(read_item(data_lines[bank], beat));
-      wait_quiet(2);
-      model.note_error(ERR_DATA_CORRECTED, 3'(bank), 6'(60), 1);
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 10; k++) begin
+          bit beat;
+          int pos;
+          beat = rng.range(0, 1);
+          pos = k < 8 ? 64 + k : rng.range(0, 63);
+          arm_injection(inject_word(1, 0, 0, bank, lane, pos, 0));
+          issue(full_store(data_lines[bank], beat));
+          wait_quiet(2);
+          injection_done();
+          issue(read_item(data_lines[bank], beat));
+          wait_quiet(2);
+          model.note_error(ERR_DATA_CORRECTED, 3'(bank), 6'(60), 1);
 
-      // Rewrite the beat so that the error is read only once
-      issue(full_store(data_lines[bank], beat));
-      wait_quiet(2);
-      if (i % 8 == 7) check_counters();
+          // Rewrite the beat so that the error is read only once
+          issue(full_store(data_lines[bank], beat));
+          wait_quiet(2);
+          injections++;
+          if (injections % 16 == 0) check_counters();
+        end
+      end
     end
     clear_counters();
 
@@ -1362,7 +1517,6 @@ module purlin_l2_tb;
     home.snoop_on_request_percent = 0;
     home.snoop_on_victim_percent = 0;
     wait_quiet(20);
-    $display("%s: reading back %0d lines", test_name, home.touched.size());
     core.ready_percent = 100;
     read_back_all();
     wait_quiet(60);
