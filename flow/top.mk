@@ -41,7 +41,7 @@ TOP_FORCE:
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
 TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_BANK_FF_LIB) $(TOP_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial drop cts,$(TOP_FLOW)/$(script).tcl) \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial droute_trial drop cts,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
@@ -99,6 +99,11 @@ $(TOP_OUT)/reports/6_route_trial_paths.rpt: $(call top_stamp,$(TOP_FLOW)/route_t
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,route_trial,route_trial)
 
+# Route the placed top in detail as a trial, for the router's violations
+$(TOP_OUT)/logs/droute_trial.log: $(call top_stamp,$(TOP_FLOW)/droute_trial.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
+    $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,droute_trial,droute_trial)
+
 # Estimate the grid's static drop from the bump sources
 $(TOP_OUT)/reports/6_drop_VSS.csv: $(call top_stamp,$(TOP_FLOW)/drop.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file))) $(TOP_OUT)/bumps/VSS.vsrc
@@ -108,7 +113,7 @@ $(TOP_OUT)/bumps/VSS.vsrc: $(call top_stamp,$(TOP_OUT)/2_power.odb) $(TOP_ROOT)/
 	python3 $(TOP_ROOT)/scripts/bump_sources $(TOP_OUT)/2_power.def $(TOP_OUT)/bumps/sources.toml --vsrc-dir $(TOP_OUT)/bumps
 
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-report top-route-trial top-drop place-top
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-report top-route-trial top-droute-trial top-drop place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
 top-scan: $(TOP_OUT)/3_scan.odb
@@ -118,6 +123,7 @@ top-detail: $(TOP_OUT)/6_detail.odb
 top-cts: $(TOP_OUT)/7_cts.odb
 top-report: $(TOP_OUT)/reports/6_view_summary.txt
 top-route-trial: $(TOP_OUT)/reports/6_route_trial_paths.rpt
+top-droute-trial: $(TOP_OUT)/logs/droute_trial.log
 top-drop: $(TOP_OUT)/reports/6_drop_VSS.csv
 place-top: top-detail top-report
 

@@ -184,50 +184,11 @@ proc check_supplies {} {
   puts "every supply pin is connected"
 }
 
-# Route the buses that every bank receives on the upper layers
-# The request, fill, snoop and configuration buses run the spine's whole length to all eight
-# banks; held to M6 and M7 they cross it with less resistance, and their repeaters are
-# spaced for those layers. Each net is followed back through its repeaters to the logic.
-proc route_bank_buses {} {
-  global bus_pins bus_layers
-  set nets {}
-  foreach inst [bank_copies] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set name [[$iterm getMTerm] getName]
-      set match 0
-      foreach pattern $bus_pins {
-        if {[string match $pattern $name]} {
-          set match 1
-        }
-      }
-      while {$match && $net ne "NULL" && ![dict exists $nets [$net getName]]} {
-        dict set nets [$net getName] 1
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
-          break
-        }
-        set net "NULL"
-        foreach input [[$driver getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            set net [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  set_net_routing -layers $bus_layers [get_nets [dict keys $nets]]
-  puts "[dict size $nets] bus nets held to $bus_layers"
-}
-
 # Route the core and mesh port nets on the upper layers
 # Their pins stand on the south and north edges, so each net crosses a bank, where only M7
 # and the reserved M6 bands are open; held there, the estimate sees the wire they will have.
 proc route_port_nets {} {
-  global port_nets bus_layers
+  global port_nets port_layers
   set nets {}
   foreach port [[ord::get_db_block] getBTerms] {
     set net [$port getNet]
@@ -240,6 +201,6 @@ proc route_port_nets {} {
       }
     }
   }
-  set_net_routing -layers $bus_layers [get_nets [lsort -unique $nets]]
-  puts "[llength [lsort -unique $nets]] port nets held to $bus_layers"
+  set_net_routing -layers $port_layers [get_nets [lsort -unique $nets]]
+  puts "[llength [lsort -unique $nets]] port nets held to $port_layers"
 }

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 read_corner_libraries
 read_db $result_dir/6_detail.odb
 read_constraints
-route_bank_buses
 route_port_nets
 
 set report_dir $result_dir/reports

@@ -7,7 +7,6 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 
 # Repair slew, load and timing on placement parasitics
-route_bank_buses
 route_port_nets
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement

@@ -8,7 +8,6 @@ check_endpoints {*/SI}
 check_banks
 check_supplies
 
-route_bank_buses
 route_port_nets
 
 # Place the cells, timing driven, with a site of padding on each side

@@ -7,7 +7,6 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 
 # Report timing at the slow corner on placement parasitics
-route_bank_buses
 route_port_nets
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} -digits 1 > $report_dir/6_view_setup_paths.rpt

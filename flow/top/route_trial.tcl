@@ -6,8 +6,7 @@ load_stage 6_detail
 set report_dir $result_dir/reports
 file mkdir $report_dir
 
-# Route globally with the buses held to their layers, and keep going past congestion
-route_bank_buses
+# Route globally with the port nets held to their layers, and keep going past congestion
 route_port_nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/6_route_trial_congestion.rpt

@@ -144,7 +144,6 @@ if {$open > 0} {
 }
 
 # Buffer the scan enable and other wide nets
-route_bank_buses
 route_port_nets
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement

@@ -39,9 +39,9 @@ set side_pin_pitch 0.96
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set bus_layers M6-M7
-set bus_pins {req_* fill_* snp_* cfg_inj_*}
+set port_layers M6-M7
 set port_nets {core_* mesh_*}
+set trial_route_seconds 2400
 
 # Power grid (um)
 set rail_width 0.018
