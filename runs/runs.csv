@@ -45,3 +45,7 @@ project-checks-first,purlin_l2,flat timing FF func (bank routed with its tree),2
 project-checks-first,purlin_l2,flat timing FF shift (bank routed with its tree),7661.5,0,6.1,,,,,90ef0b3+3599ccc
 synthesis,l2_bank,synthesis,11,,,,,19880,27283,fd0efee
 synthesis,purlin_l2,synthesis,8,,,,,5745,29074,fd0efee
+top_placement,purlin_l2,detailed route trial (buses on M6 M7),-182.3,-56768,,,224820,8955,51707,90ef0b3
+top_placement,purlin_l2,detailed placement (budget view),42.3,0,31.3,,,8974,51648,90ef0b3
+top_placement,purlin_l2,global route trial after repair,-12.3,-121,,0,,8974,51648,90ef0b3
+top_placement,purlin_l2,detailed route trial,-179.4,-51870,,,0,8974,51648,90ef0b3

@@ -59,8 +59,9 @@ period, the worst 34 ps late. The flow therefore places
 and repairs against a budget view, the bank's view with every setup arc raised
 to 328.6 ps (40% of the period less the uncertainty), and reports timing with
 the bank's own view afterwards (``6_view_summary.txt``). The request, fill, snoop
-and configuration buses, which every bank receives, are held to M6 and M7 with
-their repeaters. Together these took the late inputs from 40 to none.
+and configuration buses, which every bank receives, were then held to M6 and M7
+with their repeaters (dropped later, see below). Together these took the late
+inputs from 40 to none.
 
 Placement on the bank's abstract
 --------------------------------
@@ -260,6 +261,31 @@ The trial route is at -182.3 ps before and -101.2 ps (TNS -2.7 ns) after its
 repair, with 6.2% of the die above what detailed routing can fill (at most 119%).
 The drop estimate gives 2.39% on VDD and 2.41% on VSS at the clock gates, the
 banks unchanged at 1.45% and 1.20%.
+
+Trial detailed route and the bus layers
+---------------------------------------
+
+A trial detailed route of the placement of 90ef0b3 (``make -f flow/top.mk
+top-droute-trial``, M2 to M7) left 224,820 violations after two rounds, 141,000
+of them on M6 in the spine (106,171 shorts among them), and the router gave up::
+
+  [WARNING DRT-9910] 224820 violations are left after 2 rounds; this layout does not close.
+
+The same placement with every net free to choose its layers routed with no
+violation, and with only the port nets held to M6 and M7 also with none. The
+request, fill, snoop and configuration buses, held to M6 and M7 with all their
+repeaters (about 12,600 nets), had filled the spine's M6, which the global
+route's count did not show. The flow no longer holds them. Placed again without
+that hold (RTL 90ef0b3)::
+
+  worst slack max 42.31            (budget view)
+  worst slack max 42.3             (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 55.9 ps
+  vt_share: 6_detail.def: 51648 cells, SLVT 8506 (16.5%), LVT 1317, RVT 41825
+
+On the trial global routes it is at -179.4 ps before and -12.3 ps (TNS -0.1 ns)
+after the repair on their parasitics, against -101.2 ps with the hold, and the
+trial detailed route ends with no violation.
 
 Grid drop
 ---------
