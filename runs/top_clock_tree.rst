@@ -28,7 +28,35 @@ after the bank's tree contains, so every path into and out of a bank was off by
 250 ps (hold -208 ps and setup -193 ps, all at bank pins and the half stations'
 queues).
 
-Open: the top's tree latency of about 660 ps at its own registers, 14 levels,
-is to be looked at on the bank's real views, together with the depth behind the
-half stations' clock gates (the builder reports the gates 242 ps ahead of the
-last register).
+On the routed bank's views
+--------------------------
+
+The bank's views written after its own tree and routing (bank flow commit
+58c208a) have a ``clk`` pin of 6 fF and clock tree paths of 225 ps (shortest) to
+398 ps (longest) at SS. The top placed on them (RTL 726227a) met with 61.9 ps to
+spare; the tree built on that placement (``make -f flow/top.mk top-cts``)::
+
+  [INFO CTS-0901]  Latency 420.1 - 844.3 ps, skew 424.2 ps, largest slew at a register 44.6 ps
+  [WARNING CTS-0912] The tree of clk has a skew of 23.1 ps, and routing may add 57.6 ps.
+  [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 11255 buffers
+  worst slack max -137.13
+  worst slack min -58.59
+  tns max -61594.34
+
+The banks' ``clk`` pins are driven at about 350 ps and the top's registers at up
+to 886 ps, so the tree itself is balanced but late. With the port budgets counted
+from that mean arrival, the worst setup paths run from ``scan_in`` ports straight
+to the banks' ``scan_in`` pins, which the banks capture 300 ps ahead of the top's
+registers. The hold repair at SS and FF stopped at its buffer limit, leaving the
+half stations' queue entries (from the banks' return pins), the request skid
+(from the core port) and the mesh receive register (from the mesh port) short
+by up to 59 ps. The same run with the tree builder's default options reached
+376 to 783 ps, -111.1 ps of setup and -30.8 ps of hold, and a skew limit of
+60 ps with clusters of 30 sinks 437 to 849 ps, -120.9 and -73.6 ps. The stage
+is therefore not yet part of the flow's placement target, and these runs decide
+nothing beyond what is open.
+
+Open: the tree's latency of about 800 ps at the top's registers, most of it
+ahead of the banks' pins, which sets how much OCV the hold paths at the port and
+bank boundaries carry; the scan inputs that go straight to the banks' pins;
+and hold repair within its buffer limit.
