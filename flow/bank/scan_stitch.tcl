@@ -132,12 +132,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $out_port disconnect
     drop_dead_logic $old_net
   }
-  $out_port connect $previous
+
+  # Drive scan_out through a buffer at its pin, never straight from the last flop
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_master] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm Y] connect $out_net
+  $out_port connect $out_net
+  set pin_x [[[lindex [$out_port getBPins] 0] getBBox] xMin]
+  $buffer setLocation $pin_x [dbu [expr {$bank_height - $core_top_margin - 0.27}]]
+  $buffer setPlacementStatus PLACED
   puts "chain $chain: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
 # Buffer the scan enable and other wide nets
+# The functional constraints hold scan_en constant, which hides its slews from repair, so the
+# case is lifted while its tree is built, and the tree is kept from later repairs. Its slews are
+# held well under the library's 320 ps here, since the routed wires come out longer.
+unset_case_analysis [get_ports $scan_enable_port]
 set_max_fanout $scan_enable_fanout [current_design]
+set_max_transition $scan_enable_slew [current_design]
 estimate_parasitics -placement
 repair_design
 set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
@@ -145,6 +159,19 @@ puts "scan enable port drives $enable_loads pins"
 if {$enable_loads > $scan_enable_fanout} {
   error "scan enable has no buffer tree"
 }
+set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set tree_cells {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  foreach iterm [[lindex $tree_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend tree_cells [get_cells [$inst getName]]
+      lappend tree_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [concat $tree_cells [lmap net $tree_nets {get_nets [$net getName]}]]
+puts "scan enable tree: [llength $tree_cells] buffers and inverters kept"
 
 detailed_placement
 check_placement

@@ -77,6 +77,7 @@ set scan_out_port scan_out
 set scan_band 5.4
 set sync_pattern {*sync*}
 set scan_enable_fanout 24
+set scan_enable_slew 200
 
 # Timing
 # Flops stay RVT for their hold margin at the fast corner.
