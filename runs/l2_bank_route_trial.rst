@@ -113,8 +113,52 @@ sized for the request bus's fanout, and the routed bank missed setup by 17.0 ps 
 paths from req_be[21] and req_valid. With the buffers free after placement, three
 data inputs (req_wdata[134], [139] and [143]) show 8 to 13 fF in the views.
 
+Sign-off slack and electrical checks
+------------------------------------
+
+``signoff run signoff/l2_bank.toml --only slack,electrical`` on the final DEF of
+commit 58c208a failed both groups: setup missed by 1.3 ps on 2 endpoints, 42 scan
+enable pins were over the 320 ps slew limit, and scan_out[1] and [2] came straight
+from a flop. The functional constraints hold scan_en constant, so no repair saw its
+slews. The stitching stage now buffers each scan_out at its pin, builds the scan enable
+tree with the case lifted and 200 ps slews, and keeps that tree from later repairs
+(commit 8cb3d88). Then the electrical group passes (13 of 13 items), hold meets with
+8.9 ps, and setup misses by 16.4 ps on 12 of 17,331 endpoints (the flow's own figure is
+-8.6 ps on 2). Every failing path starts at an input pin::
+
+  req_tag[2] (in)  0.8415
+  input7623/Y      0.9095   (the pin buffer)
+  hold11358/Y ... hold11365/Y   eight hold buffers, 0.9438 to 1.1696
+  u_request_queue.g_entry[0].stored_tag[2]$_DFF_P_/D   1.1697
+
+Hold repair put a chain of about 260 ps on these input paths, which the 60% input
+budget then cannot carry. The routed bank has 42,130 logic cells, 11.3% of them SLVT,
+after about 10,000 hold buffers in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup (ps)
+     - hold (ps)
+     - slew
+     - port buffers
+   * - final of 58c208a
+     - -1.3
+     - +5.7
+     - 42 pins over
+     - 2 ports bare
+   * - final of 8cb3d88
+     - -16.4
+     - +8.9
+     - pass
+     - pass
+
 Not checked
 -----------
 
 Fill density, DRC and LVS on the GDS, and the sign-off checks beyond slack and
-electrical were not run. The hold buffer count was not optimized.
+electrical were not run. Why hold repair needs 260 ps on the input paths (their
+minimum input delay is 0 at the mean clock arrival, against which a few tens of
+picoseconds were expected) was not worked out, and the hold buffer count was not
+optimized.

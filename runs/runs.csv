@@ -49,3 +49,4 @@ top_placement,purlin_l2,detailed route trial (buses on M6 M7),-182.3,-56768,,,22
 top_placement,purlin_l2,detailed placement (budget view),42.3,0,31.3,,,8974,51648,90ef0b3
 top_placement,purlin_l2,global route trial after repair,-12.3,-121,,0,,8974,51648,90ef0b3
 top_placement,purlin_l2,detailed route trial,-179.4,-51870,,,0,8974,51648,90ef0b3
+l2_bank_route_trial,l2_bank,final (sign-off slack),-16.4,-93,8.9,,0,22216,42130,8cb3d88
