@@ -227,6 +227,5 @@ at FF (a session with the fast libraries, same constraints) all 1,656 timed macr
 inputs meet hold with 14 ps or more (the other 144 are the tag macros' unused bits,
 held constant), so the reserve
 of two hold buffers an input is an allowance for the clock tree's skew, not a measured
-need. Nothing was routed but the trial global routes, so DRC counts are not known, and
-the drop figures are estimates as said above. The SLVT share will change with the
-clock tree and hold buffers.
+need. The clock tree and routing are recorded in "Bank clock tree and first route".
+The drop figures are estimates as said above.
