@@ -87,7 +87,7 @@ In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_
 Clock insertion
 ---------------
 
-``clk`` enters at the middle of the south edge. Inside the block one clock tree drives the top's registers and each bank's clock pin, early by the bank's own insertion delay, so that every register of the block sees one mean arrival. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival.
+``clk`` enters at the middle of the south edge. Inside the block one clock tree drives the top's registers and each bank's clock pin, early by the bank's own insertion delay, so that every register of the block sees one mean arrival. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival. At this revision only the bank's tree is built: its views give clock paths of 225 to 398 ps from the bank's ``clk`` pin at SS. The top's tree is not yet part of the flow, and a first trial reached the top's registers at up to about 840 ps, so the block's insertion delay is not yet known.
 
 Partition abstract and hand-off views
 -------------------------------------

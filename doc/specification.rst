@@ -360,7 +360,7 @@ func    889 ps  0        0            normal operation
 shift   10 ns   1        1            scan shift at 100 MHz
 ======  ======  =======  ===========  ==========================
 
-The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most. With one line buffer each bank chain holds about 1,960 flops. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
+The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most, built at stitching for slews of 200 ps and kept through later repairs, and every ``scan_out`` is driven by a buffer at its pin. With one line buffer each bank chain holds about 1,960 flops. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
 
 Model checking
 --------------
@@ -387,7 +387,7 @@ The die is a rectangle near 2:1. Four banks form the south row (banks 0 to 3, we
 
 The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge, all on M7 at a nominal pitch of 0.256 um, clear of the M7 supply straps, so that the core port spans about 201 um. Their nets are held to M6 and M7. Their nets cross one bank on M7 to the port registers in the spine. Clock and reset enter at the middle of the south edge, in the channel between banks 1 and 2. Data bits are interleaved, so that write bit i lies beside read bit i. The scan and test ports are on M4 on the west and east edges, centred on the spine.
 
-Inside a bank the pins lie on the spine edge, inputs on M5 and outputs on M3, in slots of 0.432 um. The four data buses are sliced by bit, so that bit i of ``req_wdata``, ``fill_data``, ``rsp_data`` and ``tx_data`` share one slot, with the byte enables between the bytes, and the control groups sit between the low and high halves. The port registers lie along the spine edge. The tag macros sit near the middle of the spine edge, facing a lookup channel of 25.92 um between them. Data pairs 0 and 3 are stacked on the west and east edges and pairs 1 and 2 on the far edge, each facing a channel of its own. Check macros 1 and 2 are stacked on data macros 2 and 5, and check macros 0 and 3 sit over the side channels near the encoder, facing data macros 1 and 7. No macro is rotated by 90 degrees (only R0 and MY are used). Each macro has a halo of 1.08 um beside and 0.54 um above and below it, and a strip of 3.24 um at its pin edge kept free of logic for hold buffers.
+Inside a bank the pins lie on the spine edge, inputs on M5 and outputs on M3, in slots of 0.432 um. Every input pin except ``scan_en`` drives one BUFx2 placed at the pin. The four data buses are sliced by bit, so that bit i of ``req_wdata``, ``fill_data``, ``rsp_data`` and ``tx_data`` share one slot, with the byte enables between the bytes, and the control groups sit between the low and high halves. The port registers lie along the spine edge. The tag macros sit near the middle of the spine edge, facing a lookup channel of 25.92 um between them. Data pairs 0 and 3 are stacked on the west and east edges and pairs 1 and 2 on the far edge, each facing a channel of its own. Check macros 1 and 2 are stacked on data macros 2 and 5, and check macros 0 and 3 sit over the side channels near the encoder, facing data macros 1 and 7. No macro is rotated by 90 degrees (only R0 and MY are used). Each macro has a halo of 1.08 um beside and 0.54 um above and below it, and a strip of 3.24 um at its pin edge kept free of logic for hold buffers.
 
 ==========  ========================================================  ==========================================================
 Layer       Bank                                                      Top
@@ -470,7 +470,7 @@ Level                               Cells     Flops   Note
 top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
 ==================================  ========  ======  ==========================================================
 
-The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, recorded in runs/top_placement.rst), so the L2 places about 288,000 cells against the estimate of 217,000. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, recorded in runs/top_placement.rst), so the L2 places about 288,000 cells against the estimate of 217,000. Hold repair after the clock tree adds most of the rest: the routed bank holds 42,130 logic cells, about 10,000 of them hold buffers, 11.3% SLVT (bank route record, runs/l2_bank_route_trial.rst). Most of those buffers sit on paths from the bank's input pins, and why they need about 260 ps there is still open. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
 
 At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. At both levels the repair moves SLVT cells with slack back to LVT until at most 25% are SLVT, and never uses SLVT for slew, load or fanout buffers. The project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
