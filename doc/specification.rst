@@ -470,7 +470,7 @@ Level                               Cells     Flops   Note
 top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
 ==================================  ========  ======  ==========================================================
 
-The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, recorded in runs/top_placement.rst), so the L2 places about 288,000 cells against the estimate of 217,000. Hold repair after the clock tree adds most of the rest: the routed bank holds 42,130 logic cells, about 10,000 of them hold buffers, 11.3% SLVT (bank route record, runs/l2_bank_route_trial.rst). Most of those buffers sit on paths from the bank's input pins, and why they need about 260 ps there is still open. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, recorded in runs/top_placement.rst), so the L2 places about 288,000 cells against the estimate of 217,000. The clock tree and hold repair add more: the routed bank holds 42,130 logic cells, about 10,000 of them hold buffers, 11.3% SLVT (bank route record, runs/l2_bank_route_trial.rst). Most of those buffers sit on paths from the bank's input pins, and why they need about 260 ps there is still open. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
 
 At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. At both levels the repair moves SLVT cells with slack back to LVT until at most 25% are SLVT, and never uses SLVT for slew, load or fanout buffers. The project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
