@@ -158,7 +158,9 @@ Not checked
 -----------
 
 Fill density, DRC and LVS on the GDS, and the sign-off checks beyond slack and
-electrical were not run. Why hold repair needs 260 ps on the input paths (their
-minimum input delay is 0 at the mean clock arrival, against which a few tens of
-picoseconds were expected) was not worked out, and the hold buffer count was not
-optimized.
+electrical were not run. One input hold path was read at FF on the final layout: the
+input delay counts from a reference register clocked at 127.9 ps, while the request
+queue's registers are clocked at 168.1 ps, so that path needs about 40 ps of delay
+and carries three hold buffers. The longer chains on the setup-failing paths were
+not traced to their stage; hold buffers put in at the clock tree stay through the
+route stage's repair. The hold buffer count was not optimized.
