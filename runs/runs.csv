@@ -50,3 +50,7 @@ top_placement,purlin_l2,detailed placement (budget view),42.3,0,31.3,,,8974,5164
 top_placement,purlin_l2,global route trial after repair,-12.3,-121,,0,,8974,51648,90ef0b3
 top_placement,purlin_l2,detailed route trial,-179.4,-51870,,,0,8974,51648,90ef0b3
 l2_bank_route_trial,l2_bank,final (sign-off slack),-16.4,-93,8.9,,0,22216,42130,8cb3d88
+top_placement,purlin_l2,detailed placement (routed bank views),61.9,0,24.6,,,8763,51310,726227a
+top_placement,purlin_l2,global route trial after repair,-43.4,-5281,,0,,8763,51310,726227a
+top_placement,purlin_l2,detailed route trial,-207.3,-34933,,,0,8763,51310,726227a
+top_clock_tree,purlin_l2,clock tree (routed bank views),-137.1,-61594,-58.6,,,10271,64401,726227a

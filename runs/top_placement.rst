@@ -287,6 +287,27 @@ On the trial global routes it is at -179.4 ps before and -12.3 ps (TNS -0.1 ns)
 after the repair on their parasitics, against -101.2 ps with the hold, and the
 trial detailed route ends with no violation.
 
+Placement on the routed bank's views
+------------------------------------
+
+The bank's views from after its own tree and routing (bank flow commit 58c208a)
+carry the bank's clock insertion, 225 ps at the shortest at SS. The timer then
+captures at a bank's ``clk`` pin that much early, as the top's tree will drive it,
+so the budget view takes it off the raised setup (103.7 ps instead of 328.6 ps).
+Placed on those views (RTL 726227a)::
+
+  worst slack max 61.92            (budget view)
+  worst slack max 61.9             (the bank's own view)
+  bank inputs due at 533.4 ps: 0 late, worst margin 64.5 ps
+  vt_share: 6_detail.def: 51310 cells, SLVT 8073 (15.7%), LVT 6182, RVT 37055
+
+The trial global route is at -207.3 ps before and -43.4 ps (TNS -5.3 ns) after
+the repair on its parasitics, with 6.3% of the die above what detailed routing
+can fill (at most 118%), and the trial detailed route ends with no violation.
+The drop estimate gives 2.42% on VDD and 2.33% on VSS at the clock gates, and at
+the banks 1.45% and 1.20%. The clock tree on this placement is in its own
+record.
+
 Grid drop
 ---------
 
