@@ -163,4 +163,6 @@ input delay counts from a reference register clocked at 127.9 ps, while the requ
 queue's registers are clocked at 168.1 ps, so that path needs about 40 ps of delay
 and carries three hold buffers. The longer chains on the setup-failing paths were
 not traced to their stage; hold buffers put in at the clock tree stay through the
-route stage's repair. The hold buffer count was not optimized.
+route stage's repair. A hold margin of 4 ps in place of 10 cut the hold buffers from
+about 10,000 to 9,244 but left the flow's routed setup at -14.2 ps instead of -8.6, so
+the margin stays at 10 ps.
