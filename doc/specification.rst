@@ -487,7 +487,7 @@ mesh port     445 ps in and out      across the tile channel, driven by a BUFx4 
 scan ports    20% of the period      178 ps in ``func`` and 2 ns in ``shift``, driven by a BUFx4 and loaded with 4 fF
 ============  =====================  ==========================================================================
 
-Every budget is counted from the mean clock arrival at the registers of its level. Every minimum delay is 0, except at the bank's functional inputs, which arrive no earlier than 20 ps after the mean clock edge in both modes. Each of them is driven by a top register whose clock-to-output at FF is at least 32 ps, and the other 12 ps are left to skew between the levels. With a minimum of 0, 1,031 bank registers behind input pins needed hold buffers after the bank's first clock tree. ``scan_in`` keeps a minimum of 0, since it comes straight from the top's scan ports, and the flat timing must show the 20 ps minimum at every functional input of all eight copies. The top is placed and repaired against a budget view of the bank, the bank's slow-corner view with every setup arc raised to 328.6 ps (the 40% of the period left after the input budget, less 27 ps of uncertainty), so that the top delivers every bank input by its budget and not only by the bank's own setup time. The buses that every bank receives route freely, because holding them to M6 and M7 left 224,820 violations in a trial detailed route of the top, most of them on M6 in the spine, while the same placement with the buses free routed without any (runs/top_placement.rst). Only the core and mesh port nets are held to M6 and M7. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
+Every budget is counted from the mean clock arrival at the registers of its level. Every minimum delay is 0, except at the bank's functional inputs, which arrive no earlier than 20 ps after the mean clock edge in both modes. Each of them is driven by a top register whose clock-to-output at FF is at least 32 ps, and the other 12 ps are left to skew between the levels. With a minimum of 0, 1,031 bank registers behind input pins needed hold buffers after the bank's first clock tree. ``scan_in`` keeps a minimum of 0, since it comes straight from the top's scan ports, and the flat timing must show the 20 ps minimum at every functional input of all eight copies. The top is placed and repaired against a budget view of the bank, the bank's slow-corner view with every setup arc raised to the 40% of the period left after the input budget, less 27 ps of uncertainty (328.6 ps), so that the top delivers every bank input by its budget and not only by the bank's own setup time. On a view written after the bank's own clock tree the timer captures at the bank's ``clk`` pin early by the view's shortest clock path (225 ps at SS), as the top's tree will drive it, so that path is taken off the arc as well (0.4 x 889 - 27 - 225 = 103.7 ps). The buses that every bank receives route freely, because holding them to M6 and M7 left 224,820 violations in a trial detailed route of the top, most of them on M6 in the spine, while the same placement with the buses free routed without any (runs/top_placement.rst). Only the core and mesh port nets are held to M6 and M7. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
 
 ``rst_n`` of the top has no input delay. Its path to the synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked, because it is asynchronous.
 
