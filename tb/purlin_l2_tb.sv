@@ -628,15 +628,13 @@ module purlin_l2_tb;
     end
   endtask
 
-  // Victim choice in many sets of every bank, from an empty cache
+  // Victim choice in every set of every bank, from an empty cache
   task automatic plru_every_set();
     int order [8][64][8];
     logic [6:0] bits;
     bit chosen [64];
 
-    // Take half of the sets, drawn by the seed, to keep the run short
-    for (int set = 0; set < 64; set++) chosen[set] = rng.percent(50);
-    for (int set = 40; set < 46; set++) chosen[set] = 1;
+    for (int set = 0; set < 64; set++) chosen[set] = 1;
 
     // Answer at once, since this fills the whole cache
     for (int c = 0; c < 5; c++) begin
@@ -711,7 +709,7 @@ module purlin_l2_tb;
   // Reads, stores and misses with evictions, no snoops
   task automatic run_basic();
     line_addr_t pool[$];
-    $display("basic: fill half of the cache, then one miss in each of its sets");
+    $display("basic: fill the cache, then one miss in every set");
     plru_every_set();
     $display("basic: victims of misses in full sets (edge %0d)", edge_count);
     plru_cases();
@@ -1047,6 +1045,25 @@ module purlin_l2_tb;
       foreach (held[i]) issue(i % 2 ? full_store(held[i], 0) : read_item(held[i], 0));
       wait_quiet(4);
       foreach (held[i]) void'(home.snoop_now(held[i], i % 2 ? MSG_SNP_SHARED : MSG_SNP_INVALID, 0));
+      wait_quiet(4);
+    end
+
+    // Every bank gives up two lines at once: a SnpInvalid and the victim of a miss
+    $display("snoop_races: invalidations from every bank at once");
+    for (int round = 0; round < 3; round++) begin
+      line_addr_t held[$];
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int tag = 0; tag < 8; tag++) held.push_back(make_line(bank, 24 + round, 1060 + tag));
+      end
+      foreach (held[i]) begin
+        wait_queue_below(8);
+        issue(read_item(held[i], 0));
+      end
+      wait_quiet(4);
+      for (int bank = 0; bank < 8; bank++) begin
+        issue(read_item(make_line(bank, 24 + round, 1070 + round), 0));
+        void'(home.snoop_now(held[8 * bank + 3 + round], MSG_SNP_INVALID, 0));
+      end
       wait_quiet(4);
     end
 
@@ -1548,7 +1565,7 @@ module purlin_l2_tb;
     mesh_rx_active = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("max_edges=%d", max_edges)) max_edges = 60000;
+    if (!$value$plusargs("max_edges=%d", max_edges)) max_edges = 100000;
     $display("purlin_l2_tb: run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
     model = new();
     rng = new(seed * 7919 + test_name.len());

@@ -149,6 +149,7 @@ package purlin_tb_pkg;
 
     // Response channel state from the last edge
     core_item second_due;
+    core_req_t last_request;
     core_rsp_t held_rsp;
     bit held;
 
@@ -224,7 +225,14 @@ package purlin_tb_pkg;
 
     // Choose the request and response-ready values for the coming edge
     function void drive(longint edge_number, output core_req_t request, output logic rsp_ready);
-      request = '0;
+      // Idle pins carry no meaning: leave the last request on them, or noise, or zeros
+      case (rng.range(0, 2))
+        0: request = '0;
+        1: request = last_request;
+        default: request = {1'b0, 2'(rng.range(0, 2)), 8'(rng.range(0, 255)), {rng.next64()}[47:0], rng.beat(),
+                            {rng.next64()}[31:0], 2'(rng.range(0, 3))};
+      endcase
+      request.valid = 1'b0;
       rsp_ready = 1'b0;
       if (!enabled) return;
       if (current == null && queue.size() > 0 && by_id.size() < max_outstanding) begin
@@ -241,6 +249,7 @@ package purlin_tb_pkg;
         request.wdata = current.wdata;
         request.be = current.be;
         request.wtag = current.wtag;
+        last_request = request;
       end
       rsp_ready = rng.percent(ready_percent);
     endfunction
