@@ -177,10 +177,15 @@ ci:
 
 # Every level rebuilt and signed off, the bank first
 .PHONY: signoff
+# Every check runs even after a failure, and the target fails at the end if any did
 signoff: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk layout
-	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS)
+	status=0; \
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) || status=1; \
+	for check in check-floorplan check-channels; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
+	for check in xcheck scan-shift flat-timing; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # Print a variable, as in make print-SYNTH_LIBS
 print-%:
