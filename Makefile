@@ -95,7 +95,7 @@ endif
 
 # Testbench on the RTL through the sign-off command, each level into its own folder
 BENCH_CHECKS ?= design,bench
-CI_BENCH_CHECKS ?= lock,design,bench,mutants
+CI_BENCH_CHECKS ?= lock,design,bench,coverage,mutants,goals
 SIGNOFF_OUT := build/signoff
 
 .PHONY: bench ci-bench
