@@ -1,0 +1,65 @@
+# Purlin-L2
+
+Purlin-L2 is the private 256 KB L2 cache of one server core, in ASAP7 at 1.125 GHz (889 ps).
+It holds 4,096 lines of 64 bytes in eight banks interleaved by line, eight ways each, with one
+capability tag per 128-bit word carried through hits, fills, evictions and snoops. The bank
+partition `l2_bank` (14 SRAM macros, tag ECC, SEC-DED data, tree pseudo-LRU in flops) is
+hardened once and placed eight times, four in R0 south of a horizontal spine and four in MX
+north of it. The top `purlin_l2` holds the core port (south edge), the mesh port (north edge)
+and the logic between them in that spine.
+
+<img src="doc/images/purlin_l2_placed.png" width="640" alt="Placed top with its eight banks">
+
+The design is described in doc/: the specification, the interface (every port, message and
+register, and what is seen where requests meet), the design review, the model checking and
+the integration notes.
+
+**Status: not signed off.** Both levels are placed with timing met at SS. The bank is also
+routed and streamed to GDS; the top has a first clock tree and trial routes only. No whole
+sign-off run has been made yet. Every known miss stands in `signoff/pending`.
+
+## Targets and results
+
+| Target (the specification's) | Result | Run (runs/) | Commit |
+|---|---|---|---|
+| 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
+| same, routed, sign-off's own slack check | bank setup -16.4 ps (12 endpoints), hold +8.9 ps; top not routed | l2_bank_route_trial | 8cb3d88 |
+| flat timing across both levels | SS func setup +2.5 ps, FF func hold +6.1 ps, shift met; top on estimated parasitics and ideal clock | project-checks-first | 90ef0b3 |
+| every bank port within its budget, all eight placements | no late port of 10,848 | project-checks-first | 90ef0b3 |
+| hit latency at most 10 cycles | 10 | bench, latency run (CI) | c64054f |
+| probe latency at most 16 cycles | 14 | bench, latency run (CI) | c64054f |
+| one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | bench, workload run (CI) | c64054f |
+| SLVT at most 28% of cells at each level | bank 11.3% (routed), top 15.7% (placed) | l2_bank_route_trial, top_placement | 8cb3d88, 726227a |
+| bank utilization 54% | 54.6% with the hold-buffer reserve | l2_bank_placement | 6516f01 |
+| outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
+| channels at most 12 um | 10.368 um | top_placement | 726227a |
+| a third of M6 reserved over each bank | seven bands of 8.64 um, exactly a third, symmetric | l2_bank_placement | 6516f01 |
+| static IR drop, 1.0% bank share | 3.0% (estimate, placed bank, platform resistances) | l2_bank_route_trial | 8cb3d88 |
+| static IR drop, 2.0% top share | 1.45% VDD, 1.20% VSS at the banks (estimate, bump sources) | top_placement | 726227a |
+| cells: bank about 25,000, top about 17,000 of its own | bank 27,283 synthesized, 42,130 routed; top 29,074 synthesized, 51,310 placed | synthesis-first, top_placement | fd0efee, 726227a |
+| mutants caught, at least 26 of 30 | bank 26 of 30; top 23 of 30 | CI sign-off run | c64054f |
+| coverage, 90% of lines and branches | 98.7% of lines, 97.3% of branches | bench sign-off run | 7ad61a6 |
+
+The SRAM timing views are typical-only, so every timing figure that rests on them is an
+estimate. The cell counts are over their estimates because of flops (every ASAP7 scan flop has
+only an inverted output) and, after the clock tree, about 10,000 hold buffers per bank;
+the first synthesis record in runs/ gives the breakdown.
+
+## Building
+
+    make ci          # the test command: unit tests, bench, synthesis, bank placement, equivalence, early sign-off, floorplan check
+    make synth       # both levels
+    make layout      # bank through GDS and views, then the top through placement
+    make model       # the two Murphi models (outside CI)
+    make signoff     # every level rebuilt and signed off, with the project's own checks
+
+Results go to `build/` (a folder, or a link to one, never committed). Stages rerun only when
+the content of their inputs changes.
+
+## Tools
+
+The project needs the installed `signoff` command, which judges every level, and the four team
+tools for synthesis, place and route, simulation and equivalence, which are named only in
+tools/ (tools/README.rst gives their versions and which one runs each step). The open tools it
+also uses are Verilator, Yosys, OpenROAD, KLayout, rumur (Debian package, for `make model`)
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
