@@ -132,28 +132,28 @@ early-top:
 # refused. The checker refuses paths through a link and inputs in its own folder, so it runs
 # in the build folder's real path with its inputs one folder below.
 # $(1) level, $(2) netlist, $(3) synthesis folder, $(4) RTL, $(5) options of the reference
-eq_dir = $(BUILD_DIR)/eqcheck/$(1)
+eq_dir = $(BUILD_DIR)/equivalence/$(1)
 eq_cmd = rm -rf $(eq_dir)/in && mkdir -p $(eq_dir)/in \
   && $(EQ_REF_RUN) $(5) --top $(1) -o $(eq_dir)/in/reference.v --findings $(eq_dir)/in/reference.findings $(4) \
      > $(eq_dir)/reference.log 2>&1 \
-  && tclsh tools/eqcheck/drop_outputs.tcl $(2) $(eq_dir)/in/netlist.v scan_out \
+  && tclsh tools/equivalence/drop_outputs.tcl $(2) $(eq_dir)/in/netlist.v scan_out \
   && cp -r $(3)/stages $(eq_dir)/in/stages \
   && sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQ_LIBS)))|' \
-     -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck/$(1).yaml > $(eq_dir)/job.yaml \
+     -e 's|@BUDGET@|$(EQ_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence/$(1).yaml > $(eq_dir)/job.yaml \
   && cd $(eq_dir) && $(EQ_RUN) job.yaml > check.log 2>&1; \
   status=$$?; tail -n 15 $(eq_dir)/check.log; exit $$status
-eq_inputs = $(4) $(2) tools/eqcheck/$(1).yaml tools/eqcheck/drop_outputs.tcl tools/tools.mk
+eq_inputs = $(4) $(2) tools/equivalence/$(1).yaml tools/equivalence/drop_outputs.tcl tools/tools.mk
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 EQ_NETLIST ?= $(BANK_NETLIST)
 
-.PHONY: eqcheck eqcheck-top
-eqcheck: synth-bank
+.PHONY: equivalence equivalence-top
+equivalence: synth-bank
 	$(call stage,$(call eq_dir,l2_bank)/done,$(call eq_inputs,l2_bank,$(EQ_NETLIST),,$(BANK_RTL)),$(call eq_cmd,l2_bank,$(EQ_NETLIST),$(BANK_SYNTH_DIR),$(BANK_RTL),))
 
-eqcheck-top: synth-top
+equivalence-top: synth-top
 	$(call stage,$(call eq_dir,purlin_l2)/done,$(call eq_inputs,purlin_l2,$(TOP_NETLIST),,$(TOP_RTL)),$(call eq_cmd,purlin_l2,$(TOP_NETLIST),$(TOP_SYNTH_DIR),$(TOP_RTL),$(EQ_TOP_REF_OPTIONS)))
 
 # Layout targets of the physical flow, and the project's own checks
@@ -168,9 +168,9 @@ ci:
 	$(MAKE) --no-print-directory synth-bank
 	$(MAKE) --no-print-directory -f flow/flow.mk bank-gpl-check
 	$(MAKE) --no-print-directory -f flow/flow.mk bank-stitch
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BANK_PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BANK_PLACED_NETLIST)
 	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory eqcheck-top
+	$(MAKE) --no-print-directory equivalence-top
 	$(MAKE) --no-print-directory early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
 	$(MAKE) --no-print-directory early-top TOP_EARLY_INPUT=$(TOP_NETLIST)
 	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan

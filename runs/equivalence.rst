@@ -2,7 +2,7 @@ Equivalence of the netlists with the RTL
 ========================================
 
 The synthesized ``l2_bank`` netlist of commit 6440e0f (``LINE_BUFFERS`` = 1) was proved
-equal to its RTL with ``make eqcheck`` in a clean export of that commit, in 19 s on four
+equal to its RTL with ``make equivalence`` in a clean export of that commit, in 19 s on four
 threads. The reference is the RTL as read by synthesis, without the scan outputs, which are
 taken off a copy of the netlist too. The 14 SRAM macros are compared at their pins, scan
 enable is held at 0 and the run starts from four clocks of reset. The log excerpt is in
@@ -46,7 +46,7 @@ Top level
 ---------
 
 The synthesized ``purlin_l2`` netlist of commit a2b7a7a was proved equal to its RTL with
-``make eqcheck-top`` in a clean export of that commit, in 10 s, with the eight banks black
+``make equivalence-top`` in a clean export of that commit, in 10 s, with the eight banks black
 boxes compared at their pins and the same job settings as the bank's::
 
    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... inputs held at
