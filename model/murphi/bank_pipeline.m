@@ -95,7 +95,7 @@ var
   requests_left: 0..REQUESTS;
   snoops_left: 0..SNOOPS;
 
--- Helpers
+-- Shared functions
 
 procedure ClearEntry(var e: WayEntry);
 begin

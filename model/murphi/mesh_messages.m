@@ -95,7 +95,7 @@ var
   transaction: array[Entry] of Transaction;
   last_written: array[Line] of Value;
 
--- Helpers
+-- Shared functions
 
 procedure ClearMessage(var m: Message);
 begin
