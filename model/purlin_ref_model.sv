@@ -279,6 +279,7 @@ package purlin_ref_model;
     int count_uncorrectable;
     logic [63:0] log_value;
     bit counters_known;
+    bit log_known;
 
     // Event trace of one line, for debugging a run
     line_addr_t trace_line;
@@ -310,6 +311,7 @@ package purlin_ref_model;
       count_uncorrectable = 0;
       log_value = '0;
       counters_known = 1;
+      log_known = 1;
       tracing = 0;
     endfunction
 
@@ -906,7 +908,7 @@ package purlin_ref_model;
         CFG_ERR_LOG: begin
           value = log_value;
           // The way field is left out: the victim way is the design's choice
-          care = counters_known ? 64'h0FFF : 64'h0;
+          care = counters_known && log_known ? 64'h0FFF : 64'h0;
         end
         default: begin
           value = '0;

@@ -1439,6 +1439,59 @@ module purlin_l2_tb;
       if (i % 8 == 7) check_counters();
     end
     clear_counters();
+    ecc_tag_sweep();
+  endtask
+
+  // Single-bit tag errors at every position of every way, all banks at once
+  task automatic ecc_tag_sweep();
+    line_addr_t way_lines [8][8];
+    logic [1:0] tags [8];
+    cfg_record arms [8];
+    int rounds;
+    for (int bank = 0; bank < 8; bank++)
+      for (int way = 0; way < 8; way++) begin
+        way_lines[bank][way] = make_line(bank, 62, 1800 + way);
+        issue(full_store(way_lines[bank][way], 0));
+      end
+    wait_quiet(10);
+    clear_counters();
+
+    // Leave ERR_LOG and the arm bit unchecked, since eight banks log and clear in any order
+    $display("ecc: single-bit tag errors at every position of every way of a full set, eight banks at a time");
+    model.log_known = 0;
+    home.set_credit_limit(TX_CFG, 3);
+    if (!$value$plusargs("tag_sweep_rounds=%d", rounds)) rounds = 8 * 46;
+    for (int round = 0; round < rounds; round++) begin
+      int pos;
+      int line;
+      pos = round % 46;
+
+      // Arm every bank, with the eight writes in flight together
+      for (int bank = 0; bank < 8; bank++) begin
+        while (!home.cfg_send(MSG_CFG_WRITE, CFG_ERR_INJECT, inject_word(1, 1, 0, bank, 0, (pos + 5 * bank) % 46, 0),
+                              arms[bank]))
+          @(posedge clk);
+      end
+      for (int bank = 0; bank < 8; bank++) while (!arms[bank].answered) @(posedge clk);
+      model.inject_arm_known = 2;
+      wait_edges(4);
+
+      // Change the tags of one line per bank so that its way entry is rewritten, then read it
+      for (int bank = 0; bank < 8; bank++) begin
+        line = (round / 46 + bank) % 8;
+        tags[bank] = ~model.get(way_lines[bank][line]).current().cap[1:0];
+        issue(write_item(way_lines[bank][line], 0, rng.beat(), '1, tags[bank]));
+        issue(read_item(way_lines[bank][line], round % 2));
+      end
+      wait_quiet(2);
+      model.inject_applied();
+      for (int bank = 0; bank < 8; bank++) model.note_error(ERR_TAG_CORRECTED, 3'(bank), 6'(62), 1);
+      if (round % 16 == 15) check_counters();
+    end
+    check_counters();
+    cfg_check(CFG_ERR_INJECT);
+    model.log_known = 1;
+    clear_counters();
   endtask
 
   // Resets in the middle of traffic, with fills and snoops outstanding
