@@ -1189,7 +1189,10 @@ module purlin_l2_tb;
 
   task automatic run_ecc();
     home.fill_e_percent = 100;
-    for (int bank = 0; bank < 8; bank++) ecc_cases(bank);
+    for (int bank = 0; bank < 8; bank++) begin
+      ecc_cases(bank);
+      ecc_merge_lanes(bank);
+    end
     ecc_sweeps();
   endtask
 
@@ -1242,6 +1245,16 @@ module purlin_l2_tb;
     check_counters();
     clear_counters();
 
+    $display("ecc: bank %0d, single-bit tag error met by a read right behind the store", bank);
+    arm_injection(inject_word(1, 1, 0, bank, 0, rng.range(0, 45), 0));
+    issue(write_item(y, 0, rng.beat(), '1, ~model.get(y).current().cap[1:0]));
+    issue(read_item(y, 1));
+    wait_quiet(4);
+    injection_done();
+    model.note_error(ERR_TAG_CORRECTED, 3'(bank), 6'(set), 1);
+    check_counters();
+    clear_counters();
+
     $display("ecc: bank %0d, double-bit tag error met by a read", bank);
     pos0 = rng.range(0, 45);
     do pos1 = rng.range(0, 45); while (pos1 == pos0);
@@ -1257,6 +1270,23 @@ module purlin_l2_tb;
     model.note_error(ERR_TAG_UNCORRECTABLE, 3'(bank), 6'(set + 1), 1);
     check_counters();
     issue(read_item(z, 1));
+    wait_quiet(4);
+    clear_counters();
+
+    $display("ecc: bank %0d, double-bit tag error met by a read right behind the store", bank);
+    pos0 = rng.range(0, 45);
+    do pos1 = rng.range(0, 45); while (pos1 == pos0);
+    arm_injection(inject_word(1, 1, 1, bank, 0, pos0, pos1));
+    issue(full_store(z, 0));
+    item = read_item(z, 1);
+    item.tag_error = 1;
+    issue(item);
+    wait_quiet(4);
+    injection_done();
+    model.line_lost(z);
+    model.note_error(ERR_TAG_UNCORRECTABLE, 3'(bank), 6'(set + 1), 1);
+    check_counters();
+    issue(read_item(z, 0));
     wait_quiet(4);
     clear_counters();
 
@@ -1379,6 +1409,40 @@ module purlin_l2_tb;
     check_counters();
   endtask
 
+  // Partial stores that leave out one byte of a poisoned lane, in every lane
+  task automatic ecc_merge_lanes(int bank);
+    line_addr_t x;
+    logic [31:0] lane_bytes;
+    bit beat;
+    x = make_line(bank, 13 + 6 * bank, 1410);
+    issue(full_store(x, 0));
+    wait_quiet(4);
+    clear_counters();
+
+    // Leave the counters unchecked, since every merge read of the poisoned lane counts
+    model.counters_known = 0;
+    $display("ecc: bank %0d, partial stores of seven bytes over each poisoned lane", bank);
+    for (int lane = 0; lane < 4; lane++) begin
+      beat = lane % 2;
+      arm_injection(inject_word(1, 0, 1, bank, lane, lane, 64 + lane));
+      issue(full_store(x, beat));
+      wait_quiet(4);
+      injection_done();
+      model.poison_lane(x, beat, lane);
+      lane_bytes = 32'hFF << (8 * lane);
+      for (int k = 0; k < 8; k++) begin
+        issue(write_item(x, beat, rng.beat(), lane_bytes & ~(32'h1 << (8 * lane + k)), 2'b00));
+        issue(read_item(x, beat));
+      end
+      issue(write_item(x, beat, rng.beat(), lane_bytes, 2'b00));
+      issue(read_item(x, beat));
+      wait_quiet(4);
+    end
+    clear_counters();
+    model.counters_known = 1;
+    check_counters();
+  endtask
+
   // Single-bit errors at random positions of random banks and lanes
   task automatic ecc_sweeps();
     line_addr_t data_lines [8];
@@ -1476,15 +1540,21 @@ module purlin_l2_tb;
       model.inject_arm_known = 2;
       wait_edges(4);
 
-      // Change the tags of one line per bank so that its way entry is rewritten, then read it
+      // Change the tags of one line per bank so that its way entry is rewritten
       for (int bank = 0; bank < 8; bank++) begin
         line = (round / 46 + bank) % 8;
         tags[bank] = ~model.get(way_lines[bank][line]).current().cap[1:0];
         issue(write_item(way_lines[bank][line], 0, rng.beat(), '1, tags[bank]));
-        issue(read_item(way_lines[bank][line], round % 2));
       end
       wait_quiet(2);
       model.inject_applied();
+
+      // Read once the row is in the array, so that the way's decoder judges it
+      for (int bank = 0; bank < 8; bank++) begin
+        line = (round / 46 + bank) % 8;
+        issue(read_item(way_lines[bank][line], round % 2));
+      end
+      wait_quiet(2);
       for (int bank = 0; bank < 8; bank++) model.note_error(ERR_TAG_CORRECTED, 3'(bank), 6'(62), 1);
       if (round % 16 == 15) check_counters();
     end
