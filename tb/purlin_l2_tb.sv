@@ -260,7 +260,7 @@ module purlin_l2_tb;
   endfunction
 
   //--------------------------------------------------------------------
-  // Helpers
+  // Stimulus functions
 
   // Spread small tag numbers over all 33 tag bits; multiplying by an odd constant keeps them distinct
   function automatic line_addr_t make_line(int bank, int set, int tag);
