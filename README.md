@@ -14,9 +14,12 @@ The design is described in doc/: the specification, the interface (every port, m
 register, and what is seen where requests meet), the design review, the model checking and
 the integration notes.
 
-**Status: not signed off.** Both levels are placed with timing met at SS. The bank is also
-routed and streamed to GDS; the top has a first clock tree and trial routes only. No whole
-sign-off run has been made yet. Every known miss stands in `signoff/pending`.
+**Status: not signed off, RTL not frozen.** Both levels are placed with timing met at SS.
+The bank is also routed and streamed to GDS; the top has a first clock tree and trial routes
+only. The first whole sign-off run failed at both levels: the bank on gate simulation,
+equivalence at eight SRAM clock pins, DRC, slack and port skew, and the top on its missing
+routed layout (runs/signoff-whole-first.rst). Every known miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
