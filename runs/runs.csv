@@ -55,3 +55,4 @@ top_placement,purlin_l2,global route trial after repair,-43.4,-5281,,0,,8763,513
 top_placement,purlin_l2,detailed route trial,-207.3,-34933,,,0,8763,51310,726227a
 top_clock_tree,purlin_l2,clock tree (routed bank views),-137.1,-61594,-58.6,,,10271,64401,726227a
 signoff-whole-first,l2_bank,sign-off,-16.4,-93,8.9,,31,22056,42130,dde6f6f
+ci-clean-clone,both,CI,,,,,,,,390029f

@@ -29,9 +29,9 @@ with its figure.
 | same, routed, sign-off's own slack check | bank setup -16.4 ps (12 endpoints), hold +8.9 ps; top not routed | l2_bank_route_trial | 8cb3d88 |
 | flat timing across both levels | SS func setup +2.5 ps, FF func hold +6.1 ps, shift met; top on estimated parasitics and ideal clock | project-checks-first | 90ef0b3 |
 | every bank port within its budget, all eight placements | no late port of 10,848 | project-checks-first | 90ef0b3 |
-| hit latency at most 10 cycles | 10 | bench, latency run (CI) | c64054f |
-| probe latency at most 16 cycles | 14 | bench, latency run (CI) | c64054f |
-| one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | bench, workload run (CI) | c64054f |
+| hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
+| probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
+| one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
 | SLVT at most 28% of cells at each level | bank 11.3% (routed), top 15.7% (placed) | l2_bank_route_trial, top_placement | 8cb3d88, 726227a |
 | bank utilization 54% | 54.6% with the hold-buffer reserve | l2_bank_placement | 6516f01 |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
@@ -40,8 +40,8 @@ with its figure.
 | static IR drop, 1.0% bank share | 3.0% (estimate, placed bank, platform resistances) | l2_bank_route_trial | 8cb3d88 |
 | static IR drop, 2.0% top share | 1.45% VDD, 1.20% VSS at the banks (estimate, bump sources) | top_placement | 726227a |
 | cells: bank about 25,000, top about 17,000 of its own | bank 27,283 synthesized, 42,130 routed; top 29,074 synthesized, 51,310 placed | synthesis-first, top_placement | fd0efee, 726227a |
-| mutants caught, at least 26 of 30 | bank 26 of 30; top 23 of 30 | CI sign-off run | c64054f |
-| coverage, 90% of lines and branches | 98.7% of lines, 97.3% of branches | bench sign-off run | 7ad61a6 |
+| mutants caught, at least 26 of 30 | bank passes; top 25 of 30 | ci-clean-clone | 390029f |
+| coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-whole-first | dde6f6f |
 
 The SRAM timing views are typical-only, so every timing figure that rests on them is an
 estimate. The cell counts are over their estimates because of flops (every ASAP7 scan flop has
