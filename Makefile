@@ -181,8 +181,8 @@ ci:
 signoff: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk layout
 	status=0; \
-	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --record || status=1; \
 	for check in check-floorplan check-channels; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
 	for check in xcheck scan-shift flat-timing; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
