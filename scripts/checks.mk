@@ -23,8 +23,9 @@ $(CHECKS_OUT)/cells/asap7_%.v: $(CELL_MODELS_RVT)
 # Netlists: synthesis for the reset check, the latest layout for the scan check
 CHECK_BANK_NETLIST ?= $(CHECKS_ROOT)/build/synth/l2_bank/l2_bank.v
 CHECK_TOP_NETLIST ?= $(CHECKS_ROOT)/build/synth/purlin_l2/purlin_l2.v
-# The latest stitched stage of a level's layout, such as 6_detail or 8_route
-latest_stage = $(basename $(notdir $(lastword $(sort $(wildcard $(CHECKS_ROOT)/build/physical/$(1)/[5-9]_*.v)))))
+# The latest stitched stage of a level's layout, such as 6_detail or 8_route, and 6_final once routed
+latest_stage = $(if $(wildcard $(CHECKS_ROOT)/build/physical/$(1)/6_final.v),6_final,$(basename $(notdir \
+  $(lastword $(sort $(wildcard $(CHECKS_ROOT)/build/physical/$(1)/[5-9]_*.v))))))
 latest_layout = $(CHECKS_ROOT)/build/physical/$(1)/$(or $(call latest_stage,$(1)),6_detail).v
 SCAN_BANK_NETLIST ?= $(call latest_layout,l2_bank)
 SCAN_TOP_NETLIST ?= $(call latest_layout,purlin_l2)
@@ -116,13 +117,15 @@ FLAT_BANK_SPEF ?= $(or $(FLAT_BANK_EXTRACTED),$(FLAT_OUT)/l2_bank_estimate.spef)
 FLAT_TOP_SPEF ?= $(or $(FLAT_TOP_EXTRACTED),$(FLAT_OUT)/purlin_l2_estimate.spef)
 FLAT_PARASITICS ?= $(if $(FLAT_BANK_EXTRACTED),$(if $(FLAT_TOP_EXTRACTED),extracted,bank extracted and top estimated),$(if $(FLAT_TOP_EXTRACTED),top extracted and bank estimated,estimated))
 # Clocks: ideal before the trees, the banks' own trees once they have one, propagated once both do
-has_tree = $(filter 7 8 9,$(firstword $(subst _, ,$(1))))
+has_tree = $(or $(filter 6_final,$(1)),$(filter 7 8 9,$(firstword $(subst _, ,$(1)))))
 FLAT_CLOCKS ?= $(if $(call has_tree,$(FLAT_BANK_STAGE)),$(if $(call has_tree,$(FLAT_TOP_STAGE)),propagated,banks),ideal)
 FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 FLAT_INPUT_SHARE ?= 0.6
 FLAT_OUTPUT_SHARE ?= 0.3
+# Registers of both levels within 5% of the 889 ps period of their mean clock arrival, in both modes
+FLAT_SKEW_BOUND ?= 44.45
 
-flat-timing flat-timing-case: THREADS := $(FLAT_THREADS)
+flat-timing flat-timing-case flat-timing-skew-case: THREADS := $(FLAT_THREADS)
 
 # Estimate a placed level's parasitics with its own flow's setup, each time, so that no
 # estimate outlives its placement; the flow's databases are read, never rebuilt from here
@@ -152,8 +155,9 @@ define flat_parasitics
 	@echo "flat timing: l2_bank $(FLAT_BANK_STAGE) and purlin_l2 $(FLAT_TOP_STAGE), $(FLAT_PARASITICS) parasitics, clocks $(FLAT_CLOCKS)"
 endef
 
-# Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share
+# Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share, $(5) bank copy and delay of a late tree root
 flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+  FLAT_SKEW_BOUND=$(FLAT_SKEW_BOUND) FLAT_LATE_CLOCK="$(5)" \
   FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT_DIR=$(3) \
   FLAT_BANK_NETLIST=$(FLAT_INPUTS)/l2_bank.v FLAT_TOP_NETLIST=$(FLAT_INPUTS)/purlin_l2.v \
   FLAT_BANK_SPEF=$(FLAT_INPUTS)/l2_bank.spef FLAT_TOP_SPEF=$(FLAT_INPUTS)/purlin_l2.spef \
@@ -161,7 +165,7 @@ flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) F
   FLAT_INPUT_SHARE=$(4) FLAT_OUTPUT_SHARE=$(FLAT_OUTPUT_SHARE) \
   $(ROUTER_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
-.PHONY: flat-timing flat-timing-case
+.PHONY: flat-timing flat-timing-case flat-timing-skew-case
 flat-timing:
 	$(flat_parasitics)
 	@status=0; for session in $(FLAT_SESSIONS); do \
@@ -185,3 +189,39 @@ flat-timing-case:
 	@grep "^bank ports" $(FLAT_OUT)/case/flat_ss_func_summary.txt
 	@grep -m 3 "late:" $(FLAT_OUT)/case/flat_ss_func_summary.txt
 	@echo "flat-timing-case: the check rejects late bank inputs"
+
+# Reserved M6 bands over the banks, on both levels' routed layouts
+M6_BANK_DEF ?= $(CHECKS_ROOT)/build/physical/l2_bank/6_final.def
+M6_TOP_DEF ?= $(CHECKS_ROOT)/build/physical/purlin_l2/6_final.def
+
+.PHONY: check-m6 check-m6-case
+check-m6:
+	@test -f $(M6_BANK_DEF) || { echo "check-m6: $(M6_BANK_DEF) is missing (the bank is not routed)"; false; }
+	@test -f $(M6_TOP_DEF) || { echo "check-m6: $(M6_TOP_DEF) is missing (the top is not routed)"; false; }
+	@mkdir -p $(CHECKS_OUT)
+	@echo "check-m6: running, log in $(CHECKS_OUT)/m6_bands.log"
+	@PLATFORM_DIR=$(KIT_DIR) python3 $(CHECKS_ROOT)/scripts/check_m6_bands $(M6_BANK_DEF) $(M6_TOP_DEF) \
+	  > $(CHECKS_OUT)/m6_bands.log 2>&1; status=$$?; cat $(CHECKS_OUT)/m6_bands.log; exit $$status
+
+# Show the check failing on a bank wire in a band and on top wires between the bands of both orientations
+check-m6-case:
+	@mkdir -p $(CHECKS_OUT)
+	@if PLATFORM_DIR=$(KIT_DIR) python3 $(CHECKS_ROOT)/scripts/check_m6_bands $(CHECKS_ROOT)/tests/cases/m6_bank_in_band.def \
+	  $(CHECKS_ROOT)/tests/cases/m6_top_off_band.def > $(CHECKS_OUT)/m6_case.log 2>&1; then \
+	  echo "check-m6-case: the check passed wires off their bands"; exit 1; fi
+	@grep "FAIL  bank signal: 2 of 3 M6 shapes in a reserved band, nets req_addr\[3\] rsp_data\[7\]" $(CHECKS_OUT)/m6_case.log
+	@grep "mesh_rx_data\[12\] over u_bank0" $(CHECKS_OUT)/m6_case.log
+	@grep "core_rsp_data\[40\] over u_bank4" $(CHECKS_OUT)/m6_case.log
+	@echo "check-m6-case: the check rejects a bank wire in a band and top wires between the bands"
+
+# Show the check failing when the tree root of one bank copy is slowed to 150 ps at SS
+flat-timing-skew-case:
+	@test "$(FLAT_CLOCKS)" = propagated || { echo "flat-timing-skew-case: needs both levels' clock trees (clocks $(FLAT_CLOCKS))"; false; }
+	$(flat_parasitics)
+	@mkdir -p $(FLAT_OUT)/skew_case
+	@rm -f $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
+	@if $(call flat_session,SS,func,$(FLAT_OUT)/skew_case,$(FLAT_INPUT_SHARE),u_bank3 150); then \
+	  echo "flat-timing-skew-case: the check passed a bank copy clocked late"; exit 1; fi
+	@grep -E "^(clock insertion|  u_bank3:|registers more than)" $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
+	@grep -m 3 "off the mean: u_bank3/" $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
+	@echo "flat-timing-skew-case: the check rejects a bank copy clocked late"
