@@ -212,6 +212,7 @@ module purlin_l2
   purlin_l2_core_in u_core_in (
     .clk(clk),
     .rst_n(top_rst_n),
+    .pin_rst_n(rst_n),
     .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .system_up(system_up),
@@ -247,6 +248,7 @@ module purlin_l2
   ) u_south (
     .clk(clk),
     .rst_n(top_rst_n),
+    .pin_rst_n(rst_n),
     .scan_en(scan_en),
     .rsp_valid(rsp_valid[3:0]),
     .rsp_beat(rsp_beat[3:0]),
@@ -262,6 +264,7 @@ module purlin_l2
   ) u_north (
     .clk(clk),
     .rst_n(top_rst_n),
+    .pin_rst_n(rst_n),
     .scan_en(scan_en),
     .rsp_valid(rsp_valid[7:4]),
     .rsp_beat(rsp_beat[7:4]),
@@ -277,6 +280,7 @@ module purlin_l2
   ) u_core_out (
     .clk(clk),
     .rst_n(top_rst_n),
+    .pin_rst_n(rst_n),
     .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .south_valid(south_valid),
@@ -325,6 +329,7 @@ module purlin_l2
   purlin_l2_inv u_inv (
     .clk(clk),
     .rst_n(top_rst_n),
+    .pin_rst_n(rst_n),
     .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .inv_valid(inv_valid),
@@ -383,6 +388,7 @@ module purlin_l2
   purlin_l2_mesh_rx u_mesh_rx (
     .clk(clk),
     .rst_n(top_rst_n),
+    .pin_rst_n(rst_n),
     .port_rst_n(port_rst_n),
     .scan_en(scan_en),
     .link_up(link_up),

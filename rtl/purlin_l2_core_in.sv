@@ -5,6 +5,9 @@ module purlin_l2_core_in
 (
   input logic clk,
   input logic rst_n,
+  // Reset pin for the assertions alone. The reset register behind rst_n
+  // is unknown until the first edge of reset, and so is what it resets.
+  input logic pin_rst_n,
   input logic port_rst_n,
   input logic scan_en,
   input logic system_up,
@@ -173,10 +176,10 @@ module purlin_l2_core_in
 
   // Check that a bank gets a request only when one was taken or parked, and
   // that no bank returns more request credits than it has
-  send_has_request: assert property (@(posedge clk) disable iff (!rst_n) !(|send) || skid_valid[0] || arriving);
+  send_has_request: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(|send) || skid_valid[0] || arriving);
 
   for (genvar b = 0; b < 8; b++) begin : g_credit_check
-    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_count[b] <= 3'(REQ_CREDITS));
+    credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) credit_count[b] <= 3'(REQ_CREDITS));
   end
 
   // Park a request that cannot leave at once. The two entries' flags are

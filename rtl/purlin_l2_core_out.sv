@@ -7,6 +7,9 @@ module purlin_l2_core_out
 ) (
   input logic clk,
   input logic rst_n,
+  // Reset pin for the assertions alone. The reset register behind rst_n
+  // is unknown until the first edge of reset, and so is what it resets.
+  input logic pin_rst_n,
   input logic port_rst_n,
   input logic scan_en,
 
@@ -129,7 +132,7 @@ module purlin_l2_core_out
   end
 
   // Check that a choice never names an empty source
-  source_holds_beat: assert property (@(posedge clk) disable iff (!rst_n) (source & ~{probe_valid, north_valid, south_valid}) == 3'b000);
+  source_holds_beat: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (source & ~{probe_valid, north_valid, south_valid}) == 3'b000);
 
   // Output register and one skid entry. Only the output register's enable
   // sees core_rsp_ready, which is the port's own handshake; the sources see

@@ -7,6 +7,9 @@ module purlin_l2_fifo #(
 ) (
   input logic clk,
   input logic rst_n,
+  // Reset pin for the assertions alone. The reset register behind rst_n
+  // is unknown until the first edge of reset, and so is what it resets.
+  input logic pin_rst_n,
   // Only the gated entries use the scan enable
   /* verilator lint_off UNUSEDSIGNAL */
   input logic scan_en,
@@ -78,8 +81,8 @@ module purlin_l2_fifo #(
   assign head_valid = (count != '0);
 
   // Check that the credits keep the queue from overflowing or running dry
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) !(pop && count == '0));
   // Read the head as an and-or over the entries, so that no pointer value
   // beyond the last entry is ever decoded
   always_comb begin

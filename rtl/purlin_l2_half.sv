@@ -7,6 +7,9 @@ module purlin_l2_half
 ) (
   input logic clk,
   input logic rst_n,
+  // Reset pin for the assertions alone. The reset register behind rst_n
+  // is unknown until the first edge of reset, and so is what it resets.
+  input logic pin_rst_n,
   input logic scan_en,
 
   // Beats from the four banks of this half, west to east
@@ -63,6 +66,7 @@ module purlin_l2_half
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(pin_rst_n),
       .scan_en(scan_en),
       .push(rsp_valid[b]),
       .push_data(rsp_beat[b]),
@@ -162,7 +166,7 @@ module purlin_l2_half
   end
 
   // Check that a choice never names an empty queue
-  choice_holds_beat: assert property (@(posedge clk) disable iff (!rst_n) (choice & ~queue_valid) == 4'b0000);
+  choice_holds_beat: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) (choice & ~queue_valid) == 4'b0000);
 
   // Return one credit for each freed entry
   always_ff @(posedge clk) begin

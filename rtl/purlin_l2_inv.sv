@@ -5,6 +5,9 @@ module purlin_l2_inv
 (
   input logic clk,
   input logic rst_n,
+  // Reset pin for the assertions alone. The reset register behind rst_n
+  // is unknown until the first edge of reset, and so is what it resets.
+  input logic pin_rst_n,
   input logic port_rst_n,
   input logic scan_en,
 
@@ -33,6 +36,7 @@ module purlin_l2_inv
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(pin_rst_n),
       .scan_en(scan_en),
       .push(inv_valid[b]),
       .push_data(inv_line[b]),

@@ -5,6 +5,9 @@ module purlin_l2_mesh_rx
 (
   input logic clk,
   input logic rst_n,
+  // Reset pin for the assertions alone. The reset register behind rst_n
+  // is unknown until the first edge of reset, and so is what it resets.
+  input logic pin_rst_n,
   input logic port_rst_n,
   input logic scan_en,
   input logic link_up,
@@ -138,6 +141,7 @@ module purlin_l2_mesh_rx
   ) u_fill_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .push(push[FILL]),
     .push_data({rx_op, rx_txn, rx_poison, rx_last, rx_tag, rx_data}),
@@ -153,6 +157,7 @@ module purlin_l2_mesh_rx
   ) u_wback_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .push(push[WBACK]),
     .push_data(rx_txn),
@@ -168,6 +173,7 @@ module purlin_l2_mesh_rx
   ) u_snp_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .push(push[SNP]),
     .push_data({rx_op, rx_txn, rx_addr}),
@@ -183,6 +189,7 @@ module purlin_l2_mesh_rx
   ) u_cfg_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(pin_rst_n),
     .scan_en(scan_en),
     .push(push[CFG]),
     .push_data({rx_op, rx_txn, rx_addr[7:0], rx_data[63:0]}),
@@ -379,8 +386,8 @@ module purlin_l2_mesh_rx
 
   // Check that no bank returns more fill or snoop credits than it has
   for (genvar b = 0; b < 8; b++) begin : g_credit_check
-    fill_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) fill_credit_count[b] <= 3'(FILL_CREDITS));
-    snp_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) snp_credit_count[b] <= 3'(SNP_CREDITS));
+    fill_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) fill_credit_count[b] <= 3'(FILL_CREDITS));
+    snp_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n || !pin_rst_n) snp_credit_count[b] <= 3'(SNP_CREDITS));
   end
 
   // Configuration packets
