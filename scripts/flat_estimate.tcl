@@ -12,9 +12,8 @@ if {$level eq "l2_bank"} {
 }
 load_stage $stage
 
-# Hold the top's bus and port nets to their layers, as its placement estimate does
+# Hold the top's port nets to their layers, as its placement estimate does
 if {$level eq "purlin_l2"} {
-  route_bank_buses
   route_port_nets
 }
 

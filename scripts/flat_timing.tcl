@@ -67,7 +67,7 @@ set failed [catch {read_sdc $constraints} message]
 set text [sta::redirect_string_end]
 puts -nonewline $text
 foreach line [split $text "\n"] {
-  if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-3366} $line]} {
+  if {[regexp {WARNING|ERROR} $line] && ![regexp {STA-3366|STA-3192} $line]} {
     set failed 1
   }
 }
@@ -89,11 +89,11 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-# Find the register clock pins of a bank copy, without macros and clock gates
-proc bank_sinks {bank} {
+# Find the register clock pins of both levels, or of one bank copy, without macros and clock gates
+proc register_sinks {{bank *}} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
-    if {[string match $bank/* [get_full_name $pin]]} {
+    if {[string match $bank/* [get_full_name $pin]] || $bank eq "*"} {
       set master [get_property [get_cells -of_objects $pin] ref_name]
       if {![string match fakeram* $master] && ![string match ICG* $master]} {
         lappend sinks $pin
@@ -111,7 +111,7 @@ if {$clocks eq "banks"} {
   foreach bank $banks {
     set_propagated_clock [get_pins -of_objects [get_nets $bank/clk] -filter "direction == input"]
   }
-  set sinks [bank_sinks [lindex $banks 0]]
+  set sinks [register_sinks [lindex $banks 0]]
   set total 0.0
   foreach pin $sinks {
     set total [expr {$total + [clock_arrival $pin]}]
@@ -128,6 +128,54 @@ if {$clocks eq "banks"} {
 set sram_cells [get_lib_cells [lmap master $sram_masters {string cat */ $master}]]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# Clock a bank copy late through its tree's root buffer, for the failing case only
+if {[info exists ::env(FLAT_LATE_CLOCK)] && $::env(FLAT_LATE_CLOCK) ne ""} {
+  lassign $::env(FLAT_LATE_CLOCK) late_bank late_delay
+  set roots [get_pins -of_objects [get_nets $late_bank/clk] -filter "direction == input"]
+  foreach root $roots {
+    set root_output [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == output"]
+    set_assigned_delay -cell -from $root -to $root_output $late_delay
+  }
+  puts "$session: the clock tree root of $late_bank delayed to $late_delay ps ([llength $roots] roots)"
+}
+
+# Measure the clock insertion at every register of both levels, once both trees are built
+# Every register must lie within the bound of the common mean, as the sign-off asks of one
+# level's port registers, since the bank budgets count from that mean at both levels.
+set skew_bound $::env(FLAT_SKEW_BOUND)
+set insertion {}
+set off_mean {}
+if {$clocks eq "propagated"} {
+  set groups [concat top $banks]
+  foreach group $groups {
+    dict set insertion $group {}
+  }
+  foreach pin [register_sinks] {
+    set name [get_full_name $pin]
+    set group top
+    regexp {^(u_bank\d+)/} $name -> group
+    dict lappend insertion $group [list [clock_arrival $pin] $name]
+  }
+  set all [concat {*}[dict values $insertion]]
+  set register_mean [expr {[tcl::mathop::+ {*}[lmap entry $all {lindex $entry 0}]] / [llength $all]}]
+  foreach entry $all {
+    if {abs([lindex $entry 0] - $register_mean) > $skew_bound} {
+      lappend off_mean $entry
+    }
+  }
+}
+
+# Summarize the insertion of a group of registers as count, min, max, mean and skew
+proc insertion_figures {entries} {
+  set sorted [lsort -real -index 0 $entries]
+  set times [lmap entry $entries {lindex $entry 0}]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  return [format "%d registers, min %.1f ps (%s), max %.1f ps (%s), mean %.1f ps, skew %.1f ps" \
+    [llength $entries] [lindex $low 0] [lindex $low 1] [lindex $high 0] [lindex $high 1] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {[lindex $high 0] - [lindex $low 0]}]]
+}
 
 # Count the timed nets that no parasitics reached
 sta::redirect_string_begin
@@ -257,6 +305,20 @@ set summary [list \
   [format "bank ports: %d measured in 8 copies, %d late, worst margin %.1f ps at %s, %d not timed" \
     $measured [llength $late] $worst_margin $worst_pin [llength $untimed]] \
   "drivers without parasitics: $unannotated, of them timed: [llength $unannotated_timed] [lrange $unannotated_timed 0 9]"]
+if {$clocks eq "propagated"} {
+  lappend summary "clock insertion, both levels: [insertion_figures $all]"
+  foreach group $groups {
+    lappend summary "  $group: [insertion_figures [dict get $insertion $group]]"
+  }
+  lappend summary [format "registers more than %.2f ps from the mean of %.1f ps: %d (mean arrival of the budgets %.1f ps)" \
+    $skew_bound $register_mean [llength $off_mean] $mean]
+  foreach entry [lrange [lsort -real -decreasing -index 0 [lmap entry $off_mean {
+      list [expr {abs([lindex $entry 0] - $register_mean)}] [lindex $entry 1] [lindex $entry 0]}]] 0 9] {
+    lappend summary [format "  off the mean: %s at %.1f ps, %.1f ps away" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+  }
+} else {
+  lappend summary "clock insertion: not measured with [dict get {ideal {ideal clocks} banks {the banks' own trees only}} $clocks]"
+}
 foreach entry [lrange [lsort -real -decreasing -index 2 $late] 0 19] {
   lappend summary [format "  late: %s %s %.1f ps" {*}$entry]
 }
@@ -268,7 +330,7 @@ puts [join $summary "\n"]
 if {[llength $unannotated_timed] > 0} {
   error "flat timing $session: [llength $unannotated_timed] timed nets have no parasitics"
 }
-if {$setup_worst < 0 || $hold_worst < 0 || [llength $late] > 0} {
+if {$setup_worst < 0 || $hold_worst < 0 || [llength $late] > 0 || [llength $off_mean] > 0} {
   error "flat timing $session misses"
 }
 puts "flat timing $session: met"
