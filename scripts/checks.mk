@@ -122,10 +122,12 @@ FLAT_CLOCKS ?= $(if $(call has_tree,$(FLAT_BANK_STAGE)),$(if $(call has_tree,$(F
 FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 FLAT_INPUT_SHARE ?= 0.6
 FLAT_OUTPUT_SHARE ?= 0.3
+# Functional bank inputs no earlier than 20 ps after the mean clock arrival, scan inputs at it
+FLAT_INPUT_EARLIEST ?= 20
 # Registers of both levels within 5% of the 889 ps period of their mean clock arrival, in both modes
 FLAT_SKEW_BOUND ?= 44.45
 
-flat-timing flat-timing-case flat-timing-skew-case: THREADS := $(FLAT_THREADS)
+flat-timing flat-timing-case flat-timing-skew-case flat-timing-early-case: THREADS := $(FLAT_THREADS)
 
 # Estimate a placed level's parasitics with its own flow's setup, each time, so that no
 # estimate outlives its placement; the flow's databases are read, never rebuilt from here
@@ -155,9 +157,10 @@ define flat_parasitics
 	@echo "flat timing: l2_bank $(FLAT_BANK_STAGE) and purlin_l2 $(FLAT_TOP_STAGE), $(FLAT_PARASITICS) parasitics, clocks $(FLAT_CLOCKS)"
 endef
 
-# Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share, $(5) bank copy and delay of a late tree root
+# Run one session: $(1) corner, $(2) mode, $(3) report folder, $(4) input share, $(5) bank copy and delay of a late
+# tree root, $(6) earliest functional input
 flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
-  FLAT_SKEW_BOUND=$(FLAT_SKEW_BOUND) FLAT_LATE_CLOCK="$(5)" \
+  FLAT_SKEW_BOUND=$(FLAT_SKEW_BOUND) FLAT_LATE_CLOCK="$(5)" FLAT_INPUT_EARLIEST=$(or $(6),$(FLAT_INPUT_EARLIEST)) \
   FLAT_PARASITICS="$(FLAT_PARASITICS)" FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT_DIR=$(3) \
   FLAT_BANK_NETLIST=$(FLAT_INPUTS)/l2_bank.v FLAT_TOP_NETLIST=$(FLAT_INPUTS)/purlin_l2.v \
   FLAT_BANK_SPEF=$(FLAT_INPUTS)/l2_bank.spef FLAT_TOP_SPEF=$(FLAT_INPUTS)/purlin_l2.spef \
@@ -165,7 +168,7 @@ flat_session = cd $(CHECKS_ROOT) && PLATFORM_DIR=$(KIT_DIR) THREADS=$(THREADS) F
   FLAT_INPUT_SHARE=$(4) FLAT_OUTPUT_SHARE=$(FLAT_OUTPUT_SHARE) \
   $(ROUTER_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1
 
-.PHONY: flat-timing flat-timing-case flat-timing-skew-case
+.PHONY: flat-timing flat-timing-case flat-timing-skew-case flat-timing-early-case
 flat-timing:
 	$(flat_parasitics)
 	@status=0; for session in $(FLAT_SESSIONS); do \
@@ -225,3 +228,14 @@ flat-timing-skew-case:
 	@grep -E "^(clock insertion|  u_bank3:|registers more than)" $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
 	@grep -m 3 "off the mean: u_bank3/" $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
 	@echo "flat-timing-skew-case: the check rejects a bank copy clocked late"
+
+# Show the check failing when the banks' functional inputs may arrive no earlier than 150 ps at FF
+flat-timing-early-case:
+	$(flat_parasitics)
+	@mkdir -p $(FLAT_OUT)/early_case
+	@rm -f $(FLAT_OUT)/early_case/flat_ff_func_summary.txt
+	@if $(call flat_session,FF,func,$(FLAT_OUT)/early_case,$(FLAT_INPUT_SHARE),,150); then \
+	  echo "flat-timing-early-case: the check passed inputs earlier than 150 ps"; exit 1; fi
+	@grep "^bank inputs" $(FLAT_OUT)/early_case/flat_ff_func_summary.txt
+	@grep -m 3 "early:" $(FLAT_OUT)/early_case/flat_ff_func_summary.txt
+	@echo "flat-timing-early-case: the check rejects bank inputs that arrive too early"

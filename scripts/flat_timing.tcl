@@ -228,16 +228,25 @@ set hold_failing [violations ${prefix}_hold_ends.rpt]
 set period [get_property [lindex [get_clocks clk] 0] period]
 set input_due [expr {$mean + $::env(FLAT_INPUT_SHARE) * $period}]
 set output_due [expr {$mean + $::env(FLAT_OUTPUT_SHARE) * $period}]
-proc latest {pins} {
+proc latest {pins {side max}} {
   set latest ""
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($latest eq "" || $arrival > $latest)} {
+    set arrival [get_property $pin arrival_$side]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6
+        && ($latest eq "" || ($side eq "max" ? $arrival > $latest : $arrival < $latest))} {
       set latest $arrival
     }
   }
   return $latest
 }
+
+# Hold every functional input to its earliest arrival, taken at the top's cell that drives it
+# The wire across the pin is left out, so that figure errs on the early side.
+set earliest_functional [expr {$mean + $::env(FLAT_INPUT_EARLIEST)}]
+set earliest_scan $mean
+set early {}
+set worst_early_margin ""
+set worst_early_pin ""
 
 set budget_file [open ${prefix}_budgets.txt w]
 puts $budget_file "bank port budgets, $session, $parasitics parasitics, mean clock arrival [format %.1f $mean] ps"
@@ -259,6 +268,24 @@ foreach bank $banks {
       set arrival [latest $loads]
       set due $input_due
       set kind in
+      set drivers {}
+      foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {![string match $bank/* [get_full_name $driver]]} {
+          lappend drivers $driver
+        }
+      }
+      set first [latest [expr {[llength $drivers] ? $drivers : $loads}] min]
+      if {$first ne ""} {
+        set earliest [expr {[string match scan_in* $port] ? $earliest_scan : $earliest_functional}]
+        set early_margin [expr {$first - $earliest}]
+        if {$worst_early_margin eq "" || $early_margin < $worst_early_margin} {
+          set worst_early_margin $early_margin
+          set worst_early_pin $name
+        }
+        if {$early_margin < 0} {
+          lappend early [list $name $first [expr {-$early_margin}]]
+        }
+      }
     } else {
       set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
       set outside {}
@@ -304,7 +331,12 @@ set summary [list \
   "hold WNS $hold_worst ps, TNS $hold_total ps, $hold_failing failing endpoints" \
   [format "bank ports: %d measured in 8 copies, %d late, worst margin %.1f ps at %s, %d not timed" \
     $measured [llength $late] $worst_margin $worst_pin [llength $untimed]] \
+  [format "bank inputs: %d earlier than %.1f ps (scan_in %.1f ps), worst margin %.1f ps at %s" \
+    [llength $early] $earliest_functional $earliest_scan $worst_early_margin $worst_early_pin] \
   "drivers without parasitics: $unannotated, of them timed: [llength $unannotated_timed] [lrange $unannotated_timed 0 9]"]
+foreach entry [lrange [lsort -real -decreasing -index 2 $early] 0 9] {
+  lappend summary [format "  early: %s at %.1f ps, %.1f ps early" {*}$entry]
+}
 if {$clocks eq "propagated"} {
   lappend summary "clock insertion, both levels: [insertion_figures $all]"
   foreach group $groups {
@@ -330,7 +362,7 @@ puts [join $summary "\n"]
 if {[llength $unannotated_timed] > 0} {
   error "flat timing $session: [llength $unannotated_timed] timed nets have no parasitics"
 }
-if {$setup_worst < 0 || $hold_worst < 0 || [llength $late] > 0 || [llength $off_mean] > 0} {
+if {$setup_worst < 0 || $hold_worst < 0 || [llength $late] > 0 || [llength $early] > 0 || [llength $off_mean] > 0} {
   error "flat timing $session misses"
 }
 puts "flat timing $session: met"
