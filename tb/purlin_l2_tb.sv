@@ -1067,6 +1067,41 @@ module purlin_l2_tb;
       wait_quiet(4);
     end
 
+    // Queue two of bank 1's lines in the top behind every other bank's: its SnpInvalid goes
+    // first and its miss last. The rounds sweep the snoop's lead, and the lone SnpInvalid
+    // at round 6 moves the first line to the other entry of the bank's queue.
+    $display("snoop_races: a bank's invalidations queued behind every other bank's");
+    for (int tag = 0; tag < 8; tag++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        wait_queue_below(8);
+        issue(read_item(make_line(bank, 36, 1080 + tag), 0));
+        issue(read_item(make_line(bank, 37, 1080 + tag), 0));
+      end
+    end
+    wait_quiet(4);
+    for (int round = 0; round < 12; round++) begin
+      line_addr_t snooped[$];
+      if (round == 6) begin
+        void'(home.snoop_now(make_line(1, 36, 1087), MSG_SNP_INVALID, 0));
+        wait_quiet(2);
+        issue(read_item(make_line(1, 36, 1087), 0));
+        wait_quiet(2);
+      end
+      for (int bank = 0; bank < 8; bank++) snooped.push_back(make_line(bank, 36, 1080 + round % 6));
+      void'(home.snoop_now(snooped[1], MSG_SNP_INVALID, 0));
+      wait_edges(round % 6);
+      for (int bank = 0; bank < 8; bank++) begin
+        if (bank != 1) issue(read_item(make_line(bank, 37, 1100 + round), 0));
+      end
+      issue(read_item(make_line(1, 37, 1100 + round), 0));
+      foreach (snooped[i]) begin
+        if (i != 1) void'(home.snoop_now(snooped[i], MSG_SNP_INVALID, 0));
+      end
+      wait_quiet(2);
+      foreach (snooped[i]) issue(read_item(snooped[i], 0));
+      wait_quiet(2);
+    end
+
     $display("snoop_races: lines evicted dirty and read again at once");
     for (int round = 0; round < 12; round++) begin
       line_addr_t set_lines[$];
