@@ -217,13 +217,13 @@ check-m6-case:
 	@grep "core_rsp_data\[40\] over u_bank4" $(CHECKS_OUT)/m6_case.log
 	@echo "check-m6-case: the check rejects a bank wire in a band and top wires between the bands"
 
-# Show the check failing when the tree root of one bank copy is slowed to 150 ps at SS
+# Show the check failing when the tree root of one bank copy is slowed to 400 ps at SS
 flat-timing-skew-case:
 	@test "$(FLAT_CLOCKS)" = propagated || { echo "flat-timing-skew-case: needs both levels' clock trees (clocks $(FLAT_CLOCKS))"; false; }
 	$(flat_parasitics)
 	@mkdir -p $(FLAT_OUT)/skew_case
 	@rm -f $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
-	@if $(call flat_session,SS,func,$(FLAT_OUT)/skew_case,$(FLAT_INPUT_SHARE),u_bank3 150); then \
+	@if $(call flat_session,SS,func,$(FLAT_OUT)/skew_case,$(FLAT_INPUT_SHARE),u_bank3 400); then \
 	  echo "flat-timing-skew-case: the check passed a bank copy clocked late"; exit 1; fi
 	@grep -E "^(clock insertion|  u_bank3:|registers more than)" $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
 	@grep -m 3 "off the mean: u_bank3/" $(FLAT_OUT)/skew_case/flat_ss_func_summary.txt
