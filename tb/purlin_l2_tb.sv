@@ -1183,6 +1183,42 @@ module purlin_l2_tb;
       end
     end
     wait_quiet(20);
+
+    // A fill flit is dropped alone, so a stray first flit without its second must not hold
+    // back a WbAck. A line of bank 2 is evicted dirty, the strays follow the miss's fill, and
+    // a READ of the line then waits in the bank for the WbAck, which the home sends late.
+    $display("config_traffic: lone fill flits naming idle line buffers, ahead of a WbAck");
+    begin
+      line_addr_t dirty_line;
+      core_item miss;
+      core_item read_again;
+      home.wback_min = 150;
+      home.wback_max = 160;
+      dirty_line = make_line(2, 58, 1400);
+      issue(full_store(dirty_line, 0));
+      wait_quiet(4);
+      for (int tag = 1; tag < 8; tag++) issue(read_item(make_line(2, 58, 1400 + tag), 0));
+      wait_quiet(4);
+      miss = read_item(make_line(2, 58, 1408), 0);
+      issue(miss);
+      wait_done(miss);
+      if (!home.home_wb_unacked.exists(dirty_line) || home.home_wb_unacked[dirty_line] == 0) model.fail("the miss did not write back the line it was meant to evict");
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int slot = 0; slot < LINE_BUFFERS; slot++) home.stray(1, 1, {3'b000, 3'(bank), 2'(slot)}, 1);
+      end
+      read_again = read_item(dirty_line, 1);
+      issue(read_again);
+      for (int edge_index = 0; edge_index < 1000 && !read_again.done; edge_index++) @(posedge clk);
+      if (!read_again.done) begin
+        model.fail($sformatf("READ of %s not answered 1000 edges after it was issued, though its WbAck is due within 160",
+                             model.hex_line(dirty_line)));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      wait_quiet(4);
+      home.wback_min = 1;
+      home.wback_max = 10;
+    end
     read_back_all();
   endtask
 

@@ -828,13 +828,14 @@ package purlin_tb_pkg;
       return 1;
     endfunction
 
-    // A fill or WbAck that names no transaction of this L2: dropped, its credit returned
-    function void stray(bit fill, bit named = 0, logic [7:0] txn = 8'h00);
+    // A fill or WbAck that names no transaction of this L2: dropped, its credit returned.
+    // A lone fill is its first flit alone, without last.
+    function void stray(bit fill, bit named = 0, logic [7:0] txn = 8'h00, bit lone = 0);
       rx_message message;
       message = new();
       message.sent = 0;
       message.ready_edge = 0;
-      message.count = fill ? 2 : 1;
+      message.count = (fill && !lone) ? 2 : 1;
       for (int beat = 0; beat < message.count; beat++) begin
         message.flits[beat] = '0;
         message.flits[beat].valid = 1'b1;
@@ -843,7 +844,7 @@ package purlin_tb_pkg;
         message.flits[beat].txn = named ? txn : {3'b000, 3'(rng.range(0, 7)), 2'b11};
         message.flits[beat].addr = {rng.next64()}[41:0];
         message.flits[beat].data = rng.beat();
-        message.flits[beat].last = (beat == message.count - 1);
+        message.flits[beat].last = (beat == message.count - 1) && !(fill && lone);
       end
       if (fill) fill_q.push_back(message);
       else wback_q.push_back(message);
