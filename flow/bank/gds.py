@@ -30,6 +30,14 @@ for vt in ("R", "L", "SL"):
     print(f"merging {path}")
     layout.read(path, merge)
 
+# Leave the SRAM macros empty, as black boxes
+# The kit has no drawn layout for them, and their LEF abstract puts signal pins 24 nm from the
+# ends of their own supply rails, which the M4 spacing rule would read as faults of the bank.
+for master in masters:
+    cell = layout.cell(master)
+    if cell is not None:
+        cell.clear_shapes()
+
 # Keep only the bank and what it uses
 top = layout.cell("l2_bank")
 if top is None:
@@ -37,7 +45,8 @@ if top is None:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
+empty = [layout.cell(index).name for index in top.called_cells()
+         if layout.cell(index).is_empty() and layout.cell(index).name not in masters]
 if empty:
     sys.exit(f"cells without layout: {' '.join(sorted(set(empty))[:20])}")
 layout.write(os.path.join(result, "6_final.gds"))
