@@ -5,7 +5,8 @@ read_libraries
 read_db $result_dir/6_final.odb
 
 set view_dir $result_dir/abstract
-file mkdir $view_dir
+set staging_dir $result_dir/abstract_[string tolower $corner]
+file mkdir $view_dir $staging_dir
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -15,7 +16,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $result_dir/6_final.spef
 set view_name l2_bank_[string tolower $corner]
-write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
+write_timing_model -library_name $view_name -cell_name $design $staging_dir/$view_name.lib
 
 # Obstruct the bank's layers for the top, but for the reserved M6 bands and the pin row
 # The band obstructions keep the bank's own router out; the abstract must show the opposite.
@@ -65,12 +66,12 @@ for {set band 0} {$band <= $band_count} {incr band} {
   }
   set bottom [expr {$top + $band_height}]
 }
-write_abstract_lef $view_dir/l2_bank.lef
+write_abstract_lef $staging_dir/raw.lef
 
-set source [open $view_dir/l2_bank.lef]
+set source [open $staging_dir/raw.lef]
 set lines [split [read $source] "\n"]
 close $source
-set sink [open $view_dir/l2_bank.lef w]
+set sink [open $staging_dir/l2_bank.lef w]
 set in_obs 0
 set layer ""
 foreach line $lines {
@@ -93,4 +94,10 @@ foreach line $lines {
   puts $sink $line
 }
 close $sink
+
+# Move each view into place whole, since the top reads the folder while the bank is rebuilt
+foreach name [list l2_bank.lef $view_name.lib] {
+  file rename -force $staging_dir/$name $view_dir/$name
+}
+file delete -force $staging_dir
 puts "wrote $view_dir/l2_bank.lef and $view_dir/$view_name.lib"
