@@ -10,16 +10,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: M1 and M2 rails, M5 straps, M6 straps as the bank's supply pins
-# Each pair of M6 straps is centred in a gap between two reserved bands, so the straps
-# are the bank's only M6 shapes outside the signal tracks and never enter a band.
+# Each pair of M6 strap groups is centred in a gap between two reserved bands, VSS below
+# the centre and VDD above, so the straps never enter a band. M6 is at most 0.64 um wide,
+# so each net's half of the pair is a group of narrow straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
-set m6_offset [expr {$band_pitch - $m6_strap_width / 2.0 - $m6_strap_spacing / 2.0}]
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $band_pitch -offset $m6_offset -number_of_straps [expr {$band_count - 1}]
+for {set strap 0} {$strap < $m6_straps_per_net} {incr strap} {
+  set centre [expr {$m6_pair_half - $m6_strap_width / 2.0 - $strap * $m6_strap_pitch}]
+  add_pdn_stripe -grid core -layer M6 -nets VSS -width $m6_strap_width -pitch $band_pitch \
+    -offset [expr {$band_pitch - $centre}] -number_of_straps [expr {$band_count - 1}]
+  add_pdn_stripe -grid core -layer M6 -nets VDD -width $m6_strap_width -pitch $band_pitch \
+    -offset [expr {$band_pitch + $centre}] -number_of_straps [expr {$band_count - 1}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,7 +34,8 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y] -default
 add_pdn_connect -grid macros -layers {M4 M5}
 
-pdngen
+# Feed the rail ends beside the macros, which run on past the last strap
+pdngen -feed_rail_ends
 
 # Make each M6 strap a whole supply pin
 # The grid marks only the straps' ends at the die edge as pins; the top feeds the straps

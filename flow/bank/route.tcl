@@ -18,7 +18,7 @@ report_checks -path_delay max -group_path_count 10 -digits 1 > $result_dir/repor
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -32,6 +32,12 @@ global_connect
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $result_dir/reports/8_route_drc.rpt
+
+# Repair the last misses on extracted parasitics, routing each round again
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+drt::check_drc -output_file $result_dir/reports/8_eco_drc.rpt
 check_supplies
 
 # Time on extracted parasitics at both corners

@@ -61,13 +61,20 @@ set reserved_layer M6
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m5_strap_width 0.12
+set m5_strap_width 0.216
 set m5_strap_spacing 0.072
-# At a 5.4 um pitch a static analysis of the placed bank dropped 6.6%, at 2.7 um 2.7%.
+# With the kit's resistances and default switching activity, a static analysis of the placed
+# bank dropped 3.4% with straps of 0.12 um at 2.7 um, 2.2% with 0.216 um at 2.7 um and 1.7%
+# with 0.216 um at 1.35 um; the last left the lookup channel unroutable, as did 0.312 um.
 set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
-set m6_strap_width 1.536
-set m6_strap_spacing 1.536
+# M6 supply straps: each net's half of a pair holds two straps of 0.544 um (M6 is at most
+# 0.64 um wide) at the outer edge of the pair, which spans 2.304 um each side of its centre.
+# A third strap nearer the centre took the M6 tracks that cross the lookup channel there.
+set m6_pair_half 2.304
+set m6_strap_width 0.544
+set m6_strap_pitch 0.704
+set m6_straps_per_net 2
 
 # Scan
 set scan_chains 4
@@ -94,10 +101,25 @@ set clock_rc_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set macro_clock_pin clk
+# A skew bound of 0 asks for no skew on purpose, so that later repairs keep the tree.
+set clock_max_skew 0
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set macro_clock_lead 25
+set macro_buffer_delay 40
+set clock_wire_delay 0.3
+set macro_clock_tries 10
+set macro_tap_reach 40
+# BUFx4 gives the 25 fF clock pin too slow an edge for the clock slew limit.
+set macro_clock_buffers {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set hold_margin 10
 
 # Routing
 set routing_adjustment 0.3
+# Sign-off's extraction read setup about 8 ps worse than the flow's on the routed bank, and flat
+# timing reads hold inside a bank a few ps worse than the bank alone.
+set route_setup_margin 10
+set routed_setup_margin 8
+set routed_hold_margin 6
 set fill_masters {}
 foreach flavour {R L SL} {
   foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
