@@ -137,24 +137,30 @@ detailed_placement
 estimate_parasitics -placement
 
 # Feed each buffer from the best of the first few places and buffer sizes, as the timer sees them
-# The ranking is corrected first by how far the first place's estimate was off. A second
-# pass sees every other buffer in place, since buffers that share a tap load it.
+# The ranking is corrected first by how far the first place's estimate was off. Places up to
+# twice as far are tried only where no near one comes within the tolerance. A second pass sees
+# every other buffer in place, since buffers that share a tap load it.
 set trials {}
 foreach entry $macro_buffers {
   lassign $entry inst buffer x y estimate
   set offset [expr {[get_property [get_pins [$inst getName]/$macro_clock_pin] arrival_max_rise] - $estimate}]
   set candidates [lrange [rank_taps $x $y $offset] 0 [expr {$macro_clock_tries - 1}]]
+  set farther [lrange [rank_within $x $y $offset [expr {2 * $macro_tap_reach}]] 0 [expr {$macro_clock_tries - 1}]]
   set input [lindex [lmap iterm [[$block findInst $buffer] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  lappend trials [list $inst $input $candidates]
+  lappend trials [list $inst $input $candidates $farther]
 }
 foreach pass {1 2} {
   foreach trial $trials {
-    lassign $trial inst input candidates
+    lassign $trial inst input candidates farther
     set buffer [$input getInst]
     set best ""
     set best_miss 1e9
-    foreach candidate $candidates {
-      lassign $candidate net estimate tap_x tap_y
+    set places [concat $candidates $farther]
+    for {set index 0} {$index < [llength $places]} {incr index} {
+      if {$index >= [llength $candidates] && $best_miss <= $macro_clock_tolerance} {
+        break
+      }
+      lassign [lindex $places $index] net estimate tap_x tap_y
       $input disconnect
       $input connect $net
       $buffer setLocation $tap_x $tap_y

@@ -84,7 +84,8 @@ set scan_out_port scan_out
 set scan_band 5.4
 set sync_pattern {*sync*}
 set scan_enable_fanout 24
-set scan_enable_slew 200
+# At 200 ps one routed scan enable pin reached 323 ps against the limit of 320.
+set scan_enable_slew 150
 
 # Timing
 # Flops stay RVT for their hold margin at the fast corner.
@@ -104,7 +105,10 @@ set macro_clock_pin clk
 # A skew bound of 0 asks for no skew on purpose, so that later repairs keep the tree.
 set clock_max_skew 0
 set macro_clock_buffer BUFx12_ASAP7_75t_R
-set macro_clock_lead 25
+# The placement estimate reads the macro clocks about 10 ps later than the routed bank does,
+# so an aim of 15 ps there gives about 25 ps on the routed bank.
+set macro_clock_lead 15
+set macro_clock_tolerance 8
 set macro_buffer_delay 40
 set clock_wire_delay 0.3
 set macro_clock_tries 10
