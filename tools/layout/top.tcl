@@ -1,0 +1,20 @@
+# Router hooks of the top's flow
+
+# Leave out the router's cures of nets over and into hardened blocks against switching
+# neighbours: no sign-off limit asks for them, and at this top they took some 19,000 buffers
+# and crowded the spine past what detailed routing could close
+proc hook_quiet_blocks {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# Hold nets to a range of layers
+proc hook_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# Repair setup and hold on extracted parasitics, routing again after each round
+proc hook_repair_routed {setup_margin hold_margin rules bottom top} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
