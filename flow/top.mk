@@ -14,9 +14,11 @@ TOP_BANK_LEF ?= $(TOP_BANK_DIR)/l2_bank.lef
 TOP_BANK_LIB ?= $(TOP_BANK_DIR)/l2_bank_ss.lib
 TOP_BANK_TT_LIB ?= $(TOP_BANK_DIR)/l2_bank_tt.lib
 TOP_BANK_FF_LIB ?= $(TOP_BANK_DIR)/l2_bank_ff.lib
+TOP_BANK_GDS ?= $(TOP_ROOT)/build/physical/l2_bank/6_final.gds
 TOP_OUT ?= $(TOP_ROOT)/build/physical/purlin_l2
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_THREADS := 4
+TOP_HOOKS ?= $(TOP_ROOT)/tools/layout/top.tcl
 
 # Hold the banks' inputs to their budget: due by 60% of the 889 ps period, less the 27 ps
 # setup uncertainty that the top's timing subtracts, as the functional constraints have them
@@ -27,7 +29,7 @@ TOP_BUDGET_ARGS := --period 889 --input-share 0.6 --uncertainty 27
 $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
 TOP_STAMPS := $(TOP_OUT)/stamps
-TOP_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail 7_cts
+TOP_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail 7_cts 8_route 6_final
 
 # Record each input's content, so that a stage is redone when a content changes, never on a date alone
 top_stamp = $(TOP_STAMPS)/$(subst /,_,$(patsubst $(TOP_ROOT)/%,%,$(abspath $(1)))).sha
@@ -39,16 +41,28 @@ endef
 .PHONY: TOP_FORCE
 TOP_FORCE:
 
-TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
-TOP_INPUTS := $(TOP_COMMON) $(TOP_LAYOUT_NETLIST) $(TOP_BANK_LIB) $(TOP_BANK_FF_LIB) $(TOP_FLOW)/pins.tcl \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial droute_trial drop cts,$(TOP_FLOW)/$(script).tcl) \
+# Stamp the bank's views and GDS by content alone, never naming them as prerequisites, so
+# that no top target can start a stage of the bank's flow
+define top_view_rule
+$(call top_stamp,$(1)): TOP_FORCE
+	@mkdir -p $$(@D)
+	@test -f $(1) || { echo "missing $(1)"; exit 1; }
+	@sha256sum $(1) | cmp -s - $$@ || sha256sum $(1) > $$@
+endef
+TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_TT_LIB) $(TOP_BANK_FF_LIB) $(TOP_BANK_GDS)
+$(foreach file,$(TOP_VIEWS),$(eval $(call top_view_rule,$(file))))
+
+TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
+TOP_INPUTS := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_BUDGET_LIB) \
+  $(TOP_LAYOUT_NETLIST) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/gds.py \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial droute_trial drop cts route final,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
 # Derive the budget view from the bank's timing view
-$(TOP_BANK_BUDGET_LIB): $(TOP_BANK_LIB) $(TOP_ROOT)/scripts/budget_view
+$(TOP_BANK_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_LIB)) $(TOP_ROOT)/scripts/budget_view
 	@mkdir -p $(@D)
-	python3 $(TOP_ROOT)/scripts/budget_view $< $@ $(TOP_BUDGET_ARGS)
+	python3 $(TOP_ROOT)/scripts/budget_view $(TOP_BANK_LIB) $@ $(TOP_BUDGET_ARGS)
 
 # Run one stage script in the router: $(1) script, $(2) log name, $(3) bank timing view, $(4) corner
 define top_run_stage
@@ -56,7 +70,7 @@ define top_run_stage
 	@echo "top stage $(2)"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) NETLIST=$(TOP_LAYOUT_NETLIST) \
 	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=$(or $(4),SS) \
-	  BANK_FF_LIB=$(TOP_BANK_FF_LIB) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) \
+	  BANK_FF_LIB=$(TOP_BANK_FF_LIB) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) \
 	  $(ROUTER_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/$(2).log; echo "top stage $(2) failed, log in $(TOP_OUT)/logs/$(2).log"; exit 1; }
 endef
@@ -89,6 +103,23 @@ $(TOP_OUT)/7_cts.odb: $(call top_stamp,$(TOP_FLOW)/cts.tcl) $(call top_stamp,$(T
     $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,cts,cts)
 
+$(TOP_OUT)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl) $(call top_stamp,$(TOP_OUT)/7_cts.odb) \
+    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,route,route)
+
+$(TOP_OUT)/6_final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl) $(call top_stamp,$(TOP_OUT)/8_route.odb) \
+    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,final,final)
+
+# Merge the cells' drawn layouts and the bank's GDS into the routed top
+TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(TOP_OUT)/6_final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py) $(call top_stamp,$(TOP_OUT)/6_final.odb) \
+    $(call top_stamp,$(TOP_BANK_GDS)) $(call top_stamp,$(TOP_BANK_LEF))
+	@echo "top stage gds"
+	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) BANK_LEF=$(TOP_BANK_LEF) BANK_GDS=$(TOP_BANK_GDS) \
+	  $(TOP_PYTHON) $(TOP_FLOW)/gds.py > $(TOP_OUT)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_OUT)/logs/gds.log; echo "top stage gds failed, log in $(TOP_OUT)/logs/gds.log"; exit 1; }
+
 # Time the placed top with the bank's own view as well
 $(TOP_OUT)/reports/6_view_summary.txt: $(call top_stamp,$(TOP_FLOW)/report.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
     $(call top_stamp,$(TOP_BANK_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
@@ -113,7 +144,8 @@ $(TOP_OUT)/bumps/VSS.vsrc: $(call top_stamp,$(TOP_OUT)/2_power.odb) $(TOP_ROOT)/
 	python3 $(TOP_ROOT)/scripts/bump_sources $(TOP_OUT)/2_power.def $(TOP_OUT)/bumps/sources.toml --vsrc-dir $(TOP_OUT)/bumps
 
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-report top-route-trial top-droute-trial top-drop place-top
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-route top-final top-gds \
+  top-report top-route-trial top-droute-trial top-drop place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
 top-scan: $(TOP_OUT)/3_scan.odb
@@ -121,11 +153,17 @@ top-place: $(TOP_OUT)/4_place.odb
 top-stitch: $(TOP_OUT)/5_stitch.odb
 top-detail: $(TOP_OUT)/6_detail.odb
 top-cts: $(TOP_OUT)/7_cts.odb
+top-route: $(TOP_OUT)/8_route.odb
+top-final: $(TOP_OUT)/6_final.odb
+top-gds: $(TOP_OUT)/6_final.gds
 top-report: $(TOP_OUT)/reports/6_view_summary.txt
 top-route-trial: $(TOP_OUT)/reports/6_route_trial_paths.rpt
 top-droute-trial: $(TOP_OUT)/logs/droute_trial.log
 top-drop: $(TOP_OUT)/reports/6_drop_VSS.csv
 place-top: top-detail top-report
+
+# The layout target builds the top to GDS after the bank's views
+layout: top-gds
 
 # Bump sources for the sign-off's drop analysis, from the top's grid
 TOP_BUMPS := $(TOP_ROOT)/signoff/purlin_l2.bumps.toml

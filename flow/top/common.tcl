@@ -13,6 +13,13 @@ file mkdir $result_dir
 
 set_thread_count $::env(THREADS)
 
+# Read the router's own commands, which stand apart from the flow
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+} else {
+  source [file join $flow_dir .. .. tools layout top.tcl]
+}
+
 # Read the technology, the cells of one corner and the bank's abstract and timing view
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 proc read_libraries {} {
@@ -62,7 +69,10 @@ proc read_constraints {} {
   set failed [catch {read_sdc $sdc_file} message]
   set text [sta::redirect_string_end]
   puts -nonewline $text
-  if {$failed || [regexp {WARNING|ERROR} $text]} {
+  # The fast corner's later release of some libraries lacks a few arcs (STA-1122), which the
+  # first timing update inside the constraints reports; that is no fault of the constraints.
+  regsub -all -line {^\[WARNING STA-1122\].*$} $text "" checked
+  if {$failed || [regexp {WARNING|ERROR} $checked]} {
     error "constraints of $sdc_file do not all apply: $message"
   }
   source $platform_dir/setRC.tcl
@@ -184,6 +194,21 @@ proc check_supplies {} {
   puts "every supply pin is connected"
 }
 
+# Hold the clock branch to the banks on M6 and M7, whose wires have about two thirds of
+# M5's resistance
+proc route_bank_clock {} {
+  global bank_branch_layers
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match clkbuf_banks_* [$net getName]]} {
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets] > 0} {
+    hook_net_layers $bank_branch_layers [get_nets $nets]
+  }
+}
+
 # Route the core and mesh port nets on the upper layers
 # Their pins stand on the south and north edges, so each net crosses a bank, where only M7
 # and the reserved M6 bands are open; held there, the estimate sees the wire they will have.
@@ -201,6 +226,139 @@ proc route_port_nets {} {
       }
     }
   }
-  set_net_routing -layers $port_layers [get_nets [lsort -unique $nets]]
+  hook_net_layers $port_layers [get_nets [lsort -unique $nets]]
   puts "[llength [lsort -unique $nets]] port nets held to $port_layers"
+}
+
+# Add one clock buffer: master, name, place (um), input net; returns its output net
+proc add_clock_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Move the loads of a net, but those of the cells named like skip, behind a new buffer,
+# to delay them together; returns the new net
+proc delay_net {net master name {skip ""}} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ($skip eq "" || ![string match $skip [[$iterm getInst] getName]])} {
+      lappend loads $iterm
+    }
+  }
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set box [[$driver getInst] getBBox]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set output [add_clock_buffer $master $name [um [$box xMin]] [um [$box yMin]] $net]
+  foreach iterm $loads {
+    $iterm connect $output
+  }
+  return $output
+}
+
+# Read the bank's mean insertion from its view: the middle of its shortest and longest
+# clock tree path at the slew that the pin sees
+proc bank_insertion {view slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set total 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "timing_type : $kind" $text]
+    regexp {cell_rise\s*\((\w+)\)\s*\{\s*values\s*\(\s*"([^"]+)"} [string range $text $start end] -> template values
+    set template_start [string first "lu_table_template($template)" $text]
+    regexp {index_1\s*\(\s*"([^"]+)"} [string range $text $template_start end] -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set index 1} {$index < [llength $slews]} {incr index} {
+      set s0 [lindex $slews [expr {$index - 1}]]
+      set s1 [lindex $slews $index]
+      if {$slew <= $s1} {
+        set v0 [lindex $values [expr {$index - 1}]]
+        set v1 [lindex $values $index]
+        set value [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2.0}]
+}
+
+# Measure the top's registers and the banks' pins at the slow corner
+proc clock_arrivals {} {
+  global bank_lib clock_port
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock == 1"] {
+    if {[regexp {^u_bank[0-9]+/} [get_full_name $pin]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set banks {}
+  foreach inst [bank_copies] {
+    set pin [get_pins [$inst getName]/$clock_port]
+    set slew [get_property $pin slew_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "  %s pin %.1f ps, slew %.1f ps" [$inst getName] $arrival $slew]
+    lappend banks [expr {$arrival + [bank_insertion $bank_lib $slew]}]
+  }
+  return [list [expr {$sum / $count}] $banks]
+}
+
+# Swap SLVT cells back to their LVT twins, those with the most slack first, until the
+# level is at its share of SLVT or no cell has the margin of slack to spare
+# The setup repair takes SLVT wherever it gains a little, and the specification limits the share.
+proc limit_slvt {} {
+  global slvt_share_target slvt_slack_margin
+  set total 0
+  set slvt {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr total
+    if {$flavour eq "SL"} {
+      lappend slvt $inst
+    }
+  }
+  set excess [expr {[llength $slvt] - int($total * $slvt_share_target / 100.0)}]
+  puts [format "SLVT before the swap: %d of %d cells (%.1f%%)" [llength $slvt] $total [expr {100.0 * [llength $slvt] / $total}]]
+  set ranked {}
+  foreach inst $slvt {
+    set slack 1e9
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+          set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+      }
+    }
+    lappend ranked [list $slack $inst]
+  }
+  set swapped 0
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lassign $entry slack inst
+    if {$swapped >= $excess || $slack < $slvt_slack_margin} {
+      break
+    }
+    set twin [regsub {_SL$} [[$inst getMaster] getName] _L]
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */$twin]
+    incr swapped
+  }
+  puts "swapped $swapped SLVT cells with more than $slvt_slack_margin ps of slack to LVT"
 }

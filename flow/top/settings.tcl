@@ -42,6 +42,9 @@ set clock_layers M4-M7
 set port_layers M6-M7
 set port_nets {core_* mesh_*}
 set trial_route_seconds 2400
+set routed_setup_margin 5
+set routed_hold_margin 5
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Power grid (um)
 set rail_width 0.018
@@ -99,9 +102,21 @@ set max_fanout 24
 
 # Clock tree
 set clock_estimate_layer M5
-set clock_max_skew 30
+set clock_max_skew 60
 set clock_root_buffer BUFx24_ASAP7_75t_R
-set hold_margin 10
+set bank_trunk_buffer BUFx24_ASAP7_75t_R
+set bank_column_buffer BUFx16f_ASAP7_75t_R
+set bank_repeater_distance 115
+set bank_branch_layers M6-M7
+set clock_delay_buffer BUFx12f_ASAP7_75t_R
+set clock_balance_steps 12
+set clock_balance_tolerance 15
+set hold_margin 5
+# The delay cells carry hold padding in a quarter of the buffers' count; the platform's
+# fractional sizes are barred for everything else
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 10
+set route_hold_buffer_percent 2
 
 # Bank port budgets: inputs due by this share of the period
 set bank_input_share 0.6

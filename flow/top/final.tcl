@@ -1,0 +1,45 @@
+# Top final database
+
+source [file join [file dirname [info script]] common.tcl]
+read_corner_libraries
+read_db $result_dir/8_route.odb
+read_constraints
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+set report_dir $result_dir/reports
+file mkdir $report_dir
+
+# Check the routed layout
+check_placement -verbose
+check_banks
+check_antennas
+global_connect
+check_supplies
+
+# Save before extraction, which drops the router's patches
+save_stage 6_final
+write_verilog $result_dir/6_final.v
+
+# Extract and time at both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $result_dir/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $result_dir/6_final.spef
+}
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/6_final_setup_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $report_dir/6_final_hold_paths.rpt
+report_checks -path_delay min -corner SS -group_path_count 20 -digits 1 > $report_dir/6_final_hold_paths_ss.rpt
+report_clock_skew > $report_dir/6_final_clock_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+puts "failing setup endpoints: [sta::endpoint_violation_count max]"
+puts "failing hold endpoints: [sta::endpoint_violation_count min]"
+report_design_area
+
+# Report the share of SLVT cells
+catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $result_dir/6_final.def} share
+puts $share
