@@ -58,3 +58,5 @@ signoff-whole-first,l2_bank,sign-off,-16.4,-93,8.9,,31,22056,42130,dde6f6f
 ci-clean-clone,both,CI,,,,,,,,390029f
 project-checks-final,both,flat timing SS func (top estimated),-110.4,-1529.6,-57.9,,,,,78a5c25
 project-checks-final,both,flat timing FF func (top estimated),184.4,0,-38.4,,,,,78a5c25
+l2_bank_signoff_fixes,l2_bank,final,6.0,0,12.4,1518,0,22223,42175,c5489fe
+l2_bank_signoff_fixes,l2_bank,sign-off (equiv drc clocks slack electrical),7.7,0,11.8,,0,,,c5489fe
