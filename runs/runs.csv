@@ -60,3 +60,8 @@ project-checks-final,both,flat timing SS func (top estimated),-110.4,-1529.6,-57
 project-checks-final,both,flat timing FF func (top estimated),184.4,0,-38.4,,,,,78a5c25
 l2_bank_signoff_fixes,l2_bank,final,6.0,0,12.4,1518,0,22223,42175,c5489fe
 l2_bank_signoff_fixes,l2_bank,sign-off (equiv drc clocks slack electrical),7.7,0,11.8,,0,,,c5489fe
+gatesim-reset-assertions,l2_bank,gate simulation,,,,,,,,857cecb
+gatesim-reset-assertions,purlin_l2,gate simulation,,,,,,,,857cecb
+gatesim-reset-assertions,l2_bank,gate simulation (routed layout of 21:36),,,,,,,,a4d7c36
+mutants-top,purlin_l2,mutants,,,,,,,,a4d7c36
+mutants-top,l2_bank,mutants,,,,,,,,a4d7c36
