@@ -10,6 +10,7 @@ run). The bank of c5489fe was then checked with::
 
   signoff run signoff/l2_bank.toml -j 4 --only equiv,drc,clocks,slack,electrical --out build/signoff/bankphys.a
   signoff run signoff/l2_bank.toml -j 4 --only power,ir,rtl --out build/signoff/bankphys.b
+  signoff run signoff/l2_bank.toml -j 4 --only macros,lvs,routing,grid --out build/signoff/bankphys.c
 
 SRAM clocks
 -----------
@@ -75,11 +76,20 @@ edge of the same envelope:
 A third strap per net, nearer the centre, took the M6 tracks that cross the lookup channel at
 pair 5, and global routing then failed there.
 
-The 24 M4.S.2 markers lay at SRAM pins that stand 24 nm from the ends of the macro's own M4
-supply rails (data macro 1 at x = 16.7 um, check macros 0, 2 and 3 at their we_in pins). The
-GDS merge drew the macros' LEF shapes, so sign-off took them as laid out and counted the
-abstract's own gaps. The SRAM cells are now left empty in the GDS, and sign-off takes them as
-black boxes drawn by their pins.
+The 24 M4.S.2 markers are twelve gaps of 24 nm at SRAM pins (data macro 1 at x = 16.7 um,
+check macros 0, 2 and 3 at their we_in pins). Each lies wholly inside the macro's outline,
+between two shapes of the macro's own LEF: one edge is a signal pin's edge, the other the end
+of the macro's VDD rail on M4 (checked for all 24 marker edges against the LEF). The bank's
+wire to the pin ends flush with the pin's far edge and does not narrow the gap. The GDS merge
+drew the macros' LEF shapes, so sign-off took the macros as laid out and counted the
+abstract's own gaps.
+
+The SRAM cells are now left empty in the GDS, as the kit has no layout for them, and sign-off
+takes them as black boxes drawn by their LEF pins. It then leaves out every marker that lies
+within the box of a macro's pins on their layer. DRC therefore no longer judges the bank's
+wires against a macro's pins and rails inside that box, on M4 within the macro's outline. The
+macros' obstructions were never drawn in the GDS; the router's own check in the routing group
+still judges the bank's wires against the macros' pins and obstructions.
 
 Supply grid
 -----------
@@ -162,6 +172,9 @@ Results
    * - rtl
      - 2,434 registers undecided, 8 macro inputs differ
      - pass, 2,434 registers and 128 macro inputs on random runs
+   * - macros, lvs, routing, grid
+     - pass
+     - pass (SRAMs as black boxes in lvs)
    * - logic cells (flow count), SLVT
      - 42,130, 11.3%
      - 42,175, 15.8%
@@ -184,15 +197,25 @@ Excerpts from the reports::
   pass power total: 92.79 mW on the run test=workload, mode func, corner TT
   pass ir drop/VDD: 0.50443 % (at most 1), 3.53 mV at u_check_ram3.u_macro (183.082, 105.408)
   pass ir drop/VSS: 0.47229 % (at most 1), 3.31 mV at u_check_ram0.u_macro (36.374, 105.024)
+  pass lvs opens: 0 of 44930 nets open (note: black boxes with no layout, taken as their LEF
+       pins: fakeram7_256x32, fakeram7_64x256, fakeram_256x128)
+  pass routing rules: 0 violations
 
 Not checked
 -----------
 
-Only the groups named above were run; the whole sign-off (gate simulation, LVS, routing,
-antenna, grid and the rest) is left to the integrator's run. The DRC deck ran on 84 of the
-bank's 418 windows. The pending rows of these checks now fail as stale. The flat timing with
-the top and the top's use of the new straps were not run. The rtl check passes, but 2,434
-registers (return queue data, snoop and line buffer data, merge data, the tag repair and
-pending row bits) and 128 check macro inputs rest on its random runs rather than a proof;
-the equivalence check proves the final netlist equal to the synthesized one at every point,
-so these points lie between the RTL and synthesis, not in the layout.
+Only the groups named above were run. Gate simulation, placement, antenna, corners,
+parasitics, the constraint checks and the rest are left to the whole sign-off. The DRC deck ran
+on 84 of the bank's 418 windows. The pending rows of these checks now fail as stale, since
+nothing under them fails. The flat timing with the top and the top's use of the new straps were
+not run.
+
+The rtl check passes, but 2,434 registers (return queue data, snoop and line buffer data,
+merge data, the tag repair and pending row bits) and 128 check macro inputs rest on its random
+runs rather than a proof. The equivalence check proves the final netlist equal to the
+synthesized one at every point, so these points lie between the RTL and synthesis, not in the
+layout.
+
+Data macro 7 is clocked 24 ps behind the mean register arrival instead of 25 ps ahead. The
+clock slew at TT is 54.1 ps against the limit of 60, up from 46.4 ps. The scan enable tree,
+built for 150 ps slews, now holds 831 buffers and inverters.
