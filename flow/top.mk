@@ -117,7 +117,7 @@ $(TOP_OUT)/6_final.gds: $(call top_stamp,$(TOP_FLOW)/gds.py) $(call top_stamp,$(
     $(call top_stamp,$(TOP_BANK_GDS)) $(call top_stamp,$(TOP_BANK_LEF))
 	@echo "top stage gds"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) BANK_LEF=$(TOP_BANK_LEF) BANK_GDS=$(TOP_BANK_GDS) \
-	  $(TOP_PYTHON) $(TOP_FLOW)/gds.py > $(TOP_OUT)/logs/gds.log 2>&1 \
+	  $(TOP_PYTHON) $(TOP_FLOW)/gds.py $(SRAM_MACROS) > $(TOP_OUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/gds.log; echo "top stage gds failed, log in $(TOP_OUT)/logs/gds.log"; exit 1; }
 
 # Time the placed top with the bank's own view as well

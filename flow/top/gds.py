@@ -13,6 +13,7 @@ bank_lef = os.environ["BANK_LEF"]
 bank_gds = os.environ["BANK_GDS"]
 bank = os.environ.get("BANK_MASTER", "l2_bank")
 top_name = os.environ.get("TOP_DESIGN", "purlin_l2")
+black_boxes = sys.argv[1:]
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -60,7 +61,9 @@ if top is None:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-empty = [layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty()]
+# The bank leaves its SRAM macros empty, as black boxes, and no other cell may be
+empty = [layout.cell(index).name for index in top.called_cells()
+         if layout.cell(index).is_empty() and layout.cell(index).name not in black_boxes]
 if empty:
     sys.exit(f"cells without layout: {' '.join(sorted(set(empty))[:20])}")
 layout.write(os.path.join(result, "6_final.gds"))
