@@ -12,9 +12,10 @@ proc hook_net_layers {layers nets} {
   set_net_routing -layers $layers $nets
 }
 
-# Repair setup and hold on extracted parasitics, routing again after each round
-proc hook_repair_routed {setup_margin hold_margin rules bottom top} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+# Repair setup and hold on extracted parasitics, routing again after each round, within
+# a number of rounds and a time for all their detailed routes together
+proc hook_repair_routed {setup_margin hold_margin rules bottom top rounds seconds} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+    -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $seconds]
 }
