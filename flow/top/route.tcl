@@ -43,12 +43,13 @@ report_worst_slack -min
 # Route in detail
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $report_dir/8_route_drc.rpt
+  -output_drc $report_dir/8_route_drc.rpt -droute_time_limit $route_seconds
 check_supplies
 
 # Repair on extracted parasitics, routing again after each round
 unset_dont_use $hold_cells
-hook_repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer
+hook_repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer \
+  $routed_repair_rounds $routed_repair_seconds
 set_dont_use $dont_use
 
 # Fill the rows after routing: the fillers carry only the rails, which the rows have already

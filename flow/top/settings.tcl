@@ -42,6 +42,9 @@ set clock_layers M4-M7
 set port_layers M6-M7
 set port_nets {core_* mesh_*}
 set trial_route_seconds 2400
+set route_seconds 1500
+set routed_repair_rounds 1
+set routed_repair_seconds 420
 set routed_setup_margin 5
 set routed_hold_margin 5
 set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -115,7 +118,7 @@ set hold_margin 5
 # The delay cells carry hold padding in a quarter of the buffers' count; the platform's
 # fractional sizes are barred for everything else
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-set hold_buffer_percent 10
+set hold_buffer_percent 6
 set route_hold_buffer_percent 2
 
 # Bank port budgets: inputs due by this share of the period
