@@ -2,13 +2,14 @@ Project checks on the routed bank
 =================================
 
 This record holds the last runs of the project's own checks before the top was routed. The
-bank is routed, extracted and streamed (its ``6_final`` of 21:11 on 20 December 2026, flow of
-commit 78a5c25). The top has reached its clock tree stage only (``7_cts`` of 21:11, from the
-top's flow as it stood in the working copy at that time), so every figure of the top rests on
-parasitics estimated from its placement, and the checks that need the routed top could not
-pass. The checks are those of commit 757da7f. The make targets named below ran one after
-another from 21:24 to 21:27, the flat timing on three threads, and together they are the run
-project-checks-final in the table of runs.
+bank is routed, extracted and streamed (its ``6_final`` of 21:36 on 20 December 2026, flow of
+commit c5489fe). The top has reached its clock tree stage only (``7_cts`` of 21:48, flow of
+commit d049214, which balances each bank's clock branch on global routes), so every figure of
+the top rests on parasitics that the check estimates from its placement, and the checks that
+need the routed top could not pass. The checks are those of commit bd424e1. The make targets
+named below ran one after another from 22:14 to 22:17, the flat timing on three threads, and
+together they are the run project-checks-final in the table of runs. A run of 21:24 on the
+bank of 78a5c25 and the top's tree before d049214 is kept for comparison.
 
 Flat timing across both levels
 ------------------------------
@@ -21,23 +22,23 @@ own, about 30 seconds each.
 =========  =====  ==============  ==========  =============  ==========
 Corner     Mode   Setup WNS (ps)  Setup ends  Hold WNS (ps)  Hold ends
 =========  =====  ==============  ==========  =============  ==========
-SS         func   -110.4          91          -57.9          699
-SS         shift  7271.2          0           -57.9          699
-FF         func   184.4           0           -38.4          1,594
-FF         shift  7581.7          0           -38.4          1,594
+SS         func   -68.5           117         -46.7          252
+SS         shift  7362.5          0           -46.7          252
+FF         func   172.7           0           -27.5          523
+FF         shift  7600.2          0           -27.5          523
 =========  =====  ==============  ==========  =============  ==========
 
-The same sessions hold every port of every copy to its budget. At SS in func, 179 of the
-10,847 timed ports are late, the worst ``u_bank6/scan_out[2]`` by 38.7 ps, then
-``u_bank6/scan_out[3]`` (37.8 ps), ``u_bank1/scan_in[2]`` (32.3 ps) and
-``u_bank6/rsp_data[127]`` (29.9 ps). No port is late in the other three sessions. The
-earliest arrival of each functional input, taken at the top's cell that drives the pin, must
-be 20 ps after the mean clock arrival, and that of ``scan_in`` at the mean. 315 inputs are too
-early at SS and 540 at FF, the worst ``u_bank2/req_wdata[153]``::
+The same sessions hold every port of every copy to its budget. At SS in func, 88 of the
+10,844 timed ports are late, the worst ``u_bank1/tx_data[132]`` by 38.1 ps, then
+``u_bank1/tx_data[104]`` (35.1 ps), ``u_bank2/tx_data[132]`` (32.0 ps) and
+``u_bank1/rsp_id[6]`` (30.0 ps). No port is late in the other three sessions. The earliest
+arrival of each functional input, taken at the top's cell that drives the pin, must be 20 ps
+after the mean clock arrival, and that of ``scan_in`` at the mean. 1,146 inputs are too early
+at SS and 1,235 at FF, the worst ``u_bank1/req_wdata[225]``::
 
-  bank inputs: 540 earlier than 286.7 ps (scan_in 266.7 ps), worst margin -40.9 ps at u_bank2/req_wdata[153]
-    early: u_bank2/req_wdata[153] at 245.8 ps, 40.9 ps early
-    early: u_bank0/rst_n at 252.8 ps, 33.9 ps early
+  bank inputs: 1235 earlier than 287.9 ps (scan_in 267.9 ps), worst margin -46.9 ps at u_bank1/req_wdata[225]
+    early: u_bank1/req_wdata[225] at 241.0 ps, 46.9 ps early
+    early: u_bank2/req_wdata[245] at 241.6 ps, 46.3 ps early
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -50,19 +51,33 @@ the mean of all of them. The figures are the same in both modes.
 ==========  ==================  ==================  ==================  ==================
 Registers   SS min / max (ps)   SS mean, skew (ps)  FF min / max (ps)   FF mean, skew (ps)
 ==========  ==================  ==================  ==================  ==================
-all         369.7 / 575.7       497.8, 206.1        199.1 / 316.7       266.7, 117.7
-top's own   369.7 / 465.0       436.2, 95.3         199.1 / 248.9       233.8, 49.8
-u_bank0, 4  469.2 / 504.9       486.6, 35.7         247.5 / 279.6       261.1, 32.1
-u_bank1, 5  530.6 / 566.3       548.0, 35.7         279.8 / 311.9       293.4, 32.1
-u_bank2, 6  540.1 / 575.7       557.4, 35.7         284.6 / 316.7       298.3, 32.1
-u_bank3, 7  438.7 / 474.3       456.0, 35.7         231.0 / 263.1       244.6, 32.1
+all         398.2 / 576.0       499.5, 177.8        212.7 / 317.0       267.9, 104.3
+top's own   398.2 / 452.8       426.2, 54.6         212.7 / 240.8       229.1, 28.0
+u_bank0, 4  490.4 / 537.7       507.7, 47.3         258.9 / 296.6       272.2, 37.7
+u_bank1, 5  528.7 / 576.0       546.0, 47.3         279.3 / 317.0       292.6, 37.7
+u_bank2, 6  518.2 / 565.6       535.5, 47.3         273.5 / 311.2       286.8, 37.7
+u_bank3, 7  459.8 / 507.1       477.1, 47.3         242.4 / 280.1       255.7, 37.7
 ==========  ==================  ==================  ==================  ==================
 
-Each copy's own tree spreads its registers over 35.7 ps at SS, but the top's tree reaches the
-copies' ``clk`` pins up to 101 ps apart, and the top's own registers sit 61.6 ps ahead of the
-common mean. 46,015 registers are off the mean by more than the bound at SS and 2,092 at FF.
-The mean of the registers equals the mean arrival that the port budgets count from, to
-0.1 ps, in every session.
+Each copy's own tree spreads its registers over 47.3 ps at SS, but the copies' means lie
+68.9 ps apart and the top's own registers sit 73.3 ps ahead of the common mean. 25,997
+registers are off the mean by more than the bound at SS and 1,086 at FF. The top's tree was
+balanced on its global routes, which this estimate does not read, so these figures will move
+with the routed top. The run of 21:24, on the top's earlier tree, had the copies' means
+101.4 ps apart, a skew of 206.1 ps and 46,015 registers off the mean at SS. The mean of the
+registers equals the mean arrival that the port budgets count from, to 0.1 ps, in every
+session.
+
+===============================  ==============  ==============
+Figure (SS func unless named)    Run of 21:24    Run of 22:14
+===============================  ==============  ==============
+Setup WNS (ps)                   -110.4          -68.5
+Hold WNS, SS and FF (ps)         -57.9, -38.4    -46.7, -27.5
+Late bank ports                  179             88
+Early bank inputs, FF            540             1,235
+Clock skew, SS and FF (ps)       206.1, 117.7    177.8, 104.3
+Registers off the mean, SS       46,015          25,997
+===============================  ==============  ==============
 
 Scan shift
 ----------
@@ -80,7 +95,7 @@ top's ``6_final.def`` is missing, as it is now. Run by hand on the top's latest 
 route (a detailed route of its placement of 17:13, written to DEF from the trial's
 database) it passes::
 
-  pass  bank signal: 0 of 56679 M6 shapes in a reserved band
+  pass  bank signal: 0 of 56298 M6 shapes in a reserved band
   pass  bank supply: 0 of 2062 M6 shapes in a reserved band
   pass  the top holds 8 copies of l2_bank
   top: 257410 M6 signal shapes, 8298 of them over a bank
@@ -91,7 +106,8 @@ Hand-off views
 
 ``make handoff`` finds every view of the bank (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF and the SDC files of both modes) and copies them into ``build/handoff/l2_bank``. It fails
-on the top, naming its GDS, LEF abstract, three Liberty views, netlist and SPEF as missing.
+on the top, naming its GDS, LEF abstract, netlist and SPEF as missing. The top's flow writes
+no Liberty views, which the target notes without failing, and no abstract yet.
 
 Other checks
 ------------
@@ -110,9 +126,9 @@ Target                  Bad input                                              R
 ======================  =====================================================  ===========================================================
 check-m6-case           a bank wire and a via inside a band, top wires         ``req_addr[3]`` and ``rsp_data[7]`` in a band; top wires
                         between the bands of an R0 and an MX copy              over ``u_bank0`` and ``u_bank4`` outside the bands
-flat-timing-skew-case   the tree root of ``u_bank3`` given 400 ps, at SS       ``u_bank3`` registers up to 297.6 ps off the mean
-flat-timing-early-case  functional inputs due no earlier than 150 ps, at FF    4,256 inputs early, worst ``u_bank2/req_wdata[153]``
-handoff                 the top's views, not written yet                       seven views named missing
+flat-timing-skew-case   the tree root of ``u_bank3`` given 400 ps, at SS       ``u_bank3`` registers up to 333.2 ps off the mean
+flat-timing-early-case  functional inputs due no earlier than 150 ps, at FF    5,294 inputs early, worst ``u_bank1/req_wdata[225]``
+handoff                 the top's views, not written yet                       four views named missing
 ======================  =====================================================  ===========================================================
 
 Not checked

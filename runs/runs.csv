@@ -56,8 +56,8 @@ top_placement,purlin_l2,detailed route trial,-207.3,-34933,,,0,8763,51310,726227
 top_clock_tree,purlin_l2,clock tree (routed bank views),-137.1,-61594,-58.6,,,10271,64401,726227a
 signoff-whole-first,l2_bank,sign-off,-16.4,-93,8.9,,31,22056,42130,dde6f6f
 ci-clean-clone,both,CI,,,,,,,,390029f
-project-checks-final,both,flat timing SS func (top estimated),-110.4,-1529.6,-57.9,,,,,78a5c25
-project-checks-final,both,flat timing FF func (top estimated),184.4,0,-38.4,,,,,78a5c25
+project-checks-final,both,flat timing SS func (top estimated),-68.5,-2122.6,-46.7,,,,,c5489fe+d049214
+project-checks-final,both,flat timing FF func (top estimated),172.7,0,-27.5,,,,,c5489fe+d049214
 l2_bank_signoff_fixes,l2_bank,final,6.0,0,12.4,1518,0,22223,42175,c5489fe
 l2_bank_signoff_fixes,l2_bank,sign-off (equiv drc clocks slack electrical),7.7,0,11.8,,0,,,c5489fe
 gatesim-reset-assertions,l2_bank,gate simulation,,,,,,,,857cecb
