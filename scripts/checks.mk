@@ -239,3 +239,12 @@ flat-timing-early-case:
 	@grep "^bank inputs" $(FLAT_OUT)/early_case/flat_ff_func_summary.txt
 	@grep -m 3 "early:" $(FLAT_OUT)/early_case/flat_ff_func_summary.txt
 	@echo "flat-timing-early-case: the check rejects bank inputs that arrive too early"
+
+# Show the SLVT share check failing on a netlist with three SLVT cells of four
+.PHONY: vt-share-case
+vt-share-case:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(CHECKS_ROOT)/scripts/vt_share $(CHECKS_ROOT)/tests/cases/slvt_heavy.v > $(CHECKS_OUT)/vt_share_case.log 2>&1; then \
+	  echo "vt-share-case: the check passed 75% SLVT"; exit 1; fi
+	@grep "vt_share: FAIL, SLVT share 75.0% is over the limit of 28%" $(CHECKS_OUT)/vt_share_case.log
+	@echo "vt-share-case: the check rejects an SLVT share of 75%"
