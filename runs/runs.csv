@@ -65,3 +65,4 @@ gatesim-reset-assertions,purlin_l2,gate simulation,,,,,,,,857cecb
 gatesim-reset-assertions,l2_bank,gate simulation (routed layout of 21:36),,,,,,,,a4d7c36
 mutants-top,purlin_l2,mutants,,,,,,,,a4d7c36
 mutants-top,l2_bank,mutants,,,,,,,,a4d7c36
+signoff-bank-pass,l2_bank,sign-off,7.7,0,11.8,,0,6311,42175,e8acf4b

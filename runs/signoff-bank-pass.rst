@@ -1,0 +1,80 @@
+Whole sign-off of the rerouted bank
+===================================
+
+The sign-off command was run whole on ``l2_bank`` once, with ``--record`` and eight cores,
+on the tree of commit e8acf4b: RTL of 857cecb, the synthesized netlist of the first whole run,
+and the bank rebuilt to GDS by the bank's flow at c5489fe (runs "Bank sign-off fixes"). The
+verdict is SIGNOFF PASS, with 27 checks passed in 26.6 minutes. The figures went into
+runs/signoff.csv, which the sign-off command wrote itself.
+
+Excerpts from its log::
+
+   PASS  slack        36 of 36 items passed, 240 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  rtl          7 of 7 items passed, 711 s
+   PASS  power        3 of 3 items passed, 1059 s
+   PASS  ir           2 of 2 items passed, 1188 s
+   PASS  clocks       10 of 10 items passed, 1432 s
+   PASS  drc          3 of 3 items passed, 1474 s
+           note: the deck ran on 84 of the die's 418 windows; --seed draws others
+   PASS  gatesim      24 of 24 items passed, 1503 s
+   PASS  mutants      2 of 2 items passed, 1596 s
+   SIGNOFF PASS l2_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first whole run (dde6f6f)
+     - this run (e8acf4b)
+   * - setup slack, SS func
+     - -16.4 ps
+     - +7.7 ps
+   * - hold slack, FF func
+     - +8.9 ps
+     - +11.8 ps
+   * - port skew, SS
+     - 71.2 ps (limit 44.45)
+     - 30.0 ps
+   * - clock latency and skew, SS
+     - 283 ps, 120 ps
+     - 289 ps, 47 ps
+   * - clock slew, TT
+     - 46 ps
+     - 54.1 ps (limit 60)
+   * - DRC faults judged
+     - 31
+     - 0
+   * - static IR drop
+     - not run
+     - 0.50% VDD, 0.47% VSS (limit 1.0%)
+   * - power, workload at TT
+     - not run
+     - 92.8 mW, 87.2 mW of it in the macros
+   * - gate simulation
+     - fails at time 0
+     - 24 of 24 (12 runs on the synthesized and final netlists)
+   * - mutants caught
+     - 26 of 30
+     - 29 of 30
+   * - coverage, lines and branches
+     - 98.3%, 96.2%
+     - 98.3%, 96.2%
+   * - cells: synthesized, placed
+     - 27,269, 42,130
+     - 27,269, 42,175
+   * - utilization as sign-off counts it
+     - 56.2%
+     - 56.2%
+
+What the pass leaves out:
+
+- The SRAM timing views are typical only, so every path that touches a macro is an estimate.
+- The SRAM cells are empty in the GDS, so DRC and LVS take them as black boxes drawn by their
+  LEF pins, and DRC does not judge the bank's wires against the macros' pins and rails inside
+  each pin box (runs "Bank sign-off fixes", section "M6 supply straps and M4 spacing").
+- DRC ran on 84 of 418 windows of the die, as the command draws them.
+- IR drop is static, fed at the bank's 24 M6 supply pins as ideal sources. The top's drop
+  to those pins is the top's share.
+- Timing is the bank's alone. Across both levels it is judged by the flat timing of the
+  project's checks.

@@ -1,0 +1,17 @@
+name,figure,value
+l2_bank,bench_beats_per_cycle,1.001
+l2_bank,bench_hit_latency_cycles,10
+l2_bank,bench_probe_latency_cycles,14
+l2_bank,bench_store_beats_per_cycle,1.002
+l2_bank,cell_area_um2,6311.1
+l2_bank,core_area_um2,39521.8
+l2_bank,die_area_um2,39818.1
+l2_bank,excepted_endpoints,0
+l2_bank,exceptions,2
+l2_bank,hold_slack_ns,0.011763
+l2_bank,period_ns,0.889
+l2_bank,power_mw,92.7873
+l2_bank,setup_slack_ns,0.007683
+l2_bank,synth_cells,27269
+l2_bank,timed_endpoints,36004
+l2_bank,wire_length_um,623696
