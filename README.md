@@ -14,19 +14,17 @@ The design is described in doc/: the specification, the interface (every port, m
 register, and what is seen where requests meet), the design review, the model checking and
 the integration notes.
 
-**Status: not signed off, RTL not frozen.** Both levels are placed with timing met at SS.
-The bank is also routed and streamed to GDS; the top has a first clock tree and trial routes
-only. The first whole sign-off run failed at both levels: the bank on gate simulation,
-equivalence at eight SRAM clock pins, DRC, slack and port skew, and the top on its missing
-routed layout (runs/signoff-whole-first.rst). Every known miss stands in `signoff/pending`
-with its figure.
+**Status: the bank is signed off; the top is not, and the RTL is not frozen.** The bank
+partition passed a whole sign-off run on its rerouted layout (runs/signoff-bank-pass.rst).
+The top has a balanced clock tree and is being routed to GDS; its whole sign-off run has not
+been made. Every known miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Run (runs/) | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup -16.4 ps (12 endpoints), hold +8.9 ps; top not routed | l2_bank_route_trial | 8cb3d88 |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top not routed | signoff-bank-pass | e8acf4b |
 | flat timing across both levels | SS func setup +2.5 ps, FF func hold +6.1 ps, shift met; top on estimated parasitics and ideal clock | project-checks-first | 90ef0b3 |
 | every bank port within its budget, all eight placements | no late port of 10,848 | project-checks-first | 90ef0b3 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
@@ -37,10 +35,10 @@ with its figure.
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven bands of 8.64 um, exactly a third, symmetric | l2_bank_placement | 6516f01 |
-| static IR drop, 1.0% bank share | 3.0% (estimate, placed bank, platform resistances) | l2_bank_route_trial | 8cb3d88 |
+| static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
 | static IR drop, 2.0% top share | 1.45% VDD, 1.20% VSS at the banks (estimate, bump sources) | top_placement | 726227a |
 | cells: bank about 25,000, top about 17,000 of its own | bank 27,283 synthesized, 42,130 routed; top 29,074 synthesized, 51,310 placed | synthesis-first, top_placement | fd0efee, 726227a |
-| mutants caught, at least 26 of 30 | bank passes; top 25 of 30 | ci-clean-clone | 390029f |
+| mutants caught, at least 26 of 30 | bank 29 of 30; top 28 of 30 | signoff-bank-pass, mutants-top | e8acf4b, a4d7c36 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-whole-first | dde6f6f |
 
 The SRAM timing views are typical-only, so every timing figure that rests on them is an
