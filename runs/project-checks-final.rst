@@ -116,7 +116,8 @@ The four-state reset check (``make -f scripts/checks.mk xcheck``) passes on the 
 synthesized netlists of both levels, with every control output known in all 408 cycles. The
 floorplan check of the bank passes on its ``5_stitch.def``, now with the six keep-outs
 between the supply straps told apart from the seven reserved bands, and the channel check of
-the top passes on its ``6_detail.def``.
+the top passes on its ``6_detail.def``. The SLVT share of the bank's ``6_final.def``
+(``scripts/vt_share``) is 15.8% of 42,175 cells, against 28%.
 
 Failing cases
 -------------
@@ -129,6 +130,7 @@ check-m6-case           a bank wire and a via inside a band, top wires         `
 flat-timing-skew-case   the tree root of ``u_bank3`` given 400 ps, at SS       ``u_bank3`` registers up to 333.2 ps off the mean
 flat-timing-early-case  functional inputs due no earlier than 150 ps, at FF    5,294 inputs early, worst ``u_bank1/req_wdata[225]``
 handoff                 the top's views, not written yet                       four views named missing
+vt-share-case           a netlist with three SLVT cells of four                75.0% against 28%
 ======================  =====================================================  ===========================================================
 
 Not checked
