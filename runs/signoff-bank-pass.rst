@@ -74,8 +74,8 @@ What the pass leaves out:
   LEF pins, and DRC does not judge the bank's wires against the macros' pins and rails inside
   each pin box (runs "Bank sign-off fixes", section "M6 supply straps and M4 spacing").
 - DRC ran on 84 of 418 windows of the die, as the command draws them. A second draw of 84
-  windows (``--only drc --seed 2``, on the same layout) also found no fault, so 168 of the 418
-  windows, with overlaps, have been judged.
+  windows (``--only drc --seed 2``, on the same layout) also found no fault, so up to 168 of the 418
+  windows have been judged (the two draws may share windows).
 - IR drop is static, fed at the bank's 24 M6 supply pins as ideal sources. The top's drop
   to those pins is the top's share.
 - Timing is the bank's alone. Across both levels it is judged by the flat timing of the
