@@ -19,3 +19,9 @@ proc hook_repair_routed {setup_margin hold_margin rules bottom top rounds second
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $seconds]
 }
+
+# Mend the markers that detailed routing left, and tell how many remain
+proc hook_finish_route {} {
+  set left [finish_route]
+  puts "router markers left after mending: $left"
+}
