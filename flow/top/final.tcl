@@ -11,7 +11,13 @@ read_constraints
 set report_dir $result_dir/reports
 file mkdir $report_dir
 
-# Check the routed layout
+# Keep the routed layout as it stands, then mend what detailed routing left on the routing
+# stage's layers and check the layout
+save_stage 6_final
+route_port_nets
+route_bank_clock
+set_routing_layers -signal $signal_layers -clock $clock_layers
+hook_finish_route
 check_placement -verbose
 check_banks
 check_antennas

@@ -46,6 +46,8 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $report_dir/8_route_drc.rpt -droute_time_limit $route_seconds
 check_supplies
 
+write_db $result_dir/8_route_unfilled.odb
+
 # Repair on extracted parasitics, routing again after each round
 unset_dont_use $hold_cells
 hook_repair_routed $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $bottom_layer $top_layer \

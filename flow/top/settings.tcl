@@ -42,12 +42,15 @@ set clock_layers M4-M7
 set port_layers M6-M7
 set port_nets {core_* mesh_*}
 set trial_route_seconds 2400
-set route_seconds 1500
-set routed_repair_rounds 1
+set route_seconds 1200
+set routed_repair_rounds 0
 set routed_repair_seconds 420
 set routed_setup_margin 5
 set routed_hold_margin 5
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_masters {}
+foreach flavour {R L SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # Power grid (um)
 set rail_width 0.018
