@@ -14,7 +14,7 @@ The design is described in doc/: the specification, the interface (every port, m
 register, and what is seen where requests meet), the design review, the model checking and
 the integration notes.
 
-**Status: the bank is signed off; the top is not, and the RTL is not frozen.** The bank
+**Status: the bank is signed off; the top is not. The RTL is frozen.** The bank
 partition passed a whole sign-off run on its rerouted layout (runs/signoff-bank-pass.rst).
 The top has a balanced clock tree and is being routed to GDS; its whole sign-off run has not
 been made. Every known miss stands in `signoff/pending` with its figure.
@@ -45,6 +45,24 @@ The SRAM timing views are typical-only, so every timing figure that rests on the
 estimate. The cell counts are over their estimates because of flops (every ASAP7 scan flop has
 only an inverted output) and, after the clock tree, about 10,000 hold buffers per bank;
 the first synthesis record in runs/ gives the breakdown.
+
+## RTL freeze
+
+The RTL is frozen at commit 857cecb. After it, a change to `rtl/` needs a reason from a
+report, a review or a failing test, named in its commit and recorded in runs/. The last
+change before the freeze made the top's assertions wait for the reset pin as well, which
+gate simulation from a random start asked for; it changes no synthesized cell.
+
+| At freeze | `l2_bank` | `purlin_l2` |
+|---|---|---|
+| outline | 219.456 x 181.44 um | 926.208 x 453.6 um (2.04:1), eight banks |
+| utilization | 54.0% placed (the sizing figure), 56.2% routed as sign-off counts it | |
+| cells from synthesis | 27,283 (7,803 registers, 14 SRAM macros) | 29,074 of its own (14,477 registers) |
+| cells in the layout | 42,175 routed | 66,376 at the clock tree stage |
+
+The cell counts come from synthesis at 857cecb (the same netlists as at 17:13, which the
+assertion change left identical), the bank's whole sign-off run (signoff-bank-pass) and the
+top's clock tree run (top_clock_tree).
 
 ## Building
 
