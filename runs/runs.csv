@@ -66,3 +66,6 @@ gatesim-reset-assertions,l2_bank,gate simulation (routed layout of 21:36),,,,,,,
 mutants-top,purlin_l2,mutants,,,,,,,,a4d7c36
 mutants-top,l2_bank,mutants,,,,,,,,a4d7c36
 signoff-bank-pass,l2_bank,sign-off,7.7,0,11.8,,0,6311,42175,e8acf4b
+top_clock_tree,purlin_l2,clock tree (bank branch balanced on global routes),-78.1,-5605,-47.3,,,,63748,b1e4a1f
+top_routing,purlin_l2,detailed route 25 min (extracted),-55.1,-866,-16.3,,724,,,b1e4a1f
+top_routing,purlin_l2,final (20 min route mended),,,,,15551,,,8a60b0f
