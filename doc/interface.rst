@@ -166,11 +166,11 @@ CfgRead                   3      0   chosen by the sender           index in [7:
 CfgWrite                  3      1   chosen by the sender           index in [7:0]      value in data[63:0]                        1
 ========================  =====  ==  =============================  ==================  =========================================  =====
 
-A transaction number of a read names that read from its request until its CompAck has left, so the L2 never sends a ReadShared or ReadUnique with a number whose CompAck is still owed. Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver. In configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
+A transaction number of a read names that read from its request until its CompAck has left, so the L2 never sends a ReadShared or ReadUnique with a number whose CompAck is still owed. Single-flit messages have ``last`` set. A two-flit message carries beat 0 (PA[5] = 0) in its first flit and beat 1 with ``last`` in its second. Fields marked not used carry no meaning and must be ignored by the receiver. In configuration replies every bit beyond the index and the value is zero. The L2 uses the transaction number, not the address, to steer a fill or a WbAck to its bank and line buffer. A FILL flit or WbAck whose number names no read or write-back of this L2 in flight is dropped and its credit returned, and so is a flit of class 4 to 7. A stray FILL flit is dropped on its own, also a first flit that comes without its second, and it never holds back a WbAck. In a transaction number {000, bank, slot}, bank is the bank's index (bits [4:2]) and slot the line buffer and write-back table index (bits [1:0]), which is below ``LINE_BUFFERS`` and so always 0 with one line buffer. A read and a write-back can carry the same number in different classes.
 
 ReadUnique is answered by FillE only. ReadShared is answered by FillS, or by FillE when no other agent holds the line, and the line is then installed in E. The L2 sends the two flits of a message on consecutive cycles. The mesh must deliver the two flits of a fill in order and must not interleave the flits of two fills, but may send flits of other classes between them.
 
-At the mesh port a bank's ReadShared or ReadUnique never overtakes a CompAck, snoop response or WriteBack of the same bank that was requested before it, so a read that reuses a transaction number always follows the CompAck of the read before it. Every other order between classes, and between banks, is free.
+At the mesh port a bank's ReadShared or ReadUnique never overtakes a CompAck, snoop response or WriteBack of the same bank that was requested before it, so a read that reuses a transaction number always follows the CompAck of the read before it. Every other order between classes, and between banks, is free. In particular the port promises no order among CompAcks, or other messages of one class, from different banks. The top happens to serve the banks round robin within a class, as the specification describes, but a receiver or testbench must not rely on it.
 
 Credits
 ~~~~~~~
