@@ -87,22 +87,35 @@ In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_
 Clock insertion
 ---------------
 
-``clk`` enters at the middle of the south edge. Inside the block one clock tree drives the top's registers and each bank's clock pin, early by the bank's own insertion delay, so that every register of the block sees one mean arrival. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival. At this revision only the bank's tree is built: its views give clock paths of 225 to 398 ps from the bank's ``clk`` pin at SS. The top's tree is not yet part of the flow, and a first trial reached the top's registers at up to about 840 ps, so the block's insertion delay is not yet known.
+``clk`` enters at the middle of the south edge. Inside the block the top's tree drives the top's registers, and the banks' clock pins hang on a branch of their own, balanced so that each bank's mean register meets the top's mean register, as the specification describes. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival. On global routes at SS the top's registers were reached at a mean of 782.3 ps (run record "Top clock tree, first trials", section "Balanced tree"). The routed top has not been extracted and its flow writes no timing views yet (run record "Top routing to GDS"), so the block's insertion delay is not yet stated in a view.
 
 Partition abstract and hand-off views
 -------------------------------------
 
-The bank ``l2_bank`` is hardened once and placed eight times, the north row mirrored (MX), from one abstract. Its pins are all on the edge toward the spine, and it reserves a third of its M6 tracks, in seven horizontal bands, for the top's buses. The chip team receives ``purlin_l2`` as one hard block, with the views below. At this revision the Makefile does not yet build them.
+The bank ``l2_bank`` is hardened once and placed eight times, the north row mirrored (MX), from one abstract. Its pins are all on the edge toward the spine, and it reserves a third of its M6 tracks, in seven horizontal bands from 8.64 + 25.92k um to 17.28 + 25.92k um (k = 0 to 6), for the top's buses. Its supply pins are M6 straps of 0.544 um that run across the bank's full width, two per net in each of six groups centred at c = 25.92k um (k = 1 to 6), between the bands.
 
-===============  ============================================================
+=====  ================================================  ==========
+Net    Straps (um from the bank's south edge)            Width (um)
+=====  ================================================  ==========
+VSS    c - 2.304 to c - 1.760, c - 1.600 to c - 1.056    0.544
+VDD    c + 1.056 to c + 1.600, c + 1.760 to c + 2.304    0.544
+=====  ================================================  ==========
+
+Each strap is one port of its pin in the DEF and the LEF. The abstract's M6 obstruction leaves c - 2.336 to c + 2.336 um open over each group, and the top's M7 straps drop onto the straps through V6 vias. In an MX copy the coordinates count from the north edge, so there VDD lies below VSS in each group.
+
+The chip team receives ``purlin_l2`` as one hard block, with the views below. ``make handoff`` collects them for each level into ``build/handoff/<level>/`` with a manifest of their SHA-256 sums. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
+
+===============  ================================================================================
 View             Content
-===============  ============================================================
-GDS              the assembled layout, banks included
-LEF              the abstract of ``purlin_l2``, and the abstract of ``l2_bank``
-Liberty          timing views of ``purlin_l2`` at the slow and fast corners
-netlist          the routed netlist of ``purlin_l2`` and of ``l2_bank``
-SPEF             extracted parasitics of both levels
-SDC              the constraints of ``purlin_l2`` for ``func`` and ``shift``
-===============  ============================================================
+===============  ================================================================================
+GDS              the routed layout of each level, the top's with the banks merged
+LEF              the abstract of ``l2_bank`` and of ``purlin_l2``
+Liberty          timing views of ``l2_bank`` at SS, TT and FF, and of ``purlin_l2`` once its flow writes them
+netlist          the routed netlist of each level
+SPEF             extracted parasitics of each level, one extraction for every corner, since ASAP7 has one RC set
+SDC              the constraints for ``func`` and ``shift``, with the shared file that they source
+===============  ================================================================================
+
+In the last run of the target (run record "Project checks on the routed bank") every view of the bank was present. The top's routed layout has no SPEF yet (run record "Top routing to GDS"), so its hand-off is not complete.
 
 The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views are estimates where a path starts or ends at a macro.
