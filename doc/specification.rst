@@ -64,7 +64,7 @@ check 3   fakeram7_256x32    256 x 32   {way[2], set, beat}  codes of ways 3 and
 
 Data pair p (data macros 2p and 2p+1) and check macro p hold ways p and p+4, so a beat read touches three macros. The eight data macros hold 256 x 128 x 8 bits, which is 32 KB per bank and 256 KB in all.
 
-Every macro read is synchronous. The address is captured at a clock edge with ``ce_in`` high, and the data is valid after that edge until the next edge. A write returns the old row. The output is not defined after an edge at which ``ce_in`` was low. The kit ships a layout view and a timing view for the three macros but no simulation model, so the project writes its own models, with the macros' cell and port names, that behave this way and give unknown data where the output is not defined. The timing view is for one typical corner only, so every figure that rests on it is an estimate.
+Every macro read is synchronous. The address is captured at a clock edge with ``ce_in`` high, and the data is valid after that edge until the next edge. A write returns the old row. The output is not defined after an edge at which ``ce_in`` was low. The kit ships an abstract and a timing view for the three macros but no layout and no simulation model, so the project writes its own models, with the macros' cell and port names, that behave this way and give unknown data where the output is not defined. The timing view is for one typical corner only, so every figure that rests on it is an estimate. Because there is no layout, the SRAM cells are left empty in the bank's GDS, and DRC and LVS take them as black boxes drawn by their LEF pins. DRC then leaves out every marker within the box of a macro's pins on their layer, so it does not judge the bank's wires against a macro's pins and rails inside that box (M4 within the macro's outline). The router's own check still judges the bank's wires against the macros' pins and obstructions. When the GDS carried the macros' LEF shapes, DRC counted the abstract's own 24 nm gaps between pins and rails as faults of the bank (run record "Bank sign-off fixes").
 
 Tag and data arrays are not reset. After reset each bank writes all 64 rows of both tag macros as invalid with valid check bits, and only then raises ``ready``.
 
@@ -255,7 +255,7 @@ A two-flit message sends beat 0 first and beat 1 with the last bit. A fill alway
 
 Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A number names one read from its request until its CompAck has left, so the L2 never sends a request with a number whose CompAck is still owed. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
 
-The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests, and within a class the banks are served round robin. A bank's REQ is not granted while the same bank requests ACK, SRSP or WB, so a read never overtakes that bank's CompAck, snoop response or write-back, while those never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. The L2 holds at most 63 unspent mesh credits per class, so the home must never have more than 63 of its grants unspent. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped.
+The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests. Within a class the top serves the banks round robin. That is how the top is built and not a property of the port, where the order between banks is free (interface specification, section "Messages"). A bank's REQ is not granted while the same bank requests ACK, SRSP or WB, so a read never overtakes that bank's CompAck, snoop response or write-back, while those never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. The L2 holds at most 63 unspent mesh credits per class, so the home must never have more than 63 of its grants unspent. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped. The top marks a fill in progress only for a FILL flit that matches a read in flight, so a stray first flit is dropped on its own and never holds back a WbAck.
 
 Snoops
 ~~~~~~
@@ -346,9 +346,11 @@ There is one reset, ``rst_n``, asynchronous and active low. It enters the two-fl
 
 A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered, and no ``core_inv`` is sent for the lines discarded, so the core must empty its L1 itself when the L2 is reset. When ``rst_n`` falls before edge e, the top's reset registers are low after edge e and the bank's own reset register after edge e+1. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
-Every bank output is defined after reset, the probe result registers included. After reset ends, each bank writes its 64 tag rows and raises ``ready``. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. In the four-state reset check (runs/project-checks-first.rst), with ``rst_n`` low for the first 8 edges and the mesh side raising ``mesh_rx_active`` one edge after it saw ``mesh_tx_active``, ``mesh_tx_active`` rose after edge 79 and ``core_req_ready`` after edge 91. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
+Every bank output is defined after reset, the probe result registers included. After reset ends, each bank writes its 64 tag rows and raises ``ready``. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. In the four-state reset check (run record "First runs of the project's own checks"), with ``rst_n`` low for the first 8 edges and the mesh side raising ``mesh_rx_active`` one edge after it saw ``mesh_tx_active``, ``mesh_tx_active`` rose after edge 79 and ``core_req_ready`` after edge 91. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
 The chip must reset the core's record of outstanding L2 requests with the L2, or discard it, and the mesh stop must follow the link rules above.
+
+The assertions in the top's RTL are judged only while both the ``rst_n`` pin and the spine's reset register are high (``disable iff (!rst_n || !pin_rst_n)``). The spine's reset register has no reset of its own, so from a random or all-ones start it reads 1 before the first edge, and an assertion disabled by it alone judged registers that reset had not yet reached. Every module with assertions therefore takes the pin's reset on an input ``pin_rst_n`` that only assertions read, and synthesis drops it, so the top's netlist is unchanged (run record "Gate simulation from a random start"). New modules with assertions must take the same input. The bank's RTL has no assertions.
 
 Modes and test
 --------------
@@ -360,7 +362,7 @@ func    889 ps  0        0            normal operation
 shift   10 ns   1        1            scan shift at 100 MHz
 ======  ======  =======  ===========  ==========================
 
-The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most, built at stitching for slews of 200 ps and kept through later repairs, and every ``scan_out`` is driven by a buffer at its pin. With one line buffer each bank chain holds about 1,960 flops. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
+The modes are set by case analysis on ``scan_en`` and ``test_mode``. Full scan uses scan flops swapped in after the power grid and stitched by location after the first global placement. Each level's flops are split into four strips of equal count from west to east, and each chain runs out from its ports and back. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain. ``scan_en`` is driven by a buffer tree with a fanout of 24 at most, built at stitching for slews of 150 ps and kept through later repairs, and every ``scan_out`` is driven by a buffer at its pin. A tree built for 200 ps left one routed pin at 323 ps, over the slew limit of 320 ps, in a rebuild of the bank (run record "Bank sign-off fixes"). With one line buffer each bank chain holds about 1,960 flops. Each bank has 4 chains (``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL and tied low until stitched), and the top has 4 of its own, so the top has 36 chains. Bank b uses top chains [4b+3:4b] and the top's own chains are [35:32]. No chain starts, ends or passes through a synchronizer stage. Clock gating uses one ICGx2 cell per gate through ``l2_clock_gate``, whose test enable is tied to ``scan_en``. The x2 size is used because each gated group's clock tree starts at its gate.
 
 Model checking
 --------------
@@ -401,9 +403,25 @@ M8, M9      not used                                                  power only
 
 Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock on M4 to M6 and M4 to M7. The reserved M6 tracks form seven horizontal bands 8.64 um tall, centred at 12.96 + 25.92k um (k = 0 to 6) from the bank's edge, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies. Over every bank the top blocks M6 outside the bands.
 
-The bank's supply pins are its M6 strap pairs (1.536 um wide, 1.536 um apart), centred at 25.92k um (k = 1 to 6), between the reserved bands. The bank also has M1 and M2 rails and M5 straps of 0.12 um at a 2.7 um pitch, to which the macros' M4 rails are joined. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources.
+The bank's supply pins are six groups of M6 straps centred at 25.92k um (k = 1 to 6), between the reserved bands. M6 is at most 0.64 um wide, so each group holds two VSS and two VDD straps of 0.544 um, whose positions the integration notes give. A third strap per net nearer the centre took the M6 tracks that cross the lookup channel, and global routing then failed there. The bank also has M1 and M2 rails and M5 straps of 0.216 um at a 2.7 um pitch, to which the macros' M4 rails are joined, and the rail ends beside the macros are fed by short straps. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources.
 
-There is one clock, ``clk``. The top's tree drives each bank's ``clk`` pin early by that bank's own insertion delay, so that bank and top registers share one mean arrival, and every port budget is counted from that arrival. Inside a bank the SRAM clock pins hang on the register tree, not on a tree of their own. They are taken off the clock net before the tree is built and then joined to the input of the nearest leaf buffer, so each macro is clocked one leaf buffer's delay ahead of the registers that drive it (about 25 ps is the target). Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers that gap without buffers and also speeds the read paths. In the bank's first routed build (runs/l2_bank_route_trial.rst) the register tree had 7,810 sinks, 385 leaf buffers, a latency of 287 to 307 ps and 20.5 ps of skew at SS, and only 2 macro inputs failed hold before repair. The hold buffers that remain, 6,870 in that build, mostly serve register inputs fed straight from a bank input pin and scan inputs, and they are counted in the bank's cells. The minimum arrival of 20 ps at the bank's inputs was set to remove the first group.
+There is one clock, ``clk``. The two levels are balanced so that their registers share one mean arrival, from which every port budget counts.
+
+The bank's tree is built with no skew on purpose, and its cells and nets, clock gates included, are kept through every later repair. When the repairs were free to resize and move tree cells they spent skew on data paths, the routed tree spread over 120 ps and the request queue entries behind the input pins ended up to 73 ps late. Each SRAM clock pin is driven by a buffer of its own (BUFx6f, BUFx8 or BUFx12) at a tap of the ungated register tree, a net whose path to ``clk`` passes buffers only with an even number of inverters, within about 40 um of the macro. The timer picks the tap and size to clock the macro 15 ps ahead of the mean register arrival by the placement estimate, which the routed bank reads about 10 ps earlier, so about 25 ps ahead. Macros hung on the nearest leaf buffer instead saw a gated clock wherever that leaf lay behind a clock gate. Every macro input needs 50 ps of hold at every corner, while an RVT scan flop gives about 42 ps at the fast corner against 58 ps (hold plus 8 ps uncertainty). The early macro clock covers that gap without buffers and also speeds the read paths. The net between each input pin (except ``clk`` and ``scan_en``) and its pin buffer is kept through the clock tree and routing repairs as well, so no hold buffer stands ahead of the pin buffer. The routing stage ends with a repair on extracted parasitics, with 8 ps of setup and 6 ps of hold margin, that routes its changes again. The run record "Bank sign-off fixes" gives these figures for the routed bank at SS.
+
+=============================  ==================================================================
+Figure                         Routed bank, flow commit c5489fe
+=============================  ==================================================================
+port register skew             30.0 ps, against the sign-off limit of 44.45 ps
+skew of all registers          47 ps, mean register arrival 312.5 ps
+SRAM clock lead                thirteen macros 25 to 37 ps ahead of the mean, data macro 7 24 ps behind
+input pin load                 0.72 fF median, 2.7 fF largest (``req_valid``)
+flow's own slack               +6.0 ps setup, +12.4 ps hold
+=============================  ==================================================================
+
+Data macro 7 is late because gated branches cover the corner around its clock pin, and the nearest tap of the ungated tree is 51 um away.
+
+The banks' ``clk`` pins are not sinks of the top's tree. The tree is built for the top's own registers and clock gates, which the tree builder may clone, and the eight pins hang on a branch of their own, held to M6 and M7: a trunk buffer beside the tree's root, repeaters along the middle of the spine at most 115 um apart, and one buffer per bank column that drives the south and the north copy. Each bank's mean register, which is its pin arrival plus the middle of the view's shortest and longest clock tree path at the pin's slew, is balanced to the mean arrival at the top's registers within 15 ps at SS on global routes. Delay buffers go behind the tree's root when the top is early and behind a column buffer when a bank is early, and the balance runs after the tree and again after the setup repair. With the banks as sinks the tree builder balanced the top's registers against each bank's longest insertion, which left the banks' registers about 200 ps ahead of the top's. In the run record "Top clock tree, first trials" (section "Balanced tree", bank views of flow commit c5489fe, global routes at SS) the banks' pins are reached at 488 to 495 ps, the top's registers at a mean of 782.3 ps and the banks' mean registers at 770.8 to 776.8 ps.
 
 Sizes and margins
 -----------------
@@ -426,7 +444,7 @@ fakeram7_256x32    4      8.36 x 42.0 um   1,404.5 um2
 total              14                      15,752.5 um2
 =================  =====  ===============  =============
 
-The first estimate counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement run with one line buffer, recorded in runs/l2_bank_placement.rst, and the width follows the netlist until RTL freeze.
+The first estimate counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement with one line buffer (run record "Bank placement at the slow corner"), and the width follows the netlist until RTL freeze.
 
 Among multiples of 25.92 um, seven slices give the die nearest 2:1, with the estimated cell area as with the placed one (widths unrounded).
 
@@ -459,7 +477,7 @@ half-station queues   6,500 flops       8 banks x 3 entries x 270 bits, added to
 all                   217,000           8 x 25,000 + 17,000, with the queue flops on top of it
 ====================  ================  ==============================================================
 
-The first synthesis (commit 5950429, recorded in runs/synthesis-first.rst) gave more than these estimates, before scan and hold buffers.
+The first synthesis (commit 5950429, run record "First synthesis of both levels") gave more than these estimates, before scan and hold buffers.
 
 ==================================  ========  ======  ==========================================================
 Level                               Cells     Flops   Note
@@ -470,7 +488,7 @@ Level                               Cells     Flops   Note
 top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
 ==================================  ========  ======  ==========================================================
 
-The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, recorded in runs/top_placement.rst), so the L2 places about 288,000 cells against the estimate of 217,000. The clock tree and hold repair add more: the routed bank holds 42,130 logic cells, about 10,000 of them hold buffers, 11.3% SLVT (bank route record, runs/l2_bank_route_trial.rst). Most of those buffers sit on paths from the bank's input pins, and why they need about 260 ps there is still open. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement run with one line buffer, recorded in runs/l2_bank_placement.rst).
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, run record "Top placement at the slow corner"), so the L2 places about 288,000 cells against the estimate of 217,000. The clock tree and hold repair add more: the rerouted bank holds 42,175 logic cells, 15.8% of them SLVT, and about 9,000 hold buffers, 3,723 from the clock tree stage and 5,276 from the routing stage's repairs (run record "Bank sign-off fixes"). In the first routed build most hold buffers sat on paths from the bank's input pins, and why those paths needed about 260 ps of delay was not found. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement with one line buffer, run record "Bank placement at the slow corner").
 
 At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. At both levels the repair moves SLVT cells with slack back to LVT until at most 25% are SLVT, and never uses SLVT for slew, load or fanout buffers. The project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
@@ -487,7 +505,7 @@ mesh port     445 ps in and out      across the tile channel, driven by a BUFx4 
 scan ports    20% of the period      178 ps in ``func`` and 2 ns in ``shift``, driven by a BUFx4 and loaded with 4 fF
 ============  =====================  ==========================================================================
 
-Every budget is counted from the mean clock arrival at the registers of its level. Every minimum delay is 0, except at the bank's functional inputs, which arrive no earlier than 20 ps after the mean clock edge in both modes. Each of them is driven by a top register whose clock-to-output at FF is at least 32 ps, and the other 12 ps are left to skew between the levels. With a minimum of 0, 1,031 bank registers behind input pins needed hold buffers after the bank's first clock tree. ``scan_in`` keeps a minimum of 0, since it comes straight from the top's scan ports, and the flat timing must show the 20 ps minimum at every functional input of all eight copies. The top is placed and repaired against a budget view of the bank, the bank's slow-corner view with every setup arc raised to the 40% of the period left after the input budget, less 27 ps of uncertainty (328.6 ps), so that the top delivers every bank input by its budget and not only by the bank's own setup time. On a view written after the bank's own clock tree the timer captures at the bank's ``clk`` pin early by the view's shortest clock path (225 ps at SS), as the top's tree will drive it, so that path is taken off the arc as well (0.4 x 889 - 27 - 225 = 103.7 ps). The buses that every bank receives route freely, because holding them to M6 and M7 left 224,820 violations in a trial detailed route of the top, most of them on M6 in the spine, while the same placement with the buses free routed without any (runs/top_placement.rst). Only the core and mesh port nets are held to M6 and M7. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port meets its budget in all eight placements, as measured by the flat timing.
+Every budget is counted from the mean clock arrival at the registers of its level. Every minimum delay is 0, except at the bank's functional inputs, which arrive no earlier than 20 ps after the mean clock edge in both modes. Each of them is driven by a top register whose clock-to-output at FF is at least 32 ps, and the other 12 ps are left to skew between the levels. With a minimum of 0, 1,031 bank registers behind input pins needed hold buffers after the bank's first clock tree. ``scan_in`` keeps a minimum of 0, since it comes straight from the top's scan ports. The top is placed and repaired against a budget view of the bank, the bank's slow-corner view with every setup arc raised to the 40% of the period left after the input budget, less 27 ps of uncertainty (328.6 ps), so that the top delivers every bank input by its budget and not only by the bank's own setup time. On a view written after the bank's own clock tree the timer captures at the bank's ``clk`` pin early by the bank's clock insertion, so the bank's mean insertion, the middle of the view's shortest and longest clock tree path, is taken off the arc as well (0.4 x 889 ps - 27 ps less that mean). The mean, not the shortest path, is used because the bank's budgets count from its mean register arrival. The buses that every bank receives route freely, because holding them to M6 and M7 left 224,820 violations in a trial detailed route of the top, most of them on M6 in the spine, while the same placement with the buses free routed without any (run record "Top placement at the slow corner"). Only the core and mesh port nets are held to M6 and M7. The bank's budgets apply to every bank port alike, ``rst_n``, ``ready`` and the scan ports included. In the bank's own constraints each input is driven by a BUFx4 and each output loaded with 10 fF, standing in for the spine wire, and the flat timing across both levels measures the real wires. The core and mesh budgets leave 547 ps and 417 ps for the path from an edge pin across one bank on M7 (about 190 um) to the port register in the spine, after 27 ps of uncertainty. Every bank port must meet its budget in all eight placements, which the flat timing measures.
 
 ``rst_n`` of the top has no input delay. Its path to the synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked, because it is asynchronous.
 
@@ -505,9 +523,34 @@ IR drop
 
 Static IR drop is at most 3% per rail. Drops inside a bank and in the top's grid add, so the budget is split: 1.0% inside a bank, from its M6 pins to its cells and macros, and 2.0% at the top, from the bumps to the banks' pins. The top takes the larger share because its grid carries the current of all eight banks as well as its own. The macro powers used are 4.0 mW per fakeram_256x128, 2.5 mW per fakeram7_64x256 and 1.5 mW per fakeram7_256x32 (estimates), which is 43 mW of macro power per bank.
 
-The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave a worst drop of 6.6% at 5.4 um. At 2.7 um the same estimate gives 3.0%, still above the bank's share of 1.0%. The sign-off figure with the workload's activity is not yet available, so the bank's share is open.
+The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave a worst drop of 6.6% at 5.4 um, and then widened from 0.12 um to 0.216 um with the rail ends beside the macros fed. Straps at 1.35 um, or 0.312 um wide, left the lookup channel unroutable. Sign-off's static analysis at the workload's power of 92.79 mW, 87.2 mW of it in the macros, gives 0.50% on VDD and 0.47% on VSS, both at the check macros, within the bank's share of 1.0% (run record "Bank sign-off fixes"). It feeds the bank at its 24 M6 supply straps as ideal sources, so the drop to those straps is the top's share.
 
 At the top, the M8 pitch was cut from 25 um to 10 um. A static estimate from the bump sources, with each bank drawing 63 mW (its placed netlist at the typical corner with 10% activity) at one point, gives a worst drop at the banks of 1.45% on VDD and 1.20% on VSS of 0.63 V, inside the top's share of 2.0% (2.65% and 2.04% at 25 um). The clock gates of the half stations reach 1.86% and 2.28% before the clock tree exists, because the clock power of 270 flops is placed on one cell. These are estimates, recorded with the top's placement runs.
+
+Verification and sign-off
+-------------------------
+
+Each level is signed off by the sign-off command with its own configuration. ``make signoff`` rebuilds both levels, runs that command on each and then the project's own checks below, which cover what the command does not measure at one level. A check reads a level's final stage (``6_final``) as soon as it exists, ahead of any later-numbered stage file, and counts it as having a clock tree. A check that cannot run fails, whether a file is missing or the tool stops.
+
+=====================  ==================  ==========================================================================================
+Check                  Target              Rule
+=====================  ==================  ==========================================================================================
+four-state reset       ``xcheck``          with ``rst_n`` low for 8 edges from time 0 and every input idle, no valid, ready, credit, active or last output is unknown from the first edge in reset, on the RTL and on the synthesized netlists
+scan shift             ``scan-shift``      a gate simulation shifts through every chain of each level's netlist, each at the length that its stitching logged
+flat timing            ``flat-timing``     the top's netlist over the bank's, with the extracted parasitics of both levels and both trees propagated, in ``func`` and ``shift`` at SS and FF: setup and hold are met, and every port of every copy meets its budget
+clock insertion        ``flat-timing``     every register of the top and of the eight copies lies within 5% of the period (44.45 ps) of the mean of all of them, in both modes at SS and FF
+earliest bank inputs   ``flat-timing``     every functional input of every copy arrives no earlier than the mean clock arrival + 20 ps, and ``scan_in`` no earlier than the mean
+reserved M6 bands      ``check-m6``        no M6 shape of a bank net, signal or supply, overlaps a band, and every M6 shape of a top signal net over a copy lies, across its whole width, inside one band of that copy
+hand-off views         ``handoff``         every view listed in the integration notes is present for each level, and none is older than the level's final database
+=====================  ==================  ==========================================================================================
+
+The insertion of a register is its clock arrival at its clock pin from the ``clk`` port, midway between early and late, with macros and clock gates left out. The check reports the minimum, maximum, mean and skew over all registers and for each copy. Its bound is the sign-off command's bar for one level's port registers, applied across both levels because every bank budget counts from the common mean. The earliest arrival at a bank input is taken at the top's cell that drives the pin, so the wire across the pin is left out and the figure errs early. ``scan_en`` and ``test_mode`` are constant and not timed.
+
+The band check takes the bands of section "Floorplan and clocking", counted from the bank's south edge, or from its north edge in an MX copy. A bank shape is a wire with half its width and its end extension, a patch or the M6 enclosure of a via. The top's supply nets are not checked, since their V6 vias land on the bank's own M6 straps. Each copy's placement and orientation come from the top's DEF and the bank's outline from the die area of its DEF, and the check fails if either DEF is missing or has no routed signal net.
+
+The hand-off target fails naming each missing view, each GDS, LEF or Liberty view older than the level's final database, and each netlist or SPEF more than 5 minutes older than it. The top's Liberty views are collected when its flow writes them, and their absence does not fail.
+
+The SLVT share, floorplan and channel checks hold the limits stated in the sections above. The last run of all checks before the top was routed (run record "Project checks on the routed bank") had the top at its clock tree stage on estimated parasitics. Flat timing, clock insertion and the earliest bank inputs failed there, the band check passed on the bank and on a trial route of the top, and the hand-off was complete for the bank only. No check has yet run on the routed top, whose layout was not extracted (run record "Top routing to GDS").
 
 References
 ----------
