@@ -75,15 +75,15 @@ Plan review
      - Macros cover 15,752 um2 and cells about 3,600 um2, so 54% needs about 35,800 um2, while 215 by 180 um gives 50%. On a height that is only a multiple of 8.64 um, 6 or 7 bands in 19 or 20 units reserve 30% to 37% of M6.
      - medium
      - Height 181.44 um (7 x 25.92 um), so seven symmetric bands reserve exactly a third. Width set for 54% from the synthesized netlist, and the die derived from it. The placed netlist needs more cell area than planned, so the bank is 219.456 um wide and the die 926.208 by 453.6 um.
-     - floorplan check in CI (utilization, band share, pin sides, macro orientation); M6 track check on the routed layouts
+     - floorplan check in CI (utilization, band share, pin sides, macro orientation); reserved M6 band check on the routed layouts
    * - R11
      - SRAM hold buffers not budgeted
      - Every macro input needs 50 ps of hold, and an RVT scan flop gives about 42 ps at FF against 58 ps with uncertainty. A bank has about 1,800 macro signal inputs, and up to five buffers on each would add thousands of cells to the bank's estimate and crowd the macros' M4 pin edges.
      - medium
-     - SRAM clock pins on the register tree, clocked about 25 ps ahead of their drivers. The remaining hold buffers are counted in the bank's cells and in the 54% sizing (a reserve of two BUFx2 per macro input), with a free strip of 3.24 um at each macro's pin edge.
+     - Each SRAM clock pin driven by a buffer of its own from the ungated register tree, about 25 ps ahead of the mean register arrival. The remaining hold buffers are counted in the bank's cells and in the 54% sizing (a reserve of two BUFx2 per macro input), with a free strip of 3.24 um at each macro's pin edge.
      - hold at FF in the bank's post-tree timing and sign-off; cell count in the runs table
 
-At the first sign-off checks of both levels (runs/signoff-first-checks.rst), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, because the first two stores of a stream were not merged. A full-beat store that arrives one edge behind a lone store to the same line now joins its lookup. The bench of the top on a clean export of commit 21743ce (the sign-off command with ``--only bench``, one thread) passed 15 of 15 items, with 1.001 read beats and 1.002 store beats per cycle, a hit latency of 10 and a probe latency of 14.
+At the first sign-off checks of both levels (run record "First sign-off checks of both levels"), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, because the first two stores of a stream were not merged. A full-beat store that arrives one edge behind a lone store to the same line now joins its lookup. The bench of the top on a clean export of commit 21743ce (the sign-off command with ``--only bench``, one thread) passed 15 of 15 items, with 1.001 read beats and 1.002 store beats per cycle, a hit latency of 10 and a probe latency of 14.
 
 Second review
 -------------
