@@ -1,7 +1,7 @@
 Purlin-L2 integration notes
 ===========================
 
-``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 926.208 um wide and 453.6 um tall at the present bank width (estimate, fixed at RTL freeze) with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. These notes list what the core, the mesh stop and the chip must do around it. The ports and protocols themselves are specified in the interface specification.
+``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 926.208 um wide and 453.6 um tall, fixed at RTL freeze, with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. These notes list what the core, the mesh stop and the chip must do around it. The ports and protocols themselves are specified in the interface specification.
 
 Pin order
 ---------

@@ -444,7 +444,7 @@ fakeram7_256x32    4      8.36 x 42.0 um   1,404.5 um2
 total              14                      15,752.5 um2
 =================  =====  ===============  =============
 
-The first estimate counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement with one line buffer (run record "Bank placement at the slow corner"), and the width follows the netlist until RTL freeze.
+The first estimate counted about 3,600 um2 of standard cells (25,000 cells), which gives (15,752.5 + 3,600) / 0.54 = 35,838 um2, or 197.5 um at a height of 181.44 um. With one line buffer the placed netlist holds about 5,500 um2 of cells and taps, and a reserve of 262 um2 for hold buffers (two BUFx2 for each of the 1,800 macro signal inputs) is added, so the bank needs about 39,800 um2, or 219.6 um. The width is a multiple of 1.728 um, which is 32 placement sites of 54 nm, 36 M5 tracks of 48 nm and 27 M7 tracks of 64 nm, so every copy, mirrored or not, lands on the top's sites and tracks. At 127 steps the bank is 219.456 um wide. Its core, which leaves 1.08 um under the pin edge, is 219.456 um by 180.36 um and is filled to 54.0%. These figures come from the bank's placement with one line buffer (run record "Bank placement at the slow corner"), and the width was kept at RTL freeze.
 
 Among multiples of 25.92 um, seven slices give the die nearest 2:1, with the estimated cell area as with the placed one (widths unrounded).
 
@@ -459,7 +459,7 @@ Slices  Height      Width (est.)    Die ratio   Width (placed)  Die ratio
 Die and spine
 ~~~~~~~~~~~~~
 
-The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At the present bank width the die is 926.208 um by 453.6 um (2.04:1, estimate until RTL freeze). The first estimate of 850 um by 445 um assumed a bank of about 200 um and a spine of about 70 um.
+The die is derived from the bank. Its width is two edge margins of 8.64 um, four banks and three channels of 10.368 um (6 x 1.728 um, the largest such step under the limit of 12 um). Its height is two edge margins of 8.64 um, two bank rows and the spine. At RTL freeze the die is 926.208 um by 453.6 um (2.04:1). The first estimate of 850 um by 445 um assumed a bank of about 200 um and a spine of about 70 um.
 
 The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). Bank c of each row (c = 0 to 3) stands at x = 8.64 + 229.824c um, the south row at y = 8.64 um in R0 and the north row at y = 263.52 um in MX, so every bank pin keeps its x in both rows.
 
