@@ -25,8 +25,8 @@ been made. Every known miss stands in `signoff/pending` with its figure.
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
 | same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top not routed | signoff-bank-pass | e8acf4b |
-| flat timing across both levels | SS func setup +2.5 ps, FF func hold +6.1 ps, shift met; top on estimated parasitics and ideal clock | project-checks-first | 90ef0b3 |
-| every bank port within its budget, all eight placements | no late port of 10,848 | project-checks-first | 90ef0b3 |
+| flat timing across both levels | SS func setup -68.5 ps, hold -46.7 ps SS and -27.5 ps FF; top on its clock tree stage with estimated parasitics | project-checks-final | c5489fe, d049214 |
+| every bank port within its budget, all eight placements | 88 of 10,844 ports late at SS (worst 38.1 ps); 1,235 inputs earlier than 20 ps after the mean at FF | project-checks-final | c5489fe, d049214 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
@@ -45,6 +45,24 @@ The SRAM timing views are typical-only, so every timing figure that rests on the
 estimate. The cell counts are over their estimates because of flops (every ASAP7 scan flop has
 only an inverted output) and, after the clock tree, about 10,000 hold buffers per bank;
 the first synthesis record in runs/ gives the breakdown.
+
+## Project checks
+
+The sign-off command judges each level on its own. These checks, run by `make signoff` after
+both sign-off runs, cover what it does not measure. Each has a failing case (the target of
+the same name with `-case`) that is seen to fail.
+
+| Check | Target | Last result | Run (runs/) |
+|---|---|---|---|
+| bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
+| plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final |
+| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175 routed cells | project-checks-final |
+| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | bank 0 of 56,298 signal shapes in a band; top not yet run on its routed layout | project-checks-final |
+| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails, see the table above | project-checks-final |
+| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails: skew 177.8 ps SS, 104.3 ps FF | project-checks-final |
+| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains (top at its clock tree stage) | project-checks-final |
+| no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) | `make handoff` | bank complete; top short of its GDS, LEF, netlist and SPEF | project-checks-final |
 
 ## RTL freeze
 
