@@ -133,3 +133,32 @@ On global routes, before detailed routing, the routing stage's repair left::
      -
      -
      - 15,551
+
+Sign-off of the layout
+----------------------
+
+``signoff run signoff/purlin_l2.toml -j 4 --only placement,macros,grid,routing,lvs,parasitics,slack,clocks,electrical --out build/signoff/topphys.a``
+on that layout, as far as it had come at 23:44::
+
+  PASS  grid         7 of 7 items passed, 833 s
+  PASS  macros       7 of 7 items passed, 1047 s
+  FAIL  lvs          5 of 7 items passed, 1271 s
+        fail shorts: 57 shorts: _01052_ to _13424_, net40450 to net51470, ...
+        fail opens: 228 of 71899 nets open: _00048_ (u_mesh_tx.mesh_tx_flit[307]$_SDFF_PP0_/QN on M1 at 464.281 248.094 um does not reach _33863_/A), ...
+  PASS  placement    4 of 4 items passed, 1284 s
+  ERROR parasitics   0 of 1 items passed, 1331 s
+        error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/SS.spef line 3882622, syntax error
+
+Grid and macros pass on the bank's new views: every bank supply pin, now two 0.544 um
+straps per net and pair, reaches the top's grid through its own V6 array. The opens and
+shorts are the unfinished round of detailed routing, all in the spine's middle; one open
+net gives an empty connection list in the extracted parasitics, so parasitics, slack,
+clocks and electrical ended in error and judged nothing. Routing had not ended at the time
+of writing, and a drc run (``--only drc --out build/signoff/topphys.drc``) was stopped
+unfinished. Power and ir were not run.
+
+What is open: a detailed route that ends on a whole round (a bound in rounds, or the 25
+minutes of the earlier run, which ended at 724 violations), then the violations in the
+spine's middle (x 400 to 550 um), where the half stations, the core port and the hold cells
+of the banks' return buses meet; timing on extracted parasitics (-55.1 ps setup and -16.3 ps
+hold in the earlier run); and ``6_final.spef``.
