@@ -28,6 +28,10 @@ check_supplies
 save_stage 6_final
 write_verilog $result_dir/6_final.v
 
+# Write the top's abstract for the hand-off
+file mkdir $result_dir/abstract
+write_abstract_lef -bloat_occupied_layers $result_dir/abstract/purlin_l2.lef
+
 # Extract and time at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $result_dir/6_final.spef

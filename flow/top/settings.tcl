@@ -42,7 +42,7 @@ set clock_layers M4-M7
 set port_layers M6-M7
 set port_nets {core_* mesh_*}
 set trial_route_seconds 2400
-set route_seconds 1200
+set route_seconds 3600
 set routed_repair_rounds 0
 set routed_repair_seconds 420
 set routed_setup_margin 5
