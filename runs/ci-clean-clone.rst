@@ -30,3 +30,12 @@ Survivors of the top's draw::
    survivor 19 (all): rtl/purlin_l2_arbiter.sv:31: u_mesh_tx.g_class[1].u_arbiter.after_last[1] stuck at 1
    survivor 21 (all): rtl/l2_clock_gate.sv:10: u_inv.g_queue[1].u_queue.g_entry[1].g_gated.u_gate.enable stuck at 1
    survivor 26 (all): rtl/l2_bank_snoop_buffer.sv:28: u_bank3.u_snoop_buffer.write_beat stuck at 1
+
+Second run, after the bank's sign-off
+-------------------------------------
+
+``.ci/run`` was run the same way on a fresh clone of commit 00c1c10, while layout and
+sign-off runs of both levels shared the machine. It passed in 29 min 39 s (91 min of
+processor time). Every step passed, and the top's mutant draw, now with the new snoop and
+configuration cases of the bench, caught enough to pass (1,006 s); the bank's took 442 s.
+Both equivalence checks were EQUIVALENT and the floorplan check had 0 failures.
