@@ -3,11 +3,12 @@ design = "designs/purlin_l2.json"
 
 [vars]
 bank = "build/physical/l2_bank"
+layout = "build/physical/purlin_l2"
 
 [files]
 synth = "build/synth/purlin_l2/purlin_l2.v"
-def = "build/physical/purlin_l2/6_final.def"
-gds = "build/physical/purlin_l2/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"
