@@ -142,3 +142,38 @@ top are still to be run on it, with the targets above, once ``build/physical/pur
 exists. The bank's SPEF leaves 7 loads of
 3 nets without resistors to their drivers (the timer's STA-3192), which the flat timing
 tolerates. The SRAM macros keep their typical views, derated by 10% each way.
+
+Both levels routed
+------------------
+
+The checks ran again once both levels were routed and extracted: the bank's ``6_final`` of
+21:36 (flow c5489fe) and the top's second routed layout ("First whole sign-off of the routed
+top", section "Second routed layout"), at commit 705ddec, one after another from 01:23 on
+21 December 2026: ``make check-m6 scan-shift flat-timing handoff``.
+
+=========  =====  ==============  ==========  =============  ==========
+Corner     Mode   Setup WNS (ps)  Setup ends  Hold WNS (ps)  Hold ends
+=========  =====  ==============  ==========  =============  ==========
+SS         func   -55.2           149         -16.0          12
+SS         shift  7390.6          0           -16.0          12
+FF         func   155.9           0           -15.9          205
+FF         shift  7636.6          0           -15.9          205
+=========  =====  ==============  ==========  =============  ==========
+
+At SS in func, 77 of the 10,844 timed bank ports are late, the worst ``u_bank5/rsp_data[159]``
+by 56.6 ps. At FF, 1,245 functional inputs arrive earlier than 20 ps after the mean, the worst
+``u_bank2/req_tag[5]`` by 51.0 ps. Clock insertion over all 76,901 registers::
+
+  SS: min 658.3 ps, max 765.4 ps, mean 719.2 ps, skew 107.0 ps, 11,334 registers off the mean by more than 44.45 ps
+  FF: min 358.1 ps, max 456.3 ps, mean 409.7 ps, skew 98.2 ps, 881 registers off the mean
+
+Each copy's own tree spreads over 37.7 ps at FF, and the copies' means lie within 26 ps of one
+another at FF (406.2 ps for ``u_bank6``, 431.9 ps for ``u_bank7``). The earliest registers
+are the top's half-station queue entries, about 51 ps ahead of the mean. The flat timing
+therefore fails at SS and FF. The other checks pass:
+
+- ``check-m6``: bank 0 of 56,298 signal and 0 of 2,062 supply M6 shapes in a band; top 295,591
+  M6 signal shapes, 5,476 of them over a bank, none outside a band.
+- ``scan-shift``: 4 bank chains and 36 top chains on both final netlists.
+- ``handoff``: every view of both levels collected. The top has no Liberty views, which its
+  flow does not write, and the target notes that without failing.
