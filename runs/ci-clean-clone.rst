@@ -39,3 +39,10 @@ sign-off runs of both levels shared the machine. It passed in 29 min 39 s (91 mi
 processor time). Every step passed, and the top's mutant draw, now with the new snoop and
 configuration cases of the bench, caught enough to pass (1,006 s); the bank's took 442 s.
 Both equivalence checks were EQUIVALENT and the floorplan check had 0 failures.
+
+Third run, with both levels routed
+----------------------------------
+
+``.ci/run`` on a fresh clone of commit 705ddec, the same way, passed in 27 min 19 s (84 min of
+processor time). Every step passed, both equivalence checks were EQUIVALENT and the floorplan
+check had 0 failures. Later commits change only documents, run records and the pending list.
