@@ -69,3 +69,5 @@ signoff-bank-pass,l2_bank,sign-off,7.7,0,11.8,,0,6311,42175,e8acf4b
 top_clock_tree,purlin_l2,clock tree (bank branch balanced on global routes),-78.1,-5605,-47.3,,,,63748,b1e4a1f
 top_routing,purlin_l2,detailed route 25 min (extracted),-55.1,-866,-16.3,,724,,,b1e4a1f
 top_routing,purlin_l2,final (20 min route mended),,,,,15551,,,8a60b0f
+signoff-top-first,purlin_l2,sign-off (first routed layout),,,,,27690,10827,65719,b75f43e
+signoff-top-first,purlin_l2,final (second routed layout; flow extraction),-56.0,-960,-16.0,,,10827,65719,b75f43e

@@ -15,3 +15,12 @@ l2_bank,setup_slack_ns,0.007683
 l2_bank,synth_cells,27269
 l2_bank,timed_endpoints,36004
 l2_bank,wire_length_um,623696
+purlin_l2,bench_beats_per_cycle,1.001
+purlin_l2,bench_hit_latency_cycles,10
+purlin_l2,bench_probe_latency_cycles,14
+purlin_l2,bench_store_beats_per_cycle,1.002
+purlin_l2,cell_area_um2,10826.6
+purlin_l2,core_area_um2,64788.4
+purlin_l2,die_area_um2,420128
+purlin_l2,synth_cells,29066
+purlin_l2,wire_length_um,2.72625e+06
