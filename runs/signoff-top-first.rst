@@ -65,9 +65,16 @@ It replaced the first layout in the top's layout folder. A partial sign-off run 
 (``--only`` with every layout group but drc, ``-D layout=`` naming the second folder):
 
 gate simulation passed every run on the synthesized and the new final netlists (24 of 24),
-and power passed, with each bank counted at the 92.79 mW of its own run. Routing, LVS,
-parasitics, timing, clocks, electrical and IR drop were still running when this record was
-written, so they are not judged on the second layout.
+power passed, with each bank counted at the 92.79 mW of its own run, and parasitics and
+corners passed. Slack and electrical failed::
+
+   fail setup/func/SS: -0.084825 ns (at least 0), u_bank7/req_credit to u_core_in.skid_first[154]$_DFF_P_/D; 97 of 34697 endpoints miss
+   fail hold/func/FF: -0.031535 ns (at least 0), scan_in[12] to u_bank3/scan_in[0]; 302 of 34696 endpoints miss
+   fail slew/func/SS: 96 pins over; worst load_slew51144/A 0.5453 ns (at most 0.32)
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], scan_out[19], scan_out[1], scan_out[3]
+
+Routing, LVS, clocks and IR drop were still running when this record was written, so they
+are not judged on the second layout.
 
 The project's checks on both routed levels are in the record "Project checks on the routed
 bank", section "Both levels routed": the M6 bands, the scan shift and the hand-off pass, and

@@ -19,15 +19,14 @@ passed a whole sign-off run on its rerouted layout (runs/signoff-bank-pass.rst).
 routed to GDS on the bank's signed-off views. Its first whole sign-off run failed on a layout
 that detailed routing had left with shorts and opens; a second routing of the same clock tree
 is clean of router markers and was judged by a partial run (runs/signoff-top-first.rst). The
-top still misses setup by about 56 ps and hold by about 16 ps, and DRC found faults in its
-first layout. Every known miss stands in `signoff/pending` with its figure.
+top still misses setup by 85 ps and hold by 32 ps, and DRC found faults in its first layout. Every known miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target (the specification's) | Result | Run (runs/) | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -56.0 ps at SS (55 endpoints), hold -16.0 ps by the flow's extraction; sign-off's check not yet judged on a clean layout | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -84.8 ps at SS (97 endpoints), hold -31.5 ps at FF (302 endpoints) on its second routed layout | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
 | flat timing across both levels | both routed and extracted: SS func setup -55.2 ps (149 endpoints), hold -16.0 ps SS and -15.9 ps FF | project-checks-final | 705ddec |
 | every bank port within its budget, all eight placements | 77 of 10,844 ports late at SS (worst 56.6 ps); 1,245 inputs earlier than 20 ps after the mean at FF | project-checks-final | 705ddec |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
