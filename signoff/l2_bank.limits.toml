@@ -31,3 +31,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# bank outline at RTL freeze, 219.456 x 181.44 um, from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39818.1

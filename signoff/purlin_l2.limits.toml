@@ -61,3 +61,8 @@ max = 10
 [[goal]]
 figure = "bench_probe_latency_cycles"
 max = 16
+
+# die outline at RTL freeze, 926.208 x 453.6 um: four banks and three channels across, two bank rows and the spine up
+[[goal]]
+figure = "die_area_um2"
+max = 420128
