@@ -104,9 +104,11 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$$level.bench || status=1; \
 	done; exit $$status
 
+# The mutant draws take most of CI's time, and run on eight threads
+CI_BENCH_THREADS ?= 8
 ci-bench:
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
-	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
 
 # Constraints and taps before routing: each level on its placed DEF once the flow has made
 # one, else on its synthesized netlist. CI places only the bank, so it takes the top's netlist.
