@@ -189,10 +189,11 @@ signoff: synth
 	for check in xcheck scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
-# Hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/handoff/<level>/;
-# fails naming every view that is missing or older than its level's routed database
+# Hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) in
+# build/handoff/<level>/, after the top's timing views and pin table; fails naming every view
+# that is missing or older than its level's routed database
 .PHONY: handoff
-handoff:
+handoff: top-views top-pin-order
 	python3 scripts/handoff $(BUILD_DIR)/handoff
 
 # Print a variable, as in make print-SYNTH_LIBS

@@ -6,39 +6,51 @@ Purlin-L2 integration notes
 Pin order
 ---------
 
-The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge. They are on M7 (0.032 um by 0.512 um, on the M7 tracks at x = 0.016 + 0.064k um), nominally 0.256 um apart, and skip the M7 supply straps (a 1.632 um pair every 10.8 um), so the pitch is not uniform. The core port spans about 201 um and the mesh port about 194 um, and their nets are held to M6 and M7, the only layers that they can use over a bank. Within each group the least significant bit is at the west end. The groups below are listed from west to east. The layout flow writes every pin with its position, and those positions follow the final bank width, so build to the list delivered with the final abstract.
+The core port's pins lie in the middle of the south edge and the mesh port's pins in the middle of the north edge. They are on M7 (0.032 um by 0.512 um, on the M7 tracks at x = 0.016 + 0.064k um), nominally 0.256 um apart, and skip the M7 supply straps (a 1.632 um pair every 10.8 um), so the pitch is not uniform. The core port spans about 201 um and the mesh port about 194 um, and their nets are held to M6 and M7, the only layers that they can use over a bank. The test ports are on M4 on the west and east edges, 0.96 um apart and centred on the spine's middle (y = 226.8 um).
 
-South edge, core port and clock, with positions on the present die (926.208 um wide):
+The groups below are listed from west to east, or from south to north on the west and east edges. Within each group every bus runs from its bit 0 at the west or south end, and the buses follow one another in the order listed. In the data groups, write and read bit i stand side by side (``core_req_wdata[i]`` then ``core_rsp_data[i]``, and ``mesh_tx_data[i]`` then ``mesh_rx_data[i]``), and on the south edge ``core_req_be[k]`` follows bit 8k + 7. ``clk`` and ``rst_n`` stand between the request and response control groups, in the channel between banks 1 and 2. In the scan groups, ``scan_in[c]`` and ``scan_out[c]`` stand side by side, each edge taking the chains of the banks on its half (banks 0, 1, 4 and 5 on the west) and two of the top's own.
 
-================  ====  =====================  ===================================================================
-Group             Pins  x (um)                 Signals
-================  ====  =====================  ===================================================================
-data, low half    272   363.024 to 445.072     ``core_req_wdata[i]`` beside ``core_rsp_data[i]`` for i = 0 to 127, and ``core_req_be[k]`` after bit 8k+7
-request control   62    445.328 to 462.608     ``core_req_valid``, ``core_req_ready``, ``core_req_op``, ``core_req_id``, ``core_req_wtag``, ``core_req_addr``
-clock and reset   2     462.864, 463.120       ``clk``, ``rst_n``, in the channel between banks 1 and 2
-response control  59    463.376 to 481.552     ``core_rsp_valid``, ``core_rsp_ready``, ``core_rsp_op``, ``core_rsp_id``, ``core_rsp_tag``, ``core_rsp_last``, ``core_rsp_err``, ``core_inv_valid``, ``core_inv_addr``
-data, high half   272   481.808 to 563.856     the same for i = 128 to 255
-================  ====  =====================  ===================================================================
+The tables are written by ``scripts/pin_order`` from the routed top's DEF (``python3 scripts/pin_order build/physical/purlin_l2/6_final.def --rst``), and ``make -f flow/flow.mk check-pin-order`` fails where they differ from the layout. Positions are pin centres. The hand-off carries every pin with its edge, offset, layer, width and depth in ``purlin_l2_pins.tsv``, written by the same script (``make -f flow/flow.mk top-pin-order``). The positions follow the final layout, so build to the file delivered with the final abstract.
 
-North edge, mesh port:
+South edge, 667 pins, x from the west edge of the 926.208 x 453.600 um die:
 
-================  ====  =====================  ===================================================================
-Group             Pins  x (um)                 Signals
-================  ====  =====================  ===================================================================
-data, low half    256   365.840 to 442.192     ``mesh_tx_data[i]`` beside ``mesh_rx_data[i]`` for i = 0 to 127
-outbound control  68    442.448 to 462.864     ``mesh_tx_valid``, ``mesh_tx_class``, ``mesh_tx_op``, ``mesh_tx_txn``, ``mesh_tx_tag``, ``mesh_tx_poison``, ``mesh_tx_last``, ``mesh_tx_credit``, ``mesh_tx_active``, ``mesh_tx_addr``
-inbound control   67    463.120 to 483.344     ``mesh_rx_valid``, ``mesh_rx_class``, ``mesh_rx_op``, ``mesh_rx_txn``, ``mesh_rx_tag``, ``mesh_rx_poison``, ``mesh_rx_last``, ``mesh_rx_credit``, ``mesh_rx_active``, ``mesh_rx_addr``
-data, high half   256   483.600 to 559.952     the same for i = 128 to 255
-================  ====  =====================  ===================================================================
+================  ====  =====  =============  =========  =======  =======
+Group             Pins  Layer  Shape (um)     From (um)  To (um)  Signals
+================  ====  =====  =============  =========  =======  =======
+data, low half    272   M7     0.032 x 0.512  363.024    445.072  ``core_req_wdata`` 0 to 127, ``core_rsp_data`` 0 to 127, ``core_req_be`` 0 to 15
+request control   62    M7     0.032 x 0.512  445.328    462.608  ``core_req_valid``, ``core_req_ready``, ``core_req_op`` 0, 1, ``core_req_id`` 0 to 7, ``core_req_wtag`` 0, 1, ``core_req_addr`` 0 to 47
+clock and reset   2     M7     0.032 x 0.512  462.864    463.120  ``clk``, ``rst_n``
+response control  59    M7     0.032 x 0.512  463.376    481.552  ``core_rsp_valid``, ``core_rsp_ready``, ``core_rsp_op`` 0, 1, ``core_rsp_id`` 0 to 7, ``core_rsp_tag`` 0, 1, ``core_rsp_last``, ``core_rsp_err``, ``core_inv_valid``, ``core_inv_addr`` 0 to 41
+data, high half   272   M7     0.032 x 0.512  481.808    563.856  ``core_req_wdata`` 128 to 255, ``core_rsp_data`` 128 to 255, ``core_req_be`` 16 to 31
+================  ====  =====  =============  =========  =======  =======
 
-West and east edges, test ports on M4, 0.96 um apart and centred on the spine's middle (y = 226.8 um), from south to north (38 pins on the west edge, 36 on the east):
+North edge, 647 pins, x from the west edge of the 926.208 x 453.600 um die:
 
-======  ========================================================================================
-Edge    Order
-======  ========================================================================================
-west    ``scan_en``, ``test_mode``, then ``scan_in[c]`` and ``scan_out[c]`` for c = 0 to 7 (banks 0 and 1), 16 to 23 (banks 4 and 5), 32 and 33 (the top's own)
-east    ``scan_in[c]`` and ``scan_out[c]`` for c = 8 to 15 (banks 2 and 3), 24 to 31 (banks 6 and 7), 34 and 35 (the top's own)
-======  ========================================================================================
+================  ====  =====  =============  =========  =======  =======
+Group             Pins  Layer  Shape (um)     From (um)  To (um)  Signals
+================  ====  =====  =============  =========  =======  =======
+data, low half    256   M7     0.032 x 0.512  365.840    442.192  ``mesh_tx_data`` 0 to 127, ``mesh_rx_data`` 0 to 127
+outbound control  68    M7     0.032 x 0.512  442.448    462.864  ``mesh_tx_valid``, ``mesh_tx_class`` 0 to 2, ``mesh_tx_op`` 0 to 3, ``mesh_tx_txn`` 0 to 7, ``mesh_tx_tag`` 0, 1, ``mesh_tx_poison``, ``mesh_tx_last``, ``mesh_tx_credit`` 0 to 4, ``mesh_tx_active``, ``mesh_tx_addr`` 0 to 41
+inbound control   67    M7     0.032 x 0.512  463.120    483.344  ``mesh_rx_valid``, ``mesh_rx_class`` 0 to 2, ``mesh_rx_op`` 0 to 3, ``mesh_rx_txn`` 0 to 7, ``mesh_rx_tag`` 0, 1, ``mesh_rx_poison``, ``mesh_rx_last``, ``mesh_rx_credit`` 0 to 3, ``mesh_rx_active``, ``mesh_rx_addr`` 0 to 41
+data, high half   256   M7     0.032 x 0.512  483.600    559.952  ``mesh_tx_data`` 128 to 255, ``mesh_rx_data`` 128 to 255
+================  ====  =====  =============  =========  =======  =======
+
+West edge, 38 pins, y from the south edge of the 926.208 x 453.600 um die:
+
+============  ====  =====  =============  =========  =======  =======
+Group         Pins  Layer  Shape (um)     From (um)  To (um)  Signals
+============  ====  =====  =============  =========  =======  =======
+test control  2     M4     0.024 x 0.512  209.052    210.012  ``scan_en``, ``test_mode``
+scan chains   36    M4     0.024 x 0.512  210.972    244.572  ``scan_in`` 0 to 7, 16 to 23, 32, 33, ``scan_out`` 0 to 7, 16 to 23, 32, 33
+============  ====  =====  =============  =========  =======  =======
+
+East edge, 36 pins, y from the south edge of the 926.208 x 453.600 um die:
+
+===========  ====  =====  =============  =========  =======  =======
+Group        Pins  Layer  Shape (um)     From (um)  To (um)  Signals
+===========  ====  =====  =============  =========  =======  =======
+scan chains  36    M4     0.024 x 0.512  210.012    243.612  ``scan_in`` 8 to 15, 24 to 31, 34, 35, ``scan_out`` 8 to 15, 24 to 31, 34, 35
+===========  ====  =====  =============  =========  =======  =======
 
 Port timing
 -----------
@@ -89,8 +101,8 @@ Clock insertion
 
 ``clk`` enters at the middle of the south edge. Inside the block the top's tree drives the top's registers, and the banks' clock pins hang on a branch of their own, balanced so that each bank's mean register meets the top's mean register, as the specification describes. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival. On global routes at SS the top's registers were reached at a mean of 782.3 ps (run record "Top clock tree, first trials", section "Balanced tree"). The routed top has not been extracted and its flow writes no timing views yet (run record "Top routing to GDS"), so the block's insertion delay is not yet stated in a view.
 
-Partition abstract and hand-off views
--------------------------------------
+Partition abstract
+------------------
 
 The bank ``l2_bank`` is hardened once and placed eight times, the north row mirrored (MX), from one abstract. Its pins are all on the edge toward the spine, and it reserves a third of its M6 tracks, in seven horizontal bands from 8.64 + 25.92k um to 17.28 + 25.92k um (k = 0 to 6), for the top's buses. Its supply pins are M6 straps of 0.544 um that run across the bank's full width, two per net in each of six groups centred at c = 25.92k um (k = 1 to 6), between the bands.
 
@@ -103,19 +115,53 @@ VDD    c + 1.056 to c + 1.600, c + 1.760 to c + 2.304    0.544
 
 Each strap is one port of its pin in the DEF and the LEF. The abstract's M6 obstruction leaves c - 2.336 to c + 2.336 um open over each group, and the top's M7 straps drop onto the straps through V6 vias. In an MX copy the coordinates count from the north edge, so there VDD lies below VSS in each group.
 
-The chip team receives ``purlin_l2`` as one hard block, with the views below. ``make handoff`` collects them for each level into ``build/handoff/<level>/`` with a manifest of their SHA-256 sums. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
+Bank port budgets
+-----------------
 
-===============  ================================================================================
-View             Content
-===============  ================================================================================
-GDS              the routed layout of each level, the top's with the banks merged
-LEF              the abstract of ``l2_bank`` and of ``purlin_l2``
-Liberty          timing views of ``l2_bank`` at SS, TT and FF, and of ``purlin_l2`` once its flow writes them
-netlist          the routed netlist of each level
-SPEF             extracted parasitics of each level, one extraction for every corner, since ASAP7 has one RC set
-SDC              the constraints for ``func`` and ``shift``, with the shared file that they source
-===============  ================================================================================
+Every port of ``l2_bank`` has a budget against the mean clock arrival at the bank's registers, the same in all eight copies. The bank is built and signed off with these figures. They stand in ``constraints/l2_bank.sdc``, which the ``func`` and ``shift`` files source and the hand-off carries, and the ``[[timing.port]]`` entries of ``signoff/l2_bank.toml`` hold the constraints to them. The times below are for the functional period of 889 ps. They are shares of the period, so in scan shift (10 ns) they scale with it, except the earliest functional input, which stays at 20 ps.
 
-In the last run of the target (run record "Project checks on the routed bank") every view of the bank was present. The top's routed layout has no SPEF yet (run record "Top routing to GDS"), so its hand-off is not complete.
+An input's latest time is when it must have arrived at the bank pin, and its earliest time is when it may first change. The earliest functional input is the least clock-to-output of the top's registers at FF (32 ps), less a share for clock skew between the levels. An output's latest time is the delay outside the bank, so the bank drives the output within the rest of the period, 266.7 ps. Every input is driven by a BUFx4 and every output is loaded with 10 fF. ``clk`` is the clock, and ``scan_en`` and ``test_mode`` are held by case analysis in each mode, so they have no budget.
 
-The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views are estimates where a path starts or ends at a macro.
+============================  =========  ===================================================================  ===========  =============
+Interface                     Direction  Ports                                                                Latest (ps)  Earliest (ps)
+============================  =========  ===================================================================  ===========  =============
+core requests and responses   input      ``req_*``, ``rsp_credit``, ``inv_credit``                            533.4 (60%)  20
+core requests and responses   output     ``req_credit``, ``rsp_*``, ``inv_valid``, ``inv_line``, ``probe_*``  622.3 (70%)  0
+fills, snoops and mesh flits  input      ``fill_*``, ``snp_*``, ``tx_gnt``                                    533.4 (60%)  20
+fills, snoops and mesh flits  output     ``fill_credit``, ``snp_credit``, ``tx_*``                            622.3 (70%)  0
+configuration and errors      input      ``cfg_*``                                                            533.4 (60%)  20
+configuration and errors      output     ``err_*``                                                            622.3 (70%)  0
+reset and ready               input      ``rst_n``                                                            533.4 (60%)  20
+reset and ready               output     ``ready``                                                            622.3 (70%)  0
+scan                          input      ``scan_in``                                                          533.4 (60%)  0
+scan                          output     ``scan_out``                                                         622.3 (70%)  0
+============================  =========  ===================================================================  ===========  =============
+
+The sign-off configuration requires a latest time of at least 60% of the period at every input and 70% at every output, and an earliest time of at most 2.3% (20.4 ps) at the functional inputs and 0 at ``scan_in``. ``make flat-timing`` times each of the eight copies against the same figures.
+
+Hand-off views
+--------------
+
+The chip team receives ``purlin_l2`` as one hard block, with the views below. ``make handoff`` first writes the top's timing views and pin table from the routed top, then collects every view of each level into ``build/handoff/<level>/``. It builds no stage of either layout. Its ``MANIFEST`` gives each file with its SHA-256 sum, its source and the routed database that it came from, and names the commit, marked ``-dirty`` where a tracked file differs from it. The target fails on a view that is missing or older than its database. The SRAM macros are empty cells in the GDS, because the kit has no layout for them.
+
+=========  =====================================================================================================
+View       Content
+=========  =====================================================================================================
+GDS        the routed layout of each level, the top's with the eight bank copies merged
+LEF        the abstract of ``l2_bank`` and of ``purlin_l2``
+Liberty    timing views of each level at SS, TT and FF
+netlist    the routed netlist of each level
+SPEF       the extracted parasitics of each level, one extraction for SS (maximum RC) and FF (minimum RC)
+SDC        the constraints for ``func`` and ``shift`` with the shared file that they source, which for the bank holds the port budgets, and the constraints of the bank's timing views
+pin order  every pin of ``purlin_l2`` with its edge, offset, layer, width and depth (``purlin_l2_pins.tsv``)
+=========  =====================================================================================================
+
+Each level's timing views are written from its routed database and extracted parasitics, in one router session for each corner, under the functional constraints less their ``set_driving_cell`` line, because a driving cell on the clock would enter every arc. The top's views (``make -f flow/flow.mk top-views``) are timed with the bank's view of the same corner. Time the views with the sign-off's 5% OCV derates, because their setup and hold values already hold the derates, while their delays take those of the session that reads them.
+
+Without a driving cell, the top's views give the routed top's arrivals at its outputs within 1.3 ps and the setup and hold of its inputs within 0.1 ps. With the sign-off's BUFx4 on every input, ``clk`` included, the views read the outputs 11 to 14 ps later at SS and 6 to 8 ps later at FF than the routed top, and the inputs within 5.4 ps (run record "Top timing views"). Leave that much margin for hold at your registers that take the L2's outputs, where the views are optimistic.
+
+The kit gives one set of extraction rules with a single RC model, and the router refuses to extract with a second, so one extraction serves both the slow corner's maximum RC and the fast corner's minimum RC, as it does at sign-off. The SPEF is the router's extraction from the final stage. Sign-off extracts the same layouts afresh and reads 6.0% (bank) and 6.4% (top) less capacitance (run record "Top timing views").
+
+In the last run of the target (run record "Top timing views") every view of both levels was present, the top's from its second routed layout, which is not signed off.
+
+The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views of both levels are estimates where a path starts or ends at a macro.
