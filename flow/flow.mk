@@ -140,6 +140,30 @@ check-floorplan-case:
 	@grep "in E, not turned" $(BANK_OUT)/logs/rotated_macro.log
 	@echo "the check rejects a turned macro"
 
+# Hold cells of a routed level by endpoint class, at the fast and slow corners; they build nothing
+# Reports and logs go to HOLD_CELLS_OUT where it is given, else beside the layout.
+# $(1) level, $(2) layout folder, $(3) constraints, $(4) bank timing view folder at the top
+HOLD_CELLS_OUT ?=
+define hold_cells
+	@test -f $(2)/6_final.odb -a -f $(2)/6_final.spef || { echo "$(1) hold cells: no routed layout in $(2)"; false; }
+	@out=$(or $(HOLD_CELLS_OUT),$(2)/reports); mkdir -p $$out; \
+	for corner in FF SS; do \
+	  echo "$(1) hold cells at $$corner"; \
+	  view=$(if $(4),HOLD_BANK_LIB=$(4)/l2_bank_$$(echo $$corner | tr A-Z a-z).lib); \
+	  log=$$out/hold_cells_$(1)_$$corner.log; \
+	  ( cd $(FLOW_ROOT) && env PLATFORM_DIR=$(PLATFORM_DIR) HOLD_CORNER=$$corner HOLD_DB=$(2)/6_final.odb \
+	    HOLD_SPEF=$(2)/6_final.spef HOLD_SDC=$(3) HOLD_REPORT=$$out/hold_cells_$(1)_$$corner.tsv $$view THREADS=$(THREADS) \
+	    $(ROUTER_RUN) scripts/hold_cells.tcl ) > $$log 2>&1 || { tail -20 $$log; echo "$(1) hold cells failed, log in $$log"; exit 1; }; \
+	  sed -n '/^worst slack/p;/class at/,/^wrote/p' $$log; \
+	done
+endef
+
+.PHONY: bank-hold-cells top-hold-cells
+bank-hold-cells:
+	$(call hold_cells,bank,$(BANK_OUT),$(BANK_SDC))
+top-hold-cells:
+	$(call hold_cells,top,$(TOP_OUT),$(TOP_SDC),$(TOP_BANK_DIR))
+
 # Top-level stages
 -include $(FLOW_ROOT)/flow/top.mk
 

@@ -71,3 +71,14 @@ top_routing,purlin_l2,detailed route 25 min (extracted),-55.1,-866,-16.3,,724,,,
 top_routing,purlin_l2,final (20 min route mended),,,,,15551,,,8a60b0f
 signoff-top-first,purlin_l2,sign-off (first routed layout),,,,,27690,10827,65719,b75f43e
 signoff-top-first,purlin_l2,final (second routed layout; flow extraction),-56.0,-960,-16.0,,,10827,65719,b75f43e
+top-views,purlin_l2,timing views and hand-off (second routed layout),,,,,,,,e3013fc+edits
+hold-cells,l2_bank,final (signed-off flow again with 4 threads; same netlist),6.0,0,12.4,1518,0,22223,42175,e3013fc
+hold-cells,l2_bank,global route failed (scan order keeping the old leaf order),4.0,,10.0,,,,,e3013fc+edits
+hold-cells,l2_bank,final (delay cells in hold repair),6.2,0,6.8,1954,0,21912,40696,e3013fc+edits
+hold-cells,l2_bank,final (scan order by leaf walk),7.6,0,6.0,2831,0,21727,36593,e3013fc+edits
+hold-cells,l2_bank,final (scan order by leaf walk; delay cells in hold repair),3.0,0,13.8,1830,0,21665,36517,e3013fc+edits
+hold-cells,l2_bank,final (scan order by tree node),9.2,0,6.0,2576,0,21743,36610,e3013fc+edits
+hold-cells,l2_bank,final (scan order by tree node; delay cells in hold repair),4.2,0,10.0,2249,0,21695,36996,e3013fc+edits
+hold-cells,l2_bank,global route failed (scan order by leaf walk; input pin delay cells),2.4,,9.8,,,,,e3013fc+edits
+hold-cells,l2_bank,final (scan order by tree node; input pin delay cells at the clock tree),0.6,0,12.3,2332,0,21709,36396,e3013fc+edits
+hold-cells,l2_bank,final (scan order by tree node; input pin delay cells at both stages),4.7,0,12.1,2332,0,21685,36110,e3013fc+edits
