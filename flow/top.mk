@@ -29,7 +29,7 @@ TOP_BUDGET_ARGS := --period 889 --input-share 0.6 --uncertainty 27
 $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
 
 TOP_STAMPS := $(TOP_OUT)/stamps
-TOP_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail 7_cts 8_route 6_final
+TOP_STAGES := 1_floorplan 2_power 3_scan 4_place 5_stitch 6_detail 7_cts 8_route 9_eco 6_final
 
 # Record each input's content, so that a stage is redone when a content changes, never on a date alone
 top_stamp = $(TOP_STAMPS)/$(subst /,_,$(patsubst $(TOP_ROOT)/%,%,$(abspath $(1)))).sha
@@ -55,7 +55,7 @@ $(foreach file,$(TOP_VIEWS),$(eval $(call top_view_rule,$(file))))
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
 TOP_INPUTS := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_BUDGET_LIB) \
   $(TOP_LAYOUT_NETLIST) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/gds.py \
-  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial droute_trial drop cts route final,$(TOP_FLOW)/$(script).tcl) \
+  $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial droute_trial drop cts route eco final,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
@@ -107,7 +107,11 @@ $(TOP_OUT)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl) $(call top_stamp
     $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,route,route)
 
-$(TOP_OUT)/6_final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl) $(call top_stamp,$(TOP_OUT)/8_route.odb) \
+$(TOP_OUT)/9_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl) $(call top_stamp,$(TOP_OUT)/8_route.odb) \
+    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,eco,eco)
+
+$(TOP_OUT)/6_final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl) $(call top_stamp,$(TOP_OUT)/9_eco.odb) \
     $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,final,final)
 
@@ -144,7 +148,7 @@ $(TOP_OUT)/bumps/VSS.vsrc: $(call top_stamp,$(TOP_OUT)/2_power.odb) $(TOP_ROOT)/
 	python3 $(TOP_ROOT)/scripts/bump_sources $(TOP_OUT)/2_power.def $(TOP_OUT)/bumps/sources.toml --vsrc-dir $(TOP_OUT)/bumps
 
 # Stages by name
-.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-route top-final top-gds \
+.PHONY: top-floorplan top-power top-scan top-place top-stitch top-detail top-cts top-route top-eco top-final top-gds \
   top-report top-route-trial top-droute-trial top-drop place-top
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-power: $(TOP_OUT)/2_power.odb
@@ -154,6 +158,7 @@ top-stitch: $(TOP_OUT)/5_stitch.odb
 top-detail: $(TOP_OUT)/6_detail.odb
 top-cts: $(TOP_OUT)/7_cts.odb
 top-route: $(TOP_OUT)/8_route.odb
+top-eco: $(TOP_OUT)/9_eco.odb
 top-final: $(TOP_OUT)/6_final.odb
 top-gds: $(TOP_OUT)/6_final.gds
 top-report: $(TOP_OUT)/reports/6_view_summary.txt

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 read_corner_libraries
-read_db $result_dir/8_route.odb
+read_db $result_dir/9_eco.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1

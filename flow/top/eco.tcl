@@ -1,0 +1,210 @@
+# Top ECO on the routed layout
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Settings of the ECO
+# Sign-off reads the banks' clock branch, long M6 and M7 wires, about 30 ps later than the
+# flow's extraction does; the balance below allows for it. Each delay buffer adds about 19 ps.
+set eco_delay_step 19.0
+set eco_branch_allowance 30.0
+set port_buffer_master BUFx4_ASAP7_75t_R
+set eco_route_seconds 1800
+set eco_setup_margin 10
+set eco_hold_margin 15
+set eco_repair_rounds 8
+set eco_repair_seconds 2400
+
+read_corner_libraries
+read_db $result_dir/8_route.odb
+read_constraints
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+hook_quiet_blocks
+
+set block [ord::get_db_block]
+set report_dir $result_dir/reports
+file mkdir $report_dir
+set rules $platform_dir/rcx_patterns.rules
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# Extract the layout and time it at both corners
+proc time_extracted {name} {
+  global rules report_dir
+  extract_parasitics -ext_model_file $rules
+  write_spef $report_dir/$name.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $report_dir/$name.spef
+  }
+  puts "$name:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts "$name: failing setup endpoints [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+
+# Print the mean clock arrival of the top's registers and of each bank's registers
+proc report_arrivals {name} {
+  lassign [clock_arrivals] top banks
+  puts [format "%s: top registers %.1f ps, bank registers %s" $name $top [join [lmap value $banks {format %.1f $value}] " "]]
+  return [list $top $banks]
+}
+
+time_extracted 9_eco_before
+lassign [report_arrivals "clock before"] top banks
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/9_eco_before_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $report_dir/9_eco_before_hold.rpt
+
+# Free the rows for new cells, and follow the edits in the global routes
+remove_fillers
+route_port_nets
+route_bank_clock
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+set moved_nets {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Release the clock tree's own buffers for the edits; every clock buffer is kept again below
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
+# Delay the top's registers until their mean is no earlier than the banks' mean register
+# The balance of the clock tree stage is taken on global routes, which read the top's tree
+# about 50 ps later against the banks' branch than the extracted layout does, and sign-off
+# reads the branch's long M6 and M7 wires about 30 ps slower than this extraction, which the
+# allowance adds to the banks. The paths from the banks to the top are the late ones, and
+# they start at the bank's output registers, which are among its latest, so the top is
+# rather later than earlier. Each delay buffer behind the root adds about 19 ps at SS.
+set root_net [[$block findBTerm $clock_port] getNet]
+set root [[lindex [$root_net getITerms] 0] getInst]
+set root_out [[$root findITerm Y] getNet]
+set bank_mean [expr {[tcl::mathop::+ {*}$banks] / [llength $banks] + $eco_branch_allowance}]
+set top_delays [expr {max(0, int(ceil(($bank_mean - $top) / $eco_delay_step)))}]
+for {set step 0} {$step < $top_delays} {incr step} {
+  set root_out [delay_net $root_out $clock_delay_buffer clkbuf_top_eco$step clkbuf_banks_trunk]
+  lappend moved_nets $root_out
+}
+puts "delayed the top's registers by $top_delays buffers"
+
+# Delay a column of banks whose registers come early against the latest column
+set latest [tcl::mathfunc::max {*}$banks]
+foreach column {0 1 2 3} {
+  set early [expr {$latest - max([lindex $banks $column], [lindex $banks [expr {$column + 4}]])}]
+  set count [expr {int(round($early / $eco_delay_step))}]
+  set pin [[$block findInst u_bank$column] findITerm $clock_port]
+  set net [$pin getNet]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [delay_net $net $clock_delay_buffer clkbuf_banks_eco${column}_$step]
+    lappend moved_nets $net
+  }
+  puts "delayed bank column $column by $count buffers"
+}
+
+# Buffer each output port that a bank pin drives straight
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $bank_master} {
+    continue
+  }
+  set box [$driver getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {[[$driver getInst] getOrient] eq "R0" ? [$box yMax] + [dbu 2.0] : [$box yMin] - [dbu 2.0]}]]
+  set name [regsub -all {[\[\]]} [$port getName] _]
+  set buffer [insert_buffer -buffer_cell $port_buffer_master -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer_$name -net_name port_net_$name]
+  lappend moved_nets $net
+  puts "buffered output port [$port getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# Repair the slews of the scan enable tree, which the modes' case analysis holds constant
+# and so hides from the repairs, while sign-off judges them
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -global_routing
+set_dont_use $slvt_cells
+repair_design
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints
+
+# Legalize the new and resized cells alone, the others held where they stand
+set new_cells {}
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend new_cells $inst
+    dict set changed $name 1
+  }
+  if {[string match clkbuf_banks_* [$inst getName]] || [string match clkbuf_top_* [$inst getName]] || [string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "[llength $new_cells] new or resized cells to legalize"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Route the changed nets again, the rest of the wiring kept
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend moved_nets $net
+    }
+  }
+}
+foreach net [lsort -unique $moved_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $report_dir/9_eco_drc.rpt -droute_time_limit $eco_route_seconds
+
+# Count the port budgets from the new mean arrival, then time the layout
+read_constraints
+time_extracted 9_eco_balanced
+report_arrivals "clock after"
+
+# Repair slews, hold and setup on extracted parasitics, routing again after each round
+unset_dont_use $hold_cells
+hook_repair_routed $eco_setup_margin $eco_hold_margin $rules $bottom_layer $top_layer \
+  $eco_repair_rounds $eco_repair_seconds
+set_dont_use $dont_use
+
+# Fill the rows again
+filler_placement $fill_masters
+global_connect
+check_supplies
+check_placement -verbose
+check_banks
+
+time_extracted 9_eco_after
+report_arrivals "clock after repair"
+report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/9_eco_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $report_dir/9_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco_electrical.rpt
+
+save_stage 9_eco
+write_verilog $result_dir/9_eco.v
