@@ -1,7 +1,7 @@
 Purlin-L2 design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below comes with the case that fails, and each was fixed in the plan before the specification was written. A second review of the plan, also by reading only, gave six further cases, and the model checking of the protocol gave its own findings. The last column names the test or run that covers each row. Bench runs are named by their ``+test`` name. Besides its own cases, every bench run checks the data and tags of every READ against the reference model, the credits of every class, the valid/ready rules, the order of each invalidation before its line's write-back or snoop response, and that no read of a line leaves between its WriteBack and its WbAck.
+The plan was reviewed before any design work, independently of its writing, from the requirements and the plan alone. Each finding below comes with the case that fails, and each was fixed in the plan before the specification was written. A second review of the plan, also by reading only, gave six further cases, and the model checking of the protocol gave its own findings. The last column names the test or run that covers each row. Bench runs are named by their ``+test`` name. Besides its own cases, every bench run checks the data and tags of every READ against the reference model, the credits of every class, the valid/ready rules, the order of each invalidation before its line's write-back or snoop response, and that no read of a line leaves between its WriteBack and its WbAck.
 
 Plan review
 -----------
@@ -32,7 +32,7 @@ Plan review
      - Return path without flow control
      - Hits in banks 0 and 1 accepted on consecutive edges meet at the half-station multiplexer. The loser's output register is overwritten at the next edge, because holding it would need a round trip across the partition edge. ``core_rsp_ready`` low loses beats the same way.
      - high
-     - A bank reserves a return-queue entry when it reads data and sends a beat only against a credit for its own 3-entry queue at the half station. Arbitration 4:1 into a register, then 2:1 into the core-port output register. Hit latency becomes 10. Snoop and write-back data use the path toward the mesh.
+     - A bank reserves a return-queue entry when it reads data and sends a beat only against a credit for its own 3-entry queue at the half station. Arbitration 4:1 into a register, then 2:1 into the core-port output register. Hit latency becomes 10. Snoop and write-back data use the path toward the mesh. The half-station queue was later made four entries deep, the length of the credit loop, so that one bank can send a beat every cycle (``RSP_CREDITS`` = 4).
      - bench ``return_path`` (hits from all eight banks on consecutive edges, ``core_rsp_ready`` random at 50% and 85%), ``latency``, ``workload``
    * - R4
      - Write-backs sharing the miss queue with fills
@@ -69,7 +69,7 @@ Plan review
      - From a bank output register with a 45% budget (400 ps), across up to 165 um, through a round-robin arbiter, the grant fanout over 265 multiplexer bits and the multiplexer into a register, the path adds to about 1,060 ps against 889 ps at SS.
      - medium
      - The half-station queue is written without a multiplexer and arbitration takes its own stage. Bank outputs leave within 30% of the period.
-     - placed timing of the top; flat timing across both levels
+     - placed timing of the top (run record "Top placement at the slow corner"); flat timing across both levels, with every bank output against its 30% budget (run record "Project checks on the routed bank")
    * - R10
      - Bank outline misses 54%, M6 third inexact
      - Macros cover 15,752 um2 and cells about 3,600 um2, so 54% needs about 35,800 um2, while 215 by 180 um gives 50%. On a height that is only a multiple of 8.64 um, 6 or 7 bands in 19 or 20 units reserve 30% to 37% of M6.
@@ -81,7 +81,7 @@ Plan review
      - Every macro input needs 50 ps of hold, and an RVT scan flop gives about 42 ps at FF against 58 ps with uncertainty. A bank has about 1,800 macro signal inputs, and up to five buffers on each would add thousands of cells to the bank's estimate and crowd the macros' M4 pin edges.
      - medium
      - Each SRAM clock pin driven by a buffer of its own from the ungated register tree, about 25 ps ahead of the mean register arrival. The remaining hold buffers are counted in the bank's cells and in the 54% sizing (a reserve of two BUFx2 per macro input), with a free strip of 3.24 um at each macro's pin edge.
-     - hold at FF in the bank's post-tree timing and sign-off; cell count in the runs table
+     - hold at FF in the bank's sign-off (run record "Whole sign-off of the rerouted bank"); hold cells counted by endpoint class (run record "Hold cells")
 
 At the first sign-off checks of both levels (run record "First sign-off checks of both levels"), all twelve bench runs passed at both levels, with a hit latency of 10, a probe latency of 14 and 1.001 read beats per cycle. The store throughput was 0.998 beats per cycle against 1.0, because the first two stores of a stream were not merged. A full-beat store that arrives one edge behind a lone store to the same line now joins its lookup. The bench of the top on a clean export of commit 21743ce (the sign-off command with ``--only bench``, one thread) passed 15 of 15 items, with 1.001 read beats and 1.002 store beats per cycle, a hit latency of 10 and a probe latency of 14.
 
@@ -166,3 +166,17 @@ The bank-pipeline model found two rules of the plan too weak. Each counterexampl
      - bank-pipeline model, planted bugs ``hold_after_stores_only`` and ``no_hold_after_lookup``; bench ``store_races`` (a store that misses, its fill held at the home, then four READs of the line from the edge the fill arrives; a second request for the line fails the run)
 
 The other planted bugs check that the models catch the faults of the review rows: ``fill_from_miss_copy`` and ``no_pending_row_forwarding`` (R1), ``interlock_from_data_read`` (R2 and case 4), ``dirty_victim_dropped`` (R4), ``miss_ignores_write_back`` (case 1), ``home_ignores_snp_resp_wb`` (case 2), ``ack_in_request_class`` (case 3) and ``snoop_before_comp_ack``. Every planted bug also has a bench case, in ``store_races``, ``partial_stores``, ``dirty_misses`` or ``snoop_races``, or as a check in every run. Both models pass, with 6,304,597 states in 219 s for the mesh messages and 3,716,420 states in 139 s for the bank pipeline (one run of the model target with two threads). Their sizes, and what each leaves out, are in the model-checking document.
+
+Covering runs
+-------------
+
+The bench runs named above passed 15 of 15 on the top's RTL in its whole sign-off run (run record "First whole sign-off of the routed top") and in every CI run on a clean clone, and both models pass. Three rows rest on layout checks.
+
+* R9 is not yet shown to hold. The flat timing across both routed levels fails, with 77 bank ports late at SS, the worst ``u_bank5/rsp_data[159]``, a return output toward its half station, by 56.6 ps (run record "Project checks on the routed bank", section "Both levels routed").
+* R10 holds. The floorplan check passes in CI, and the reserved M6 band check passes on both routed layouts (same record and section).
+* R11 holds at sign-off, with the bank's hold at FF met by 11.8 ps. Its SRAM inputs took 368 hold cells, well within the reserve, but the bank holds 8,944 hold cells in all, 6,327 of them on scan inputs, which the review did not foresee (run record "Hold cells"). Data macro 7 is clocked 24 ps behind the mean register arrival instead of ahead of it (run record "Bank sign-off fixes").
+
+Later changes
+-------------
+
+The run records show no change of the architecture after the reviews, so no part of the design was reviewed again. The half-station queues became four entries deep by the first synthesis (row R3), and a full-beat store that arrives one edge behind a lone store to the same line now joins its lookup (row R5). Neither adds a unit, a port or a pipeline station. On the layout side the top's clock structure was kept after an H-tree was tried and dropped, the half-station queues were not held in placement regions of their own, and the top's ECO stage works on the routed database only (run record "Top closure: clock balance, ECO and DRC"). Reordering the bank's scan chains by clock tree node, which is not yet in the signed-off bank, is a layout step as well (run record "Hold cells").

@@ -1,7 +1,9 @@
 Purlin-L2 integration notes
 ===========================
 
-``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 926.208 um wide and 453.6 um tall, fixed at RTL freeze, with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. These notes list what the core, the mesh stop and the chip must do around it. The ports and protocols themselves are specified in the interface specification.
+``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 926.208 um wide and 453.6 um tall, fixed at RTL freeze, with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. Its abstract obstructs every layer from M1 to M9 over the whole die, so no net of the chip crosses it. These notes tell you what the core, the mesh stop and the chip must do around the block, and how to build and read the views that you receive. The ports and protocols themselves are specified in the interface specification.
+
+The bank partition inside the block is signed off, and the top level is not. Every figure of the top's layout below comes from its second routed layout, names the run that measured it, and will change when the top is laid out again.
 
 Pin order
 ---------
@@ -55,7 +57,35 @@ scan chains  36    M4     0.024 x 0.512  210.012    243.612  ``scan_in`` 8 to 15
 Port timing
 -----------
 
-Every input and output is budgeted against the clock at the block's registers. The core sees an input delay of 315 ps and an output delay of 315 ps, and the mesh stop 445 ps each way, with a BUFx4 driving each input and loads of 4 fF (core) and 10 fF (mesh). Your side of each path must fit the same split. A signal from the core must reach the pin within 315 ps of the clock edge, and the L2 drives each output to the core by 574 ps, which leaves the core 315 ps to its register. The mesh stop has 445 ps on each side, and the L2 drives its outputs by 444 ps.
+Every port is budgeted against the mean clock arrival at the block's registers (section "Clock"). Your side of each path must fit the other part of the same period. Each input is driven by a BUFx4 in the block's constraints, and each output drives the load given below. The core and mesh budgets are the same in both modes.
+
+=========================  ====================  =====================  ===========================  =====
+Ports                      Input due at the pin  Earliest input change  Output valid at the pin by   Load
+=========================  ====================  =====================  ===========================  =====
+``core_*``                 315 ps                0                      574 ps (315 ps left to you)  4 fF
+``mesh_*``                 445 ps                0                      444 ps (445 ps left to you)  10 fF
+``scan_in``, ``scan_out``  20% of the period     0                      80% of the period            4 fF
+=========================  ====================  =====================  ===========================  =====
+
+In ``func`` the scan figures are 177.8 ps and 711.2 ps, and in ``shift`` (10 ns) they are 2 ns and 8 ns. Every earliest time is 0, so you may change an input at the mean clock edge, and the block holds each output until that edge. The hold at your registers that take the block's outputs therefore rests on your clock's arrival against the block's mean. ``rst_n`` has no budget against ``clk`` (section "Reset"), and ``scan_en`` and ``test_mode`` are constant in each mode and not timed.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge, in the channel between banks 1 and 2. Inside the block the top's tree drives the top's registers, and the banks' ``clk`` pins hang on a branch of their own, balanced so that each bank's mean register arrival meets the top's (specification, section "Floorplan and clocking"). Every port budget counts from the mean clock arrival at the block's registers. Your clock tree must therefore bring the clock of the core's and the mesh stop's registers that talk to the block to that mean arrival, which means balancing the block's insertion delay against theirs.
+
+Each Liberty view states the insertion delay on the ``clk`` pin as two arcs, ``min_clock_tree_path`` to the earliest register and ``max_clock_tree_path`` to the latest, each tabled against the slew at the pin. The mean arrival that the budgets count from lies between the two. Take the figures from the views of SS, TT and FF that are delivered with the final abstract (``purlin_l2_ss.lib``, ``purlin_l2_tt.lib`` and ``purlin_l2_ff.lib``), since they follow the layout. The views count from the pin without a driving cell, and they take the pin as a lumped load of 23.3 fF (run record "Top timing views").
+
+The last measurement of the insertion is the flat timing of both routed levels, on the top's second routed layout with the flow's own extraction and a BUFx4 driving ``clk`` (run record "Project checks on the routed bank", section "Both levels routed"). It counts over all 76,901 registers of both levels, midway between early and late arrival. TT was not measured.
+
+======  =============  ===========  =========  =========
+Corner  Earliest (ps)  Latest (ps)  Mean (ps)  Skew (ps)
+======  =============  ===========  =========  =========
+SS      658.3          765.4        719.2      107.0
+FF      358.1          456.3        409.7      98.2
+======  =============  ===========  =========  =========
+
+That layout misses the bound of 44.45 ps about the mean, with the top's half-station queues earliest. The top's ECO stage now delays the top's registers until their mean is at least 30 ps after the banks' mean on the extracted layout (run record "Top closure: clock balance, ECO and DRC"), so the views that you receive will differ from these figures. On the same layout the sign-off's extraction read bank 7's ``clk`` pin 32.7 ps later than the flow's. The clock figures do not rest on the SRAM timing views.
 
 The mesh stop
 -------------
@@ -89,17 +119,23 @@ The core must accept ``core_inv_valid`` in every cycle, since it has no ready, a
 
 Responses can return in any order, and the two beats of a READ are adjacent. The core can drive ``core_rsp_ready`` low at any time, and the L2 holds the response until it is taken.
 
-Reset and test mode
--------------------
+Reset
+-----
 
-``rst_n`` is asynchronous and active low and is synchronized inside the block. Hold it low for at least 8 cycles with ``clk`` running. A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1. No request is accepted and no response or invalidation is sent while any part of the L2 is in reset, from the first edge after ``rst_n`` falls. After reset, ``core_req_ready`` rises once every bank has initialized its tags, which took 71 cycles after release in the project's reset check, and the mesh link is up again. The core therefore cannot use the L2 until the mesh stop has completed the link handshake.
+``rst_n`` is asynchronous and active low, and is synchronized inside the block. It has no budget against ``clk``. Its path from the pin to the two-flop synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked. Hold it low for at least 8 cycles with ``clk`` running. Reset asserts at once and releases at the second rising edge after ``rst_n`` rises.
 
-In functional mode tie ``scan_en`` and ``test_mode`` low. For scan, hold ``test_mode`` high, which bypasses the reset synchronizer so that ``rst_n`` acts directly on every flop, and shift with ``scan_en`` high at up to 100 MHz through the 36 chains.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1, and the mesh stop must clear its state for this L2 as section "The mesh stop" describes. From the first edge after ``rst_n`` falls, no request is accepted, no response, invalidation or flit is sent, ``mesh_rx_valid`` is ignored and no credit is returned.
 
-Clock insertion
----------------
+After release every bank writes its 64 tag rows. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``, so the core cannot use the L2 until the mesh stop has completed the link handshake. In the four-state reset check, with ``rst_n`` low for the first 8 edges and the mesh stop answering one edge after it saw ``mesh_tx_active``, ``mesh_tx_active`` rose after edge 79 and ``core_req_ready`` after edge 91 (run record "First runs of the project's own checks"). A request presented earlier waits and is then performed like any other.
 
-``clk`` enters at the middle of the south edge. Inside the block the top's tree drives the top's registers, and the banks' clock pins hang on a branch of their own, balanced so that each bank's mean register meets the top's mean register, as the specification describes. The insertion delay from the ``clk`` pin to that mean arrival is stated in the block's timing views for each corner, and the chip's clock tree must balance it against the core and the mesh stop. The port budgets above are counted from the mean arrival. On global routes at SS the top's registers were reached at a mean of 782.3 ps (run record "Top clock tree, first trials", section "Balanced tree"). The routed top has not been extracted and its flow writes no timing views yet (run record "Top routing to GDS"), so the block's insertion delay is not yet stated in a view.
+Test mode
+---------
+
+In functional mode (``func``, 889 ps) tie ``scan_en`` and ``test_mode`` low. For scan shift (``shift``, up to 100 MHz) hold both high. ``test_mode`` passes ``rst_n`` around the reset synchronizer, so the tester controls reset directly and every step after release comes two edges earlier. ``scan_en`` is the test enable of every clock gate, so every gate is open while it is high.
+
+The block has 36 chains, from ``scan_in[c]`` to ``scan_out[c]``. Bank b holds chains 4b to 4b+3 and the top's own logic chains 32 to 35. The kit's scan flop has only an inverted output, so the data inverts at every stage of a chain, and your patterns must allow for one inversion per flop. In the scan shift check the bank's routed netlist had chains of 1,950 and 1,951 flops and the top's clock tree netlist its own of 3,618 and 3,619 (run record "Project checks on the routed bank", section "Scan shift"), so one load takes about 3,620 shift cycles, 36.2 us at 100 MHz. The routed netlists of both levels passed the same check through all 36 chains, and the delivered netlist gives the exact lengths.
+
+Only ``func`` and ``shift`` are timed. A capture cycle, with ``scan_en`` low and ``test_mode`` high, uses the functional paths but is not timed as a mode of its own. ``scan_en`` and ``test_mode`` are held constant in each mode, so their own settling across the block after a change is not measured.
 
 Partition abstract
 ------------------
@@ -165,3 +201,20 @@ The kit gives one set of extraction rules with a single RC model, and the router
 In the last run of the target (run record "Top timing views") every view of both levels was present, the top's from its second routed layout, which is not signed off.
 
 The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views of both levels are estimates where a path starts or ends at a macro.
+
+Building and reading the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+You build the views with ``make handoff`` from a checkout whose layouts are routed (``make layout``). It writes the top's timing views and pin table where their inputs changed, then copies every view of both levels into ``build/handoff/l2_bank/`` and ``build/handoff/purlin_l2/``. Each folder has a ``MANIFEST``. Its header names the commit, and the routed database with its SHA-256 sum and the time it was written. Each further line gives one file, separated by tabs: its SHA-256 sum, its name in the hand-off, the view, its source in the build, the database or DEF that it was made from, and the time it was written (UTC). Before you build to the views, check the sums, check that the commit carries no ``-dirty`` mark, and check that the database is the one that was signed off.
+
+=========  ==========================================================================================================
+View       How to read it
+=========  ==========================================================================================================
+GDS        The top's GDS holds eight copies of the bank's. Run DRC and LVS with the three SRAM cells as black boxes drawn by their LEF pins from the kit, as sign-off does, because their cells are empty.
+LEF        Place ``purlin_l2.lef`` as a hard block. ``l2_bank.lef`` is needed only to read the top's DEF or netlist with the banks as blocks.
+Liberty    Read each corner's view with the 5% OCV derates, as stated above. The ``clk`` pin carries the insertion delay (section "Clock").
+netlist    The top's routed netlist instantiates ``l2_bank`` eight times, and the bank's routed netlist completes it. To simulate it you also need the kit's cell models and the project's SRAM models in ``model/sram/``, because the kit has none.
+SPEF       For flat timing, read the top's SPEF for the top and the bank's SPEF into each of ``u_bank0`` to ``u_bank7``. One file of each level serves SS and FF.
+SDC        ``purlin_l2_func.sdc`` and ``purlin_l2_shift.sdc`` set the period and the case values of ``scan_en`` and ``test_mode``, and source ``purlin_l2.sdc``. That file takes the mean clock arrival from a Tcl procedure of the sign-off command (``at_mean_arrival``), so it reads only where that command is installed. Elsewhere, give the port delays the mean arrival at the block's registers as their reference.
+pin order  ``purlin_l2_pins.tsv`` opens with a line that gives the die and the units (um) and a line of column names. Each further line gives one pin: its name, edge, offset along the edge from the west or south end, layer, width along the edge and depth into the die.
+=========  ==========================================================================================================

@@ -403,7 +403,7 @@ M8, M9      not used                                                  power only
 
 Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock on M4 to M6 and M4 to M7. The reserved M6 tracks form seven horizontal bands 8.64 um tall, centred at 12.96 + 25.92k um (k = 0 to 6) from the bank's edge, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies. Over every bank the top blocks M6 outside the bands.
 
-The bank's supply pins are six groups of M6 straps centred at 25.92k um (k = 1 to 6), between the reserved bands. M6 is at most 0.64 um wide, so each group holds two VSS and two VDD straps of 0.544 um, whose positions the integration notes give. A third strap per net nearer the centre took the M6 tracks that cross the lookup channel, and global routing then failed there. The bank also has M1 and M2 rails and M5 straps of 0.216 um at a 2.7 um pitch, to which the macros' M4 rails are joined, and the rail ends beside the macros are fed by short straps. The top has the same rails and M5 straps in the spine, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The M9 straps sit 6.25 um east of each bump column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources.
+The bank's supply pins are six groups of M6 straps centred at 25.92k um (k = 1 to 6), between the reserved bands. M6 is at most 0.64 um wide, so each group holds two VSS and two VDD straps of 0.544 um, whose positions the integration notes give. A third strap per net nearer the centre took the M6 tracks that cross the lookup channel, and global routing then failed there. The bank also has M1 and M2 rails and M5 straps of 0.216 um at a 2.7 um pitch, to which the macros' M4 rails are joined, and the rail ends beside the macros are fed by short straps. The top has the same rails in the spine, M5 straps of 0.12 um at a 5.4 um pitch there, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The VDD straps sit 6.25 um east of each VDD bump column and the VSS straps 6.25 um west of each VSS column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources. The counts are derived in section "IR drop" below.
 
 There is one clock, ``clk``. The two levels are balanced so that their registers share one mean arrival, from which every port budget counts.
 
@@ -421,7 +421,7 @@ flow's own slack               +6.0 ps setup, +12.4 ps hold
 
 Data macro 7 is late because gated branches cover the corner around its clock pin, and the nearest tap of the ungated tree is 51 um away.
 
-The banks' ``clk`` pins are not sinks of the top's tree. The tree is built for the top's own registers and clock gates, which the tree builder may clone, and the eight pins hang on a branch of their own, held to M6 and M7: a trunk buffer beside the tree's root, repeaters along the middle of the spine at most 115 um apart, and one buffer per bank column that drives the south and the north copy. Each bank's mean register, which is its pin arrival plus the middle of the view's shortest and longest clock tree path at the pin's slew, is balanced to the mean arrival at the top's registers within 15 ps at SS on global routes. Delay buffers go behind the tree's root when the top is early and behind a column buffer when a bank is early, and the balance runs after the tree and again after the setup repair. With the banks as sinks the tree builder balanced the top's registers against each bank's longest insertion, which left the banks' registers about 200 ps ahead of the top's. In the run record "Top clock tree, first trials" (section "Balanced tree", bank views of flow commit c5489fe, global routes at SS) the banks' pins are reached at 488 to 495 ps, the top's registers at a mean of 782.3 ps and the banks' mean registers at 770.8 to 776.8 ps.
+The banks' ``clk`` pins are not sinks of the top's tree. The tree is built for the top's own registers and clock gates, which the tree builder may clone, and the eight pins hang on a branch of their own, held to M6 and M7: a trunk buffer beside the tree's root, repeaters along the middle of the spine at most 115 um apart, and one buffer per bank column that drives the south and the north copy. Each bank's mean register, which is its pin arrival plus the middle of the view's shortest and longest clock tree path at the pin's slew, is balanced to the mean arrival at the top's registers within 15 ps at SS on global routes. Delay buffers go behind the tree's root when the top is early and behind a column buffer when a bank is early, and the balance runs after the tree and again after the setup repair. With the banks as sinks the tree builder balanced the top's registers against each bank's longest insertion, which left the banks' registers about 200 ps ahead of the top's. Section "Clock latency and skew" gives the arrivals on global routes and on the routed layouts.
 
 Sizes and margins
 -----------------
@@ -463,7 +463,14 @@ The die is derived from the bank. Its width is two edge margins of 8.64 um, four
 
 The spine is 73.44 um tall. Its height is of the form 4.32 + 8.64k um, which puts the mirrored north row back on the top's rows and M6 tracks. A trial global route with the next smaller step, 64.8 um, overflowed 5,867 gcell edges on the horizontal layers, and 73.44 um routed without overflow, with the same placed worst slack within noise (top layout runs, stand-in bank view, RTL 7cf04f8). Bank c of each row (c = 0 to 3) stands at x = 8.64 + 229.824c um, the south row at y = 8.64 um in R0 and the north row at y = 263.52 um in MX, so every bank pin keeps its x in both rows.
 
+The spine's rows, 1.08 um clear of the banks on each side, are 71.28 um by 908.928 um, which is 64,788 um2 and the core area that sign-off reports for the top. The top's own cells take 10,827 um2 of it (16.7%) in its first routed layout (runs table, run "signoff-top-first"), so the spine's height is set by its routing, not by cell area.
+
 The spine carries the buses between the banks and the port logic in its middle. Each bank has about 670 output signals, and the broadcast request, fill, snoop and configuration buses add about 670 more. On the first top placement up to 4,180 nets crossed one vertical cut, because every bank's return bus (270 bits) and mesh bus (317 bits) ran to one place in the spine. A 64.8 um spine held about 2,500 horizontal tracks that routing can fill, plus 1,890 in the reserved M6 bands over the two bank rows, which is why it overflowed. The taller spine adds about 13% of horizontal room. The banks are now selected with one-hot AND-OR trees that follow the floorplan, so that fewer buses cross the middle. Each half station selects among its four banks as an OR of the west pair and the east pair, and the mesh side combines each south bank with the north bank above it first, then the two west and the two east columns. The vertical nets of the core and mesh ports cross a bank on M7, where two banks give about 6,900 tracks for about 670 signals per port.
+
+Port pins
+~~~~~~~~~
+
+The core and mesh port pins stand on every fourth M7 track (0.256 um) and skip the M7 supply straps, each pair of which takes 1.632 um (two straps of 0.544 um and the gap between them) in every 10.8 um. The core port's 667 pins need 666 x 0.256 = 170.5 um of tracks, and the 18 or 19 strap pairs that they skip add about 30 um, which gives the span of about 201 um (363.024 um to 563.856 um in the routed top). The mesh port's 647 pins span about 194 um in the same way. Both spans lie over banks 1 and 2 (or 5 and 6) and the channel between them, so each port's vertical nets cross one bank on M7.
 
 Cells
 ~~~~~
@@ -488,7 +495,9 @@ Level                               Cells     Flops   Note
 top, own logic                      29,649    14,046  9,264 flops in the two half stations of four entries per bank
 ==================================  ========  ======  ==========================================================
 
-The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep. ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding. A later synthesis with one line buffer gives 26,248 cells (7,843 flops). As placed, with scan, repair and buffers, a bank holds about 29,500 logic cells and the top 51,969 of its own (placement of RTL a2b7a7a, run record "Top placement at the slow corner"), so the L2 places about 288,000 cells against the estimate of 217,000. The clock tree and hold repair add more: the rerouted bank holds 42,175 logic cells, 15.8% of them SLVT, and about 9,000 hold buffers, 3,723 from the clock tree stage and 5,276 from the routing stage's repairs (run record "Bank sign-off fixes"). In the first routed build most hold buffers sat on paths from the bank's input pins, and why those paths needed about 260 ps of delay was not found. After scan and repair the placed bank holds 29,503 logic cells, of which 9.7% are SLVT (bank placement with one line buffer, run record "Bank placement at the slow corner").
+The excess comes from flops and from about one inverter for every two flops, since the plain flop of the kit has only an inverted output and registers keep their true value. The half stations grew when the queue became four entries deep, the length of the return credit loop (section "Latency and throughput"). ``LINE_BUFFERS`` is set between 1 and 3 so that a bank comes nearest 25,000 cells, which is 1 on these figures, about 19% over the estimate with hold buffers counted. It is therefore 1, and one fill per bank can be outstanding, so the top's miss queue has 8 entries where the requirements name 16 for two line buffers (section "Misses"). A later synthesis with one line buffer gives 26,248 cells (7,843 flops), and the netlists of RTL freeze give 27,283 cells for the bank and 29,074 for the top's own logic (runs table, run "synthesis" at fd0efee).
+
+As placed, with scan, repair and buffers, a bank holds 29,503 logic cells, 9.7% of them SLVT (bank placement with one line buffer, run record "Bank placement at the slow corner"), and the top 51,969 of its own (placement of RTL a2b7a7a, run record "Top placement at the slow corner"), so the L2 places about 288,000 cells against the estimate of 217,000. The clock tree and hold repair add more. The rerouted bank holds 42,175 logic cells, 15.8% of them SLVT, of which 8,944 are hold cells, and the routed top 65,719 of its own with 5,332 hold cells (run record "Hold cells"). In the bank 6,327 hold cells pad scan inputs, because the chains were stitched by location before the clock tree existed and most hops join flops under different tree nodes, where the 5% OCV on both branches outweighs one flop's clock-to-output. Another 1,829 pad registers written from input pins, whose earliest arrival of 20 ps after the mean is less than the OCV on the capture register's whole insertion delay. Reordering each chain by clock tree node after the tree is built took a trial bank to 3,308 hold cells and 36,610 logic cells with setup and hold met in the flow. It is not in the signed-off bank, since it rebuilds the bank from its floorplan and needs new sign-off runs of both levels. The whole L2 holds 8 x 42,175 + 65,719 = 403,119 routed logic cells and 112 macros, against the estimate of 217,000 cells.
 
 At most 28% of the cells of each level are SLVT. Synthesis maps to RVT and LVT cells only, with RVT flops and clock gates, so SLVT cells enter only through timing repair after placement. At both levels the repair moves SLVT cells with slack back to LVT until at most 25% are SLVT, and never uses SLVT for slew, load or fanout buffers. The project's share check holds every level to the limit. Registers are kept as written and hold their true value.
 
@@ -511,6 +520,15 @@ Every budget is counted from the mean clock arrival at the registers of its leve
 
 Timing targets are 889 ps at SS (0.63 V, 100 C) with 5% OCV (derates of 0.95 and 1.05 on cells and nets) and 27 ps setup uncertainty, and hold at SS and FF with 8 ps uncertainty. The macros' timing view is derated by a further 10% each way (0.90 and 1.10), because it is a typical view used at every corner.
 
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of both levels must lie within 5% of the period of the common mean arrival, 0.05 x 889 ps = 44.45 ps, because every port budget of both levels counts from that mean. The bank's tree is built with no skew, and its port registers lie within 30.0 ps at sign-off (run record "Whole sign-off of the rerouted bank").
+
+The far banks set the latency. The clock port's wire of about 190 um up the channel and the root buffer take about 170 ps, and the branch reaches the banks' pins, the farthest 345 um from the root, at 488 to 495 ps on global routes. A bank's mean insertion adds about 270 ps, so its registers are reached at 770.8 to 776.8 ps. The top's own tree could reach its registers in under 480 ps, so they are delayed behind the root to a mean of 782.3 ps (run record "Top clock tree, first trials", sections "Why the top's registers were late" and "Balanced tree", global routes at SS). A path between a bank and the top's registers shares only the clock port and the root buffer, so about 1,200 ps of its launch and capture clock paths are not common, and the 5% derates take about 60 ps (5% of 1,200 ps) of its period (run record "Top closure: clock balance, ECO and DRC").
+
+The balance was made on global routes. On the routed layouts the flat timing measured a mean arrival of 719.2 ps at SS and 409.7 ps at FF over all 76,901 registers, with skews of 107.0 ps and 98.2 ps and the top's half-station queues earliest (run record "Project checks on the routed bank", section "Both levels routed"). Sign-off's extraction also reads the banks' branch later than the flow's, bank 7's pin at 511.9 ps against 479.2 ps on the same layout. The top's ECO stage therefore measures both means on the extracted layout and delays the top's registers until their mean is at least 30 ps after the banks' mean, about the difference between the two readings (run record "Top closure: clock balance, ECO and DRC").
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -521,11 +539,13 @@ The credit loops set the queue depths. A beat that leaves a bank at edge t is wr
 IR drop
 ~~~~~~~
 
-Static IR drop is at most 3% per rail. Drops inside a bank and in the top's grid add, so the budget is split: 1.0% inside a bank, from its M6 pins to its cells and macros, and 2.0% at the top, from the bumps to the banks' pins. The top takes the larger share because its grid carries the current of all eight banks as well as its own. The macro powers used are 4.0 mW per fakeram_256x128, 2.5 mW per fakeram7_64x256 and 1.5 mW per fakeram7_256x32 (estimates), which is 43 mW of macro power per bank.
+Static IR drop is at most 3% per rail. Drops inside a bank and in the top's grid add, so the budget is split: 1.0% inside a bank, from its M6 pins to its cells and macros, and 2.0% at the top, from the bumps to the banks' pins. The top takes the larger share because its grid carries the current of all eight banks as well as its own. The macro powers used are 4.0 mW per fakeram_256x128, 2.5 mW per fakeram7_64x256 and 1.5 mW per fakeram7_256x32 (estimates), which is 8 x 4.0 + 2 x 2.5 + 4 x 1.5 = 43 mW of macro power per bank.
 
 The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave a worst drop of 6.6% at 5.4 um, and then widened from 0.12 um to 0.216 um with the rail ends beside the macros fed. Straps at 1.35 um, or 0.312 um wide, left the lookup channel unroutable. Sign-off's static analysis at the workload's power of 92.79 mW, 87.2 mW of it in the macros, gives 0.50% on VDD and 0.47% on VSS, both at the check macros, within the bank's share of 1.0% (run record "Bank sign-off fixes"). It feeds the bank at its 24 M6 supply straps as ideal sources, so the drop to those straps is the top's share.
 
-At the top, the M8 pitch was cut from 25 um to 10 um. A static estimate from the bump sources, with each bank drawing 63 mW (its placed netlist at the typical corner with 10% activity) at one point, gives a worst drop at the banks of 1.45% on VDD and 1.20% on VSS of 0.63 V, inside the top's share of 2.0% (2.65% and 2.04% at 25 um). The clock gates of the half stations reach 1.86% and 2.28% before the clock tree exists, because the clock power of 270 flops is placed on one cell. These are estimates, recorded with the top's placement runs.
+At the top, the M8 pitch was cut from 25 um to 10 um. A static estimate from the bump sources, with each bank drawing 63 mW (its placed netlist at the typical corner with 10% activity) at one point, gives a worst drop at the banks of 1.45% on VDD and 1.20% on VSS of 0.63 V, inside the top's share of 2.0% (2.65% and 2.04% at 25 um). The clock gates of the half stations reach 1.86% and 2.28% before the clock tree exists, because the clock power of 270 flops is placed on one cell. These are estimates, recorded with the top's placement runs. Sign-off's analysis of the top had not judged a routed layout in the run record "First whole sign-off of the routed top".
+
+The bumps follow from the die. The VDD grid is centred on the die (463.104 um, 226.8 um) at a 50 um pitch, and with a 16 um pad it fits 19 columns and 9 rows inside the die, 171 bumps. The VSS grid, shifted by 25 um in x and y, fits 18 columns and 8 rows, 144 bumps. The M9 strap under the easternmost VDD column would lie at x = 919.354 um, outside the top's core, which ends at 917.568 um, so that column's 9 bumps are no sources and 162 remain.
 
 Verification and sign-off
 -------------------------
@@ -548,9 +568,9 @@ The insertion of a register is its clock arrival at its clock pin from the ``clk
 
 The band check takes the bands of section "Floorplan and clocking", counted from the bank's south edge, or from its north edge in an MX copy. A bank shape is a wire with half its width and its end extension, a patch or the M6 enclosure of a via. The top's supply nets are not checked, since their V6 vias land on the bank's own M6 straps. Each copy's placement and orientation come from the top's DEF and the bank's outline from the die area of its DEF, and the check fails if either DEF is missing or has no routed signal net.
 
-The hand-off target fails naming each missing view, each GDS, LEF or Liberty view older than the level's final database, and each netlist or SPEF more than 5 minutes older than it. The top's Liberty views are collected when its flow writes them, and their absence does not fail.
+The hand-off target first writes the top's timing views and pin table from its routed layout. It then fails naming each missing view, each GDS, LEF, Liberty view or pin table older than the level's final database (the pin table against the final DEF), and each netlist or SPEF more than 5 minutes older than it. The integration notes describe the views and the manifest that the target writes.
 
-The SLVT share, floorplan and channel checks hold the limits stated in the sections above. The last run of all checks before the top was routed (run record "Project checks on the routed bank") had the top at its clock tree stage on estimated parasitics. Flat timing, clock insertion and the earliest bank inputs failed there, the band check passed on the bank and on a trial route of the top, and the hand-off was complete for the bank only. No check has yet run on the routed top, whose layout was not extracted (run record "Top routing to GDS").
+The SLVT share, floorplan and channel checks hold the limits stated in the sections above. ``make -f flow/flow.mk check-pin-order`` also holds the pin tables of the integration notes to the routed top's DEF. On both routed levels (run record "Project checks on the routed bank", section "Both levels routed") the band check, the scan shift and the hand-off passed, and the flat timing, the clock insertion and the earliest bank inputs failed. The pin order check and the hand-off with the top's timing views passed in the run record "Top timing views". No check has run on a layout of the top with its ECO stage.
 
 References
 ----------

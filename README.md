@@ -10,20 +10,43 @@ and the logic between them in that spine.
 
 <img src="doc/images/purlin_l2_routed.png" width="640" alt="Routed top with its eight banks">
 
-The design is described in doc/: the specification, the interface (every port, message and
-register, and what is seen where requests meet), the design review, the model checking and
-the integration notes.
+The design is described in doc/: the specification with its floorplan, clocking, sizes and
+margins, the interface (every port, message and register, and what you see where requests
+meet), the integration notes for the chip team (pin order, port timing, clock, reset, test and
+the hand-off views), the design review and the model checking. Each run that decided something
+has a record in runs/, and runs/runs.csv is the table of runs.
 
-**Status: the bank is signed off; the top is not. The RTL is frozen.** The bank partition
-passed a whole sign-off run on its rerouted layout (runs/signoff-bank-pass.rst). The top is
-routed to GDS on the bank's signed-off views. Its first whole sign-off run failed on a layout
-that detailed routing had left with shorts and opens; a second routing of the same clock tree
-is clean of router markers and was judged by a partial run (runs/signoff-top-first.rst). The
-top still misses setup by 85 ps and hold by 32 ps, and DRC found faults in its first layout. Every known miss stands in `signoff/pending` with its figure.
+## Status
+
+**The bank is signed off; the top is not. The RTL is frozen at 857cecb.**
+
+The bank partition passed a whole sign-off run (SIGNOFF PASS, 27 checks) on its rerouted
+layout at commit e8acf4b (run record "Whole sign-off of the rerouted bank"). The top is routed
+to GDS on the bank's signed-off views. Its first whole sign-off run failed on a layout that
+detailed routing had left with shorts and opens. A second routing of the same clock tree is
+clean of router markers and was judged by a partial run (run record "First whole sign-off of
+the routed top"). The top still misses setup by 85 ps and hold by 32 ps, and DRC found faults
+in its first layout.
+
+These are open, and each stands in `signoff/pending` with its figure:
+
+- the top's setup and hold at sign-off
+- the top's slews, and four `scan_out` ports that bank pins drive without a buffer
+- the top's DRC, which has not run on the second routed layout
+- the rest of the top's sign-off on that layout, whose routing, LVS, clocks and IR drop
+  checks had not finished when the run was recorded
+- flat timing across both levels, with the bank port budgets and the clock insertion
+
+The top's flow now has an ECO stage between routing and the final stage. On the routed
+database it delays the top's registers until their mean clock arrival is at least 30 ps after
+the banks', buffers the four `scan_out` ports, repairs the scan enable tree's slews and repairs
+setup, hold and slews on extracted parasitics (run record "Top closure: clock balance, ECO and
+DRC"). No sign-off run has judged a layout with that stage yet. Until the top signs off, the hand-off views come from its best routed database, the
+second routed layout, and are not signed off.
 
 ## Targets and results
 
-| Target (the specification's) | Result | Run (runs/) | Commit |
+| Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
 | same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -84.8 ps at SS (97 endpoints), hold -31.5 ps at FF (302 endpoints) on its second routed layout | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
@@ -33,28 +56,65 @@ top still misses setup by 85 ps and hold by 32 ps, and DRC found faults in its f
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
 | SLVT at most 28% of cells at each level | bank 15.8% (routed), top 26.5% (routed) | project-checks-final, signoff-top-first | c5489fe, b75f43e |
-| bank utilization 54% | 54.6% with the hold-buffer reserve | l2_bank_placement | 6516f01 |
+| bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
-| a third of M6 reserved over each bank | seven bands of 8.64 um, exactly a third, symmetric | l2_bank_placement | 6516f01 |
+| a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
 | static IR drop, 2.0% top share | not judged: the first routed top's parasitics could not be read, the second's run had not finished | signoff-top-first | b75f43e |
-| cells: bank about 25,000, top about 17,000 of its own | bank 27,283 synthesized, 42,175 routed; top 29,066 synthesized, 65,719 routed; 247,172 in all levels as sign-off counts them | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
+| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,283 synthesized, 42,175 routed, top 29,074 synthesized, 65,719 routed (see below) | synthesis, signoff-bank-pass, signoff-top-first | fd0efee, e8acf4b, b75f43e |
+| 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 in its whole run (28 in an earlier draw) | signoff-bank-pass, signoff-top-first, mutants-top | e8acf4b, b75f43e, a4d7c36 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
 
-The SRAM timing views are typical-only, so every timing figure that rests on them is an
-estimate. The cell counts are over their estimates because of flops (every ASAP7 scan flop has
-only an inverted output) and, after the clock tree, about 10,000 hold buffers per bank;
-the first synthesis record in runs/ gives the breakdown.
+The run names are those of runs/runs.csv. The SRAM macros' timing views are given for one
+typical corner only, so every figure above that rests on them is an estimate: the setup and
+hold figures of both levels, the flat timing and the bank port budgets. The bank's IR
+drop rests on estimated macro powers and is an estimate as well. The latencies and beat rates
+come from the testbench on the RTL and rest on neither.
+
+## Where the design differs from the requirements
+
+| Figure | Requirements | This design | Run record, commit |
+|---|---|---|---|
+| bank cells | about 25,000 (estimate) | 27,283 synthesized, 42,175 routed with 8,944 hold cells among them | runs table row "synthesis" at fd0efee, "Hold cells" at 5faef9d |
+| top cells of its own | about 17,000 (estimate) | 29,074 synthesized (14,477 registers), 65,719 routed with 5,332 hold cells among them | runs table row "synthesis" at fd0efee, "Hold cells" at 5faef9d |
+| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 65,719 = 403,119 routed logic cells and 112 macros | the rows above |
+| miss queue | 16 entries | 8 entries, one per bank | "First synthesis of both levels" at 5950429 |
+
+Both levels synthesize above their estimates because of flops. The flop used (`DFFHQN`) has
+only an inverted output and every register keeps its true value, so about one inverter stands beside
+every second flop. The top's two half stations hold 9,264 flops with queues of four entries,
+against about 6,500 flops planned for three, because a bank needs four return credits to send
+one beat per cycle around its credit loop (run record "First synthesis of both levels").
+
+Layout then adds scan flops, a buffer at every bank input pin, the clock trees with the
+SRAMs' own clock buffers, timing repair and hold cells. Of the bank's 8,944 hold cells, 6,327
+pad scan inputs. The chains were stitched by location before the clock tree existed, so most
+hops join flops under different tree nodes, and the 5% OCV on both branches needs padding.
+Another 1,829 pad registers written from input pins, where OCV on the whole insertion delay
+outweighs the 20 ps earliest arrival of the inputs (run record "Hold cells"). Reordering the
+chains by clock tree node took a trial bank to 3,308 hold cells and 36,610 cells, with setup
+and hold met in the flow but no sign-off run. The signed-off bank does not have that step,
+because taking it in rebuilds the bank from its floorplan and needs new sign-off runs of both
+levels.
+
+The requirements' 16-entry miss queue follows from the two line buffers per bank that they
+plan. They accept 1 to 3 after trial synthesis, and `LINE_BUFFERS` is 1 because that brings a
+bank nearest its estimate (27,201 cells at 1, 30,001 at 2 and 32,417 at 3, before scan and hold
+cells). The miss queue keeps one entry per line buffer of each bank, so it has 8 entries, and
+the write-back tracking has 8 as well. One fill per bank can be outstanding, eight in the L2.
+The specification states that the RTL stays correct for 1 to 3 line buffers, but only
+`LINE_BUFFERS` = 1 has been laid out and signed off.
 
 ## Project checks
 
 The sign-off command judges each level on its own. These checks, run by `make signoff` after
-both sign-off runs, cover what it does not measure. Each has a failing case (the target of
-the same name with `-case`) that is seen to fail.
+both sign-off runs, cover what it does not measure. Each check was seen to fail on a bad
+input: the target of the same name with `-case`, and for the hand-off a copy of the tree with
+views taken out (run record "Top timing views").
 
-| Check | Target | Last result | Run (runs/) |
+| Check | Target | Last result | Run |
 |---|---|---|---|
 | bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
 | plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final |
@@ -64,41 +124,36 @@ the same name with `-case`) that is seen to fail.
 | clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails: skew 107.0 ps SS, 98.2 ps FF, the top's half-station queues earliest | project-checks-final |
 | scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | project-checks-final |
 | no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) | `make handoff` | passes; the top's flow writes no Liberty views yet | project-checks-final |
+| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-views |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its second routed layout | top-views |
 
 ## RTL freeze
 
 The RTL is frozen at commit 857cecb. After it, a change to `rtl/` needs a reason from a
 report, a review or a failing test, named in its commit and recorded in runs/. The last
 change before the freeze made the top's assertions wait for the reset pin as well, which
-gate simulation from a random start asked for; it changes no synthesized cell.
-
-| At freeze | `l2_bank` | `purlin_l2` |
-|---|---|---|
-| outline | 219.456 x 181.44 um | 926.208 x 453.6 um (2.04:1), eight banks |
-| utilization | 54.0% placed (the sizing figure), 56.2% routed as sign-off counts it | |
-| cells from synthesis | 27,283 (7,803 registers, 14 SRAM macros) | 29,074 of its own (14,477 registers) |
-| cells in the layout | 42,175 routed | 65,719 routed |
-
-The cell counts come from synthesis at 857cecb (the same netlists as at 17:13, which the
-assertion change left identical), the whole sign-off runs of both levels (signoff-bank-pass,
-signoff-top-first).
+gate simulation from a random start asked for. It changes no synthesized cell.
 
 ## Building
 
-    make ci          # the test command: unit tests, bench, synthesis, bank placement, equivalence, early sign-off, floorplan check
+    make ci          # the test command: unit tests, bench with coverage and mutants, synthesis, bank placement, equivalence, early sign-off, floorplan check
+    make lint        # both levels' RTL
     make synth       # both levels
-    make layout      # bank through GDS and views, then the top through GDS
+    make bench       # the testbench of both levels on the RTL, through the sign-off command
+    make layout      # the bank through GDS and views, then the top through its ECO stage to GDS
+    make handoff     # the top's Liberty views and pin table, then every view of both levels into build/handoff/
     make model       # the two Murphi models (outside CI)
     make signoff     # every level rebuilt and signed off, with the project's own checks
 
 Results go to `build/` (a folder, or a link to one, never committed). Stages rerun only when
-the content of their inputs changes.
+the content of their inputs changes. `make handoff` builds no stage of either layout, so run
+`make layout` first. The integration notes describe each view and its `MANIFEST`.
 
 ## Tools
 
-The project needs the installed `signoff` command, which judges every level, and the four team
-tools for synthesis, place and route, simulation and equivalence, which are named only in
-tools/ (tools/README.rst gives their versions and which one runs each step). The open tools it
-also uses are Verilator, Yosys, OpenROAD, KLayout, rumur (Debian package, for `make model`)
-and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+The project needs the installed `signoff` command, which judges every level, and four team
+tools for synthesis, place and route, simulation and equivalence. Those four are named only in
+tools/, whose README gives their versions and which one runs each step. The open tools are
+Verilator (unit tests, and the sign-off command's simulations), Yosys (read by the sign-off
+command's mutant runs), OpenROAD (layout pictures), KLayout (the GDS merge), rumur (Debian package,
+for `make model`) and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
