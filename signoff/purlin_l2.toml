@@ -25,24 +25,17 @@ lef = "$bank/abstract/l2_bank.lef"
 gds = "$bank/6_final.gds"
 lib = { slow = "$bank/abstract/l2_bank_ss.lib", typical = "$bank/abstract/l2_bank_tt.lib", fast = "$bank/abstract/l2_bank_ff.lib" }
 
-# SRAM macros inside each bank: simulated by the project's own models, and black boxes
-# taken as their LEF pins in the bank's GDS, where their cells are empty
+# SRAM macros inside each bank, simulated by the project's own models
 [[macro]]
 name = "fakeram7_64x256"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["model/sram/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
 model = ["model/sram/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
 model = ["model/sram/fakeram7_256x32.sv"]
 
 # Core and mesh ports keep their functional budgets in scan shift
