@@ -24,6 +24,7 @@ TOP_HOOKS ?= $(TOP_ROOT)/tools/layout/top.tcl
 # setup uncertainty that the top's timing subtracts, as the functional constraints have them
 TOP_BANK_BUDGET_LIB := $(TOP_OUT)/views/l2_bank_budget_ss.lib
 TOP_BUDGET_ARGS := --period 889 --input-share 0.6 --uncertainty 27
+TOP_BANK_FF_BUDGET_LIB := $(TOP_OUT)/views/l2_bank_budget_ff.lib
 
 # Run the router on the top's own thread count
 $(TOP_OUT)/%: THREADS := $(TOP_THREADS)
@@ -54,6 +55,7 @@ $(foreach file,$(TOP_VIEWS),$(eval $(call top_view_rule,$(file))))
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
 TOP_INPUTS := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_BUDGET_LIB) \
+  $(TOP_BANK_FF_BUDGET_LIB) \
   $(TOP_LAYOUT_NETLIST) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/gds.py \
   $(foreach script,floorplan power scan_swap place scan_stitch detail_place report route_trial droute_trial drop cts route eco final,$(TOP_FLOW)/$(script).tcl) \
   $(foreach stage,$(TOP_STAGES),$(TOP_OUT)/$(stage).odb)
@@ -64,13 +66,22 @@ $(TOP_BANK_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_LIB)) $(TOP_ROOT)/scripts/bu
 	@mkdir -p $(@D)
 	python3 $(TOP_ROOT)/scripts/budget_view $(TOP_BANK_LIB) $@ $(TOP_BUDGET_ARGS)
 
-# Run one stage script in the router: $(1) script, $(2) log name, $(3) bank timing view, $(4) corner
+# Hold the banks' inputs at FF to their earliest: functional inputs no earlier than 20 ps after
+# the mean clock arrival, scan inputs at it, as the bank was signed off; the top's 8 ps of hold
+# uncertainty counts toward it
+TOP_FF_BUDGET_ARGS := $(TOP_BUDGET_ARGS) --input-earliest 20 --hold-uncertainty 8 --earliest-at-mean scan_in
+$(TOP_BANK_FF_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_FF_LIB)) $(TOP_ROOT)/scripts/budget_view
+	@mkdir -p $(@D)
+	python3 $(TOP_ROOT)/scripts/budget_view $(TOP_BANK_FF_LIB) $@ $(TOP_FF_BUDGET_ARGS)
+
+# Run one stage script in the router: $(1) script, $(2) log name, $(3) bank timing view, $(4) corner,
+# $(5) bank timing view at FF
 define top_run_stage
 	@mkdir -p $(TOP_OUT)/logs
 	@echo "top stage $(2)"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) NETLIST=$(TOP_LAYOUT_NETLIST) \
 	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=$(or $(4),SS) \
-	  BANK_FF_LIB=$(TOP_BANK_FF_LIB) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) \
+	  BANK_FF_LIB=$(or $(5),$(TOP_BANK_FF_LIB)) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) \
 	  $(ROUTER_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/$(2).log; echo "top stage $(2) failed, log in $(TOP_OUT)/logs/$(2).log"; exit 1; }
 endef
@@ -108,8 +119,8 @@ $(TOP_OUT)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl) $(call top_stamp
 	$(call top_run_stage,route,route)
 
 $(TOP_OUT)/9_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl) $(call top_stamp,$(TOP_OUT)/8_route.odb) \
-    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
-	$(call top_run_stage,eco,eco)
+    $(call top_stamp,$(TOP_BANK_FF_BUDGET_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+	$(call top_run_stage,eco,eco,,,$(TOP_BANK_FF_BUDGET_LIB))
 
 $(TOP_OUT)/6_final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl) $(call top_stamp,$(TOP_OUT)/9_eco.odb) \
     $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))

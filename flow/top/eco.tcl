@@ -13,6 +13,10 @@ set eco_setup_margin 10
 set eco_hold_margin 15
 set eco_repair_rounds 8
 set eco_repair_seconds 2400
+set eco_small_hold_cell HB1xp67_ASAP7_75t_R
+set eco_output_share 0.3
+set eco_output_margin 10.0
+set pin_buffer_master BUFx6f_ASAP7_75t_R
 
 read_corner_libraries
 read_db $result_dir/8_route.odb
@@ -130,6 +134,44 @@ foreach port [$block getBTerms] {
   puts "buffered output port [$port getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
 
+# Put a buffer at each bank output that reaches the top's first cells late
+# A bank output's budget ends at the top's first cells, 30% of the period after the banks' mean
+# clock arrival, and a bank output pin drives only a small buffer of the bank's; on a long wire to a
+# queue in the middle of the spine the signal took up to 98 ps from the pin to the first cell.
+set period [get_property [get_clocks $clock_port] period]
+set output_due [expr {$bank_mean - $eco_branch_allowance + $eco_output_share * $period - $eco_output_margin}]
+set late_outputs {}
+foreach bank [bank_copies] {
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set latest -1e9
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        if {[llength $pin]} {
+          set latest [expr {max($latest, [get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        }
+      }
+    }
+    if {$latest > $output_due} {
+      lappend late_outputs $iterm
+    }
+  }
+}
+foreach iterm $late_outputs {
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {[[$iterm getInst] getOrient] eq "R0" ? [$box yMax] + [dbu 2.0] : [$box yMin] - [dbu 2.0]}]]
+  set name [regsub -all {[\[\]/]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _]
+  insert_buffer -buffer_cell $pin_buffer_master -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name pin_buffer_$name -net_name pin_net_$name
+}
+puts [format "buffered %d bank outputs due at the top's first cells by %.1f ps" [llength $late_outputs] $output_due]
+
 # Repair the slews of the scan enable tree, which the modes' case analysis holds constant
 # and so hides from the repairs, while sign-off judges them
 unset_case_analysis [get_ports $scan_enable_port]
@@ -139,6 +181,31 @@ repair_design
 set_dont_use $dont_use
 set ::clock_tree_built 1
 read_constraints
+
+# Shrink the hold cells that late paths do not need
+# Hold repair pads on the estimates of each stage and never takes padding back; on the
+# routed layout two HB3 cells (237 ps at SS) stood on a mesh input that kept 94 ps of hold
+# at FF and missed setup by 25 ps. A hold cell whose output misses the setup margin becomes
+# the smallest delay cell, and goes back where its hold slack then falls under the margin.
+set shrunk 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] eq $eco_small_hold_cell} {
+    continue
+  }
+  set output [get_pins -quiet [$inst getName]/Y]
+  if {![llength $output] || [get_property $output slack_max] >= $eco_setup_margin} {
+    continue
+  }
+  set cell [get_cells [$inst getName]]
+  set master [get_lib_cells */[[$inst getMaster] getName]]
+  replace_cell $cell [get_lib_cells */$eco_small_hold_cell]
+  if {[get_property $output slack_min] < $eco_hold_margin} {
+    replace_cell $cell $master
+  } else {
+    incr shrunk
+  }
+}
+puts "shrank $shrunk hold cells on late paths"
 
 # Legalize the new and resized cells alone, the others held where they stand
 set new_cells {}
@@ -181,6 +248,7 @@ foreach net [lsort -unique $moved_nets] {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $report_dir/9_eco_drc.rpt -droute_time_limit $eco_route_seconds
+hook_finish_route
 
 # Count the port budgets from the new mean arrival, then time the layout
 read_constraints
