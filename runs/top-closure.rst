@@ -1,0 +1,175 @@
+Top closure: clock balance, ECO and DRC
+=======================================
+
+The second routed top (``build/physical/purlin_l2``, 0 router markers) failed its partial
+sign-off with setup -84.8 ps at SS on 97 endpoints, hold -31.5 ps at FF on 302, 96 slew
+misses and four unbuffered ``scan_out`` ports, and the flat timing put the top's registers
+63 ps ahead of the banks' (clock insertion spread 107 ps). This record follows the classes of
+that failure to their causes and the fixes taken into the flow, with the attempts that were
+dropped.
+
+Where the setup went
+--------------------
+
+The sign-off's 97 setup misses fell in four classes, all at SS::
+
+   51  u_bank7/req_credit -> u_core_in.skid_first[]      -84.8 ps (credit to the core port's skid)
+   21  u_bankN/tx_data[], tx_addr[] -> u_mesh_tx.mesh_tx_flit[]
+    7  mesh_rx_data[] -> u_mesh_rx.rx_data[]               -23.9 ps
+    3  core_req_wdata[] -> u_core_in.bus[]
+
+The worst path launches from bank 7's ``clk`` pin at 511.9 ps and is captured at the core
+port's skid register at 628.7 ps (5% OCV included), with 15.7 ps of common path (the clock
+port and the root buffer). The clock tree stage balanced the banks' mean register against
+the top's on global routes, where the top's registers came to 782 ps. On the extracted layout
+they are at 718 ps against the banks' 746 to 763 ps, so every path from a bank into the top
+lost about 40 ps to skew before the 5% OCV on some 1,200 ps of unshared clock path. Two hold
+buffers (81 ps) stand on the same path at the skid register's D pin, placed there at the clock
+tree stage for the core port's short paths, where the setup still had room.
+
+The flow and the sign-off read the banks' clock branch differently: the flow's extraction
+puts bank 7's pin at 479.2 ps, the sign-off at 511.9 ps, on the same layout. The top's own
+tree agrees within 3 ps. The branch is long M6 and M7 wire (repeaters 115 um apart); the
+cause was not traced further.
+
+Clock structure tried
+---------------------
+
+An H-tree on the spine's middle line (root at the first spine row above the clock pin, two
+arms with a repeater halfway, a tap at each bank column, each tap splitting into a branch to
+its two banks and one to the top's registers of that column, the top's trees built below the
+taps and the clock gates) was built on the same placement. On global routes the taps came at
+443 to 482 ps, since each tap is 345 um of wire from the root, and the top's registers at 970
+to 984 ps, against 782 ps before: most of the top's 14,477 registers sit in the middle of the
+spine (x = 283 to 656 um), and with the H-tree each of them is reached through a tap 115 um
+away. The banks' registers then had to be delayed by 200 ps as well. The existing structure
+(root at the spine row above the clock pin, the top's tree from the root, a branch of
+repeaters along the spine to the four bank columns) was kept. Its branch reaches the columns
+at 313 to 476 ps (global routes), and the common path of a bank-to-top path stays the clock
+port and the root; a shorter branch would need the bank's own insertion (268 ps mean) to
+shrink as well.
+
+Half-station queues beside their banks
+--------------------------------------
+
+Each bank's half-station queue (1,088 registers and clock gates) was held in a strip as wide as
+its bank along the spine's edge, leaving the middle to the arbiters and the core port. The
+placer treats a region as closed to all other cells, so the strips were sized for the queues
+alone (6.2 um high at a density of 0.3). Placement then read -826.8 ps (against -192.5 ps),
+detailed placement +47.7 ps (against +92.9 ps), and global routing found 13% of the die over
+capacity, up to 510% at the middle of the spine's north edge, against 135% before: the eight
+queues' 271-bit outputs now converge on the 4:1 arbiters in the middle, where before the
+banks' return buses spread along the spine into queues that were already there. The regions
+were dropped; the middle stays crowded but routes (0 router markers in an hour).
+
+ECO stage
+---------
+
+``flow/top/eco.tcl`` (stage ``9_eco``, between routing and the final stage) works on the routed
+database:
+
+* it extracts the layout and measures the mean clock arrival of the top's registers and of
+  each bank's registers (pin arrival and the view's mean insertion);
+* it delays the top's registers by buffers behind the root until their mean is no earlier
+  than the banks' mean plus 30 ps, the amount by which the sign-off reads the branch later,
+  and delays a bank column that comes early against the latest one;
+* it puts a buffer between each output port and the bank pin that drove it straight
+  (``scan_out[0]``, ``[1]``, ``[3]``, ``[19]``);
+* it repairs the slews of the scan enable tree with its case analysis lifted, since the
+  modes hold ``scan_en`` constant, which hides these nets from every repair while the sign-off
+  judges them;
+* it legalizes the new and resized cells alone, routes the changed nets, reads the
+  constraints again so that the port budgets count from the new mean arrival, and repairs
+  setup, hold and slews on extracted parasitics in rounds that route again and are undone
+  where they lose.
+
+The constraints are read again because they place the port budgets at the mean arrival that
+they find when read: read before the rebalance, they put every input 66 ps early, and the
+first ECO's repair reported +5.7 ps where the sign-off found -30.0 ps on the mesh inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top delay buffers
+     - flow setup (ps)
+     - flow hold (ps)
+     - sign-off setup SS (ps)
+     - sign-off hold FF (ps)
+     - slew misses SS
+   * - second routed top, before
+     - 
+     - -56.0
+     - -16.0
+     - -84.8 (97)
+     - -31.5 (302)
+     - 96
+   * - ECO 1: balance to the flow's reading, margins 5 ps, 3 rounds
+     - 3
+     - +5.7
+     - +5.0
+     - -30.0 (25)
+     - -6.0 (7)
+     - 89
+   * - ECO 3: allowance of 30 ps, budgets read again, scan enable slews, margins 10 and 15 ps
+     - 4
+     - -1.6
+     - +3.8
+     - 
+     - 
+     - 
+   * - ECO 4: as ECO 3, 8 rounds
+     - 4
+     - -1.8
+     - +5.8
+     - see below
+     - 
+     - 
+
+A trial had the repairs foretell the sign-off's reading with the router's own sign-off aim
+(in ``tools/layout``): on the same layout it read -603.6 ps setup on 14,066 endpoints, since it
+prices data 15% late wherever clock gates stand, and was dropped.
+
+DRC: M4.W.3 and M4.S.2 inside the banks
+---------------------------------------
+
+The first top run found 27,355 markers of M4.W.3 (an M4 shape 0.096 um tall). Each is the M4
+pad (0.216 x 0.096 um) of a V4 via that drops from the bank's M5 straps onto an SRAM's M4
+supply pin, in the bank's own GDS, so all of them lie inside the eight bank copies. The kit
+has no layout of the SRAM macros and the bank's GDS leaves their cells empty. At the bank
+level the sign-off reads those cells as black boxes with their LEF pins, and each pad merges
+with its pin; the bank passed DRC. At the top it reads the same cells, nested in the bank's
+GDS, as empty, so every pad stands alone.
+
+Three ways were tried:
+
+* Naming the SRAMs' LEF and Liberty in the top's sign-off configuration changed nothing: the
+  run on the second routed layout (``top.r2b``) found 27,563 markers of M4.W.3 and 200 of M4.S.2,
+  all inside bank copies (M4.S.2 at x = 441.22 um, bank 1, between bank wire ends and the SRAM
+  pin column), and noted that the SRAMs are not placed at this level. The entries were taken out.
+* Drawing each SRAM's LEF pins into its empty cell in the top's GDS merge removed M4.W.3 from
+  a 12 x 12 um clip at three marker places (440 markers to none, the kit's deck run on the
+  clip), but raised M4.S.2 from 10 to 34 there: the LEF's own pins stand 24 nm apart, which
+  the bank-level run does not judge inside pin boxes. The merge was left as it was.
+* The bank's own GDS cannot carry the pins without a new bank sign-off, and the pins alone
+  would break M4.S.2 the same way.
+
+The markers are therefore kept in the pending list as a limit of the sign-off command at a
+level above a hardened block with black-box macros. The bank's own whole run, which judges
+every shape of these places with the pins in, stands in for them.
+
+The same run passed LVS (7 of 7 items), routing (6 of 6), clocks (10 of 10) and macros, and
+found 826,425 markers in the 17 rules that stock blocks also break, which are not judged.
+
+IR drop
+-------
+
+The same run failed the top's static drop: 5.93% on VDD (41.5 mV at bank 6) and 6.33% on VSS
+(44.3 mV at bank 3) against 2%, at 0.756 W. Every standard cell of the top sees under 1 mV;
+the drop is at the banks. The sign-off gives each bank its own run's 92.8 mW and draws it at
+the middle of each of the bank's M6 supply pins: the largest currents, 11 to 12 mA, flow from
+the pins at the bank's centre line (x = 118.368 um for bank 0) up to the top's M7 straps, and
+the drop builds on the way to the bumps through M8 and M9, which the sign-off prices at
+0.4 ohm a square. The grid was sized with the flow's own analysis at 63 mW a bank, spread
+over the banks. Wider M8 and M9 straps over the banks (M9 is 2 um wide at a 25 um pitch)
+change the grid stage and so the whole top layout; that was not done in this round.
