@@ -104,11 +104,12 @@ bench:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$$level.bench || status=1; \
 	done; exit $$status
 
-# The mutant draws take most of CI's time, and run on eight threads
+# The mutant draws take most of CI's time, and run on eight threads. CI's runs are named as
+# such, since the goal on the die area has no layout to measure there.
 CI_BENCH_THREADS ?= 8
 ci-bench:
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
-	$(SIGNOFF) run signoff/l2_bank.toml -j $(CI_BENCH_THREADS) --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(CI_BENCH_THREADS) -D run_kind=-ci --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/purlin_l2.ci
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(CI_BENCH_THREADS) -D run_kind=-ci --only $(CI_BENCH_CHECKS) --out $(SIGNOFF_OUT)/l2_bank.ci
 
 # Constraints and taps before routing: each level on its placed DEF once the flow has made
 # one, else on its synthesized netlist. CI places only the bank, so it takes the top's netlist.

@@ -1,5 +1,9 @@
 include = "signoff/l2_bank.limits.toml"
 design = "designs/l2_bank.json"
+name = "l2_bank$run_kind"
+
+[vars]
+run_kind = ""
 
 [files]
 synth = "build/synth/l2_bank/l2_bank.v"

@@ -1,7 +1,10 @@
 include = ["signoff/purlin_l2.limits.toml", "signoff/purlin_l2.bumps.toml"]
 design = "designs/purlin_l2.json"
 
+name = "purlin_l2$run_kind"
+
 [vars]
+run_kind = ""
 bank = "build/physical/l2_bank"
 layout = "build/physical/purlin_l2"
 
