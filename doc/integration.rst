@@ -76,16 +76,17 @@ Clock
 
 Each Liberty view states the insertion delay on the ``clk`` pin as two arcs, ``min_clock_tree_path`` to the earliest register and ``max_clock_tree_path`` to the latest, each tabled against the slew at the pin. The mean arrival that the budgets count from lies between the two. Take the figures from the views of SS, TT and FF that are delivered with the final abstract (``purlin_l2_ss.lib``, ``purlin_l2_tt.lib`` and ``purlin_l2_ff.lib``), since they follow the layout. The views count from the pin without a driving cell, and they take the pin as a lumped load of 23.3 fF (run record "Top timing views").
 
-The last measurement of the insertion is the flat timing of both routed levels, on the top's second routed layout with the flow's own extraction and a BUFx4 driving ``clk`` (run record "Project checks on the routed bank", section "Both levels routed"). It counts over all 76,901 registers of both levels, midway between early and late arrival. TT was not measured.
+The views of the layout after its ECO stage (``make handoff`` at ae8a148) give these clock tree paths from the ``clk`` pin at zero pin slew, and the flat timing of both routed levels, with the flow's own extraction and a BUFx4 driving ``clk``, gives the arrival at all 76,901 registers of both levels, midway between early and late arrival (run record "Top closure: clock balance, ECO and DRC"). TT was not timed flat.
 
-======  =============  ===========  =========  =========
-Corner  Earliest (ps)  Latest (ps)  Mean (ps)  Skew (ps)
-======  =============  ===========  =========  =========
-SS      658.3          765.4        719.2      107.0
-FF      358.1          456.3        409.7      98.2
-======  =============  ===========  =========  =========
+======  ======================  ======================  ===========================  ==============
+Corner  View, shortest (ps)     View, longest (ps)      Flat, earliest to latest      Flat, mean (ps)
+======  ======================  ======================  ===========================  ==============
+SS      636.6                   731.8                   715.3 to 770.4 (55.0)        739.8
+TT      469.1                   551.6                   not timed
+FF      370.0                   447.6                   398.0 to 456.8 (58.8)        421.1
+======  ======================  ======================  ===========================  ==============
 
-That layout misses the bound of 44.45 ps about the mean, with the top's half-station queues earliest. The top's ECO stage now delays the top's registers until their mean is at least 30 ps after the banks' mean on the extracted layout (run record "Top closure: clock balance, ECO and DRC"), so the views that you receive will differ from these figures. On the same layout the sign-off's extraction read bank 7's ``clk`` pin 32.7 ps later than the flow's. The clock figures do not rest on the SRAM timing views.
+Every register of both levels lies within 44.45 ps (5% of the period) of the mean at SS and FF. The sign-off's extraction reads the long M6 and M7 wires of the banks' clock branch about 30 ps slower than the flow's, which the ECO allows for, so the sign-off places the banks' registers nearer the top's mean than the flow does. The clock figures do not rest on the SRAM timing views.
 
 The mesh stop
 -------------

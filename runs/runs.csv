@@ -82,3 +82,12 @@ hold-cells,l2_bank,final (scan order by tree node; delay cells in hold repair),4
 hold-cells,l2_bank,global route failed (scan order by leaf walk; input pin delay cells),2.4,,9.8,,,,,e3013fc+edits
 hold-cells,l2_bank,final (scan order by tree node; input pin delay cells at the clock tree),0.6,0,12.3,2332,0,21709,36396,e3013fc+edits
 hold-cells,l2_bank,final (scan order by tree node; input pin delay cells at both stages),4.7,0,12.1,2332,0,21685,36110,e3013fc+edits
+top-closure,purlin_l2,ECO 1 on the second layout (flow extraction),5.7,,5.0,,0,,,8a0f7c6+edits
+top-closure,purlin_l2,ECO 1 sign-off partial (slack and electrical),-30.0,,-6.0,,,,,8a0f7c6+edits
+top-closure,purlin_l2,clock tree with an H-tree to four column taps (global routes),,,,,,,,8a0f7c6+edits
+top-closure,purlin_l2,placement with half-station queues beside their banks,-826.8,-9700,,,,,,8a0f7c6+edits
+top-closure,purlin_l2,ECO 4 (flow extraction),-1.8,,5.8,,0,,67472,8a0f7c6
+top-closure,purlin_l2,ECO 4 sign-off partial (slack and electrical),-24.7,-184.9,-1.4,,,,,8a0f7c6
+top-closure,purlin_l2,ECO 5 with the banks' inputs held to their earliest at FF (flow extraction),-9.8,,-1.9,,0,,,ae8a148+edits
+top-closure,purlin_l2,final after the ECO stage (flow extraction),-0.04,,3.7,,0,,68158,ae8a148
+top-closure,purlin_l2,flat timing of both levels after the ECO stage (SS func),-30.3,-84.5,-2.3,,,,,ae8a148

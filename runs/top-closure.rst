@@ -49,6 +49,48 @@ at 313 to 476 ps (global routes), and the common path of a bank-to-top path stay
 port and the root; a shorter branch would need the bank's own insertion (268 ps mean) to
 shrink as well.
 
+Clock paths by class
+--------------------
+
+The worst path of each class was timed by the flow on its own extraction at SS, before the
+ECO (second routed layout) and after it (``make -f flow/top.mk top-gds`` at ae8a148, whose
+routing stages rebuilt the second layout byte for byte). Launch and capture are the clock
+arrivals at the launching pin (a bank's ``clk`` pin, before the bank's own mean insertion of
+268 ps, or a register) and at the capturing one. The common path is the clock reconvergence
+pessimism divided by the 10% between the late and early derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (path)
+     - launch (ps)
+     - capture (ps)
+     - common path (ps)
+     - slack before (ps)
+     - slack after (ps)
+   * - bank to spine middle (``u_bank7/req_credit`` to ``u_core_in.skid_first``)
+     - 479.2 / 479.9
+     - 626.5 / 705.4
+     - 152 / 152
+     - -56.0
+     - +22.9
+   * - spine middle to bank (``u_core_in.bus`` to ``u_bank2/req_wdata``)
+     - 712.9 / 802.8
+     - 405.7 / 425.5
+     - 152 / 152
+     - +586.2
+     - +420.7
+   * - port to register (``mesh_rx_data[4]`` to ``u_mesh_rx.rx_data[4]``)
+     - 713.9 / 803.8 (reference register)
+     - 633.8 / 712.4
+     - 0 / 0
+     - +21.3
+     - +24.3
+
+The common path stays the clock port and the root buffer: the ECO moves the balance, not the
+structure. The spine-to-bank class had 420 ps to give, which is where the top's later clock
+comes from.
+
 Half-station queues beside their banks
 --------------------------------------
 
@@ -122,13 +164,89 @@ first ECO's repair reported +5.7 ps where the sign-off found -30.0 ps on the mes
      - 4
      - -1.8
      - +5.8
-     - see below
+     - -24.7 (17)
+     - -1.4 (4)
+     - 0
+   * - ECO 5: as ECO 4, the banks' inputs held to their earliest budget at FF
+     - 4
+     - -9.8
+     - -1.9
      - 
      - 
+     - 
+   * - final: as ECO 5, 11 bank outputs buffered at the pin, 20 hold cells shrunk on late paths
+     - 4
+     - -0.04
+     - +3.7
+     - whole run below
+     - 
+     - 
+
+After ECO 4 the sign-off's setup misses were the mesh inputs (``mesh_rx_data`` to
+``u_mesh_rx.rx_data``, -24.7 ps on 17 endpoints) and the bank 7 credit (-7.0 ps). On the mesh
+input two HB3 delay cells stood at the register (237 ps at SS), placed at the clock tree stage,
+while the same input kept 94 ps of hold at FF; hold repair never takes padding back. The final
+stage therefore shrinks each hold cell on a late path to the smallest delay cell where hold
+keeps its margin. Taking such cells out with their nets merged was tried first and left
+shorts that the ECO's detailed route could not mend, so the extraction refused the layout.
+ECO 5 holds the banks' functional inputs at FF no earlier than 20 ps after the mean clock
+arrival, the budget that the bank was signed off with, through a view whose hold arcs are
+raised to it (``scripts/budget_view --input-earliest``), since the flat timing had found 310
+inputs early at FF.
 
 A trial had the repairs foretell the sign-off's reading with the router's own sign-off aim
 (in ``tools/layout``): on the same layout it read -603.6 ps setup on 14,066 endpoints, since it
 prices data 15% late wherever clock gates stand, and was dropped.
+
+Flat timing after the ECO
+-------------------------
+
+``make flat-timing`` on the final layout (ae8a148) and the signed-off bank, both with the
+flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second layout
+     - ECO 4 (scratch)
+     - final
+   * - setup at SS, func
+     - -55.2 ps (149)
+     - -33.0 ps (12)
+     - -30.3 ps (6)
+   * - hold, worst of SS and FF
+     - -16.0 ps
+     - -1.3 ps (1)
+     - -2.3 ps (9, at SS)
+   * - bank outputs late at SS
+     - 77 (56.6 ps)
+     - 34 (46.7 ps)
+     - 24 (14.8 ps)
+   * - bank inputs early at FF
+     - 1,245
+     - 310 (19.4 ps)
+     - 34 (9.2 ps)
+   * - registers further than 44.45 ps from the mean
+     - 11,334 (spread 107.0 ps)
+     - 0 (55.4 ps)
+     - 0 (55.0 ps SS, 58.8 ps FF)
+
+The setup misses left are six mesh outputs (``mesh_tx_addr[18]`` -30.3 ps, ``mesh_tx_data``),
+whose 445 ps budget the flat run counts from the mean of all registers of both levels
+(739.7 ps), 16 ps ahead of the top's own mean, where the top's sign-off counts it from. The
+hold misses are core and mesh inputs at SS by 2.3 ps at most. The clock spread now meets its
+bound at both corners.
+
+Hold cells
+----------
+
+The ECO's hold margin of 15 ps and the banks' earliest inputs at FF brought the top from 5,332
+hold cells (second layout) to 7,582: 4,562 on scan inputs, 977 on registers written from input
+ports, 828 from bank outputs, 634 between registers, 414 at bank inputs and 167 mixed
+(``make -f flow/flow.mk top-hold-cells``). The scan inputs take most, as in the bank, and the
+chain order by clock tree node that the hold-cells record tried on the bank has not been taken
+into the top.
 
 DRC: M4.W.3 and M4.S.2 inside the banks
 ---------------------------------------

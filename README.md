@@ -22,47 +22,44 @@ has a record in runs/, and runs/runs.csv is the table of runs.
 
 The bank partition passed a whole sign-off run (SIGNOFF PASS, 27 checks) on its rerouted
 layout at commit e8acf4b (run record "Whole sign-off of the rerouted bank"). The top is routed
-to GDS on the bank's signed-off views. Its first whole sign-off run failed on a layout that
-detailed routing had left with shorts and opens. A second routing of the same clock tree is
-clean of router markers and was judged by a partial run (run record "First whole sign-off of
-the routed top"). The top still misses setup by 85 ps and hold by 32 ps, and DRC found faults
-in its first layout.
+to GDS on the bank's signed-off views, with an ECO stage between routing and the final stage
+that rebalances the top's clock against the banks' on the extracted layout, buffers ports and
+bank outputs, repairs the scan enable tree's slews and repairs timing in routed rounds (run
+record "Top closure: clock balance, ECO and DRC"). Its whole sign-off run with `--record` at
+ae8a148 passed bench, coverage, mutants, gate simulation, equivalence, crossings, LVS, routing,
+placement, grid, macros, clocks, electrical limits and power, and left these open, each in
+`signoff/pending` with its figure:
 
-These are open, and each stands in `signoff/pending` with its figure:
+- setup -13.7 ps at SS on 10 of 34,697 endpoints (core and mesh inputs, the bank 7 credit) and
+  hold -1.0 ps at FF on one scan input
+- DRC markers inside the bank copies (M4.W.3 and M4.S.2 at the SRAMs' pins), which the
+  sign-off command reads at the top without the SRAMs' LEF pins that it uses at the bank level
+- static IR drop of 5.9% (VDD) and 6.3% (VSS) against the top's 2% share, drawn at the banks
+- flat timing across both levels: six mesh outputs by up to 30.3 ps, 24 bank outputs late and
+  34 bank inputs early in their budgets; the clock insertion of every register of both levels
+  now lies within 5% of the period
 
-- the top's setup and hold at sign-off
-- the top's slews, and four `scan_out` ports that bank pins drive without a buffer
-- the top's DRC, which has not run on the second routed layout
-- the rest of the top's sign-off on that layout, whose routing, LVS, clocks and IR drop
-  checks had not finished when the run was recorded
-- flat timing across both levels, with the bank port budgets and the clock insertion
-
-The top's flow now has an ECO stage between routing and the final stage. On the routed
-database it delays the top's registers until their mean clock arrival is at least 30 ps after
-the banks', buffers the four `scan_out` ports, repairs the scan enable tree's slews and repairs
-setup, hold and slews on extracted parasitics (run record "Top closure: clock balance, ECO and
-DRC"). No sign-off run has judged a layout with that stage yet. Until the top signs off, the hand-off views come from its best routed database, the
-second routed layout, and are not signed off.
+The hand-off views come from that layout and are not signed off.
 
 ## Targets and results
 
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -84.8 ps at SS (97 endpoints), hold -31.5 ps at FF (302 endpoints) on its second routed layout | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
-| flat timing across both levels | both routed and extracted: SS func setup -55.2 ps (149 endpoints), hold -16.0 ps SS and -15.9 ps FF | project-checks-final | 705ddec |
-| every bank port within its budget, all eight placements | 77 of 10,844 ports late at SS (worst 56.6 ps); 1,245 inputs earlier than 20 ps after the mean at FF | project-checks-final | 705ddec |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -13.7 ps at SS (10 endpoints), hold -1.0 ps at FF (1 endpoint) after its ECO stage | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
+| flat timing across both levels | both routed and extracted by the flow: SS func setup -30.3 ps (6 mesh outputs), hold -2.3 ps at SS, +3.7 ps at FF | top-closure | ae8a148 |
+| every bank port within its budget, all eight placements | 24 of 10,848 ports late at SS (worst 14.8 ps); 34 inputs earlier than 20 ps after the mean at FF (worst 9.2 ps) | top-closure | ae8a148 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
-| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 26.5% (routed) | project-checks-final, signoff-top-first | c5489fe, b75f43e |
+| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 25.2% (routed, 68,158 cells) | project-checks-final, top-closure | c5489fe, ae8a148 |
 | bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
-| static IR drop, 2.0% top share | not judged: the first routed top's parasitics could not be read, the second's run had not finished | signoff-top-first | b75f43e |
-| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,283 synthesized, 42,175 routed, top 29,074 synthesized, 65,719 routed (see below) | synthesis, signoff-bank-pass, signoff-top-first | fd0efee, e8acf4b, b75f43e |
+| static IR drop, 2.0% top share | 5.93% VDD, 6.33% VSS at 0.756 W, drawn at the banks' supply pins (sign-off, routed top after the ECO stage) | top-closure | ae8a148 |
+| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,283 synthesized, 42,175 routed, top 29,074 synthesized, 68,158 routed after the ECO stage (see below) | synthesis, signoff-bank-pass, top-closure | fd0efee, e8acf4b, ae8a148 |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 in its whole run (28 in an earlier draw) | signoff-bank-pass, signoff-top-first, mutants-top | e8acf4b, b75f43e, a4d7c36 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
@@ -119,13 +116,13 @@ views taken out (run record "Top timing views").
 | bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
 | plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final |
 | SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 26.5% of 65,719 routed cells | project-checks-final, signoff-top-first |
-| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 5,476 over a bank outside one | project-checks-final |
-| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails, see the table above | project-checks-final |
-| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails: skew 107.0 ps SS, 98.2 ps FF, the top's half-station queues earliest | project-checks-final |
-| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | project-checks-final |
+| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 5,501 over a bank outside one | top-closure |
+| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails, see the table above | top-closure |
+| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | passes: 0 of 76,901 registers further, spread 55.0 ps SS, 58.8 ps FF | top-closure |
+| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | top-closure |
 | no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
-| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-views |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its second routed layout | top-views |
+| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-closure |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout after the ECO stage | top-closure |
 
 ## RTL freeze
 
