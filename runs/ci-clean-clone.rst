@@ -46,3 +46,19 @@ Third run, with both levels routed
 ``.ci/run`` on a fresh clone of commit 705ddec, the same way, passed in 27 min 19 s (84 min of
 processor time). Every step passed, both equivalence checks were EQUIVALENT and the floorplan
 check had 0 failures. Later commits change only documents, run records and the pending list.
+
+Fourth and fifth runs, after the outline joined the limits
+-----------------------------------------------------------
+
+With the bench's mutant draws on eight threads, ``.ci/run`` on a fresh clone of 2025e47 failed
+after 12 minutes: the locked limits now hold each level's outline as a goal on
+``die_area_um2``, which CI's bench run cannot measure without a layout::
+
+   ERROR goals        4 of 5 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+
+CI's runs are now named as a variant of each level (``purlin_l2-ci``, ``l2_bank-ci``), whose
+own pending row covers that goal alone; the whole runs measure it and do not see the row. On a
+fresh clone of 9758731 CI passed in 21 min 9 s (89 min of processor time), every step passing,
+the goals OPEN on that one row, both equivalence checks EQUIVALENT and the floorplan check at
+0 failures.

@@ -91,3 +91,6 @@ top-closure,purlin_l2,ECO 4 sign-off partial (slack and electrical),-24.7,-184.9
 top-closure,purlin_l2,ECO 5 with the banks' inputs held to their earliest at FF (flow extraction),-9.8,,-1.9,,0,,,ae8a148+edits
 top-closure,purlin_l2,final after the ECO stage (flow extraction),-0.04,,3.7,,0,,68158,ae8a148
 top-closure,purlin_l2,flat timing of both levels after the ECO stage (SS func),-30.3,-84.5,-2.3,,,,,ae8a148
+top-closure,purlin_l2,whole sign-off after the ECO stage (SIGNOFF OPEN: slack; drc; ir),-13.7,-62.8,-1.0,,27763,10997,68158,ae8a148
+ci-clean-clone,both,CI on a clean clone (failed: die area goal),,,,,,,,2025e47
+ci-clean-clone,both,CI on a clean clone (passed in 21 min 9 s),,,,,,,,9758731

@@ -49,6 +49,37 @@ at 313 to 476 ps (global routes), and the common path of a bank-to-top path stay
 port and the root; a shorter branch would need the bank's own insertion (268 ps mean) to
 shrink as well.
 
+Whole run of the final layout
+-----------------------------
+
+``signoff run signoff/purlin_l2.toml -j 8 --record`` on the layout of ``make -f flow/top.mk
+top-gds`` at ae8a148 (the routing stages rebuilt the second layout byte for byte; the ECO,
+final and GDS stages ran on it), with the bank's signed-off views and GDS::
+
+   SIGNOFF OPEN purlin_l2 (not signed off): 26 passed; open: ir, drc, slack
+
+It passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, LVS, power (756.2 mW), corners, parasitics,
+clocks, electrical, sdc, constrained, exceptions, levels and goals. The open checks:
+
+* slack: setup -13.7 ps at SS on 10 of 34,697 endpoints, hold -1.0 ps at FF on one::
+
+     -13.7  core_req_wdata[116] -> u_core_in.bus[493]
+     -13.5  core_req_wdata[248] -> u_core_in.bus[625]
+      -8.3  mesh_rx_data[2] -> u_mesh_rx.rx_data[2]
+      -6.3  mesh_rx_op[0] -> u_mesh_rx.rx_op
+      -5.7  u_bank7/req_credit -> u_core_in.skid_first[153]
+      -1.0  (hold, FF) u_core_out.skid_beat[27] -> u_south.g_queue[3].u_queue.g_entry[2].stored[59]/SI
+
+  Each is a long wire across a bank or along the spine, which the sign-off reads 20 to 30 ps
+  slower than the flow's extraction that the ECO's repair aims from with 10 ps of margin.
+* drc: only M4.W.3 (27,563) and M4.S.2 (200), all inside the bank copies (section below).
+  The faults of the first layout in the middle of the spine (M4.S.2, M3.S.6, M6.S.2, V4.S.1-2-3)
+  are gone.
+* ir: 5.93% on VDD and 6.33% on VSS, as on the second layout (section below).
+
+The figures are in runs/signoff.csv, written by the command.
+
 Clock paths by class
 --------------------
 
@@ -178,9 +209,9 @@ first ECO's repair reported +5.7 ps where the sign-off found -30.0 ps on the mes
      - 4
      - -0.04
      - +3.7
-     - whole run below
-     - 
-     - 
+     - -13.7 (10)
+     - -1.0 (1)
+     - 0
 
 After ECO 4 the sign-off's setup misses were the mesh inputs (``mesh_rx_data`` to
 ``u_mesh_rx.rx_data``, -24.7 ps on 17 endpoints) and the bank 7 credit (-7.0 ps). On the mesh

@@ -26,14 +26,16 @@ to GDS on the bank's signed-off views, with an ECO stage between routing and the
 that rebalances the top's clock against the banks' on the extracted layout, buffers ports and
 bank outputs, repairs the scan enable tree's slews and repairs timing in routed rounds (run
 record "Top closure: clock balance, ECO and DRC"). Its whole sign-off run with `--record` at
-ae8a148 passed bench, coverage, mutants, gate simulation, equivalence, crossings, LVS, routing,
-placement, grid, macros, clocks, electrical limits and power, and left these open, each in
-`signoff/pending` with its figure:
+ae8a148 ended SIGNOFF OPEN with 26 checks passed, among them bench, coverage, mutants, gate
+simulation, equivalence, crossings, LVS, routing, placement, grid, macros, clocks, electrical
+limits and power. These are open, each in `signoff/pending` with its figure:
 
 - setup -13.7 ps at SS on 10 of 34,697 endpoints (core and mesh inputs, the bank 7 credit) and
   hold -1.0 ps at FF on one scan input
-- DRC markers inside the bank copies (M4.W.3 and M4.S.2 at the SRAMs' pins), which the
-  sign-off command reads at the top without the SRAMs' LEF pins that it uses at the bank level
+- DRC markers inside the bank copies (27,563 of M4.W.3 and 200 of M4.S.2 at the SRAMs'
+  pins), which the sign-off command reads at the top without the SRAMs' LEF pins that it uses
+  at the bank level; this row starts with 'tool:', and the bank's own whole run, which passed
+  DRC with the pins, stands in for these places
 - static IR drop of 5.9% (VDD) and 6.3% (VSS) against the top's 2% share, drawn at the banks
 - flat timing across both levels: six mesh outputs by up to 30.3 ps, 24 bank outputs late and
   34 bank inputs early in their budgets; the clock insertion of every register of both levels
