@@ -63,8 +63,8 @@ The hand-off views come from that layout and are not signed off.
 | static IR drop, 2.0% top share | 5.93% VDD, 6.33% VSS at 0.756 W, drawn at the banks' supply pins (sign-off, routed top after the ECO stage) | top-closure | ae8a148 |
 | cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,283 synthesized, 42,175 routed, top 29,074 synthesized, 68,158 routed after the ECO stage (see below) | synthesis, signoff-bank-pass, top-closure | fd0efee, e8acf4b, ae8a148 |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
-| mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 in its whole run (28 in an earlier draw) | signoff-bank-pass, signoff-top-first, mutants-top | e8acf4b, b75f43e, a4d7c36 |
-| coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-bank-pass, signoff-top-first | e8acf4b, b75f43e |
+| mutants caught, at least 26 of 30 | bank 29 of 30; top 28 of 30 (2 more proved equivalent) and 18 of 20 in control logic in its whole run after the ECO stage | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
+| coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
 
 The run names are those of runs/runs.csv. The SRAM macros' timing views are given for one
 typical corner only, so every figure above that rests on them is an estimate: the setup and
