@@ -62,3 +62,6 @@ own pending row covers that goal alone; the whole runs measure it and do not see
 fresh clone of 9758731 CI passed in 21 min 9 s (89 min of processor time), every step passing,
 the goals OPEN on that one row, both equivalence checks EQUIVALENT and the floorplan check at
 0 failures.
+
+A sixth run, on a fresh clone of c9d01c3 after the top's whole run had been recorded, passed in
+19 min 20 s (85 min of processor time) the same way. Later commits change only the README.

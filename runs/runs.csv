@@ -94,3 +94,4 @@ top-closure,purlin_l2,flat timing of both levels after the ECO stage (SS func),-
 top-closure,purlin_l2,whole sign-off after the ECO stage (SIGNOFF OPEN: slack; drc; ir),-13.7,-62.8,-1.0,,27763,10997,68158,ae8a148
 ci-clean-clone,both,CI on a clean clone (failed: die area goal),,,,,,,,2025e47
 ci-clean-clone,both,CI on a clean clone (passed in 21 min 9 s),,,,,,,,9758731
+ci-clean-clone,both,CI on a clean clone (passed in 19 min 20 s),,,,,,,,c9d01c3
