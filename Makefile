@@ -186,7 +186,7 @@ signoff: synth
 	status=0; \
 	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --record || status=1; \
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --record || status=1; \
-	for check in check-floorplan check-channels; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
+	for check in check-floorplan check-channels top-drop; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
 	for check in xcheck scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

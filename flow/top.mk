@@ -150,8 +150,8 @@ $(TOP_OUT)/logs/droute_trial.log: $(call top_stamp,$(TOP_FLOW)/droute_trial.tcl)
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,droute_trial,droute_trial)
 
-# Estimate the grid's static drop from the bump sources
-$(TOP_OUT)/reports/6_drop_VSS.csv: $(call top_stamp,$(TOP_FLOW)/drop.tcl) $(call top_stamp,$(TOP_OUT)/6_detail.odb) \
+# Check the routed top's static drop from the bump sources to the banks' pins against its 2% share
+$(TOP_OUT)/reports/6_final_drop.rpt: $(call top_stamp,$(TOP_FLOW)/drop.tcl) $(call top_stamp,$(TOP_OUT)/6_final.odb) \
     $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file))) $(TOP_OUT)/bumps/VSS.vsrc
 	$(call top_run_stage,drop,drop,$(TOP_BANK_TT_LIB),TT)
 
@@ -175,7 +175,7 @@ top-gds: $(TOP_OUT)/6_final.gds
 top-report: $(TOP_OUT)/reports/6_view_summary.txt
 top-route-trial: $(TOP_OUT)/reports/6_route_trial_paths.rpt
 top-droute-trial: $(TOP_OUT)/logs/droute_trial.log
-top-drop: $(TOP_OUT)/reports/6_drop_VSS.csv
+top-drop: $(TOP_OUT)/reports/6_final_drop.rpt
 place-top: top-detail top-report
 
 # The layout target builds the top to GDS after the bank's views
