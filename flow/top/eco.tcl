@@ -9,11 +9,13 @@ set eco_delay_step 19.0
 set eco_branch_allowance 30.0
 set port_buffer_master BUFx4_ASAP7_75t_R
 set eco_route_seconds 1800
-set eco_setup_margin 10
-set eco_hold_margin 15
+# Sign-off read setup 24 ps and hold 16 ps worse than this extraction on the long input
+# and scan paths of the layout before, so both margins cover that
+set eco_setup_margin 25
+set eco_hold_margin 25
 set eco_repair_rounds 8
 set eco_repair_seconds 2400
-set eco_small_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_ladder {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set eco_output_share 0.3
 set eco_output_margin 10.0
 set pin_buffer_master BUFx6f_ASAP7_75t_R
@@ -185,11 +187,17 @@ read_constraints
 # Shrink the hold cells that late paths do not need
 # Hold repair pads on the estimates of each stage and never takes padding back; on the
 # routed layout two HB3 cells (237 ps at SS) stood on a mesh input that kept 94 ps of hold
-# at FF and missed setup by 25 ps. A hold cell whose output misses the setup margin becomes
-# the smallest delay cell, and goes back where its hold slack then falls under the margin.
+# at FF and missed setup by 25 ps, and an HB4 cell (185 ps) on another one. A hold cell whose
+# output misses the setup margin becomes the smallest delay cell that still keeps the hold margin.
 set shrunk 0
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] eq $eco_small_hold_cell} {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set original [[$inst getMaster] getName]
+  regexp {^([^_]+)(_.*)$} $original -> size flavour
+  set rank [lsearch $eco_hold_ladder $size]
+  if {$rank <= 0} {
     continue
   }
   set output [get_pins -quiet [$inst getName]/Y]
@@ -197,11 +205,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell [get_cells [$inst getName]]
-  set master [get_lib_cells */[[$inst getMaster] getName]]
-  replace_cell $cell [get_lib_cells */$eco_small_hold_cell]
-  if {[get_property $output slack_min] < $eco_hold_margin} {
-    replace_cell $cell $master
-  } else {
+  foreach smaller [lrange $eco_hold_ladder 0 $rank] {
+    replace_cell $cell [get_lib_cells */$smaller$flavour]
+    if {[get_property $output slack_min] >= $eco_hold_margin} {
+      break
+    }
+  }
+  if {$smaller ne $size} {
     incr shrunk
   }
 }
