@@ -95,3 +95,4 @@ top-closure,purlin_l2,whole sign-off after the ECO stage (SIGNOFF OPEN: slack; d
 ci-clean-clone,both,CI on a clean clone (failed: die area goal),,,,,,,,2025e47
 ci-clean-clone,both,CI on a clean clone (passed in 21 min 9 s),,,,,,,,9758731
 ci-clean-clone,both,CI on a clean clone (passed in 19 min 20 s),,,,,,,,c9d01c3
+signoff-bank-pass,l2_bank,whole sign-off again with the die area goal (SIGNOFF PASS; 28 passed),7.7,0,11.8,,0,6311,42175,69530ac

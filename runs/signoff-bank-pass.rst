@@ -80,3 +80,13 @@ What the pass leaves out:
   to those pins is the top's share.
 - Timing is the bank's alone. Across both levels it is judged by the flat timing of the
   project's checks.
+
+Second whole run, with the die area goal
+----------------------------------------
+
+Once the bank's outline joined its limits as a goal (``die_area_um2``), the same routed bank
+(layout of e8acf4b, unchanged since) went through a whole run with ``--record`` again, from
+the tree of 69530ac. It ended SIGNOFF PASS with 28 checks passed; the new ``goals`` check read
+a die area of 39,818.1 um2, the 219.456 x 181.44 um outline. Every figure that it wrote to
+runs/signoff.csv equals that of the first pass (setup +7.7 ps, hold +11.8 ps, 92.79 mW,
+29 of 30 mutants), so the file did not change.
