@@ -126,6 +126,10 @@ set route_hold_buffer_percent 2
 set bank_input_share 0.6
 
 # Placement
-set place_density 0.55
+# At a target density of 0.55 the placer packed the spine's middle so tightly that global
+# routing overflowed 6% of the die (peak 151%, 110,047 tracks over 115%) and detailed routing
+# did not converge; at 0.45 the same netlist read 23,814 tracks over 115%, and setup after
+# the global-route repair -43 ps in place of -170 ps
+set place_density 0.45
 set place_pad_left 1
 set place_pad_right 1
