@@ -403,7 +403,7 @@ M8, M9      not used                                                  power only
 
 Signals route on M2 to M6 in the bank and on M2 to M7 at the top, and the clock on M4 to M6 and M4 to M7. The reserved M6 tracks form seven horizontal bands 8.64 um tall, centred at 12.96 + 25.92k um (k = 0 to 6) from the bank's edge, so the pattern is symmetric about the bank's horizontal centre line and lands in the same place in R0 and MX copies. Over every bank the top blocks M6 outside the bands.
 
-The bank's supply pins are six groups of M6 straps centred at 25.92k um (k = 1 to 6), between the reserved bands. M6 is at most 0.64 um wide, so each group holds two VSS and two VDD straps of 0.544 um, whose positions the integration notes give. A third strap per net nearer the centre took the M6 tracks that cross the lookup channel, and global routing then failed there. The bank also has M1 and M2 rails and M5 straps of 0.216 um at a 2.7 um pitch, to which the macros' M4 rails are joined, and the rail ends beside the macros are fed by short straps. The top has the same rails in the spine, M5 straps of 0.12 um at a 5.4 um pitch there, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps 2.0 um wide, each net at a 10 um pitch with VDD and VSS 5 um apart, and M9 vertical straps 2.0 um wide, each net at a 25 um pitch with VDD and VSS 12.5 um apart. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. The VDD straps sit 6.25 um east of each VDD bump column and the VSS straps 6.25 um west of each VSS column, so that each 16 um pad covers one strap of its own net, and each such pad is a source at three points on that strap. On the present die this gives 171 VDD bumps, of which 162 lie over a strap and are sources, and 144 VSS bumps, all of them sources. The counts are derived in section "IR drop" below.
+The bank's supply pins are six groups of M6 straps centred at 25.92k um (k = 1 to 6), between the reserved bands. M6 is at most 0.64 um wide, so each group holds two VSS and two VDD straps of 0.544 um, whose positions the integration notes give. A third strap per net nearer the centre took the M6 tracks that cross the lookup channel, and global routing then failed there. The bank also has M1 and M2 rails and M5 straps of 0.216 um at a 2.7 um pitch, to which the macros' M4 rails are joined, and the rail ends beside the macros are fed by short straps. The top has the same rails in the spine, M5 straps of 0.12 um at a 5.4 um pitch there, M6 strap pairs of 0.544 um at a 10.8 um pitch in the spine, and M7 strap pairs of 0.544 um at a 10.8 um pitch over the whole die, which drop onto each bank's M6 pins through V6 vias. Above them run M8 horizontal straps and M9 vertical straps, 2.0 um wide as the rules allow, each net at a 6.25 um pitch with VDD and VSS centres 3.125 um apart, so that each net covers nearly a third of both layers. VDD bumps lie on a 50 um grid centred on the die, and VSS bumps on the same grid shifted by 25 um in x and y. A VDD strap sits 1.5625 um east of each VDD bump column, so that each 16 um pad covers two or three straps of its own net, and each pad is a source at three points on each strap that it covers. On the present die this gives 171 VDD bumps and 144 VSS bumps, all of them sources, at 1,485 and 1,296 points. The counts are derived in section "IR drop" below.
 
 There is one clock, ``clk``. The two levels are balanced so that their registers share one mean arrival, from which every port budget counts.
 
@@ -543,9 +543,11 @@ Static IR drop is at most 3% per rail. Drops inside a bank and in the top's grid
 
 The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave a worst drop of 6.6% at 5.4 um, and then widened from 0.12 um to 0.216 um with the rail ends beside the macros fed. Straps at 1.35 um, or 0.312 um wide, left the lookup channel unroutable. Sign-off's static analysis at the workload's power of 92.79 mW, 87.2 mW of it in the macros, gives 0.50% on VDD and 0.47% on VSS, both at the check macros, within the bank's share of 1.0% (run record "Bank sign-off fixes"). It feeds the bank at its 24 M6 supply straps as ideal sources, so the drop to those straps is the top's share.
 
-At the top, the M8 pitch was cut from 25 um to 10 um. A static estimate from the bump sources, with each bank drawing 63 mW (its placed netlist at the typical corner with 10% activity) at one point, gives a worst drop at the banks of 1.45% on VDD and 1.20% on VSS of 0.63 V, inside the top's share of 2.0% (2.65% and 2.04% at 25 um). The clock gates of the half stations reach 1.86% and 2.28% before the clock tree exists, because the clock power of 270 flops is placed on one cell. These are estimates, recorded with the top's placement runs. Sign-off's analysis of the top had not judged a routed layout in the run record "First whole sign-off of the routed top".
+At the top, the M8 and M9 straps stand at a 6.25 um pitch for each net, the densest that 2 um straps allow with the rules' spacing. The run record "Top power grid and static drop" compares the grids tried, with only the banks' power (8 x 92.8 mW at 0.7 V) and the sign-off's sheet and cut resistances. With each bank's current spread over its supply pins, as the bank's own M5 straps draw it, this grid reads 0.60% on VDD and 0.73% on VSS at the banks, against 1.88% and 1.55% with M8 at 10 um and M9 at 25 um. ``make top-drop`` checks the routed top in the same way, with the top's own cells as well, and fails above the top's share of 2.0%.
 
-The bumps follow from the die. The VDD grid is centred on the die (463.104 um, 226.8 um) at a 50 um pitch, and with a 16 um pad it fits 19 columns and 9 rows inside the die, 171 bumps. The VSS grid, shifted by 25 um in x and y, fits 18 columns and 8 rows, 144 bumps. The M9 strap under the easternmost VDD column would lie at x = 919.354 um, outside the top's core, which ends at 917.568 um, so that column's 9 bumps are no sources and 162 remain.
+The sign-off's analysis draws each bank's current at the midpoint of each of its 24 M6 supply pins, about 11 mA a point on the bank's vertical centre line, where no grid tried reads less than 4.6%. The top's sign-off figure for drop therefore stands in ``signoff/pending`` with a reason that starts with 'tool:', and ``make top-drop`` stands in for it.
+
+The bumps follow from the die. The VDD grid is centred on the die (463.104 um, 226.8 um) at a 50 um pitch, and with a 16 um pad it fits 19 columns and 9 rows inside the die, 171 bumps. The VSS grid, shifted by 25 um in x and y, fits 18 columns and 8 rows, 144 bumps. Every pad covers two or three M9 straps of its own net, so every bump is a source, at 1,485 VDD and 1,296 VSS points (``scripts/bump_sources`` on the grid stage of the top's flow).
 
 Verification and sign-off
 -------------------------
