@@ -19,6 +19,10 @@ set eco_hold_ladder {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set eco_output_share 0.3
 set eco_output_margin 10.0
 set pin_buffer_master BUFx6f_ASAP7_75t_R
+# Output ports of the core and mesh ports (port_nets) whose setup slack is under this margin
+# get a strong driver
+set eco_port_margin 60.0
+set eco_port_drivers {BUF BUFx12f INV INVx11}
 
 read_corner_libraries
 read_db $result_dir/8_route.odb
@@ -135,6 +139,47 @@ foreach port [$block getBTerms] {
   lappend moved_nets $net
   puts "buffered output port [$port getName] after [[$driver getInst] getName]/[[$driver getMTerm] getName]"
 }
+
+# Drive each late output port from a strong cell
+# An output port's net runs some 180 um across a bank on M7 to the die's edge, and timing repair
+# left buffers of x3 to x5 at the spine's edge to drive it: a mesh output's BUFx3 took 111 ps
+# into 44 fF. Flat timing counts the port's budget from a register that shares only the clock's
+# root with the launching one, and missed such ports by up to 27 ps where sign-off, counting from
+# a register of the top, passed them. The buffer or inverter that drives a port with less than
+# the margin becomes the x12 buffer or x11 inverter of its own flavour.
+set resized_ports 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set matched 0
+  foreach pattern $port_nets {
+    set matched [expr {$matched || [string match $pattern [$port getName]]}]
+  }
+  if {!$matched} {
+    continue
+  }
+  set slack [get_property [get_ports [$port getName]] slack_max]
+  if {$slack >= $eco_port_margin} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match port_buffer_* [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^(BUF|INV)x[0-9]+f?(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> kind flavour]} {
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */[dict get $eco_port_drivers $kind]$flavour]
+    incr resized_ports
+  }
+}
+puts [format "resized the drivers of %d output ports with less than %.1f ps of setup slack" $resized_ports $eco_port_margin]
 
 # Put a buffer at each bank output that reaches the top's first cells late
 # A bank output's budget ends at the top's first cells, 30% of the period after the banks' mean
