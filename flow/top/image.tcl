@@ -15,6 +15,12 @@ set options {}
 foreach group {Nets/Power Nets/Ground {Shape Types/Pin Names} Misc/Instances/Blockages} {
   lappend options -display_option [list $group false]
 }
-lappend options -display_option [list {Heat Maps/Placement Density} true]
+# The heat map is the placement density unless IMAGE_HEAT_MAP names another, such as the
+# estimated routing congestion (RUDY), which counts the banks' obstructions as full
+set heat_map "Placement Density"
+if {[info exists ::env(IMAGE_HEAT_MAP)] && $::env(IMAGE_HEAT_MAP) ne ""} {
+  set heat_map $::env(IMAGE_HEAT_MAP)
+}
+lappend options -display_option [list "Heat Maps/$heat_map" true]
 save_image -resolution 0.5 {*}$options $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"
