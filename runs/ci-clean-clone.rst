@@ -65,3 +65,14 @@ the goals OPEN on that one row, both equivalence checks EQUIVALENT and the floor
 
 A sixth run, on a fresh clone of c9d01c3 after the top's whole run had been recorded, passed in
 19 min 20 s (85 min of processor time) the same way. Later commits change only the README.
+
+Seventh run, on a new machine
+-----------------------------
+
+On a new machine, ``.ci/run`` on a fresh clone of baccea0 (environment holding only ``PATH``)
+passed in 24 min 20 s, while a whole sign-off run of the top used four more cores beside it.
+Every step passed: unit tests 5 of 5, bench 15 of 15 at both levels with the same figures
+(beats 1.001, store beats 1.002, hit latency 10, probe latency 14), coverage and mutants of
+both levels (top survivors 13, 19, 26, 103 and 105; bank survivors 27 and 96), the goals OPEN
+on the die-area row alone, both equivalence checks EQUIVALENT and the floorplan check at 0
+failures.

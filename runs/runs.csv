@@ -96,3 +96,14 @@ ci-clean-clone,both,CI on a clean clone (failed: die area goal),,,,,,,,2025e47
 ci-clean-clone,both,CI on a clean clone (passed in 21 min 9 s),,,,,,,,9758731
 ci-clean-clone,both,CI on a clean clone (passed in 19 min 20 s),,,,,,,,c9d01c3
 signoff-bank-pass,l2_bank,whole sign-off again with the die area goal (SIGNOFF PASS; 28 passed),7.7,0,11.8,,0,6311,42175,69530ac
+top-density,purlin_l2,global route after its repair at a placement density of 0.55 (trial),-170.2,,-12.9,110047 tracks over 115%,,,,6e25333+edits
+top-density,purlin_l2,global route after its repair at a placement density of 0.45 (trial),-43.4,,-0.09,23814 tracks over 115%,,,,6e25333+edits
+top-density,purlin_l2,detailed route at density 0.45 (6 iterations),,,,,0,,,791e189
+top-density,purlin_l2,final before the output-driver ECO change (flow extraction),21.9,,-0.77,,0,,67495,791e189
+top-density,purlin_l2,sign-off partial before the output-driver ECO change (func SS setup and hold),2.5,,4.9,,,,,791e189
+top-density,purlin_l2,flat timing before the output-driver ECO change (SS func),-26.8,-105.1,-5.8,,,,,791e189
+top-density,purlin_l2,final after the output-driver ECO change (flow extraction),25.0,,0.12,,0,,68357,141ae46
+top-density,purlin_l2,flat timing after the output-driver ECO change (SS func; 5 bank outputs late; 11 registers off the mean),3.7,0,3.2,,,,,141ae46
+top-density,purlin_l2,flat timing after the output-driver ECO change (FF func; 16 bank inputs early),162.8,0,5.9,,,,,141ae46
+top-density,purlin_l2,static drop of the routed top (make top-drop; VDD/VSS 0.834%/0.734%),,,,,,,,141ae46
+ci-clean-clone,both,CI on a clean clone (passed in 24 min 20 s while a top sign-off ran beside it),,,,,,,,baccea0

@@ -90,3 +90,17 @@ the tree of 69530ac. It ended SIGNOFF PASS with 28 checks passed; the new ``goal
 a die area of 39,818.1 um2, the 219.456 x 181.44 um outline. Every figure that it wrote to
 runs/signoff.csv equals that of the first pass (setup +7.7 ps, hold +11.8 ps, 92.79 mW,
 29 of 30 mutants), so the file did not change.
+
+Third whole run, rebuilt on a new machine
+-----------------------------------------
+
+On a new machine with an empty ``build/``, ``make synth`` and ``make -f flow/flow.mk
+bank-final bank-abstract`` at 6a335be rebuilt the bank from its RTL in about seven minutes at
+the flow's six threads. Synthesis gave 27,269 cells and the routed bank 42,175 (SLVT 15.8%),
+with the flow's final setup +6.0 ps and hold +12.4 ps, as before. ``signoff run
+signoff/l2_bank.toml -j 4 --record`` then ended SIGNOFF PASS with 28 checks passed and the
+same figures as the first pass (setup +7.7 ps, hold +11.8 ps, 92.787 mW, die area 39,818 um2),
+so runs/signoff.csv did not change. Its DRC drew 84 of 418 windows again and found no fault
+beyond the 12 rules that stock blocks break. Its equivalence note says that 2,562 of 25,890
+compare points (the check SRAM's write-data inputs among them) rest on 20,000 random cycles
+rather than a proof.
