@@ -97,7 +97,7 @@ Third whole run, rebuilt on a new machine
 On a new machine with an empty ``build/``, ``make synth`` and ``make -f flow/flow.mk
 bank-final bank-abstract`` at 6a335be rebuilt the bank from its RTL in about seven minutes at
 the flow's six threads. Synthesis gave 27,269 cells and the routed bank 42,175 (SLVT 15.8%),
-with the flow's final setup +6.0 ps and hold +12.4 ps, as before. ``signoff run
+with the flow's final setup +6.0 ps and hold +12.4 ps. ``signoff run
 signoff/l2_bank.toml -j 4 --record`` then ended SIGNOFF PASS with 28 checks passed and the
 same figures as the first pass (setup +7.7 ps, hold +11.8 ps, 92.787 mW, die area 39,818 um2),
 so runs/signoff.csv did not change. Its DRC drew 84 of 418 windows again and found no fault
