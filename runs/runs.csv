@@ -107,3 +107,5 @@ top-density,purlin_l2,flat timing after the output-driver ECO change (SS func; 5
 top-density,purlin_l2,flat timing after the output-driver ECO change (FF func; 16 bank inputs early),162.8,0,5.9,,,,,141ae46
 top-density,purlin_l2,static drop of the routed top (make top-drop; VDD/VSS 0.834%/0.734%),,,,,,,,141ae46
 ci-clean-clone,both,CI on a clean clone (passed in 24 min 20 s while a top sign-off ran beside it),,,,,,,,baccea0
+top-power-grid,purlin_l2,static drop at the grid stage with M8 and M9 at 6.25 um (VDD/VSS 0.60%/0.73% spread over the bank pins; 4.76%/4.93% at their midpoints),,,,,,,,a6667eb
+top-power-grid,purlin_l2,make top-drop on a trial grid with M8 at 20 um and M9 at 25 um (fails: VDD/VSS 2.945%/2.236%),,,,,,,,55f67b5+edits

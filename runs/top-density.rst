@@ -143,3 +143,13 @@ later and the common mean with them. Both readings point to the same fixes, not 
 bank columns and the top in finer steps than one BUFx12f, hold each bank input to its budget
 counted from the mean of every copy rather than its own bank's, and raise the ECO's output
 margin for bank outputs from 10 to 20 ps.
+
+Project checks on this layout
+-----------------------------
+
+On the layout of 141ae46, besides the flat timing and the static drop above: ``make
+scan-shift`` passed on all 36 chains of the top's final netlist and the bank's 4, ``make
+xcheck`` passed, ``make check-m6`` found no bank M6 shape in a band and none of the top's
+6,718 M6 signal shapes over a bank outside one, ``check-floorplan``, ``check-channels`` and
+``check-pin-order`` (1,388 pins on four edges) passed, and ``make handoff`` collected every
+view of both levels, the top's timing views made again from this layout.

@@ -49,12 +49,12 @@ The hand-off views come from that layout and are not signed off.
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
 | same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -13.7 ps at SS (10 endpoints), hold -1.0 ps at FF (1 endpoint) after its ECO stage | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
-| flat timing across both levels | both routed and extracted by the flow: SS func setup -30.3 ps (6 mesh outputs), hold -2.3 ps at SS, +3.7 ps at FF | top-closure | ae8a148 |
-| every bank port within its budget, all eight placements | 24 of 10,848 ports late at SS (worst 14.8 ps); 34 inputs earlier than 20 ps after the mean at FF (worst 9.2 ps) | top-closure | ae8a148 |
+| flat timing across both levels | both routed and extracted by the flow, both modes: setup +3.7 ps at SS, hold +3.2 ps at SS and +5.9 ps at FF | top-density | 141ae46 |
+| every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.1 ps); 16 inputs earlier than 20 ps after the mean at FF (banks 2 and 6, worst 9.6 ps) | top-density | 141ae46 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
-| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 25.2% (routed, 68,158 cells) | project-checks-final, top-closure | c5489fe, ae8a148 |
+| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 25.2% (routed, 68,357 cells) | project-checks-final, top-density | c5489fe, 141ae46 |
 | bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
@@ -117,14 +117,15 @@ views taken out (run record "Top timing views").
 |---|---|---|---|
 | bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
 | plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final |
-| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 26.5% of 65,719 routed cells | project-checks-final, signoff-top-first |
-| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 5,501 over a bank outside one | top-closure |
-| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails, see the table above | top-closure |
-| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | passes: 0 of 76,901 registers further, spread 55.0 ps SS, 58.8 ps FF | top-closure |
-| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | top-closure |
+| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 25.2% of 68,357 routed cells | project-checks-final, top-density |
+| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 6,718 over a bank outside one | top-density |
+| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails on bank port budgets alone, see the table above | top-density |
+| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails at SS: 11 of 76,901 registers further, the top's latest 46.1 ps after the mean (spread 76.8 ps SS, 59.0 ps FF) | top-density |
+| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | top-density |
 | no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
-| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-closure |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout after the ECO stage | top-closure |
+| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-density |
+| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes: VDD 0.834%, VSS 0.734%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | top-density, top-power-grid |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout after the ECO stage | top-density |
 
 ## RTL freeze
 
