@@ -545,7 +545,7 @@ The bank's M5 straps were halved to a 2.7 um pitch after a static estimate gave 
 
 At the top, the M8 and M9 straps stand at a 6.25 um pitch for each net, the densest that 2 um straps allow with the rules' spacing. The run record "Top power grid and static drop" compares the grids tried, with only the banks' power (8 x 92.8 mW at 0.7 V) and the sign-off's sheet and cut resistances. With each bank's current spread over its supply pins, as the bank's own M5 straps draw it, this grid reads 0.60% on VDD and 0.73% on VSS at the banks, against 1.88% and 1.55% with M8 at 10 um and M9 at 25 um. ``make top-drop`` checks the routed top in the same way, with the top's own cells as well, and fails above the top's share of 2.0%.
 
-The sign-off's analysis draws each bank's current at the midpoint of each of its 24 M6 supply pins, about 11 mA a point on the bank's vertical centre line, where no grid tried reads less than 4.6%. The top's sign-off figure for drop therefore stands in ``signoff/pending`` with a reason that starts with 'tool:', and ``make top-drop`` stands in for it.
+The sign-off's analysis draws each bank's current at the midpoint of each of its 24 M6 supply pins, about 11 mA a point on the bank's vertical centre line. There it read 4.37% on VDD and 4.61% on VSS on this grid (run record "Top rebuilt at a placement density of 0.45, with strong output drivers"), and no grid tried came near 2.0%. The top's sign-off figure for drop therefore stands in ``signoff/pending`` with a reason that starts with 'tool:', and ``make top-drop`` stands in for it.
 
 The bumps follow from the die. The VDD grid is centred on the die (463.104 um, 226.8 um) at a 50 um pitch, and with a 16 um pad it fits 19 columns and 9 rows inside the die, 171 bumps. The VSS grid, shifted by 25 um in x and y, fits 18 columns and 8 rows, 144 bumps. Every pad covers two or three M9 straps of its own net, so every bump is a source, at 1,485 VDD and 1,296 VSS points (``scripts/bump_sources`` on the grid stage of the top's flow).
 

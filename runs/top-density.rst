@@ -153,3 +153,46 @@ xcheck`` passed, ``make check-m6`` found no bank M6 shape in a band and none of 
 6,718 M6 signal shapes over a bank outside one, ``check-floorplan``, ``check-channels`` and
 ``check-pin-order`` (1,388 pins on four edges) passed, and ``make handoff`` collected every
 view of both levels, the top's timing views made again from this layout.
+
+Sign-off of this layout
+-----------------------
+
+``signoff run signoff/purlin_l2.toml -j 4 --record`` on the layout of 141ae46 passed 14
+checks in its first 74 minutes (lock, size, structure, design, equivalence, rtl, coverage,
+bench 15 of 15, placement, grid, gate simulation, crossings, LVS and macros) and was then
+stopped, because its DRC would not have ended within the session: after 67 minutes it had
+read 100 of the 856 windows that it draws, holding 942 MB of the windows' 5,490 MB of GDS.
+The M8 and M9 straps at a 6.25 um pitch cross each other and the M7 straps some 33,000 times,
+and each crossing took the densest via array that the cut pitch allows: 20,953 V8 arrays of
+306 cuts and 12,178 V7 arrays of 182 cuts, 6.4 and 2.2 million cuts in all, against about
+0.5 million V8 cuts on the grid before. The merged GDS grew to 385 MB.
+
+The checks that were left ran as groups, each with its own ``--out``, on the same layout:
+
+==================================================  ==========================================
+Group                                               Result
+==================================================  ==========================================
+``--only mutants``                                  pass: 27 of 30 caught (one more proved
+                                                    equivalent), 18 of 20 in control logic;
+                                                    survivors 13, 19, 26, 103 and 105
+``--only ir`` (with power)                          open: 4.37% on VDD at bank 6, 4.61% on VSS
+                                                    at bank 7, against 2%, at the 1,485 and
+                                                    1,296 bump points
+``--only routing,corners,parasitics,slack,...``     see below
+==================================================  ==========================================
+
+The drop at the sign-off fell from 5.93% and 6.33% on the grid before, as the trials of the
+run record "Top power grid and static drop" foresaw (4.76% and 4.93% there). It is still drawn
+at the banks' pin midpoints, so the row in ``signoff/pending`` now starts with 'tool:' and
+``make top-drop`` stands in.
+
+Fewer cuts at the strap crossings
+---------------------------------
+
+The grid stage was run once more in a scratch copy with V8 arrays at a 0.5 um cut pitch (16
+cuts a crossing) and V7 arrays between M7 and M8 at 0.312 um (14 cuts), the V6 arrays as
+they are. That grid has 335,248 V8 and 170,492 V7 cuts, about a seventeenth of the present
+ones, and ``drop.tcl`` on its grid stage read 0.720% on VDD and 0.871% on VSS, against 0.605%
+and 0.734% with the dense arrays. It was not taken into the flow in this session: it changes
+the grid stage and every stage after it, and the layout that the groups above judged would no
+longer be the flow's.
