@@ -196,3 +196,12 @@ ones, and ``drop.tcl`` on its grid stage read 0.720% on VDD and 0.871% on VSS, a
 and 0.734% with the dense arrays. It was not taken into the flow in this session: it changes
 the grid stage and every stage after it, and the layout that the groups above judged would no
 longer be the flow's.
+
+Hold cells of this layout
+-------------------------
+
+``make -f flow/flow.mk top-hold-cells`` on the layout of 141ae46 counts 7,751 hold cells in the
+top at SS (5,332 on the layout of the run record "Hold cells"): 4,147 on scan inputs, 1,805
+behind input ports, 989 behind bank outputs, 513 before bank inputs, 250 between registers
+and 47 on paths that mix a register and a scan input. Of the layout's 68,357 cells, 5,720 are
+delay cells (HB1 to HB4).
