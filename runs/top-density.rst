@@ -160,12 +160,16 @@ Sign-off of this layout
 ``signoff run signoff/purlin_l2.toml -j 4 --record`` on the layout of 141ae46 passed 14
 checks in its first 74 minutes (lock, size, structure, design, equivalence, rtl, coverage,
 bench 15 of 15, placement, grid, gate simulation, crossings, LVS and macros) and was then
-stopped, because its DRC would not have ended within the session: after 67 minutes it had
-read 100 of the 856 windows that it draws, holding 942 MB of the windows' 5,490 MB of GDS.
-The M8 and M9 straps at a 6.25 um pitch cross each other and the M7 straps some 33,000 times,
-and each crossing took the densest via array that the cut pitch allows: 20,953 V8 arrays of
-306 cuts and 12,178 V7 arrays of 182 cuts, 6.4 and 2.2 million cuts in all, against about
-0.5 million V8 cuts on the grid before. The merged GDS grew to 385 MB.
+stopped, because its DRC would not have ended within the session: after 67 minutes, mostly on
+two of the run's four slots while the other checks held the rest, it had read 100 of the 856
+windows that it draws, holding 942 MB of the windows' 5,490 MB of GDS. At that pace, about 1.3
+minutes a window on each slot, the whole draw would take some five hours on four slots; the
+whole run at ae8a148, on eight slots, read its DRC in about 90 minutes. The M8 and M9 straps
+at a 6.25 um pitch cross each other and the M7 straps some 33,000 times, and each crossing
+took the densest via array that the cut pitch allows: 20,953 V8 arrays of 306 cuts and 12,178
+V7 arrays of 182 cuts, 6.4 and 2.2 million cuts in all, against about 0.5 million V8 cuts on
+the grid before. Each window is read flat, so every cut is a shape to the deck, but how much
+of the deck's time the cuts take was not measured.
 
 The checks that were left ran as groups, each with its own ``--out``, on the same layout:
 
@@ -178,7 +182,16 @@ Group                                               Result
 ``--only ir`` (with power)                          open: 4.37% on VDD at bank 6, 4.61% on VSS
                                                     at bank 7, against 2%, at the 1,485 and
                                                     1,296 bump points
-``--only routing,corners,parasitics,slack,...``     see below
+``--only routing,corners,parasitics,slack,clocks,    slack: every timing item passes, setup
+electrical,sdc,constrained,exceptions,levels,       +5.9 ps and hold +7.5 ps at SS (func), hold
+goals,faults``                                      +1.7 ps at FF (func), shift met; the check
+                                                    fails only on the stale pending row for
+                                                    slack, which is now removed. electrical:
+                                                    fails, one pin over the 320 ps slew limit
+                                                    at SS in both modes (rebuffer82959/A,
+                                                    348.9 ps, on mesh_rx_data[26]). parasitics
+                                                    and corners pass. The rest had not ended
+                                                    when this record was written.
 ==================================================  ==========================================
 
 The drop at the sign-off fell from 5.93% and 6.33% on the grid before, as the trials of the
@@ -193,9 +206,13 @@ The grid stage was run once more in a scratch copy with V8 arrays at a 0.5 um cu
 cuts a crossing) and V7 arrays between M7 and M8 at 0.312 um (14 cuts), the V6 arrays as
 they are. That grid has 335,248 V8 and 170,492 V7 cuts, about a seventeenth of the present
 ones, and ``drop.tcl`` on its grid stage read 0.720% on VDD and 0.871% on VSS, against 0.605%
-and 0.734% with the dense arrays. It was not taken into the flow in this session: it changes
-the grid stage and every stage after it, and the layout that the groups above judged would no
-longer be the flow's.
+and 0.734% with the dense arrays. The whole top was then built on it in the same scratch copy:
+detailed routing ended with 0 markers, and the ECO stage with setup +13.1 ps and hold +6.2 ps
+(flow extraction); its merged GDS is 384 MB, as large as the present one's, so the GDS's size
+does not come from the cuts. Its DRC was not timed: a DRC group on it first runs the routing
+check, which takes over an hour at the top. It was not taken into the flow in this session: it
+changes the grid stage and every stage after it, and the layout that the groups above judged
+would no longer be the flow's.
 
 Hold cells of this layout
 -------------------------

@@ -20,26 +20,37 @@ has a record in runs/, and runs/runs.csv is the table of runs.
 
 **The bank is signed off; the top is not. The RTL is frozen at 857cecb.**
 
-The bank partition passed a whole sign-off run (SIGNOFF PASS, 27 checks) on its rerouted
-layout at commit e8acf4b (run record "Whole sign-off of the rerouted bank"). The top is routed
-to GDS on the bank's signed-off views, with an ECO stage between routing and the final stage
-that rebalances the top's clock against the banks' on the extracted layout, buffers ports and
-bank outputs, repairs the scan enable tree's slews and repairs timing in routed rounds (run
-record "Top closure: clock balance, ECO and DRC"). Its whole sign-off run with `--record` at
-ae8a148 ended SIGNOFF OPEN with 26 checks passed, among them bench, coverage, mutants, gate
-simulation, equivalence, crossings, LVS, routing, placement, grid, macros, clocks, electrical
-limits and power. These are open, each in `signoff/pending` with its figure:
+The bank partition passed a whole sign-off run (SIGNOFF PASS, 28 checks) on its rerouted
+layout, first at e8acf4b and again when rebuilt from its RTL on a new machine at 6a335be, with
+the same figures (run record "Whole sign-off of the rerouted bank"). The top is routed to GDS
+on the bank's signed-off views, placed at a target density of 0.45, with M8 and M9 straps at a
+6.25 um pitch and an ECO stage between routing and the final stage that rebalances the top's
+clock against the banks', buffers ports and bank outputs, gives late core and mesh outputs a
+strong driver and repairs timing in routed rounds (run record "Top rebuilt at a placement
+density of 0.45, with strong output drivers").
 
-- setup -13.7 ps at SS on 10 of 34,697 endpoints (core and mesh inputs, the bank 7 credit) and
-  hold -1.0 ps at FF on one scan input
-- DRC markers inside the bank copies (27,563 of M4.W.3 and 200 of M4.S.2 at the SRAMs'
-  pins), which the sign-off command reads at the top without the SRAMs' LEF pins that it uses
-  at the bank level; this row starts with 'tool:', and the bank's own whole run, which passed
-  DRC with the pins, stands in for these places
-- static IR drop of 5.9% (VDD) and 6.3% (VSS) against the top's 2% share, drawn at the banks
-- flat timing across both levels: six mesh outputs by up to 30.3 ps, 24 bank outputs late and
-  34 bank inputs early in their budgets; the clock insertion of every register of both levels
-  now lies within 5% of the period
+Its whole sign-off run at 141ae46 passed 14 checks (among them bench, coverage, gate
+simulation, equivalence, crossings, LVS, placement, grid and macros) and was stopped in its
+DRC, which at its pace on four slots would have needed some five more hours. The
+checks that were left ran as groups on the same layout. Mutants (27 of 30), parasitics and
+corners pass, and every item of the slack check passes: setup +5.9 ps at SS, hold +7.5 ps at
+SS and +1.7 ps at FF. The routing, clock, SDC, constraint, exception and goal checks of that
+group had not ended when this was written. These are open, each in `signoff/pending` with its
+figure:
+
+- one pin over the 320 ps slew limit at SS (348.9 ps at the first cell of the input
+  `mesh_rx_data[26]`, 190 um of M7 from the die's edge)
+- DRC not judged on this layout; on the layout before, its markers lay only inside the bank
+  copies, where the sign-off reads the SRAM cells as empty (that part starts with 'tool:', and
+  the bank's own whole run stands in for those places)
+- static IR drop of 4.37% (VDD) and 4.61% (VSS) against the top's 2% share, which the sign-off
+  draws at the midpoints of the banks' supply pins; this row starts with 'tool:', and `make
+  top-drop`, which spreads each bank's current over its pins, stands in and reads 0.834% and
+  0.734%
+- flat timing across both levels: setup and hold are met in both modes at SS and FF, but 5
+  bank outputs are late at SS (worst 5.1 ps) and 16 bank inputs early at FF (worst 9.6 ps) in
+  their budgets, and 11 of the top's registers lie up to 1.7 ps beyond 5% of the period from
+  the mean clock arrival of both levels
 
 The hand-off views come from that layout and are not signed off.
 
@@ -48,7 +59,7 @@ The hand-off views come from that layout and are not signed off.
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup -13.7 ps at SS (10 endpoints), hold -1.0 ps at FF (1 endpoint) after its ECO stage | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup +5.9 ps at SS, hold +7.5 ps at SS and +1.7 ps at FF, every item of the slack check passing | signoff-bank-pass, top-density | 6a335be, 141ae46 |
 | flat timing across both levels | both routed and extracted by the flow, both modes: setup +3.7 ps at SS, hold +3.2 ps at SS and +5.9 ps at FF | top-density | 141ae46 |
 | every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.1 ps); 16 inputs earlier than 20 ps after the mean at FF (banks 2 and 6, worst 9.6 ps) | top-density | 141ae46 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
@@ -60,11 +71,11 @@ The hand-off views come from that layout and are not signed off.
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
-| static IR drop, 2.0% top share | 5.93% VDD, 6.33% VSS at 0.756 W, drawn at the banks' supply pins (sign-off, routed top after the ECO stage) | top-closure | ae8a148 |
-| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,283 synthesized, 42,175 routed, top 29,074 synthesized, 68,158 routed after the ECO stage (see below) | synthesis, signoff-bank-pass, top-closure | fd0efee, e8acf4b, ae8a148 |
+| static IR drop, 2.0% top share | sign-off 4.37% VDD, 4.61% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.834% VDD, 0.734% VSS | top-density | 141ae46 |
+| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,066 synthesized, 68,357 routed after the ECO stage (see below) | signoff-bank-pass, top-density | 6a335be, 141ae46 |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
-| mutants caught, at least 26 of 30 | bank 29 of 30; top 28 of 30 (2 more proved equivalent) and 18 of 20 in control logic in its whole run after the ECO stage | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
-| coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | signoff-bank-pass, top-closure | e8acf4b, ae8a148 |
+| mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 (1 more proved equivalent) and 18 of 20 in control logic | signoff-bank-pass, top-density | 6a335be, 141ae46 |
+| coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | ci-clean-clone, signoff-bank-pass | baccea0, 6a335be |
 
 The run names are those of runs/runs.csv. The SRAM macros' timing views are given for one
 typical corner only, so every figure above that rests on them is an estimate: the setup and
@@ -76,9 +87,9 @@ come from the testbench on the RTL and rest on neither.
 
 | Figure | Requirements | This design | Run record, commit |
 |---|---|---|---|
-| bank cells | about 25,000 (estimate) | 27,283 synthesized, 42,175 routed with 8,944 hold cells among them | runs table row "synthesis" at fd0efee, "Hold cells" at 5faef9d |
-| top cells of its own | about 17,000 (estimate) | 29,074 synthesized (14,477 registers), 65,719 routed with 5,332 hold cells among them | runs table row "synthesis" at fd0efee, "Hold cells" at 5faef9d |
-| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 65,719 = 403,119 routed logic cells and 112 macros | the rows above |
+| bank cells | about 25,000 (estimate) | 27,269 synthesized, 42,175 routed with 8,944 hold cells among them | runs table row "signoff-bank-pass" at 6a335be, "Hold cells" at 5faef9d |
+| top cells of its own | about 17,000 (estimate) | 29,066 synthesized (14,477 registers), 68,357 routed with 7,751 hold cells among them | "Top rebuilt at a placement density of 0.45, with strong output drivers" at 141ae46 |
+| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 68,357 = 405,757 routed logic cells and 112 macros | the rows above |
 | miss queue | 16 entries | 8 entries, one per bank | "First synthesis of both levels" at 5950429 |
 
 Both levels synthesize above their estimates because of flops. The flop used (`DFFHQN`) has
