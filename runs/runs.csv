@@ -109,3 +109,6 @@ top-density,purlin_l2,static drop of the routed top (make top-drop; VDD/VSS 0.83
 ci-clean-clone,both,CI on a clean clone (passed in 24 min 20 s while a top sign-off ran beside it),,,,,,,,baccea0
 top-power-grid,purlin_l2,static drop at the grid stage with M8 and M9 at 6.25 um (VDD/VSS 0.60%/0.73% spread over the bank pins; 4.76%/4.93% at their midpoints),,,,,,,,a6667eb
 top-power-grid,purlin_l2,make top-drop on a trial grid with M8 at 20 um and M9 at 25 um (fails: VDD/VSS 2.945%/2.236%),,,,,,,,55f67b5+edits
+top-density,purlin_l2,whole sign-off stopped in its DRC after 14 checks passed (100 of 856 DRC windows read),,,,,,,,141ae46
+top-density,purlin_l2,sign-off groups: slack passes every item; electrical fails on one pin (348.9 ps slew); mutants 27 of 30; drop 4.37%/4.61% (tool row),5.9,0,1.7,,,,68357,141ae46
+top-density,purlin_l2,scratch grid with 16-cut V8 and 14-cut V7 arrays: ECO after its repair (flow extraction; drop 0.720%/0.871% at the grid stage),13.1,,6.2,,0,,,141ae46+edits
