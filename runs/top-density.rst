@@ -160,7 +160,7 @@ Sign-off of this layout
 ``signoff run signoff/purlin_l2.toml -j 4 --record`` on the layout of 141ae46 passed 14
 checks in its first 74 minutes (lock, size, structure, design, equivalence, rtl, coverage,
 bench 15 of 15, placement, grid, gate simulation, crossings, LVS and macros) and was then
-stopped, because its DRC would not have ended within the session: after 67 minutes, mostly on
+stopped, because its DRC would not have ended in time for this record: after 67 minutes, mostly on
 two of the run's four slots while the other checks held the rest, it had read 100 of the 856
 windows that it draws, holding 942 MB of the windows' 5,490 MB of GDS. At that pace, about 1.3
 minutes a window on each slot, the whole draw would take some five hours on four slots; the
@@ -210,7 +210,7 @@ and 0.734% with the dense arrays. The whole top was then built on it in the same
 detailed routing ended with 0 markers, and the ECO stage with setup +13.1 ps and hold +6.2 ps
 (flow extraction); its merged GDS is 384 MB, as large as the present one's, so the GDS's size
 does not come from the cuts. Its DRC was not timed: a DRC group on it first runs the routing
-check, which takes over an hour at the top. It was not taken into the flow in this session: it
+check, which takes over an hour at the top. It was not taken into the flow here: it
 changes the grid stage and every stage after it, and the layout that the groups above judged
 would no longer be the flow's.
 
