@@ -189,11 +189,12 @@ goals,faults``                                      +1.7 ps at FF (func), shift 
                                                     slack, which is now removed. electrical:
                                                     fails, one pin over the 320 ps slew limit
                                                     at SS in both modes (rebuffer82959/A,
-                                                    348.9 ps, on mesh_rx_data[26]). parasitics,
-                                                    corners, clocks, sdc, constrained and
-                                                    exceptions pass. routing, levels, goals and
-                                                    faults had not ended when this record was
-                                                    written.
+                                                    348.9 ps, on mesh_rx_data[26]). routing
+                                                    (0 router violations), parasitics, corners,
+                                                    clocks, sdc, constrained, exceptions and
+                                                    levels pass. goals: error, since this group
+                                                    measures none of the bench's figures nor
+                                                    the die area; not judged on this layout.
 ==================================================  ==========================================
 
 The drop at the sign-off fell from 5.93% and 6.33% on the grid before, as the trials of the

@@ -32,11 +32,11 @@ density of 0.45, with strong output drivers").
 Its whole sign-off run at 141ae46 passed 14 checks (among them bench, coverage, gate
 simulation, equivalence, crossings, LVS, placement, grid and macros) and was stopped in its
 DRC, which at its pace on four slots would have needed some five more hours. The
-checks that were left ran as groups on the same layout. Mutants (27 of 30), parasitics,
-corners, clocks, SDC, constraints and exceptions pass, and every item of the slack check
-passes: setup +5.9 ps at SS, hold +7.5 ps at SS and +1.7 ps at FF. The routing and goal checks
-of that group had not ended when this was written. These are open, each in `signoff/pending`
-with its figure:
+checks that were left ran as groups on the same layout. Mutants (27 of 30), routing,
+parasitics, corners, clocks, SDC, constraints, exceptions and levels pass, and every item of
+the slack check passes: setup +5.9 ps at SS, hold +7.5 ps at SS and +1.7 ps at FF. The goals
+were not judged, since a group without the bench measures none of their figures. These are
+open, each in `signoff/pending` with its figure:
 
 - one pin over the 320 ps slew limit at SS (348.9 ps at the first cell of the input
   `mesh_rx_data[26]`, 190 um of M7 from the die's edge)
