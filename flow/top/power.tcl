@@ -51,7 +51,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $via_cut_pitch_m7
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $via_cut_pitch_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $via_cut_pitch_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $via_cut_pitch_m9
 
 # Join the M7 stubs to each bank's M6 supply pins

@@ -41,6 +41,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set port_layers M6-M7
 set port_nets {core_* mesh_*}
+set port_input_rule port_input_wide
 set trial_route_seconds 2400
 set route_seconds 3600
 set routed_repair_rounds 0
@@ -74,7 +75,12 @@ set m8_strap_pitch 6.25
 set m9_strap_width 2.0
 set m9_strap_pitch 6.25
 set via_cut_pitch_m7 {0.078 0.078}
-set via_cut_pitch_m9 {0.114 0.114}
+# The crossings of M7 and M8 and of M8 and M9 take arrays at wide cut pitches: the
+# densest pitches put 182 and 306 cuts in each (2.2 and 6.4 million cuts over the die),
+# which the deck checks one by one; at these pitches an array holds 14 and 16 cuts, a
+# seventeenth of the count (run record "Top power grid and static drop", section "Fewer cuts")
+set via_cut_pitch_m8 {0.312 0.312}
+set via_cut_pitch_m9 {0.5 0.5}
 
 # Bumps (um): VDD and VSS grids of the same pitch, offset by half a pitch in x and y
 set bump_pitch 50.0
