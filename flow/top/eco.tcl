@@ -4,9 +4,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Settings of the ECO
 # Sign-off reads the banks' clock branch, long M6 and M7 wires, about 30 ps later than the
-# flow's extraction does; the balance below allows for it. Each delay buffer adds about 19 ps.
-set eco_delay_step 19.0
+# flow's extraction does; the balance below allows for it. Each delay buffer adds about 22 ps
+# at SS (five behind the root added 111.6 ps, one before a column 23.5 ps).
+set eco_delay_step 22.0
 set eco_branch_allowance 30.0
+# A column early by less than this share of a delay buffer is brought level by a weaker
+# column driver, chosen from these, strongest first, within a slew at the bank pins
+set eco_column_share 0.75
+set eco_column_drivers {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+set eco_column_slew 80.0
 set port_buffer_master BUFx4_ASAP7_75t_R
 set eco_route_seconds 1800
 # Sign-off read setup 24 ps and hold 16 ps worse than this extraction on the long input
@@ -17,7 +23,7 @@ set eco_repair_rounds 8
 set eco_repair_seconds 2400
 set eco_hold_ladder {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set eco_output_share 0.3
-set eco_output_margin 10.0
+set eco_output_margin 20.0
 set pin_buffer_master BUFx6f_ASAP7_75t_R
 # Output ports of the core and mesh ports (port_nets) whose setup slack is under this margin
 # get a strong driver
@@ -83,37 +89,105 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Delay the top's registers until their mean is no earlier than the banks' mean register
+# Bring the bank columns level with the latest one
+# Both copies of a column hang on one net from the column's driver. A column early by a
+# delay buffer or more gets whole buffers before its pins. One early by less would be
+# overshot by a buffer (a column 10 ps early came out 13 ps late, and flat timing then read
+# the earliest column's inputs early at FF against the banks' mean): its driver becomes the
+# master that brings it nearest the latest column, timed on the parasitics extracted above,
+# which stay true since the wire is kept.
+proc column_arrival {column} {
+  global bank_lib clock_port
+  set total 0.0
+  foreach number [list $column [expr {$column + 4}]] {
+    set pin [get_pins u_bank$number/$clock_port]
+    set total [expr {$total + [get_property $pin arrival_max_rise] + [bank_insertion $bank_lib [get_property $pin slew_max_rise]]}]
+  }
+  return [expr {$total / 2.0}]
+}
+proc column_slew {column} {
+  global clock_port
+  set slew 0.0
+  foreach number [list $column [expr {$column + 4}]] {
+    set slew [expr {max($slew, [get_property [get_pins u_bank$number/$clock_port] slew_max_rise])}]
+  }
+  return $slew
+}
+set latest 0.0
+foreach column {0 1 2 3} {
+  set latest [expr {max($latest, ([lindex $banks $column] + [lindex $banks [expr {$column + 4}]]) / 2.0)}]
+}
+set added {0 0 0 0}
+foreach column {0 1 2 3} {
+  set early [expr {$latest - ([lindex $banks $column] + [lindex $banks [expr {$column + 4}]]) / 2.0}]
+  set pin [[$block findInst u_bank$column] findITerm $clock_port]
+  set net [$pin getNet]
+  if {$early >= $eco_column_share * $eco_delay_step} {
+    set count [expr {int(round($early / $eco_delay_step))}]
+    for {set step 0} {$step < $count} {incr step} {
+      set net [delay_net $net $clock_delay_buffer clkbuf_banks_eco${column}_$step]
+      lappend moved_nets $net
+    }
+    lset added $column [expr {$count * $eco_delay_step}]
+    puts [format "bank column %d, %.1f ps early: %d delay buffers" $column $early $count]
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set original [[$driver getMaster] getName]
+  regexp {^[^_]+(_.*)$} $original -> flavour
+  set cell [get_cells [$driver getName]]
+  set best $original
+  set best_error [expr {abs($early)}]
+  foreach size $eco_column_drivers {
+    replace_cell $cell [get_lib_cells */$size$flavour]
+    set error [expr {abs($latest - [column_arrival $column])}]
+    if {$error < $best_error && [column_slew $column] <= $eco_column_slew} {
+      set best $size$flavour
+      set best_error $error
+    }
+  }
+  replace_cell $cell [get_lib_cells */$best]
+  if {$best ne $original} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend moved_nets [$iterm getNet]
+      }
+    }
+  }
+  puts [format "bank column %d, %.1f ps early: driver %s as %s, %.1f ps from the latest column" \
+    $column $early [$driver getName] $best $best_error]
+}
+# Take a resized column as timed now, and one with new buffers as before plus their steps,
+# since the new buffers' wires have no parasitics yet
+set banks_before $banks
+lassign [report_arrivals "clock after the columns"] top banks_now
+set banks [lmap before $banks_before now $banks_now column {0 1 2 3 0 1 2 3} {
+  expr {[lindex $added $column] > 0 ? $before + [lindex $added $column] : $now}}]
+puts "bank registers counted for the top's delay: [join [lmap value $banks {format %.1f $value}] " "]"
+
+# Delay the top's registers to the banks' mean register and the allowance, to the nearest buffer
 # The balance of the clock tree stage is taken on global routes, which read the top's tree
 # about 50 ps later against the banks' branch than the extracted layout does, and sign-off
 # reads the branch's long M6 and M7 wires about 30 ps slower than this extraction, which the
 # allowance adds to the banks. The paths from the banks to the top are the late ones, and
 # they start at the bank's output registers, which are among its latest, so the top is
-# rather later than earlier. Each delay buffer behind the root adds about 19 ps at SS.
+# rather later than earlier. Rounding up here put the top's registers 41 ps after the banks'
+# mean, and flat timing then read a few of them beyond the insertion spread's bound.
 set root_net [[$block findBTerm $clock_port] getNet]
 set root [[lindex [$root_net getITerms] 0] getInst]
 set root_out [[$root findITerm Y] getNet]
 set bank_mean [expr {[tcl::mathop::+ {*}$banks] / [llength $banks] + $eco_branch_allowance}]
-set top_delays [expr {max(0, int(ceil(($bank_mean - $top) / $eco_delay_step)))}]
+set top_delays [expr {max(0, int(round(($bank_mean - $top) / $eco_delay_step)))}]
 for {set step 0} {$step < $top_delays} {incr step} {
   set root_out [delay_net $root_out $clock_delay_buffer clkbuf_top_eco$step clkbuf_banks_trunk]
   lappend moved_nets $root_out
 }
-puts "delayed the top's registers by $top_delays buffers"
-
-# Delay a column of banks whose registers come early against the latest column
-set latest [tcl::mathfunc::max {*}$banks]
-foreach column {0 1 2 3} {
-  set early [expr {$latest - max([lindex $banks $column], [lindex $banks [expr {$column + 4}]])}]
-  set count [expr {int(round($early / $eco_delay_step))}]
-  set pin [[$block findInst u_bank$column] findITerm $clock_port]
-  set net [$pin getNet]
-  for {set step 0} {$step < $count} {incr step} {
-    set net [delay_net $net $clock_delay_buffer clkbuf_banks_eco${column}_$step]
-    lappend moved_nets $net
-  }
-  puts "delayed bank column $column by $count buffers"
-}
+puts [format "delayed the top's registers by %d buffers toward %.1f ps" $top_delays $bank_mean]
 
 # Buffer each output port that a bank pin drives straight
 foreach port [$block getBTerms] {
