@@ -29,6 +29,8 @@ set pin_buffer_master BUFx6f_ASAP7_75t_R
 # get a strong driver
 set eco_port_margin 60.0
 set eco_port_drivers {BUF BUFx12f INV INVx11}
+# An input port net whose slew at a first cell reads over this at SS gets the wide rule
+set eco_port_slew 200.0
 
 read_corner_libraries
 read_db $result_dir/8_route.odb
@@ -88,6 +90,47 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+
+# Route again, wider and further apart, each input port net whose edge is slow at a first cell
+# An input's wire runs some 190 um of M7 across a bank from its pin on the die's edge to the
+# spine. Sign-off read 348.9 ps of slew against the 320 ps limit at the first cell of
+# mesh_rx_data[26], whose wire ran beside two others at the minimum spacing all the way
+# (36 of its 47 fF were coupling to them), where the next worst input read 285 ps; this
+# extraction reads such coupling lower. Twice the width and spacing on all 674 input nets
+# crowded the spine's middle past what detailed routing closed, so only the nets over the
+# margin get them, and each is joined again so that global routing takes it anew.
+create_ndr -name $port_input_rule -width [list M1:M6 *1 $port_layer *2 M8:Pad *1] \
+  -spacing [list M1:M6 *1 $port_layer *2 M8:Pad *1]
+set slow_inputs 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set matched 0
+  foreach pattern $port_nets {
+    set matched [expr {$matched || [string match $pattern [$port getName]]}]
+  }
+  if {!$matched} {
+    continue
+  }
+  set slew 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew <= $eco_port_slew} {
+    continue
+  }
+  assign_ndr -ndr $port_input_rule -net [$net getName]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend moved_nets $net
+  incr slow_inputs
+  puts [format "input %s: %.1f ps at its first cells, routed again on %s" [$port getName] $slew $port_input_rule]
+}
+puts [format "%d input port nets over %.1f ps routed again on %s" $slow_inputs $eco_port_slew $port_input_rule]
 
 # Bring the bank columns level with the latest one
 # Both copies of a column hang on one net from the column's driver. A column early by a

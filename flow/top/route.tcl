@@ -16,28 +16,6 @@ hook_quiet_blocks
 route_port_nets
 route_bank_clock
 
-# Give the input port nets M7 wires of twice the width
-# An input's pin stands on the die's edge and its first cell at the spine's edge, some 190 um
-# of M7 across a bank away, driven by the neighbour's BUFx4; sign-off read the slew at such a
-# cell at 348.9 ps against the 320 ps limit, where this flow's extraction read it within the
-# limit. Twice the width halves the wire's resistance; the outputs have their own strong drivers.
-create_ndr -name $port_input_rule -width [list M1:M6 *1 $port_layer *2 M8:Pad *1] -spacing *1
-set wide 0
-foreach port [[ord::get_db_block] getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
-    continue
-  }
-  foreach pattern $port_nets {
-    if {[string match $pattern [$port getName]]} {
-      assign_ndr -ndr $port_input_rule -net [$net getName]
-      incr wide
-      break
-    }
-  }
-}
-puts "$wide input port nets on the rule $port_input_rule"
-
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $report_dir/8_congestion.rpt
 
