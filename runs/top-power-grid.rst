@@ -70,3 +70,22 @@ every layer and cut at the sign-off's resistance, each bank at its signed-off po
 Because the sign-off draws each bank's current at its pins' midpoints, which no grid tried
 could feed within 2%, the top's ``ir`` row in ``signoff/pending`` starts with
 'tool:', and this check stands in for it.
+
+Fewer cuts
+----------
+
+The 6.25 um grid first took the densest via arrays that the cut pitch allows where its straps
+cross: 20,953 V8 arrays of 306 cuts and 12,178 V7 arrays of 182 cuts, 6.4 and 2.2 million cuts
+over the die, against about 0.5 million before. The top's whole sign-off run at 141ae46 then
+read only 100 of the 856 windows of its DRC in 67 minutes (run record "Top rebuilt at a
+placement density of 0.45, with strong output drivers"), since each window is read flat and
+every cut is a shape to the deck.
+
+The grid stage now gives the M8 to M9 crossings arrays at a 0.5 um cut pitch (16 cuts) and
+the M7 to M8 crossings arrays at 0.312 um (14 cuts); the M6 to M7 arrays keep their 0.078 um
+pitch. That is 335,248 V8 and 170,492 V7 cuts, a seventeenth of the count. In a scratch build
+of the whole top on this grid, ``drop.tcl`` read 0.720% on VDD and 0.871% on VSS at the grid
+stage (0.605% and 0.734% with the dense arrays), detailed routing ended with 0 markers, and the
+ECO stage with setup +13.1 ps and hold +6.2 ps on the flow's extraction. The flow took it in
+at ffd6ccf; the figures of the routed top on it are in the run record "Top rebuilt with fewer
+grid cuts and a finer clock balance".
