@@ -76,3 +76,15 @@ Every step passed: unit tests 5 of 5, bench 15 of 15 at both levels with the sam
 both levels (top survivors 13, 19, 26, 103 and 105; bank survivors 27 and 96), the goals OPEN
 on the die-area row alone, both equivalence checks EQUIVALENT and the floorplan check at 0
 failures.
+
+Eighth run
+----------
+
+``.ci/run`` on a fresh clone of 223cbea (environment holding only ``PATH``) passed in 27 min
+1 s, while the top's flow ran its routing stage on four more cores. Every step passed with the
+same figures as the seventh run: bench 15 of 15 at both levels (beats 1.001, store beats 1.002,
+hit latency 10, probe latency 14), coverage and mutants of both levels, the goals OPEN on the
+die-area row alone, both equivalence checks EQUIVALENT and the floorplan check at 0 failures.
+The top's mutant draw took 729 s of it and the bank's 360 s. The commits after 223cbea change
+the top's layout stages, which CI does not run, pending rows of checks that CI does not run,
+and the records.

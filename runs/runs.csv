@@ -112,3 +112,11 @@ top-power-grid,purlin_l2,make top-drop on a trial grid with M8 at 20 um and M9 a
 top-density,purlin_l2,whole sign-off stopped in its DRC after 14 checks passed (100 of 856 DRC windows read),,,,,,,,141ae46
 top-density,purlin_l2,sign-off groups: slack passes every item; electrical fails on one pin (348.9 ps slew); mutants 27 of 30; drop 4.37%/4.61% (tool row),5.9,0,1.7,,,,68357,141ae46
 top-density,purlin_l2,scratch grid with 16-cut V8 and 14-cut V7 arrays: ECO after its repair (flow extraction; drop 0.720%/0.871% at the grid stage),13.1,,6.2,,0,,,141ae46+edits
+ci-clean-clone,both,CI on a clean clone (passed in 27 min 1 s while the top's routing ran beside it),,,,,,,,223cbea
+top-balance,purlin_l2,detailed route with the wide rule on all 674 input port nets (stopped: 385 markers after 8 iterations),,,,38782 tracks over 115%,385,,,026fb26
+top-balance,purlin_l2,global route after its repair,-43.4,,-0.1,23814 tracks over 115%,,,,1a21e46
+top-balance,purlin_l2,ECO after its repair rounds (14 slow inputs on the wide rule; bank columns within 3.7 ps),18.6,0,7.2,,0,,,1a21e46
+top-balance,purlin_l2,final,25.2,0,-0.45,,0,,69300,1a21e46
+top-balance,purlin_l2,flat timing SS func (5 late bank outputs; 12 registers past the spread bound),0.9,0,-3.3,,,,,1a21e46
+top-balance,purlin_l2,flat timing FF func (6 early bank inputs),160.9,0,7.2,,,,,1a21e46
+top-balance,purlin_l2,make top-drop (VDD/VSS 0.883%/0.871%),,,,,,,,1a21e46
