@@ -167,16 +167,22 @@ equivalence-top: synth-top
 .PHONY: ci
 ci:
 	@if [ -f tests/unit/unit.mk ]; then $(MAKE) --no-print-directory unit; fi
-	$(MAKE) --no-print-directory ci-bench
-	$(MAKE) --no-print-directory synth-bank
-	$(MAKE) --no-print-directory -f flow/flow.mk bank-gpl-check
-	$(MAKE) --no-print-directory -f flow/flow.mk bank-stitch
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BANK_PLACED_NETLIST)
-	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory equivalence-top
-	$(MAKE) --no-print-directory early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
-	$(MAKE) --no-print-directory early-top TOP_EARLY_INPUT=$(TOP_NETLIST)
-	$(MAKE) --no-print-directory -f flow/flow.mk check-floorplan
+	$(MAKE) --no-print-directory -j 2 ci-bench ci-build
+
+# CI's builds and checks of the netlists and the bank's placement, beside its bench runs, which
+# need none of them: the bench runs' mutant draws took 18 of CI's 27 minutes with these after
+# them, on six threads at most beside the draws' eight; each step keeps to one job, as before
+.PHONY: ci-build
+ci-build:
+	$(MAKE) --no-print-directory -j 1 synth-bank
+	$(MAKE) --no-print-directory -j 1 -f flow/flow.mk bank-gpl-check
+	$(MAKE) --no-print-directory -j 1 -f flow/flow.mk bank-stitch
+	$(MAKE) --no-print-directory -j 1 equivalence EQ_NETLIST=$(BANK_PLACED_NETLIST)
+	$(MAKE) --no-print-directory -j 1 synth-top
+	$(MAKE) --no-print-directory -j 1 equivalence-top
+	$(MAKE) --no-print-directory -j 1 early-bank BANK_EARLY_INPUT=$(BANK_PLACED_DEF)
+	$(MAKE) --no-print-directory -j 1 early-top TOP_EARLY_INPUT=$(TOP_NETLIST)
+	$(MAKE) --no-print-directory -j 1 -f flow/flow.mk check-floorplan
 
 # Every level rebuilt and signed off, the bank first
 .PHONY: signoff
