@@ -23,7 +23,10 @@ set eco_repair_rounds 8
 set eco_repair_seconds 2400
 set eco_hold_ladder {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set eco_output_share 0.3
-set eco_output_margin 20.0
+# Bank outputs are buffered from this margin before their budget: this stage reads the banks'
+# mean about 26 ps later than flat timing does, and a margin of 20 left five outputs up to
+# 5.8 ps late there
+set eco_output_margin 35.0
 set pin_buffer_master BUFx6f_ASAP7_75t_R
 # Output ports of the core and mesh ports (port_nets) whose setup slack is under this margin
 # get a strong driver
@@ -213,19 +216,22 @@ set banks [lmap before $banks_before now $banks_now column {0 1 2 3 0 1 2 3} {
   expr {[lindex $added $column] > 0 ? $before + [lindex $added $column] : $now}}]
 puts "bank registers counted for the top's delay: [join [lmap value $banks {format %.1f $value}] " "]"
 
-# Delay the top's registers to the banks' mean register and the allowance, to the nearest buffer
+# Delay the top's registers toward the banks' mean register and the allowance, by whole buffers
 # The balance of the clock tree stage is taken on global routes, which read the top's tree
 # about 50 ps later against the banks' branch than the extracted layout does, and sign-off
 # reads the branch's long M6 and M7 wires about 30 ps slower than this extraction, which the
 # allowance adds to the banks. The paths from the banks to the top are the late ones, and
 # they start at the bank's output registers, which are among its latest, so the top is
-# rather later than earlier. Rounding up here put the top's registers 41 ps after the banks'
-# mean, and flat timing then read a few of them beyond the insertion spread's bound.
+# rather later than earlier. But the top's registers are read here late and the banks' through
+# their view, which put them 42 ps after the banks where flat timing read 17 ps, and then a few
+# of them beyond the insertion spread's bound, and core inputs short of hold against the mean
+# of both levels. The count is therefore rounded down: the top's registers came 22 ps earlier,
+# flat timing met the bound and those holds, and sign-off's slack and electrical checks passed.
 set root_net [[$block findBTerm $clock_port] getNet]
 set root [[lindex [$root_net getITerms] 0] getInst]
 set root_out [[$root findITerm Y] getNet]
 set bank_mean [expr {[tcl::mathop::+ {*}$banks] / [llength $banks] + $eco_branch_allowance}]
-set top_delays [expr {max(0, int(round(($bank_mean - $top) / $eco_delay_step)))}]
+set top_delays [expr {max(0, int(floor(($bank_mean - $top) / $eco_delay_step)))}]
 for {set step 0} {$step < $top_delays} {incr step} {
   set root_out [delay_net $root_out $clock_delay_buffer clkbuf_top_eco$step clkbuf_banks_trunk]
   lappend moved_nets $root_out
