@@ -110,3 +110,112 @@ Check                                       Result
 ``make handoff``                            pass, every view of both levels made again from
                                             this layout
 ==========================================  ===================================================
+
+The same layout with the sign-off's parasitics of both levels (its SS and FF SPEFs in place of
+the flow's, ``FLAT_TOP_SPEF`` and ``FLAT_BANK_SPEF``, each corner in its own run)::
+
+   SS func   setup +7.5 ps; hold -5.0 ps on 1 endpoint (core_req_wdata[252] to u_core_in.skid_second[286])
+             1 bank output late (u_bank4/tx_data[141], 5.6 ps); no register beyond the bound
+             (top's mean 786.6 ps, 10.8 ps after the mean of both levels, latest 40.9 ps after it)
+   FF func   setup +124.5 ps, hold +1.1 ps; 34 bank inputs early (worst u_bank2/req_wdata[228], 9.1 ps)
+             (top's mean 445.1 ps, 2.2 ps before the mean of both levels)
+
+Read so, the sign-off's extraction puts the banks' clock later against the top's than the
+flow's does (30 ps at SS on the branch's long M6 and M7 wires, as the ECO's allowance assumes),
+which clears the spread bound and moves the misses from SS holds at the top's inputs to FF
+earliest arrivals at the banks' inputs. Either way the remaining items come from where the top's
+registers stand against the banks' and from budgets that the ECO judges against each copy's
+own clock pin, not against the mean of both levels that flat timing uses.
+
+Trial: faster clock cells on the latest branch
+----------------------------------------------
+
+The twelve registers beyond the bound all hang behind one clock gate,
+``u_north.g_queue[1].u_queue.g_entry[1].g_gated.u_gate`` (ICGx5, LVT), and two RVT buffers
+after it (BUFx6f driving BUFx10, 54 and 51 ps). In a scratch copy of the final database, the
+clock cells from each top register more than 28 ps after the top's mean (flow extraction, 15
+registers) up to its clock gate were swapped to the next faster flavour (RVT to LVT, LVT to
+SLVT; 6 cells, footprints unchanged, so no wire moves). The latest register then came 6.8 ps
+earlier, and flat timing of that netlist on the same parasitics found no register beyond the
+bound (the latest 38.1 ps after the mean at SS), but setup -2.4 ps (the reset synchronizer's
+recovery from ``rst_n``) and hold -6.6 ps on 3 core inputs, since the swapped cells load the
+tree above them differently; without the ECO's repair rounds after it, the swap alone does
+not close.
+
+Trials: the top's delay rounded down, and bank outputs buffered from 35 ps before their budget
+-------------------------------------------------------------------------------------------------
+
+The ECO measures a bank's registers as its clock pin's late arrival (derated by 5%) plus its
+timing view's mean insertion, and the top's registers by their late arrival; flat timing takes
+the middle of early and late. On this layout the ECO read the top 42 ps after the banks where
+flat timing read 17 ps, and it read the banks' mean about 26 ps later than flat timing's mean,
+so its bank-output buffering (due 20 ps before the budget by its own measure) left outputs up
+to 5.8 ps late by flat timing's. Two variants of the ECO stage were run in a scratch copy from
+the routed database of 1a21e46, each followed by the final stage and ``make flat-timing`` on
+the flow's extraction:
+
+======================================  ==========================  ==========================
+Item (flat timing)                      Trial 1: four buffers and   Trial 2: four buffers;
+                                        the chain's last buffer     outputs from 35 ps
+                                        weaker for the rest;        before their budget
+                                        outputs from 35 ps before
+======================================  ==========================  ==========================
+ECO after its repair rounds             setup +18.2, hold +6.2 ps   setup +21.2, hold +4.9 ps
+final                                   setup +24.9, hold +1.6 ps   setup +25.0, hold +1.7 ps
+SS: setup, hold                         +6.0, +10.0 ps              +12.5, +7.9 ps
+SS: late bank ports                     0 (worst margin 9.3 ps)     0 (worst margin 5.1 ps)
+SS: registers beyond the bound          22 (top's spread 65.0 ps)   0 (top's spread 54.4 ps)
+FF: setup, hold                         +166.7, +6.2 ps             +177.2, +4.9 ps
+FF: early bank inputs                   6 (worst 7.9 ps)            5 (worst 0.9 ps)
+======================================  ==========================  ==========================
+
+In trial 1 the chain's last buffer became a BUFx10 for 11.7 ps more delay, but it drives both
+halves of the top's tree (49 fF), and the weaker edge spread the top's registers from 54 to
+65 ps. Trial 2 leaves the top 22 ps earlier than on this layout by the ECO's measure (its mean
+755.4 ps against the mean of both levels at 757.7 ps in flat timing, from 775.8 against
+761.4), buffers 23 bank outputs, and misses flat timing only on five bank inputs at FF by at
+most 0.9 ps.
+
+Sign-off of the layout of 1a21e46
+---------------------------------
+
+``signoff run signoff/purlin_l2.toml -j 8 --record`` was started on this layout at once. When
+this record was written, 3 h 10 min into it:
+
+==================================  =====================================================
+Check                               Result
+==================================  =====================================================
+lock, structure, design, bench,     pass (bench 15 of 15; mutants 2 of 2 items; LVS 7 of
+equivalence, rtl, coverage,         7; macros 7 of 7; power 3 of 3; clocks 10 of 10; SDC
+placement, gate simulation,         20 of 20; constraints 19 of 19; exceptions 3 of 3)
+crossings, mutants, LVS,
+parasitics, corners, macros,
+power, clocks, SDC, constraints,
+exceptions
+slack                               fails on one item: setup -2.2 ps at SS (func) on one
+                                    of 34,701 endpoints, ``mesh_rx_data[12]`` to
+                                    ``u_mesh_rx.rx_data[12]``; hold +6.8 ps at SS and
+                                    +1.1 ps at FF; shift met
+drc                                 open: all 856 windows read in 2 h 12 min on eight slots;
+                                    markers of two judged rules, 25,976 of M4.W.3 and 178
+                                    of M4.S.2, all inside the bank copies (the 'tool:' row)
+ir                                  open: 5.34% on VDD at bank 2, 5.45% on VSS at bank 3,
+                                    drawn at the banks' pin midpoints (the 'tool:' row);
+                                    4.37% and 4.61% with the dense via arrays
+routing, electrical, grid, levels,  not ended: the routing check runs the router's rule
+goals, record                       check strip by strip, one strip at a time (about ten
+                                    minutes a strip)
+==================================  =====================================================
+
+The failing path starts at the input's budget, 445 ps after a register at the mean: its wire
+carries 40 fF at the sign-off's extraction and takes 110.9 ps with a slew of 171 ps, and an
+HB4 hold cell adds 162.7 ps before ``u_mesh_rx.rx_data[12]``. That net is one of the 14 that
+the ECO gave the wide rule: twice the width and spacing lowered its resistance but not the
+delay of its hold cell, and the ECO's own extraction read the path within its 25 ps margin.
+
+The sign-off's slack, electrical and clocks checks were also run on the layout of the second
+trial above (``--only slack,electrical,clocks``, ``-D layout=`` naming the scratch copy, its own
+``--out``): slack passes all 42 items and electrical all 13. With the top 22 ps earlier, the
+input's capture register moves with the top's registers and the mean that its budget counts
+from, and the repair rounds found the margin on that path. The ECO stage takes trial 2's
+settings at b443674; that layout has not had a whole run.

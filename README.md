@@ -24,55 +24,63 @@ The bank partition passed a whole sign-off run (SIGNOFF PASS, 28 checks) on its 
 layout, first at e8acf4b and again when rebuilt from its RTL on a new machine at 6a335be, with
 the same figures (run record "Whole sign-off of the rerouted bank"). The top is routed to GDS
 on the bank's signed-off views, placed at a target density of 0.45, with M8 and M9 straps at a
-6.25 um pitch and an ECO stage between routing and the final stage that rebalances the top's
-clock against the banks', buffers ports and bank outputs, gives late core and mesh outputs a
-strong driver and repairs timing in routed rounds (run record "Top rebuilt at a placement
-density of 0.45, with strong output drivers").
+6.25 um pitch whose crossings take via arrays of 14 and 16 cuts, and an ECO stage between
+routing and the final stage that brings the bank columns level, delays the top's clock against
+the banks', buffers ports and bank outputs, gives late core and mesh outputs a strong driver
+and slow core and mesh inputs a wide wire, and repairs timing in routed rounds (run record "Top
+rebuilt with fewer grid cuts and a finer clock balance").
 
-Its whole sign-off run at 141ae46 passed 14 checks (among them bench, coverage, gate
-simulation, equivalence, crossings, LVS, placement, grid and macros) and was stopped in its
-DRC, which at its pace on four slots would have needed some five more hours. The
-checks that were left ran as groups on the same layout. Mutants (27 of 30), routing,
-parasitics, corners, clocks, SDC, constraints, exceptions and levels pass, and every item of
-the slack check passes: setup +5.9 ps at SS, hold +7.5 ps at SS and +1.7 ps at FF. The goals
-were not judged, since a group without the bench measures none of their figures. These are
+A whole sign-off run with `--record` on eight slots judged the layout of 1a21e46. When this
+was written, 3 h 20 min into it, these had passed: lock, structure, design, bench (15 of 15),
+equivalence, rtl, coverage, placement, gate simulation, crossings, mutants, LVS, parasitics,
+corners, macros, power, clocks, SDC, constraints and exceptions. Its DRC read all 856 windows
+in 2 h 12 min on eight slots (the run before, with the dense via arrays, read 100 of them in 67
+minutes on two to four) and found markers of two rules, all inside the bank copies. These are
 open, each in `signoff/pending` with its figure:
 
-- one pin over the 320 ps slew limit at SS (348.9 ps at the first cell of the input
-  `mesh_rx_data[26]`, 190 um of M7 from the die's edge)
-- DRC not judged on this layout; on the layout before, its markers lay only inside the bank
-  copies, where the sign-off reads the SRAM cells as empty (that part starts with 'tool:', and
-  the bank's own whole run stands in for those places)
-- static IR drop of 4.37% (VDD) and 4.61% (VSS) against the top's 2% share, which the sign-off
+- setup -2.2 ps at SS on one of 34,701 endpoints, the input `mesh_rx_data[12]`, whose wide wire
+  (40 fF at the sign-off's extraction) and hold padding (an HB4 cell) the ECO left too slow
+- DRC: 25,976 markers of M4.W.3 and 178 of M4.S.2, all inside the bank copies, where the
+  sign-off reads the SRAM cells as empty (this row starts with 'tool:', and the bank's own whole
+  run stands in for those places)
+- static IR drop of 5.34% (VDD) and 5.45% (VSS) against the top's 2% share, which the sign-off
   draws at the midpoints of the banks' supply pins; this row starts with 'tool:', and `make
-  top-drop`, which spreads each bank's current over its pins, stands in and reads 0.834% and
-  0.734%
-- flat timing across both levels: setup and hold are met in both modes at SS and FF, but 5
-  bank outputs are late at SS (worst 5.1 ps) and 16 bank inputs early at FF (worst 9.6 ps) in
-  their budgets, and 11 of the top's registers lie up to 1.7 ps beyond 5% of the period from
-  the mean clock arrival of both levels
+  top-drop`, which spreads each bank's current over its pins, stands in and reads 0.883% and
+  0.871%
+- flat timing across both levels: 5 bank outputs late at SS (worst 5.8 ps), 6 bank inputs
+  early at FF (worst 6.1 ps), hold -3.3 ps at SS on two core inputs, and 12 of the top's
+  registers up to 1.95 ps beyond 5% of the period from the mean clock arrival of both levels
 
-The hand-off views come from that layout and are not signed off.
+Its routing check (the router's rule check, strip by strip, about two hours at this top),
+electrical, grid, levels, goals and record checks had not ended when this was written, so
+no figures of it are in `runs/signoff.csv`.
+
+The ECO stage at b443674 rounds the top's clock delay down to whole buffers and buffers bank
+outputs from 35 ps before their budget. Run from the routed database of 1a21e46 in a scratch
+copy, it met flat timing but for five bank inputs early at FF by at most 0.9 ps, and the
+sign-off's slack (42 of 42 items) and electrical (13 of 13) checks passed on it. That layout
+has not had a whole run; it is the next one to judge. The hand-off views come from the layout
+of 1a21e46 and are not signed off.
 
 ## Targets and results
 
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup +5.9 ps at SS, hold +7.5 ps at SS and +1.7 ps at FF, every item of the slack check passing | signoff-bank-pass, top-density | 6a335be, 141ae46 |
-| flat timing across both levels | both routed and extracted by the flow, both modes: setup +3.7 ps at SS, hold +3.2 ps at SS and +5.9 ps at FF | top-density | 141ae46 |
-| every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.1 ps); 16 inputs earlier than 20 ps after the mean at FF (banks 2 and 6, worst 9.6 ps) | top-density | 141ae46 |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run); every item passing with the ECO of b443674 (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
+| flat timing across both levels | both routed and extracted by the flow, both modes: setup +0.9 ps at SS, hold -3.3 ps at SS (two core inputs) and +7.2 ps at FF; with the ECO of b443674, setup +12.5 ps, hold +7.9 ps at SS and +4.9 ps at FF | top-balance | 1a21e46, b443674 |
+| every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.8 ps); 6 inputs earlier than 20 ps after the mean at FF (worst 6.1 ps); with the ECO of b443674, none late and 5 early by at most 0.9 ps | top-balance | 1a21e46, b443674 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
-| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 25.2% (routed, 68,357 cells) | project-checks-final, top-density | c5489fe, 141ae46 |
+| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 24.4% (routed, 69,300 cells) | project-checks-final, top-balance | c5489fe, 1a21e46 |
 | bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
-| static IR drop, 2.0% top share | sign-off 4.37% VDD, 4.61% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.834% VDD, 0.734% VSS | top-density | 141ae46 |
-| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,066 synthesized, 68,357 routed after the ECO stage (see below) | signoff-bank-pass, top-density | 6a335be, 141ae46 |
+| static IR drop, 2.0% top share | sign-off 5.34% VDD, 5.45% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.883% VDD, 0.871% VSS | top-balance | 1a21e46 |
+| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,066 synthesized, 69,300 routed after the ECO stage (see below) | signoff-bank-pass, top-balance | 6a335be, 1a21e46 |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 (1 more proved equivalent) and 18 of 20 in control logic | signoff-bank-pass, top-density | 6a335be, 141ae46 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | ci-clean-clone, signoff-bank-pass | baccea0, 6a335be |
@@ -88,8 +96,8 @@ come from the testbench on the RTL and rest on neither.
 | Figure | Requirements | This design | Run record, commit |
 |---|---|---|---|
 | bank cells | about 25,000 (estimate) | 27,269 synthesized, 42,175 routed with 8,944 hold cells among them | runs table row "signoff-bank-pass" at 6a335be, "Hold cells" at 5faef9d |
-| top cells of its own | about 17,000 (estimate) | 29,066 synthesized (14,477 registers), 68,357 routed with 7,751 hold cells among them | "Top rebuilt at a placement density of 0.45, with strong output drivers" at 141ae46 |
-| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 68,357 = 405,757 routed logic cells and 112 macros | the rows above |
+| top cells of its own | about 17,000 (estimate) | 29,066 synthesized (14,477 registers), 69,300 routed (7,751 hold cells among the 68,357 of the layout before) | "Top rebuilt with fewer grid cuts and a finer clock balance" at 1a21e46, "Top rebuilt at a placement density of 0.45, with strong output drivers" at 141ae46 |
+| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 69,300 = 406,700 routed logic cells and 112 macros | the rows above |
 | miss queue | 16 entries | 8 entries, one per bank | "First synthesis of both levels" at 5950429 |
 
 Both levels synthesize above their estimates because of flops. The flop used (`DFFHQN`) has
@@ -127,16 +135,16 @@ views taken out (run record "Top timing views").
 | Check | Target | Last result | Run |
 |---|---|---|---|
 | bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
-| plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final |
-| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 25.2% of 68,357 routed cells | project-checks-final, top-density |
-| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 6,718 over a bank outside one | top-density |
-| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails on bank port budgets alone, see the table above | top-density |
-| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails at SS: 11 of 76,901 registers further, the top's latest 46.1 ps after the mean (spread 76.8 ps SS, 59.0 ps FF) | top-density |
-| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | top-density |
+| plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final, top-balance |
+| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 24.4% of 69,300 routed cells | project-checks-final, top-balance |
+| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 6,757 over a bank outside one | top-balance |
+| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails: hold -3.3 ps at SS on two core inputs and the bank port budgets, see the table above; with the ECO of b443674 (scratch layout) only 5 bank inputs at FF, by at most 0.9 ps | top-balance |
+| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails at SS: 12 of 76,901 registers further, the top's latest 46.4 ps after the mean (spread 68.7 ps SS, 52.1 ps FF); with the ECO of b443674, passes (spread 56.8 ps SS, 59.9 ps FF) | top-balance |
+| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | top-balance |
 | no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
-| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-density |
-| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes: VDD 0.834%, VSS 0.734%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | top-density, top-power-grid |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout after the ECO stage | top-density |
+| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-balance |
+| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes: VDD 0.883%, VSS 0.871%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | top-balance, top-power-grid |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout of 1a21e46 | top-balance |
 
 ## RTL freeze
 
