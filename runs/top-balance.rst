@@ -215,7 +215,6 @@ delay of its hold cell, and the ECO's own extraction read the path within its 25
 
 The sign-off's slack, electrical and clocks checks were also run on the layout of the second
 trial above (``--only slack,electrical,clocks``, ``-D layout=`` naming the scratch copy, its own
-``--out``): slack passes all 42 items and electrical all 13. With the top 22 ps earlier, the
-input's capture register moves with the top's registers and the mean that its budget counts
-from, and the repair rounds found the margin on that path. The ECO stage takes trial 2's
-settings at b443674; that layout has not had a whole run.
+``--out``): slack passes all 42 items and electrical all 13. The path through
+``mesh_rx_data[12]`` on that layout was not traced. The ECO stage takes trial 2's settings at
+b443674; that layout has not had a whole run.
