@@ -88,3 +88,19 @@ die-area row alone, both equivalence checks EQUIVALENT and the floorplan check a
 The top's mutant draw took 729 s of it and the bank's 360 s. The commits after 223cbea change
 the top's layout stages, which CI does not run, pending rows of checks that CI does not run,
 and the records.
+
+Ninth run, with the bench runs beside the builds
+------------------------------------------------
+
+From 0a019cf, ``make ci`` runs the bench runs (``ci-bench``) and the builds and checks of the
+netlists (``ci-build``: synthesis, the bank's placement and scan stitching, equivalence, the
+early sign-off runs and the floorplan check) as two jobs, each step of the builds on one job.
+``.ci/run`` on a fresh clone of 0a019cf (environment holding only ``PATH``) passed in 23 min
+2 s, against 27 min 1 s for the eighth run, while the top's whole sign-off run went on beside
+it (its routing check and a timing session, two to three cores) and a sign-off timing group on
+three more. Every step passed as before: unit tests 5 of 5, bench 15 of 15 at both levels
+(beats 1.001, store beats 1.002, hit latency 10, probe latency 14), coverage and mutants of
+both levels, the goals OPEN on the die-area row alone, both equivalence checks EQUIVALENT, both
+early sign-off runs PARTIAL with every check run passing, and the floorplan check at 0
+failures. The builds ended while the top's mutant draw ran (884 s here, against 729 s in the
+eighth run with fewer runs beside it), so the draws now set CI's time.

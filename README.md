@@ -155,7 +155,7 @@ gate simulation from a random start asked for. It changes no synthesized cell.
 
 ## Building
 
-    make ci          # the test command: unit tests, bench with coverage and mutants, synthesis, bank placement, equivalence, early sign-off, floorplan check
+    make ci          # the test command: unit tests, then bench with coverage and mutants beside synthesis, bank placement, equivalence, early sign-off and the floorplan check
     make lint        # both levels' RTL
     make synth       # both levels
     make bench       # the testbench of both levels on the RTL, through the sign-off command
