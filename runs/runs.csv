@@ -120,7 +120,7 @@ top-balance,purlin_l2,final,25.2,0,-0.45,,0,,69300,1a21e46
 top-balance,purlin_l2,flat timing SS func (5 late bank outputs; 12 registers past the spread bound),0.9,0,-3.3,,,,,1a21e46
 top-balance,purlin_l2,flat timing FF func (6 early bank inputs),160.9,0,7.2,,,,,1a21e46
 top-balance,purlin_l2,make top-drop (VDD/VSS 0.883%/0.871%),,,,,,,,1a21e46
-top-balance,purlin_l2,whole sign-off (-j 8 --record) not ended at this record: 20 checks pass; slack fails on one input (-2.2 ps); drc and ir open on their tool rows,-2.2,,1.1,,,,69300,1a21e46
+top-balance,purlin_l2,whole sign-off (-j 8 --record): SIGNOFF FAIL with 26 checks passed; slack fails on one input (-2.2 ps); drc and ir open on their tool rows,-2.2,,1.1,,,,69300,1a21e46
 top-balance,purlin_l2,scratch ECO with the top's delay rounded down and outputs from 35 ps: flat timing (5 early bank inputs by at most 0.9 ps),12.5,0,4.9,,,,,b443674
 top-balance,purlin_l2,scratch ECO as above: sign-off slack 42 of 42 and electrical 13 of 13 (group run),,,,,,,,b443674
 ci-clean-clone,both,CI on a clean clone with the bench runs beside the builds (passed in 23 min 2 s while the top's sign-off ran beside it),,,,,,,,0a019cf

@@ -179,19 +179,20 @@ most 0.9 ps.
 Sign-off of the layout of 1a21e46
 ---------------------------------
 
-``signoff run signoff/purlin_l2.toml -j 8 --record`` was started on this layout at once. When
-this record was written, 3 h 10 min into it:
+``signoff run signoff/purlin_l2.toml -j 8 --record`` on this layout ended after 3 h 26 min with
+SIGNOFF FAIL: 26 checks passed, slack failed, ir and drc were open on their 'tool:' rows.
 
 ==================================  =====================================================
 Check                               Result
 ==================================  =====================================================
-lock, structure, design, bench,     pass (bench 15 of 15; mutants 2 of 2 items; LVS 7 of
-equivalence, rtl, coverage,         7; macros 7 of 7; power 3 of 3; clocks 10 of 10; SDC
-placement, gate simulation,         20 of 20; constraints 19 of 19; exceptions 3 of 3)
-crossings, mutants, LVS,
-parasitics, corners, macros,
-power, clocks, SDC, constraints,
-exceptions
+lock, size, structure, design,      pass (bench 15 of 15; mutants 2 of 2 items; LVS 7 of
+bench, equivalence, rtl, coverage,  7; routing 6 of 6; grid 7 of 7; electrical 13 of 13;
+placement, gate simulation,         macros 7 of 7; power 3 of 3; clocks 10 of 10; SDC
+crossings, mutants, LVS, grid,      20 of 20; constraints 19 of 19; exceptions 3 of 3;
+electrical, parasitics, corners,    goals 5 of 5)
+macros, power, clocks, SDC,
+constraints, exceptions, routing,
+levels, goals
 slack                               fails on one item: setup -2.2 ps at SS (func) on one
                                     of 34,701 endpoints, ``mesh_rx_data[12]`` to
                                     ``u_mesh_rx.rx_data[12]``; hold +6.8 ps at SS and
@@ -202,10 +203,11 @@ drc                                 open: all 856 windows read in 2 h 12 min on 
 ir                                  open: 5.34% on VDD at bank 2, 5.45% on VSS at bank 3,
                                     drawn at the banks' pin midpoints (the 'tool:' row);
                                     4.37% and 4.61% with the dense via arrays
-routing, electrical, grid, levels,  not ended: the routing check runs the router's rule
-goals, record                       check strip by strip, one strip at a time (about ten
-                                    minutes a strip)
+record                              17 figures written to runs/signoff.csv
 ==================================  =====================================================
+
+The electrical check passes: the wide rule on the 14 slow inputs cleared the slew miss of
+141ae46. The routing check took 3 h 26 min of the run, one strip at a time.
 
 The failing path starts at the input's budget, 445 ps after a register at the mean: its wire
 carries 40 fF at the sign-off's extraction and takes 110.9 ps with a slew of 171 ps, and an

@@ -30,44 +30,40 @@ the banks', buffers ports and bank outputs, gives late core and mesh outputs a s
 and slow core and mesh inputs a wide wire, and repairs timing in routed rounds (run record "Top
 rebuilt with fewer grid cuts and a finer clock balance").
 
-A whole sign-off run with `--record` on eight slots judged the layout of 1a21e46. When this
-was written, 3 h 20 min into it, these had passed: lock, structure, design, bench (15 of 15),
-equivalence, rtl, coverage, placement, gate simulation, crossings, mutants, LVS, parasitics,
-corners, macros, power, clocks, SDC, constraints and exceptions. Its DRC read all 856 windows
-in 2 h 12 min on eight slots (the run before, with the dense via arrays, read 100 of them in 67
-minutes on two to four) and found markers of two rules, all inside the bank copies. These are
-open, each in `signoff/pending` with its figure:
+A whole sign-off run with `--record` on eight slots judged the layout of 1a21e46 in 3 h 26 min:
+SIGNOFF FAIL, 26 checks passed (among them bench 15 of 15, equivalence, gate simulation,
+mutants, crossings, LVS, routing, grid, electrical, clocks, power and goals), slack failed and
+ir and drc were open. Its DRC read all 856 windows in 2 h 12 min (the run before, with the dense
+via arrays, read 100 of them in 67 minutes on two to four slots). Against the specification:
 
 - setup -2.2 ps at SS on one of 34,701 endpoints, the input `mesh_rx_data[12]`, whose wide wire
-  (40 fF at the sign-off's extraction) and hold padding (an HB4 cell) the ECO left too slow
+  (40 fF at the sign-off's extraction) and hold padding (an HB4 cell) the ECO left too slow;
+  hold +6.8 ps at SS and +1.1 ps at FF
 - DRC: 25,976 markers of M4.W.3 and 178 of M4.S.2, all inside the bank copies, where the
-  sign-off reads the SRAM cells as empty (this row starts with 'tool:', and the bank's own whole
-  run stands in for those places)
+  sign-off reads the SRAM cells as empty (a 'tool:' row in `signoff/pending`; the bank's own
+  whole run stands in for those places)
 - static IR drop of 5.34% (VDD) and 5.45% (VSS) against the top's 2% share, which the sign-off
-  draws at the midpoints of the banks' supply pins; this row starts with 'tool:', and `make
-  top-drop`, which spreads each bank's current over its pins, stands in and reads 0.883% and
-  0.871%
-- flat timing across both levels: 5 bank outputs late at SS (worst 5.8 ps), 6 bank inputs
-  early at FF (worst 6.1 ps), hold -3.3 ps at SS on two core inputs, and 12 of the top's
-  registers up to 1.95 ps beyond 5% of the period from the mean clock arrival of both levels
-
-Its routing check (the router's rule check, strip by strip, about two hours at this top),
-electrical, grid, levels, goals and record checks had not ended when this was written, so
-no figures of it are in `runs/signoff.csv`.
+  draws at the midpoints of the banks' supply pins (a 'tool:' row; `make top-drop`, which spreads
+  each bank's current over its pins, stands in and reads 0.883% and 0.871%)
+- flat timing across both levels (our own check): 5 bank outputs late at SS (worst 5.8 ps), 6
+  bank inputs early at FF (worst 6.1 ps), hold -3.3 ps at SS on two core inputs, and 12 of the
+  top's registers up to 1.95 ps beyond 5% of the period from the mean clock arrival of both
+  levels
 
 The ECO stage at b443674 rounds the top's clock delay down to whole buffers and buffers bank
 outputs from 35 ps before their budget. Run from the routed database of 1a21e46 in a scratch
-copy, it met flat timing but for five bank inputs early at FF by at most 0.9 ps, and the
-sign-off's slack (42 of 42 items) and electrical (13 of 13) checks passed on it. That layout
-has not had a whole run; it is the next one to judge. The hand-off views come from the layout
-of 1a21e46 and are not signed off.
+copy, the sign-off's slack (42 of 42 items) and electrical (13 of 13) checks passed on it, and it
+met flat timing but for five bank inputs early at FF by at most 0.9 ps. That layout has not had
+a whole run; it is the next one to judge. `signoff/pending` follows the flow at its last commit,
+so it holds no slack row, and its flat-timing row gives both layouts. The hand-off views come
+from the layout of 1a21e46 and are not signed off.
 
 ## Targets and results
 
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run); every item passing with the ECO of b443674 (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run, SIGNOFF FAIL on this item); every item passing with the ECO of b443674 (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
 | flat timing across both levels | both routed and extracted by the flow, both modes: setup +0.9 ps at SS, hold -3.3 ps at SS (two core inputs) and +7.2 ps at FF; with the ECO of b443674, setup +12.5 ps, hold +7.9 ps at SS and +4.9 ps at FF | top-balance | 1a21e46, b443674 |
 | every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.8 ps); 6 inputs earlier than 20 ps after the mean at FF (worst 6.1 ps); with the ECO of b443674, none late and 5 early by at most 0.9 ps | top-balance | 1a21e46, b443674 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
