@@ -207,7 +207,8 @@ record                              17 figures written to runs/signoff.csv
 ==================================  =====================================================
 
 The electrical check passes: the wide rule on the 14 slow inputs cleared the slew miss of
-141ae46. The routing check took 3 h 26 min of the run, one strip at a time.
+141ae46. The routing check ended last, 3 h 26 min after the run began, its strips run one at
+a time.
 
 The failing path starts at the input's budget, 445 ps after a register at the mean: its wire
 carries 40 fF at the sign-off's extraction and takes 110.9 ps with a slew of 171 ps, and an
