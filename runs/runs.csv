@@ -124,3 +124,5 @@ top-balance,purlin_l2,whole sign-off (-j 8 --record): SIGNOFF FAIL with 26 check
 top-balance,purlin_l2,scratch ECO with the top's delay rounded down and outputs from 35 ps: flat timing (5 early bank inputs by at most 0.9 ps),12.5,0,4.9,,,,,b443674
 top-balance,purlin_l2,scratch ECO as above: sign-off slack 42 of 42 and electrical 13 of 13 (group run),,,,,,,,b443674
 ci-clean-clone,both,CI on a clean clone with the bench runs beside the builds (passed in 23 min 2 s while the top's sign-off ran beside it),,,,,,,,0a019cf
+top-balance,purlin_l2,final of the layout rebuilt at b443674,25.0,0,1.65,,0,,68204,b443674
+top-balance,purlin_l2,flat timing of the layout rebuilt at b443674 (5 early bank inputs at FF by at most 0.9 ps),12.5,0,4.9,,,,,b443674

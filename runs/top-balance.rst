@@ -221,3 +221,15 @@ trial above (``--only slack,electrical,clocks``, ``-D layout=`` naming the scrat
 ``--out``): slack passes all 42 items and electrical all 13. The path through
 ``mesh_rx_data[12]`` on that layout was not traced. The ECO stage takes trial 2's settings at
 b443674; that layout has not had a whole run.
+
+Rebuilt at b443674
+------------------
+
+``make -f flow/flow.mk layout`` at b443674 reran the ECO, final and GDS stages in the build
+folder from the routed database of 1a21e46. The ECO ended as in the second trial (setup
++21.2 ps, hold +4.9 ps), the final stage read setup +25.0 ps and hold +1.65 ps with 68,204 cells
+(SLVT 25.5%), and ``make flat-timing`` read the trial's figures again: at SS setup +12.5 ps,
+hold +7.9 ps, no late bank port, no register beyond the bound; at FF hold +4.9 ps and five bank
+inputs early by at most 0.9 ps (worst ``u_bank6/req_tag[3]``). ``make -f flow/flow.mk
+top-drop`` read 0.883% and 0.871%, and ``make handoff`` passed with every view made from this
+layout. It has had no sign-off run beyond the trial's slack, electrical and clocks groups.

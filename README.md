@@ -54,9 +54,11 @@ The ECO stage at b443674 rounds the top's clock delay down to whole buffers and 
 outputs from 35 ps before their budget. Run from the routed database of 1a21e46 in a scratch
 copy, the sign-off's slack (42 of 42 items) and electrical (13 of 13) checks passed on it, and it
 met flat timing but for five bank inputs early at FF by at most 0.9 ps. That layout has not had
-a whole run; it is the next one to judge. `signoff/pending` follows the flow at its last commit,
-so it holds no slack row, and its flat-timing row gives both layouts. The hand-off views come
-from the layout of 1a21e46 and are not signed off.
+a whole run; it is the next one to judge. `make -f flow/flow.mk layout` at b443674 then built
+that layout in the build folder with the same ECO and flat-timing figures (68,204 cells, SLVT
+25.5%, `make top-drop` 0.883% and 0.871%), and `make handoff` made every view from it; the views
+are not signed off. `signoff/pending` follows the flow at its last commit, so it holds no slack
+row, and its flat-timing row gives both layouts.
 
 ## Targets and results
 
@@ -140,7 +142,7 @@ views taken out (run record "Top timing views").
 | no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
 | pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-balance |
 | static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes: VDD 0.883%, VSS 0.871%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | top-balance, top-power-grid |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout of 1a21e46 | top-balance |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout of b443674 (and before from that of 1a21e46) | top-balance |
 
 ## RTL freeze
 
