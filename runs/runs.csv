@@ -122,7 +122,7 @@ top-balance,purlin_l2,flat timing FF func (6 early bank inputs),160.9,0,7.2,,,,,
 top-balance,purlin_l2,make top-drop (VDD/VSS 0.883%/0.871%),,,,,,,,1a21e46
 top-balance,purlin_l2,whole sign-off (-j 8 --record): SIGNOFF FAIL with 26 checks passed; slack fails on one input (-2.2 ps); drc and ir open on their tool rows,-2.2,,1.1,,,,69300,1a21e46
 top-balance,purlin_l2,scratch ECO with the top's delay rounded down and outputs from 35 ps: flat timing (5 early bank inputs by at most 0.9 ps),12.5,0,4.9,,,,,b443674
-top-balance,purlin_l2,scratch ECO as above: sign-off slack 42 of 42 and electrical 13 of 13 (group run),,,,,,,,b443674
+top-balance,purlin_l2,scratch ECO as above: sign-off slack 42 of 42 and electrical 13 of 13 and clocks 10 of 10 (group run),8.5,,4.1,,,,,b443674
 ci-clean-clone,both,CI on a clean clone with the bench runs beside the builds (passed in 23 min 2 s while the top's sign-off ran beside it),,,,,,,,0a019cf
 top-balance,purlin_l2,final of the layout rebuilt at b443674,25.0,0,1.65,,0,,68204,b443674
 top-balance,purlin_l2,flat timing of the layout rebuilt at b443674 (5 early bank inputs at FF by at most 0.9 ps),12.5,0,4.9,,,,,b443674

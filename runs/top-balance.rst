@@ -218,7 +218,8 @@ delay of its hold cell, and the ECO's own extraction read the path within its 25
 
 The sign-off's slack, electrical and clocks checks were also run on the layout of the second
 trial above (``--only slack,electrical,clocks``, ``-D layout=`` naming the scratch copy, its own
-``--out``): slack passes all 42 items and electrical all 13. The path through
+``--out``): slack passes all 42 items (setup +8.5 ps, hold +4.1 ps), electrical all 13 and
+clocks all 10. The path through
 ``mesh_rx_data[12]`` on that layout was not traced. The ECO stage takes trial 2's settings at
 b443674; that layout has not had a whole run.
 

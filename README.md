@@ -52,8 +52,8 @@ via arrays, read 100 of them in 67 minutes on two to four slots). Against the sp
 
 The ECO stage at b443674 rounds the top's clock delay down to whole buffers and buffers bank
 outputs from 35 ps before their budget. Run from the routed database of 1a21e46 in a scratch
-copy, the sign-off's slack (42 of 42 items) and electrical (13 of 13) checks passed on it, and it
-met flat timing but for five bank inputs early at FF by at most 0.9 ps. That layout has not had
+copy, the sign-off's slack (42 of 42 items; setup +8.5 ps, hold +4.1 ps), electrical (13 of 13)
+and clocks (10 of 10) checks passed on it, and it met flat timing but for five bank inputs early at FF by at most 0.9 ps. That layout has not had
 a whole run; it is the next one to judge. `make -f flow/flow.mk layout` at b443674 then built
 that layout in the build folder with the same ECO and flat-timing figures (68,204 cells, SLVT
 25.5%, `make top-drop` 0.883% and 0.871%), and `make handoff` made every view from it; the views
@@ -65,7 +65,7 @@ row, and its flat-timing row gives both layouts.
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run, SIGNOFF FAIL on this item); every item passing with the ECO of b443674 (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run, SIGNOFF FAIL on this item); every item passing with the ECO of b443674, setup +8.5 ps and hold +4.1 ps (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
 | flat timing across both levels | both routed and extracted by the flow, both modes: setup +0.9 ps at SS, hold -3.3 ps at SS (two core inputs) and +7.2 ps at FF; with the ECO of b443674, setup +12.5 ps, hold +7.9 ps at SS and +4.9 ps at FF | top-balance | 1a21e46, b443674 |
 | every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.8 ps); 6 inputs earlier than 20 ps after the mean at FF (worst 6.1 ps); with the ECO of b443674, none late and 5 early by at most 0.9 ps | top-balance | 1a21e46, b443674 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
