@@ -62,15 +62,18 @@ TOP_INPUTS := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP
 $(foreach file,$(TOP_INPUTS),$(eval $(call top_content_rule,$(file))))
 
 # Derive the budget view from the bank's timing view
-$(TOP_BANK_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_LIB)) $(TOP_ROOT)/scripts/budget_view
+$(TOP_BANK_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_LIB)) $(TOP_ROOT)/scripts/budget_view $(TOP_ROOT)/flow/top.mk
 	@mkdir -p $(@D)
 	python3 $(TOP_ROOT)/scripts/budget_view $(TOP_BANK_LIB) $@ $(TOP_BUDGET_ARGS)
 
 # Hold the banks' inputs at FF to their earliest: functional inputs no earlier than 20 ps after
 # the mean clock arrival, scan inputs at it, as the bank was signed off; the top's 8 ps of hold
-# uncertainty counts toward it
-TOP_FF_BUDGET_ARGS := $(TOP_BUDGET_ARGS) --input-earliest 20 --hold-uncertainty 8 --earliest-at-mean scan_in
-$(TOP_BANK_FF_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_FF_LIB)) $(TOP_ROOT)/scripts/budget_view
+# uncertainty counts toward it. The view counts from its own bank's mean arrival, and the budget
+# from the mean over the registers of both levels, which lay up to 5.5 ps after a bank's own
+# (flat timing at FF of b443674: bank 1 at 422.7 ps, both levels at 428.2 ps), so the ECO,
+# the only stage that reads this view, asks for 26 ps
+TOP_FF_BUDGET_ARGS := $(TOP_BUDGET_ARGS) --input-earliest 26 --hold-uncertainty 8 --earliest-at-mean scan_in
+$(TOP_BANK_FF_BUDGET_LIB): $(call top_stamp,$(TOP_BANK_FF_LIB)) $(TOP_ROOT)/scripts/budget_view $(TOP_ROOT)/flow/top.mk
 	@mkdir -p $(@D)
 	python3 $(TOP_ROOT)/scripts/budget_view $(TOP_BANK_FF_LIB) $@ $(TOP_FF_BUDGET_ARGS)
 
