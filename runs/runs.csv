@@ -126,3 +126,6 @@ top-balance,purlin_l2,scratch ECO as above: sign-off slack 42 of 42 and electric
 ci-clean-clone,both,CI on a clean clone with the bench runs beside the builds (passed in 23 min 2 s while the top's sign-off ran beside it),,,,,,,,0a019cf
 top-balance,purlin_l2,final of the layout rebuilt at b443674,25.0,0,1.65,,0,,68204,b443674
 top-balance,purlin_l2,flat timing of the layout rebuilt at b443674 (5 early bank inputs at FF by at most 0.9 ps),12.5,0,4.9,,,,,b443674
+top-balance,purlin_l2,ECO with bank inputs asked for 26 ps after their bank's mean: after its repair rounds,21.1,0,6.3,,0,,,57f125d
+top-balance,purlin_l2,final of that layout,23.0,0,2.03,,0,,69296,57f125d
+top-balance,purlin_l2,flat timing of that layout (pass: no late bank port and no early bank input; FF hold +6.3 ps),12.5,0,6.3,,,,,57f125d

@@ -234,3 +234,44 @@ hold +7.9 ps, no late bank port, no register beyond the bound; at FF hold +4.9 p
 inputs early by at most 0.9 ps (worst ``u_bank6/req_tag[3]``). ``make -f flow/flow.mk
 top-drop`` read 0.883% and 0.871%, and ``make handoff`` passed with every view made from this
 layout. It has had no sign-off run beyond the trial's slack, electrical and clocks groups.
+
+Bank inputs asked for 26 ps at the ECO (57f125d)
+-------------------------------------------------
+
+The five bank inputs that flat timing read early at FF on the layout of b443674 (worst
+``u_bank6/req_tag[3]``, 447.3 ps against 448.2 ps) all reach banks of columns 1 and 2. Flat
+timing counts an input's earliest arrival from the mean clock arrival over the registers of
+both levels (428.2 ps at FF), and the ECO's fast budget view counts it from the bank's own
+mean, which for banks 1, 2, 5 and 6 lay 3.1 to 5.5 ps before that (bank 1 at 422.7 ps, bank 6
+at 425.1 ps). The ECO read no hold miss (its worst hold slack +4.9 ps), and flat timing read
+``u_bank6/req_tag[3]`` 22.2 ps after its own bank's mean and 19.1 ps after the mean of both
+levels. The fast budget view, which only the ECO
+stage reads, now asks for 26 ps after the bank's mean (``--input-earliest 26``, from 20): the
+20 ps of the bank's budget and 6 ps for the spread of the banks' means. The rule that writes
+both budget views now also depends on the flow's make file, so that a changed argument writes
+them again; the slow view came out the same, and ``make -f flow/flow.mk layout`` reran only
+the ECO, final and GDS stages (16 minutes on four threads).
+
+==========================================  ===================================================
+Item                                        Result (flow extraction)
+==========================================  ===================================================
+ECO, before its repair                      hold -74.3 ps on 1,478 endpoints (1,292 with the
+                                            view of 20 ps)
+ECO, after its repair rounds                setup +21.1 ps, hold +6.3 ps, 0 router markers
+final                                       setup +23.0 ps, hold +2.03 ps; 69,296 cells (from
+                                            68,204), SLVT 25.1%
+``make flat-timing``                        pass in both modes at both corners: at SS setup
+                                            +12.5 ps, hold +8.1 ps, no late bank port (worst
+                                            margin 5.4 ps at ``u_bank2/rsp_data[96]``), no
+                                            register beyond the bound (spread 56.9 ps); at FF
+                                            setup +177.7 ps, hold +6.3 ps, no early bank input
+                                            (worst margin 1.6 ps at ``u_bank2/req_wdata[141]``)
+``make -f flow/flow.mk top-drop``           pass: 0.883% VDD, 0.871% VSS
+``make scan-shift``, ``make xcheck``,       pass
+``make check-m6``, check-floorplan,
+check-channels, check-pin-order,
+``make handoff``
+==========================================  ===================================================
+
+The ECO's hold repair inserted 3,162 hold cells over its rounds on this layout; the final
+count is 1,092 cells above that of b443674.
