@@ -275,3 +275,10 @@ check-channels, check-pin-order,
 
 The ECO's hold repair inserted 3,162 hold cells over its rounds on this layout; the final
 count is 1,092 cells above that of b443674.
+
+``make -f flow/flow.mk top-hold-cells`` on this layout counts 8,796 hold cells in the top at SS
+(7,751 on the layout of 141ae46, run record "Top rebuilt at a placement density of 0.45, with
+strong output drivers"): 5,153 on scan inputs (4,147), 1,801 behind input ports (1,805), 843
+before bank inputs (513), 620 behind bank outputs (989), 306 between registers (250) and 73 on
+paths that mix a register and a scan input (47). At FF the padding before bank inputs is 42.3
+ps on average over 934 loads, at most 81.6 ps.

@@ -51,14 +51,17 @@ via arrays, read 100 of them in 67 minutes on two to four slots). Against the sp
   levels
 
 The ECO stage at b443674 rounds the top's clock delay down to whole buffers and buffers bank
-outputs from 35 ps before their budget. Run from the routed database of 1a21e46 in a scratch
-copy, the sign-off's slack (42 of 42 items; setup +8.5 ps, hold +4.1 ps), electrical (13 of 13)
-and clocks (10 of 10) checks passed on it, and it met flat timing but for five bank inputs early at FF by at most 0.9 ps. That layout has not had
-a whole run; it is the next one to judge. `make -f flow/flow.mk layout` at b443674 then built
-that layout in the build folder with the same ECO and flat-timing figures (68,204 cells, SLVT
-25.5%, `make top-drop` 0.883% and 0.871%), and `make handoff` made every view from it; the views
-are not signed off. `signoff/pending` follows the flow at its last commit, so it holds no slack
-row, and its flat-timing row gives both layouts.
+outputs from 35 ps before their budget, and at 57f125d it asks the banks' inputs at FF for
+26 ps after their own bank's mean clock arrival, 6 ps more than the bank's budget, since a
+bank's mean lies up to 5.5 ps before the mean of both levels that the budgets count from. The
+layout of 57f125d in the build folder (69,296 cells, SLVT 25.1%, final setup +23.0 ps and hold
++2.03 ps at the flow's extraction) passes flat timing in both modes at SS and FF, with every
+bank port within its budget in all eight placements and every register of both levels within
+5% of the period of their mean, and every other project check below (run record "Top rebuilt
+with fewer grid cuts and a finer clock balance", section "Bank inputs asked for 26 ps at the
+ECO"). `make handoff` made every view from it; the views are not signed off. Its whole
+sign-off run is the one to judge it; until that is recorded here, the sign-off figures above
+are those of 1a21e46.
 
 ## Targets and results
 
@@ -66,19 +69,19 @@ row, and its flat-timing row gives both layouts.
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
 | same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run, SIGNOFF FAIL on this item); every item passing with the ECO of b443674, setup +8.5 ps and hold +4.1 ps (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
-| flat timing across both levels | both routed and extracted by the flow, both modes: setup +0.9 ps at SS, hold -3.3 ps at SS (two core inputs) and +7.2 ps at FF; with the ECO of b443674, setup +12.5 ps, hold +7.9 ps at SS and +4.9 ps at FF | top-balance | 1a21e46, b443674 |
-| every bank port within its budget, all eight placements | 5 of 10,848 ports late at SS (bank outputs, worst 5.8 ps); 6 inputs earlier than 20 ps after the mean at FF (worst 6.1 ps); with the ECO of b443674, none late and 5 early by at most 0.9 ps | top-balance | 1a21e46, b443674 |
+| flat timing across both levels | both routed and extracted by the flow, both modes: setup +12.5 ps and hold +8.1 ps at SS, hold +6.3 ps at FF (at 1a21e46 hold -3.3 ps at SS on two core inputs) | top-balance | 57f125d |
+| every bank port within its budget, all eight placements | all 10,848 within it: none late at SS (worst margin 5.4 ps), none earlier than 20 ps after the mean at FF (worst margin 1.6 ps); at 1a21e46 5 late and 6 early | top-balance | 57f125d |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
-| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 24.4% (routed, 69,300 cells) | project-checks-final, top-balance | c5489fe, 1a21e46 |
+| SLVT at most 28% of cells at each level | bank 15.8% (routed), top 25.1% (routed, 69,296 cells) | project-checks-final, top-balance | c5489fe, 57f125d |
 | bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
 | static IR drop, 2.0% top share | sign-off 5.34% VDD, 5.45% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.883% VDD, 0.871% VSS | top-balance | 1a21e46 |
-| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,066 synthesized, 69,300 routed after the ECO stage (see below) | signoff-bank-pass, top-balance | 6a335be, 1a21e46 |
+| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,066 synthesized, 69,296 routed after the ECO stage (see below) | signoff-bank-pass, top-balance | 6a335be, 57f125d |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 (1 more proved equivalent) and 18 of 20 in control logic | signoff-bank-pass, top-density | 6a335be, 141ae46 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | ci-clean-clone, signoff-bank-pass | baccea0, 6a335be |
@@ -94,8 +97,8 @@ come from the testbench on the RTL and rest on neither.
 | Figure | Requirements | This design | Run record, commit |
 |---|---|---|---|
 | bank cells | about 25,000 (estimate) | 27,269 synthesized, 42,175 routed with 8,944 hold cells among them | runs table row "signoff-bank-pass" at 6a335be, "Hold cells" at 5faef9d |
-| top cells of its own | about 17,000 (estimate) | 29,066 synthesized (14,477 registers), 69,300 routed (7,751 hold cells among the 68,357 of the layout before) | "Top rebuilt with fewer grid cuts and a finer clock balance" at 1a21e46, "Top rebuilt at a placement density of 0.45, with strong output drivers" at 141ae46 |
-| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 69,300 = 406,700 routed logic cells and 112 macros | the rows above |
+| top cells of its own | about 17,000 (estimate) | 29,066 synthesized (14,477 registers), 69,296 routed with 8,796 hold cells among them | "Top rebuilt with fewer grid cuts and a finer clock balance" at 57f125d |
+| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 69,296 = 406,696 routed logic cells and 112 macros | the rows above |
 | miss queue | 16 entries | 8 entries, one per bank | "First synthesis of both levels" at 5950429 |
 
 Both levels synthesize above their estimates because of flops. The flop used (`DFFHQN`) has
@@ -134,15 +137,15 @@ views taken out (run record "Top timing views").
 |---|---|---|---|
 | bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
 | plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | project-checks-final, top-balance |
-| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 24.4% of 69,300 routed cells | project-checks-final, top-balance |
-| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes: bank 0 of 56,298 signal shapes in a band, top 0 of 6,757 over a bank outside one | top-balance |
-| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails: hold -3.3 ps at SS on two core inputs and the bank port budgets, see the table above; with the ECO of b443674 (scratch layout) only 5 bank inputs at FF, by at most 0.9 ps | top-balance |
-| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | fails at SS: 12 of 76,901 registers further, the top's latest 46.4 ps after the mean (spread 68.7 ps SS, 52.1 ps FF); with the ECO of b443674, passes (spread 56.8 ps SS, 59.9 ps FF) | top-balance |
-| scan shift through every chain of the latest netlists | `make scan-shift` | passes, 4 bank and 36 top chains on the final netlists | top-balance |
-| no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists | project-checks-final |
-| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins | top-balance |
-| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes: VDD 0.883%, VSS 0.871%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | top-balance, top-power-grid |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout of b443674 (and before from that of 1a21e46) | top-balance |
+| SLVT share of at most 28% at each level | `scripts/vt_share`, run by each flow stage | bank 15.8% of 42,175, top 25.1% of 69,296 routed cells (57f125d) | project-checks-final, top-balance |
+| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes at 57f125d: bank 0 of 56,298 signal shapes in a band, top 0 of 6,869 over a bank outside one | top-balance |
+| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | passes at 57f125d: setup +12.5 ps and hold +8.1 ps at SS, hold +6.3 ps at FF, no bank port late or early (worst margins 5.4 ps and 1.6 ps); at 1a21e46 it failed on hold -3.3 ps at SS and the bank port budgets | top-balance |
+| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | passes at 57f125d (spread 56.9 ps at SS, 59.9 ps at FF; none of 76,901 registers beyond 44.45 ps from the mean); at 1a21e46 12 registers lay further | top-balance |
+| scan shift through every chain of the latest netlists | `make scan-shift` | passes at 57f125d, 4 bank and 36 top chains on the final netlists | top-balance |
+| no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists (again at 57f125d) | project-checks-final, top-balance |
+| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins (57f125d) | top-balance |
+| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes at 57f125d: VDD 0.883%, VSS 0.871%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | top-balance, top-power-grid |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout of 57f125d | top-balance |
 
 ## RTL freeze
 
