@@ -104,3 +104,16 @@ both levels, the goals OPEN on the die-area row alone, both equivalence checks E
 early sign-off runs PARTIAL with every check run passing, and the floorplan check at 0
 failures. The builds ended while the top's mutant draw ran (884 s here, against 729 s in the
 eighth run with fewer runs beside it), so the draws now set CI's time.
+
+Tenth run
+---------
+
+``.ci/run`` on a fresh clone of 57f125d (environment holding only ``PATH``, ``HOME`` naming a
+folder that does not exist) passed in 19 min 51 s, while the top's whole sign-off run went on
+beside it on eight slots. Every step passed as in the ninth run: unit tests 5 of 5, bench 15 of
+15 at both levels (beats 1.001, store beats 1.002, hit latency 10, probe latency 14), coverage
+and mutants of both levels, the goals OPEN on the die-area row alone, both equivalence checks
+EQUIVALENT, both early sign-off runs PARTIAL with every check run passing, and the floorplan
+check at 0 failures. The top's mutant draw took 785 s and the bank's 343 s. The commits since
+0a019cf change the top's ECO stage and its budget view, which CI does not run, a pending row of
+a check that CI does not run, and the records.

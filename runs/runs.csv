@@ -129,3 +129,4 @@ top-balance,purlin_l2,flat timing of the layout rebuilt at b443674 (5 early bank
 top-balance,purlin_l2,ECO with bank inputs asked for 26 ps after their bank's mean: after its repair rounds,21.1,0,6.3,,0,,,57f125d
 top-balance,purlin_l2,final of that layout,23.0,0,2.03,,0,,69296,57f125d
 top-balance,purlin_l2,flat timing of that layout (pass: no late bank port and no early bank input; FF hold +6.3 ps),12.5,0,6.3,,,,,57f125d
+ci-clean-clone,both,CI on a clean clone (passed in 19 min 51 s beside the top's whole sign-off run),,,,,,,,57f125d
