@@ -275,3 +275,49 @@ is written for the stitched layout. Global routing has less room with the new or
 tracks over the adjusted capacity against 1,518). The registers written from input pins are
 now the largest class, and no fix for them was found. The top's scan chains show the same
 cause but were not reordered.
+
+Trial: the top's chains ordered by tree node
+--------------------------------------------
+
+``flow/top/scan_order.tcl`` does for the top's own four chains (32 to 35, 14,475 flops; the
+banks' chains pass through the top on their own ports) what the bank's trial step does: each
+chain keeps its flops and ports and visits them leaf by leaf, nearest first, with the same 2-opt
+and a penalty of 5 um on a hop between tree nodes, and each scan input is hung on the net that
+fed the old successor of the flop before it. A chain's end is its ``scan_out`` port, reached
+through buffers and inverters. The trial ran the clock tree, routing, ECO and final stages of the
+top at 57f125d from a copy of ``6_detail.odb`` with four threads, under a scratch folder, with a
+copy of ``flow/top`` whose clock tree stage sources the step right after the tree is built
+(setting ``scan_order_by_clock``); the committed clock tree stage does not source it.
+
+The chains crossed between tree nodes 2,291 times instead of 11,876, with 42.4 mm of
+flop-to-flop wire instead of 36.4 mm. Routing ended with 0 markers, and ``make scan-shift-top``
+on the trial's final netlist passed all 36 chains. ``make -f flow/flow.mk top-hold-cells`` at
+SS, against the layout of 57f125d:
+
+==============================  ==========  ==========
+Class (cells at SS)             57f125d     trial
+==============================  ==========  ==========
+scan input                      5,153       3,955
+behind input ports              1,801       1,969
+before bank inputs              843         963
+behind bank outputs             620         1,390
+between registers               306         756
+mixed                           73          39
+all                             8,796       9,072
+final logic cells               69,296      69,342
+final setup, hold (flow)        +23.0, +2.0 +23.5, +20.3
+==============================  ==========  ==========
+
+Scan inputs took 1,198 cells fewer, but the other classes took 1,474 more. The clock tree
+stage's hold repair is capped by a share of the cells (3,446 and 3,448 hold cells in the two
+runs), so what the scan inputs no longer needed went to other endpoints. The reordered chains
+also load the leaves differently, and the clock balance put the top's registers 807.1 ps
+against banks at 793.4 to 809.0 ps (794.2 against 791.8 to 806.1 ps at 57f125d): bank outputs
+into the top's registers then need more padding. The trial ended with 20 ps of hold slack at
+the flow's extraction where 2 ps were needed, so its repair padded more than the margin asked.
+
+``make flat-timing`` on the trial's netlist and parasitics fails: setup -2.6 ps at SS on one
+endpoint, 2 bank outputs late (worst ``u_bank6/rsp_data[99]``, 3.2 ps) and one bank input early
+at FF (``u_bank5/snp_valid``, 3.1 ps). The step is not taken into the flow: it cuts the scan
+class as in the bank but not the top's total, and the hold cells it frees come back unless the
+clock tree stage's repair and balance change with it, which was not tried.

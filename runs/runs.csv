@@ -130,3 +130,5 @@ top-balance,purlin_l2,ECO with bank inputs asked for 26 ps after their bank's me
 top-balance,purlin_l2,final of that layout,23.0,0,2.03,,0,,69296,57f125d
 top-balance,purlin_l2,flat timing of that layout (pass: no late bank port and no early bank input; FF hold +6.3 ps),12.5,0,6.3,,,,,57f125d
 ci-clean-clone,both,CI on a clean clone (passed in 19 min 51 s beside the top's whole sign-off run),,,,,,,,57f125d
+hold-cells,purlin_l2,trial: top's own chains ordered by clock tree node: final (9072 hold cells at SS against 8796),23.5,0,20.3,,0,,69342,57f125d
+hold-cells,purlin_l2,trial as above: flat timing (fails: setup -2.6 ps at SS and 2 late bank outputs and 1 early bank input at FF),-2.6,-2.6,12.4,,,,,57f125d
