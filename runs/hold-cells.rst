@@ -294,19 +294,19 @@ flop-to-flop wire instead of 36.4 mm. Routing ended with 0 markers, and ``make s
 on the trial's final netlist passed all 36 chains. ``make -f flow/flow.mk top-hold-cells`` at
 SS, against the layout of 57f125d:
 
-==============================  ==========  ==========
-Class (cells at SS)             57f125d     trial
-==============================  ==========  ==========
-scan input                      5,153       3,955
-behind input ports              1,801       1,969
-before bank inputs              843         963
-behind bank outputs             620         1,390
-between registers               306         756
-mixed                           73          39
-all                             8,796       9,072
-final logic cells               69,296      69,342
-final setup, hold (flow)        +23.0, +2.0 +23.5, +20.3
-==============================  ==========  ==========
+==============================  ================  ================
+Class (cells at SS)             57f125d           trial
+==============================  ================  ================
+scan input                      5,153             3,955
+behind input ports              1,801             1,969
+before bank inputs              843               963
+behind bank outputs             620               1,390
+between registers               306               756
+mixed                           73                39
+all                             8,796             9,072
+final logic cells               69,296            69,342
+final setup, hold (flow)        +23.0, +2.0 ps    +23.5, +20.3 ps
+==============================  ================  ================
 
 Scan inputs took 1,198 cells fewer, but the other classes took 1,474 more. The clock tree
 stage's hold repair is capped by a share of the cells (3,446 and 3,448 hold cells in the two
