@@ -132,3 +132,5 @@ top-balance,purlin_l2,flat timing of that layout (pass: no late bank port and no
 ci-clean-clone,both,CI on a clean clone (passed in 19 min 51 s beside the top's whole sign-off run),,,,,,,,57f125d
 hold-cells,purlin_l2,trial: top's own chains ordered by clock tree node: final (9072 hold cells at SS against 8796),23.5,0,20.3,,0,,69342,57f125d
 hold-cells,purlin_l2,trial as above: flat timing (fails: setup -2.6 ps at SS and 2 late bank outputs and 1 early bank input at FF),-2.6,-2.6,12.4,,,,,57f125d
+top-balance,purlin_l2,whole sign-off with --record (SIGNOFF OPEN: 27 passed; ir and drc open on their tool rows),3.5,0,3.5,,,,,57f125d
+top-balance,purlin_l2,flat timing with the sign-off's parasitics of both levels (SS passes; 6 bank inputs early at FF by up to 6.1 ps),7.7,0,3.5,,,,,57f125d

@@ -282,3 +282,54 @@ strong output drivers"): 5,153 on scan inputs (4,147), 1,801 behind input ports 
 before bank inputs (513), 620 behind bank outputs (989), 306 between registers (250) and 73 on
 paths that mix a register and a scan input (47). At FF the padding before bank inputs is 42.3
 ps on average over 934 loads, at most 81.6 ps.
+
+Sign-off of the layout of 57f125d
+---------------------------------
+
+``signoff run signoff/purlin_l2.toml -j 8 --record`` on this layout ended after 3 h 0 min with
+SIGNOFF OPEN: 27 checks passed, and only ir and drc failed, each on its 'tool:' row.
+
+==================================  =====================================================
+Check                               Result
+==================================  =====================================================
+lock, size, structure, design,      pass (bench 15 of 15; LVS 7 of 7; routing 6 of 6;
+bench, equivalence, rtl, coverage,  grid 7 of 7; electrical 13 of 13; clocks 10 of 10;
+crossings, placement, gate          slack 42 of 42; SDC 20 of 20; constraints 19 of 19;
+simulation, mutants, LVS, grid,     exceptions 3 of 3; macros 7 of 7; power 3 of 3;
+electrical, parasitics, slack,      goals 5 of 5; levels 1 of 1)
+corners, macros, power, exceptions,
+clocks, constraints, SDC, routing,
+levels, goals
+slack                               setup +3.5 ps at SS (func), ``u_bank7/req_credit`` to
+                                    ``u_core_in.skid_first[324]``; hold +7.4 ps at SS and
+                                    +3.5 ps at FF, both on scan inputs of the half
+                                    stations' queues; shift met
+drc                                 open: 856 windows, 26,184 markers of M4.W.3 and 178 of
+                                    M4.S.2, all inside the bank copies (the 'tool:' row)
+ir                                  open: 5.34% on VDD at bank 2, 5.45% on VSS at bank 3,
+                                    drawn at the banks' pin midpoints (the 'tool:' row)
+record                              17 figures written to runs/signoff.csv
+==================================  =====================================================
+
+The worst setup path is the class that the plan's review named first: a return credit from the
+farthest bank into the core port's skid buffer, across the spine. No station stands beside the
+bank columns yet.
+
+Flat timing with the sign-off's parasitics
+------------------------------------------
+
+The same layout timed flat with the sign-off's SPEFs of both levels in place of the flow's
+(``FLAT_TOP_SPEF`` and ``FLAT_BANK_SPEF``, each corner in its own run):
+
+   SS func   setup +7.7 ps, hold +7.5 ps, no late bank port (worst margin 2.0 ps), no register
+             beyond the bound
+   FF func   setup +161.0 ps, hold +3.5 ps; 6 bank inputs early (worst u_bank5/req_wdata[250],
+             6.1 ps; 34 by up to 9.1 ps at 1a21e46)
+
+The sign-off's extraction reads the outer bank columns (banks 0, 3, 4 and 7, 456.4 to
+459.9 ps) 19 to 22 ps after the inner ones (banks 1, 2, 5 and 6, 437.1 to 438.1 ps) at FF,
+where the flow's reads 12 to 14 ps, so the inner banks' means lie 7.5 to 8.2 ps before the
+mean of both levels (445.3 ps) against the 6 ps that the ECO allows. The project's check, run
+on the flow's extraction as its make target defines, passes; this reading with the sign-off's
+extraction is a weakness that stays listed. The ECO balances the columns at the flow's
+extraction, and the outer columns' longer M6 and M7 branch wires read slower in the sign-off's.
