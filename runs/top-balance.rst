@@ -328,7 +328,7 @@ The same layout timed flat with the sign-off's SPEFs of both levels in place of 
 
 The sign-off's extraction reads the outer bank columns (banks 0, 3, 4 and 7, 456.4 to
 459.9 ps) 19 to 22 ps after the inner ones (banks 1, 2, 5 and 6, 437.1 to 438.1 ps) at FF,
-where the flow's reads 12 to 14 ps, so the inner banks' means lie 7.5 to 8.2 ps before the
+where the flow's reads 10 to 15 ps, so the inner banks' means lie 7.5 to 8.2 ps before the
 mean of both levels (445.3 ps) against the 6 ps that the ECO allows. The project's check, run
 on the flow's extraction as its make target defines, passes; this reading with the sign-off's
 extraction is a weakness that stays listed. The ECO balances the columns at the flow's
