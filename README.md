@@ -18,7 +18,9 @@ has a record in runs/, and runs/runs.csv is the table of runs.
 
 ## Status
 
-**The bank is signed off; the top is not. The RTL is frozen at 857cecb.**
+**The bank is signed off (SIGNOFF PASS). The top is SIGNOFF OPEN: every check passes but DRC
+and IR drop, each open on a 'tool:' row where the sign-off command cannot judge this design.
+The RTL is frozen at 857cecb.**
 
 The bank partition passed a whole sign-off run (SIGNOFF PASS, 28 checks) on its rerouted
 layout, first at e8acf4b and again when rebuilt from its RTL on a new machine at 6a335be, with
@@ -26,51 +28,46 @@ the same figures (run record "Whole sign-off of the rerouted bank"). The top is 
 on the bank's signed-off views, placed at a target density of 0.45, with M8 and M9 straps at a
 6.25 um pitch whose crossings take via arrays of 14 and 16 cuts, and an ECO stage between
 routing and the final stage that brings the bank columns level, delays the top's clock against
-the banks', buffers ports and bank outputs, gives late core and mesh outputs a strong driver
-and slow core and mesh inputs a wide wire, and repairs timing in routed rounds (run record "Top
-rebuilt with fewer grid cuts and a finer clock balance").
+the banks' (rounded down to whole buffers), buffers ports and bank outputs (from 35 ps before
+their budget), holds the banks' inputs at FF to 26 ps after their own bank's mean clock
+arrival, gives late core and mesh outputs a strong driver and slow core and mesh inputs a wide
+wire, and repairs timing in routed rounds (run record "Top rebuilt with fewer grid cuts and a
+finer clock balance").
 
-A whole sign-off run with `--record` on eight slots judged the layout of 1a21e46 in 3 h 26 min:
-SIGNOFF FAIL, 26 checks passed (among them bench 15 of 15, equivalence, gate simulation,
-mutants, crossings, LVS, routing, grid, electrical, clocks, power and goals), slack failed and
-ir and drc were open. Its DRC read all 856 windows in 2 h 12 min (the run before, with the dense
-via arrays, read 100 of them in 67 minutes on two to four slots). Against the specification:
+A whole sign-off run with `--record` on eight slots judged the top's layout of 57f125d in
+3 h 0 min: SIGNOFF OPEN, 27 checks passed (among them bench 15 of 15, equivalence, gate
+simulation, mutants, crossings, LVS, routing, grid, electrical, slack, clocks, power, levels and
+goals), and only ir and drc open, each on its 'tool:' row in `signoff/pending`. Against the
+specification:
 
-- setup -2.2 ps at SS on one of 34,701 endpoints, the input `mesh_rx_data[12]`, whose wide wire
-  (40 fF at the sign-off's extraction) and hold padding (an HB4 cell) the ECO left too slow;
-  hold +6.8 ps at SS and +1.1 ps at FF
-- DRC: 25,976 markers of M4.W.3 and 178 of M4.S.2, all inside the bank copies, where the
-  sign-off reads the SRAM cells as empty (a 'tool:' row in `signoff/pending`; the bank's own
-  whole run stands in for those places)
+- slack: setup +3.5 ps at SS (a return credit from bank 7 into the core port's skid buffer),
+  hold +7.4 ps at SS and +3.5 ps at FF; scan shift met
+- DRC: 26,184 markers of M4.W.3 and 178 of M4.S.2 in the 856 windows read, all inside the bank
+  copies, where the sign-off reads the SRAM cells as empty (the bank's own whole run, which
+  judged those places with the SRAMs' pins in, stands in for them)
 - static IR drop of 5.34% (VDD) and 5.45% (VSS) against the top's 2% share, which the sign-off
-  draws at the midpoints of the banks' supply pins (a 'tool:' row; `make top-drop`, which spreads
-  each bank's current over its pins, stands in and reads 0.883% and 0.871%)
-- flat timing across both levels (our own check): 5 bank outputs late at SS (worst 5.8 ps), 6
-  bank inputs early at FF (worst 6.1 ps), hold -3.3 ps at SS on two core inputs, and 12 of the
-  top's registers up to 1.95 ps beyond 5% of the period from the mean clock arrival of both
-  levels
+  draws at the midpoints of the banks' supply pins (`make top-drop`, which spreads each bank's
+  current over its pins at the sign-off's resistances, stands in and reads 0.883% and 0.871%)
 
-The ECO stage at b443674 rounds the top's clock delay down to whole buffers and buffers bank
-outputs from 35 ps before their budget, and at 57f125d it asks the banks' inputs at FF for
-26 ps after their own bank's mean clock arrival, 6 ps more than the bank's budget, since a
-bank's mean lies up to 5.5 ps before the mean of both levels that the budgets count from. The
-layout of 57f125d in the build folder (69,296 cells, SLVT 25.1%, final setup +23.0 ps and hold
-+2.03 ps at the flow's extraction) passes flat timing in both modes at SS and FF, with every
-bank port within its budget in all eight placements and every register of both levels within
-5% of the period of their mean, and every other project check below (run record "Top rebuilt
-with fewer grid cuts and a finer clock balance", section "Bank inputs asked for 26 ps at the
-ECO"). `make handoff` made every view from it; the views are not signed off. Its whole
-sign-off run is the one to judge it; until that is recorded here, the sign-off figures above
-are those of 1a21e46.
+The same layout (69,296 cells, SLVT 25.1%) passes every project check below, flat timing
+among them: both levels routed and extracted by the flow, both modes at SS and FF, every bank
+port within its budget in all eight placements and every register of both levels within 5% of
+the period of their mean. Timed flat with the sign-off's own parasitics instead, it passes at
+SS but reads 6 bank inputs early at FF, by up to 6.1 ps, since that extraction puts the outer
+bank columns 19 to 22 ps after the inner ones where the flow's puts them 10 to 15 ps; that
+weakness stays listed (run record "Top rebuilt with fewer grid cuts and a finer clock balance",
+sections "Sign-off of the layout of 57f125d" and "Flat timing with the sign-off's parasitics").
+`make handoff` made every view from this layout. Release 1.0, which needs a whole `make
+signoff` from a clean clone, has not been made.
 
 ## Targets and results
 
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top: setup -2.2 ps at SS on one input, hold +6.8 ps at SS and +1.1 ps at FF (whole run, SIGNOFF FAIL on this item); every item passing with the ECO of b443674, setup +8.5 ps and hold +4.1 ps (slack group on its scratch layout) | signoff-bank-pass, top-balance | 6a335be, 1a21e46, b443674 |
-| flat timing across both levels | both routed and extracted by the flow, both modes: setup +12.5 ps and hold +8.1 ps at SS, hold +6.3 ps at FF (at 1a21e46 hold -3.3 ps at SS on two core inputs) | top-balance | 57f125d |
-| every bank port within its budget, all eight placements | all 10,848 within it: none late at SS (worst margin 5.4 ps), none earlier than 20 ps after the mean at FF (worst margin 1.6 ps); at 1a21e46 5 late and 6 early | top-balance | 57f125d |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup +3.5 ps at SS, hold +7.4 ps at SS and +3.5 ps at FF, all 42 items passing (whole run) | signoff-bank-pass, top-balance | 6a335be, 57f125d |
+| flat timing across both levels | both routed and extracted by the flow, both modes: setup +12.5 ps and hold +8.1 ps at SS, hold +6.3 ps at FF (at 1a21e46 hold -3.3 ps at SS on two core inputs); with the sign-off's parasitics, setup +7.7 ps, hold +7.5 ps at SS and +3.5 ps at FF | top-balance | 57f125d |
+| every bank port within its budget, all eight placements | all 10,848 within it: none late at SS (worst margin 5.4 ps), none earlier than 20 ps after the mean at FF (worst margin 1.6 ps); at 1a21e46 5 late and 6 early; with the sign-off's parasitics none late, 6 early at FF by up to 6.1 ps (a listed weakness) | top-balance | 57f125d |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
@@ -80,7 +77,7 @@ are those of 1a21e46.
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
-| static IR drop, 2.0% top share | sign-off 5.34% VDD, 5.45% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.883% VDD, 0.871% VSS | top-balance | 1a21e46 |
+| static IR drop, 2.0% top share | sign-off 5.34% VDD, 5.45% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.883% VDD, 0.871% VSS | top-balance | 57f125d |
 | cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,066 synthesized, 69,296 routed after the ECO stage (see below) | signoff-bank-pass, top-balance | 6a335be, 57f125d |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 (1 more proved equivalent) and 18 of 20 in control logic | signoff-bank-pass, top-density | 6a335be, 141ae46 |
