@@ -134,3 +134,4 @@ hold-cells,purlin_l2,trial: top's own chains ordered by clock tree node: final (
 hold-cells,purlin_l2,trial as above: flat timing (fails: setup -2.6 ps at SS and 2 late bank outputs and 1 early bank input at FF),-2.6,-2.6,12.4,,,,,57f125d
 top-balance,purlin_l2,whole sign-off with --record (SIGNOFF OPEN: 27 passed; ir and drc open on their tool rows),3.5,0,3.5,,,,,57f125d
 top-balance,purlin_l2,flat timing with the sign-off's parasitics of both levels (SS passes; 6 bank inputs early at FF by up to 6.1 ps),7.7,0,3.5,,,,,57f125d
+signoff-bank-pass,l2_bank,whole run with --release (SIGNOFF PASS: 29 passed),7.7,0,11.8,,0,,42175,dff0ae4

@@ -104,3 +104,16 @@ so runs/signoff.csv did not change. Its DRC drew 84 of 418 windows again and fou
 beyond the 12 rules that stock blocks break. Its equivalence note says that 2,562 of 25,890
 compare points (the check SRAM's write-data inputs among them) rest on 20,000 random cycles
 rather than a proof.
+
+Release run
+-----------
+
+``signoff run signoff/l2_bank.toml -j 8 --release --out build/signoff_release/l2_bank`` on the
+same routed bank (the build folder's layout of 6a335be, unchanged since), from the tree of
+dff0ae4, applied the release bars, under which an open item fails. It ended SIGNOFF PASS in
+38 minutes with 29 checks passed (the record check among them: 18 of 18 figures within 2% of
+runs/signoff.csv) and frozen, antenna, rebuilt, levels and faults not applicable, with the same
+figures: setup +7.7 ps, hold +11.8 ps, 92.787 mW, die area 39,818 um2. Its own output folder
+kept the bank's whole run under ``build/signoff/l2_bank``, which the top's levels check reads.
+The top's release run has not been made: its DRC and IR drop stand open on 'tool:' rows, which
+the release bars count as failures.
