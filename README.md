@@ -57,8 +57,10 @@ SS but reads 6 bank inputs early at FF, by up to 6.1 ps, since that extraction p
 bank columns 19 to 22 ps after the inner ones where the flow's puts them 10 to 15 ps; that
 weakness stays listed (run record "Top rebuilt with fewer grid cuts and a finer clock balance",
 sections "Sign-off of the layout of 57f125d" and "Flat timing with the sign-off's parasitics").
-`make handoff` made every view from this layout. Release 1.0, which needs a whole `make
-signoff` from a clean clone, has not been made.
+`make handoff` made every view from this layout. The bank also passed `signoff run --release`
+(SIGNOFF PASS, 29 checks, run record "Whole sign-off of the rerouted bank", section "Release
+run"). Release 1.0, which needs a whole `make signoff` from a clean clone and the top's release
+run, has not been made.
 
 ## Targets and results
 
