@@ -117,3 +117,13 @@ EQUIVALENT, both early sign-off runs PARTIAL with every check run passing, and t
 check at 0 failures. The top's mutant draw took 785 s and the bank's 343 s. The commits since
 0a019cf change the top's ECO stage and its budget view, which CI does not run, a pending row of
 a check that CI does not run, and the records.
+
+Eleventh run, with nothing beside it
+------------------------------------
+
+``.ci/run`` on a fresh clone of 5448395 (environment holding only ``PATH``, ``HOME`` naming a
+folder that does not exist) passed in 17 min 52 s with no other run on the machine. Every step
+passed as in the tenth run, with the same bench figures (beats 1.001, store beats 1.002, hit
+latency 10, probe latency 14), both equivalence checks EQUIVALENT and the floorplan check at 0
+failures. The top's mutant draw took 706 s and the bank's 322 s. The commits since 57f125d add
+records, the README, a trial script that no flow stage sources, and pictures.

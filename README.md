@@ -167,8 +167,8 @@ gate simulation from a random start asked for. It changes no synthesized cell.
 Results go to `build/` (a folder, or a link to one, never committed). Stages rerun only when
 the content of their inputs changes. `make handoff` builds no stage of either layout, so run
 `make layout` first. The integration notes describe each view and its `MANIFEST`. `make ci`
-passed on a clean clone of 57f125d in 19 min 51 s, with a sign-off run beside it (run record
-"CI on a clean clone", tenth run).
+passed on a clean clone of 57f125d in 19 min 51 s with a sign-off run beside it, and of 5448395
+in 17 min 52 s alone (run record "CI on a clean clone", tenth and eleventh runs).
 
 ## Tools
 
