@@ -136,3 +136,4 @@ top-balance,purlin_l2,whole sign-off with --record (SIGNOFF OPEN: 27 passed; ir 
 top-balance,purlin_l2,flat timing with the sign-off's parasitics of both levels (SS passes; 6 bank inputs early at FF by up to 6.1 ps),7.7,0,3.5,,,,,57f125d
 signoff-bank-pass,l2_bank,whole run with --release (SIGNOFF PASS: 29 passed),7.7,0,11.8,,0,,42175,dff0ae4
 ci-clean-clone,both,CI on a clean clone with nothing beside it (passed in 17 min 52 s),,,,,,,,5448395
+top-balance,purlin_l2,trial: ECO with 29 ps at bank inputs: flat timing at FF with the sign-off's parasitics (5 bank inputs early by up to 4.4 ps),147.7,0,2.1,,,,68044,a47c2fe

@@ -333,3 +333,18 @@ mean of both levels (445.3 ps) against the 6 ps that the ECO allows. The project
 on the flow's extraction as its make target defines, passes; this reading with the sign-off's
 extraction is a weakness that stays listed. The ECO balances the columns at the flow's
 extraction, and the outer columns' longer M6 and M7 branch wires read slower in the sign-off's.
+
+Trial: 29 ps at the ECO
+-----------------------
+
+The ECO, final and GDS stages were run again from the routed database of 57f125d in a scratch
+folder with the fast budget view at ``--input-earliest 29`` (3 ps more), to see whether the
+allowance closes the early inputs that the sign-off's extraction shows. The final stage read
+setup +25.3 ps and hold +1.57 ps with 68,044 cells (SLVT 25.6%). ``make flat-timing`` on the
+flow's extraction passes as at 26 ps, with the same worst early margin (1.6 ps at
+``u_bank2/req_wdata[141]``). The sign-off's parasitics group was stopped after half an hour,
+once its extraction had written both SPEFs; flat timing at FF with them reads 5 bank inputs
+early, worst ``u_bank2/req_wdata[141]`` by 4.4 ps (6 by up to 6.1 ps at 26 ps). The same inputs
+stay early while the allowance grows, so the ECO does not see them as short of hold: their
+earliest arrival is not set by the arc that the allowance raises. The cause was not found in
+this session, and the flow keeps 26 ps.
