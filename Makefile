@@ -186,12 +186,19 @@ ci-build:
 
 # Every level rebuilt and signed off, the bank first
 .PHONY: signoff
-# Every check runs even after a failure, and the target fails at the end if any did
+# Cores of each sign-off run, and arguments added to both runs (make signoff SIGNOFF_ARGS=--release)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+# Every check runs even after a failure, and the target fails at the end if any did. The bank's
+# run reads only the bank's layout, so it runs while the top is laid out; its console output
+# is printed when both have ended. The top's run needs the bank's verdict, so it comes last.
 signoff: synth
-	$(MAKE) --no-print-directory -f flow/flow.mk layout
-	status=0; \
-	$(SIGNOFF) run signoff/l2_bank.toml -j $(THREADS) --record || status=1; \
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -f flow/flow.mk place-bank bank-final bank-abstract
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/l2_bank.console.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory -f flow/flow.mk layout || status=1; \
+	wait $$bank || status=1; cat $(SIGNOFF_OUT)/l2_bank.console.log; \
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan check-channels top-drop; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
 	for check in xcheck scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
