@@ -348,3 +348,51 @@ early, worst ``u_bank2/req_wdata[141]`` by 4.4 ps (6 by up to 6.1 ps at 26 ps). 
 stay early while the allowance grows, so the ECO does not see them as short of hold: their
 earliest arrival is not set by the arc that the allowance raises. The cause was not found in
 this session, and the flow keeps 26 ps.
+
+Cause of the early inputs on the sign-off's extraction
+------------------------------------------------------
+
+Two flat sessions at FF on the layout of 57f125d, one with each level's flow extraction and one
+with the sign-off's SPEFs of both levels, reported the clock arrival at the banks' ``clk`` pins
+and the whole clock path to one register of bank 0 (outer column) and of bank 1 (inner column).
+The mean register arrival of each bank copy, from the project's flat check on the same layout:
+
+==================  ===============  ===============  ===============  ===============
+extraction, corner  top registers    inner banks      outer banks      outer - inner
+==================  ===============  ===============  ===============  ===============
+flow, SS            755.4 ps         756.7 - 760.0    756.5 - 759.4    within 3.5 ps
+flow, FF            420.2 ps         422.7 - 425.2    435.1 - 437.1    10 to 14 ps
+sign-off, SS        766.1 ps         767.8 - 769.4    776.3 - 779.9    7 to 12 ps
+sign-off, FF        433.9 ps         437.1 - 438.1    456.4 - 459.9    18 to 23 ps
+==================  ===============  ===============  ===============  ===============
+
+Two causes add up:
+
+* The ECO balances the columns at SS, and the columns are built of different things. An outer
+  column (banks 0, 3, 4, 7) reaches its pins over three BUFx24 repeaters on long M6/M7 wire and
+  two or three delay buffers; an inner column (banks 1, 2, 5, 6) over shorter wire and seven to
+  nine delay buffers. At FF the cells speed up far more than the wires, so the inner columns,
+  level at SS within 3.5 ps, come 10 to 14 ps early at FF on the flow's own extraction.
+* The sign-off's extraction reads the long clock wires slower than the flow's, though each
+  net's total capacitance and resistance agree within a few percent (the trunk: 48.6 against
+  50.0 fF, 3,051 against 3,078 ohm). At FF the clock port's wire up the channel takes 35.8 ps
+  against 28.5 ps, and the outer branch's repeater wires 3 to 4 ps more each: bank 0's pin is
+  reached at 327.8 ps against 303.7 ps (+24.1), bank 1's at 302.6 against 287.0 ps (+15.6).
+
+So the inner banks' means lie 7.5 to 8.2 ps before the mean of both levels at FF on the
+sign-off's extraction, and their inputs, whose earliest arrival the ECO holds to 26 ps after
+their own bank's mean, miss the flat check's 20 ps after the mean of both levels. Counted from
+their own bank's mean, every one of the six is later than 20 ps: ``u_bank5/req_wdata[250]``
+21.4 ps, ``u_bank2/req_wdata[141]`` 23.0 ps, ``u_bank5/req_wdata[92]`` 23.3 ps,
+``u_bank5/fill_data[127]`` 24.4 ps and ``req_tag[7]`` of banks 1 and 5 27.2 and 26.5 ps. The
+bank's own signed-off hold therefore holds at those inputs, and the flat hold of the real
+paths into the bank registers is met (+3.5 ps at FF). What stays open is the spread between
+the columns at FF, against the specification's one common mean. This also explains why 29 ps
+at the ECO left the same inputs early: the allowance counts from each bank's own mean, which is
+not where the miss lies.
+
+A fix needs columns that keep their balance across corners: the inner columns' delay made of
+wire like the outer ones' (a detour on the clock layers in place of delay buffers), or the
+columns balanced on both corners' arrivals with the top's registers set between them. Balancing
+at FF alone would make the inner columns 10 to 14 ps late at SS, where the worst late bank
+output keeps 5.4 ps. Neither was tried in this session; the weakness stays listed.
