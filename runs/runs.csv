@@ -138,3 +138,4 @@ signoff-bank-pass,l2_bank,whole run with --release (SIGNOFF PASS: 29 passed),7.7
 ci-clean-clone,both,CI on a clean clone with nothing beside it (passed in 17 min 52 s),,,,,,,,5448395
 top-balance,purlin_l2,trial: ECO with 29 ps at bank inputs: flat timing at FF with the sign-off's parasitics (5 bank inputs early by up to 4.4 ps),147.7,0,2.1,,,,68044,a47c2fe
 top-balance,purlin_l2,trace: flat FF sessions with the flow's and the sign-off's extraction: bank pins and clock paths (outer columns 10 to 14 ps after inner at FF on the flow's extraction and 18 to 23 ps on the sign-off's; every early input at least 21.4 ps after its own bank's mean),,,,,,,,57f125d
+top-balance,purlin_l2,trace: the six inputs timed as the ECO does at FF with the sign-off's top SPEF: at the bank pins 17.7 to 26.2 ps after the flat check's earliest time (the check reads at the driver and leaves out 19 to 31 ps of wire),,,17.0,,,,,57f125d

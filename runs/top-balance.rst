@@ -391,7 +391,33 @@ the columns at FF, against the specification's one common mean. This also explai
 at the ECO left the same inputs early: the allowance counts from each bank's own mean, which is
 not where the miss lies.
 
-A fix needs columns that keep their balance across corners: the inner columns' delay made of
+The flat check takes an input's earliest arrival at the output of the top's cell that drives
+it and leaves the wire across the bank's pin out, so that figure errs on the early side. A third
+and fourth session timed the same six inputs as the ECO does (the top over the bank's fast
+budget view, whose hold arcs ask for 26 ps after the bank's own mean, at FF), once with the
+flow's top SPEF and once with the sign-off's, reporting the earliest arrival at the driver's
+output and at the bank's pin:
+
+==========================  ================  ================  =================  ===============
+input                       driver, sign-off  pin, sign-off     slack at the pin   pin, flow
+==========================  ================  ================  =================  ===============
+u_bank5/req_wdata[250]      459.2 ps          483.0 ps          +17.0 ps           474.7 ps
+u_bank2/req_wdata[141]      460.9 ps          491.5 ps          +24.6 ps           483.6 ps
+u_bank5/req_wdata[92]       461.1 ps          489.6 ps          +23.6 ps           481.4 ps
+u_bank5/fill_data[127]      462.2 ps          485.5 ps          +19.5 ps           475.0 ps
+u_bank1/req_tag[7]          464.3 ps          483.3 ps          +17.8 ps           475.5 ps
+u_bank5/req_tag[7]          464.3 ps          489.8 ps          +23.8 ps           481.5 ps
+==========================  ================  ================  =================  ===============
+
+The driver figures equal those of the flat check with the sign-off's parasitics, and the wire
+across the pin adds 19 to 31 ps at FF. At the pins, where the bank's budget is defined, the six
+arrive 17.7 to 26.2 ps after the flat check's earliest time (465.3 ps, the mean of both levels
+plus 20 ps), and 17.0 to 24.6 ps after the ECO's own, stricter requirement. The ECO saw them
+with that much slack, which is why a larger allowance left them unchanged. The flat check's
+reading with the sign-off's parasitics stays a listed weakness, since the check is not changed,
+and its cause is the measuring point: no input was found early at a bank pin.
+
+A fix for the columns' spread needs columns that keep their balance across corners: the inner columns' delay made of
 wire like the outer ones' (a detour on the clock layers in place of delay buffers), or the
 columns balanced on both corners' arrivals with the top's registers set between them. Balancing
 at FF alone would make the inner columns 10 to 14 ps late at SS, where the worst late bank
