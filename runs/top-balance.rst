@@ -412,7 +412,8 @@ u_bank5/req_tag[7]          464.3 ps          489.8 ps          +23.8 ps        
 The driver figures equal those of the flat check with the sign-off's parasitics, and the wire
 across the pin adds 19 to 31 ps at FF. At the pins, where the bank's budget is defined, the six
 arrive 17.7 to 26.2 ps after the flat check's earliest time (465.3 ps, the mean of both levels
-plus 20 ps), and 17.0 to 24.6 ps after the ECO's own, stricter requirement. The ECO saw them
+plus 20 ps), and 17.0 to 24.6 ps after the ECO's requirement (26 ps after their own bank's
+mean, with the hold uncertainty and the clock path's common part counted). The ECO saw them
 with that much slack, which is why a larger allowance left them unchanged. The flat check's
 reading with the sign-off's parasitics stays a listed weakness, since the check is not changed,
 and its cause is the measuring point: no input was found early at a bank pin.
