@@ -186,22 +186,31 @@ ci-build:
 
 # Every level rebuilt and signed off, the bank first
 .PHONY: signoff
-# Cores of each sign-off run, and arguments added to both runs (make signoff SIGNOFF_ARGS=--release)
+# Cores of each sign-off run
 SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS ?=
 # Every check runs even after a failure, and the target fails at the end if any did. The bank's
 # run reads only the bank's layout, so it runs while the top is laid out; its console output
 # is printed when both have ended. The top's run needs the bank's verdict, so it comes last.
 signoff: synth
 	$(MAKE) --no-print-directory -f flow/flow.mk place-bank bank-final bank-abstract
 	status=0; mkdir -p $(SIGNOFF_OUT); \
-	$(SIGNOFF) run signoff/l2_bank.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/l2_bank.console.log 2>&1 & bank=$$!; \
+	$(SIGNOFF) run signoff/l2_bank.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_OUT)/l2_bank.console.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory -f flow/flow.mk layout || status=1; \
 	wait $$bank || status=1; cat $(SIGNOFF_OUT)/l2_bank.console.log; \
-	$(SIGNOFF) run signoff/purlin_l2.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/purlin_l2.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in check-floorplan check-channels top-drop; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
 	for check in xcheck scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# Release runs of both levels on the layouts in build/, each in a folder of its own: the
+# release bars, under which an open item fails. A run with --record can't apply them, so
+# they come after make signoff, never in its place.
+SIGNOFF_RELEASE_OUT := build/signoff_release
+.PHONY: release
+release:
+	status=0; for level in l2_bank purlin_l2; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RELEASE_OUT)/$$level || status=1; \
+	done; exit $$status
 
 # Hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) in
 # build/handoff/<level>/, after the top's timing views and pin table; fails naming every view

@@ -163,7 +163,7 @@ gate simulation from a random start asked for. It changes no synthesized cell.
     make handoff     # the top's Liberty views and pin table, then every view of both levels into build/handoff/
     make model       # the two Murphi models (outside CI)
     make signoff     # every level rebuilt and signed off, with the project's own checks
-    make signoff SIGNOFF_ARGS=--release   # the same, under the release bars
+    make release     # after make signoff: both levels under the release bars, in build/signoff_release/
 
 `make signoff` runs the bank's sign-off (8 cores, `SIGNOFF_JOBS`) while the top is laid out, and
 the top's after both, since the top's run needs the bank's verdict; both runs add `--record`.
