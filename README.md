@@ -53,10 +53,15 @@ The same layout (69,296 cells, SLVT 25.1%) passes every project check below, fla
 among them: both levels routed and extracted by the flow, both modes at SS and FF, every bank
 port within its budget in all eight placements and every register of both levels within 5% of
 the period of their mean. Timed flat with the sign-off's own parasitics instead, it passes at
-SS but reads 6 bank inputs early at FF, by up to 6.1 ps, since that extraction puts the outer
-bank columns 19 to 22 ps after the inner ones where the flow's puts them 10 to 15 ps; that
-weakness stays listed (run record "Top rebuilt with fewer grid cuts and a finer clock balance",
-sections "Sign-off of the layout of 57f125d" and "Flat timing with the sign-off's parasitics").
+SS but reads 6 bank inputs early at FF, by up to 6.1 ps. The check reads an input's earliest
+arrival at the top's cell that drives it and leaves out the wire across the bank's pin; timed
+at the pins with the same parasitics, the six arrive 17.7 to 26.2 ps after the earliest time
+that the budget allows. That extraction also puts the outer bank columns 18 to 23 ps after the
+inner ones at FF (10 to 14 ps in the flow's), since the columns are balanced at SS and the
+outer ones are made of wire, the inner ones of buffers. The reading stays a listed weakness
+(run record "Top rebuilt with fewer grid cuts and a finer clock balance", sections "Flat
+timing with the sign-off's parasitics" and "Cause of the early inputs on the sign-off's
+extraction").
 `make handoff` made every view from this layout. The bank also passed `signoff run --release`
 (SIGNOFF PASS, 29 checks, run record "Whole sign-off of the rerouted bank", section "Release
 run"). Release 1.0, which needs a whole `make signoff` from a clean clone and the top's release
@@ -69,7 +74,7 @@ run, has not been made.
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
 | same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup +3.5 ps at SS, hold +7.4 ps at SS and +3.5 ps at FF, all 42 items passing (whole run) | signoff-bank-pass, top-balance | 6a335be, 57f125d |
 | flat timing across both levels | both routed and extracted by the flow, both modes: setup +12.5 ps and hold +8.1 ps at SS, hold +6.3 ps at FF (at 1a21e46 hold -3.3 ps at SS on two core inputs); with the sign-off's parasitics, setup +7.7 ps, hold +7.5 ps at SS and +3.5 ps at FF | top-balance | 57f125d |
-| every bank port within its budget, all eight placements | all 10,848 within it: none late at SS (worst margin 5.4 ps), none earlier than 20 ps after the mean at FF (worst margin 1.6 ps); at 1a21e46 5 late and 6 early; with the sign-off's parasitics none late, 6 early at FF by up to 6.1 ps (a listed weakness) | top-balance | 57f125d |
+| every bank port within its budget, all eight placements | all 10,848 within it: none late at SS (worst margin 5.4 ps), none earlier than 20 ps after the mean at FF (worst margin 1.6 ps); at 1a21e46 5 late and 6 early; with the sign-off's parasitics none late, 6 early at FF by up to 6.1 ps as read at the top's drivers, none at the bank pins (a listed weakness) | top-balance | 57f125d |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
