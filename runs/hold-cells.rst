@@ -321,3 +321,44 @@ endpoint, 2 bank outputs late (worst ``u_bank6/rsp_data[99]``, 3.2 ps) and one b
 at FF (``u_bank5/snp_valid``, 3.1 ps). The step is not taken into the flow: it cuts the scan
 class as in the bank but not the top's total, and the hold cells it frees come back unless the
 clock tree stage's repair and balance change with it, which was not tried.
+
+Trial: the bank's scan order taken through both levels
+------------------------------------------------------
+
+This trial took the recommended bank step through a whole round of layouts, in a scratch clone
+of 1c3efa7 with its own build folder, at the flow's pinned thread counts (bank 6, top 4). The
+bank's clock tree stage sourced ``flow/bank/scan_order.tcl`` right before its hold repair, with
+a penalty of 5 um on a hop between tree nodes, and the bank was laid out again from the same
+placement to its views. The top was then laid out from its floorplan on those views. Its clock
+tree stage stopped at first: the balance loop, allowed 12 rounds, left the banks and the top's
+registers more than 15 ps apart, since the new views give a bank insertion of 262.2 ps and
+each round moves one delay buffer; with 20 rounds allowed it settled after 28 steps. Neither
+change is in the committed flow.
+
+==================================  =========================  =========================
+Figure (flow's extraction)          signed-off flow (57f125d)  trial
+==================================  =========================  =========================
+bank: crossings between tree nodes  5,064                      565 (chains of 1,950 and 1,951 flops)
+bank: hold cells                    8,944                      2,367
+bank: routed logic cells            42,175 (SLVT 15.8%)        35,730 (SLVT 15.7%)
+bank: final setup, hold             +6.01, +12.41 ps           +7.16, +9.11 ps
+top: clock balance                  top 794.2 ps, banks        top 842.2 ps, banks
+                                    791.8 to 806.1 ps          838.7 to 855.9 ps
+top: hold cells                     8,796                      7,792
+top: routed logic cells             69,296 (SLVT 25.1%)        69,377 (SLVT 25.6%)
+top: final setup, hold              +23.0, +2.03 ps            +5.99, +2.85 ps
+whole L2, logic cells               8 x 42,175 + 69,296        8 x 35,730 + 69,377
+                                    = 406,696                  = 355,217
+==================================  =========================  =========================
+
+The bank's router left 0 markers, and so did the top's. ``make flat-timing`` on the trial's
+layouts fails on the budgets, not on timing: setup +6.5 ps and hold +6.8 ps at SS, hold
++6.1 ps at FF, no register beyond the spread bound, but one bank output late at SS
+(``u_bank2/rsp_data[99]``, 2.3 ps) and two bank inputs early at FF as the check reads them at
+the top's drivers (worst ``u_bank2/req_wdata[247]``, 3.9 ps). The ECO put the top's registers
+at 885.7 ps against banks at 859.3 to 863.2 ps, 25 ps later than the banks, which costs the
+bank outputs their setup margin. The clock balance of the top's clock tree stage, which needed
+28 steps and raised the whole tree by about 50 ps, is where the next step lies: balance in
+steps that cannot pass each other (round an early column to the nearest whole buffer, as the
+ECO does) and hold the top's delay to what the banks' new insertion asks. The whole sign-off
+of either level was not run on the trial. The signed-off bank is kept.

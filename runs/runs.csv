@@ -139,3 +139,6 @@ ci-clean-clone,both,CI on a clean clone with nothing beside it (passed in 17 min
 top-balance,purlin_l2,trial: ECO with 29 ps at bank inputs: flat timing at FF with the sign-off's parasitics (5 bank inputs early by up to 4.4 ps),147.7,0,2.1,,,,68044,a47c2fe
 top-balance,purlin_l2,trace: flat FF sessions with the flow's and the sign-off's extraction: bank pins and clock paths (outer columns 10 to 14 ps after inner at FF on the flow's extraction and 18 to 23 ps on the sign-off's; every early input at least 21.4 ps after its own bank's mean),,,,,,,,57f125d
 top-balance,purlin_l2,trace: the six inputs timed as the ECO does at FF with the sign-off's top SPEF: at the bank pins 17.7 to 26.2 ps after the flat check's earliest time (the check reads at the driver and leaves out 19 to 31 ps of wire),,,17.0,,,,,57f125d
+hold-cells,l2_bank,trial: scan order by tree node taken through both levels: bank final (2367 hold cells against 8944),7.16,0,9.11,,0,,35730,1c3efa7+edits
+hold-cells,purlin_l2,trial as above: top final on the reordered bank's views (7792 hold cells against 8796; clock balance needed 28 steps),5.99,0,2.85,,0,,69377,1c3efa7+edits
+hold-cells,purlin_l2,trial as above: flat timing (fails: 1 bank output late at SS by 2.3 ps and 2 inputs early at FF by up to 3.9 ps at the drivers),6.5,0,6.1,,,,,1c3efa7+edits
