@@ -3,7 +3,7 @@ Purlin-L2 integration notes
 
 ``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 926.208 um wide and 453.6 um tall, fixed at RTL freeze, with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. Its abstract obstructs every layer from M1 to M9 over the whole die, so no net of the chip crosses it. These notes tell you what the core, the mesh stop and the chip must do around the block, and how to build and read the views that you receive. The ports and protocols themselves are specified in the interface specification.
 
-The bank partition inside the block is signed off, and the top level is not. Every figure of the top's layout below comes from its second routed layout, names the run that measured it, and will change when the top is laid out again.
+The bank partition inside the block is signed off. The top level passes every check of its sign-off but DRC and static IR drop, which the sign-off command cannot judge at a level above a hardened block with black-box macros (README, sections "Status" and "Release 1.0"). Every figure of the top's layout below comes from the release layout, first built at 57f125d and built again, identical, from a clean clone of the release commit, and names the run that measured it.
 
 Pin order
 ---------
@@ -74,19 +74,19 @@ Clock
 
 ``clk`` enters at the middle of the south edge, in the channel between banks 1 and 2. Inside the block the top's tree drives the top's registers, and the banks' ``clk`` pins hang on a branch of their own, balanced so that each bank's mean register arrival meets the top's (specification, section "Floorplan and clocking"). Every port budget counts from the mean clock arrival at the block's registers. Your clock tree must therefore bring the clock of the core's and the mesh stop's registers that talk to the block to that mean arrival, which means balancing the block's insertion delay against theirs.
 
-Each Liberty view states the insertion delay on the ``clk`` pin as two arcs, ``min_clock_tree_path`` to the earliest register and ``max_clock_tree_path`` to the latest, each tabled against the slew at the pin. The mean arrival that the budgets count from lies between the two. Take the figures from the views of SS, TT and FF that are delivered with the final abstract (``purlin_l2_ss.lib``, ``purlin_l2_tt.lib`` and ``purlin_l2_ff.lib``), since they follow the layout. The views count from the pin without a driving cell, and they take the pin as a lumped load of 23.3 fF (run record "Top timing views").
+Each Liberty view states the insertion delay on the ``clk`` pin as two arcs, ``min_clock_tree_path`` to the earliest register and ``max_clock_tree_path`` to the latest, each tabled against the slew at the pin. The mean arrival that the budgets count from lies between the two. Take the figures from the views of SS, TT and FF that are delivered with the final abstract (``purlin_l2_ss.lib``, ``purlin_l2_tt.lib`` and ``purlin_l2_ff.lib``), since they follow the layout. The views count from the pin without a driving cell, and they take the pin as a lumped load of 27.2 fF (views of the release layout).
 
-The views of the layout after its ECO stage (``make handoff`` at ae8a148) give these clock tree paths from the ``clk`` pin at zero pin slew, and the flat timing of both routed levels, with the flow's own extraction and a BUFx4 driving ``clk``, gives the arrival at all 76,901 registers of both levels, midway between early and late arrival (run record "Top closure: clock balance, ECO and DRC"). TT was not timed flat.
+The views of the release layout (``make handoff`` at 57f125d) give these clock tree paths from the ``clk`` pin at zero pin slew, and the flat timing of both routed levels, with the flow's own extraction and a BUFx4 driving ``clk``, gives the arrival at all 76,901 registers of both levels, midway between early and late arrival (``make flat-timing`` at 57f125d, run record "Top rebuilt with fewer grid cuts and a finer clock balance"). TT was not timed flat.
 
 ======  ======================  ======================  ===========================  ==============
 Corner  View, shortest (ps)     View, longest (ps)      Flat, earliest to latest      Flat, mean (ps)
 ======  ======================  ======================  ===========================  ==============
-SS      636.6                   731.8                   715.3 to 770.4 (55.0)        739.8
-TT      469.1                   551.6                   not timed
-FF      370.0                   447.6                   398.0 to 456.8 (58.8)        421.1
+SS      654.0                   744.3                   733.1 to 790.0 (56.9)        757.7
+TT      481.9                   558.5                   not timed
+FF      375.8                   450.5                   401.6 to 461.5 (59.9)        428.2
 ======  ======================  ======================  ===========================  ==============
 
-Every register of both levels lies within 44.45 ps (5% of the period) of the mean at SS and FF. The sign-off's extraction reads the long M6 and M7 wires of the banks' clock branch about 30 ps slower than the flow's, which the ECO allows for, so the sign-off places the banks' registers nearer the top's mean than the flow does. The clock figures do not rest on the SRAM timing views.
+Every register of both levels lies within 44.45 ps (5% of the period) of the mean at SS and FF. The sign-off's extraction reads the clock's long M6 and M7 wires slower than the flow's, which the ECO allows for. Timed flat at FF with the sign-off's parasitics, the banks' registers come 13 to 23 ps later than with the flow's and the top's 14 ps later, and the outer bank columns (banks 0, 3, 4 and 7) 18 to 23 ps after the inner ones, because the columns are balanced at SS and the outer ones reach their pins over long wire where the inner ones pass delay buffers (run record "Top rebuilt with fewer grid cuts and a finer clock balance", section "Cause of the early inputs on the sign-off's extraction"). The clock figures do not rest on the SRAM timing views.
 
 The mesh stop
 -------------
@@ -199,7 +199,7 @@ Without a driving cell, the top's views give the routed top's arrivals at its ou
 
 The kit gives one set of extraction rules with a single RC model, and the router refuses to extract with a second, so one extraction serves both the slow corner's maximum RC and the fast corner's minimum RC, as it does at sign-off. The SPEF is the router's extraction from the final stage. Sign-off extracts the same layouts afresh and reads 6.0% (bank) and 6.4% (top) less capacitance (run record "Top timing views").
 
-In the last run of the target (run record "Top timing views") every view of both levels was present, the top's from its second routed layout, which is not signed off.
+In the release run (``make signoff`` from a clean clone of the release commit) ``make handoff`` found every view of both levels present, made from the release layouts (README, section "Release 1.0").
 
 The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views of both levels are estimates where a path starts or ends at a macro.
 
