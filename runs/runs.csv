@@ -142,3 +142,7 @@ top-balance,purlin_l2,trace: the six inputs timed as the ECO does at FF with the
 hold-cells,l2_bank,trial: scan order by tree node taken through both levels: bank final (2367 hold cells against 8944),7.16,0,9.11,,0,,35730,1c3efa7+edits
 hold-cells,purlin_l2,trial as above: top final on the reordered bank's views (7792 hold cells against 8796; clock balance needed 28 steps),5.99,0,2.85,,0,,69377,1c3efa7+edits
 hold-cells,purlin_l2,trial as above: flat timing (fails: 1 bank output late at SS by 2.3 ps and 2 inputs early at FF by up to 3.9 ps at the drivers),6.5,0,6.1,,,,,1c3efa7+edits
+release-1.0,l2_bank,make signoff from a clean clone: whole run with --record (SIGNOFF PASS: 28 passed; figures unchanged),7.7,0,11.8,,0,,42175,1e3f70b
+release-1.0,purlin_l2,make signoff from a clean clone: whole run with --record (SIGNOFF OPEN: 27 passed; ir and drc open on their tool rows),3.5,0,3.5,,,,69296,1e3f70b
+release-1.0,both,make signoff from a clean clone: project checks (floorplan; channels; top-drop 0.883%/0.871%; xcheck; scan-shift; flat-timing; M6 bands; handoff: all pass),12.5,0,6.3,,,,,1e3f70b
+release-1.0,l2_bank,signoff run --release in the same clone (SIGNOFF PASS: 29 passed),7.7,0,11.8,,0,,42175,1e3f70b
