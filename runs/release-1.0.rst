@@ -10,8 +10,9 @@ Clean clone and ``make signoff``
 --------------------------------
 
 A fresh ``git clone`` of 1e3f70b with an empty ``build/`` ran ``make signoff`` from 03:55 to
-07:33 UTC on 2026-12-22, 3 h 38 min with nothing else on the machine's first hour. The target
-synthesized both levels, laid out the bank through its views in about five minutes, then ran
+07:33 UTC on 2026-12-22, 3 h 38 min, with the bank's release run and a scratch trial of four
+threads beside it for part of the time. The target synthesized both levels and laid out the
+bank through its views in about five minutes, then ran
 the bank's sign-off with ``--record`` on eight slots (42 min) while the top was laid out on
 its four threads (about 40 minutes to GDS), then the top's sign-off with ``--record`` on eight
 slots (2 h 44 min), then the project's checks (7 min). It exited 0. An excerpt of its console
