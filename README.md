@@ -18,8 +18,9 @@ has a record in runs/, and runs/runs.csv is the table of runs.
 
 ## Status
 
-**The bank is signed off (SIGNOFF PASS). The top is SIGNOFF OPEN: every check passes but DRC
-and IR drop, each open on a 'tool:' row where the sign-off command cannot judge this design.
+**Release 1.0 is commit 1e3f70b. The bank is signed off (SIGNOFF PASS). The top is SIGNOFF
+OPEN: every check passes but DRC and IR drop, each open on a 'tool:' row where the sign-off
+command cannot judge this design. The top's run under the release bars is still to be made.
 The RTL is frozen at 857cecb.**
 
 The bank partition passed a whole sign-off run (SIGNOFF PASS, 28 checks) on its rerouted
@@ -64,8 +65,37 @@ timing with the sign-off's parasitics" and "Cause of the early inputs on the sig
 extraction").
 `make handoff` made every view from this layout. The bank also passed `signoff run --release`
 (SIGNOFF PASS, 29 checks, run record "Whole sign-off of the rerouted bank", section "Release
-run"). Release 1.0, which needs a whole `make signoff` from a clean clone and the top's release
-run, has not been made.
+run"). A whole `make signoff` from a clean clone of 1e3f70b rebuilt the same layouts and gave
+the same verdicts and figures (section "Release 1.0").
+
+## Release 1.0
+
+Release 1.0 is commit 1e3f70b, whose layouts are bit for bit those of 57f125d (the GDS files
+but for their dates); the commits between them changed only the sign-off recipe, the README
+and run records (run record "Release 1.0").
+
+- Run on it: `make signoff` from a fresh clone with an empty `build/`, 3 h 38 min on
+  2026-12-22, which exited 0; then `signoff run signoff/l2_bank.toml --release` in the same
+  clone. Excerpts: runs/excerpts/release_1.0.txt and runs/excerpts/l2_bank_release_1.0.txt.
+- Bank: SIGNOFF PASS with `--record` (28 checks) and under the release bars (29 checks). Setup
+  +7.7 ps at SS, hold +11.8 ps at FF, 92.787 mW, every figure as in runs/signoff.csv.
+- Top: SIGNOFF OPEN with `--record`, 27 checks passed, among them slack 42 of 42 (setup
+  +3.5 ps at SS, hold +3.5 ps at FF), electrical, clocks, LVS, routing, levels and goals. The
+  top's run under the release bars (`make release`, about 2 h 45 min) was not made in this
+  round; every open item fails there.
+- Open items, each on its 'tool:' row in `signoff/pending`:
+  - DRC: 26,184 markers of M4.W.3 and 178 of M4.S.2, all inside the bank copies, where the
+    sign-off reads the SRAM cells of the bank's GDS as empty. Three attempts are recorded (run
+    record "Top closure: clock balance, ECO and DRC"). The bank's own run passed DRC there.
+  - IR drop: 5.34% (VDD) and 5.45% (VSS) against 2%, with each bank's current drawn at the
+    midpoints of its supply pins. `make top-drop`, which spreads it over the pins, reads
+    0.883% and 0.871%.
+- Project checks on it: floorplan, channels, top-drop, xcheck, scan shift, flat timing, M6
+  bands and hand-off all pass.
+- Rebuilding every view: `make signoff` (or `make synth` then `make layout`) and then
+  `make handoff`, which writes build/handoff/l2_bank/ and build/handoff/purlin_l2/ with a
+  MANIFEST naming the commit; `make release` applies the release bars to both levels. The
+  integration notes, section "Hand-off views", say how to read each view.
 
 ## Targets and results
 
