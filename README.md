@@ -120,7 +120,9 @@ and run records (run record "Release 1.0").
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 (1 more proved equivalent) and 18 of 20 in control logic | signoff-bank-pass, top-density | 6a335be, 141ae46 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | ci-clean-clone, signoff-bank-pass | baccea0, 6a335be |
 
-The run names are those of runs/runs.csv. The SRAM macros' timing views are given for one
+The run names are those of runs/runs.csv. The sign-off slack, flat timing, port budget, SLVT,
+top IR drop and cell figures of 57f125d's layout were measured again, equal, on the release
+commit 1e3f70b from a clean clone (run "release-1.0"). The SRAM macros' timing views are given for one
 typical corner only, so every figure above that rests on them is an estimate: the setup and
 hold figures of both levels, the flat timing and the bank port budgets. The bank's IR
 drop rests on estimated macro powers and is an estimate as well. The latencies and beat rates
