@@ -152,7 +152,11 @@ outweighs the 20 ps earliest arrival of the inputs (run record "Hold cells"). Re
 chains by clock tree node took a trial bank to 3,308 hold cells and 36,610 cells, with setup
 and hold met in the flow but no sign-off run. The signed-off bank does not have that step,
 because taking it in rebuilds the bank from its floorplan and needs new sign-off runs of both
-levels.
+levels. A later trial took the step through both levels' layouts: the bank came to 2,367 hold
+cells and 35,730 cells, the whole L2 to 355,217 logic cells against 406,696, but the top's
+clock balance on the new bank views needed 28 steps, and flat timing missed one bank output by
+2.3 ps and two inputs by up to 3.9 ps (run record "Hold cells", last section). It is not in
+release 1.0.
 
 The requirements' 16-entry miss queue follows from the two line buffers per bank that they
 plan. They accept 1 to 3 after trial synthesis, and `LINE_BUFFERS` is 1 because that brings a
