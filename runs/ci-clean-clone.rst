@@ -127,3 +127,15 @@ passed as in the tenth run, with the same bench figures (beats 1.001, store beat
 latency 10, probe latency 14), both equivalence checks EQUIVALENT and the floorplan check at 0
 failures. The top's mutant draw took 706 s and the bank's 322 s. The commits since 57f125d add
 records, the README, a trial script that no flow stage sources, and pictures.
+
+Twelfth run, on a new machine
+-----------------------------
+
+``.ci/run`` on a fresh clone of ae0da25 (environment holding only ``PATH``, ``HOME`` naming a
+folder that does not exist) passed in 14 min 32 s on a machine that had been replaced since
+the eleventh run, while the top's sign-off run under the release bars went on beside it on
+eight slots. Every step passed as in the eleventh run, with the same bench figures (beats
+1.001, store beats 1.002, hit latency 10, probe latency 14), both equivalence checks
+EQUIVALENT, the goals OPEN on the die-area row alone and the floorplan check at 0 failures.
+The top's mutant draw took 627 s. The commits since 5448395 add records, the README, the
+make targets for the release runs and a make file change that CI does not run.

@@ -146,3 +146,4 @@ release-1.0,l2_bank,make signoff from a clean clone: whole run with --record (SI
 release-1.0,purlin_l2,make signoff from a clean clone: whole run with --record (SIGNOFF OPEN: 27 passed; ir and drc open on their tool rows),3.5,0,3.5,,,,69296,1e3f70b
 release-1.0,both,make signoff from a clean clone: project checks (floorplan; channels; top-drop 0.883%/0.871%; xcheck; scan-shift; flat-timing; M6 bands; handoff: all pass),12.5,0,6.3,,,,,1e3f70b
 release-1.0,l2_bank,signoff run --release in the same clone (SIGNOFF PASS: 29 passed),7.7,0,11.8,,0,,42175,1e3f70b
+ci-clean-clone,both,CI on a clean clone on a new machine (passed in 14 min 32 s beside the top's release run),,,,,,,,ae0da25
