@@ -64,11 +64,24 @@ record check among them (excerpt in runs/excerpts/l2_bank_release_1.0.txt).
 
 The sign-off command refuses ``--release`` together with ``--record`` ("CI and releases compare
 figures with the record; write it in a run of your own"), so the release bars need a run of
-their own after ``make signoff``: ``make release`` now runs both levels that way. The top's
-release run takes as long as its recorded run, about 2 h 45 min, and was not run on the
-release commit in this session. Under the release bars every open item fails, so its verdict
-will be SIGNOFF FAIL on ir and drc unless the sign-off command changes; that is not yet a
-measured result.
+their own after ``make signoff``: ``make release`` runs both levels that way.
+
+Top under the release bars. The machine was replaced before the top's release run, so the
+layouts were made again with ``make synth`` and ``make -f flow/flow.mk layout`` at ae0da25,
+whose commits after 1e3f70b change only the README and records (no file that a layout stage
+reads). Their files were not compared by hash with the release clone's, whose build folder
+went with the old machine; the flow's final figures came out the same (bank 27,269 cells from
+synthesis; top 69,296 cells, setup +23.00 ps, hold +2.03 ps, SLVT 25.1%). A plain whole run of
+the bank on them (``signoff run signoff/l2_bank.toml -j 8``, 18 min) gave SIGNOFF PASS, 29
+checks, with the same figures. Then ``signoff run signoff/purlin_l2.toml -j 8 --release --out
+build/signoff_release/purlin_l2`` ran from 15:22 to 16:50 UTC (1 h 28 min, with a CI clone
+beside it for 15 minutes): SIGNOFF FAIL, 28 checks passed, failed ir and drc, the two open
+items of the pending list, with the same figures as the recorded run (DRC 26,184 markers of
+M4.W.3 and 178 of M4.S.2 in 856 windows; IR 5.3414% on VDD at bank 2 and 5.4489% on VSS at
+bank 3 against 2%). Every other check passed, the record check 19 of 19 among them: slack
+(setup +3.5 ps, hold +3.5 ps), electrical, clocks, LVS, routing, levels and goals. This was
+also a new try of both 'tool:' rows with the installed sign-off command (the same version as
+in the recorded run); neither changed. Excerpt: runs/excerpts/purlin_l2_release_1.0.txt.
 
 What stays open
 ---------------

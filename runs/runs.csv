@@ -147,3 +147,4 @@ release-1.0,purlin_l2,make signoff from a clean clone: whole run with --record (
 release-1.0,both,make signoff from a clean clone: project checks (floorplan; channels; top-drop 0.883%/0.871%; xcheck; scan-shift; flat-timing; M6 bands; handoff: all pass),12.5,0,6.3,,,,,1e3f70b
 release-1.0,l2_bank,signoff run --release in the same clone (SIGNOFF PASS: 29 passed),7.7,0,11.8,,0,,42175,1e3f70b
 ci-clean-clone,both,CI on a clean clone on a new machine (passed in 14 min 32 s beside the top's release run),,,,,,,,ae0da25
+release-1.0,purlin_l2,signoff run --release on the layouts rebuilt at ae0da25 (SIGNOFF FAIL: 28 passed; ir 5.34%/5.45% and drc on their tool rows),3.5,0,3.5,,26362,,69296,ae0da25

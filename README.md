@@ -20,7 +20,7 @@ has a record in runs/, and runs/runs.csv is the table of runs.
 
 **Release 1.0 is commit 1e3f70b. The bank is signed off (SIGNOFF PASS). The top is SIGNOFF
 OPEN: every check passes but DRC and IR drop, each open on a 'tool:' row where the sign-off
-command cannot judge this design. The top's run under the release bars is still to be made.
+command cannot judge this design, and under the release bars it is SIGNOFF FAIL on those two alone.
 The RTL is frozen at 857cecb.**
 
 The bank partition passed a whole sign-off run (SIGNOFF PASS, 28 checks) on its rerouted
@@ -80,9 +80,11 @@ and run records (run record "Release 1.0").
 - Bank: SIGNOFF PASS with `--record` (28 checks) and under the release bars (29 checks). Setup
   +7.7 ps at SS, hold +11.8 ps at FF, 92.787 mW, every figure as in runs/signoff.csv.
 - Top: SIGNOFF OPEN with `--record`, 27 checks passed, among them slack 42 of 42 (setup
-  +3.5 ps at SS, hold +3.5 ps at FF), electrical, clocks, LVS, routing, levels and goals. The
-  top's run under the release bars (`make release`, about 2 h 45 min) was not made in this
-  round; every open item fails there.
+  +3.5 ps at SS, hold +3.5 ps at FF), electrical, clocks, LVS, routing, levels and goals.
+  Under the release bars (`signoff run ... --release`, 1 h 28 min, on the same layouts made
+  again at ae0da25 after the machine was replaced): SIGNOFF FAIL, 28 checks passed, failed
+  only ir and drc, the two open items below, with the same figures (run record "Release 1.0",
+  section "Release bars"; excerpt runs/excerpts/purlin_l2_release_1.0.txt).
 - Open items, each on its 'tool:' row in `signoff/pending`:
   - DRC: 26,184 markers of M4.W.3 and 178 of M4.S.2, all inside the bank copies, where the
     sign-off reads the SRAM cells of the bank's GDS as empty. Three attempts are recorded (run
