@@ -109,6 +109,7 @@ The home must also follow the protocol rules of the specification:
 
 * never send a snoop for a line to this L2 between the fill of that line and its CompAck;
 * accept CompAck and WriteBack without waiting for any snoop response or request;
+* handle one transaction per line at a time, so that a read of a line that arrives while its snoop of that line to this L2 is unanswered waits until the answer, and any data that it names, has arrived;
 * on SnpRespWb, take the line's data from the write-back with the same line address, which may arrive before or after the response;
 * send both flits of a fill in order, without interleaving the flits of another fill (flits of other classes may come between them);
 * always send both data flits in a fill, also for an upgrade from S.

@@ -207,7 +207,7 @@ While the link is not up, the L2 ignores ``mesh_rx_valid``, sends no flit and re
 Configuration registers
 -----------------------
 
-A CfgRead or CfgWrite names a register by its index in ``addr[7:0]``. Packets are handled one at a time, in arrival order. A packet takes effect at the edge at which it leaves the L2's receive queue: a read returns the value from before that edge, and a write changes the register at that edge. Every packet is answered exactly once, by CfgReadData with the value or CfgWriteAck with the written value, with the packet's transaction number, and the next packet waits until the answer has left. Indexes that are not listed read 0 and ignore writes.
+A CfgRead or CfgWrite names a register by its index in ``addr[7:0]``. Packets are handled one at a time, in arrival order. A packet takes effect at the edge at which it leaves the L2's receive queue: a read returns the value from before that edge, and a write changes the register at that edge. Every packet is answered exactly once, by CfgReadData with the value or CfgWriteAck with the written value, with the packet's transaction number, and the next packet waits until the answer has left. Indexes and bits that no table lists read 0 and ignore writes. After reset every register but ID reads 0 and no bank is armed.
 
 =====  ==========  ======================  =========================================================
 Index  Name        Access                  Content
@@ -233,7 +233,7 @@ Bits     Field   Meaning
 [22:16]  pos1    second bit to flip (with double)
 =======  ======  =============================================================================
 
-A write with ``arm`` set arms the named bank two edges after the write is executed. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. For data this is the next data-macro write of any kind (a store, the write of a partial store's merge, or a fill install), and the bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0. The writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
+A write with ``arm`` set arms the named bank two edges after the write is executed. The bank then flips the chosen bits in the next codeword of the chosen kind that it writes, and the ``arm`` bit clears when it has done so. The flip clears only ``arm``. For data this is the next data-macro write of any kind: a store, the write of a partial store's merge, or a fill install (in a fill install, its beat 0). The bits are positions of the 72-bit lane codeword {check[7:0], data[63:0]}, where position 0 is data bit 0 and positions 64 to 71 are the check bits. For a tag it is the way entry that the next ordinary tag-row write changes, with position 0 at entry bit 0. The writes of tag initialization and of a repair do not count. Positions must be below 72 for data and below 46 for tags. With ``double`` set, pos1 must differ from pos0. Arm one injection at a time, and write ``arm`` set again only after the armed flip has been applied. The first flip in any bank clears ``arm``, and arming a bank that is still armed replaces its fields. A write with ``arm`` clear clears the bit but does not disarm a bank that is already armed. If the flip is applied at the edge of a write to ERR_INJECT, the write wins.
 
 ERR_COUNT
 ~~~~~~~~~
@@ -399,7 +399,7 @@ Core requests to one line
 * Requests to one line are performed in the order of acceptance. A READ returns every byte and tag written by WRITEs to its line that were accepted before it, and none written by WRITEs accepted after it.
 * A WRITE is acknowledged once it is performed in the L2. Its acknowledgement and the responses of other requests can return in any order.
 * Back-to-back stores to one line share one lookup and one row write. This is visible only in throughput.
-* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens for up to four edges behind a partial store anywhere in the bank, for one edge behind any operation on the same set, while the line is held by a line buffer or has an open write-back, and while every line buffer of the bank is busy. Requests to one bank are resolved in order, so a held request also holds the requests behind it in that bank, and at the core port every later request once the skid is full.
+* A request can be held inside the bank, which adds latency and shows at the core port only as a later response or a lower ``core_req_ready``. This happens for up to four edges behind a partial store anywhere in the bank, for one edge behind any operation on the same set and behind any request, fill install or snoop, while the line is held by a line buffer or has an open write-back, and while every line buffer of the bank is busy. Requests to one bank are resolved in order, so a held request also holds the requests behind it in that bank, and at the core port every later request once the skid is full.
 
 Stores against reads
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +459,7 @@ data lane, double bit, READ       uncorrectable, 3        ``core_rsp_err`` on th
 data lane, double bit, to mesh    uncorrectable, 3        ``poison`` on that flit of a WriteBack or SnpRespData
 ================================  ======================  ======================================================================
 
-After a double-bit tag error the bad ways are invalid, so a later request to their lines misses, and no ``core_inv`` is sent for them. A snoop that meets one is retried after the repair and answered from the repaired row. A single-bit data error is not written back corrected, so each later read of it counts again. A partial store over a lane with a double-bit error keeps the lane poisoned, unless its byte enables cover all 8 bytes of the lane.
+After a double-bit tag error the bad ways are invalid, so a later request to their lines misses, and no ``core_inv`` is sent for them. A snoop that meets one is retried after the repair and answered from the repaired row. A read does not write a single-bit data error back corrected, so each later read of it counts again. A partial store's merged write stores a lane with a single-bit error corrected, and its acknowledgement has ``core_rsp_err`` clear, also over a poisoned lane. A partial store over a lane with a double-bit error keeps the lane poisoned, unless its byte enables cover all 8 bytes of the lane.
 
 A reset of the L2 alone
 ~~~~~~~~~~~~~~~~~~~~~~~

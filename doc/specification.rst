@@ -83,7 +83,7 @@ A poisoned lane or entry is stored with all its check bits inverted, which gives
 Replacement
 ~~~~~~~~~~~
 
-Replacement is tree pseudo-LRU with 7 bits per set, held in 448 flops per bank rather than in a macro. The bits are in heap order: bit 0 is the root and points to ways 0 to 3 when it is 0, bits 1 and 2 split ways 0 to 3 and 4 to 7, and bits 3 to 6 split the pairs 0-1, 2-3, 4-5 and 6-7 (0 points to the lower half). An update sets every node on the path of the way just used to point away from it. The state after reset is free, since the choice is correct from any state.
+Replacement is tree pseudo-LRU with 7 bits per set, held in 448 flops per bank rather than in a macro. The bits are in heap order: bit 0 is the root and points to ways 0 to 3 when it is 0, bits 1 and 2 split ways 0 to 3 and 4 to 7, and bits 3 to 6 split the pairs 0-1, 2-3, 4-5 and 6-7 (0 points to the lower half). The tree is updated by READ hits, WRITE hits in E or M and fill installs. A miss's choice of victim, a store to a line in S, a snoop and a probe leave it unchanged. An update sets every node on the path of the way just used to point away from it. The state after reset is free, since the choice is correct from any state.
 
 A miss takes the lowest invalid way that no other line buffer of the bank holds in that set. When there is none, it walks the tree from the root but never enters a subtree whose ways are all held by line buffers.
 
@@ -177,8 +177,8 @@ READ hit                           read P                              P+2      
 WRITE hit in E or M, full beat     read P, row write P+3 if changed    P+2       write P+2, pair's second P+3          acknowledgement P+4 (pair's second P+5)
 WRITE hit, partial                 read P, row write P+3 if changed    P+2       read P+2, merge P+4, write P+5        acknowledgement P+4
 WRITE with no byte enabled         as a full-beat store                P+2       none                                  acknowledgement P+4
-miss, clean or invalid victim      read P, victim invalid at P+3       P+2       none                                  invalidation queued P+2, REQ requested from P+3
-miss, dirty victim                 read P, victim invalid at P+3       P+2       victim read P+2, P+3                  invalidation P+2, WB once it has left and both beats are in, REQ after the second WB flit
+miss, clean or invalid victim      read P, victim invalid at P+3       P+2       none                                  invalidation P+3, REQ requested from P+3
+miss, dirty victim                 read P, victim invalid at P+3       P+2       victim read P+2, P+3                  invalidation P+3, WB once it has left and both beats are in, REQ after the second WB flit
 fill install                       row read again P, row write P+3     P+2       beats written P+2, P+3                ACK requested from P+3, the missed request replayed as a new pick
 snoop                              read P, row write P+3 if changed    P+2       in M, beats read P+2, P+3             SRSP requested once the beats are in and the invalidate queue is empty
 probe step j (j = 0 to 7)          read P+j                            P+j+2     none                                  ``probe_valid`` after the last step's decision
@@ -204,16 +204,16 @@ A bank reads a tag row at its pick and writes it back later, so the following ru
 * A lookup is held for one edge when the operation picked one edge before it has the same set, so that no lookup reads a row whose earlier operation has not yet decided. This applies after every lookup, not only after a store, because a fill install, a snoop and a miss that invalidates its victim all write the row.
 * A fill reads its row again just before it installs, so it never writes a row from the copy that its miss read long before.
 * A partial store reads its beat two edges after its pick, merges at four and writes at five. It reserves the data slots two, three and five edges after its pick, while every other operation that may touch the data macros reserves the two slots after its own pick. Nothing that may touch data is therefore picked from the partial store's pick until four edges after it, and its data accesses fall after the merged write. This keeps out requests to the line, misses in the set that could choose the stored line as their victim and write it back without the store's bytes, snoops, installs and a second partial store. Probe steps use the tag port only, are not held, and see the new row through forwarding.
-* Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged four and five edges after it. A full-beat store that reaches the queue head one edge after a lone full-beat store to the same line was picked joins that store's lookup in the same way, so a stream of stores runs at one beat per edge from its first store. If the lookup does not hit in E or M, only the first is resolved and the second is picked again. Partial stores never merge, and no more than two stores share a lookup.
+* Two full-beat stores to the same line at the head of the request queue are picked together. They share one lookup and one row write, write their beats two and three edges after the pick and are acknowledged four and five edges after it. A full-beat store that reaches the queue head one edge after a lone full-beat store to the same line was picked joins that store's lookup in the same way, so a stream of stores to both beats of each line runs at one beat per edge from its first store. If the lookup does not hit in E or M, only the first is resolved and the second is picked again. Partial stores never merge, and no more than two stores share a lookup.
 * A row write is skipped when no way entry changes (a read hit, a store hit to M that keeps the capability tags, SnpShared on S).
 * An operation whose pick is cancelled (by a retry, a split pair or a repair) keeps no data slot.
 
 Throughput
 ~~~~~~~~~~
 
-Read hits to one bank need one tag access every second cycle and one data beat every cycle, so a bank can produce one 256-bit beat per cycle with half of its tag port free for tag writes. Full-beat stores to lines held in M also run at one beat per cycle, because two stores to one line share a lookup and a row write. A partial store keeps every other data access out for four edges and uses one extra data slot for its write.
+Read hits to one bank need one tag access every second cycle and one data beat every cycle, so a bank can produce one 256-bit beat per cycle with half of its tag port free for tag writes. Full-beat stores to both beats of lines held in M also run at one beat per cycle, because two stores to one line share a lookup and a row write. A full-beat store that is not paired takes two cycles, so stores each to a different line run at one beat every second cycle. A partial store keeps every other data access out for four edges and uses one extra data slot for its write.
 
-The core port carries one beat per cycle in each direction, which is 32 bytes per cycle or 36 GB/s at 1.125 GHz. The testbench's workload run measures ``beats_per_cycle`` over at least 512 back-to-back line reads that hit in one bank and ``store_beats_per_cycle`` over at least 512 back-to-back full-beat stores to lines in M in one bank. Both must be at least 1.0.
+The core port carries one beat per cycle in each direction, which is 32 bytes per cycle or 36 GB/s at 1.125 GHz. The testbench's workload run measures ``beats_per_cycle`` over at least 512 back-to-back line reads that hit in one bank and ``store_beats_per_cycle`` over at least 512 back-to-back full-beat stores to both beats of lines in M in one bank. Both must be at least 1.0.
 
 Core port
 ---------
@@ -255,7 +255,7 @@ A two-flit message sends beat 0 first and beat 1 with the last bit. A fill alway
 
 Transaction numbers of reads and write-backs are {000, bank, slot}, where slot is the index of the line buffer, which is also the index of the write-back table entry. A number names one read from its request until its CompAck has left, so the L2 never sends a request with a number whose CompAck is still owed. A read and a write-back of one buffer can share a number because their classes differ. A fill and a CompAck carry the number of their read, and a WbAck the number of its write-back. Snoops carry a number chosen by the home, and snoop responses and configuration replies echo the number of the packet that they answer. The bank leaves the bank bits of the number and of the line address at zero, and the top inserts them.
 
-The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests. Within a class the top serves the banks round robin. That is how the top is built and not a property of the port, where the order between banks is free (interface specification, section "Messages"). A bank's REQ is not granted while the same bank requests ACK, SRSP or WB, so a read never overtakes that bank's CompAck, snoop response or write-back, while those never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. The L2 holds at most 63 unspent mesh credits per class, so the home must never have more than 63 of its grants unspent. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped. The top marks a fill in progress only for a FILL flit that matches a read in flight, so a stray first flit is dropped on its own and never holds back a WbAck.
+The top grants at most one message toward the mesh per cycle. Configuration replies come first, then CompAck, snoop responses, write-backs and requests. Within a class the top serves the banks round robin. That is how the top is built and not a property of the port, where the order between banks is free (interface specification, section "Messages"). A bank's REQ is not granted while the same bank requests ACK, SRSP or WB, so a read never overtakes a CompAck, snoop response or write-back that the same bank requested before it, while those never wait for REQ. The top ORs the bank number into ``addr[2:0]`` of every flit of a bank and into ``txn[4:2]`` of REQ, ACK and WB flits. The L2 holds at most 63 unspent mesh credits per class, so the home must never have more than 63 of its grants unspent. A grant reserves the class's credits (two for WB and SRSP, one otherwise), and a snoop response that turns out to be one flit gives the second credit back. A FILL flit or WbAck whose transaction number names no read or write-back in flight is dropped and its credit returned, and a flit of a class above 3 is dropped. The top marks a fill in progress only for a FILL flit that matches a read in flight, so a stray first flit is dropped on its own and never holds back a WbAck.
 
 Snoops
 ~~~~~~
@@ -307,13 +307,14 @@ The message model checks each of these rules.
 * A read or write to a line that matches an open write-back in the bank waits in the bank until that write-back's WbAck has arrived. Without this rule a new read could overtake the write-back in the mesh and return stale memory data.
 * A bank answers snoops independently of its requests toward the mesh. Its requests to send are per class, so a REQ without credit never blocks SRSP, ACK or WB.
 * The home must accept write-backs and CompAcks without waiting for any snoop response or request.
+* The home must handle one transaction per line at a time, so that a read of a line that arrives while its snoop of that line to this L2 is unanswered waits until the answer, and any data that it names, has arrived. A bank can send that read first, because a snoop response is requested only once its beats are read and the invalidate queue is empty, and the mesh keeps no order between classes.
 
 Configuration
 -------------
 
 Configuration packets arrive in the CFG class of the mesh port and are handled one at a time. A packet takes effect at the edge at which it leaves the receive queue: a read returns the register's value from before that edge, and a write changes the register at that edge. Each packet is answered by CfgReadData with the value, or by CfgWriteAck with the written data echoed, and the next packet waits until the answer has left. The registers are listed in the interface specification.
 
-An ERR_INJECT write with the arm bit set reaches the named bank's ``cfg_inj_arm`` and fields two edges after the write is executed. The bank then flips the chosen bits of the next data-macro write (a store, a merge or a fill install) or of the way entry changed by the next ordinary tag-row write, and pulses ``err_inj_done``, which clears the arm bit. Initialization and repair writes of the tag row do not count. A write with arm clear clears the bit but does not disarm a bank that is already armed.
+An ERR_INJECT write with the arm bit set reaches the named bank's ``cfg_inj_arm`` and fields two edges after the write is executed. The bank then flips the chosen bits of the next data-macro write (a store, a merge or beat 0 of a fill install) or of the way entry changed by the next ordinary tag-row write, and pulses ``err_inj_done``, which clears the arm bit. Initialization and repair writes of the tag row do not count. A write with arm clear clears the bit but does not disarm a bank that is already armed.
 
 The banks report every ECC event on ``err_*``. A pulse in the cycle before edge k is captured at k, the events of one cycle (up to eight) are summed at k+1 and counted at k+2, saturating, and a CfgRead executed at k+3 or later sees them. A clearing write executed at edge e sets the counts to the events summed at e. ERR_LOG is cleared the same way. ERR_LOG keeps an uncorrectable entry until it is cleared and otherwise takes the latest event. Among events of one cycle an uncorrectable one is taken first, then the lowest bank.
 
@@ -326,9 +327,9 @@ Event                             Action
 tag, single bit                   the lookup is not used, the row is repaired (the lowest single-error way corrected, every double-error way invalid) and the operation is retried
 tag, double bit, READ or WRITE    the bad ways are written invalid and the request is answered with ``core_rsp_err``, without retry
 tag, double bit, other            a probe, snoop or install repairs the row the same way and is retried, finding the bad ways invalid
-data lane, single bit             corrected in the response, the array is not rewritten
+data lane, single bit             corrected in the response, rewritten only by a partial store's merge
 data lane, double bit             the beat is answered with ``core_rsp_err``
-partial store over a bad lane     the lane stays poisoned unless the store covers all 8 bytes of the lane
+partial store over a bad lane     a single-bit error is stored corrected, a poisoned lane stays poisoned unless the store covers all 8 bytes of the lane, and the acknowledgement has ``core_rsp_err`` clear
 poisoned data toward the mesh     the WB or SnpRespData flit of that beat has its poison bit set
 fill flit with poison             all four lanes of that beat are stored poisoned
 ================================  ======================================================================================
@@ -534,7 +535,7 @@ Latency and throughput
 
 The hit latency of 10 edges equals its limit, so there is no spare station on the return path. Edges 7 to 9 exist because a bank cannot be stalled within a cycle from across the partition edge. The probe latency is 14 against 16, which leaves two edges of margin.
 
-The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``. The top counts the pulse in the cycle in which it arrives and can send on that credit at t+5. Six request credits (``REQ_CREDITS`` = 6) cover this loop of five edges, so one bank can take one store per cycle. The top's credit counters toward a bank are 3 bits wide, so ``REQ_CREDITS``, ``FILL_CREDITS`` and ``SNP_CREDITS`` are at most 7.
+The credit loops set the queue depths. A beat that leaves a bank at edge t is written into its half-station queue at t+1. At t+2 it leaves the queue and the top sets its ``rsp_credit`` register, at t+3 the bank registers the pulse, and at t+4 the bank can send a beat on that credit. The loop is four edges long, so one bank streaming one beat per cycle needs four return credits, and the half-station queue holds four entries (``RSP_CREDITS`` = 4). The pulse comes from a register so that no arbitration logic drives a bank input. A request sent at edge t is picked at t+2 at the earliest and resolved at t+4, when the bank pulses ``req_credit``. The top counts the pulse in the cycle in which it arrives and can send on that credit at t+5. Six request credits (``REQ_CREDITS`` = 6) cover this loop of five edges, so the credits do not hold back a bank that takes one store per cycle. The top's credit counters toward a bank are 3 bits wide, so ``REQ_CREDITS``, ``FILL_CREDITS`` and ``SNP_CREDITS`` are at most 7.
 
 IR drop
 ~~~~~~~

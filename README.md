@@ -109,7 +109,7 @@ and run records (run record "Release 1.0").
 | every bank port within its budget, all eight placements | all 10,848 within it: none late at SS (worst margin 5.4 ps), none earlier than 20 ps after the mean at FF (worst margin 1.6 ps); at 1a21e46 5 late and 6 early; with the sign-off's parasitics none late, 6 early at FF by up to 6.1 ps as read at the top's drivers, none at the bank pins (a listed weakness) | top-balance | 57f125d |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
-| one 256-bit beat per bank per cycle | reads 1.001, full-beat stores 1.002 | ci-clean-clone | 390029f |
+| one 256-bit beat per bank per cycle | reads 1.001, full-beat stores to both beats of lines in M 1.002 | ci-clean-clone | 390029f |
 | SLVT at most 28% of cells at each level | bank 15.8% (routed), top 25.1% (routed, 69,296 cells) | project-checks-final, top-balance | c5489fe, 57f125d |
 | bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
