@@ -167,6 +167,7 @@ equivalence-top: synth-top
 .PHONY: ci
 ci:
 	@if [ -f tests/unit/unit.mk ]; then $(MAKE) --no-print-directory unit; fi
+	$(MAKE) --no-print-directory reset-edges
 	$(MAKE) --no-print-directory -j 2 ci-bench ci-build
 
 # CI's builds and checks of the netlists and the bank's placement, beside its bench runs, which
@@ -199,7 +200,7 @@ signoff: synth
 	wait $$bank || status=1; cat $(SIGNOFF_OUT)/l2_bank.console.log; \
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in check-floorplan check-channels top-drop; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
-	for check in xcheck scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in xcheck reset-edges scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Release runs of both levels on the layouts in build/, each in a folder of its own: the

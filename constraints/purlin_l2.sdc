@@ -44,7 +44,11 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.2 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# rst_n is asynchronous and enters only the reset synchronizer, so it has no budget against clk.
-# Bound its path to one period instead, and leave out the hold check, which the synchronizer makes moot.
+# rst_n is asynchronous, so it has no budget against clk. In functional mode its only endpoint is
+# the D input of the synchronizer's first flop (u_reset.u_sync.first_stage), and every other
+# register takes reset from the synchronizer's clocked output. In scan shift the test-mode bypass
+# also takes it to the port registers and to the top_rst_n and bank_rst_n registers, where the
+# tester holds it steady. Bound these paths to one period, and leave out the hold check, which
+# the synchronizer and the steady test reset make moot.
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

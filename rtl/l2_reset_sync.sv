@@ -10,16 +10,12 @@ module l2_reset_sync (
   logic first_stage;
   logic second_stage;
 
-  // Assert at once and release after two edges. These two flops keep their
-  // asynchronous clear and stay out of the scan chains.
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Sample rst_n through two flops, both ways. Only the first flop sees the
+  // pin change between edges, so every register behind sync_rst_n takes
+  // reset at the same edge. Both flops stay out of the scan chains.
+  always_ff @(posedge clk) begin
+    first_stage <= async_rst_n;
+    second_stage <= first_stage;
   end
 
   // Hand reset to the tester in test mode

@@ -18,8 +18,8 @@ module purlin_l2_reset (
     .sync_rst_n(sync_rst_n)
   );
 
-  // Quiet the port registers at the first edge of reset, so that no port
-  // takes a transfer while the logic behind it is in reset
+  // Quiet the port registers one edge ahead of the logic behind them, so
+  // that no port takes a transfer while that logic is in reset
   assign port_rst_n = sync_rst_n;
 
   // Retime the synchronized reset once for the spine and once per bank

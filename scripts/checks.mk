@@ -71,6 +71,31 @@ xcheck-case:
 	@grep "FAIL  core_req_ready unknown" $(CHECKS_OUT)/xcheck_case.log
 	@echo "xcheck-case: the check rejects an unknown core_req_ready"
 
+# Reset registers that change only at rising edges of clk, with rst_n lowered between edges in
+# mid-traffic by the testbench's reset test, on the RTL
+RESET_BENCH = $(CHECKS_ROOT)/model/purlin_ref_model.sv $(CHECKS_ROOT)/tb/purlin_tb_pkg.sv \
+  $(CHECKS_ROOT)/tb/purlin_l2_tb.sv $(CHECKS_ROOT)/tests/reset/purlin_l2_reset_edges_tb.sv
+RESET_PASS := every reset register changes only at a rising edge of clk
+RESET_SEEDS := 1 2 3
+
+.PHONY: reset-edges reset-edges-case $(addprefix reset-edges-,$(RESET_SEEDS))
+reset-edges: $(addprefix reset-edges-,$(RESET_SEEDS))
+
+$(addprefix reset-edges-,$(RESET_SEEDS)): reset-edges-%:
+	$(call run_check,reset_edges_$*,$(call sim_check,purlin_l2_reset_edges_tb,$(CHECK_RTL) $(CHECK_SRAM_MODELS) \
+	  $(LINT_CELL_MODELS) $(RESET_BENCH) +test=reset +seed=$*),$(RESET_PASS))
+
+# Show the check failing on a synchronizer whose flops clear as soon as rst_n falls
+RESET_CASE_RTL = $(filter-out %/l2_reset_sync.sv,$(CHECK_RTL)) $(CHECKS_ROOT)/tests/cases/l2_reset_sync_async_clear.sv
+reset-edges-case:
+	@mkdir -p $(CHECKS_OUT)
+	@if $(call sim_check,purlin_l2_reset_edges_tb,$(RESET_CASE_RTL) $(CHECK_SRAM_MODELS) $(LINT_CELL_MODELS) \
+	  $(RESET_BENCH) +test=reset +seed=1) > $(CHECKS_OUT)/reset_edges_case.log 2>&1 \
+	  && ! grep -q "^FAIL" $(CHECKS_OUT)/reset_edges_case.log; then \
+	  echo "reset-edges-case: the check passed an asynchronous clear"; exit 1; fi
+	@grep -m 3 "^FAIL  port_rst_n" $(CHECKS_OUT)/reset_edges_case.log
+	@echo "reset-edges-case: the check rejects a reset that reaches port_rst_n between edges"
+
 # Scan shift through every chain of the bank's and the top's latest netlists
 SCAN_BENCH := $(CHECKS_ROOT)/tests/scan/scan_driver.sv
 SCAN_BANK_LENGTHS = $$($(CHECKS_ROOT)/scripts/scan_lengths $(SCAN_BANK_LOG) $(SCAN_BANK_NETLIST))

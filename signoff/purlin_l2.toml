@@ -66,12 +66,12 @@ output_pct = [0.0, 20.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# rst_n is asynchronous: a two-flop synchronizer with asynchronous clears releases it
+# rst_n is asynchronous: a two-flop synchronizer takes both its fall and its rise
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside reset pin, asserted at once and released through the two-flop reset synchronizer"
+reason = "outside reset pin, taken at both edges through the two-flop reset synchronizer, whose clocked output resets every other register"
 
 # In test mode the synchronizer is bypassed and the tester drives reset directly
 [[crossing]]

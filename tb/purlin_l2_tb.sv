@@ -403,7 +403,10 @@ module purlin_l2_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     in_reset = 1'b1;
-    grace_until = edge_count + 2;
+
+    // The synchronizer takes the fall at the next edge and the port registers
+    // two edges later, so the outputs are low from the third edge on
+    grace_until = edge_count + 3;
     home.l2_reset(edge_count);
     model.l2_reset();
     core.l2_reset(edge_count);

@@ -498,6 +498,7 @@ package purlin_tb_pkg;
     bit tx_active_prev;
     bit rx_low_since_reset_end;
     bit reset_active;
+    bit drop_until_tx_low;
     longint reset_end_edge;
 
     // Credits toward the mesh (ours to give) and from the L2 (ours to spend)
@@ -568,6 +569,7 @@ package purlin_tb_pkg;
       rx_low_since_reset_end = 0;
       reset_active = 0;
       reset_end_edge = 0;
+      drop_until_tx_low = 0;
       for (int c = 0; c < 5; c++) begin
         mesh[c] = new();
         mesh[c].last_edge = 0;
@@ -654,7 +656,13 @@ package purlin_tb_pkg;
           end
         end
         2: ;
-        4: rx_active = 0;
+        4: begin
+          rx_active = 0;
+          if (drop_until_tx_low && !tx_active) begin
+            drop_until_tx_low = 0;
+            link_state = 0;
+          end
+        end
         3: begin
           if (edge_number >= link_timer && late_q.size() == 0) begin
             rx_active = 0;
@@ -1080,7 +1088,10 @@ package purlin_tb_pkg;
         if (tx_active && !tx_active_prev && edge_number < reset_end_edge + 64) begin
           model.fail("mesh_tx_active rose before the banks could have written their 64 tag rows");
         end
-        if (!tx_active && tx_active_prev && !reset_active) model.fail("mesh_tx_active fell without a reset");
+        // A reset shorter than the synchronizer's delay reaches the port registers after rst_n has risen
+        if (!tx_active && tx_active_prev && !reset_active && edge_number > reset_end_edge + 3) begin
+          model.fail("mesh_tx_active fell without a reset");
+        end
       end
       if (tx_active && !tx_active_prev) tx_rise_edge = edge_number;
       tx_active_prev = tx_active;
@@ -1260,8 +1271,10 @@ package purlin_tb_pkg;
       home_wb_unacked.delete();
       for (int c = 0; c < 4; c++) rx_avail[c] = 0;
       expecting_second = 0;
-      if (link_state == 4) link_state = 0;
-      if (link_state != 0) begin
+      // After a fatal drop, wait for the reset to lower mesh_tx_active, which
+      // takes the synchronizer's two edges, before watching for its rise
+      if (link_state == 4) drop_until_tx_low = 1;
+      else if (link_state != 0) begin
         link_state = 3;
         link_timer = edge_number + rng.range(4, 120);
         rx_active = 1;

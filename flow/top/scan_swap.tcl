@@ -19,7 +19,7 @@ if {$enable_net eq "NULL"} {
 
 # Swap every plain flop of the top for its scan twin
 # A scan twin has two more pins, so each flop is rebuilt under its own name with D, CLK and QN
-# on the same nets. The reset synchronizer's flops have an asynchronous clear and stay plain.
+# on the same nets. The reset synchronizer's flops stay plain and in no chain.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]

@@ -30,13 +30,20 @@ module l2_reset_sync_test;
   initial begin
     test_mode = 1'b0;
     async_rst_n = 1'b1;
+    repeat (3) @(posedge clk);
     #2;
 
-    // Assert between edges and see it at once
+    // Assert between edges and see it two edges later, at an edge
     $display("asserting reset between edges");
     async_rst_n = 1'b0;
     #1;
-    expect_reset(1'b0, "assertion between edges");
+    expect_reset(1'b1, "assertion between edges, before an edge");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b1, "assertion, after one edge");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b0, "assertion, after two edges");
     repeat (3) @(posedge clk);
     #1;
     expect_reset(1'b0, "held in reset");
@@ -57,20 +64,31 @@ module l2_reset_sync_test;
     #1;
     expect_reset(1'b1, "running");
 
-    // Pulse reset shorter than a cycle
+    // A pulse that spans no rising edge is not taken
     $display("pulsing reset between edges");
     async_rst_n = 1'b0;
-    #1;
-    expect_reset(1'b0, "short pulse");
+    #2;
     async_rst_n = 1'b1;
-    #1;
-    expect_reset(1'b0, "after a short pulse");
+    repeat (3) begin
+      @(posedge clk);
+      #1;
+      expect_reset(1'b1, "after a pulse between edges");
+    end
+
+    // A pulse that spans one edge gives one cycle of reset, two edges later
+    $display("pulsing reset across one edge");
+    #2;
+    async_rst_n = 1'b0;
     @(posedge clk);
     #1;
-    expect_reset(1'b0, "one edge after a short pulse");
+    async_rst_n = 1'b1;
+    expect_reset(1'b1, "one-edge pulse, after its edge");
     @(posedge clk);
     #1;
-    expect_reset(1'b1, "two edges after a short pulse");
+    expect_reset(1'b0, "one-edge pulse, after the next edge");
+    @(posedge clk);
+    #1;
+    expect_reset(1'b1, "one-edge pulse, two edges on");
 
     // Bypass the flops in test mode
     $display("bypassing in test mode");
@@ -87,13 +105,17 @@ module l2_reset_sync_test;
     #1;
     expect_reset(1'b1, "test mode, after an edge");
 
-    // Leave test mode while the flops still hold reset
+    // Leave test mode while the flops still hold a reset taken in test mode
     async_rst_n = 1'b0;
+    repeat (2) @(posedge clk);
     #1;
     async_rst_n = 1'b1;
     test_mode = 1'b0;
     #1;
-    expect_reset(1'b0, "functional mode after a pulse in test mode");
+    expect_reset(1'b0, "functional mode after a reset in test mode");
+    repeat (2) @(posedge clk);
+    #1;
+    expect_reset(1'b1, "functional mode, two edges after the release");
 
     $display("%0d checks", checked);
     $display("TEST PASS");

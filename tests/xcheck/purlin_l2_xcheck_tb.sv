@@ -5,6 +5,7 @@
 module purlin_l2_xcheck_tb;
 
   localparam int RESET_EDGES = 8;
+  localparam int SYNC_EDGES = 2;
   localparam int RUN_EDGES = 400;
   localparam int LINK_TIMEOUT = 300;
   localparam int SIGNALS = 11;
@@ -95,16 +96,17 @@ module purlin_l2_xcheck_tb;
   int credits_seen;
   bit checking;
 
-  // Count edges from the first one in reset, which is where the port registers are reset
+  // Count edges from the first one in reset. The port registers take the reset
+  // SYNC_EDGES later, once the synchronizer has passed it on.
   always @(posedge clk) begin
     if (checking) begin
       edges <= edges + 1;
     end
   end
 
-  // Check every output between edges, from the first edge in reset on
+  // Check every output between edges, from the port registers' first reset edge on
   always @(negedge clk) begin
-    if (checking && edges > 0) begin
+    if (checking && edges > SYNC_EDGES) begin
       for (int index = 0; index < SIGNALS; index++) begin
         if ($isunknown(outputs[index])) begin
           unknown[index]++;
@@ -117,6 +119,14 @@ module purlin_l2_xcheck_tb;
       if (!$isunknown(mesh_rx_credit)) begin
         credits_seen += $countones(mesh_rx_credit);
       end
+    end
+  end
+
+  // Note when the core port opens
+  always @(negedge clk) begin
+    if (checking && ready_edge < 0 && core_req_ready === 1'b1 && rst_n === 1'b1) begin
+      ready_edge = edges;
+      $display("xcheck: core_req_ready high after edge %0d", edges);
     end
   end
 
@@ -146,10 +156,11 @@ module purlin_l2_xcheck_tb;
       @(negedge clk);
     end
     if (mesh_tx_active === 1'b1) begin
+      link_edge = edges;
+      $display("xcheck: mesh_tx_active high after edge %0d", edges);
       @(negedge clk);
       mesh_rx_active = 1'b1;
-      link_edge = edges;
-      $display("xcheck: mesh_tx_active high, mesh_rx_active raised after edge %0d", edges);
+      $display("xcheck: mesh_rx_active raised after edge %0d", edges);
 
       // Grant two credits in every outbound class, one pulse an edge
       for (int grant = 0; grant < 2; grant++) begin
@@ -170,10 +181,6 @@ module purlin_l2_xcheck_tb;
 
     while (edges < RESET_EDGES + RUN_EDGES) begin
       @(negedge clk);
-      if (ready_edge < 0 && core_req_ready === 1'b1) begin
-        ready_edge = edges;
-        $display("xcheck: core_req_ready high after edge %0d", edges);
-      end
     end
     report();
     $finish;
