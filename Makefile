@@ -200,7 +200,7 @@ signoff: synth
 	wait $$bank || status=1; cat $(SIGNOFF_OUT)/l2_bank.console.log; \
 	$(SIGNOFF) run signoff/purlin_l2.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in check-floorplan check-channels top-drop; do $(MAKE) --no-print-directory -f flow/flow.mk $$check || status=1; done; \
-	for check in xcheck reset-edges scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in xcheck reset-edges vt-share scan-shift flat-timing check-m6 handoff; do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # Release runs of both levels on the layouts in build/, each in a folder of its own: the

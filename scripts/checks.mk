@@ -265,6 +265,17 @@ flat-timing-early-case:
 	@grep -m 3 "early:" $(FLAT_OUT)/early_case/flat_ff_func_summary.txt
 	@echo "flat-timing-early-case: the check rejects bank inputs that arrive too early"
 
+# SLVT share of each level's final layout, after the top's ECO stage
+VT_SHARE_LAYOUTS = $(CHECKS_ROOT)/build/physical/l2_bank/6_final.def $(CHECKS_ROOT)/build/physical/purlin_l2/6_final.def
+
+.PHONY: vt-share
+vt-share:
+	@status=0; for layout in $(VT_SHARE_LAYOUTS); do \
+	  if [ ! -f $$layout ]; then echo "vt-share: $$layout is missing (make -f flow/flow.mk layout)"; status=1; \
+	  elif ! $(CHECKS_ROOT)/scripts/vt_share $$layout; then status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "vt-share: PASS"; else echo "vt-share: FAIL"; fi; exit $$status
+
 # Show the SLVT share check failing on a netlist with three SLVT cells of four
 .PHONY: vt-share-case
 vt-share-case:

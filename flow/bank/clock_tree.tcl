@@ -247,7 +247,7 @@ report_tns
 puts "failing setup endpoints: [sta::endpoint_violation_count max]"
 puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_design_area
-report_vt_share
 
 save_stage 7_clock
+check_vt_share 7_clock
 write_verilog $result_dir/7_clock.v

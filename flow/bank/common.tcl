@@ -75,6 +75,18 @@ proc save_stage {name} {
   puts "saved $name"
 }
 
+# Hold a saved stage to the SLVT share limit, and take the stage back if it is over
+proc check_vt_share {name} {
+  global flow_dir result_dir
+  set def $result_dir/$name.def
+  if {[catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $def} message]} {
+    puts $message
+    file delete -force $result_dir/$name.odb $def
+    error "$name fails the SLVT share check"
+  }
+  puts $message
+}
+
 # Find macros by master
 proc macros_of {master} {
   set found {}
@@ -216,10 +228,3 @@ proc logic_cell_count {} {
   return [expr {$count(R) + $count(L) + $count(SL)}]
 }
 
-# Report the share of SLVT cells
-proc report_vt_share {} {
-  array set count [count_flavours]
-  set total [expr {$count(R) + $count(L) + $count(SL)}]
-  puts [format "cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%)" $total $count(R) $count(L) $count(SL) \
-    [expr {100.0 * $count(SL) / max($total, 1)}]]
-}

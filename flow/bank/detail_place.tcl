@@ -89,8 +89,8 @@ report_worst_slack -min
 report_tns
 puts "failing setup endpoints: [sta::endpoint_violation_count max]"
 report_design_area
-report_vt_share
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_electrical.rpt
 
 save_stage 6_detail
+check_vt_share 6_detail
 write_verilog $result_dir/6_detail.v

@@ -25,7 +25,7 @@ report_tns
 puts "failing setup endpoints: [sta::endpoint_violation_count max]"
 puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_design_area
-report_vt_share
 
 save_stage 6_final
+check_vt_share 6_final
 write_verilog $result_dir/6_final.v

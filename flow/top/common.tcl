@@ -95,6 +95,18 @@ proc save_stage {name} {
   puts "saved $name"
 }
 
+# Hold a saved stage to the SLVT share limit, and take the stage back if it is over
+proc check_vt_share {name} {
+  global flow_dir result_dir
+  set def $result_dir/$name.def
+  if {[catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $def} message]} {
+    puts $message
+    file delete -force $result_dir/$name.odb $def
+    error "$name fails the SLVT share check"
+  }
+  puts $message
+}
+
 # Convert between microns and database units
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -173,6 +173,5 @@ report_tns
 save_stage 7_cts
 write_verilog $result_dir/7_cts.v
 
-# Report the share of SLVT cells
-catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $result_dir/7_cts.def} share
-puts $share
+# Check the share of SLVT cells
+check_vt_share 7_cts

@@ -46,6 +46,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 save_stage 6_detail
 write_verilog $result_dir/6_detail.v
 
-# Report the share of SLVT cells
-catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $result_dir/6_detail.def} share
-puts $share
+# Check the share of SLVT cells
+check_vt_share 6_detail

@@ -453,4 +453,5 @@ report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $repor
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco_electrical.rpt
 
 save_stage 9_eco
+check_vt_share 9_eco
 write_verilog $result_dir/9_eco.v

@@ -50,6 +50,5 @@ puts "failing setup endpoints: [sta::endpoint_violation_count max]"
 puts "failing hold endpoints: [sta::endpoint_violation_count min]"
 report_design_area
 
-# Report the share of SLVT cells
-catch {exec tclsh [file join $flow_dir .. .. scripts vt_share] $result_dir/6_final.def} share
-puts $share
+# Check the share of SLVT cells
+check_vt_share 6_final
