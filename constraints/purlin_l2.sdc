@@ -49,6 +49,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # register takes reset from the synchronizer's clocked output. In scan shift the test-mode bypass
 # also takes it to the port registers and to the top_rst_n and bank_rst_n registers, where the
 # tester holds it steady. Bound these paths to one period, and leave out the hold check, which
-# the synchronizer and the steady test reset make moot.
+# the synchronizer and the steady test reset make moot. The input delay of 0 at the ideal clock
+# gives the timer an arrival to bound, as the first flop's D has no other path. It is not taken
+# from the mean clock arrival, which would add the tree's latency that the maximum delay leaves
+# out. Synthesis builds the bypass with a consensus term (rst_n and the second flop), so the
+# timer also sees an arc from rst_n to the port and reset registers in functional mode that
+# cannot change them; the same bound covers it.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
