@@ -124,11 +124,11 @@ Responses can return in any order, and the two beats of a READ are adjacent. The
 Reset
 -----
 
-``rst_n`` is asynchronous and active low, and is synchronized inside the block. It has no budget against ``clk``. Its path from the pin to the two-flop synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked. Hold it low for at least 8 cycles with ``clk`` running. Reset asserts at once and releases at the second rising edge after ``rst_n`` rises.
+``rst_n`` is asynchronous and active low, and is synchronized inside the block. It has no budget against ``clk``. Its path from the pin to the two-flop synchronizer is held to one period (889 ps in ``func``, 10 ns in ``shift``) without clock latency, and its hold is not checked. Hold it low for at least 8 cycles with ``clk`` running. The synchronizer samples it at every rising edge, so reset asserts and releases at the second rising edge after ``rst_n`` changes, and the port registers take it one edge later.
 
-A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1, and the mesh stop must clear its state for this L2 as section "The mesh stop" describes. From the first edge after ``rst_n`` falls, no request is accepted, no response, invalidation or flit is sent, ``mesh_rx_valid`` is ignored and no credit is returned.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight, so the chip must reset or flush the core's record of requests outstanding at the L2 together with it. No invalidation is sent for the lost lines, so the core must also empty its L1, and the mesh stop must clear its state for this L2 as section "The mesh stop" describes. When ``rst_n`` falls before edge e, no request is accepted and no response, invalidation, flit or credit is sent from edge e+3 on, and ``mesh_rx_valid`` is ignored from edge e+2 on. Requests taken at edges e to e+2 and flits taken at edges e and e+1 are discarded with the rest.
 
-After release every bank writes its 64 tag rows. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``, so the core cannot use the L2 until the mesh stop has completed the link handshake. In the four-state reset check, with ``rst_n`` low for the first 8 edges and the mesh stop answering one edge after it saw ``mesh_tx_active``, ``mesh_tx_active`` rose after edge 79 and ``core_req_ready`` after edge 91 (run record "First runs of the project's own checks"). A request presented earlier waits and is then performed like any other.
+After release every bank writes its 64 tag rows. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``, so the core cannot use the L2 until the mesh stop has completed the link handshake. In the four-state reset check, with ``rst_n`` low for the first 8 edges and the mesh stop answering one edge after it saw ``mesh_tx_active``, ``mesh_tx_active`` rose after edge 78 and ``core_req_ready`` after edge 81 (run record "Reset taken at clock edges"). A request presented earlier waits and is then performed like any other.
 
 Test mode
 ---------

@@ -464,10 +464,10 @@ After a double-bit tag error the bad ways are invalid, so a later request to the
 A reset of the L2 alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* When ``rst_n`` falls before edge e, ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e and stay low until the L2 is ready again, and ``mesh_rx_valid`` is ignored. The control fields of ``core_rsp`` and every ``mesh_tx`` field except the data and tags are reset at the same edge, so no control output is unknown from edge e on. A request taken at edge e itself is discarded with every other transaction.
+* When ``rst_n`` falls before edge e, the synchronizer takes the fall at edge e, and ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are low after edge e+2 and stay low until the L2 is ready again. ``mesh_rx_valid`` is ignored from edge e+2 on. The control fields of ``core_rsp`` and every ``mesh_tx`` field except the data and tags are reset at the same edge, so no control output is unknown from edge e+2 on. Requests taken at edges e to e+2 and flits taken at edges e and e+1 are discarded with every other transaction. A fall inside the setup and hold window of edge e is taken at edge e or e+1.
 * Every line, dirty lines included, and every transaction in flight is discarded. Requests accepted before the reset are never answered, and fills, WbAcks and snoops outstanding toward the L2 are never answered either. No ``core_inv`` is sent for the discarded lines, so the core must empty its L1 itself.
 * The mesh stop must clear its state for this L2 when ``mesh_tx_active`` falls, as the integration notes state, and lower ``mesh_rx_active`` once it has done so.
-* After ``rst_n`` rises, the synchronizer releases at the second edge. In ``test_mode`` it is bypassed, so every later step comes two edges earlier. ``mesh_tx_active`` rises once every bank has initialized its tags (71 edges after release in the reset check) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
+* After ``rst_n`` rises, the synchronizer releases at the second edge. In ``test_mode`` it is bypassed, so every later step comes two edges earlier. ``mesh_tx_active`` rises once every bank has initialized its tags (68 edges after the synchronizer's release in the four-state reset check) and ``mesh_rx_active`` has been seen low since the reset ended, and ``core_req_ready`` rises once the mesh stop has then raised ``mesh_rx_active``.
 
 The first cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

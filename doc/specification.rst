@@ -343,11 +343,11 @@ A lookup reports at most one tag event, a double-bit error taking priority. A da
 Reset
 -----
 
-There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, whose flops have an asynchronous clear, so that reset asserts at once and releases at the second rising edge after ``rst_n`` rises. The synchronized reset feeds one register for the top's logic and one register per bank in the spine, and enters each bank as a synchronous reset, where it passes one more register like every bank input. No other flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
+There is one reset, ``rst_n``, asynchronous and active low. It enters the two-flop synchronizer ``l2_reset_sync``, which samples it at every rising edge, so that reset asserts and releases at the second rising edge after ``rst_n`` changes. Only the synchronizer's first flop sees ``rst_n`` change between edges. Its output is the synchronous reset of the port registers, and it feeds one register for the top's logic and one register per bank in the spine, so every register takes reset at a rising edge of ``clk``. It enters each bank as a synchronous reset, where it passes one more register like every bank input. No flop has an asynchronous reset, since no ASAP7 scan flop has one. The two synchronizer flops are not scan flops and are in no chain. In ``test_mode`` a multiplexer after the second stage passes ``rst_n`` directly, so that the tester controls reset.
 
-A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered, and no ``core_inv`` is sent for the lines discarded, so the core must empty its L1 itself when the L2 is reset. When ``rst_n`` falls before edge e, the top's reset registers are low after edge e and the bank's own reset register after edge e+1. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e as well. A request taken at edge e is discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
+A reset of the L2 alone discards every line, dirty lines included, and every transaction in flight. Requests that were accepted and not answered are never answered, and no ``core_inv`` is sent for the lines discarded, so the core must empty its L1 itself when the L2 is reset. When ``rst_n`` falls before edge e, the synchronizer's output is low after edge e+1, the top's reset registers after edge e+2 and the bank's own reset register after edge e+3. The port registers ``core_req_ready``, ``core_rsp_valid``, ``core_inv_valid``, ``mesh_tx_valid``, ``mesh_tx_active`` and ``mesh_rx_credit`` are reset straight from the synchronizer's output, so they are low after edge e+2, all at the same edge. Requests taken at edges e to e+2 and flits taken at edges e and e+1 are discarded with the rest. They stay low while any part of the L2 is in reset or initializing its tags, ``mesh_rx_valid`` is ignored and no credit is returned, so no port accepts a transfer while the logic behind it is in reset.
 
-Every bank output is defined after reset, the probe result registers included. After reset ends, each bank writes its 64 tag rows and raises ``ready``. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. In the four-state reset check (run record "First runs of the project's own checks"), with ``rst_n`` low for the first 8 edges and the mesh side raising ``mesh_rx_active`` one edge after it saw ``mesh_tx_active``, ``mesh_tx_active`` rose after edge 79 and ``core_req_ready`` after edge 91. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
+Every bank output is defined after reset, the probe result registers included. After reset ends, each bank writes its 64 tag rows and raises ``ready``. ``mesh_tx_active`` then rises once ``mesh_rx_active`` has been seen low, and ``core_req_ready`` rises once the mesh stop has raised ``mesh_rx_active``. In the four-state reset check (run record "Reset taken at clock edges"), with ``rst_n`` low for the first 8 edges and the mesh side raising ``mesh_rx_active`` one edge after it saw ``mesh_tx_active``, the synchronizer released after edge 10, ``mesh_tx_active`` rose after edge 78 and ``core_req_ready`` after edge 81. An access presented in the first cycle after reset waits until then, and is then accepted and performed like any other. It misses, since every line is invalid.
 
 The chip must reset the core's record of outstanding L2 requests with the L2, or discard it, and the mesh stop must follow the link rules above.
 
