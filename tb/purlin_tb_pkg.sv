@@ -567,7 +567,7 @@ package purlin_tb_pkg;
       link_state = 0;
       tx_active_prev = 0;
       rx_low_since_reset_end = 0;
-      reset_active = 0;
+      reset_active = 1;
       reset_end_edge = 0;
       drop_until_tx_low = 0;
       for (int c = 0; c < 5; c++) begin
@@ -638,7 +638,9 @@ package purlin_tb_pkg;
       case (link_state)
         0: begin
           rx_active = 0;
-          if (tx_active) begin
+
+          // The L2's outputs mean nothing until the synchronizer has passed reset on
+          if (tx_active && !reset_active && edge_number > reset_end_edge + 3) begin
             link_state = 1;
             link_timer = edge_number + rng.range(1, 6);
           end

@@ -23,7 +23,8 @@ if {$enable_net eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]
+      || [string match $sync_pattern [$inst getName]]} {
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
