@@ -63,3 +63,79 @@ The synchronizer releases after edge 10, so ``mesh_tx_active`` rises 68 edges af
 documents gave edges 79 and 91, which the check had printed as the edge at which it raised
 ``mesh_rx_active`` and the first edge at which it looked at ``core_req_ready``, after its ten
 credit pulses; it now reports the edges themselves.
+
+New layout
+----------
+
+The top was laid out again from its synthesis (``make synth``, then ``make -f flow/flow.mk
+layout``, four threads); the bank's RTL is unchanged and its layout was rebuilt on the same
+run, equal in its figures to the signed-off one (42,175 cells, SLVT 15.8%).
+
+The first top layout held every path from ``rst_n`` to one period and let the scan swap turn
+the synchronizer's flops, now plain DFFHQN cells, into scan flops. Its clock tree stage ended
+at -140.9 ps (TNS -41,020 ps), repair after global routing left 110,223 tracks over 115% and
+setup at -99.5 ps, and detailed routing stopped with 4,710 markers after 25 minutes; the ECO
+stage's extraction then refused the shorts (RCX-0577). Commit bceddd6 keeps the synchronizer
+out of the swap and bounds the functional arcs through the bypass to two periods. The run
+does not tell the two changes apart.
+
+==========================================  ======================  ======================
+Stage                                       first run (1d0eac3)     second run (bceddd6)
+==========================================  ======================  ======================
+clock tree, worst setup / TNS               -140.9 ps / -41,020 ps  -14.0 ps / -68 ps
+global route, tracks over 115%, repaired    110,223                 29,935
+global route, worst setup after repair      -99.5 ps                -54.3 ps
+detailed route                              4,710 markers, stopped  0 markers, 12.3 min
+ECO, before / after                         not run                 -21.9 / +14.0 ps setup,
+                                                                    -64.5 / +6.6 ps hold
+final                                       not run                 setup +13.2 ps, hold
+                                                                    +6.6 ps, 67,705 cells,
+                                                                    SLVT 25.1%
+==========================================  ======================  ======================
+
+The ECO stage delayed the top's registers to 758.7 ps against the banks' 738.2 to 743.7 ps.
+The release layout had ended at setup +23.0 ps, hold +2.03 ps and 69,296 cells.
+
+Project checks
+--------------
+
+On the layouts of bceddd6, in the order of ``make signoff``:
+
+=====================  =================================================================
+Check                  Result
+=====================  =================================================================
+check-floorplan        passes
+check-channels         passes
+top-drop               passes, VDD 0.720% at bank 5, VSS 0.871% at bank 0 (2.0%)
+xcheck                 passes on the RTL and both synthesized netlists
+reset-edges            passes, seeds 1 to 3
+vt-share               passes, bank 15.8% of 42,175 cells, top 25.1% of 67,705
+scan-shift             passes, 4 bank and 36 top chains
+flat-timing            fails at FF on 30 early bank inputs (below)
+check-m6               passes, bank 0 of 56,298 signal shapes in a band, top 0 over a
+                       bank outside one
+handoff                passes, every view of both levels
+=====================  =================================================================
+
+Flat timing
+-----------
+
+Both modes at SS and FF with the flow's extraction of both levels: setup +12.5 ps and hold
++5.3 ps at SS, hold +6.6 ps at FF, every bank port within its late budget (worst margin
+2.5 ps at SS) and every register within 44.45 ps of the mean of both levels. At FF, 30
+functional bank inputs read earlier than 20 ps after that mean (429.1 ps)::
+
+   bank inputs: 30 earlier than 429.1 ps (scan_in 409.1 ps), worst margin -19.3 ps at u_bank5/req_be[24]
+     early: u_bank5/req_be[24] at 409.8 ps, 19.3 ps early
+     early: u_bank5/fill_valid at 414.4 ps, 14.8 ps early
+
+The check reads an input at the top's cell that drives it and leaves out the wire across the
+bank's pin, so its figure errs on the early side. The ECO stage holds each input at the bank's
+pin to 26 ps after its own bank's mean, through the bank's FF budget view, and met every one
+of them there. At FF the top's registers lie at a mean of 396.1 ps against 404.2 to 421.9 ps
+for the banks', although the ECO stage put them 18 ps after the banks at SS, so inputs
+launched by the top start early against the mean of both levels.
+
+A trial ECO on a copy of the routed layout asked for 46 ps instead of 26. It left 4 inputs
+early by up to 4.9 ps (u_bank5/fill_data[87]) and FF hold at +0.4 ps, with 68,198 cells, so it
+was not taken into the flow. The miss stands in the pending list under ``flat_timing``.
