@@ -44,22 +44,15 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.2 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# rst_n is asynchronous, so it has no budget against clk. In functional mode it changes only the
-# synchronizer's first flop (u_reset.u_sync.first_stage), and every other register takes reset
-# from the synchronizer's clocked output. Bound the path to that flop to one period. The input
-# delay of 0 at the ideal clock gives the timer an arrival to bound, as the flop's D has no other
-# path; it is not taken from the mean clock arrival, which would add the tree's latency that the
-# maximum delay leaves out.
+# rst_n is asynchronous, so it has no budget against clk. In functional mode its only endpoint is
+# the D input of the synchronizer's first flop (u_reset.u_sync.first_stage), and every other
+# register takes reset from the synchronizer's clocked output; the test-mode bypass is an AND
+# with test_mode, which the case analysis holds at 0. In scan shift the bypass also takes it to
+# the port registers and to the top_rst_n and bank_rst_n registers, where the tester holds it
+# steady. Bound these paths to one period, and leave out the hold check, which the synchronizer
+# and the steady test reset make moot. The input delay of 0 at the ideal clock gives the timer
+# an arrival to bound, as the first flop's D has no other path; it is not taken from the mean
+# clock arrival, which would add the tree's latency that the maximum delay leaves out.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to [get_cells u_reset.u_sync.first_stage*]
-
-# Synthesis builds the test-mode bypass with a consensus term (rst_n and the second flop), so
-# the timer also sees arcs from rst_n to the port registers and to the top_rst_n and bank_rst_n
-# registers in functional mode. They cannot change those registers there, since the bypass
-# passes the second flop alone while test_mode is 0. In scan shift the bypass is real, and the
-# tester holds rst_n steady. make reset-edges checks in simulation that the reset of these
-# registers changes only at rising edges of clk. Bound these arcs to two periods, so that they
-# keep a bound without pulling the reset tree in. Leave out the hold check on every path from rst_n, which the
-# synchronizer and the steady test reset make moot.
-set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
