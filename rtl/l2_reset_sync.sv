@@ -18,13 +18,11 @@ module l2_reset_sync (
     second_stage <= first_stage;
   end
 
-  // Hand reset to the tester in test mode. The two terms are kept apart, so that
-  // synthesis adds no term of rst_n and the second flop, through which rst_n would
-  // reach every register behind sync_rst_n in functional mode.
+  // Hand reset to the tester in test mode. The bypass is kept as its own AND, so
+  // that synthesis adds no term of rst_n and the second flop, through which rst_n
+  // would reach every register behind sync_rst_n in functional mode.
   (* keep *) logic bypass;
-  (* keep *) logic synchronized;
   assign bypass = test_mode & async_rst_n;
-  assign synchronized = ~test_mode & second_stage;
-  assign sync_rst_n = bypass | synchronized;
+  assign sync_rst_n = bypass | (~test_mode & second_stage);
 
 endmodule

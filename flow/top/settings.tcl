@@ -119,7 +119,7 @@ set bank_column_buffer BUFx16f_ASAP7_75t_R
 set bank_repeater_distance 115
 set bank_branch_layers M6-M7
 set clock_delay_buffer BUFx12f_ASAP7_75t_R
-set clock_balance_steps 12
+set clock_balance_steps 30
 set clock_balance_tolerance 15
 set hold_margin 5
 # The delay cells carry hold padding in a quarter of the buffers' count; the platform's
