@@ -96,10 +96,52 @@ final                                       not run                 setup +13.2 
 The ECO stage delayed the top's registers to 758.7 ps against the banks' 738.2 to 743.7 ps.
 The release layout had ended at setup +23.0 ps, hold +2.03 ps and 69,296 cells.
 
+The sign-off's crossing search then failed on the layout of bceddd6: synthesis had built the
+test-mode bypass as an OA222 with a consensus term (rst_n and the second flop), which the case
+analysis of ``test_mode`` cannot cut, so rst_n reached the port registers in functional mode::
+
+   fail reset/rst_n: rst_n to u_core_in.core_req_ready: stage 1 of 2 (u_core_in.core_req_ready)
+        must feed one flip-flop of its own clock and nothing else
+
+Commit 892756b keeps the bypass's terms as wires, so that synthesis gives an AND2 of rst_n and
+``test_mode``, which the case analysis cuts, and the two-period bound goes again. Each new
+synthesis moved the layout, and two of three layouts did not close:
+
+==========================================  =================  ==================  =================
+Stage                                       892756b            trial, both terms   ef70323
+                                                               kept, two periods
+==========================================  =================  ==================  =================
+clock tree, worst setup / TNS               -131.6 / -16,122   stopped: a column   -83.0 / -13,177
+                                            ps                 24.5 ps late after  ps
+                                                               12 balance steps
+global route, tracks over 115%, repaired    100,272            104,849 (30 steps)  42,756
+global route, worst setup after repair      not read           -126.5 ps           -67.4 ps
+detailed route                              3,166 markers at   stopped             0 markers,
+                                            iteration 7,                           17.4 min
+                                            stopped
+ECO, before / after                                                                -76.9 / +25.5 ps
+                                                                                   setup, -92.9 /
+                                                                                   +8.7 ps hold
+final                                                                              setup +16.0 ps,
+                                                                                   hold +8.7 ps,
+                                                                                   77,236 cells,
+                                                                                   SLVT 21.4%
+==========================================  =================  ==================  =================
+
+Commit ef70323 keeps only the AND apart and lets the clock balance take up to 30 steps; the
+balance only adds delay, so it converges given steps. Its ECO stage delayed the top's
+registers by 5 buffers, to 806.4 ps against the banks' 782.8 to 790.4 ps. The final layout
+holds 15,900 delay cells of the HB kinds, against 8,796 hold cells in the release layout; the
+hold repair of the ECO stage inserted most of them. Nothing here shows why one synthesis closes
+and another does not: the worst paths at the clock tree stage are the same bank-to-port paths
+in every run (``u_core_in.req_valid``, ``u_core_in`` skid gates, ``u_mesh_tx.mesh_tx_flit``,
+``u_south.slice_choice``), and the layout flow does not close them from every start.
+
 Project checks
 --------------
 
-On the layouts of bceddd6, in the order of ``make signoff``:
+On the layouts of bceddd6, in the order of ``make signoff`` (the checks on ef70323 are in the
+last section):
 
 =====================  =================================================================
 Check                  Result
@@ -139,3 +181,38 @@ launched by the top start early against the mean of both levels.
 A trial ECO on a copy of the routed layout asked for 46 ps instead of 26. It left 4 inputs
 early by up to 4.9 ps (u_bank5/fill_data[87]) and FF hold at +0.4 ps, with 68,198 cells, so it
 was not taken into the flow. The miss stands in the pending list under ``flat_timing``.
+
+Layouts of ef70323
+------------------
+
+Both levels' layouts of ef70323 are the ones signed off below. The project checks, in the
+order of ``make signoff``:
+
+=====================  =================================================================
+Check                  Result
+=====================  =================================================================
+check-floorplan        passes
+check-channels         passes
+top-drop               passes, VDD 0.720% at bank 5, VSS 0.871% at bank 0 (2.0%)
+xcheck                 passes on the RTL and both synthesized netlists
+reset-edges            passes, seeds 1 to 3
+vt-share               passes, bank 15.8% of 42,175 cells, top 21.4% of 77,236
+scan-shift             passes, 4 bank and 36 top chains
+flat-timing            fails at FF on 4 early bank inputs (below)
+check-m6               passes
+handoff                passes, every view of both levels
+=====================  =================================================================
+
+Flat timing with the flow's extraction of both levels: setup +2.0 ps and hold +14.2 ps at SS,
+hold +3.9 ps at FF, every bank port within its late budget (worst margin 1.6 ps at SS, at
+``u_bank6/rsp_data[7]``), and every register within 44.45 ps of the mean of both levels (SS
+mean 757.2 ps, FF 431.7 ps). At FF 4 functional inputs read early at the top's drivers::
+
+   bank inputs: 4 earlier than 451.7 ps (scan_in 431.7 ps), worst margin -7.2 ps at u_bank6/fill_data[158]
+     early: u_bank6/fill_data[158] at 444.5 ps, 7.2 ps early
+     early: u_bank1/req_wdata[30] at 449.1 ps, 2.7 ps early
+     early: u_bank5/req_wdata[30] at 449.1 ps, 2.7 ps early
+     early: u_bank6/req_wdata[146] at 451.5 ps, 0.2 ps early
+
+The cause is the one of the section "Flat timing" above, and the miss stays in the pending
+list under ``flat_timing``.
