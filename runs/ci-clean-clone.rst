@@ -139,3 +139,13 @@ eight slots. Every step passed as in the eleventh run, with the same bench figur
 EQUIVALENT, the goals OPEN on the die-area row alone and the floorplan check at 0 failures.
 The top's mutant draw took 627 s. The commits since 5448395 add records, the README, the
 make targets for the release runs and a make file change that CI does not run.
+
+Thirteenth run, after the reset change
+--------------------------------------
+
+``.ci/run`` on a fresh clone of 37cf882 (``HOME`` an empty folder) passed in 15 min 48 s, while
+the top's sign-off run of the layouts of ef70323 finished beside it on one to eight slots.
+``make ci`` now runs ``make reset-edges`` after the unit tests: seeds 1 to 3 passed. The bench
+figures are as before (beats 1.001, store beats 1.002, hit latency 10, probe latency 14), both
+equivalence checks were EQUIVALENT and the floorplan check found 0 failures. The top's mutant
+draw took 672 s.

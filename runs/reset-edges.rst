@@ -216,3 +216,32 @@ mean 757.2 ps, FF 431.7 ps). At FF 4 functional inputs read early at the top's d
 
 The cause is the one of the section "Flat timing" above, and the miss stays in the pending
 list under ``flat_timing``.
+
+Sign-off of the layouts of ef70323
+----------------------------------
+
+``signoff run signoff/l2_bank.toml -j 8 --record`` gave SIGNOFF PASS, 28 checks, with the
+bank's figures unchanged (setup +7.7 ps at SS, hold +11.8 ps at FF, 92.787 mW). The same run
+on the layouts of bceddd6 had failed gate simulation from all ones in workload and
+dirty_misses, on the testbench's mesh stop, and
+passed once the testbench was mended (commit bceddd6).
+
+``signoff run signoff/purlin_l2.toml -j 8 --record`` (1 h 33 min) gave SIGNOFF FAIL, 26
+checks passed, electrical failed, ir and drc open on their rows::
+
+   FAIL  electrical   11 of 13 items passed, 2745 s
+           fail slew/func/SS: 2 pins over; worst load_slew78089/A 0.346 ns (at most 0.32), load_slew53350/Y 0.3401 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 2750 s
+   PASS  crossings    4 of 4 items passed, 1718 s
+   OPEN  drc          3 of 5 items passed, 4227 s
+           fail rule/M4.S.2: 176 of 'Min. horizontal spacing between M4 : 40nm' ...
+           fail rule/M4.W.3: 25758 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   OPEN  ir           0 of 2 items passed, 5399 s
+   SIGNOFF FAIL purlin_l2 (not signed off): 26 passed; failed: electrical; open: ir, drc
+
+Setup is +10.3 ps and hold +3.2 ps. The two slew pins lie on one net of the ``test_mode``
+tree, 58 um driven by a delay cell (HB1xp67, ``load_slew53350``); the flow's final stage had
+found no pin over its limits on its own extraction. The rows for them were written into the
+pending list after the run had started, so the run counts them as failed; an ECO that sizes
+the driver up was not made. The DRC rows keyed to the two rules took both rules as open.
+The excerpt is runs/excerpts/purlin_l2_ef70323.txt.

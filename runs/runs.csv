@@ -148,3 +148,10 @@ release-1.0,both,make signoff from a clean clone: project checks (floorplan; cha
 release-1.0,l2_bank,signoff run --release in the same clone (SIGNOFF PASS: 29 passed),7.7,0,11.8,,0,,42175,1e3f70b
 ci-clean-clone,both,CI on a clean clone on a new machine (passed in 14 min 32 s beside the top's release run),,,,,,,,ae0da25
 release-1.0,purlin_l2,signoff run --release on the layouts rebuilt at ae0da25 (SIGNOFF FAIL: 28 passed; ir 5.34%/5.45% and drc on their tool rows),3.5,0,3.5,,26362,,69296,ae0da25
+reset-edges,purlin_l2,final stage of the layout after the reset change (signed-off crossings later failed on its bypass),13.2,0,6.6,,0,,67705,bceddd6
+reset-edges,purlin_l2,detailed routing with both bypass terms kept (stopped at 3166 markers),,,,,3166,,,892756b
+reset-edges,l2_bank,signoff run --record (SIGNOFF PASS: 28 passed),7.7,0,11.8,,0,,42175,ef70323
+reset-edges,purlin_l2,final stage,16.0,0,8.7,,0,,77236,ef70323
+reset-edges,both,flat timing with the flow's extraction (fails: 4 bank inputs early at FF by up to 7.2 ps),2.0,0,3.9,,,,,ef70323
+reset-edges,purlin_l2,signoff run --record (SIGNOFF FAIL: 26 passed; electrical 2 slew pins; ir and drc on their tool rows),10.3,0,3.2,,25934,,77236,ef70323
+ci-clean-clone,both,CI on a clean clone after the reset change (passed in 15 min 48 s),,,,,,,,37cf882
