@@ -245,3 +245,8 @@ found no pin over its limits on its own extraction. The rows for them were writt
 pending list after the run had started, so the run counts them as failed; an ECO that sizes
 the driver up was not made. The DRC rows keyed to the two rules took both rules as open.
 The excerpt is runs/excerpts/purlin_l2_ef70323.txt.
+
+``signoff run signoff/purlin_l2.toml -j 8 --only electrical`` on the same layouts, run after the
+rows were written, took both slew items as open (``OPEN  electrical``, SIGNOFF PARTIAL). No
+whole run has read the list with those rows, so the top's last whole verdict stays SIGNOFF
+FAIL.
