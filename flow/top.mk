@@ -15,6 +15,7 @@ TOP_BANK_LIB ?= $(TOP_BANK_DIR)/l2_bank_ss.lib
 TOP_BANK_TT_LIB ?= $(TOP_BANK_DIR)/l2_bank_tt.lib
 TOP_BANK_FF_LIB ?= $(TOP_BANK_DIR)/l2_bank_ff.lib
 TOP_BANK_GDS ?= $(TOP_ROOT)/build/physical/l2_bank/6_final.gds
+TOP_BANK_NETLIST ?= $(TOP_ROOT)/build/physical/l2_bank/6_final.v
 TOP_OUT ?= $(TOP_ROOT)/build/physical/purlin_l2
 TOP_FLOW := $(TOP_ROOT)/flow/top
 TOP_THREADS := 4
@@ -50,7 +51,7 @@ $(call top_stamp,$(1)): TOP_FORCE
 	@test -f $(1) || { echo "missing $(1)"; exit 1; }
 	@sha256sum $(1) | cmp -s - $$@ || sha256sum $(1) > $$@
 endef
-TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_TT_LIB) $(TOP_BANK_FF_LIB) $(TOP_BANK_GDS)
+TOP_VIEWS := $(TOP_BANK_LEF) $(TOP_BANK_LIB) $(TOP_BANK_TT_LIB) $(TOP_BANK_FF_LIB) $(TOP_BANK_GDS) $(TOP_BANK_NETLIST)
 $(foreach file,$(TOP_VIEWS),$(eval $(call top_view_rule,$(file))))
 
 TOP_COMMON := $(TOP_FLOW)/common.tcl $(TOP_FLOW)/settings.tcl $(TOP_HOOKS) $(TOP_SDC) $(TOP_SDC_BODY) $(TOP_BANK_LEF) $(TOP_BANK_BUDGET_LIB)
@@ -84,7 +85,7 @@ define top_run_stage
 	@echo "top stage $(2)"
 	@cd $(TOP_ROOT) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) RESULT_DIR=$(TOP_OUT) NETLIST=$(TOP_LAYOUT_NETLIST) \
 	  SDC_FILE=$(TOP_SDC) BANK_LEF=$(TOP_BANK_LEF) BANK_LIB=$(or $(3),$(TOP_BANK_BUDGET_LIB)) CORNER=$(or $(4),SS) \
-	  BANK_FF_LIB=$(or $(5),$(TOP_BANK_FF_LIB)) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) \
+	  BANK_FF_LIB=$(or $(5),$(TOP_BANK_FF_LIB)) BANK_NETLIST=$(TOP_BANK_NETLIST) BUMP_DIR=$(TOP_OUT)/bumps THREADS=$(THREADS) LAYOUT_HOOKS=$(TOP_HOOKS) \
 	  $(ROUTER_RUN) $(TOP_FLOW)/$(1).tcl > $(TOP_OUT)/logs/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_OUT)/logs/$(2).log; echo "top stage $(2) failed, log in $(TOP_OUT)/logs/$(2).log"; exit 1; }
 endef
@@ -122,11 +123,11 @@ $(TOP_OUT)/8_route.odb: $(call top_stamp,$(TOP_FLOW)/route.tcl) $(call top_stamp
 	$(call top_run_stage,route,route)
 
 $(TOP_OUT)/9_eco.odb: $(call top_stamp,$(TOP_FLOW)/eco.tcl) $(call top_stamp,$(TOP_OUT)/8_route.odb) \
-    $(call top_stamp,$(TOP_BANK_FF_BUDGET_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+    $(call top_stamp,$(TOP_BANK_FF_BUDGET_LIB)) $(call top_stamp,$(TOP_BANK_NETLIST)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,eco,eco,,,$(TOP_BANK_FF_BUDGET_LIB))
 
 $(TOP_OUT)/6_final.odb: $(call top_stamp,$(TOP_FLOW)/final.tcl) $(call top_stamp,$(TOP_OUT)/9_eco.odb) \
-    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
+    $(call top_stamp,$(TOP_BANK_FF_LIB)) $(call top_stamp,$(TOP_BANK_NETLIST)) $(foreach file,$(TOP_COMMON),$(call top_stamp,$(file)))
 	$(call top_run_stage,final,final)
 
 # Merge the cells' drawn layouts and the bank's GDS into the routed top

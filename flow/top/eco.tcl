@@ -34,6 +34,28 @@ set eco_port_margin 60.0
 set eco_port_drivers {BUF BUFx12f INV INVx11}
 # An input port net whose slew at a first cell reads over this at SS gets the wide rule
 set eco_port_slew 200.0
+# The modes' case analysis holds scan enable and test mode still, and the timer then gives their
+# nets no slew past the first cell, so no repair or report of the modes sees those pins, while
+# sign-off judges their slews. The slew repairs and checks release both ports. The routed
+# repair left an HB1xp67 driving 58 um of the test_mode net, which sign-off read at 0.346 ns
+# against the 0.32 ns limit where this stage read no slew at all; released, this extraction
+# reads that pin at 0.411 ns. The released repair keeps this share of each limit in hand.
+set held_ports [list $scan_enable_port test_mode]
+set eco_slew_margin 10
+# Flat timing holds each functional bank input, read at the top's cell that drives it at FF, to
+# no earlier than 20 ps after the mean clock arrival of all registers of both levels. The budget
+# view of the repairs holds the bank pin instead, so an input whose driver stands some 75 um
+# from the pin met the view by 28 ps and missed flat timing by 7 ps. This stage reads each
+# input where flat timing does, against that bound and this margin, and puts a buffer next to
+# the pin of each early one, so that the input's driver comes after the wire. Its mean counts
+# each bank's registers at the middle of the bank view's shortest and longest clock path, which
+# lies about 5 ps after their true mean, so the bound errs late.
+set eco_early_bound 20.0
+set eco_early_margin 3.0
+set eco_early_buffer BUFx2_ASAP7_75t_R
+# Passes of slew repair and input buffers after the routed repair, each with its own short repair
+set eco_finish_passes 3
+set eco_finish_rounds 2
 
 read_corner_libraries
 read_db $result_dir/8_route.odb
@@ -61,6 +83,169 @@ proc time_extracted {name} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   puts "$name: failing setup endpoints [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+
+# Count the pins over their slew, capacitance or fanout limits with the held ports released
+# Restores the modes' constraints afterwards.
+proc limit_violations {} {
+  global held_ports
+  foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  if {$count > 0} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  return $count
+}
+
+# Repair slews and loads with the held ports released, the SLVT cells kept out
+proc repair_released {args} {
+  global held_ports slvt_cells dont_use
+  foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set_dont_use $slvt_cells
+  repair_design {*}$args
+  set_dont_use $dont_use
+  set ::clock_tree_built 1
+  read_constraints
+}
+
+# Read a pin's clock arrival at FF, midway between early and late, as flat timing does
+proc ff_clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene FF -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at FF at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Count the bank's registers, flops and latches, in its routed netlist
+proc bank_register_count {} {
+  set file [open $::env(BANK_NETLIST)]
+  set count 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(DFF|SDF|DHL|DLL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s} $line]} {
+      incr count
+    }
+  }
+  close $file
+  if {$count == 0} {
+    error "no registers in $::env(BANK_NETLIST)"
+  }
+  return $count
+}
+
+# The mean clock arrival at FF over the registers of both levels, as flat timing takes it
+# The top's registers are read one by one, without the banks and clock gates; each bank copy's
+# registers count at its pin's arrival and the middle of its view's clock paths at the pin's slew.
+proc flat_mean_ff {} {
+  global bank_register_count
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match u_bank* [get_full_name $pin]] || [string match ICG* $master]} {
+      continue
+    }
+    set sum [expr {$sum + [ff_clock_arrival $pin]}]
+    incr count
+  }
+  set banks 0.0
+  foreach inst [bank_copies] {
+    set pin [get_pins [$inst getName]/clk]
+    sta::redirect_string_begin
+    report_slews -scenes FF -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^\s*(-?[0-9.]+):(-?[0-9.]+)} $text -> least slew]} {
+      error "no rising slew at FF at [get_full_name $pin]"
+    }
+    set banks [expr {$banks + [ff_clock_arrival $pin] + [bank_insertion $::env(BANK_FF_LIB) $slew]}]
+  }
+  set copies [llength [bank_copies]]
+  return [expr {($sum + $bank_register_count * $banks) / ($count + $copies * $bank_register_count)}]
+}
+
+# Find the functional bank inputs whose driver at FF is earlier than the bound plus the margin
+# Returns the bank pins with the driver's earliest arrival.
+proc early_bank_inputs {bound} {
+  set early {}
+  foreach inst [bank_copies] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set port [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || $port eq "clk" || [string match scan_in* $port]} {
+        continue
+      }
+      set first ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set arrival [get_property [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"] arrival_min]
+          if {[string is double -strict $arrival] && ($first eq "" || $arrival < $first)} {
+            set first $arrival
+          }
+        }
+      }
+      if {$first ne "" && $first < $bound} {
+        lappend early [list $iterm $first]
+      }
+    }
+  }
+  return $early
+}
+
+# Legalize the new and resized cells alone, the others held where they stand, then route their
+# nets and the moved ones again, the rest of the wiring kept
+proc place_and_route_changes {masters moved_nets} {
+  global report_dir bottom_layer top_layer eco_route_seconds
+  set block [ord::get_db_block]
+  set new_cells {}
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend new_cells $inst
+      dict set changed $name 1
+    }
+    if {[string match clkbuf_banks_* [$inst getName]] || [string match clkbuf_top_* [$inst getName]]
+        || [string match port_buffer_* [$inst getName]] || [string match input_buffer_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $name]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "[llength $new_cells] new or resized cells to legalize"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend moved_nets $net
+      }
+    }
+  }
+  foreach net [lsort -unique $moved_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/9_eco_drc.rpt -droute_time_limit $eco_route_seconds
+  hook_finish_route
 }
 
 # Print the mean clock arrival of the top's registers and of each bank's registers
@@ -342,15 +527,10 @@ foreach iterm $late_outputs {
 }
 puts [format "buffered %d bank outputs due at the top's first cells by %.1f ps" [llength $late_outputs] $output_due]
 
-# Repair the slews of the scan enable tree, which the modes' case analysis holds constant
-# and so hides from the repairs, while sign-off judges them
-unset_case_analysis [get_ports $scan_enable_port]
+# Repair the slews of the held ports' trees, which the modes' case analysis hides from the
+# repairs, while sign-off judges them
 estimate_parasitics -global_routing
-set_dont_use $slvt_cells
-repair_design
-set_dont_use $dont_use
-set ::clock_tree_built 1
-read_constraints
+repair_released
 
 # Shrink the hold cells that late paths do not need
 # Hold repair pads on the estimates of each stage and never takes padding back; on the
@@ -385,48 +565,8 @@ foreach inst [$block getInsts] {
 }
 puts "shrank $shrunk hold cells on late paths"
 
-# Legalize the new and resized cells alone, the others held where they stand
-set new_cells {}
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
-    dict set changed $name 1
-  }
-  if {[string match clkbuf_banks_* [$inst getName]] || [string match clkbuf_top_* [$inst getName]] || [string match port_buffer_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "[llength $new_cells] new or resized cells to legalize"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Route the changed nets again, the rest of the wiring kept
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend moved_nets $net
-    }
-  }
-}
-foreach net [lsort -unique $moved_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $report_dir/9_eco_drc.rpt -droute_time_limit $eco_route_seconds
-hook_finish_route
+# Legalize and route the edits
+place_and_route_changes $masters $moved_nets
 
 # Count the port budgets from the new mean arrival, then time the layout
 read_constraints
@@ -439,6 +579,54 @@ hook_repair_routed $eco_setup_margin $eco_hold_margin $rules $bottom_layer $top_
   $eco_repair_rounds $eco_repair_seconds
 set_dont_use $dont_use
 
+# Repair the slews that the case analysis hides, and buffer the bank inputs that flat timing
+# would read early, then repair timing again after each pass's route
+set bank_register_count [bank_register_count]
+for {set pass 1} {1} {incr pass} {
+  time_extracted 9_eco_pass
+  set violations [limit_violations]
+  set mean [flat_mean_ff]
+  set bound [expr {$mean + $eco_early_bound}]
+  set early [early_bank_inputs [expr {$bound + $eco_early_margin}]]
+  puts [format "pass %d: %d pins over their limits with the held ports released; %d functional bank inputs earlier than %.1f ps at FF (mean of both levels %.1f ps, bound %.1f ps, margin %.1f ps)" \
+    $pass $violations [llength $early] [expr {$bound + $eco_early_margin}] $mean $bound $eco_early_margin]
+  foreach entry $early {
+    lassign $entry iterm first
+    puts [format "  early: %s/%s, driver at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $first]
+  }
+  if {($violations == 0 && [llength $early] == 0) || $pass > $eco_finish_passes} {
+    break
+  }
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set moved_nets {}
+  global_route -start_incremental
+  if {$violations > 0} {
+    repair_released -slew_margin $eco_slew_margin
+  }
+  foreach entry $early {
+    set iterm [lindex $entry 0]
+    set inst [$iterm getInst]
+    lappend moved_nets [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [um [expr {[$inst getOrient] eq "R0" ? [$box yMax] + [dbu 2.0] : [$box yMin] - [dbu 2.0]}]]
+    set name [regsub -all {[\[\]/]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+    insert_buffer -buffer_cell $eco_early_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list $x $y] -buffer_name input_buffer_$name -net_name input_net_$name
+  }
+  place_and_route_changes $masters $moved_nets
+  unset_dont_use $hold_cells
+  hook_repair_routed $eco_setup_margin $eco_hold_margin $rules $bottom_layer $top_layer \
+    $eco_finish_rounds $eco_repair_seconds
+  set_dont_use $dont_use
+}
+if {$violations > 0 || [llength $early] > 0} {
+  puts "the ECO leaves $violations pins over their limits and [llength $early] early bank inputs"
+}
+
 # Fill the rows again
 filler_placement $fill_masters
 global_connect
@@ -450,7 +638,12 @@ time_extracted 9_eco_after
 report_arrivals "clock after repair"
 report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $report_dir/9_eco_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $report_dir/9_eco_hold.rpt
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_eco_electrical.rpt
+set ::clock_tree_built 1
+read_constraints
 
 save_stage 9_eco
 check_vt_share 9_eco

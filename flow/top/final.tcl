@@ -42,7 +42,16 @@ report_checks -path_delay max -corner SS -group_path_count 20 -fields {slew cap 
 report_checks -path_delay min -corner FF -group_path_count 20 -digits 1 > $report_dir/6_final_hold_paths.rpt
 report_checks -path_delay min -corner SS -group_path_count 20 -digits 1 > $report_dir/6_final_hold_paths_ss.rpt
 report_clock_skew > $report_dir/6_final_clock_skew.rpt
+# Judge the limits with scan enable and test mode released from the case analysis, which would
+# hide the slews of their nets, as sign-off judges every pin
+foreach port [list $scan_enable_port test_mode] {
+  unset_case_analysis [get_ports $port]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+set ::clock_tree_built 1
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -52,3 +61,10 @@ report_design_area
 
 # Check the share of SLVT cells
 check_vt_share 6_final
+
+# Take the stage back if a pin is over its limits
+puts "pins over their slew, capacitance or fanout limits: $limit_violations"
+if {$limit_violations > 0} {
+  file delete -force $result_dir/6_final.odb $result_dir/6_final.def
+  error "6_final has $limit_violations pins over their limits ($report_dir/6_final_electrical.rpt)"
+}
