@@ -74,16 +74,16 @@ Clock
 
 ``clk`` enters at the middle of the south edge, in the channel between banks 1 and 2. Inside the block the top's tree drives the top's registers, and the banks' ``clk`` pins hang on a branch of their own, balanced so that each bank's mean register arrival meets the top's (specification, section "Floorplan and clocking"). Every port budget counts from the mean clock arrival at the block's registers. Your clock tree must therefore bring the clock of the core's and the mesh stop's registers that talk to the block to that mean arrival, which means balancing the block's insertion delay against theirs.
 
-Each Liberty view states the insertion delay on the ``clk`` pin as two arcs, ``min_clock_tree_path`` to the earliest register and ``max_clock_tree_path`` to the latest, each tabled against the slew at the pin. The mean arrival that the budgets count from lies between the two. Take the figures from the views of SS, TT and FF that are delivered with the final abstract (``purlin_l2_ss.lib``, ``purlin_l2_tt.lib`` and ``purlin_l2_ff.lib``), since they follow the layout. The views count from the pin without a driving cell, and they take the pin as a lumped load of 27.4 fF (views of the layout of ef70323).
+Each Liberty view states the insertion delay on the ``clk`` pin as two arcs, ``min_clock_tree_path`` to the earliest register and ``max_clock_tree_path`` to the latest, each tabled against the slew at the pin. The mean arrival that the budgets count from lies between the two. Take the figures from the views of SS, TT and FF that are delivered with the final abstract (``purlin_l2_ss.lib``, ``purlin_l2_tt.lib`` and ``purlin_l2_ff.lib``), since they follow the layout. The views count from the pin without a driving cell, and they take the pin as a lumped load of 27.4 fF (views of the layout of 02bb788).
 
-The views of the layout of ef70323 (``make handoff``) give these clock tree paths from the ``clk`` pin at zero pin slew, and the flat timing of both routed levels, with the flow's own extraction and a BUFx4 driving ``clk``, gives the arrival at all 76,901 registers of both levels, midway between early and late arrival (``make flat-timing`` at ef70323, run record "Reset taken at clock edges"). TT was not timed flat.
+The views of the layout of 02bb788 (``make handoff``) give these clock tree paths from the ``clk`` pin at zero pin slew, and the flat timing of both routed levels, with the flow's own extraction and a BUFx4 driving ``clk``, gives the arrival at all 76,901 registers of both levels, midway between early and late arrival (``make flat-timing`` at 02bb788, run record "Slews of held nets and early bank inputs in the top's ECO"). TT was not timed flat.
 
 ======  ======================  ======================  ===========================  ==============
 Corner  View, shortest (ps)     View, longest (ps)      Flat, earliest to latest      Flat, mean (ps)
 ======  ======================  ======================  ===========================  ==============
-SS      651.4                   745.2                   726.4 to 791.1 (64.7)        757.2
-TT      482.9                   563.9                   not timed
-FF      375.3                   456.0                   401.2 to 466.6 (65.4)        431.7
+SS      650.9                   744.7                   728.1 to 790.7 (62.6)        757.1
+TT      482.3                   563.7                   not timed
+FF      375.7                   455.5                   401.6 to 466.2 (64.6)        431.6
 ======  ======================  ======================  ===========================  ==============
 
 Every register of both levels lies within 44.45 ps (5% of the period) of the mean at SS and FF. The sign-off's extraction reads the clock's long M6 and M7 wires slower than the flow's, which the ECO allows for. On the release layout of 57f125d, timed flat at FF with the sign-off's parasitics, the banks' registers come 13 to 23 ps later than with the flow's and the top's 14 ps later, and the outer bank columns (banks 0, 3, 4 and 7) 18 to 23 ps after the inner ones, because the columns are balanced at SS and the outer ones reach their pins over long wire where the inner ones pass delay buffers (run record "Top rebuilt with fewer grid cuts and a finer clock balance", section "Cause of the early inputs on the sign-off's extraction"). The clock figures do not rest on the SRAM timing views.
@@ -200,7 +200,7 @@ Without a driving cell, the top's views give the routed top's arrivals at its ou
 
 The kit gives one set of extraction rules with a single RC model, and the router refuses to extract with a second, so one extraction serves both the slow corner's maximum RC and the fast corner's minimum RC, as it does at sign-off. The SPEF is the router's extraction from the final stage. Sign-off extracts the same layouts afresh and reads 6.0% (bank) and 6.4% (top) less capacitance (run record "Top timing views").
 
-On the layouts of ef70323 ``make handoff`` found every view of both levels present (run record "Reset taken at clock edges").
+On the bank's layout of ef70323 and the top's of 02bb788 ``make handoff`` found every view of both levels present (run record "Slews of held nets and early bank inputs in the top's ECO").
 
 The figures of the timing views rest on the kit's SRAM timing, which is given for one typical corner only, so the slow and fast views of both levels are estimates where a path starts or ends at a macro.
 
