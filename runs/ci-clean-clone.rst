@@ -149,3 +149,14 @@ the top's sign-off run of the layouts of ef70323 finished beside it on one to ei
 figures are as before (beats 1.001, store beats 1.002, hit latency 10, probe latency 14), both
 equivalence checks were EQUIVALENT and the floorplan check found 0 failures. The top's mutant
 draw took 672 s.
+
+Fourteenth run, after the ECO change
+------------------------------------
+
+``.ci/run`` on a fresh clone of 810be99 (environment holding only ``PATH``, ``HOME`` an empty
+folder) passed in 14 min 44 s, while the top's whole sign-off run of its layout of 02bb788 ran
+beside it on up to eight slots. The commits since 37cf882 change the top's ECO and final
+stages, which CI does not run, and a make file that CI reads. Reset edges passed on seeds 1
+to 3, the bench figures are as before (beats 1.001, store beats 1.002, hit latency 10, probe
+latency 14), both equivalence checks were EQUIVALENT and the floorplan check found 0
+failures. The top's mutant draw took 625 s.

@@ -155,3 +155,7 @@ reset-edges,purlin_l2,final stage,16.0,0,8.7,,0,,77236,ef70323
 reset-edges,both,flat timing with the flow's extraction (fails: 4 bank inputs early at FF by up to 7.2 ps),2.0,0,3.9,,,,,ef70323
 reset-edges,purlin_l2,signoff run --record (SIGNOFF FAIL: 26 passed; electrical 2 slew pins; ir and drc on their tool rows),10.3,0,3.2,,25934,,77236,ef70323
 ci-clean-clone,both,CI on a clean clone after the reset change (passed in 15 min 48 s),,,,,,,,37cf882
+eco-limits,purlin_l2,final stage (ECO rerun from the routed database of ef70323),26.4,0,8.7,,0,,77623,02bb788
+eco-limits,both,flat timing with the flow's extraction (passes),12.5,0,5.6,,,,,02bb788
+eco-limits,purlin_l2,signoff run --record (SIGNOFF OPEN: 27 passed; ir and drc on their tool rows),10.3,0,6.2,,26116,,77623,02bb788
+ci-clean-clone,both,CI on a clean clone after the ECO change (passed in 14 min 44 s),,,,,,,,810be99

@@ -18,45 +18,41 @@ has a record in runs/, and runs/runs.csv is the table of runs.
 
 ## Status
 
-**The layouts of both levels were built again at ef70323, after the reset synchronizer changed
-(run record "Reset taken at clock edges"). The bank is signed off on them (SIGNOFF PASS). The
-top is not signed off: its whole sign-off run gave SIGNOFF FAIL on two slew items of one
-static net, with DRC and IR drop open on their 'tool:' rows. Of the project's own checks,
-only flat timing fails, on 4 bank inputs read 7.2 ps early at FF. Release 1.0 (commit
-1e3f70b) was made before the reset change.**
-
-The reset synchronizer's flops had an asynchronous clear, so the port registers, `top_rst_n`
-and the bank reset registers sampled the fall of `rst_n` at no fixed time against `clk`, and
-a valid output could leave with reset control fields. The synchronizer now samples `rst_n`
-at both edges, so every reset register changes only at a rising edge of `clk`, and the port
-registers take reset at the third edge after `rst_n` falls, all at once. `make reset-edges`
-checks this in simulation, in CI and in `make signoff`.
+**The top was laid out again at 02bb788 from its routed database of ef70323, with an ECO
+stage that now judges the slews of the nets that the modes hold still and holds the bank
+inputs where flat timing reads them (run record "Slews of held nets and early bank inputs in
+the top's ECO"). The bank is signed off on its layout of ef70323 (SIGNOFF PASS). The top is
+not signed off: its whole sign-off run gave SIGNOFF OPEN, with only DRC and IR drop open, each on
+its 'tool:' row in `signoff/pending`. Every project check passes. Release 1.0 (commit 1e3f70b) was
+made before the reset change of the section "RTL freeze".**
 
 The bank partition passed a whole sign-off run (SIGNOFF PASS, 28 checks, `--record`, eight
-slots) on its layout of ef70323, which its RTL and flow leave as the signed-off bank of
-release 1.0 (42,175 cells; setup +7.7 ps at SS, hold +11.8 ps at FF, 92.787 mW). The top is
-routed to GDS on the bank's views, placed at a target density of 0.45, with M8 and M9 straps at
-a 6.25 um pitch whose crossings take via arrays of 14 and 16 cuts, and an ECO stage between
-routing and the final stage that brings the bank columns level, delays the top's clock against
-the banks' (rounded down to whole buffers), buffers ports and bank outputs (from 35 ps before
-their budget), holds the banks' inputs at FF to 26 ps after their own bank's mean clock
-arrival, gives late core and mesh outputs a strong driver and slow core and mesh inputs a wide
-wire, and repairs timing in routed rounds. Its final stage read setup +16.0 ps and hold
-+8.7 ps, with 77,236 cells and SLVT 21.4%.
+slots) on its layout of ef70323 (42,175 cells; setup +7.7 ps at SS, hold +11.8 ps at FF,
+92.787 mW); no bank file has changed since. The top is routed to GDS on the bank's views,
+placed at a target density of 0.45, with M8 and M9 straps at a 6.25 um pitch whose crossings
+take via arrays of 14 and 16 cuts, and an ECO stage between routing and the final stage. The
+ECO stage brings the bank columns level, delays the top's clock against the banks' (rounded
+down to whole buffers), buffers ports and bank outputs (from 35 ps before their budget), holds
+the banks' inputs at FF to 26 ps after their own bank's mean clock arrival, gives late core
+and mesh outputs a strong driver and slow core and mesh inputs a wide wire, and repairs
+timing in routed rounds. It then repairs and counts the pins over their slew, capacitance and
+fanout limits with `scan_en` and `test_mode` released from the case analysis, which else
+hides the slews of their nets, and puts a buffer next to the pin of every functional bank
+input whose driver reads earlier at FF than flat timing's bound plus 3 ps; it buffered 7. The
+final stage stops if a pin is over its limits with both ports released; it read none, setup
++26.4 ps and hold +8.7 ps, with 77,623 cells and SLVT 21.3%. The bank's flow still repairs its
+slews under the modes' case analysis; on its signed-off layout a probe with both ports released
+read no pin over (worst 0.294 ns), as the bank's sign-off did.
 
-A whole sign-off run with `--record` on eight slots judged the top's layout of ef70323 in
-1 h 33 min: SIGNOFF FAIL, 26 checks passed (among them bench 15 of 15, equivalence, gate
-simulation, mutants, crossings, LVS, routing, grid, slack, clocks, power, levels and goals),
-electrical failed, and ir and drc are open on their 'tool:' rows in `signoff/pending`. Against
-the specification:
+A whole sign-off run with `--record` on eight slots judged the top's layout of 02bb788 in
+1 h 36 min: SIGNOFF OPEN, 27 checks passed (among them bench 15 of 15, equivalence, gate
+simulation, mutants, crossings, LVS, routing, grid, electrical, slack, clocks, power, levels
+and goals), and ir and drc open on their 'tool:' rows. Against the specification:
 
-- slack: setup +10.3 ps, hold +3.2 ps, 36 of 36 items; scan shift met
-- electrical: 2 pins over the 0.32 ns slew limit at SS, up to 0.346 ns, on one net of the
-  `test_mode` tree that a weak delay cell (HB1xp67) drives over 58 um; `test_mode` is held
-  still in both modes, and the flow's own extraction read no pin over its limits. It stands
-  in `signoff/pending`; an ECO on the routed database that sizes that driver up is the next
-  step, and no run has checked one yet.
-- DRC: 25,758 markers of M4.W.3 and 176 of M4.S.2 in the 856 of 4,278 windows read, all
+- slack: setup +10.3 ps, hold +6.2 ps, 36 of 36 items; scan shift met
+- electrical: 13 of 13 items, no pin over its slew or capacitance limit at SS, TT or FF in
+  either mode
+- DRC: 25,940 markers of M4.W.3 and 176 of M4.S.2 in the 856 of 4,278 windows read, all
   inside the bank copies, where the sign-off reads the SRAM cells of the bank's GDS as empty.
   Each rule has a row of its own. No run has judged those places with the DRC deck: the
   bank's own DRC leaves out every marker within the box of a macro's pins on their layer, and
@@ -66,30 +62,29 @@ the specification:
   draws at the midpoints of the banks' supply pins (`make top-drop`, which spreads each bank's
   current over its pins at the sign-off's resistances, stands in and reads 0.720% and 0.871%)
 
-An excerpt of the run is in runs/excerpts/purlin_l2_ef70323.txt.
+An excerpt of the run is in runs/excerpts/purlin_l2_02bb788.txt.
 
-The project checks on these layouts (section "Project checks") pass but flat timing. Flat
-timing with the flow's extraction of both levels meets setup (+2.0 ps at SS) and hold (+14.2 ps
-at SS, +3.9 ps at FF), holds every bank output within its budget and every register within 5%
-of the period of the mean, but reads 4 bank inputs earlier than 20 ps after the mean at FF, by
-up to 7.2 ps. It reads an input at the top's cell that drives it and leaves out the wire
-across the bank's pin; the ECO stage, which holds each input at the pin to its bank's fast
-budget, met all four there. The miss stands in `signoff/pending` (run record "Reset taken at
-clock edges", section "Flat timing"). On the layout of the release the same reading with the
-sign-off's own parasitics found 6 inputs early by up to 6.1 ps, which arrive 17.7 to 26.2 ps
-after the earliest time at the bank pins (run record "Top rebuilt with fewer grid cuts and a
-finer clock balance"); that weakness stays listed.
+The project checks on these layouts (section "Project checks") all pass. Flat timing with the
+flow's extraction of both levels meets setup (+12.5 ps at SS) and hold (+13.0 ps at SS,
++5.6 ps at FF), holds every bank output within its budget (worst margin 2.9 ps at SS) and
+every functional bank input no earlier than 20 ps after the mean of both levels at FF (worst
+margin 6.3 ps), and every register within 5% of the period of the mean. It reads an input at
+the top's cell that drives it, which the ECO stage now reads as well. The same reading at FF
+with the sign-off's own parasitics of both levels (not a project check) finds 3 inputs early by
+up to 1.9 ps (`u_bank5/req_wdata[139]`), with hold met at +6.3 ps and every register within
+44.45 ps of the mean; on the release layout it found 6 early by up to 6.1 ps. That weakness
+stays listed (run record "Slews of held nets and early bank inputs in the top's ECO").
 
-Three of the five top layouts made after the reset change did not close. In two, the clock
-tree stage ended 132 and 141 ps short on the usual bank-to-port paths, repair after global
-routing left over 100,000 tracks over 115%, and detailed routing did not converge; the third
-stopped in the clock balance, which then had 12 steps. Nothing found
+Three of the five top layouts made from new syntheses after the reset change did not close.
+In two, the clock tree stage ended 132 and 141 ps short on the usual bank-to-port paths,
+repair after global routing left over 100,000 tracks over 115%, and detailed routing did not
+converge; the third stopped in the clock balance, which then had 12 steps. Nothing found
 explains why one synthesis closes and another does not, so the layout flow does not close the
 top from every start (run record "Reset taken at clock edges", section "New layout").
 
 ## Release 1.0
 
-Release 1.0 is commit 1e3f70b. It predates the reset change above, and its layouts hold the
+Release 1.0 is commit 1e3f70b. It predates the reset change (section "RTL freeze"), and its layouts hold the
 fault that the change mends. Its layouts are bit for bit those of 57f125d (the GDS files
 but for their dates); the commits between them changed only the sign-off recipe, the README
 and run records (run record "Release 1.0").
@@ -127,20 +122,20 @@ and run records (run record "Release 1.0").
 | Target | Result | Run | Commit |
 |---|---|---|---|
 | 889 ps at SS, 5% OCV, 27 ps setup uncertainty | bank placed +17.3 ps; top placed +61.9 ps on the routed bank's views | l2_bank_placement, top_placement | 6516f01, 726227a |
-| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup +10.3 ps, hold +3.2 ps, all 36 items passing (whole run) | reset-edges | ef70323 |
-| flat timing across both levels | both routed and extracted by the flow, both modes: setup +2.0 ps and hold +14.2 ps at SS, hold +3.9 ps at FF | reset-edges | ef70323 |
-| every bank port within its budget, all eight placements | none late at SS (worst margin 1.6 ps); 4 of 10,848 inputs earlier than 20 ps after the mean at FF by up to 7.2 ps, as read at the top's drivers (a listed miss); the ECO stage met them at the bank pins | reset-edges | ef70323 |
+| same, routed, sign-off's own slack check | bank setup +7.7 ps at SS, hold +11.8 ps at FF, port skew 30.0 ps; top setup +10.3 ps, hold +6.2 ps, all 36 items passing (whole run) | reset-edges, eco-limits | ef70323, 02bb788 |
+| flat timing across both levels | both routed and extracted by the flow, both modes: setup +12.5 ps and hold +13.0 ps at SS, hold +5.6 ps at FF | eco-limits | 02bb788 |
+| every bank port within its budget, all eight placements | none of 10,848 late at SS (worst margin 2.9 ps) and no functional input earlier than 20 ps after the mean at FF, read at the top's drivers (worst margin 6.3 ps) | eco-limits | 02bb788 |
 | hit latency at most 10 cycles | 10 | ci-clean-clone | 390029f |
 | probe latency at most 16 cycles | 14 | ci-clean-clone | 390029f |
 | one 256-bit beat per bank per cycle | reads 1.001, full-beat stores to both beats of lines in M 1.002 | ci-clean-clone | 390029f |
-| SLVT at most 28% of cells at each level | bank 15.8% (routed, 42,175 cells), top 21.4% (routed, 77,236 cells) | reset-edges | ef70323 |
+| SLVT at most 28% of cells at each level | bank 15.8% (routed, 42,175 cells), top 21.3% (routed, 77,623 cells) | reset-edges, eco-limits | ef70323, 02bb788 |
 | bank utilization 54% at RTL freeze | 54.0% placed with the hold-buffer reserve, 56.2% routed as sign-off counts it | l2_bank_placement, signoff-bank-pass | 9cf83b6, e8acf4b |
 | outline near 2:1 | 926.208 x 453.6 um (2.04:1), bank 219.456 x 181.44 um | top_placement | 726227a |
 | channels at most 12 um | 10.368 um | top_placement | 726227a |
 | a third of M6 reserved over each bank | seven symmetric bands of 8.64 um, 945 of 2,835 tracks, and on both routed layouts no bank M6 shape in a band and no top M6 wire over a bank outside one | project-checks-final | 705ddec |
 | static IR drop, 1.0% bank share | 0.50% VDD, 0.47% VSS (sign-off, routed bank) | signoff-bank-pass | e8acf4b |
-| static IR drop, 2.0% top share | sign-off 5.34% VDD, 5.45% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.720% VDD, 0.871% VSS | reset-edges | ef70323 |
-| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,408 synthesized, 77,236 routed after the ECO stage (see below) | reset-edges | ef70323 |
+| static IR drop, 2.0% top share | sign-off 5.34% VDD, 5.45% VSS, drawn at the midpoints of the banks' supply pins; `make top-drop`, each bank's current spread over its pins, 0.720% VDD, 0.871% VSS | eco-limits | 02bb788 |
+| cells: bank about 25,000, top about 17,000 of its own (estimates) | bank 27,269 synthesized, 42,175 routed, top 29,408 synthesized, 77,623 routed after the ECO stage (see below) | reset-edges, eco-limits | ef70323, 02bb788 |
 | 16-entry miss queue | 8 entries at `LINE_BUFFERS` = 1 (see below) | synthesis-first | 5950429 |
 | mutants caught, at least 26 of 30 | bank 29 of 30; top 27 of 30 (1 more proved equivalent) and 18 of 20 in control logic | signoff-bank-pass, top-density | 6a335be, 141ae46 |
 | coverage, 90% of lines and branches | top 98.7% lines, 97.3% branches; bank 98.3%, 96.2% | ci-clean-clone, signoff-bank-pass | baccea0, 6a335be |
@@ -156,8 +151,8 @@ come from the testbench on the RTL and rest on neither.
 | Figure | Requirements | This design | Run record, commit |
 |---|---|---|---|
 | bank cells | about 25,000 (estimate) | 27,269 synthesized, 42,175 routed with 8,944 hold cells among them | runs table row "signoff-bank-pass" at 6a335be, "Hold cells" at 5faef9d |
-| top cells of its own | about 17,000 (estimate) | 29,408 synthesized (14,477 registers), 77,236 routed with 15,900 delay cells among them | "Reset taken at clock edges" at ef70323 |
-| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 77,236 = 414,636 routed logic cells and 112 macros | the rows above |
+| top cells of its own | about 17,000 (estimate) | 29,408 synthesized (14,477 registers), 77,623 routed with 16,259 delay cells among them | "Slews of held nets and early bank inputs in the top's ECO" at 02bb788 |
+| all levels | about 217,000 cells and 112 macros as placed | 8 x 42,175 + 77,623 = 415,023 routed logic cells and 112 macros | the rows above |
 | miss queue | 16 entries | 8 entries, one per bank | "First synthesis of both levels" at 5950429 |
 
 Both levels synthesize above their estimates because of flops. The flop used (`DFFHQN`) has
@@ -199,17 +194,18 @@ views taken out (run record "Top timing views").
 | Check | Target | Last result | Run |
 |---|---|---|---|
 | bank floorplan: utilization, M6 band share, pin sides and order, macro orientation, scan chains | `make -f flow/flow.mk check-floorplan` | passes | ci-clean-clone |
-| plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um | reset-edges |
-| SLVT share of at most 28% at each level | `scripts/vt_share`, after synthesis and in the detailed placement, clock tree and final stages of both levels and the top's ECO stage, each of which stops over the limit; `make vt-share` on both final layouts | bank 15.8% of 42,175, top 21.4% of 77,236 routed cells (ef70323) | reset-edges |
-| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes at ef70323: bank 0 of 56,298 signal shapes in a band, none of the top's over a bank outside one | reset-edges |
-| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | fails at ef70323 (pending row `flat_timing`): setup +2.0 ps and hold +14.2 ps at SS, hold +3.9 ps at FF, no bank port late (worst margin 1.6 ps), but 4 inputs early at FF by up to 7.2 ps at the top's drivers; it passed at 57f125d | reset-edges, top-balance |
-| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | passes at ef70323 (spread 64.7 ps at SS; none of 76,901 registers beyond 44.45 ps from the mean at SS or FF) | reset-edges |
-| scan shift through every chain of the latest netlists | `make scan-shift` | passes at ef70323, 4 bank and 36 top chains on the final netlists | reset-edges |
-| no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists at ef70323 | reset-edges |
-| every reset register (`port_rst_n`, `top_rst_n`, `bank_rst_n`, each bank's own) changes only at rising edges of `clk`, with `rst_n` lowered between edges in mid-traffic | `make reset-edges` (also in CI) | passes at ef70323, seeds 1 to 3; seen to fail on a synchronizer with an asynchronous clear | reset-edges |
-| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins (ef70323) | reset-edges |
-| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes at ef70323: VDD 0.720%, VSS 0.871%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | reset-edges, top-power-grid |
-| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the top's from its layout of ef70323 | reset-edges |
+| plain channels of at most 12 um between banks, pin sides of the top | `make -f flow/flow.mk check-channels` | passes, 10.368 um (02bb788) | eco-limits |
+| SLVT share of at most 28% at each level | `scripts/vt_share`, after synthesis and in the detailed placement, clock tree and final stages of both levels and the top's ECO stage, each of which stops over the limit; `make vt-share` on both final layouts | bank 15.8% of 42,175 (ef70323), top 21.3% of 77,623 routed cells (02bb788) | eco-limits |
+| no bank M6 wire in a reserved band, no top M6 wire over a bank outside one | `make check-m6` | passes at 02bb788: bank 0 of 56,298 signal shapes in a band, none of the top's over a bank outside one | eco-limits |
+| flat timing of both levels, SS and FF, func and shift, with every bank port against its budget | `make flat-timing` | passes at 02bb788: setup +12.5 ps and hold +13.0 ps at SS, hold +5.6 ps at FF, no bank port late (worst margin 2.9 ps), no input early (worst margin 6.3 ps at FF); it failed at ef70323 on 4 inputs early by up to 7.2 ps | eco-limits, reset-edges |
+| clock insertion at every register of both levels within 5% of the period of their mean | `make flat-timing` | passes at 02bb788 (spread 62.6 ps at SS, 64.6 ps at FF; none of 76,901 registers beyond 44.45 ps from the mean) | eco-limits |
+| scan shift through every chain of the latest netlists | `make scan-shift` | passes at 02bb788, 4 bank and 36 top chains on the final netlists | eco-limits |
+| no control output unknown after reset, four-state | `make xcheck` | passes on the RTL and both synthesized netlists at 02bb788 | eco-limits |
+| every reset register (`port_rst_n`, `top_rst_n`, `bank_rst_n`, each bank's own) changes only at rising edges of `clk`, with `rst_n` lowered between edges in mid-traffic | `make reset-edges` (also in CI) | passes at 02bb788, seeds 1 to 3; seen to fail on a synchronizer with an asynchronous clear | eco-limits, reset-edges |
+| pin order tables of the integration notes against the routed top | `make -f flow/flow.mk check-pin-order` | passes on all four edges, 1,388 pins (02bb788) | eco-limits |
+| no pin of the top over its slew, capacitance or fanout limit with `scan_en` and `test_mode` released from the case analysis | the top's final stage, which stops and deletes its database on a pin over | passes at 02bb788 (no pin); stopped on the ECO database of ef70323 on 2 pins (0.411 and 0.404 ns) | eco-limits |
+| static drop of the routed top from the bump sources to the banks, each bank's signed-off power spread over its supply pins, at the sign-off's sheet and cut resistances, against the top's 2.0% share | `make -f flow/flow.mk top-drop` | passes at 02bb788: VDD 0.720%, VSS 0.871%; seen to fail at 2.945% on a trial grid with M8 at a 20 um pitch | eco-limits, top-power-grid |
+| hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) | `make handoff` | passes, every view of both levels, the bank's from its layout of ef70323 and the top's from its layout of 02bb788 | eco-limits |
 
 ## RTL freeze
 
@@ -218,12 +214,11 @@ report, a review or a failing test, named in its commit and recorded in runs/. T
 change before the freeze made the top's assertions wait for the reset pin as well, which
 gate simulation from a random start asked for. It changes no synthesized cell.
 
-One change came after the freeze. The reset synchronizer's flops cleared asynchronously, so
-the port registers, `top_rst_n` and the bank reset registers sampled the fall of `rst_n` at
-no fixed time against `clk`. They now sample it through both flops, and the port registers
-take reset two edges later than before, all at the same edge (commits aa8af76 and ef70323,
-run record "Reset taken at clock edges"). `make reset-edges` failed before the change and
-passes after it.
+One change came after the freeze, in commits aa8af76 and ef70323: the reset synchronizer
+samples `rst_n` at every rising edge of `clk` through both of its flops, with no asynchronous
+clear, and its test-mode bypass is an AND kept apart. Every reset register therefore changes
+only at a rising edge, and the port registers take reset at the third edge after `rst_n`
+falls, all at once. `make reset-edges` checks it (run record "Reset taken at clock edges").
 
 ## Building
 
@@ -242,8 +237,8 @@ the top's after both, since the top's run needs the bank's verdict; both runs ad
 Results go to `build/` (a folder, or a link to one, never committed). Stages rerun only when
 the content of their inputs changes. `make handoff` builds no stage of either layout, so run
 `make layout` first. The integration notes describe each view and its `MANIFEST`. `make ci`
-passed on a clean clone of 37cf882 in 15 min 48 s with a sign-off run beside it (run record
-"CI on a clean clone", thirteenth run).
+passed on a clean clone of 810be99 in 14 min 44 s with the top's sign-off run beside it
+(run record "CI on a clean clone", fourteenth run).
 
 ## Tools
 
