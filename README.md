@@ -84,10 +84,10 @@ top from every start (run record "Reset taken at clock edges", section "New layo
 
 ## Release 1.0
 
-Release 1.0 is commit 1e3f70b. It predates the reset change (section "RTL freeze"), and its layouts hold the
-fault that the change mends. Its layouts are bit for bit those of 57f125d (the GDS files
-but for their dates); the commits between them changed only the sign-off recipe, the README
-and run records (run record "Release 1.0").
+Release 1.0 is commit 1e3f70b. It predates the reset change (section "RTL freeze"), and its
+layouts hold the fault that the change mends. Its layouts are bit for bit those of 57f125d
+(the GDS files but for their dates); the commits between them changed only the sign-off
+recipe, the README and run records (run record "Release 1.0").
 
 - Run on it: `make signoff` from a fresh clone with an empty `build/`, 3 h 38 min on
   2026-12-22, which exited 0; then `signoff run signoff/l2_bank.toml --release` in the same
