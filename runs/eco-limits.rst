@@ -174,8 +174,10 @@ Open
 - DRC and IR drop stay on their 'tool:' rows.
 - The flat reading with the sign-off's parasitics finds 3 inputs early by up to 1.9 ps (above).
 - The layout was made by rerunning the ECO, final and GDS stages on the routed database of
-  ef70323. The stages before them have the scripts of ef70323, but no run has yet laid
-  the top out from synthesis with the new ECO stage.
+  ef70323. A second layout of the top from the same synthesized netlist into an empty folder
+  (``make -f flow/flow.mk top-gds TOP_OUT=...``, at 83032f2) gave DEF files of the clock
+  tree, route, ECO and final stages identical by SHA-256 to these, so the stages repeat
+  exactly at their thread counts. No run this time synthesized the design anew.
 - The bank's flow repairs its slews under the modes' case analysis, releasing ``scan_en``
   alone at scan stitching, and its final stage writes no limit report. On its layout of
   ef70323 the released probe above and the bank's sign-off read no pin over.
