@@ -3,7 +3,7 @@ Purlin-L2 integration notes
 
 ``purlin_l2`` is placed once in every core tile, between the core on its south side and the tile's mesh stop on its north side. It is a hard block 926.208 um wide and 453.6 um tall, fixed at RTL freeze, with one clock, one reset, the core port on its south edge, the mesh port on its north edge and the test ports on its west and east edges. It routes M1 to M7 and carries its power grid on M8 and M9, fed from the bumps above it. Its abstract obstructs every layer from M1 to M9 over the whole die, so no net of the chip crosses it. These notes tell you what the core, the mesh stop and the chip must do around the block, and how to build and read the views that you receive. The ports and protocols themselves are specified in the interface specification.
 
-The bank partition inside the block is signed off. The top level is not: see the README, section "Status", for what its sign-off passes and what stays open. Every figure of the top's layout below comes from the layout built at ef70323 and names the run that measured it.
+The bank partition inside the block is signed off. The top level is not: see the README, section "Status", for what its sign-off passes and what stays open. Every figure of the top's layout below names the layout and the run that measured it.
 
 Pin order
 ---------
