@@ -159,3 +159,7 @@ eco-limits,purlin_l2,final stage (ECO rerun from the routed database of ef70323)
 eco-limits,both,flat timing with the flow's extraction (passes),12.5,0,5.6,,,,,02bb788
 eco-limits,purlin_l2,signoff run --record (SIGNOFF OPEN: 27 passed; ir and drc on their tool rows),10.3,0,6.2,,26116,,77623,02bb788
 ci-clean-clone,both,CI on a clean clone after the ECO change (passed in 14 min 44 s),,,,,,,,810be99
+rebuild-replaced-machine,l2_bank,signoff run --record from an empty build folder (SIGNOFF PASS),7.7,0,11.8,,0,,42175,975da63
+rebuild-replaced-machine,purlin_l2,final stage from an empty build folder,26.4,0,8.7,,,,77623,975da63
+rebuild-replaced-machine,purlin_l2,signoff run --record (SIGNOFF OPEN: 27 passed; ir and drc on their tool rows),10.3,0,6.2,,26116,,77623,975da63
+rebuild-replaced-machine,both,flat timing with the flow's extraction (passes),12.5,0,5.6,,,,,975da63

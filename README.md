@@ -64,6 +64,12 @@ and goals), and ir and drc open on their 'tool:' rows. Against the specification
 
 An excerpt of the run is in runs/excerpts/purlin_l2_02bb788.txt.
 
+On a replaced machine, `make synth` and `make signoff` at 975da63 (documents changed since
+02bb788) rebuilt both levels into an empty build folder in 160 minutes and gave every figure
+above again: the bank SIGNOFF PASS, the top SIGNOFF OPEN on the same two 'tool:' rows with
+the same marker counts and drop, and every project check passing (run record "Every result
+rebuilt on a replaced machine").
+
 The project checks on these layouts (section "Project checks") all pass. Flat timing with the
 flow's extraction of both levels meets setup (+12.5 ps at SS) and hold (+13.0 ps at SS,
 +5.6 ps at FF), holds every bank output within its budget (worst margin 2.9 ps at SS) and
