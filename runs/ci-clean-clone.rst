@@ -160,3 +160,14 @@ stages, which CI does not run, and a make file that CI reads. Reset edges passed
 to 3, the bench figures are as before (beats 1.001, store beats 1.002, hit latency 10, probe
 latency 14), both equivalence checks were EQUIVALENT and the floorplan check found 0
 failures. The top's mutant draw took 625 s.
+
+Fifteenth run, on a replaced machine
+------------------------------------
+
+``.ci/run`` on a fresh clone of 975da63 (environment holding only ``PATH``, ``HOME`` an empty
+folder) passed in 15 min 15 s (88 min of processor time) on a machine that had been replaced
+since the fourteenth run, with nothing else running. The commits since 810be99 change
+documents and run records only. The unit tests passed 5 of 5 and reset edges passed on seeds
+1 to 3, the bench figures are as before (beats 1.001, store beats 1.002, hit latency 10,
+probe latency 14), both equivalence checks were EQUIVALENT, the goals were OPEN on the
+die-area row alone and the floorplan check found 0 failures. The top's mutant draw took 647 s.

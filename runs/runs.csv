@@ -163,3 +163,4 @@ rebuild-replaced-machine,l2_bank,signoff run --record from an empty build folder
 rebuild-replaced-machine,purlin_l2,final stage from an empty build folder,26.4,0,8.7,,,,77623,975da63
 rebuild-replaced-machine,purlin_l2,signoff run --record (SIGNOFF OPEN: 27 passed; ir and drc on their tool rows),10.3,0,6.2,,26116,,77623,975da63
 rebuild-replaced-machine,both,flat timing with the flow's extraction (passes),12.5,0,5.6,,,,,975da63
+ci-clean-clone,both,CI on a clean clone on a replaced machine (passed in 15 min 15 s),,,,,,,,975da63

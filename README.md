@@ -243,8 +243,8 @@ the top's after both, since the top's run needs the bank's verdict; both runs ad
 Results go to `build/` (a folder, or a link to one, never committed). Stages rerun only when
 the content of their inputs changes. `make handoff` builds no stage of either layout, so run
 `make layout` first. The integration notes describe each view and its `MANIFEST`. `make ci`
-passed on a clean clone of 810be99 in 14 min 44 s with the top's sign-off run beside it
-(run record "CI on a clean clone", fourteenth run).
+passed on a clean clone of 975da63 in 15 min 15 s on a replaced machine (run record "CI on a
+clean clone", fifteenth run).
 
 ## Tools
 
